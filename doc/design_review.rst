@@ -1,0 +1,168 @@
+==========================
+Phoebe-DDQ design review
+==========================
+
+The plan was reviewed against the specification before design work, by working
+concrete cases through it and recomputing its budgets. The last six rows were
+found later by reading the plan and were handled the same way. Each row gives
+the failing case, its severity, the change made or the reason for none, and the
+test or run that covers it. Bench runs are named as in the testbench. Own
+scripts are the latency, clock report, idle power, scan shift and four-state
+scripts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 8 36 20
+
+   * - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - An interlink frame, held until its end for its size field, heads list
+       B. A ring A frame queued behind it waits for the whole interlink frame,
+       about 65 cycles for a minimum frame and 1,770 for 1,514 bytes, against
+       the 14 allowed.
+     - high
+     - Ring copies are queued only when ready. Interlink and PRP-trailer
+       frames are queued at their end, and only the interlink list holds
+       pending copies.
+     - bench run latency, with an interlink frame started one cycle before
+       the ring frame, and the latency script
+   * - A returning own frame is discarded at its check while words 5 to 7 of
+       its first cell are still to come. The cell is freed and reused under
+       the writer, and the next cell is allocated with no owner. The late
+       interlink copy of a long ring frame leaves its cells counted for ever.
+     - high
+     - A cell's count is set from the frame's live copies when the writer
+       leaves it, and the writer holds the cell it is filling. A frame with no
+       live copy is no longer stored. A copy removed after queueing gives its
+       cells back by a release walk.
+     - bench run duplicates, with returning frames and late duplicates at
+       line rate and free cells back to 256
+   * - Copy A of number n ends bad after n was marked at its sequence word.
+       The good copy B is then not delivered, and the interlink loses n.
+     - high
+     - A number is marked only at the end of a good frame. The interlink copy
+       is held until then and delivered from the first good copy.
+     - bench run badcopy, both orders and overlapped
+   * - ``rst_tx_n`` clears the interlink FIFO in mid-frame. The frame never
+       ends, stays pending at the head of lists A and B, and both rings stop
+       until ``rst_core_n``.
+     - high
+     - A FIFO cleared under an open frame passes an abort word, and the writer
+       closes the frame bad. Its held copies are removed and its cut-through
+       copies end with ``tuser``.
+     - bench run reset_single, each receive clock's reset in mid-frame
+   * - ``txi_tready`` is held low for a pause of up to 33.5 ms. Each ring
+       frame's interlink copy holds a descriptor, all 64 are gone in 43 us at
+       line rate, and ring-to-ring traffic is refused.
+     - high
+     - Each port has its own descriptor and cell limits. A copy over its
+       port's limit is dropped when queued and counted.
+     - bench run backpressure
+   * - Without a byte qualifier a 61-byte frame leaves as 62 bytes, and a PRP
+       trailer that starts on an odd byte is never found.
+     - high
+     - ``tkeep`` is carried on all six streams, through the FIFOs and in the
+       link table byte count. The trailer is found by byte offset.
+     - bench run prp_odd, odd lengths on every port and trailers at both
+       alignments
+   * - The TT 100 C view of another sky130 SRAM gives read data 5.9 to 7.8 ns
+       after the falling edge, which would miss capture at the next rising
+       edge.
+     - medium
+     - None. That view belongs to a different macro and states a nominal
+       25 C, so it is not taken as data for these macros. The half cycle
+       leaves about 4 ns beyond the derated typical delay, and SRAM timing is
+       reported as an estimate.
+     - sign-off run, timing of the read-data rows with the margin recorded
+   * - Enable flops clocked at the trunk (about 2.0 ns) launch 1.3 ns ahead of
+       bank0's clock pin (about 3.3 ns), beyond the 0.6 ns skew limit.
+     - high
+     - Enable flops sit on the ungated branch at leaf latency, beside their
+       gates. The enable path absorbs the 1 ns.
+     - clock report script, and gate enable setup in the sign-off run
+   * - Balanced at the gates, the buffer gate at x 1,800 needs about 1.75 ns
+       to reach bank0's read row 1.7 mm away, giving 3.75 ns against 3.5 ns.
+       Regions below their gates differ by up to 1 ns.
+     - high
+     - Balance is set at the sinks, all near 3.2 ns. Far regions have their
+       gates tapped early with a spine below, near regions are padded, and the
+       other clocks are balanced across their local gates.
+     - clock report script at every corner
+   * - About 1,100 counter and setting flops clocked every cycle draw about
+       4 mW, so idle power comes to 20 to 25% of full load.
+     - medium
+     - Counters and settings sit behind local gates opened by a write or an
+       increment.
+     - idle power script
+   * - The ingress gate closes and stops its own write-pointer synchronizers,
+       so an arriving frame never opens it. The sweep counter stops the same
+       way.
+     - medium
+     - Read-side synchronizers, empty flags, the sweep counter and the clock
+       control run on the ungated branch. Every regional enable comes from
+       ungated flops.
+     - bench run workload, with an idle phase long enough for every gate to
+       close before traffic on each port
+   * - ``addr0`` and ``wmask0`` of the SRAMs carry a 40 ps transition limit,
+       which only a strong inverter within about 40 um of the pin meets at ss.
+     - medium
+     - Each wrapper drives these pins from a strong inverter that a script
+       places beside the pin. A pin that still misses is listed with its
+       measured slew.
+     - sign-off run, electrical checks at ss
+   * - At a depth of 48 a plain Gray pointer wraps from 111000 to 000000,
+       three bits at once, and a synchronizer can read a false count.
+     - medium
+     - A depth that is not a power of two uses a Gray sequence centred in the
+       next power-of-two code.
+     - bench run workload at the chosen depth. A centred-code depth is not
+       yet covered.
+   * - With minimum frames at line rate, a copy returning after 9 us on a
+       24-node ring is outside the 14-number window, counted as not seen and
+       sent round again.
+     - medium
+     - A number older than the window counts as seen on both rings. Storing
+       39 address bits would widen the window to 18.
+     - bench run duplicates, with a late copy outside the window
+   * - Two sources share one hash index. With eviction, the returning frames
+       of one source are taken as new and circulate.
+     - medium
+     - A valid entry is never evicted. The new source's frames are dropped and
+       counted in ``COLLISION``, so that source loses its frames while the old
+       entry lives. A search of alternative indices is not built, and the case
+       stays open.
+     - bench run ageing, drop, count and release after the old source stops
+   * - A copy delayed by more than 14 numbers behind its twin is discarded as
+       old. When the early copy was bad, the only good copy is lost. At line
+       rate 14 numbers span 9.4 us, and one 1,518-byte frame ahead of it at
+       another node delays it by 12.3 us.
+     - medium
+     - None. The 14-number window is kept and the case is a known limitation.
+     - bench run duplicates
+   * - A ring break in mid-frame stops the receive clock without a reset. The
+       frame's pending interlink copy then blocks the interlink list.
+     - high
+     - An open frame whose FIFO stays empty for 64 core cycles is closed bad
+       and its remainder discarded.
+     - bench run interlink, with ``clk_rxa`` stopped in mid-frame
+   * - A restarted source's discarded frames keep its old entry alive,
+       because a hit clears the age. Its new numbers stay discarded as old.
+     - medium
+     - The age is cleared only when a new number is marked, so the old entry
+       ages out after one ageing period.
+     - bench run ageing
+   * - The release walk of a copy that ends before its frame does follows the
+       chain past the cells counted for it and frees cells counted only for
+       the other copy.
+     - high
+     - The walk is bounded by the cells counted while the copy was live.
+     - bench runs reset_single and exhaustion, free cells back to 256
+   * - A reset of one domain changes FIFO signals asynchronously under running
+       logic in the other domain, and a truncated frame leaves as good.
+     - high
+     - Each FIFO or handshake side is reset asynchronously only by its own
+       domain's reset and cleared synchronously by the other's, synchronized.
+     - bench runs reset_single and reset_all at the minimum lengths, and the
+       sign-off clock-domain crossing check

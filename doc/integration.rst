@@ -1,0 +1,100 @@
+==============================
+Phoebe-DDQ integration notes
+==============================
+
+``phoebe_ddq`` is delivered as one hard block in sky130hd. It contains eight
+sky130 SRAM macros from ``sky130_sram_macros`` and is placed between the MAC
+receive blocks on its west side and the MAC transmit blocks on its east side.
+Its ports, their timing budgets and the register map are given in the
+interface reference (*Phoebe-DDQ interface*), and its outline in the floorplan
+section of the specification.
+
+
+Hand-off views
+==============
+
+The Makefile builds every view from a clean checkout.
+
+===========  ===================================================================
+View         Content
+===========  ===================================================================
+GDS          layout of the block
+LEF          abstract with the outline, pins, met1 to met4 obstructions and the
+             met5 supply pins
+Liberty      timing model of the block at the slow (ss, 1.60 V, 100 C) and fast
+             (ff, 1.95 V, -40 C) corners
+netlist      gate-level Verilog with the scan chains stitched
+SPEF         extracted parasitics, one file per corner
+SDC          one file per mode, ``func`` and ``shift``
+===========  ===================================================================
+
+Every timing figure of the block that involves an SRAM rests on the macros'
+typical-only Liberty view (TT, 1.8 V, 25 C), derated, and is an estimate. This
+holds for the Liberty model of the block as well, wherever a path starts or
+ends at a macro pin.
+
+
+Pins and supplies
+=================
+
+Receive ports, ``clk_core``, ``clk_rxa``, ``clk_rxb`` and their resets are on
+the west edge, with ``clk_core`` at mid-west. Transmit ports, ``clk_tx`` and
+``rst_tx_n`` are on the east edge. The register port with ``clk_cfg`` and
+``rst_cfg_n`` is on the north edge, in the gap of the north macro row. The scan
+pins are on the south edge, west of the bank row. Signal pins are on met2 and
+met3.
+
+The block routes its signals on li1 to met4. Its supply pins are horizontal
+met5 straps across the whole block, which stand for the chip's own straps and
+must be joined to them. No chip signal may cross the block on met1 to met4.
+Static IR drop inside the block is analysed with 5 mW for each active SRAM and
+is held within the specification's 3% per rail, so the chip's share of the
+drop must be budgeted on top of it.
+
+
+Clocks and resets
+=================
+
+=============  ===========  ====================================================
+Clock          Frequency    Expected at the pin
+=============  ===========  ====================================================
+``clk_core``   78.125 MHz   from the chip PLL, the line rate divided by 16
+``clk_rxa``    62.5 MHz     recovered by the ring A MAC, may stop on a ring break
+``clk_rxb``    62.5 MHz     recovered by the ring B MAC, may stop on a ring break
+``clk_tx``     62.5 MHz     local transmit reference, shared with the interlink
+                            receive MAC
+``clk_cfg``    25 MHz       from the management processor
+=============  ===========  ====================================================
+
+The five clocks are asynchronous to each other, and the block synchronizes
+every crossing itself. Inside the block ``clk_core`` is built to an insertion
+delay of at most 3.5 ns at the slow corner, near 3.2 ns at every sink, which
+the chip's tree must account for at the port. In scan shift every clock pin
+carries the 25 MHz shift clock.
+
+Each reset is active low and may be asserted and released at any time. The
+block synchronizes the release in each domain. A reset must be held for its
+minimum length with the clocks of the domains involved running, as the
+interface reference gives it. A reset of one domain alone leaves the others
+working. A stopped receive clock in mid-frame is handled without a reset, by
+the receive timeout.
+
+
+Register port
+=============
+
+The register port is a four-phase request and acknowledge handshake on
+``clk_cfg``, with address and data held by the processor for the whole access.
+The budget is 20 ns each way, for a processor across the die. Read data is
+valid while ``cfg_ack`` is high. Counters and settings are reset only by
+``rst_core_n``.
+
+
+Test
+====
+
+Every flop is on one of eight scan chains, four on ``clk_core`` and one each on
+``clk_rxa``, ``clk_rxb``, ``clk_tx`` and ``clk_cfg``. ``scan_en`` and
+``test_mode`` are 1 during shift. ``test_mode`` forces every clock gate on and
+passes the resets straight through the synchronizers. Both must be 0 in
+functional mode. The SRAMs are not on the chains.
