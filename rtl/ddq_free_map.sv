@@ -1,0 +1,133 @@
+module ddq_free_map #(
+  parameter int ENTRIES = 256,
+  parameter int GROUP = 16,
+  parameter int DEPTH = 4
+) (
+  input  logic                         clk,
+  input  logic                         rst_n,
+
+  input  logic                         release_valid [2],
+  input  logic [$clog2(ENTRIES)-1:0]   release_index [2],
+
+  input  logic [1:0]                   pop_count,
+  output logic                         head_valid [2],
+  output logic [$clog2(ENTRIES)-1:0]   head_index [2],
+
+  output logic [$clog2(ENTRIES):0]     free_count,
+  output logic                         map_empty
+);
+
+  localparam int INDEX_BITS = $clog2(ENTRIES);
+  localparam int GROUPS = ENTRIES / GROUP;
+  localparam int GROUP_BITS = $clog2(GROUPS);
+  localparam int LOCAL_BITS = $clog2(GROUP);
+  localparam int COUNT_BITS = $clog2(DEPTH + 1);
+  localparam int QUEUE_BITS = $clog2(DEPTH);
+
+  logic [ENTRIES-1:0]          map;
+  logic [INDEX_BITS:0]         map_count;
+  logic [GROUP_BITS-1:0]       first_group;
+  logic                        first_group_valid;
+  logic [INDEX_BITS-1:0]       queue [DEPTH];
+  logic [COUNT_BITS-1:0]       queue_count;
+
+  // group search, one cycle ahead of the pick
+  logic [GROUPS-1:0]           group_any;
+  logic [GROUP_BITS-1:0]       group_pick;
+
+  always_comb begin
+    for (int g = 0; g < GROUPS; g++) begin
+      group_any[g] = |map[g*GROUP +: GROUP];
+    end
+    group_pick = '0;
+    for (int g = GROUPS - 1; g >= 0; g--) begin
+      if (group_any[g]) begin
+        group_pick = g[GROUP_BITS-1:0];
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      first_group <= '0;
+      first_group_valid <= 1'b0;
+    end else begin
+      first_group <= group_pick;
+      first_group_valid <= |group_any;
+    end
+  end
+
+  // pick inside the group
+  // The group may have emptied since it was chosen, and then nothing is pushed this cycle.
+  logic [GROUP-1:0]            group_bits;
+  logic [LOCAL_BITS-1:0]       local_pick;
+  logic                        found;
+  logic [INDEX_BITS-1:0]       found_index;
+  logic [COUNT_BITS-1:0]       kept;
+  logic                        push;
+
+  always_comb begin
+    group_bits = map[first_group*GROUP +: GROUP];
+    local_pick = '0;
+    for (int i = GROUP - 1; i >= 0; i--) begin
+      if (group_bits[i]) begin
+        local_pick = i[LOCAL_BITS-1:0];
+      end
+    end
+    found = first_group_valid && (|group_bits);
+    found_index = {first_group, local_pick};
+    kept = queue_count - COUNT_BITS'(pop_count);
+    push = found && (kept < COUNT_BITS'(DEPTH));
+  end
+
+  // map and counts
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      map <= '1;
+      map_count <= (INDEX_BITS+1)'(ENTRIES);
+      free_count <= (INDEX_BITS+1)'(ENTRIES);
+    end else begin
+      if (push) begin
+        map[found_index] <= 1'b0;
+      end
+      for (int r = 0; r < 2; r++) begin
+        if (release_valid[r]) begin
+          map[release_index[r]] <= 1'b1;
+        end
+      end
+      map_count <= map_count + (INDEX_BITS+1)'(release_valid[0]) + (INDEX_BITS+1)'(release_valid[1])
+                   - (INDEX_BITS+1)'(push);
+      free_count <= free_count + (INDEX_BITS+1)'(release_valid[0]) + (INDEX_BITS+1)'(release_valid[1])
+                    - (INDEX_BITS+1)'(pop_count);
+    end
+  end
+
+  // prefetch queue
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      queue_count <= '0;
+      for (int i = 0; i < DEPTH; i++) begin
+        queue[i] <= '0;
+      end
+    end else begin
+      for (int i = 0; i < DEPTH; i++) begin
+        if (i + 2 < DEPTH && pop_count == 2'd2) begin
+          queue[i] <= queue[i+2];
+        end else if (i + 1 < DEPTH && pop_count == 2'd1) begin
+          queue[i] <= queue[i+1];
+        end
+      end
+      if (push) begin
+        queue[kept[QUEUE_BITS-1:0]] <= found_index;
+      end
+      queue_count <= kept + COUNT_BITS'(push);
+    end
+  end
+
+  assign head_valid[0] = queue_count >= COUNT_BITS'(1);
+  assign head_valid[1] = queue_count >= COUNT_BITS'(2);
+  assign head_index[0] = queue[0];
+  assign head_index[1] = queue[1];
+  assign map_empty = (map_count == '0);
+
+endmodule
