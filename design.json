@@ -9,6 +9,7 @@
     "rtl/ddq_async_fifo.sv",
     "rtl/ddq_ingress.sv",
     "rtl/ddq_parser.sv",
+    "rtl/ddq_seq_update.sv",
     "rtl/ddq_seq_engine.sv",
     "rtl/ddq_write_lane.sv",
     "rtl/ddq_cell_writer.sv",
@@ -83,6 +84,10 @@
   "bench": {
     "top": "phoebe_ddq_tb",
     "files": [
+      "tb/ddq_tb_pkg.sv",
+      "tb/ddq_rx_driver.sv",
+      "tb/ddq_tx_monitor.sv",
+      "tb/ddq_cfg_master.sv",
       "tb/phoebe_ddq_tb.sv"
     ],
     "inc": [],
@@ -90,7 +95,18 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload +ppm",
+      "+test=duplicates",
+      "+test=duplicates +ppm +seed=9",
+      "+test=bad_copies +seed=2",
+      "+test=prp +seed=3",
+      "+test=interlink +ppm +seed=4",
+      "+test=backpressure +seed=5",
+      "+test=registers +seed=6",
+      "+test=latency",
+      "+test=resets +seed=7",
+      "+test=reset_all +seed=8",
+      "+test=resets +ppm +seed=10"
     ]
   },
   "spec": "doc/plan.rst",
