@@ -1,0 +1,1207 @@
+`timescale 1ns/1ps
+
+module phoebe_ddq_tb;
+
+  import ddq_tb_pkg::*;
+
+  // clocks and resets
+  logic clk_core = 1'b0;
+  logic clk_rxa = 1'b0;
+  logic clk_rxb = 1'b0;
+  logic clk_tx = 1'b0;
+  logic clk_cfg = 1'b0;
+  logic rst_core_n = 1'b0;
+  logic rst_rxa_n = 1'b0;
+  logic rst_rxb_n = 1'b0;
+  logic rst_tx_n = 1'b0;
+  logic rst_cfg_n = 1'b0;
+  logic armed = 1'b0;
+
+  real core_period = 12.8;
+  real rxa_period = 16.0;
+  real rxb_period = 16.0;
+  real tx_period = 16.0;
+  real cfg_period = 40.0;
+
+  // minimum reset lengths, four periods of the slowest clock that must see each reset
+  localparam real CORE_RESET_NS = 160.0;
+  localparam real CFG_RESET_NS = 160.0;
+  localparam real PORT_RESET_NS = 64.0;
+
+  logic [15:0] rxa_tdata;
+  logic [1:0]  rxa_tkeep;
+  logic        rxa_tvalid;
+  logic        rxa_tlast;
+  logic        rxa_tuser;
+  logic [15:0] rxb_tdata;
+  logic [1:0]  rxb_tkeep;
+  logic        rxb_tvalid;
+  logic        rxb_tlast;
+  logic        rxb_tuser;
+  logic [15:0] rxi_tdata;
+  logic [1:0]  rxi_tkeep;
+  logic        rxi_tvalid;
+  logic        rxi_tlast;
+  logic        rxi_tuser;
+  logic [15:0] txa_tdata;
+  logic [1:0]  txa_tkeep;
+  logic        txa_tvalid;
+  logic        txa_tlast;
+  logic        txa_tuser;
+  logic        txa_tready;
+  logic [15:0] txb_tdata;
+  logic [1:0]  txb_tkeep;
+  logic        txb_tvalid;
+  logic        txb_tlast;
+  logic        txb_tuser;
+  logic        txb_tready;
+  logic [15:0] txi_tdata;
+  logic [1:0]  txi_tkeep;
+  logic        txi_tvalid;
+  logic        txi_tlast;
+  logic        txi_tuser;
+  logic        txi_tready;
+  logic        cfg_req;
+  logic        cfg_we;
+  logic [7:0]  cfg_addr;
+  logic [31:0] cfg_wdata;
+  logic        cfg_ack;
+  logic [31:0] cfg_rdata;
+  logic [7:0]  scan_out;
+
+  phoebe_ddq dut (
+    .clk_core(clk_core),
+    .clk_rxa(clk_rxa),
+    .clk_rxb(clk_rxb),
+    .clk_tx(clk_tx),
+    .clk_cfg(clk_cfg),
+    .rst_core_n(rst_core_n),
+    .rst_rxa_n(rst_rxa_n),
+    .rst_rxb_n(rst_rxb_n),
+    .rst_tx_n(rst_tx_n),
+    .rst_cfg_n(rst_cfg_n),
+    .rxa_tdata(rxa_tdata),
+    .rxa_tkeep(rxa_tkeep),
+    .rxa_tvalid(rxa_tvalid),
+    .rxa_tlast(rxa_tlast),
+    .rxa_tuser(rxa_tuser),
+    .rxb_tdata(rxb_tdata),
+    .rxb_tkeep(rxb_tkeep),
+    .rxb_tvalid(rxb_tvalid),
+    .rxb_tlast(rxb_tlast),
+    .rxb_tuser(rxb_tuser),
+    .rxi_tdata(rxi_tdata),
+    .rxi_tkeep(rxi_tkeep),
+    .rxi_tvalid(rxi_tvalid),
+    .rxi_tlast(rxi_tlast),
+    .rxi_tuser(rxi_tuser),
+    .txa_tdata(txa_tdata),
+    .txa_tkeep(txa_tkeep),
+    .txa_tvalid(txa_tvalid),
+    .txa_tlast(txa_tlast),
+    .txa_tuser(txa_tuser),
+    .txa_tready(txa_tready),
+    .txb_tdata(txb_tdata),
+    .txb_tkeep(txb_tkeep),
+    .txb_tvalid(txb_tvalid),
+    .txb_tlast(txb_tlast),
+    .txb_tuser(txb_tuser),
+    .txb_tready(txb_tready),
+    .txi_tdata(txi_tdata),
+    .txi_tkeep(txi_tkeep),
+    .txi_tvalid(txi_tvalid),
+    .txi_tlast(txi_tlast),
+    .txi_tuser(txi_tuser),
+    .txi_tready(txi_tready),
+    .cfg_req(cfg_req),
+    .cfg_we(cfg_we),
+    .cfg_addr(cfg_addr),
+    .cfg_wdata(cfg_wdata),
+    .cfg_ack(cfg_ack),
+    .cfg_rdata(cfg_rdata),
+    .scan_en(1'b0),
+    .test_mode(1'b0),
+    .scan_in(8'h00),
+    .scan_out(scan_out)
+  );
+
+  ddq_rx_driver #(.LANE(LANE_A)) u_rxa (
+    .clk(clk_rxa),
+    .tdata(rxa_tdata),
+    .tkeep(rxa_tkeep),
+    .tvalid(rxa_tvalid),
+    .tlast(rxa_tlast),
+    .tuser(rxa_tuser)
+  );
+
+  ddq_rx_driver #(.LANE(LANE_B)) u_rxb (
+    .clk(clk_rxb),
+    .tdata(rxb_tdata),
+    .tkeep(rxb_tkeep),
+    .tvalid(rxb_tvalid),
+    .tlast(rxb_tlast),
+    .tuser(rxb_tuser)
+  );
+
+  ddq_rx_driver #(.LANE(LANE_I)) u_rxi (
+    .clk(clk_tx),
+    .tdata(rxi_tdata),
+    .tkeep(rxi_tkeep),
+    .tvalid(rxi_tvalid),
+    .tlast(rxi_tlast),
+    .tuser(rxi_tuser)
+  );
+
+  ddq_tx_monitor #(.PORT(LANE_A)) u_txa (
+    .clk(clk_tx),
+    .rst_n(rst_tx_n),
+    .armed(armed),
+    .tdata(txa_tdata),
+    .tkeep(txa_tkeep),
+    .tvalid(txa_tvalid),
+    .tlast(txa_tlast),
+    .tuser(txa_tuser),
+    .tready(txa_tready)
+  );
+
+  ddq_tx_monitor #(.PORT(LANE_B)) u_txb (
+    .clk(clk_tx),
+    .rst_n(rst_tx_n),
+    .armed(armed),
+    .tdata(txb_tdata),
+    .tkeep(txb_tkeep),
+    .tvalid(txb_tvalid),
+    .tlast(txb_tlast),
+    .tuser(txb_tuser),
+    .tready(txb_tready)
+  );
+
+  ddq_tx_monitor #(.PORT(LANE_I)) u_txi (
+    .clk(clk_tx),
+    .rst_n(rst_tx_n),
+    .armed(armed),
+    .tdata(txi_tdata),
+    .tkeep(txi_tkeep),
+    .tvalid(txi_tvalid),
+    .tlast(txi_tlast),
+    .tuser(txi_tuser),
+    .tready(txi_tready)
+  );
+
+  ddq_cfg_master u_cfg (
+    .clk(clk_cfg),
+    .rst_n(rst_cfg_n),
+    .armed(armed),
+    .req(cfg_req),
+    .we(cfg_we),
+    .addr(cfg_addr),
+    .wdata(cfg_wdata),
+    .ack(cfg_ack),
+    .rdata(cfg_rdata)
+  );
+
+  // run settings
+  string test_name = "workload";
+  int seed = 1;
+  int frames = 64;
+  real ppm_rxa = 0.0;
+  real ppm_rxb = 0.0;
+  real ppm_tx = 0.0;
+  real phase_rxa = 1.1;
+  real phase_rxb = 3.7;
+  real phase_tx = 6.3;
+  real phase_cfg = 9.9;
+
+  initial begin
+    real period;
+    if ($value$plusargs("period_ns=%f", period))
+      core_period = period;
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("frames=%d", frames));
+    void'($urandom(seed));
+    if ($test$plusargs("ppm")) begin
+      ppm_rxa = 62.5;
+      ppm_rxb = -62.5;
+      ppm_tx = 0.0;
+    end
+    phase_rxa = 0.5 + $urandom_range(150) / 10.0;
+    phase_rxb = 0.5 + $urandom_range(150) / 10.0;
+    phase_tx = 0.5 + $urandom_range(150) / 10.0;
+    phase_cfg = 0.5 + $urandom_range(390) / 10.0;
+    rxa_period = 16.0 * (1.0 + ppm_rxa * 1.0e-6);
+    rxb_period = 16.0 * (1.0 + ppm_rxb * 1.0e-6);
+    tx_period = 16.0 * (1.0 + ppm_tx * 1.0e-6);
+    u_rxa.period_estimate = rxa_period;
+    u_rxb.period_estimate = rxb_period;
+    u_rxi.period_estimate = tx_period;
+  end
+
+  // clocks start after the settings above are read
+  initial begin
+    #0.001;
+    forever begin
+      clk_core = 1'b1;
+      #(core_period / 2.0);
+      clk_core = 1'b0;
+      #(core_period / 2.0);
+    end
+  end
+
+  initial begin
+    #(phase_rxa);
+    forever begin
+      clk_rxa = 1'b1;
+      #8.0;
+      clk_rxa = 1'b0;
+      #(rxa_period - 8.0);
+    end
+  end
+
+  initial begin
+    #(phase_rxb);
+    forever begin
+      clk_rxb = 1'b1;
+      #8.0;
+      clk_rxb = 1'b0;
+      #(rxb_period - 8.0);
+    end
+  end
+
+  initial begin
+    #(phase_tx);
+    forever begin
+      clk_tx = 1'b1;
+      #8.0;
+      clk_tx = 1'b0;
+      #(tx_period - 8.0);
+    end
+  end
+
+  initial begin
+    #(phase_cfg);
+    forever begin
+      clk_cfg = 1'b1;
+      #20.0;
+      clk_cfg = 1'b0;
+      #20.0;
+    end
+  end
+
+  // sources with distinct table entries
+  bit [47:0] ring_source[8];
+  bit [47:0] link_source[4];
+  int ring_next_seq[8];
+
+  function automatic void pick_sources();
+    bit used[512];
+    int found;
+    bit [47:0] candidate;
+    for (int i = 0; i < 512; i++)
+      used[i] = 0;
+    found = 0;
+    candidate = 48'h0050C2_100000;
+    while (found < 12) begin
+      candidate = candidate + 48'h000000_010203;
+      if (!used[table_index(candidate)]) begin
+        used[table_index(candidate)] = 1;
+        if (found < 8)
+          ring_source[found] = candidate;
+        else
+          link_source[found - 8] = candidate;
+        found++;
+      end
+    end
+    for (int i = 0; i < 8; i++)
+      ring_next_seq[i] = $urandom_range(65535);
+  endfunction
+
+  // a source whose table entry is held by ring_source[0]
+  function automatic bit [47:0] colliding_source();
+    bit [47:0] candidate;
+    candidate = ring_source[0] ^ 48'h000000_000200;
+    candidate[8:0] = candidate[8:0] ^ table_index(candidate) ^ table_index(ring_source[0]);
+    return candidate;
+  endfunction
+
+  function automatic tb_copy queue_frame(int lane, int kind, bit [47:0] sa, bit [15:0] seq, int length, bit bad,
+                                         int gap = 12);
+    tb_copy c;
+    c = sb.make(lane, kind, sa, seq, length, bad);
+    c.gap_words = gap;
+    rx_queue[lane].put(c);
+    return c;
+  endfunction
+
+  function automatic bit [15:0] next_seq(int source);
+    bit [15:0] number;
+    number = 16'(ring_next_seq[source]);
+    ring_next_seq[source] = (ring_next_seq[source] + 1) & 16'hffff;
+    return number;
+  endfunction
+
+  function automatic bit senders_idle();
+    return rx_queue[0].size() == 0 && rx_queue[1].size() == 0 && rx_queue[2].size() == 0 &&
+           u_rxa.busy == 0 && u_rxb.busy == 0 && u_rxi.busy == 0;
+  endfunction
+
+  // wait for quiet ports
+  task automatic drain(real quiet_ns = 3000.0, real limit_ns = 400000.0);
+    realtime start;
+    realtime last_activity;
+    start = $realtime;
+    while (!senders_idle() && $realtime - start < limit_ns)
+      @(posedge clk_tx);
+    last_activity = $realtime;
+    while ($realtime - last_activity < quiet_ns && $realtime - start < limit_ns) begin
+      @(posedge clk_tx);
+      // a port held by tready keeps tvalid high and does not count as activity
+      if (txa_tvalid && tx_mode[LANE_A] != TX_HOLD || txb_tvalid && tx_mode[LANE_B] != TX_HOLD ||
+          txi_tvalid && tx_mode[LANE_I] != TX_HOLD)
+        last_activity = $realtime;
+    end
+    if ($realtime - start >= limit_ns)
+      fail("transmit ports still busy at the end of the drain time");
+  endtask
+
+  task automatic wait_ns(real length);
+    #(length);
+  endtask
+
+  // resets
+  task automatic pulse_reset(bit core, bit rxa, bit rxb, bit tx, bit cfg);
+    real length;
+    length = (core || cfg) ? CORE_RESET_NS : PORT_RESET_NS;
+    if (core)
+      rst_core_n = 1'b0;
+    if (rxa)
+      rst_rxa_n = 1'b0;
+    if (rxb)
+      rst_rxb_n = 1'b0;
+    if (tx)
+      rst_tx_n = 1'b0;
+    if (cfg)
+      rst_cfg_n = 1'b0;
+    if (core) begin
+      sb.reset_core();
+      sb.loosen_in_flight();
+    end
+    if (core || tx || rxa || rxb)
+      sb.loose_all = 1;
+    $display("reset asserted at %0.1f ns for %0.1f ns", $realtime, length);
+    #(length);
+    rst_core_n = 1'b1;
+    rst_rxa_n = 1'b1;
+    rst_rxb_n = 1'b1;
+    rst_tx_n = 1'b1;
+    rst_cfg_n = 1'b1;
+  endtask
+
+  task automatic wait_clear_done();
+    bit [31:0] status;
+    int polls;
+    polls = 0;
+    do begin
+      u_cfg.read(REG_STATUS, status);
+      polls++;
+    end while (!status[0] && polls < 400);
+    if (!status[0])
+      fail("table clear did not finish after rst_core_n");
+  endtask
+
+  // register checks at the end of a run
+  task automatic check_counters(bit check_free = 1);
+    bit [31:0] value;
+    sb.settle();
+    for (int lane = 0; lane < 3; lane++) begin
+      u_cfg.read(REG_RX_FRAMES + 8'(lane), value);
+      if (value < sb.rx_frames_low[lane] || value > sb.rx_frames_high[lane])
+        fail($sformatf("RX_FRAMES_%s is %0d, expected %0d to %0d", lane_name(lane), value,
+                       sb.rx_frames_low[lane], sb.rx_frames_high[lane]));
+      u_cfg.expect_read(REG_RX_BAD + 8'(lane), sb.count[REG_RX_BAD + 8'(lane)], {"RX_BAD_", lane_name(lane)});
+      u_cfg.expect_read(REG_RX_DROP + 8'(lane), sb.count[REG_RX_DROP + 8'(lane)], {"RX_DROP_", lane_name(lane)});
+      u_cfg.expect_read(REG_TX_FRAMES + 8'(lane), sb.received[lane], {"TX_FRAMES_", lane_name(lane)});
+      if (sb.drops_allowed[lane])
+        u_cfg.expect_read(REG_DROP_LIMIT + 8'(lane), sb.missing[lane], {"DROP_LIMIT_", lane_name(lane)});
+      else
+        u_cfg.expect_read(REG_DROP_LIMIT + 8'(lane), 0, {"DROP_LIMIT_", lane_name(lane)});
+    end
+    u_cfg.expect_read(REG_DISCARD + 0, sb.count[REG_DISCARD + 0], "DISCARD_A");
+    u_cfg.expect_read(REG_DISCARD + 1, sb.count[REG_DISCARD + 1], "DISCARD_B");
+    u_cfg.read(REG_DISCARD_I, value);
+    if (value < sb.discard_i_low || value > sb.discard_i_high)
+      fail($sformatf("DISCARD_I is %0d, expected %0d to %0d", value, sb.discard_i_low, sb.discard_i_high));
+    u_cfg.expect_read(REG_COLLISION, sb.count[REG_COLLISION], "COLLISION");
+    u_cfg.expect_read(REG_NO_BUFFER, 0, "NO_BUFFER");
+    u_cfg.expect_read(REG_RX_TIMEOUT, 0, "RX_TIMEOUT");
+    u_cfg.expect_read(REG_TX_ABORT, 0, "TX_ABORT");
+    if (check_free)
+      check_free_lists();
+  endtask
+
+  // every cell and descriptor returns once the traffic has left
+  task automatic check_free_lists();
+    bit [31:0] status;
+    u_cfg.read(REG_STATUS, status);
+    if (status[0] !== 1'b1)
+      fail("STATUS table clear done is 0");
+    if (status[16:8] !== 9'd256)
+      fail($sformatf("STATUS shows %0d free cells after the traffic, expected 256", status[16:8]));
+    if (status[30:24] !== 7'd64)
+      fail($sformatf("STATUS shows %0d free descriptors after the traffic, expected 64", status[30:24]));
+  endtask
+
+  task automatic finish_run();
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL %0d errors in %s", errors, test_name);
+    $finish;
+  endtask
+
+
+  // counters back to zero
+  task automatic zero_counters();
+    for (int address = 8'h10; address <= 8'h25; address++)
+      u_cfg.write(8'(address), 32'h0);
+    sb.zero_counts();
+    sb.loose_all = 0;
+    sb.il_seq_unknown = 0;
+    sb.il_seq = $urandom_range(65535);
+    u_cfg.write(REG_IL_SEQ, 32'(sb.il_seq));
+  endtask
+
+  // paired ring traffic
+  task automatic traffic(int pairs, int max_length = 200, bit link = 1, int skew = 3, bit dense = 0);
+    for (int k = 0; k < pairs; k++) begin
+      int source;
+      bit [15:0] number;
+      int length;
+      int link_length;
+      int spare;
+      source = $urandom_range(7);
+      number = next_seq(source);
+      length = $urandom_range(max_length, 60);
+      link_length = link ? $urandom_range(max_length, 60) : 0;
+      // each ring port sends the other ring's copy and the interlink frame with its tag, so the ports
+      // get idle words to keep every transmit port within line rate
+      spare = link && !dense ? (link_length + 6) / 2 + 14 : 0;
+      void'(queue_frame(LANE_A, KIND_HSR, ring_source[source], number, length, 0, 12 + spare + $urandom_range(skew)));
+      void'(queue_frame(LANE_B, KIND_HSR, ring_source[source], number, length, 0, 12 + spare + $urandom_range(skew)));
+      if (link)
+        void'(queue_frame(LANE_I, KIND_PLAIN, link_source[$urandom_range(3)], 0, link_length, 0,
+                          12 + (dense ? 0 : length / 2 + 14) + $urandom_range(skew)));
+    end
+  endtask
+
+  task automatic wait_until(realtime time_ns);
+    if (time_ns > $realtime)
+      #(time_ns - $realtime);
+  endtask
+
+  // copies of one number from both rings, near and far apart, returning and old
+  task automatic test_duplicates();
+    tb_copy a;
+    tb_copy b;
+    bit [15:0] number;
+    realtime start;
+
+    // both copies with the sequence word in consecutive cycles, and in one cycle
+    for (int k = 0; k < 6; k++) begin
+      number = next_seq(k);
+      start = $realtime + 300.0;
+      a = queue_frame(LANE_A, KIND_HSR, ring_source[k], number, 60 + 2 * k, 0);
+      b = queue_frame(LANE_B, KIND_HSR, ring_source[k], number, 60 + 2 * k, 0);
+      a.start_at = start;
+      b.start_at = start + (k % 3) * 16.0;
+      drain(1500.0);
+    end
+
+    // late copy on the other ring after the first has ended
+    number = next_seq(1);
+    void'(queue_frame(LANE_A, KIND_HSR, ring_source[1], number, 100, 0));
+    drain(1500.0);
+    void'(queue_frame(LANE_B, KIND_HSR, ring_source[1], number, 100, 0));
+    drain(1500.0);
+
+    // copies that come back on the ring they were first seen on
+    number = next_seq(2);
+    void'(queue_frame(LANE_B, KIND_HSR, ring_source[2], number, 80, 0));
+    void'(queue_frame(LANE_A, KIND_HSR, ring_source[2], number, 80, 0));
+    drain(1500.0);
+    void'(queue_frame(LANE_B, KIND_HSR, ring_source[2], number, 80, 0));
+    void'(queue_frame(LANE_A, KIND_HSR, ring_source[2], number, 80, 0));
+    drain(1500.0);
+
+    // an interlink frame that returns on both rings with its inserted tag
+    begin
+      tb_copy link_frame;
+      tb_copy back;
+      link_frame = queue_frame(LANE_I, KIND_PLAIN, link_source[0], 0, 70, 0);
+      drain(1500.0);
+      back = queue_frame(LANE_A, KIND_HSR, link_source[0], link_frame.seq, 76, 0);
+      back = queue_frame(LANE_B, KIND_HSR, link_source[0], link_frame.seq, 76, 0);
+      drain(1500.0);
+    end
+
+    // copies older than the window
+    number = next_seq(3);
+    void'(queue_frame(LANE_A, KIND_HSR, ring_source[3], number, 60, 0));
+    for (int k = 0; k < 15; k++)
+      void'(queue_frame(LANE_A, KIND_HSR, ring_source[3], next_seq(3), 60, 0));
+    drain(1500.0);
+    void'(queue_frame(LANE_B, KIND_HSR, ring_source[3], number, 60, 0));
+    void'(queue_frame(LANE_B, KIND_HSR, ring_source[3], number + 16'd2, 60, 0));
+    void'(queue_frame(LANE_B, KIND_HSR, ring_source[3], number + 16'd3, 60, 0));
+    drain(1500.0);
+
+    // a source whose entry is held by another
+    void'(queue_frame(LANE_A, KIND_HSR, colliding_source(), 16'h0100, 64, 0));
+    void'(queue_frame(LANE_B, KIND_PRP, colliding_source(), 16'h0101, 64, 0));
+    void'(queue_frame(LANE_I, KIND_PLAIN, colliding_source(), 0, 64, 0));
+    drain(1500.0);
+
+    // pairs at line rate with random skew
+    traffic(24, 120, 1, 20);
+    drain();
+    check_counters();
+  endtask
+
+  // a bad copy on one ring and a good one on the other
+  task automatic test_bad_copies();
+    tb_copy a;
+    tb_copy b;
+    bit [15:0] number;
+    for (int order = 0; order < 2; order++) begin
+      int bad_lane;
+      bad_lane = order;
+      // apart
+      number = next_seq(4);
+      void'(queue_frame(bad_lane, KIND_HSR, ring_source[4], number, 90, 1));
+      drain(1500.0);
+      void'(queue_frame(1 - bad_lane, KIND_HSR, ring_source[4], number, 90, 0));
+      drain(1500.0);
+      // overlapped, the bad one ending first and last
+      for (int overlap = 0; overlap < 3; overlap++) begin
+        realtime start;
+        number = next_seq(5);
+        start = $realtime + 300.0;
+        a = queue_frame(bad_lane, KIND_HSR, ring_source[5], number, 100, 1);
+        b = queue_frame(1 - bad_lane, KIND_HSR, ring_source[5], number, overlap == 2 ? 60 : 100, 0);
+        a.start_at = start;
+        b.start_at = start + overlap * 48.0;
+        drain(1500.0);
+      end
+    end
+    // both bad, then a good one later
+    number = next_seq(6);
+    void'(queue_frame(LANE_A, KIND_HSR, ring_source[6], number, 70, 1));
+    void'(queue_frame(LANE_B, KIND_HSR, ring_source[6], number, 70, 1));
+    drain(1500.0);
+    void'(queue_frame(LANE_A, KIND_HSR, ring_source[6], number, 70, 0));
+    drain(1500.0);
+    // bad PRP, plain and interlink frames are sent nowhere
+    void'(queue_frame(LANE_A, KIND_PRP, ring_source[7], next_seq(7), 80, 1));
+    void'(queue_frame(LANE_B, KIND_PLAIN, ring_source[7], 0, 80, 1));
+    void'(queue_frame(LANE_I, KIND_PLAIN, link_source[2], 0, 80, 1));
+    void'(queue_frame(LANE_I, KIND_PRP, link_source[2], 16'h4000, 81, 1));
+    drain(1500.0);
+    traffic(8, 100);
+    drain();
+    check_counters();
+  endtask
+
+  // trailers at both alignments, odd lengths, short and oversize frames
+  task automatic test_prp();
+    bit [15:0] number;
+    for (int length = 60; length < 68; length++) begin
+      number = next_seq(length % 8);
+      void'(queue_frame(LANE_A, KIND_PRP, ring_source[length % 8], number, length, 0));
+      void'(queue_frame(LANE_B, KIND_PRP, ring_source[length % 8], number, length, 0));
+      void'(queue_frame(LANE_I, KIND_PRP, link_source[length % 4], 16'(16'h2000 + length), length + 7, 0));
+    end
+    drain(1500.0);
+    // a PRP copy that comes back on its own LAN
+    number = next_seq(1);
+    void'(queue_frame(LANE_A, KIND_PRP, ring_source[1], number, 75, 0));
+    drain(1500.0);
+    void'(queue_frame(LANE_A, KIND_PRP, ring_source[1], number, 75, 0));
+    drain(1500.0);
+    // odd lengths of every kind on every port
+    for (int length = 59; length < 200; length += 17) begin
+      void'(queue_frame(LANE_A, KIND_HSR, ring_source[2], next_seq(2), length, 0));
+      void'(queue_frame(LANE_B, KIND_HSR, ring_source[3], next_seq(3), length + 1, 0));
+      void'(queue_frame(LANE_A, KIND_PLAIN, ring_source[4], 0, length + 2, 0));
+      void'(queue_frame(LANE_B, KIND_PLAIN, ring_source[4], 0, length, 0));
+      void'(queue_frame(LANE_I, KIND_PLAIN, link_source[1], 0, length, 0));
+    end
+    drain(1500.0);
+    // a trailer whose size does not match is a plain frame
+    begin
+      tb_copy c;
+      c = queue_frame(LANE_A, KIND_PLAIN, ring_source[5], 0, 70, 0);
+      c.data[64] = 8'h12;
+      c.data[65] = 8'h34;
+      c.data[66] = 8'h00;
+      c.data[67] = 8'h10;
+      c.data[68] = 8'h88;
+      c.data[69] = 8'hFB;
+    end
+    // short frames
+    void'(queue_frame(LANE_A, KIND_HSR, ring_source[6], 16'h0001, 16, 0));
+    void'(queue_frame(LANE_B, KIND_PLAIN, ring_source[6], 0, 15, 0));
+    void'(queue_frame(LANE_I, KIND_PLAIN, link_source[3], 0, 16, 0));
+    void'(queue_frame(LANE_A, KIND_PLAIN, ring_source[6], 0, 18, 0));
+    void'(queue_frame(LANE_I, KIND_PLAIN, link_source[3], 0, 19, 0));
+    drain(1500.0);
+    // the longest frame, and frames past it
+    void'(queue_frame(LANE_A, KIND_PLAIN, ring_source[7], 0, MAX_FRAME, 0));
+    void'(queue_frame(LANE_B, KIND_HSR, ring_source[7], next_seq(7), MAX_FRAME, 0));
+    void'(queue_frame(LANE_I, KIND_PLAIN, link_source[2], 0, MAX_FRAME - 6, 0));
+    drain(1500.0);
+    void'(queue_frame(LANE_A, KIND_PLAIN, ring_source[7], 0, MAX_FRAME + 1, 0));
+    void'(queue_frame(LANE_B, KIND_HSR, ring_source[7], next_seq(7), MAX_FRAME + 4, 0));
+    void'(queue_frame(LANE_I, KIND_PLAIN, link_source[2], 0, MAX_FRAME + 2, 0));
+    drain(1500.0);
+    // every port at line rate, which is more than the ring transmit ports can carry, so they drop at their limits
+    sb.drops_allowed[LANE_A] = 1;
+    sb.drops_allowed[LANE_B] = 1;
+    traffic(6, 300, 1, 3, 1);
+    drain();
+    check_counters();
+  endtask
+
+  // tag insert towards the rings and strip towards the interlink
+  task automatic test_interlink();
+    bit [31:0] value;
+    // transmit MACs that take words at random, so words are held mid-frame
+    for (int p = 0; p < 3; p++)
+      tx_mode[p] = TX_RANDOM;
+    u_cfg.write(REG_IL_SEQ, 32'h0000_FFFD);
+    sb.il_seq = 16'hFFFD;
+    for (int k = 0; k < 6; k++)
+      void'(queue_frame(LANE_I, k == 3 ? KIND_PRP : KIND_PLAIN, link_source[k % 4], 16'(16'h7000 + k), 60 + 13 * k, 0));
+    drain(1500.0);
+    u_cfg.read(REG_IL_SEQ, value);
+    if (value !== 32'(sb.il_seq))
+      fail($sformatf("IL_SEQ read %08x, expected %08x", value, sb.il_seq));
+    for (int k = 0; k < 8; k++) begin
+      bit [15:0] number;
+      number = next_seq(k);
+      void'(queue_frame(LANE_A, KIND_HSR, ring_source[k], number, 60 + 31 * k, 0));
+      void'(queue_frame(LANE_B, KIND_HSR, ring_source[k], number, 60 + 31 * k, 0));
+      void'(queue_frame(LANE_A, KIND_PLAIN, ring_source[k], 0, 61 + 5 * k, 0));
+      void'(queue_frame(LANE_I, KIND_PLAIN, link_source[k % 4], 0, 200 - 9 * k, 0));
+    end
+    drain();
+    for (int p = 0; p < 3; p++)
+      tx_mode[p] = TX_MAC;
+    traffic(16, 400, 1, 8);
+    drain();
+    check_counters();
+    zero_counters();
+    sb.drops_allowed[LANE_A] = 1;
+    sb.drops_allowed[LANE_B] = 1;
+    traffic(16, 300, 1, 3, 1);
+    drain();
+    check_counters();
+  endtask
+
+  // held transmit ports
+  task automatic test_backpressure();
+    bit [31:0] value;
+    realtime start;
+    tx_mode[LANE_I] = TX_HOLD;
+    sb.drops_allowed[LANE_I] = 1;
+    start = $realtime + 200.0;
+    for (int k = 0; k < 48; k++) begin
+      int source;
+      bit [15:0] number;
+      tb_copy a;
+      tb_copy b;
+      source = k % 8;
+      number = next_seq(source);
+      a = queue_frame(LANE_A, KIND_HSR, ring_source[source], number, 60, 0);
+      b = queue_frame(LANE_B, KIND_HSR, ring_source[source], number, 60, 0);
+      if (k == 0) begin
+        a.not_before = start;
+        b.not_before = start + 16.0;
+      end
+    end
+    wait_ns(5000.0);
+    sb.measure = 1;
+    while (!senders_idle())
+      @(posedge clk_tx);
+    sb.measure = 0;
+    drain(2000.0);
+    for (int p = 0; p < 2; p++)
+      if (sb.window_cycles[p] > 0 && 100.0 * sb.wire_bytes[p] / (2.0 * sb.window_cycles[p]) < 99.95)
+        fail($sformatf("port %s fell below line rate while port I was held", lane_name(p)));
+    tx_mode[LANE_I] = TX_MAC;
+    drain();
+    sb.settle();
+    u_cfg.read(REG_DROP_LIMIT + 2, value);
+    $display("port I held: %0d interlink numbers lost, DROP_LIMIT_I %0d", sb.missing[LANE_I], value);
+    // a lost number lost one or both of its held interlink copies, and a number may lose one copy and still arrive
+    if (value == 0 || value < sb.missing[LANE_I] || value > 2 * 48)
+      fail($sformatf("DROP_LIMIT_I is %0d with %0d interlink numbers lost", value, sb.missing[LANE_I]));
+    sb.close_groups();
+    sb.drops_allowed[LANE_I] = 0;
+    sb.missing[LANE_I] = 0;
+    check_free_lists();
+    zero_counters();
+
+    // exhaustion with every port held
+    u_cfg.write(REG_LIMIT_A, 32'h0000_FF3F);
+    u_cfg.write(REG_LIMIT_A + 1, 32'h0000_FF3F);
+    u_cfg.write(REG_LIMIT_A + 2, 32'h0000_FF3F);
+    for (int p = 0; p < 3; p++)
+      tx_mode[p] = TX_HOLD;
+    for (int k = 0; k < 40; k++) begin
+      tb_copy c;
+      c = queue_frame(LANE_A, KIND_HSR, ring_source[k % 8], next_seq(k % 8), 60, 0);
+      c.loose = 1;
+    end
+    for (int k = 0; k < 12; k++) begin
+      tb_copy c;
+      c = queue_frame(LANE_B, KIND_HSR, ring_source[k % 8], next_seq(k % 8), 1000, 0);
+      c.loose = 1;
+      c = queue_frame(LANE_I, KIND_PLAIN, link_source[k % 4], 0, 700, 0);
+      c.loose = 1;
+    end
+    while (!senders_idle())
+      @(posedge clk_tx);
+    wait_ns(3000.0);
+    u_cfg.read(REG_STATUS, value);
+    $display("every port held: %0d free cells, %0d free descriptors", value[16:8], value[30:24]);
+    u_cfg.read(REG_NO_BUFFER, value);
+    if (value == 0)
+      fail("NO_BUFFER stayed 0 with every port held");
+    for (int p = 0; p < 3; p++)
+      tx_mode[p] = TX_MAC;
+    drain();
+    check_free_lists();
+    u_cfg.write(REG_LIMIT_A, 32'h0000_8020);
+    u_cfg.write(REG_LIMIT_A + 1, 32'h0000_8020);
+    u_cfg.write(REG_LIMIT_A + 2, 32'h0000_8020);
+    zero_counters();
+    traffic(10, 300);
+    drain();
+    check_counters();
+  endtask
+
+  // register port
+  task automatic test_registers();
+    bit [31:0] value;
+    bit [31:0] written;
+    realtime request;
+    realtime acknowledge;
+    int after_ack;
+    int after_request;
+    u_cfg.expect_read(REG_CONTROL, 32'h7, "CONTROL");
+    u_cfg.expect_read(REG_SWEEP_INTERVAL, 32'h400, "SWEEP_INTERVAL");
+    u_cfg.expect_read(REG_MAX_AGE, 32'h4, "MAX_AGE");
+    for (int p = 0; p < 3; p++)
+      u_cfg.expect_read(REG_LIMIT_A + 8'(p), 32'h8020, "LIMIT");
+    u_cfg.expect_read(REG_IL_SEQ, 32'h0, "IL_SEQ");
+    for (int address = 8'h10; address <= 8'h25; address++)
+      u_cfg.expect_read(8'(address), 32'h0, "counter after reset");
+    u_cfg.write(8'h09, 32'hFFFF_FFFF);
+    u_cfg.write(8'h26, 32'hFFFF_FFFF);
+    u_cfg.write(8'hFF, 32'hFFFF_FFFF);
+    u_cfg.expect_read(8'h09, 32'h0, "unmapped 0x09");
+    u_cfg.expect_read(8'h0F, 32'h0, "unmapped 0x0F");
+    u_cfg.expect_read(8'h26, 32'h0, "unmapped 0x26");
+    u_cfg.expect_read(8'hFF, 32'h0, "unmapped 0xFF");
+    u_cfg.write(REG_LIMIT_A + 1, 32'h0000_6A15);
+    u_cfg.expect_read(REG_LIMIT_A + 1, 32'h0000_6A15, "LIMIT_B");
+    u_cfg.write(REG_LIMIT_A + 1, 32'h0000_8020);
+    u_cfg.write(REG_TX_ABORT, 32'hDEAD_BEEF);
+    u_cfg.expect_read(REG_TX_ABORT, 32'hDEAD_BEEF, "TX_ABORT");
+    u_cfg.write(REG_TX_ABORT, 32'h0);
+
+    // writes racing the increments of RX_FRAMES_I and TX_FRAMES_A
+    for (int k = 0; k < 40; k++)
+      void'(queue_frame(LANE_I, KIND_PLAIN, link_source[k % 4], 0, 60, 0));
+    wait_ns(2000.0);
+    while (!senders_idle()) begin
+      written = $urandom();
+      request = $realtime;
+      u_cfg.write(REG_RX_FRAMES + 2, written);
+      acknowledge = $realtime;
+      u_cfg.read(REG_RX_FRAMES + 2, value);
+      wait_ns($urandom_range(300));
+    end
+    drain(2000.0);
+    after_ack = 0;
+    after_request = 0;
+    foreach (sb.copies[id])
+      if (sb.copies[id].lane == LANE_I && sb.copies[id].ended) begin
+        if (sb.copies[id].t_end > acknowledge)
+          after_ack++;
+        if (sb.copies[id].t_end > request - 1000.0)
+          after_request++;
+      end
+    u_cfg.read(REG_RX_FRAMES + 2, value);
+    if (value < written + after_ack || value > written + after_request)
+      fail($sformatf("RX_FRAMES_I is %08x after writing %08x, expected %0d to %0d more", value, written, after_ack, after_request));
+    zero_counters();
+
+    // a disabled lane drops each frame that starts while it is disabled
+    u_cfg.write(REG_CONTROL, 32'h6);
+    for (int k = 0; k < 3; k++) begin
+      tb_copy c;
+      c = queue_frame(LANE_A, KIND_HSR, ring_source[k], next_seq(k), 64, 0);
+      c.dropped_rx = 1;
+      void'(queue_frame(LANE_B, KIND_HSR, ring_source[k + 3], next_seq(k + 3), 64, 0));
+    end
+    drain(1500.0);
+    u_cfg.write(REG_CONTROL, 32'h7);
+    traffic(4, 100);
+    drain(1500.0);
+    check_counters();
+    zero_counters();
+
+    // the sweep removes entries that see no new number
+    begin
+      bit [15:0] number;
+      number = next_seq(0);
+      void'(queue_frame(LANE_A, KIND_HSR, ring_source[0], number, 64, 0));
+      void'(queue_frame(LANE_B, KIND_HSR, ring_source[0], number, 64, 0));
+      drain(1500.0);
+      void'(queue_frame(LANE_A, KIND_HSR, ring_source[0], number, 64, 0));
+      drain(1500.0);
+      u_cfg.write(REG_MAX_AGE, 32'h1);
+      u_cfg.write(REG_SWEEP_INTERVAL, 32'h1);
+      // two rounds of 512 visits at one per cycle remove every entry
+      wait_ns(3 * 512 * core_period);
+      u_cfg.write(REG_SWEEP_INTERVAL, 32'h400);
+      u_cfg.write(REG_MAX_AGE, 32'h4);
+      sb.forget_all();
+      void'(queue_frame(LANE_A, KIND_HSR, ring_source[0], number, 64, 0));
+      drain(1500.0);
+    end
+    traffic(4, 100);
+    drain();
+    check_counters();
+  endtask
+
+  // ring to ring latency at the ports without contention
+  task automatic test_latency();
+    real bound;
+    real worst;
+    // receive FIFO (two rx cycles, three core cycles of synchronizer, one read), the 14 core cycles,
+    // seven more halfwords before the 8-halfword start, the transmit FIFO pointer (one core cycle,
+    // three tx cycles of synchronizer, one output register), and the monitor's own sampling edge
+    bound = 2 * rxa_period + 4 * core_period + 14 * core_period + 7 * core_period + core_period + 4 * tx_period + tx_period;
+    worst = 0.0;
+    tx_mode[LANE_A] = TX_READY;
+    tx_mode[LANE_B] = TX_READY;
+    tx_mode[LANE_I] = TX_READY;
+    for (int k = 0; k < 6; k++) begin
+      tb_copy c;
+      tb_copy link_frame;
+      int lane;
+      real latency;
+      real sample_period;
+      realtime start;
+      lane = k % 2;
+      start = $realtime + 500.0;
+      c = queue_frame(lane, KIND_HSR, ring_source[k], next_seq(k), 60 + 40 * k, 0);
+      c.start_at = start;
+      // an interlink frame started one cycle earlier
+      if (k >= 2) begin
+        link_frame = queue_frame(LANE_I, KIND_PLAIN, link_source[k % 4], 0, 60 + 40 * k, 0);
+        link_frame.start_at = start - 16.0;
+      end
+      drain(1500.0);
+      sample_period = lane == LANE_A ? rxa_period : rxb_period;
+      latency = c.out_first[1 - lane] - (c.t_seq + sample_period);
+      $display("ring %s to %s: sequence word at %0.1f ns, first word out at %0.1f ns, %0.1f ns",
+               lane_name(lane), lane_name(1 - lane), c.t_seq + sample_period, c.out_first[1 - lane], latency);
+      if (latency > worst)
+        worst = latency;
+      if (c.out_first[1 - lane] == 0.0 || latency > bound)
+        fail($sformatf("ring %s to %s latency %0.1f ns, bound %0.1f ns", lane_name(lane), lane_name(1 - lane), latency, bound));
+    end
+    $display("FIGURE ring_latency_ns %0.1f", worst);
+    $display("FIGURE ring_latency_bound_ns %0.1f", bound);
+    check_counters();
+  endtask
+
+
+  // frame right after a reset
+  task automatic first_cycle_frame(int lane, realtime release_time);
+    tb_copy c;
+    real period;
+    period = lane == LANE_A ? rxa_period : lane == LANE_B ? rxb_period : tx_period;
+    c = queue_frame(lane, lane == LANE_I ? KIND_PLAIN : KIND_HSR, ring_source[lane], next_seq(lane), 64, 0);
+    c.start_at = release_time - period;
+    c.dropped_rx = 1;
+  endtask
+
+  // each reset alone, in mid-traffic and just before an access
+  task automatic test_resets();
+    bit [31:0] value;
+    realtime release_time;
+    string names[5];
+    names = '{"rst_rxa_n", "rst_rxb_n", "rst_tx_n", "rst_cfg_n", "rst_core_n"};
+    for (int which = 0; which < 5; which++) begin
+      $display("%s in mid-traffic", names[which]);
+      u_cfg.write(REG_LIMIT_A + 2, 32'h0000_8021);
+      traffic(8, 300);
+      wait_ns(1500.0 + $urandom_range(1000));
+      if (which == 3) begin
+        fork
+          u_cfg.read(REG_ID, value);
+        join_none
+        wait_ns(60.0 + $urandom_range(80));
+      end else if (which == 4) begin
+        sb.loose_until = $realtime + CORE_RESET_NS + 512 * core_period + 2000.0;
+      end else begin
+        sb.loose_until = $realtime + PORT_RESET_NS + 200.0;
+      end
+      if (which != 3)
+        sb.loosen_in_flight();
+      pulse_reset(which == 4, which == 0, which == 1, which == 2, which == 3);
+      while (u_cfg.in_access)
+        @(posedge clk_cfg);
+      if (which == 4)
+        wait_clear_done();
+      drain();
+      u_cfg.expect_read(REG_LIMIT_A + 2, which == 4 ? 32'h0000_8020 : 32'h0000_8021, "LIMIT_I after the reset");
+      zero_counters();
+      traffic(4, 100);
+      drain(1500.0);
+      check_counters();
+
+      $display("%s, then an access in the first cycle after it", names[which]);
+      case (which)
+        0, 1, 2: begin
+          release_time = $realtime + 40.0 + PORT_RESET_NS;
+          sb.loose_until = release_time + 200.0;
+          first_cycle_frame(which == 2 ? LANE_I : which, release_time);
+          wait_ns(40.0);
+          pulse_reset(1'b0, which == 0, which == 1, which == 2, 1'b0);
+        end
+        3: begin
+          // the request is driven on the last clk_cfg edge of the reset, so the block sees it in the first cycle after
+          fork
+            pulse_reset(1'b0, 1'b0, 1'b0, 1'b0, 1'b1);
+          join_none
+          wait_ns(CFG_RESET_NS - cfg_period + 1.0);
+          u_cfg.expect_read(REG_ID, ID_VALUE, "ID in the first cycle after rst_cfg_n");
+        end
+        default: begin
+          // an access held through the reset lands in the reset registers
+          fork
+            pulse_reset(1'b1, 1'b0, 1'b0, 1'b0, 1'b0);
+          join_none
+          wait_ns(20.0);
+          u_cfg.write(REG_LIMIT_A + 2, 32'h0000_8023);
+          u_cfg.expect_read(REG_LIMIT_A + 2, 32'h0000_8023, "LIMIT_I written during rst_core_n");
+          sb.reset_core();
+          sb.il_seq = 0;
+          fork
+            pulse_reset(1'b1, 1'b0, 1'b0, 1'b0, 1'b0);
+          join_none
+          wait_ns(CORE_RESET_NS - cfg_period + 1.0);
+          u_cfg.expect_read(REG_ID, ID_VALUE, "ID in the first cycle after rst_core_n");
+          // a frame that starts during the table clear is dropped whole
+          begin
+            tb_copy c;
+            c = queue_frame(LANE_A, KIND_HSR, ring_source[0], next_seq(0), 64, 0);
+            c.dropped_rx = 1;
+          end
+          wait_clear_done();
+        end
+      endcase
+      drain(1500.0);
+      zero_counters();
+      traffic(3, 100);
+      drain(1500.0);
+      check_counters();
+    end
+  endtask
+
+  // all resets together
+  task automatic test_reset_all();
+    bit [31:0] value;
+    int steps;
+    steps = 14;
+    void'($value$plusargs("steps=%d", steps));
+    for (int k = 0; k < steps; k++) begin
+      realtime start;
+      start = $realtime + 200.0;
+      traffic(1, 80, 1, 0);
+      fork
+        u_cfg.read(REG_STATUS, value);
+      join_none
+      // steps of 43.3 ns move the reset by 3.3 ns against clk_cfg, 11.3 ns against the 16 ns clocks
+      // and 4.5 ns against clk_core
+      wait_until(start + 250.0 + k * 43.3);
+      sb.loose_until = $realtime + CORE_RESET_NS + 512 * core_period + 2000.0;
+      sb.loosen_in_flight();
+      sb.reset_core();
+      sb.loose_all = 1;
+      rst_core_n = 1'b0;
+      rst_rxa_n = 1'b0;
+      rst_rxb_n = 1'b0;
+      rst_tx_n = 1'b0;
+      rst_cfg_n = 1'b0;
+      #(PORT_RESET_NS);
+      rst_rxa_n = 1'b1;
+      rst_rxb_n = 1'b1;
+      rst_tx_n = 1'b1;
+      #(CORE_RESET_NS - PORT_RESET_NS);
+      rst_core_n = 1'b1;
+      rst_cfg_n = 1'b1;
+      while (u_cfg.in_access)
+        @(posedge clk_cfg);
+      u_cfg.expect_read(REG_ID, ID_VALUE, "ID after all resets");
+      u_cfg.expect_read(REG_LIMIT_A, 32'h0000_8020, "LIMIT_A after all resets");
+      wait_clear_done();
+      drain(1500.0);
+      wait_until(sb.loose_until);
+      sb.il_seq_unknown = 0;
+      sb.il_seq = $urandom_range(65535);
+      u_cfg.write(REG_IL_SEQ, 32'(sb.il_seq));
+      traffic(2, 80);
+      drain(1500.0);
+      u_cfg.read(REG_STATUS, value);
+      $display("reset %0d at %0.1f ns into the transfers: %0d free cells, %0d free descriptors afterwards",
+               k, 250.0 + k * 43.3, value[16:8], value[30:24]);
+    end
+    zero_counters();
+    traffic(4, 100);
+    drain(1500.0);
+    check_counters();
+  endtask
+
+  // workload at line rate, then an idle stretch with the sweep running
+  task automatic test_workload();
+    int order[$];
+    realtime start;
+    realtime busy_start;
+    realtime busy_end;
+    realtime idle_start;
+    realtime idle_end;
+    real lowest;
+    u_cfg.write(REG_LIMIT_A, 32'h0000_4014);
+    u_cfg.write(REG_LIMIT_A + 1, 32'h0000_4014);
+    u_cfg.write(REG_LIMIT_A + 2, 32'h0000_4014);
+    u_cfg.write(REG_SWEEP_INTERVAL, 32'd64);
+    sb.drops_allowed[LANE_A] = 1;
+    sb.drops_allowed[LANE_B] = 1;
+
+    // ring B carries the same numbers, some neighbours swapped
+    for (int k = 0; k < frames; k++)
+      order.push_back(k);
+    for (int k = 0; k + 1 < frames; k++)
+      if ($urandom_range(99) < 30) begin
+        int held;
+        held = order[k];
+        order[k] = order[k + 1];
+        order[k + 1] = held;
+        k++;
+      end
+    start = $realtime + 200.0;
+    begin
+      bit [15:0] numbers[$];
+      int sources[$];
+      for (int k = 0; k < frames; k++) begin
+        sources.push_back(k % 8);
+        numbers.push_back(next_seq(k % 8));
+      end
+      for (int k = 0; k < frames; k++) begin
+        tb_copy a;
+        tb_copy b;
+        tb_copy i;
+        a = queue_frame(LANE_A, KIND_HSR, ring_source[sources[k]], numbers[k], 60, 0);
+        b = queue_frame(LANE_B, KIND_HSR, ring_source[sources[order[k]]], numbers[order[k]], 60, 0);
+        i = queue_frame(LANE_I, KIND_PLAIN, link_source[k % 4], 0, 60, 0);
+        if (k == 0) begin
+          a.not_before = start;
+          b.not_before = start + 16.0;
+          i.not_before = start;
+        end
+      end
+    end
+    busy_start = start + 5000.0;
+    wait_ns(busy_start - $realtime);
+    sb.measure = 1;
+    while (!senders_idle())
+      @(posedge clk_tx);
+    busy_end = $realtime;
+    sb.measure = 0;
+    drain();
+    idle_start = $realtime + 1000.0;
+    idle_end = idle_start + 20000.0;
+    wait_ns(idle_end - $realtime);
+
+    // every port receives again after the idle stretch
+    void'(queue_frame(LANE_A, KIND_HSR, ring_source[1], next_seq(1), 60, 0));
+    void'(queue_frame(LANE_B, KIND_HSR, ring_source[2], next_seq(2), 61, 0));
+    void'(queue_frame(LANE_I, KIND_PLAIN, link_source[1], 0, 64, 0));
+    drain();
+
+    lowest = 1000.0;
+    for (int p = 0; p < 3; p++) begin
+      real percent;
+      percent = sb.window_cycles[p] == 0 ? 0.0 : 100.0 * sb.wire_bytes[p] / (2.0 * sb.window_cycles[p]);
+      $display("port %s: %0d wire bytes in %0d queued cycles, %0.2f%% of line rate",
+               lane_name(p), sb.wire_bytes[p], sb.window_cycles[p], percent);
+      if (percent < lowest)
+        lowest = percent;
+    end
+    $display("FIGURE line_rate_pct %0.1f", lowest);
+    $display("FIGURE busy_start_ns %0.1f", busy_start);
+    $display("FIGURE busy_end_ns %0.1f", busy_end);
+    $display("FIGURE idle_start_ns %0.1f", idle_start);
+    $display("FIGURE idle_end_ns %0.1f", idle_end);
+    $display("FIGURE cycles %0d", longint'(($realtime) / core_period));
+    if (lowest < 99.95)
+      fail($sformatf("lowest egress throughput while queued is %0.2f%% of line rate", lowest));
+    check_counters();
+  endtask
+
+  // main sequence
+  initial begin
+    start_bench();
+    pick_sources();
+    #(CORE_RESET_NS);
+    rst_core_n = 1'b1;
+    rst_rxa_n = 1'b1;
+    rst_rxb_n = 1'b1;
+    rst_tx_n = 1'b1;
+    rst_cfg_n = 1'b1;
+    armed = 1'b1;
+    u_cfg.expect_read(REG_ID, ID_VALUE, "ID");
+    wait_clear_done();
+    case (test_name)
+      "workload": test_workload();
+      "duplicates": test_duplicates();
+      "bad_copies": test_bad_copies();
+      "prp": test_prp();
+      "interlink": test_interlink();
+      "backpressure": test_backpressure();
+      "registers": test_registers();
+      "latency": test_latency();
+      "resets": test_resets();
+      "reset_all": test_reset_all();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+  // watchdog
+  initial begin
+    real limit_us;
+    limit_us = 3000.0;
+    void'($value$plusargs("watchdog_us=%f", limit_us));
+    #(limit_us * 1000.0);
+    fail($sformatf("watchdog: %s did not finish within %0.0f us", test_name, limit_us));
+    finish_run();
+  end
+
+endmodule
