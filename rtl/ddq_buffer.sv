@@ -160,6 +160,7 @@ module ddq_buffer (
     link_read = 1'b0;
     link_reader = 2'd3;
     link_read_cell = walk_lk_cell;
+    link_port = '0;
     if (!link_we && walk_lk_valid) begin
       walk_lk_ready = 1'b1;
       link_read = 1'b1;

@@ -80,6 +80,24 @@ module ddq_free_map #(
     push = found && (kept < COUNT_BITS'(DEPTH));
   end
 
+  // releases are registered before they reach the map
+  logic                        returned_valid [2];
+  logic [INDEX_BITS-1:0]       returned_index [2];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int r = 0; r < 2; r++) begin
+        returned_valid[r] <= 1'b0;
+        returned_index[r] <= '0;
+      end
+    end else begin
+      for (int r = 0; r < 2; r++) begin
+        returned_valid[r] <= release_valid[r];
+        returned_index[r] <= release_index[r];
+      end
+    end
+  end
+
   // map and counts
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -91,13 +109,13 @@ module ddq_free_map #(
         map[found_index] <= 1'b0;
       end
       for (int r = 0; r < 2; r++) begin
-        if (release_valid[r]) begin
-          map[release_index[r]] <= 1'b1;
+        if (returned_valid[r]) begin
+          map[returned_index[r]] <= 1'b1;
         end
       end
-      map_count <= map_count + (INDEX_BITS+1)'(release_valid[0]) + (INDEX_BITS+1)'(release_valid[1])
+      map_count <= map_count + (INDEX_BITS+1)'(returned_valid[0]) + (INDEX_BITS+1)'(returned_valid[1])
                    - (INDEX_BITS+1)'(push);
-      free_count <= free_count + (INDEX_BITS+1)'(release_valid[0]) + (INDEX_BITS+1)'(release_valid[1])
+      free_count <= free_count + (INDEX_BITS+1)'(returned_valid[0]) + (INDEX_BITS+1)'(returned_valid[1])
                     - (INDEX_BITS+1)'(pop_count);
     end
   end
@@ -128,6 +146,6 @@ module ddq_free_map #(
   assign head_valid[1] = queue_count >= COUNT_BITS'(2);
   assign head_index[0] = queue[0];
   assign head_index[1] = queue[1];
-  assign map_empty = (map_count == '0);
+  assign map_empty = (map_count == '0) && !returned_valid[0] && !returned_valid[1];
 
 endmodule

@@ -47,6 +47,8 @@ module ddq_ingress #(
   logic        word_last;
   logic        word_bad;
   logic        word_onebyte;
+  logic        sampled;
+  logic        aligned;
   logic        mid_frame;
   logic        storing;
   logic        discarding;
@@ -83,7 +85,7 @@ module ddq_ingress #(
   logic start_ok;
   logic room_ok;
 
-  assign frame_start = word_valid && !mid_frame;
+  assign frame_start = word_valid && !mid_frame && aligned;
   assign start_ok = ready_rx && !core_in_reset_rx && (fifo_free >= CW'(2));
   assign room_ok = (fifo_free >= CW'(2)) || word_last;
 
@@ -102,13 +104,21 @@ module ddq_ingress #(
     end
   end
 
+  // frames are taken only after an idle cycle or a last word has been sampled, because the port's reset can end in
+  // the middle of a frame on the wire
   always_ff @(posedge clk_rx or negedge rst_rx_sync_n) begin
     if (!rst_rx_sync_n) begin
+      sampled <= 1'b0;
+      aligned <= 1'b0;
       mid_frame <= 1'b0;
       storing <= 1'b0;
       discarding <= 1'b0;
       drop_toggle <= 1'b0;
     end else begin
+      sampled <= 1'b1;
+      if (sampled && (!word_valid || word_last)) begin
+        aligned <= 1'b1;
+      end
       if (word_valid) begin
         mid_frame <= !word_last;
       end

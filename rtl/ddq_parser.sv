@@ -19,6 +19,7 @@ module ddq_parser #(
   output logic        hw_bad,
   output logic        hw_first,
   input  logic        hw_ready,
+  input  logic        store_truncated,
   output logic [1:0]  fr_class,
   output logic [15:0] fr_seq,
   output logic [10:0] fr_length,
@@ -59,7 +60,11 @@ module ddq_parser #(
   logic [15:0] history1;
   logic [15:0] history2;
   logic [7:0]  history3;
-  logic        commit_pending;
+  logic        end_wait;
+  logic        end_due;
+  logic [2:0]  end_op;
+  logic        end_good;
+  logic        request_good;
   logic [1:0]  drops_pending;
 
   // incoming word
@@ -81,7 +86,7 @@ module ddq_parser #(
   assign last_now = in_last || oversize;
   assign check_now = RING && (position == 10'd8) && tag_seen;
   assign needs_request = first || last_now || check_now;
-  assign request_busy = req_valid || commit_pending;
+  assign request_busy = req_valid || end_wait || end_due;
   assign stall = request_busy && needs_request;
   assign in_ready = !stall && (will_skip || !hw_valid || hw_ready);
   assign take = in_valid && in_ready;
@@ -200,44 +205,70 @@ module ddq_parser #(
   assign req_lane = 2'(LANE);
   assign fr_seq = seq;
 
+  // the frame-end request waits until the writer has taken the last halfword, and goes as bad if the writer cut
+  // the frame short for want of a cell, because such a frame must mark no number
+  logic end_taken;
+  logic end_issue;
+
+  assign end_taken = end_wait && hw_valid && hw_ready && hw_last;
+  assign end_issue = (end_taken || end_due) && (!req_valid || req_ready);
+  assign req_good = request_good && !(req_op != OP_CHECK && store_truncated);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       req_valid <= 1'b0;
       req_op <= OP_CHECK;
-      req_good <= 1'b0;
+      request_good <= 1'b0;
       seq <= '0;
-      commit_pending <= 1'b0;
+      end_wait <= 1'b0;
+      end_due <= 1'b0;
+      end_op <= OP_COMMIT;
+      end_good <= 1'b0;
       il_seq_next <= 1'b0;
     end else begin
       il_seq_next <= 1'b0;
+
       if (req_valid && req_ready) begin
-        req_valid <= commit_pending;
-        req_op <= OP_COMMIT;
-        commit_pending <= 1'b0;
+        req_valid <= 1'b0;
       end
-      if (take && !will_skip) begin
-        if (check_now) begin
-          seq <= {in_data[7:0], in_data[15:8]};
-          req_valid <= 1'b1;
-          req_op <= OP_CHECK;
-          req_good <= good;
-          commit_pending <= last_now;
-        end else if (last_now && RING && hsr) begin
-          req_valid <= 1'b1;
-          req_op <= OP_COMMIT;
-          req_good <= good;
-        end else if (last_now && RING && prp) begin
+
+      // sequence word
+      if (take && !will_skip && check_now) begin
+        seq <= {in_data[7:0], in_data[15:8]};
+        req_valid <= 1'b1;
+        req_op <= OP_CHECK;
+        request_good <= good;
+      end
+
+      // frame end
+      if (take && !will_skip && last_now) begin
+        if (RING && hsr_now) begin
+          end_wait <= 1'b1;
+          end_op <= OP_COMMIT;
+          end_good <= good;
+        end else if (RING && prp) begin
           seq <= trailer_seq;
-          req_valid <= 1'b1;
-          req_op <= OP_CHECK_COMMIT;
-          req_good <= good;
-        end else if (last_now && !RING) begin
+          end_wait <= 1'b1;
+          end_op <= OP_CHECK_COMMIT;
+          end_good <= good;
+        end else if (!RING) begin
           seq <= prp ? trailer_seq : il_seq;
-          req_valid <= 1'b1;
-          req_op <= OP_COMMIT_I;
-          req_good <= good;
+          end_wait <= 1'b1;
+          end_op <= OP_COMMIT_I;
+          end_good <= good;
           il_seq_next <= good && !prp;
         end
+      end
+
+      if (end_issue) begin
+        end_wait <= 1'b0;
+        end_due <= 1'b0;
+        req_valid <= 1'b1;
+        req_op <= end_op;
+        request_good <= end_good;
+      end else if (end_taken) begin
+        end_wait <= 1'b0;
+        end_due <= 1'b1;
       end
     end
   end
@@ -258,6 +289,6 @@ module ddq_parser #(
     end
   end
 
-  assign busy = hw_valid || req_valid || commit_pending || (position != '0) || skipping || (drops_pending != '0) || cnt_rx_drop;
+  assign busy = hw_valid || req_valid || end_wait || end_due || (position != '0) || skipping || (drops_pending != '0) || cnt_rx_drop;
 
 endmodule

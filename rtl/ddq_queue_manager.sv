@@ -1,6 +1,7 @@
 module ddq_queue_manager (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,
 
   input  logic [5:0]  desc_limit [3],
   input  logic [7:0]  cell_limit [3],
@@ -88,7 +89,7 @@ module ddq_queue_manager (
   localparam logic [1:0] KIND_STRIP = 2'd1;
   localparam logic [1:0] KIND_INSERT = 2'd2;
 
-  localparam int JOB_DEPTH = 8;
+  localparam int JOB_DEPTH = 16;
 
   function automatic logic [2:0] destinations(input logic [1:0] lane);
     case (lane)
@@ -101,6 +102,47 @@ module ddq_queue_manager (
   function automatic logic [1:0] ones(input logic [2:0] bits);
     return {1'b0, bits[0]} + {1'b0, bits[1]} + {1'b0, bits[2]};
   endfunction
+
+  // engine result register
+  logic        result_valid;
+  logic [1:0]  result_lane;
+  logic [2:0]  result_op;
+  logic        result_ring_fwd;
+  logic        result_icopy_pending;
+  logic        result_deliver_i;
+  logic        result_to_rings;
+  logic [15:0] result_seq;
+  logic        result_collision;
+  logic        result_discard;
+  logic        result_check;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      result_valid <= 1'b0;
+      result_lane <= '0;
+      result_op <= '0;
+      result_ring_fwd <= 1'b0;
+      result_icopy_pending <= 1'b0;
+      result_deliver_i <= 1'b0;
+      result_to_rings <= 1'b0;
+      result_seq <= '0;
+      result_collision <= 1'b0;
+      result_discard <= 1'b0;
+      result_check <= 1'b0;
+    end else begin
+      result_valid <= res_valid;
+      result_lane <= res_lane;
+      result_op <= res_op;
+      result_ring_fwd <= res_ring_fwd;
+      result_icopy_pending <= res_icopy_pending;
+      result_deliver_i <= res_deliver_i;
+      result_to_rings <= res_to_rings;
+      result_seq <= res_seq;
+      result_collision <= res_collision;
+      result_discard <= res_discard;
+      result_check <= res_valid && res_op == OP_CHECK;
+    end
+  end
 
   // free cells and lane spares
   logic       cell_release_valid [2];
@@ -213,15 +255,14 @@ module ddq_queue_manager (
   logic [1:0]  rec_jobs [3];
 
   // descriptors
-  logic [5:0]  d_next [64];
-  logic [5:0]  d_prev [64];
-  logic [7:0]  d_first [64];
-  logic [1:0]  d_lane [64];
-  logic [1:0]  d_kind [64];
-  logic [15:0] d_seq [64];
-  logic [5:0]  d_counted [64];
-  logic        d_complete [64];
-  logic [10:0] d_length [64];
+  logic [63:0][5:0] d_next;
+  logic [63:0][5:0] d_prev;
+  logic [63:0][7:0] d_first;
+  logic [63:0][1:0] d_lane;
+  logic [63:0][1:0] d_kind;
+  logic [63:0][15:0] d_seq;
+  logic [63:0]      d_complete;
+  logic [63:0][10:0] d_length;
   logic        d_ready [64];
 
   // lists and their heads
@@ -252,7 +293,7 @@ module ddq_queue_manager (
   logic [7:0]  push_cell [2];
   logic [5:0]  push_count [2];
   logic [1:0]  push_amount [2];
-  logic [3:0]  job_count;
+  logic [4:0]  job_count;
   logic        walk_dec_valid;
   logic [7:0]  walk_dec_cell;
   logic [1:0]  walk_dec_amount;
@@ -264,6 +305,7 @@ module ddq_queue_manager (
   ) u_walk (
     .clk(clk),
     .rst_n(rst_n),
+    .test_mode(test_mode),
     .push_valid(push_valid),
     .push_cell(push_cell),
     .push_count(push_count),
@@ -287,32 +329,74 @@ module ddq_queue_manager (
 
   assign leave_counted = rec_cells[leave_lane] + 6'd1;
 
-  // event selection, a check result first, else one frame close
+  // cells counted for the event frame, including a leave in this cycle
+  logic [5:0]  ev_cells;
+
+  // event being applied
   logic        ev_check;
-  logic [2:0]  close_ready;
   logic        ev_close;
-  logic [1:0]  close_lane;
-  logic [1:0]  close_first;
   logic        ev_valid;
   logic [1:0]  ev_lane;
+  logic [15:0] ev_seq;
+  logic [2:0]  ev_die;
+  logic        mark_i;
+  logic        unlink_i;
+  logic        discard_i;
+  logic [2:0]  link_ok;
+  logic [5:0]  link_desc [3];
+  logic [2:0]  limit_drop;
+  logic        desc_short;
+  logic [2:0]  want_ready;
+  logic [1:0]  want_kind [3];
+
+  // event selection, a check result first, else one frame close
+  // The close is chosen a cycle ahead from registered flags. A chosen lane stays ready until it closes,
+  // and the lane closing now is left out of the next choice.
+  logic        choice_check;
+  logic [2:0]  close_ready;
+  logic        close_pick;
+  logic [1:0]  close_pick_lane;
+  logic        close_valid;
+  logic        choice_close;
+  logic [1:0]  close_lane;
+  logic [1:0]  close_first;
+  logic        choice_valid;
+  logic [1:0]  choice_lane;
   logic [1:0]  scan_lane;
 
   always_comb begin
+    choice_check = result_check;
+    choice_close = close_valid && !choice_check && !(ev_valid && ev_lane == close_lane);
+    choice_valid = choice_check || choice_close;
+    choice_lane = choice_check ? result_lane : close_lane;
+  end
+
+  assign ev_cells = (leave_valid && leave_lane == ev_lane) ? leave_counted : rec_cells[ev_lane];
+
+  always_comb begin
     for (int l = 0; l < 3; l++) begin
-      close_ready[l] = rec_open[l] && rec_end[l] && (rec_fin[l] || (l != 2 && rec_class[l] == CLASS_PLAIN));
+      close_ready[l] = rec_open[l] && rec_end[l] && (rec_fin[l] || (l != 2 && rec_class[l] == CLASS_PLAIN))
+                       && !(choice_close && close_lane == 2'(l)) && !(ev_close && ev_lane == 2'(l));
     end
-    ev_check = res_valid && res_op == OP_CHECK;
-    ev_close = 1'b0;
-    close_lane = '0;
+    close_pick = 1'b0;
+    close_pick_lane = '0;
     for (int k = 2; k >= 0; k--) begin
       scan_lane = (32'(close_first) + k >= 3) ? 2'(32'(close_first) + k - 3) : 2'(32'(close_first) + k);
       if (close_ready[scan_lane]) begin
-        ev_close = !ev_check;
-        close_lane = scan_lane;
+        close_pick = 1'b1;
+        close_pick_lane = scan_lane;
       end
     end
-    ev_valid = ev_check || ev_close;
-    ev_lane = ev_check ? res_lane : close_lane;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      close_valid <= 1'b0;
+      close_lane <= '0;
+    end else begin
+      close_valid <= close_pick;
+      close_lane <= close_pick_lane;
+    end
   end
 
   // cell limit checks, one cycle ahead of the link
@@ -334,104 +418,147 @@ module ddq_queue_manager (
     end
   end
 
-  // decisions for the copies of the event frame
-  logic [2:0]  ev_dest;
-  logic [2:0]  ev_live;
-  logic [2:0]  ev_linked;
-  logic        ev_bad;
-  logic [2:0]  want_link;
-  logic [2:0]  want_ready;
-  logic [1:0]  want_kind [3];
-  logic [2:0]  ev_die;
-  logic        mark_i;
-  logic        unlink_i;
-  logic        discard_i;
-  logic [2:0]  link_ok;
-  logic [5:0]  link_desc [3];
-  logic [2:0]  limit_drop;
-  logic        desc_short;
+  // decisions for the copies of the chosen frame
+  logic [2:0]  choice_dest;
+  logic [2:0]  choice_live;
+  logic [2:0]  choice_linked;
+  logic        choice_bad;
+  logic [2:0]  choice_want;
+  logic [2:0]  choice_ready;
+  logic [1:0]  choice_kind [3];
+  logic [2:0]  choice_die;
+  logic        choice_mark;
+  logic        choice_unlink;
+  logic        choice_discard;
+  logic [2:0]  choice_link;
+  logic [5:0]  choice_desc [3];
+  logic [2:0]  choice_drop;
+  logic        choice_short;
   logic        slot_used;
   logic        limit_ok;
   logic        pass;
 
   always_comb begin
-    ev_dest = destinations(ev_lane);
-    ev_live = rec_live[ev_lane] & ev_dest;
-    ev_linked = rec_linked[ev_lane];
-    ev_bad = rec_bad[ev_lane] || rec_trunc[ev_lane];
-    want_link = '0;
-    want_ready = '0;
-    ev_die = '0;
-    mark_i = 1'b0;
-    unlink_i = 1'b0;
-    discard_i = 1'b0;
+    choice_dest = destinations(choice_lane);
+    choice_live = rec_live[choice_lane] & choice_dest;
+    choice_linked = rec_linked[choice_lane];
+    choice_bad = rec_bad[choice_lane] || rec_trunc[choice_lane];
+    choice_want = '0;
+    choice_ready = '0;
+    choice_die = '0;
+    choice_mark = 1'b0;
+    choice_unlink = 1'b0;
+    choice_discard = 1'b0;
     pass = 1'b0;
     for (int p = 0; p < 3; p++) begin
-      want_kind[p] = KIND_FORWARD;
+      choice_kind[p] = KIND_FORWARD;
     end
 
-    if (ev_check) begin
+    if (choice_check) begin
       for (int p = 0; p < 3; p++) begin
-        if (ev_live[p] && !ev_linked[p]) begin
+        if (choice_live[p] && !choice_linked[p]) begin
           if (p == 2) begin
-            want_link[p] = res_icopy_pending;
-            want_kind[p] = KIND_STRIP;
+            choice_want[p] = result_icopy_pending;
+            choice_kind[p] = KIND_STRIP;
           end else begin
-            want_link[p] = res_ring_fwd;
-            want_ready[p] = 1'b1;
+            choice_want[p] = result_ring_fwd;
+            choice_ready[p] = 1'b1;
           end
-          ev_die[p] = !want_link[p];
+          choice_die[p] = !choice_want[p];
         end
       end
-    end else if (ev_close) begin
+    end else if (choice_close) begin
       for (int p = 0; p < 3; p++) begin
-        if (ev_live[p] && ev_linked[p] && p == 2 && ev_lane != 2'd2) begin
-          if (rec_fin_deliver[ev_lane] && !ev_bad) begin
-            mark_i = 1'b1;
+        if (choice_live[p] && choice_linked[p] && p == 2 && choice_lane != 2'd2) begin
+          if (rec_fin_deliver[choice_lane] && !choice_bad) begin
+            choice_mark = 1'b1;
           end else begin
-            unlink_i = 1'b1;
-            ev_die[p] = 1'b1;
-            discard_i = !ev_bad && !rec_fin_collision[ev_lane];
+            choice_unlink = 1'b1;
+            choice_die[p] = 1'b1;
+            choice_discard = !choice_bad && !rec_fin_collision[choice_lane];
           end
-        end else if (ev_live[p] && !ev_linked[p]) begin
-          if (ev_lane == 2'd2) begin
-            pass = rec_fin_deliver[ev_lane];
-            want_kind[p] = KIND_INSERT;
+        end else if (choice_live[p] && !choice_linked[p]) begin
+          if (choice_lane == 2'd2) begin
+            pass = rec_fin_deliver[choice_lane];
+            choice_kind[p] = KIND_INSERT;
           end else if (p == 2) begin
-            pass = (rec_class[ev_lane] == CLASS_PLAIN)
-                   || (rec_class[ev_lane] == CLASS_PRP && rec_fin_deliver[ev_lane]);
+            pass = (rec_class[choice_lane] == CLASS_PLAIN)
+                   || (rec_class[choice_lane] == CLASS_PRP && rec_fin_deliver[choice_lane]);
           end else begin
-            pass = rec_class[ev_lane] == CLASS_PRP && rec_fin_ring[ev_lane];
+            pass = rec_class[choice_lane] == CLASS_PRP && rec_fin_ring[choice_lane];
           end
-          want_link[p] = pass && !ev_bad;
-          want_ready[p] = 1'b1;
-          ev_die[p] = !want_link[p];
+          choice_want[p] = pass && !choice_bad;
+          choice_ready[p] = 1'b1;
+          choice_die[p] = !choice_want[p];
         end
       end
     end
 
     // link attempts take the prefetched descriptors in port order
-    link_ok = '0;
-    limit_drop = '0;
-    desc_short = 1'b0;
+    choice_link = '0;
+    choice_drop = '0;
+    choice_short = 1'b0;
     slot_used = 1'b0;
     for (int p = 0; p < 3; p++) begin
-      link_desc[p] = slot_used ? desc_head_index[1] : desc_head_index[0];
-      limit_ok = room[p][ev_lane] && (port_descs[p] < {1'b0, desc_limit[p]});
-      if (want_link[p]) begin
+      choice_desc[p] = slot_used ? desc_head_index[1] : desc_head_index[0];
+      limit_ok = room[p][choice_lane] && (port_descs[p] < {1'b0, desc_limit[p]});
+      if (choice_want[p]) begin
         if (!limit_ok) begin
-          limit_drop[p] = 1'b1;
-          ev_die[p] = 1'b1;
+          choice_drop[p] = 1'b1;
+          choice_die[p] = 1'b1;
         end else if (!(slot_used ? desc_head_valid[1] : desc_head_valid[0])) begin
-          desc_short = 1'b1;
-          ev_die[p] = 1'b1;
+          choice_short = 1'b1;
+          choice_die[p] = 1'b1;
         end else begin
-          link_ok[p] = 1'b1;
+          choice_link[p] = 1'b1;
           slot_used = 1'b1;
         end
       end
     end
-    desc_pop = ones(link_ok);
+    desc_pop = ones(choice_link);
+  end
+
+  // registered decisions, applied in the next cycle
+  // Events are decided in one cycle and applied in the next. A close waits while its lane has an event
+  // being applied, so a decision never reads a frame record that is about to change.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ev_check <= 1'b0;
+      ev_close <= 1'b0;
+      ev_valid <= 1'b0;
+      ev_lane <= '0;
+      ev_seq <= '0;
+      ev_die <= '0;
+      mark_i <= 1'b0;
+      unlink_i <= 1'b0;
+      discard_i <= 1'b0;
+      link_ok <= '0;
+      limit_drop <= '0;
+      desc_short <= 1'b0;
+      want_ready <= '0;
+      for (int p = 0; p < 3; p++) begin
+        link_desc[p] <= '0;
+        want_kind[p] <= '0;
+      end
+    end else begin
+      ev_check <= choice_check;
+      ev_close <= choice_close;
+      ev_valid <= choice_valid;
+      ev_lane <= choice_lane;
+      ev_seq <= result_seq;
+      ev_die <= choice_die;
+      mark_i <= choice_mark;
+      unlink_i <= choice_unlink;
+      discard_i <= choice_discard;
+      link_ok <= choice_link;
+      limit_drop <= choice_drop;
+      desc_short <= choice_short;
+      want_ready <= choice_ready;
+      for (int p = 0; p < 3; p++) begin
+        link_desc[p] <= choice_desc[p];
+        want_kind[p] <= choice_kind[p];
+      end
+    end
   end
 
   // unlink neighbours
@@ -449,8 +576,10 @@ module ddq_queue_manager (
   logic [1:0]  end_port;
   logic [5:0]  end_share [3];
   logic [2:0]  reserved;
-  logic [4:0]  job_room;
+  logic [5:0]  job_room;
+  logic        job_room_ok;
   logic        end_found;
+  logic [2:0]  svc_leave;
 
   always_comb begin
     reserved = '0;
@@ -459,22 +588,36 @@ module ddq_queue_manager (
         reserved = reserved + 3'd2 - {1'b0, rec_jobs[l]};
       end
     end
-    job_room = 5'(JOB_DEPTH) - {1'b0, job_count} - {2'd0, reserved};
+    job_room = 6'(JOB_DEPTH) - {1'b0, job_count} - {3'd0, reserved};
     end_accept = '0;
     end_found = 1'b0;
     for (int p = 0; p < 3; p++) begin
-      end_share[p] = end_abort[p] ? svc_counted[p] - end_done_cells[p] : 6'd0;
+      svc_leave[p] = leave_valid && svc_lane[p] == leave_lane && !svc_complete[p];
+    end
+    for (int p = 0; p < 3; p++) begin
+      end_share[p] = end_abort[p] ? svc_counted[p] + {5'd0, svc_leave[p]} - end_done_cells[p] : 6'd0;
     end
     for (int k = 0; k < 3; k++) begin
       end_port = (32'(end_first) + k >= 3) ? 2'(32'(end_first) + k - 3) : 2'(32'(end_first) + k);
       if (!end_found && end_valid[end_port] && svc_valid[end_port]
-          && (end_share[end_port] == 6'd0 || job_room != 5'd0)) begin
+          && (!end_abort[end_port] || job_room_ok)) begin
         end_found = 1'b1;
         end_accept[end_port] = 1'b1;
       end
     end
     for (int p = 0; p < 3; p++) begin
       end_ready[p] = end_accept[p];
+    end
+  end
+
+  // room for an abort's walk, registered
+  // The flag is a cycle old, so it asks for two free slots, and a lane opens a frame only when it leaves
+  // one slot beyond its own two. An abort in the previous cycle or frames opened then still leave one.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      job_room_ok <= 1'b0;
+    end else begin
+      job_room_ok <= job_room >= 6'd2;
     end
   end
 
@@ -506,21 +649,21 @@ module ddq_queue_manager (
         linked_next[l] = (linked_next[l] | link_ok) & ~ev_die;
       end
     end
-    ev_push = ev_valid && (ev_die != 3'd0) && (rec_cells[ev_lane] != 6'd0);
+    ev_push = ev_valid && (ev_die != 3'd0);
   end
 
   // walk jobs
   always_comb begin
     push_valid[0] = ev_push;
     push_cell[0] = rec_first[ev_lane];
-    push_count[0] = rec_cells[ev_lane];
+    push_count[0] = ev_cells;
     push_amount[0] = ones(ev_die);
     push_valid[1] = 1'b0;
     push_cell[1] = '0;
     push_count[1] = '0;
     push_amount[1] = 2'd1;
     for (int p = 0; p < 3; p++) begin
-      if (end_accept[p] && end_share[p] != 6'd0) begin
+      if (end_accept[p] && end_abort[p]) begin
         push_valid[1] = 1'b1;
         push_cell[1] = end_cell[p];
         push_count[1] = end_share[p];
@@ -564,7 +707,9 @@ module ddq_queue_manager (
   logic [1:0] leave_copies;
   logic [1:0] dec_before;
 
-  assign leave_copies = ones(live_next[leave_lane]);
+  // A leave counts the copies live before this cycle's deaths. A copy that dies in the same cycle
+  // has the leaving cell added to its release walk instead, which keeps the decisions off this path.
+  assign leave_copies = ones(rec_live[leave_lane]);
   assign dec_before = cell_count[dec_cell];
 
   always_comb begin
@@ -643,12 +788,12 @@ module ddq_queue_manager (
           if (ev_push && ev_lane == 2'(l)) begin
             rec_jobs[l] <= rec_jobs[l] + 2'd1;
           end
-          if (res_valid && res_lane == 2'(l)
-              && (res_op == OP_COMMIT || res_op == OP_CHECK_COMMIT || res_op == OP_COMMIT_I)) begin
+          if (result_valid && result_lane == 2'(l)
+              && (result_op == OP_COMMIT || result_op == OP_CHECK_COMMIT || result_op == OP_COMMIT_I)) begin
             rec_fin[l] <= 1'b1;
-            rec_fin_ring[l] <= res_ring_fwd;
-            rec_fin_deliver[l] <= (res_op == OP_COMMIT_I) ? res_to_rings : res_deliver_i;
-            rec_fin_collision[l] <= res_collision;
+            rec_fin_ring[l] <= result_ring_fwd;
+            rec_fin_deliver[l] <= (result_op == OP_COMMIT_I) ? result_to_rings : result_deliver_i;
+            rec_fin_collision[l] <= result_collision;
           end
           if (fe_valid[l]) begin
             rec_end[l] <= 1'b1;
@@ -657,7 +802,7 @@ module ddq_queue_manager (
             rec_class[l] <= fe_class[l];
             rec_seq[l] <= fe_seq[l];
           end
-          if (ev_close && close_lane == 2'(l)) begin
+          if (ev_close && ev_lane == 2'(l)) begin
             rec_open[l] <= 1'b0;
           end
         end
@@ -669,11 +814,11 @@ module ddq_queue_manager (
     for (int l = 0; l < 3; l++) begin
       store_stop[l] = rec_open[l] && rec_live[l] == 3'b000;
     end
-    lane_free[0] = !rec_open[0] && ({1'b0, job_count} + {2'd0, reserved} + 5'd3 <= 5'(JOB_DEPTH));
-    lane_free[1] = !rec_open[1] && ({1'b0, job_count} + {2'd0, reserved} + 5'd3
-                   + (rec_open[0] ? 5'd0 : 5'd2) <= 5'(JOB_DEPTH));
-    lane_free[2] = !rec_open[2] && ({1'b0, job_count} + {2'd0, reserved} + 5'd3
-                   + (rec_open[0] ? 5'd0 : 5'd2) + (rec_open[1] ? 5'd0 : 5'd2) <= 5'(JOB_DEPTH));
+    lane_free[0] = !rec_open[0] && ({1'b0, job_count} + {3'd0, reserved} + 6'd4 <= 6'(JOB_DEPTH));
+    lane_free[1] = !rec_open[1] && ({1'b0, job_count} + {3'd0, reserved} + 6'd4
+                   + (rec_open[0] ? 6'd0 : 6'd2) <= 6'(JOB_DEPTH));
+    lane_free[2] = !rec_open[2] && ({1'b0, job_count} + {3'd0, reserved} + 6'd4
+                   + (rec_open[0] ? 6'd0 : 6'd2) + (rec_open[1] ? 6'd0 : 6'd2) <= 6'(JOB_DEPTH));
   end
 
   // fields of a new copy
@@ -687,7 +832,7 @@ module ddq_queue_manager (
   always_comb begin
     leave_here = leave_valid && leave_lane == ev_lane;
     link_first = rec_first[ev_lane];
-    link_seq = ev_check ? res_seq : rec_seq[ev_lane];
+    link_seq = ev_check ? ev_seq : rec_seq[ev_lane];
     link_counted = rec_cells[ev_lane] + {5'd0, leave_here};
     link_complete = rec_complete[ev_lane] || (leave_here && leave_last);
     link_length = (leave_here && leave_last) ? leave_length : rec_length[ev_lane];
@@ -714,40 +859,69 @@ module ddq_queue_manager (
     end
   end
 
-  // fields set at link
-  always_ff @(posedge clk) begin
-    for (int d = 0; d < 64; d++) begin
-      if (link_hit[d]) begin
-        d_first[d] <= link_first;
-        d_lane[d] <= ev_lane;
-        d_kind[d] <= want_kind[link_port[d]];
-        d_seq[d] <= link_seq;
+  // descriptor fields behind gates, one for link and one for the frame's end
+  logic [63:0] link_clock;
+  logic [63:0] close_clock;
+  logic [63:0] close_hit;
+
+  for (genvar d = 0; d < 64; d++) begin : g_desc
+    // the gate also opens in reset, so a reset held from power-up still clears the flags
+    assign close_hit[d] = link_hit[d] || (leave_hit[d] && leave_last) || !rst_n;
+
+    ddq_clock_gate u_link_gate (
+      .clk(clk),
+      .enable(link_hit[d]),
+      .test_enable(test_mode),
+      .gclk(link_clock[d])
+    );
+
+    ddq_clock_gate u_close_gate (
+      .clk(clk),
+      .enable(close_hit[d]),
+      .test_enable(test_mode),
+      .gclk(close_clock[d])
+    );
+
+    logic [7:0]  field_first;
+    logic [1:0]  field_lane;
+    logic [1:0]  field_kind;
+    logic [15:0] field_seq;
+    logic        field_complete;
+    logic [10:0] field_length;
+
+    always_ff @(posedge link_clock[d]) begin
+      field_first <= link_first;
+      field_lane <= ev_lane;
+      field_kind <= want_kind[link_port[d]];
+      field_seq <= link_seq;
+    end
+
+    always_ff @(posedge close_clock[d] or negedge rst_n) begin
+      if (!rst_n) begin
+        field_complete <= 1'b1;
+        field_length <= '0;
+      end else begin
+        field_complete <= link_hit[d] ? link_complete : 1'b1;
+        field_length <= link_hit[d] ? link_length : leave_length;
       end
     end
+
+    assign d_first[d] = field_first;
+    assign d_lane[d] = field_lane;
+    assign d_kind[d] = field_kind;
+    assign d_seq[d] = field_seq;
+    assign d_complete[d] = field_complete;
+    assign d_length[d] = field_length;
   end
 
-  // fields that follow the writer
+  // ready flags
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int d = 0; d < 64; d++) begin
-        d_counted[d] <= '0;
-        d_complete[d] <= 1'b1;
-        d_length[d] <= '0;
         d_ready[d] <= 1'b0;
       end
     end else begin
       for (int d = 0; d < 64; d++) begin
-        if (link_hit[d]) begin
-          d_counted[d] <= link_counted;
-          d_complete[d] <= link_complete;
-          d_length[d] <= link_length;
-        end else if (leave_hit[d]) begin
-          d_counted[d] <= leave_counted;
-          d_complete[d] <= leave_last;
-          if (leave_last) begin
-            d_length[d] <= leave_length;
-          end
-        end
         if (link_hit[d]) begin
           d_ready[d] <= want_ready[link_port[d]];
         end else if (mark_hit[d]) begin
@@ -757,46 +931,86 @@ module ddq_queue_manager (
     end
   end
 
-  // list pointers
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int d = 0; d < 64; d++) begin
-        d_next[d] <= '0;
-        d_prev[d] <= '0;
+  // list pointers, each behind its own gate
+  logic [5:0] next_data [64];
+  logic [5:0] prev_data [64];
+  logic [63:0] next_write;
+  logic [63:0] prev_write;
+
+  always_comb begin
+    for (int d = 0; d < 64; d++) begin
+      next_write[d] = 1'b0;
+      prev_write[d] = 1'b0;
+      next_data[d] = unlink_next;
+      prev_data[d] = unlink_prev;
+      for (int p = 0; p < 3; p++) begin
+        if (link_ok[p] && !list_empty[p] && list_tail[p] == 6'(d)) begin
+          next_write[d] = 1'b1;
+          next_data[d] = link_desc[p];
+        end
+        if (link_ok[p] && link_desc[p] == 6'(d)) begin
+          prev_write[d] = 1'b1;
+          prev_data[d] = list_tail[p];
+        end
       end
-    end else begin
-      for (int d = 0; d < 64; d++) begin
-        for (int p = 0; p < 3; p++) begin
-          if (link_ok[p] && !list_empty[p] && list_tail[p] == 6'(d)) begin
-            d_next[d] <= link_desc[p];
-          end
-          if (link_ok[p] && link_desc[p] == 6'(d)) begin
-            d_prev[d] <= list_tail[p];
-          end
-        end
-        if (unlink_i && list_head[2] != unlink_desc && unlink_prev == 6'(d)) begin
-          d_next[d] <= unlink_next;
-        end
-        if (unlink_i && list_tail[2] != unlink_desc && unlink_next == 6'(d)) begin
-          d_prev[d] <= unlink_prev;
-        end
+      if (unlink_i && list_head[2] != unlink_desc && unlink_prev == 6'(d)) begin
+        next_write[d] = 1'b1;
+      end
+      if (unlink_i && list_tail[2] != unlink_desc && unlink_next == 6'(d)) begin
+        prev_write[d] = 1'b1;
       end
     end
+  end
+
+  for (genvar d = 0; d < 64; d++) begin : g_pointer
+    logic next_clock;
+    logic prev_clock;
+
+    ddq_clock_gate u_next_gate (
+      .clk(clk),
+      .enable(next_write[d]),
+      .test_enable(test_mode),
+      .gclk(next_clock)
+    );
+
+    ddq_clock_gate u_prev_gate (
+      .clk(clk),
+      .enable(prev_write[d]),
+      .test_enable(test_mode),
+      .gclk(prev_clock)
+    );
+
+    logic [5:0] field_next;
+    logic [5:0] field_prev;
+
+    always_ff @(posedge next_clock) begin
+      field_next <= next_data[d];
+    end
+
+    always_ff @(posedge prev_clock) begin
+      field_prev <= prev_data[d];
+    end
+
+    assign d_next[d] = field_next;
+    assign d_prev[d] = field_prev;
   end
 
   // takes wait while an event changes the same list
   logic [2:0] block;
   logic [2:0] take_ok;
-  logic [2:0] head_change;
   logic [5:0] head_next [3];
 
   always_comb begin
     block = ev_valid ? destinations(ev_lane) : 3'b000;
     for (int p = 0; p < 3; p++) begin
       head_valid[p] = !list_empty[p] && head_loaded[p] && head_ready_reg[p] && !block[p] && !svc_valid[p];
+    end
+  end
+
+  // The successor of each head is held beside it, so a take reads no pointer array.
+  always_comb begin
+    for (int p = 0; p < 3; p++) begin
       take_ok[p] = take[p] && head_valid[p];
-      head_next[p] = d_next[list_head[p]];
-      head_change[p] = take_ok[p] || link_ok[p] || (p == 2 && unlink_i && list_head[2] == unlink_desc);
       head_desc[p] = list_head[p];
       head_first_cell[p] = head_first_reg[p];
       head_lane[p] = head_lane_reg[p];
@@ -811,17 +1025,21 @@ module ddq_queue_manager (
   logic       load_valid;
   logic [1:0] load_port;
   logic [5:0] load_desc;
+  // An incomplete head takes the cell count of its lane's open frame. A complete one gets its count
+  // from the length when it is taken.
+  logic [5:0] load_counted;
 
   always_comb begin
     load_valid = 1'b0;
     load_port = '0;
     for (int p = 2; p >= 0; p--) begin
-      if (!list_empty[p] && !head_loaded[p] && !head_change[p]) begin
+      if (!list_empty[p] && !head_loaded[p] && !block[p]) begin
         load_valid = 1'b1;
         load_port = 2'(p);
       end
     end
     load_desc = list_head[load_port];
+    load_counted = rec_cells[d_lane[load_desc]];
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -839,6 +1057,7 @@ module ddq_queue_manager (
         head_complete_reg[p] <= 1'b0;
         head_counted_reg[p] <= '0;
         head_ready_reg[p] <= 1'b0;
+        head_next[p] <= '0;
       end
     end else begin
       for (int p = 0; p < 3; p++) begin
@@ -860,12 +1079,13 @@ module ddq_queue_manager (
           head_kind_reg[p] <= d_kind[load_desc];
           head_seq_reg[p] <= d_seq[load_desc];
           head_ready_reg[p] <= d_ready[load_desc] || mark_hit[load_desc];
+          head_next[p] <= d_next[load_desc];
           if (leave_hit[load_desc]) begin
             head_counted_reg[p] <= leave_counted;
             head_complete_reg[p] <= leave_last;
             head_length_reg[p] <= leave_last ? leave_length : d_length[load_desc];
           end else begin
-            head_counted_reg[p] <= d_counted[load_desc];
+            head_counted_reg[p] <= load_counted;
             head_complete_reg[p] <= d_complete[load_desc];
             head_length_reg[p] <= d_length[load_desc];
           end
@@ -882,6 +1102,9 @@ module ddq_queue_manager (
 
         if (link_ok[p]) begin
           list_tail[p] <= link_desc[p];
+          if (list_tail[p] == list_head[p]) begin
+            head_next[p] <= link_desc[p];
+          end
           if (list_empty[p]) begin
             list_empty[p] <= 1'b0;
             list_head[p] <= link_desc[p];
@@ -907,12 +1130,23 @@ module ddq_queue_manager (
           end else if (list_tail[2] == unlink_desc) begin
             list_tail[2] <= unlink_prev;
           end
+          if (list_head[2] == unlink_prev && list_head[2] != unlink_desc) begin
+            head_next[2] <= unlink_next;
+          end
         end
       end
     end
   end
 
   // copies in service
+  logic [5:0] head_cells [3];
+
+  always_comb begin
+    for (int p = 0; p < 3; p++) begin
+      head_cells[p] = 6'((head_length_reg[p] + 11'd31) >> 5);
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int p = 0; p < 3; p++) begin
@@ -933,7 +1167,7 @@ module ddq_queue_manager (
             svc_counted[p] <= leave_counted;
           end else begin
             svc_complete[p] <= head_complete_reg[p];
-            svc_counted[p] <= head_counted_reg[p];
+            svc_counted[p] <= head_complete_reg[p] ? head_cells[p] : head_counted_reg[p];
           end
         end else begin
           if (svc_valid[p] && leave_valid && svc_lane[p] == leave_lane && !svc_complete[p]) begin
@@ -963,24 +1197,38 @@ module ddq_queue_manager (
   end
 
   // per-port usage against the limits
+  // Changes are registered and added a cycle later to keep the adders off the event path.
+  logic [6:0] cells_added [3];
+  logic       cells_done [3];
+  logic [5:0] cells_unlinked [3];
+  logic [5:0] cells_ended [3];
+  logic [1:0] descs_added [3];
+  logic [1:0] descs_removed [3];
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int p = 0; p < 3; p++) begin
+        cells_added[p] <= '0;
+        cells_done[p] <= 1'b0;
+        cells_unlinked[p] <= '0;
+        cells_ended[p] <= '0;
+        descs_added[p] <= '0;
+        descs_removed[p] <= '0;
         port_cells[p] <= '0;
         port_descs[p] <= '0;
       end
     end else begin
       for (int p = 0; p < 3; p++) begin
-        port_cells[p] <= port_cells[p]
-                         + {8'd0, leave_valid && live_next[leave_lane][p] && linked_next[leave_lane][p]}
-                         + (link_ok[p] ? {3'd0, rec_cells[ev_lane]} : 9'd0)
-                         - {8'd0, done_accept[p]}
-                         - ((p == 2 && unlink_i) ? {3'd0, rec_cells[ev_lane]} : 9'd0)
-                         - (end_accept[p] ? {3'd0, end_share[p]} : 9'd0);
-        port_descs[p] <= port_descs[p]
-                         + {6'd0, link_ok[p]}
-                         - {6'd0, p == 2 && unlink_i}
-                         - {6'd0, end_accept[p]};
+        cells_added[p] <= {6'd0, leave_valid && rec_live[leave_lane][p] && rec_linked[leave_lane][p]}
+                          + (link_ok[p] ? {1'b0, ev_cells} : 7'd0);
+        cells_done[p] <= done_accept[p];
+        cells_unlinked[p] <= (p == 2 && unlink_i) ? ev_cells : 6'd0;
+        cells_ended[p] <= end_accept[p] ? end_share[p] : 6'd0;
+        descs_added[p] <= {1'b0, link_ok[p]};
+        descs_removed[p] <= {1'b0, p == 2 && unlink_i} + {1'b0, end_accept[p]};
+        port_cells[p] <= port_cells[p] + {2'd0, cells_added[p]} - {8'd0, cells_done[p]}
+                         - {3'd0, cells_unlinked[p]} - {3'd0, cells_ended[p]};
+        port_descs[p] <= port_descs[p] + {5'd0, descs_added[p]} - {5'd0, descs_removed[p]};
       end
     end
   end
@@ -992,7 +1240,7 @@ module ddq_queue_manager (
       end_first <= '0;
       done_first <= '0;
     end else begin
-      if (ev_close) begin
+      if (choice_close) begin
         close_first <= (close_lane == 2'd2) ? 2'd0 : close_lane + 2'd1;
       end
       for (int p = 0; p < 3; p++) begin
@@ -1019,15 +1267,15 @@ module ddq_queue_manager (
       no_buffer <= 1'b0;
     end else begin
       for (int l = 0; l < 3; l++) begin
-        rx_frames[l] <= ev_close && close_lane == 2'(l) && !rec_bad[l] && !rec_trunc[l];
-        rx_bad[l] <= ev_close && close_lane == 2'(l) && rec_bad[l];
+        rx_frames[l] <= ev_close && ev_lane == 2'(l) && !rec_bad[l] && !rec_trunc[l];
+        rx_bad[l] <= ev_close && ev_lane == 2'(l) && rec_bad[l];
         drop_limit[l] <= limit_drop[l];
       end
-      discard[0] <= res_valid && res_lane == 2'd0 && res_discard && (res_op == OP_CHECK || res_op == OP_CHECK_COMMIT);
-      discard[1] <= res_valid && res_lane == 2'd1 && res_discard && (res_op == OP_CHECK || res_op == OP_CHECK_COMMIT);
+      discard[0] <= result_valid && result_lane == 2'd0 && result_discard && (result_op == OP_CHECK || result_op == OP_CHECK_COMMIT);
+      discard[1] <= result_valid && result_lane == 2'd1 && result_discard && (result_op == OP_CHECK || result_op == OP_CHECK_COMMIT);
       discard[2] <= discard_i;
-      collision <= res_valid && res_collision && res_op != OP_COMMIT;
-      no_buffer <= desc_short || (ev_close && rec_trunc[close_lane]);
+      collision <= result_valid && result_collision && result_op != OP_COMMIT;
+      no_buffer <= desc_short || (ev_close && rec_trunc[ev_lane]);
     end
   end
 
@@ -1047,7 +1295,7 @@ module ddq_queue_manager (
       busy <= rec_open[0] || rec_open[1] || rec_open[2]
               || !list_empty[0] || !list_empty[1] || !list_empty[2]
               || svc_valid[0] || svc_valid[1] || svc_valid[2]
-              || walk_busy || res_valid;
+              || walk_busy || result_valid;
     end
   end
 

@@ -63,11 +63,17 @@ module ddq_write_lane (
 
   assign slot_free = !op_valid || op_grant;
 
+  // A halfword that completes a word waits for the previous word to leave, without looking at this
+  // cycle's grant, to keep the lane arbiter off the ready path.
+  logic word_room;
+
+  assign word_room = !op_valid || (!position[0] && !hw_last);
+
   // input handshake
   always_comb begin
     case (state)
       S_IDLE: hw_ready = !hw_first || (lane_free && (alloc_grant || alloc_none));
-      S_OPEN: hw_ready = slot_free && !store_stop && ((position[3:0] != 4'd15) || alloc_grant || alloc_none);
+      S_OPEN: hw_ready = word_room && !store_stop && ((position[3:0] != 4'd15) || alloc_grant || alloc_none);
       S_DROP: hw_ready = 1'b1;
       default: hw_ready = 1'b0;
     endcase

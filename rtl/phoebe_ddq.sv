@@ -1,5 +1,5 @@
 module phoebe_ddq #(
-  parameter int FIFO_DEPTH = 32
+  parameter int FIFO_DEPTH = 16
 ) (
   input  logic        clk_core,
   input  logic        clk_rxa,
@@ -259,6 +259,7 @@ module phoebe_ddq #(
   logic        hw_ready [3];
   logic [1:0]  fr_class [3];
   logic [15:0] fr_seq [3];
+  logic        fe_trunc [3];
   logic        req_valid [3];
   logic        req_ready [3];
   logic [2:0]  req_op [3];
@@ -291,6 +292,7 @@ module phoebe_ddq #(
     .hw_bad(hw_bad[0]),
     .hw_first(hw_first[0]),
     .hw_ready(hw_ready[0]),
+    .store_truncated(fe_trunc[0]),
     .fr_class(fr_class[0]),
     .fr_seq(fr_seq[0]),
     .fr_length(),
@@ -328,6 +330,7 @@ module phoebe_ddq #(
     .hw_bad(hw_bad[1]),
     .hw_first(hw_first[1]),
     .hw_ready(hw_ready[1]),
+    .store_truncated(fe_trunc[1]),
     .fr_class(fr_class[1]),
     .fr_seq(fr_seq[1]),
     .fr_length(),
@@ -365,6 +368,7 @@ module phoebe_ddq #(
     .hw_bad(hw_bad[2]),
     .hw_first(hw_first[2]),
     .hw_ready(hw_ready[2]),
+    .store_truncated(fe_trunc[2]),
     .fr_class(fr_class[2]),
     .fr_seq(fr_seq[2]),
     .fr_length(),
@@ -440,7 +444,6 @@ module phoebe_ddq #(
   logic [7:0]  fs_cell [3];
   logic        fe_valid [3];
   logic        fe_bad [3];
-  logic        fe_trunc [3];
   logic [1:0]  fe_class [3];
   logic [15:0] fe_seq [3];
   logic        leave_valid;
@@ -572,6 +575,7 @@ module phoebe_ddq #(
   ddq_queue_manager u_queue (
     .clk(gclk_queue),
     .rst_n(rst_core_sync_n),
+    .test_mode(test_mode),
     .desc_limit(desc_limit),
     .cell_limit(cell_limit),
     .res_valid(res_valid),

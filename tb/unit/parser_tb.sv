@@ -49,6 +49,8 @@ module parser_tb;
     logic hw_bad;
     logic hw_first;
     logic hw_ready = 1'b0;
+    logic store_truncated = 1'b0;
+    bit truncate_frame = 1'b0;
     logic [1:0] fr_class;
     logic [15:0] fr_seq;
     logic [10:0] fr_length;
@@ -101,6 +103,7 @@ module parser_tb;
       .hw_bad(hw_bad),
       .hw_first(hw_first),
       .hw_ready(hw_ready),
+      .store_truncated(store_truncated),
       .fr_class(fr_class),
       .fr_seq(fr_seq),
       .fr_length(fr_length),
@@ -127,6 +130,7 @@ module parser_tb;
     always @(negedge clk) begin
       hw_ready = ($urandom_range(99) < ready_chance);
       req_ready = ($urandom_range(99) < ready_chance);
+      store_truncated = truncate_frame;
       if (advance_il_seq) begin
         il_seq = il_seq + 1'b1;
       end
@@ -135,6 +139,10 @@ module parser_tb;
 
     always @(posedge clk) begin
       word_taken = in_valid && in_ready;
+      // the writer cuts about one frame in eight short for want of a cell
+      if (rst_n && hw_valid && hw_ready && hw_first) begin
+        truncate_frame = ($urandom_range(7) == 0);
+      end
       if (rst_n && hw_valid && hw_ready) begin
         if (expected_words.size() == 0) begin
           word_errors = word_errors + 1;
@@ -172,8 +180,10 @@ module parser_tb;
         end else begin
           request_t want;
           want = expected_requests.pop_front();
-          // the check is issued before the frame ends, so its good bit means nothing
-          if (req_op != want.op || req_seq != want.seq || (req_op != 3'd1 && req_good != want.good) || req_index != want.index
+          // the check is issued before the frame ends, so its good bit means nothing, and a frame the writer cut
+          // short ends bad
+          if (req_op != want.op || req_seq != want.seq || (req_op != 3'd1 && req_good != (want.good && !store_truncated))
+              || req_index != want.index
               || req_sa != want.sa) begin
             request_errors = request_errors + 1;
             $display("lane %0d: request op %0d seq %h good %b index %h, expected op %0d seq %h good %b index %h", g, req_op,

@@ -27,6 +27,7 @@ verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEM
   "$rtl/ddq_release_walk.sv" \
   "$rtl/ddq_sram_512x32.sv" \
   "$rtl/ddq_sram_256x32.sv" \
+  "$rtl/ddq_clock_gate.sv" \
   "$build/sram_512x32_quiet.v" \
   "$build/sram_256x32_quiet.v" \
   "$cells/primitives.v" \

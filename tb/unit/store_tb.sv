@@ -194,6 +194,7 @@ module store_tb;
   ddq_queue_manager u_queue (
     .clk(clk),
     .rst_n(rst_n),
+    .test_mode(1'b0),
     .desc_limit(desc_limit),
     .cell_limit(cell_limit),
     .res_valid(res_valid),
@@ -576,6 +577,7 @@ module store_tb;
   // egress ports
   int take_percent [3];
   int abort_percent = 0;
+  int abort_last = 48;
   bit egress_hold [3];
   int last_taken [3][3];
 
@@ -703,7 +705,7 @@ module store_tb;
     last_taken[lane][port] = f.id;
     f.taken[port]++;
 
-    abort_at = ($urandom_range(99) < abort_percent) ? $urandom_range(48) : 1000;
+    abort_at = ($urandom_range(99) < abort_percent) ? $urandom_range(abort_last) : 1000;
     cell_index = first;
     length = 0;
     last = 1'b0;
@@ -823,9 +825,20 @@ module store_tb;
   task automatic check_copies(bit exact, int first_id);
     int expected_total [3];
     int seen_total [3];
+    int missing;
+    int truncated;
+    missing = 0;
+    truncated = 0;
     for (int p = 0; p < 3; p++) begin
       expected_total[p] = 0;
       seen_total[p] = 0;
+    end
+    // A copy that finds no free descriptor is dropped and counted with the truncated frames,
+    // and one count can stand for both copies of a frame.
+    foreach (frames[i]) begin
+      if (frames[i].id >= first_id) begin
+        truncated += int'(frames[i].truncated);
+      end
     end
     foreach (frames[i]) begin
       if (frames[i].id >= first_id) begin
@@ -836,8 +849,11 @@ module store_tb;
                             frames[i].wanted[p]));
           end
           if (exact && !frames[i].truncated && frames[i].wanted[p] && frames[i].taken[p] != 1) begin
-            error($sformatf("frame %0d lane %0d kind %0d not sent to port %0d",
-                            frames[i].id, frames[i].lane, frames[i].kind, p));
+            missing++;
+            if (missing > 2 * (count_no_buffer - truncated)) begin
+              error($sformatf("frame %0d lane %0d kind %0d not sent to port %0d",
+                              frames[i].id, frames[i].lane, frames[i].kind, p));
+            end
           end
           if (frames[i].taken[p] != frames[i].completed[p] + frames[i].aborted[p]) begin
             error($sformatf("frame %0d copy to port %0d taken but not finished", frames[i].id, p));
@@ -849,6 +865,9 @@ module store_tb;
     end
     for (int p = 0; p < 3; p++) begin
       $display("port %0d: %0d copies expected, %0d sent", p, expected_total[p], seen_total[p]);
+    end
+    if (missing != 0) begin
+      $display("port all: %0d copies dropped for no descriptor", missing);
     end
   endtask
 
@@ -893,6 +912,7 @@ module store_tb;
       egress_hold[p] = 1'b0;
     end
     abort_percent = 0;
+    abort_last = 48;
     bad_percent = 10;
     long_percent = 20;
     check_delay_max = 12;
@@ -972,6 +992,7 @@ module store_tb;
     // copies aborted by the egress
     errors_before = errors;
     first_id = next_id;
+    clear_counts();
     default_settings();
     abort_percent = 30;
     take_percent[0] = 100;
@@ -983,6 +1004,27 @@ module store_tb;
     check_copies(1'b1, first_id);
     check_free();
     finish_test("egress aborts", errors_before);
+
+    // copies aborted while their frame is still being written
+    // Early aborts of long cut-through copies meet the writer leaving a cell in the same cycle.
+    errors_before = errors;
+    first_id = next_id;
+    clear_counts();
+    default_settings();
+    abort_percent = 100;
+    abort_last = 3;
+    long_percent = 100;
+    bad_percent = 0;
+    lane_gap_percent = 0;
+    check_delay_max = 3;
+    for (int p = 0; p < 3; p++) begin
+      take_percent[p] = 100;
+    end
+    send_random(120, CLASS_HSR);
+    drain(4000000);
+    check_copies(1'b1, first_id);
+    check_free();
+    finish_test("early aborts", errors_before);
 
     // interlink port held, limits drop copies at link time
     errors_before = errors;
