@@ -507,6 +507,27 @@ package ddq_tb_pkg;
       groups.delete();
     endfunction
 
+    // one source removed by the sweep
+    function automatic void forget(bit [47:0] source);
+      bit [8:0] index;
+      index = table_index(source);
+      if (table_model.valid[index] && table_model.sa[index] == source)
+        table_model.valid[index] = 0;
+    endfunction
+
+    // copies of an earlier test in the same run are judged already
+    function automatic void retire();
+      foreach (copies[id])
+        for (int p = 0; p < 3; p++)
+          if (copies[id].need[p] == NEED_MUST && !copies[id].got[p])
+            copies[id].need[p] = NEED_MAY;
+      close_groups();
+      for (int p = 0; p < 3; p++) begin
+        drops_allowed[p] = 0;
+        missing[p] = 0;
+      end
+    endfunction
+
     // counters written to 0 by the test once the ports are quiet
     function automatic void zero_counts();
       foreach (count[address])

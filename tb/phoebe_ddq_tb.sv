@@ -248,9 +248,14 @@ module phoebe_ddq_tb;
     end
   end
 
+  // a ring break holds its recovered clock low
+  bit rxa_stopped = 0;
+  bit rxb_stopped = 0;
+
   initial begin
     #(phase_rxa);
     forever begin
+      wait (!rxa_stopped);
       clk_rxa = 1'b1;
       #8.0;
       clk_rxa = 1'b0;
@@ -261,6 +266,7 @@ module phoebe_ddq_tb;
   initial begin
     #(phase_rxb);
     forever begin
+      wait (!rxb_stopped);
       clk_rxb = 1'b1;
       #8.0;
       clk_rxb = 1'b0;
@@ -424,7 +430,7 @@ module phoebe_ddq_tb;
       if (sb.drops_allowed[lane])
         u_cfg.expect_read(REG_DROP_LIMIT + 8'(lane), sb.missing[lane], {"DROP_LIMIT_", lane_name(lane)});
       else
-        u_cfg.expect_read(REG_DROP_LIMIT + 8'(lane), 0, {"DROP_LIMIT_", lane_name(lane)});
+        u_cfg.expect_read(REG_DROP_LIMIT + 8'(lane), sb.count[REG_DROP_LIMIT + 8'(lane)], {"DROP_LIMIT_", lane_name(lane)});
     end
     u_cfg.expect_read(REG_DISCARD + 0, sb.count[REG_DISCARD + 0], "DISCARD_A");
     u_cfg.expect_read(REG_DISCARD + 1, sb.count[REG_DISCARD + 1], "DISCARD_B");
@@ -432,9 +438,9 @@ module phoebe_ddq_tb;
     if (value < sb.discard_i_low || value > sb.discard_i_high)
       fail($sformatf("DISCARD_I is %0d, expected %0d to %0d", value, sb.discard_i_low, sb.discard_i_high));
     u_cfg.expect_read(REG_COLLISION, sb.count[REG_COLLISION], "COLLISION");
-    u_cfg.expect_read(REG_NO_BUFFER, 0, "NO_BUFFER");
-    u_cfg.expect_read(REG_RX_TIMEOUT, 0, "RX_TIMEOUT");
-    u_cfg.expect_read(REG_TX_ABORT, 0, "TX_ABORT");
+    u_cfg.expect_read(REG_NO_BUFFER, sb.count[REG_NO_BUFFER], "NO_BUFFER");
+    u_cfg.expect_read(REG_RX_TIMEOUT, sb.count[REG_RX_TIMEOUT], "RX_TIMEOUT");
+    u_cfg.expect_read(REG_TX_ABORT, sb.count[REG_TX_ABORT], "TX_ABORT");
     if (check_free)
       check_free_lists();
   endtask
@@ -635,6 +641,16 @@ module phoebe_ddq_tb;
       void'(queue_frame(LANE_B, KIND_PLAIN, ring_source[4], 0, length, 0));
       void'(queue_frame(LANE_I, KIND_PLAIN, link_source[1], 0, length, 0));
     end
+    drain(1500.0);
+    // a trailer frame right behind a plain frame on the same ring
+    for (int lane = 0; lane < 2; lane++)
+      for (int k = 0; k < 3; k++) begin
+        number = next_seq(k);
+        void'(queue_frame(lane, KIND_PLAIN, ring_source[k], 0, 60 + k, 0, 12));
+        void'(queue_frame(lane, KIND_PRP, ring_source[k], number, 61 + k, 0, 12));
+        void'(queue_frame(lane, KIND_PRP, ring_source[k], number, 61 + k, 0, 12));
+        void'(queue_frame(1 - lane, KIND_PRP, ring_source[k], number, 61 + k, 0, 12));
+      end
     drain(1500.0);
     // a trailer whose size does not match is a plain frame
     begin
@@ -854,6 +870,22 @@ module phoebe_ddq_tb;
       c = queue_frame(LANE_A, KIND_HSR, ring_source[k], next_seq(k), 64, 0);
       c.dropped_rx = 1;
       void'(queue_frame(LANE_B, KIND_HSR, ring_source[k + 3], next_seq(k + 3), 64, 0));
+    end
+    drain(1500.0);
+    u_cfg.write(REG_CONTROL, 32'h5);
+    for (int k = 0; k < 3; k++) begin
+      tb_copy c;
+      c = queue_frame(LANE_B, KIND_PRP, ring_source[k], next_seq(k), 64 + k, 0);
+      c.dropped_rx = 1;
+      void'(queue_frame(LANE_I, KIND_PLAIN, link_source[k], 0, 64, 0));
+    end
+    drain(1500.0);
+    u_cfg.write(REG_CONTROL, 32'h3);
+    for (int k = 0; k < 3; k++) begin
+      tb_copy c;
+      c = queue_frame(LANE_I, KIND_PLAIN, link_source[k], 0, 70, 0);
+      c.dropped_rx = 1;
+      void'(queue_frame(LANE_A, KIND_PLAIN, ring_source[k + 3], 0, 64, 0));
     end
     drain(1500.0);
     u_cfg.write(REG_CONTROL, 32'h7);
@@ -1165,6 +1197,317 @@ module phoebe_ddq_tb;
     check_counters();
   endtask
 
+  task automatic wait_senders();
+    while (!senders_idle())
+      @(posedge clk_tx);
+  endtask
+
+  // settings and ports back to their reset state between chained tests
+  task automatic next_test();
+    for (int p = 0; p < 3; p++) begin
+      tx_mode[p] = TX_MAC;
+      u_cfg.write(REG_LIMIT_A + 8'(p), 32'h0000_8020);
+    end
+    u_cfg.write(REG_CONTROL, 32'h7);
+    u_cfg.write(REG_SWEEP_INTERVAL, 32'h400);
+    u_cfg.write(REG_MAX_AGE, 32'h4);
+    sb.measure = 0;
+    sb.retire();
+    zero_counters();
+  endtask
+
+  // a held port may already have read and released the first cell of its copy in service
+  task automatic expect_status(int cells_low, int cells_high, int descriptors, string when);
+    bit [31:0] status;
+    u_cfg.read(REG_STATUS, status);
+    if (status[16:8] < 9'(cells_low) || status[16:8] > 9'(cells_high) || status[30:24] != 7'(descriptors))
+      fail($sformatf("STATUS %s shows %0d free cells and %0d free descriptors, expected %0d to %0d and %0d", when,
+                     status[16:8], status[30:24], cells_low, cells_high, descriptors));
+  endtask
+
+  // descriptor and cell limits of each list, with its port held
+  task automatic test_limits();
+    tb_copy sent[$];
+    tb_copy c;
+
+    // descriptor limit of the interlink list, plain ring frames of two cells each
+    u_cfg.write(REG_LIMIT_A + 2, 32'h0000_FF04);
+    tx_mode[LANE_I] = TX_HOLD;
+    for (int k = 0; k < 8; k++)
+      sent.push_back(queue_frame(LANE_A, KIND_PLAIN, ring_source[k], 0, 60 + k % 4, 0));
+    wait_senders();
+    wait_ns(2000.0);
+    // four copies stand in the list or in service
+    expect_status(256 - 8, 256 - 7, 64 - 4, "with four copies held for port I");
+    for (int k = 4; k < 8; k++) begin
+      sent[k].need[LANE_I] = NEED_NEVER;
+      sb.bump(REG_DROP_LIMIT + 2);
+    end
+    tx_mode[LANE_I] = TX_MAC;
+    drain(1500.0);
+    check_counters();
+    sent.delete();
+
+    // cell limit of the interlink list, reached exactly by the fourth frame after the copy in service, which counts
+    // its four cells for the limit even once the egress has released its first
+    u_cfg.write(REG_LIMIT_A + 2, 32'h0000_0E3F);
+    tx_mode[LANE_I] = TX_HOLD;
+    sent.push_back(queue_frame(LANE_B, KIND_PLAIN, ring_source[1], 0, 100, 0));
+    wait_senders();
+    wait_ns(2000.0);
+    sent.push_back(queue_frame(LANE_B, KIND_PLAIN, ring_source[2], 0, 97, 0));
+    sent.push_back(queue_frame(LANE_B, KIND_PLAIN, ring_source[3], 0, 100, 0));
+    sent.push_back(queue_frame(LANE_B, KIND_PLAIN, ring_source[4], 0, 100, 0));
+    sent.push_back(queue_frame(LANE_B, KIND_PLAIN, ring_source[5], 0, 64, 0));
+    sent.push_back(queue_frame(LANE_B, KIND_PLAIN, ring_source[6], 0, 32, 0));
+    wait_senders();
+    wait_ns(2000.0);
+    expect_status(256 - 14, 256 - 13, 64 - 4, "with the cell limit of port I reached");
+    sent[3].need[LANE_I] = NEED_NEVER;
+    sent[5].need[LANE_I] = NEED_NEVER;
+    sb.bump(REG_DROP_LIMIT + 2);
+    sb.bump(REG_DROP_LIMIT + 2);
+    tx_mode[LANE_I] = TX_MAC;
+    drain(1500.0);
+    check_counters();
+    sent.delete();
+    u_cfg.write(REG_LIMIT_A + 2, 32'h0000_8020);
+
+    // ring list B, cut-through copies linked at the check
+    u_cfg.write(REG_LIMIT_A + 1, 32'h0000_FF03);
+    tx_mode[LANE_B] = TX_HOLD;
+    for (int k = 0; k < 6; k++)
+      sent.push_back(queue_frame(LANE_A, KIND_HSR, ring_source[k], next_seq(k), 60, 0));
+    wait_senders();
+    wait_ns(2000.0);
+    expect_status(256 - 6, 256 - 5, 64 - 3, "with three copies held for port B");
+    for (int k = 3; k < 6; k++) begin
+      sent[k].need[LANE_B] = NEED_NEVER;
+      sb.bump(REG_DROP_LIMIT + 1);
+    end
+    tx_mode[LANE_B] = TX_MAC;
+    drain(1500.0);
+    check_counters();
+    sent.delete();
+
+    // interlink frames to both rings, port A over its descriptors and port B over its cells
+    u_cfg.write(REG_LIMIT_A, 32'h0000_FF02);
+    u_cfg.write(REG_LIMIT_A + 1, 32'h0000_083F);
+    tx_mode[LANE_A] = TX_HOLD;
+    tx_mode[LANE_B] = TX_HOLD;
+    sent.push_back(queue_frame(LANE_I, KIND_PLAIN, link_source[0], 0, 100, 0));
+    sent.push_back(queue_frame(LANE_I, KIND_PLAIN, link_source[1], 0, 99, 0));
+    sent.push_back(queue_frame(LANE_I, KIND_PLAIN, link_source[2], 0, 60, 0));
+    sent.push_back(queue_frame(LANE_I, KIND_PLAIN, link_source[3], 0, 61, 0));
+    wait_senders();
+    wait_ns(2000.0);
+    expect_status(256 - 8, 256 - 7, 64 - 4, "with ports A and B held");
+    for (int k = 2; k < 4; k++) begin
+      sent[k].need[LANE_A] = NEED_NEVER;
+      sent[k].need[LANE_B] = NEED_NEVER;
+      sb.bump(REG_DROP_LIMIT + 0);
+      sb.bump(REG_DROP_LIMIT + 1);
+    end
+    tx_mode[LANE_A] = TX_MAC;
+    tx_mode[LANE_B] = TX_MAC;
+    drain(1500.0);
+    check_counters();
+    u_cfg.write(REG_LIMIT_A, 32'h0000_8020);
+    u_cfg.write(REG_LIMIT_A + 1, 32'h0000_8020);
+    zero_counters();
+    traffic(6, 200);
+    drain();
+    check_counters();
+  endtask
+
+  // entries age out after MAX_AGE to MAX_AGE + 1 sweep rounds without a new number
+  task automatic test_ageing();
+    real round;
+    bit [15:0] fresh[8];
+    bit [15:0] restart[8];
+    tb_copy ends[$];
+    tb_copy probes[$];
+    realtime newest_low;
+    realtime newest_high;
+    realtime probe_time;
+
+    // start from an empty table
+    u_cfg.write(REG_MAX_AGE, 32'h1);
+    u_cfg.write(REG_SWEEP_INTERVAL, 32'h4);
+    wait_ns(2 * 512 * 4 * core_period + 2000.0);
+    sb.forget_all();
+
+    // a round of 512 visits at four cycles a visit, and two rounds to age out
+    u_cfg.write(REG_SWEEP_INTERVAL, 32'h4);
+    u_cfg.write(REG_MAX_AGE, 32'h2);
+    round = 512.0 * 4 * core_period;
+    for (int s = 0; s < 8; s++) begin
+      fresh[s] = next_seq(s);
+      restart[s] = fresh[s] - 16'd1000;
+      ends.push_back(queue_frame(LANE_A, KIND_HSR, ring_source[s], fresh[s], 60, 0));
+      ends.push_back(queue_frame(LANE_B, KIND_HSR, ring_source[s], fresh[s], 60, 0));
+    end
+    wait_senders();
+    // the second copy of each number sets a new bit, so its commit clears the age
+    newest_low = 1.0e12;
+    newest_high = 0.0;
+    for (int s = 0; s < 8; s++) begin
+      realtime later;
+      later = ends[2 * s].t_end > ends[2 * s + 1].t_end ? ends[2 * s].t_end : ends[2 * s + 1].t_end;
+      if (later < newest_low)
+        newest_low = later;
+      if (later > newest_high)
+        newest_high = later;
+    end
+    newest_high = newest_high + 1000.0;
+
+    // just before two rounds every entry still holds, and discards, duplicates and old numbers keep no entry alive
+    probe_time = newest_low + 2.0 * round - 5000.0;
+    for (int s = 0; s < 8; s++) begin
+      tb_copy c;
+      c = queue_frame(s % 2, KIND_HSR, ring_source[s], s < 4 ? fresh[s] : restart[s], 60, 0);
+      c.not_before = probe_time;
+      probes.push_back(c);
+    end
+    begin
+      tb_copy c;
+      c = queue_frame(LANE_B, KIND_HSR, colliding_source(), 16'h0100, 60, 0);
+      c.not_before = probe_time;
+      probes.push_back(c);
+    end
+    wait_senders();
+    foreach (probes[k])
+      if (probes[k].t_seq >= newest_low + 2.0 * round)
+        fail($sformatf("ageing probe %0d reached the table too late, at %0.1f ns", k, probes[k].t_seq));
+    drain(1500.0);
+    probes.delete();
+
+    // after three rounds every entry is gone, and the colliding source takes the index
+    wait_until(newest_high + 3.0 * round + 1000.0);
+    for (int s = 0; s < 8; s++)
+      sb.forget(ring_source[s]);
+    void'(queue_frame(LANE_B, KIND_HSR, colliding_source(), 16'h0101, 60, 0));
+    drain(1500.0);
+    void'(queue_frame(LANE_A, KIND_HSR, ring_source[0], fresh[0] + 16'd1, 60, 0));
+    for (int s = 1; s < 8; s++)
+      void'(queue_frame(LANE_A, KIND_HSR, ring_source[s], restart[s], 60, 0));
+    drain(1500.0);
+
+    // a stopped sweep removes nothing
+    u_cfg.write(REG_SWEEP_INTERVAL, 32'h0);
+    u_cfg.write(REG_MAX_AGE, 32'h1);
+    wait_ns(2.0 * round);
+    void'(queue_frame(LANE_A, KIND_HSR, ring_source[2], restart[2], 60, 0));
+    drain(1500.0);
+
+    // MAX_AGE 0 never ages out, while the age saturates at 7
+    round = 512.0 * 2 * core_period;
+    u_cfg.write(REG_MAX_AGE, 32'h0);
+    u_cfg.write(REG_SWEEP_INTERVAL, 32'h2);
+    wait_ns(9.5 * round);
+    void'(queue_frame(LANE_A, KIND_HSR, ring_source[1], restart[1], 60, 0));
+    drain(1500.0);
+    u_cfg.write(REG_MAX_AGE, 32'h7);
+    wait_ns(round + 2000.0);
+    sb.forget_all();
+    void'(queue_frame(LANE_A, KIND_HSR, ring_source[1], restart[1], 60, 0));
+    void'(queue_frame(LANE_B, KIND_HSR, ring_source[1], restart[1], 60, 0));
+    drain(1500.0);
+
+    u_cfg.write(REG_SWEEP_INTERVAL, 32'h400);
+    u_cfg.write(REG_MAX_AGE, 32'h4);
+    traffic(4, 100);
+    drain();
+    check_counters();
+  endtask
+
+  // a ring break stops its recovered clock in mid-frame
+  task automatic break_ring(int lane);
+    tb_copy broken;
+    tb_copy twin;
+    bit [15:0] number;
+    number = next_seq(lane);
+    broken = queue_frame(lane, KIND_HSR, ring_source[lane], number, 300, 0);
+    broken.cut_ok = 1;
+    while (broken.t_seq == 0.0)
+      @(posedge clk_tx);
+    wait_ns(20 * 16.0);
+    if (lane == LANE_A)
+      rxa_stopped = 1;
+    else
+      rxb_stopped = 1;
+    $display("clk_rx%s stopped at %0.1f ns", lane == LANE_A ? "a" : "b", $realtime);
+    // the timeout closes the frame bad, and its cut-through copy runs dry on the other ring
+    broken.bad = 1;
+    sb.bump(REG_RX_TIMEOUT);
+    sb.bump(REG_TX_ABORT);
+
+    // the other ring and the interlink carry on, the broken frame's number included
+    twin = queue_frame(1 - lane, KIND_HSR, ring_source[lane], number, 200, 0);
+    for (int k = 0; k < 4; k++)
+      void'(queue_frame(1 - lane, KIND_HSR, ring_source[2 + k], next_seq(2 + k), 100, 0));
+    void'(queue_frame(LANE_I, KIND_PLAIN, link_source[lane], 0, 90, 0));
+    while (rx_queue[1 - lane].size() > 0 || rx_queue[LANE_I].size() > 0 || (lane == LANE_A ? u_rxb.busy : u_rxa.busy) ||
+           u_rxi.busy)
+      @(posedge clk_tx);
+    wait_ns(4000.0);
+    if (!twin.got[LANE_I])
+      fail($sformatf("interlink did not get number %04x from ring %s while ring %s was broken", number,
+                     lane_name(1 - lane), lane_name(lane)));
+
+    // words resume, and the rest of the broken frame is dropped
+    rxa_stopped = 0;
+    rxb_stopped = 0;
+    drain(1500.0);
+    traffic(4, 100);
+    drain(1500.0);
+  endtask
+
+  task automatic test_ring_break();
+    break_ring(LANE_A);
+    break_ring(LANE_B);
+    check_counters();
+  endtask
+
+  // a transmit reset while every port holds a copy in service, twice, each followed by an underrun on both rings
+  task automatic test_tx_reset_held();
+    for (int round = 0; round < 2; round++) begin
+      for (int p = 0; p < 3; p++)
+        tx_mode[p] = TX_HOLD;
+      for (int k = 0; k < 2 + round; k++) begin
+        void'(queue_frame(LANE_A, KIND_HSR, ring_source[k], next_seq(k), 80, 0));
+        void'(queue_frame(LANE_B, KIND_HSR, ring_source[k + 3], next_seq(k + 3), 90, 0));
+        void'(queue_frame(LANE_I, KIND_PLAIN, link_source[k], 0, 70, 0));
+      end
+      wait_senders();
+      wait_ns(3000.0);
+      for (int p = 0; p < 3; p++)
+        sb.received[p] = 0;
+      sb.loosen_in_flight();
+      pulse_reset(1'b0, 1'b0, 1'b0, 1'b1, 1'b0);
+      // each port loses exactly its copy in service and keeps the copies queued behind it
+      for (int p = 0; p < 3; p++)
+        sb.bump(REG_TX_ABORT);
+      wait_ns(1000.0);
+      for (int p = 0; p < 3; p++)
+        tx_mode[p] = TX_MAC;
+      drain(1500.0);
+      for (int p = 0; p < 3; p++)
+        if (sb.received[p] != 3 + 2 * round)
+          fail($sformatf("port %s sent %0d whole copies after rst_tx_n, expected %0d", lane_name(p), sb.received[p],
+                         3 + 2 * round));
+      check_counters();
+      zero_counters();
+      break_ring(LANE_A);
+      break_ring(LANE_B);
+      check_counters();
+      zero_counters();
+    end
+    traffic(4, 100);
+    drain(1500.0);
+    check_counters();
+  endtask
+
   // main sequence
   initial begin
     start_bench();
@@ -1178,19 +1521,39 @@ module phoebe_ddq_tb;
     armed = 1'b1;
     u_cfg.expect_read(REG_ID, ID_VALUE, "ID");
     wait_clear_done();
-    case (test_name)
-      "workload": test_workload();
-      "duplicates": test_duplicates();
-      "bad_copies": test_bad_copies();
-      "prp": test_prp();
-      "interlink": test_interlink();
-      "backpressure": test_backpressure();
-      "registers": test_registers();
-      "latency": test_latency();
-      "resets": test_resets();
-      "reset_all": test_reset_all();
-      default: fail($sformatf("unknown test %s", test_name));
-    endcase
+    // a run may chain several tests, separated by commas
+    begin
+      string names[$];
+      int from;
+      from = 0;
+      for (int i = 0; i <= test_name.len(); i++)
+        if (i == test_name.len() || test_name[i] == ",") begin
+          names.push_back(test_name.substr(from, i - 1));
+          from = i + 1;
+        end
+      foreach (names[k]) begin
+        if (k > 0)
+          next_test();
+        $display("test %s", names[k]);
+        case (names[k])
+          "workload": test_workload();
+          "duplicates": test_duplicates();
+          "bad_copies": test_bad_copies();
+          "prp": test_prp();
+          "interlink": test_interlink();
+          "backpressure": test_backpressure();
+          "registers": test_registers();
+          "latency": test_latency();
+          "resets": test_resets();
+          "reset_all": test_reset_all();
+          "limits": test_limits();
+          "ageing": test_ageing();
+          "ring_break": test_ring_break();
+          "tx_reset_held": test_tx_reset_held();
+          default: fail($sformatf("unknown test %s", names[k]));
+        endcase
+      end
+    end
     finish_run();
   end
 
