@@ -1,0 +1,49 @@
+source flow/load.tcl
+read_db $out/5_4_eco.odb
+
+# filler cells
+filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
+global_connect
+check_placement
+
+# metal fill
+density_fill -rules $platform_dir/fill.json
+
+# final views
+# The database and the DEF are written before extraction, which drops the router's patches.
+write_db $out/6_final.odb
+write_def $out/6_final.def
+write_verilog $out/6_final.v
+write_abstract_lef -bloat_occupied_layers $out/6_final.lef
+report_design_area
+
+# parasitics at each corner
+set rcx_dir $::env(PDK_ROOT)/sky130A/libs.tech/openlane
+set via_ohms {mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38}
+dict for {layer ohms} $via_ohms {
+  [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+}
+foreach corner $corners {
+  set rc [dict get {ss max tt nom ff min} [string range $corner 0 1]]
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $rcx_dir/rules.openrcx.sky130A.$rc.calibre
+  write_spef $out/6_final_$corner.spef
+}
+
+# GDS
+set lef_files [list $tech_lef $cell_lef]
+foreach master $sram_masters {
+  lappend lef_files $sram_dir/lef/$master.lef
+}
+set gds_files [list $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds]
+foreach master $sram_masters {
+  lappend gds_files $sram_dir/gds/$master.gds
+}
+puts [exec klayout -zz -r flow/stream_gds.py \
+  -rd design=$design \
+  -rd def_file=$out/6_final.def \
+  -rd gds_file=$out/6_final.gds \
+  -rd image_file=$out/reports/6_final.png \
+  -rd lyt_file=$platform_dir/sky130hd.lyt \
+  -rd lef_files=[join $lef_files] \
+  -rd cell_gds_files=[join $gds_files] 2>@1]

@@ -1,0 +1,90 @@
+source flow/load.tcl
+read_db $out/3_pdn.odb
+
+# constraints, every name matched
+utl::teeStringBegin
+read_constraints
+set sdc_messages [utl::teeStringEnd]
+if {[regexp {not found} $sdc_messages]} {
+  error "the constraints name objects that the netlist does not have"
+}
+
+# global placement
+set_routing_layers -signal [join $signal_layers -] -clock [join $signal_layers -]
+global_placement -timing_driven -density $place_density
+
+# tie cells
+# Synthesis leaves one tie cell for each constant value, so every constant pin gets a tie cell of its own.
+set tie_library [get_name [get_property [lindex [get_lib_cells */[lindex $tie_cell 0]] 0] library]]
+foreach port [lrange $tie_cell 1 2] {
+  repair_tie_fanout $tie_library/[lindex $tie_cell 0]/$port
+}
+
+# port buffers and electrical repair
+estimate_parasitics -placement
+buffer_ports -buffer_cell sky130_fd_sc_hd__buf_4
+repair_design
+global_connect
+
+# macros legal
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set grid [[ord::get_db_tech] getManufacturingGrid]
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macros $inst
+  }
+}
+foreach inst $macros {
+  set box [$inst getBBox]
+  set name [$inst getName]
+  if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+    error "$name lies outside the core"
+  }
+  if {[$box xMin] % $grid || [$box yMin] % $grid} {
+    error "$name is off the manufacturing grid"
+  }
+  if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+    error "$name is not fixed"
+  }
+  foreach other $macros {
+    set other_box [$other getBBox]
+    if {$other ne $inst && [$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax]
+        && [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
+      error "$name overlaps [$other getName]"
+    }
+  }
+}
+
+# supplies connected
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      error "[$inst getName]/[[$iterm getMTerm] getName] has no supply"
+    }
+  }
+}
+
+# endpoints constrained
+# Scan inputs that no chain drives yet are left out until the chains are stitched.
+set floating 0
+foreach inst [$block getInsts] {
+  set iterm [$inst findITerm SCD]
+  if {$iterm ne "NULL" && [$iterm getNet] eq "NULL"} {
+    incr floating
+  }
+}
+check_setup -verbose -unconstrained_endpoints > $out/reports/unconstrained.txt
+set endpoints {}
+foreach line [split [read [open $out/reports/unconstrained.txt]] "\n"] {
+  if {[regexp {^\s+(\S+)$} $line -> pin_name]} {
+    lappend endpoints $pin_name
+  }
+}
+set others [lsearch -all -inline -not -glob $endpoints */SCD]
+if {[llength $others] || [llength $endpoints] > $floating} {
+  error "[llength $endpoints] unconstrained endpoints, [llength $others] of them besides open scan inputs: [lrange $others 0 4]"
+}
+
+write_db $out/4_1_global.odb

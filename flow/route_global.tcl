@@ -1,0 +1,70 @@
+source flow/load.tcl
+read_db $out/5_1_cts.odb
+set ::clock_tree_built 1
+read_constraints
+set_dont_use {sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__probec_p_8 sky130_fd_sc_hd__lpflow_*}
+
+# SRAM antenna areas
+# The macros' own LEFs give their input pins no gate area, so antenna repair would never see
+# a net that ends at an SRAM. The areas come from the run-time LEF copies and are set on the
+# masters already in the database.
+foreach master $sram_masters {
+  set lef [open $out/lef/$master.lef]
+  set pin ""
+  set pins 0
+  foreach line [split [read $lef] "\n"] {
+    if {[regexp {^\s*PIN\s+(\S+)} $line -> name]} {
+      set pin $name
+    } elseif {[regexp {^\s*ANTENNAGATEAREA\s+([0-9.]+)} $line -> area] && $pin ne ""} {
+      set mterm [[[ord::get_db] findMaster $master] findMTerm $pin]
+      set model [$mterm getDefaultAntennaModel]
+      if {$model eq "NULL"} {
+        set model [$mterm createDefaultAntennaModel]
+      }
+      $model addGateAreaEntry $area
+      incr pins
+    }
+  }
+  close $lef
+  puts "$master: gate area on $pins pins"
+}
+
+# global route
+# Signals stay on met1 to the top signal layer, and li1 is left to the cells' own wiring.
+set top_layer [lindex $signal_layers end]
+set_routing_layers -signal met1-$top_layer -clock met3-$top_layer
+set_global_routing_layer_adjustment met1-$top_layer 0.15
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left $conb_padding -right $conb_padding
+global_route -congestion_iterations 50 -congestion_report_file $out/reports/congestion.rpt -verbose
+
+# antennas
+# One diode on a pin did not always clear a long net into an SRAM, so repair looks for a ratio
+# well below the limit and runs several rounds.
+repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 20
+check_placement
+global_connect
+
+# timing on routed estimates
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design
+repair_timing -setup -repair_tns 10 -max_iterations 300
+repair_timing -hold -hold_margin 0.05 -max_buffer_percent 5
+detailed_placement
+global_route -end_incremental -congestion_report_file $out/reports/congestion_repair.rpt
+check_placement
+global_connect
+
+# reports
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+report_tns -max
+report_tns -min
+report_checks -path_delay max -group_path_count 20 -format end > $out/reports/grt_setup_endpoints.txt
+report_checks -path_delay min -group_path_count 20 -format end > $out/reports/grt_hold_endpoints.txt
+check_antennas -report_file $out/reports/grt_antenna.rpt
+report_design_area
+
+write_db $out/5_2_route_global.odb

@@ -1,0 +1,176 @@
+import argparse
+import fnmatch
+import re
+import sys
+
+import odb
+
+parser = argparse.ArgumentParser(description="Hold a placed database and the flow settings to the floorplan and scan targets.")
+parser.add_argument("database", help="placed .odb")
+parser.add_argument("--config", default="flow/config.tcl")
+parser.add_argument("--netlist", default="build/phoebe_ddq/1_synth.v")
+arguments = parser.parse_args()
+
+failures = []
+
+
+def expect(condition, message):
+    if not condition:
+        failures.append(message)
+
+
+def setting(name):
+    found = re.search(rf"^set {name} (.+)$", config_text, re.M)
+    if not found:
+        sys.exit(f"{arguments.config} does not set {name}")
+    return found.group(1).strip()
+
+
+config_text = open(arguments.config).read()
+db = odb.read_db(odb.dbDatabase.create(), arguments.database)
+block = db.getChip().getBlock()
+dbu = block.getDbUnitsPerMicron()
+die = block.getDieArea()
+core = block.getCoreArea()
+row_height = float(setting("row_height"))
+
+# utilization and outline
+core_area = core.dx() * core.dy() / dbu / dbu
+macros = [inst for inst in block.getInsts() if inst.getMaster().isBlock()]
+cells = [inst for inst in block.getInsts() if not inst.getMaster().isBlock()]
+macro_area = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight() for inst in macros) / dbu / dbu
+logic = [inst for inst in cells if not inst.getMaster().getName().startswith("sky130_fd_sc_hd__tap")]
+cell_area = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight() for inst in logic) / dbu / dbu
+utilization = (cell_area + macro_area) / core_area
+aspect = core.dx() / core.dy()
+print(f"core {core.dx() / dbu:.2f} x {core.dy() / dbu:.2f} um, aspect {aspect:.2f}, utilization {100 * utilization:.1f}%")
+expect(float(setting("start_utilization")) == 0.46, "the flow does not start from 46% utilization")
+expect(float(setting("aspect_ratio")) == 2.2, "the flow does not aim at a 2.2:1 outline")
+expect(0.42 <= utilization <= 0.60, f"utilization {100 * utilization:.1f}% is outside 42% to 60%")
+expect(2.0 <= aspect <= 2.4, f"aspect ratio {aspect:.2f} is not about 2.2:1")
+
+# macro rows
+by_name = {}
+for inst in macros:
+    for key in ("u_seq0", "u_seq1", "u_seq2", "u_link", "u_bank0", "u_bank1", "u_bank2", "u_bank3"):
+        if fnmatch.fnmatch(inst.getName(), f"*{key}.u_macro"):
+            by_name[key] = inst
+expect(len(macros) == 8 and len(by_name) == 8, f"expected eight macros in the planned rows, found {sorted(by_name)}")
+north = [by_name[key] for key in ("u_seq0", "u_seq1", "u_seq2", "u_link") if key in by_name]
+south = [by_name[key] for key in ("u_bank0", "u_bank1", "u_bank2", "u_bank3") if key in by_name]
+spacing = float(setting("macro_spacing"))
+for inst in north:
+    box = inst.getBBox()
+    expect(inst.getOrient() == "R0", f"{inst.getName()} is {inst.getOrient()}, not R0")
+    expect(0 <= core.yMax() - box.yMax() < row_height * dbu, f"{inst.getName()} is not flush with the north core edge")
+for inst in south:
+    box = inst.getBBox()
+    expect(inst.getOrient() == "MX", f"{inst.getName()} is {inst.getOrient()}, not MX")
+    expect(0 <= box.yMin() - core.yMin() < row_height * dbu, f"{inst.getName()} is not flush with the south core edge")
+for row in (north, south):
+    for west, east in zip(row, row[1:]):
+        gap = (east.getBBox().xMin() - west.getBBox().xMax()) / dbu
+        least = float(setting("register_gap")) if east is by_name.get("u_link") else spacing
+        expect(least <= gap < least + 2, f"{west.getName()} and {east.getName()} stand {gap:.2f} um apart, not {least:g}")
+for inst in macros:
+    expect(inst.getPlacementStatus() in ("FIRM", "LOCKED"), f"{inst.getName()} is not fixed")
+
+# keep-outs and halos
+halo = round(float(setting("macro_halo")) * dbu)
+hard = [blockage.getBBox() for blockage in block.getBlockages() if not blockage.isSoft()]
+soft = [blockage.getBBox() for blockage in block.getBlockages() if blockage.isSoft()]
+for inst in macros:
+    box = inst.getBBox()
+    covered = any(other.xMin() <= box.xMin() - halo and other.yMin() <= box.yMin() - halo
+                  and other.xMax() >= box.xMax() + halo and other.yMax() >= box.yMax() + halo for other in hard)
+    expect(covered, f"{inst.getName()} has no placement halo of {halo / dbu:g} um")
+for row in (north[:3], south):
+    for west, east in zip(row, row[1:]):
+        mouth_x = (west.getBBox().xMax() + east.getBBox().xMin()) // 2
+        covered = any(box.xMin() <= mouth_x <= box.xMax() for box in soft)
+        expect(covered, f"the channel between {west.getName()} and {east.getName()} has no soft blockage")
+intruders = 0
+for inst in logic:
+    if not inst.isPlaced():
+        continue
+    box = inst.getBBox()
+    for macro in macros:
+        outline = macro.getBBox()
+        if (box.xMax() > outline.xMin() - halo and box.xMin() < outline.xMax() + halo
+                and box.yMax() > outline.yMin() - halo and box.yMin() < outline.yMax() + halo):
+            intruders += 1
+expect(intruders == 0, f"{intruders} cells lie inside a macro halo")
+
+# pin sides
+sides = {}
+for bterm in block.getBTerms():
+    if bterm.getSigType() in ("POWER", "GROUND"):
+        continue
+    boxes = [box for pin in bterm.getBPins() for box in pin.getBoxes()]
+    if not boxes:
+        failures.append(f"{bterm.getName()} is not placed")
+        continue
+    box = boxes[0]
+    if box.xMin() <= die.xMin():
+        side = "west"
+    elif box.xMax() >= die.xMax():
+        side = "east"
+    elif box.yMax() >= die.yMax():
+        side = "north"
+    else:
+        side = "south"
+    sides[bterm.getName()] = (side, box)
+    layer = box.getTechLayer().getRoutingLevel()
+    expect(1 <= layer <= 4, f"{bterm.getName()} is on {box.getTechLayer().getName()}, above met4")
+groups = [
+    ("west", ["rx*", "clk_core", "rst_core_n", "clk_rxa", "clk_rxb", "rst_rxa_n", "rst_rxb_n"]),
+    ("east", ["tx*", "clk_tx", "rst_tx_n"]),
+    ("north", ["cfg_*", "clk_cfg", "rst_cfg_n"]),
+    ("south", ["scan_*", "test_mode"]),
+]
+for side, patterns in groups:
+    for name, (placed, box) in sides.items():
+        if any(fnmatch.fnmatch(name, pattern) for pattern in patterns):
+            expect(placed == side, f"{name} is on the {placed} edge, not the {side}")
+if "clk_core" in sides:
+    middle = (sides["clk_core"][1].yMin() + sides["clk_core"][1].yMax()) / 2
+    expect(abs(middle - (die.yMin() + die.yMax()) / 2) < 0.05 * die.dy(), "clk_core does not enter at mid-west")
+if "u_bank0" in by_name:
+    for name, (placed, box) in sides.items():
+        if placed == "south":
+            expect(box.xMax() < by_name["u_bank0"].getBBox().xMin(), f"{name} is not west of the bank row")
+if "u_seq2" in by_name and "u_link" in by_name:
+    for name, (placed, box) in sides.items():
+        if placed == "north":
+            inside = by_name["u_seq2"].getBBox().xMax() <= box.xMin() and box.xMax() <= by_name["u_link"].getBBox().xMin()
+            expect(inside, f"{name} is not in the register port gap")
+
+# routing layers
+expect(setting("signal_layers").strip("{}").split() == ["li1", "met4"], "signals are not limited to li1 to met4")
+for net in block.getNets():
+    if net.getSigType() in ("POWER", "GROUND") or net.getWire() is None:
+        continue
+    levels = {shape.getTechLayer().getRoutingLevel() for shape in net.getWire().getShapes() if not shape.isVia()}
+    expect(max(levels, default=0) <= 4, f"{net.getName()} is routed above met4")
+for name in ("VPWR", "VGND"):
+    bterm = block.findBTerm(name)
+    layers = {box.getTechLayer().getName() for pin in bterm.getBPins() for box in pin.getBoxes()} if bterm else set()
+    expect(layers == {"met5"}, f"{name} pins are on {sorted(layers)}, not met5")
+
+# scan flops
+plain = [inst.getName() for inst in cells if re.match(r"sky130_fd_sc_hd__df", inst.getMaster().getName())]
+scan = [inst for inst in cells if re.match(r"sky130_fd_sc_hd__sdf", inst.getMaster().getName())]
+synthesized = len(re.findall(r"^\s*sky130_fd_sc_hd__(s?e?df\w+)\s", open(arguments.netlist).read(), re.M))
+print(f"scan flops {len(scan)}, flops after synthesis {synthesized}")
+expect(not plain, f"{len(plain)} flops are not scan flops, for example {plain[:3]}")
+expect(len(scan) == synthesized, f"{len(scan)} scan flops for {synthesized} flops in the netlist")
+unenabled = [inst.getName() for inst in scan if inst.findITerm("SCE").getNet() is None]
+expect(not unenabled, f"{len(unenabled)} scan flops have no scan enable")
+stitched = [inst for inst in scan if inst.findITerm("SCD").getNet() is not None]
+if not stitched:
+    print("note: the scan chains are not stitched yet, so chain count and length are not checked")
+
+for failure in failures:
+    print(f"FAIL {failure}")
+print(f"{'FAIL' if failures else 'PASS'}: floorplan and scan targets, {len(failures)} failures")
+sys.exit(1 if failures else 0)

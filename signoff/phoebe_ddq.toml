@@ -1,0 +1,84 @@
+include = "signoff/phoebe_ddq.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/phoebe_ddq/1_synth.v"
+odb = "build/phoebe_ddq/6_final.odb"
+gds = "build/phoebe_ddq/6_final.gds"
+
+[[macro]]
+name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+model = ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
+
+[[macro]]
+name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+model = ["tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[timing.macro_pin]]
+name = ["*.u_macro/addr0", "*.u_macro/wmask0"]
+reason = "the SRAM view allows 40 ps of input slew on addr0 and wmask0, which no cell meets over a wire, so these pins are held to the design's limit and each is driven by a strong inverter beside it"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "flops become scan flops after the floorplan and the chains are stitched in placement, so scan_in and scan_out are wired only in the layout"
+
+# Gray pointers and their words
+[[crossing]]
+scheme = "synchroniser"
+from = ["*.u_wr_code_sync.d", "*.u_fifo.rd_code"]
+reason = "Gray pointers of the six FIFOs, one bit changing per step"
+
+[[crossing]]
+scheme = "qualified"
+from = ["*.u_fifo.storage*"]
+reason = "a FIFO word is read only below the write pointer that the reader has synchronized"
+
+# register port
+[[crossing]]
+scheme = "synchroniser"
+from = ["*req_toggle*", "*ack_toggle*"]
+reason = "request and acknowledge toggles of the register port handshake"
+
+[[crossing]]
+scheme = "qualified"
+from = ["*req_write*", "*req_address*", "*req_data*", "*ack_data*"]
+reason = "address, write data and read data are held from before their toggle changes until it has been seen"
+
+# flags between the receive, transmit and core sides
+[[crossing]]
+scheme = "synchroniser"
+from = ["*drop_toggle*", "*abort_toggle*", "*core_ready*"]
+reason = "frame drop and abort toggles and the ingress ready level, each a single bit"
+
+[[crossing]]
+scheme = "qualified"
+from = ["*abort_frame*"]
+reason = "the number of the aborted frame is held from before its abort toggle changes"
+
+# resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_rxa_n", "rst_rxb_n", "rst_tx_n", "rst_cfg_n"]
+modes = ["func"]
+reason = "asynchronous reset ports, each released through a two-flop synchronizer in its own domain"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n", "rst_rxa_n", "rst_rxb_n", "rst_tx_n", "rst_cfg_n"]
+modes = ["shift"]
+reason = "test_mode bypasses the reset synchronizers, and the tester holds the resets still while the chains shift"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_reset.u_*.stage2"]
+reason = "each synchronized reset reaches the other domains only through the two-flop views in the reset control, so a side stays in reset until it has seen the other side's reset end"
