@@ -7,13 +7,16 @@ sky130 SRAM macros from ``sky130_sram_macros`` and is placed between the MAC
 receive blocks on its west side and the MAC transmit blocks on its east side.
 Its ports, their timing budgets and the register map are given in the
 interface reference (*Phoebe-DDQ interface*), and its outline in the floorplan
-section of the specification.
+section of the specification. The floorplan run gives a die of 3,725.54 x
+1,751.68 um. The block is built with ``FIFO_DEPTH`` 16, the default of the
+RTL.
 
 
 Hand-off views
 ==============
 
-The Makefile builds every view from a clean checkout.
+The views are written by the flow's last stage (``flow/finish.tcl``) from
+the routed database.
 
 ===========  ===================================================================
 View         Content
@@ -27,6 +30,13 @@ netlist      gate-level Verilog with the scan chains stitched
 SPEF         extracted parasitics, one file per corner
 SDC          one file per mode, ``func`` and ``shift``
 ===========  ===================================================================
+
+The Makefile's targets end at placement. The stages from clock tree to GDS are
+written in ``flow/backend.mk``, which the Makefile does not yet include. The
+finishing stage writes the GDS, the abstract LEF, the netlist and one SPEF per
+corner. A timing model of the block is not yet written, and the SDC views are
+the constraint files themselves (``constraints/func.sdc``,
+``constraints/shift.sdc``). No routed run is recorded yet.
 
 Every timing figure of the block that involves an SRAM rests on the macros'
 typical-only Liberty view (TT, 1.8 V, 25 C), derated, and is an estimate. This
@@ -87,7 +97,9 @@ The register port is a four-phase request and acknowledge handshake on
 ``clk_cfg``, with address and data held by the processor for the whole access.
 The budget is 20 ns each way, for a processor across the die. Read data is
 valid while ``cfg_ack`` is high. Counters and settings are reset only by
-``rst_core_n``.
+``rst_core_n``. An access acknowledged within about 3 ``clk_cfg`` cycles
+after ``rst_core_n`` asserts may have been cleared by the reset, so the
+processor must write its settings again after every core reset.
 
 
 Test

@@ -168,7 +168,7 @@ Ports
      -
      - scan chain outputs, 0 until the chains are stitched
 
-The block has one parameter, ``FIFO_DEPTH`` (16 to 48, default 32), the depth
+The block has one parameter, ``FIFO_DEPTH`` (16 to 48, default 16), the depth
 in words of all six FIFOs.
 
 Port timing
@@ -339,7 +339,10 @@ of the source address ``sa``:
 While an entry holds one source, every frame of another source with the same
 index is dropped whole (no copy is sent) and counted once in ``COLLISION``. A
 bad PRP or interlink frame of that source is counted in ``RX_BAD`` only. This
-lasts until the first source's entry is removed.
+lasts until the first source's entry is removed. When the entry is removed
+between the check and the end of an HSR frame that was dropped at its check,
+the frame still marks its number for its own source at the end if it is good,
+although none of its copies was sent.
 
 Queues and order
 ----------------
@@ -353,12 +356,28 @@ the order they were received. The interleaving of different receive ports on
 one transmit port follows the queueing order and is not otherwise defined.
 
 Each transmit port has a descriptor limit and a cell limit (``LIMIT_A``,
-``LIMIT_B``, ``LIMIT_I``), checked when a copy is queued. A copy that would take
-its port past either limit is not sent and is counted in ``DROP_LIMIT`` of that
-port. A copy that finds none of the 64 descriptors free is not sent and is
-counted in ``NO_BUFFER``. A frame that finds none of the 256 cells free is
-truncated and ended bad, and counted in ``NO_BUFFER``. A port held by a low
-``tready`` therefore delays no other port.
+``LIMIT_B``, ``LIMIT_I``), checked only when a copy is queued. A port's usage
+is its copies queued or being sent, and the cells counted for them that its
+transmit side has not yet released. A copy is queued when the port holds
+fewer copies than its descriptor limit and when the port's cells plus the
+cells stored so far of the copy's frame are fewer than its cell limit.
+Otherwise it is not sent and is counted in ``DROP_LIMIT`` of that port. A
+limit of 0 drops every copy for that port. A port held by a low ``tready``
+therefore delays no other port.
+
+Cells stored after a copy was queued are not checked, so a ring copy queued
+at its check can take its port over the cell limit by up to one maximum frame
+(48 cells) while the frame is received. The usage that a copy is compared
+with leaves out copies queued for the same port in the previous two core
+cycles (descriptor limit) or three (cell limit). When two receive ports queue
+copies for one transmit port that close together, the port can therefore
+exceed a limit by one copy.
+
+A copy that finds none of the 64 descriptors free is not sent and is counted
+in ``NO_BUFFER``. A frame that finds none of the 256 cells free is truncated
+and ended bad, and counted in ``NO_BUFFER``. Such a frame marks no number,
+its ring copy, if sent, ends with ``tuser``, and its interlink copy is not
+sent.
 
 Without contention, the first halfword of a forwarded ring copy is written into
 its transmit FIFO at most 14 core cycles after the sequence word has left the
@@ -462,55 +481,70 @@ Registers
      - RO
      -
      - [0] table clear done, [16:8] free cells (0 to 256), [30:24] free
-       descriptors
+       descriptors (0 to 64). Other bits read 0.
    * - 0x10 to 0x12
      - ``RX_FRAMES_A``, ``_B``, ``_I``
      - RW
      - 0
-     - frames received whole into the store
+     - frames closed good: ended without ``tuser``, 18 to 1,536 bytes long,
+       and not cut short at the receive side or for want of a cell.
+       Discarded duplicates and frames whose copies were all dropped are
+       included.
    * - 0x13 to 0x15
      - ``RX_BAD_A``, ``_B``, ``_I``
      - RW
      - 0
-     - frames closed bad (``tuser``, oversize, short, abort, timeout)
+     - frames closed bad: ``tuser``, oversize, shorter than 18 bytes, cut
+       short at the receive side or by a receive reset, or closed by the
+       timeout. A frame cut short for want of a cell is counted here only
+       if it was also bad for one of these reasons.
    * - 0x16 to 0x18
      - ``RX_DROP_A``, ``_B``, ``_I``
      - RW
      - 0
-     - frames dropped whole or truncated at the receive side, or dropped by a
-       disabled port
+     - frames dropped whole at the receive side (logic behind the port not
+       ready, table clear, fewer than two free FIFO words at the first
+       word), frames cut short there for want of FIFO room, and frames that
+       start while the port is disabled
    * - 0x19, 0x1A
      - ``DISCARD_A``, ``_B``
      - RW
      - 0
-     - ring frames discarded because the number was seen on the receiving ring
+     - ring frames whose number was seen on the receiving ring, at the check
+       for an HSR frame and at the end for a PRP frame, bad PRP frames
+       included
    * - 0x1B
      - ``DISCARD_I``
      - RW
      - 0
-     - interlink copies held until the end and then removed because another
-       copy had been delivered
+     - interlink copies of good HSR ring frames held until the end and then
+       removed because the number had been seen by then. A held copy removed
+       because its frame was bad, or because its entry was taken by another
+       source, is not counted.
    * - 0x1C to 0x1E
      - ``TX_FRAMES_A``, ``_B``, ``_I``
      - RW
      - 0
-     - copies transmitted whole
+     - copies transmitted whole, without underrun or reset
    * - 0x1F to 0x21
      - ``DROP_LIMIT_A``, ``_B``, ``_I``
      - RW
      - 0
-     - copies dropped over the port's limits
+     - copies dropped when queued over the port's descriptor or cell limit
    * - 0x22
      - ``COLLISION``
      - RW
      - 0
-     - frames dropped because another source holds the entry
+     - frames dropped because another source holds the entry: HSR ring
+       frames at their check, good PRP and interlink frames at their end
    * - 0x23
      - ``NO_BUFFER``
      - RW
      - 0
-     - frames truncated for want of a cell, copies dropped for want of a
-       descriptor
+     - frames cut short for want of a cell, counted when they close, and
+       frame decisions at which a copy found no free descriptor. A decision
+       counts once, even when both copies of an interlink frame are
+       dropped.
    * - 0x24
      - ``RX_TIMEOUT``
      - RW
@@ -523,8 +557,14 @@ Registers
      - copies ended with ``tuser`` because of underrun or reset, all ports
 
 Counters are 32 bits wide, wrap, and are reset only by ``rst_core_n``. A write
-sets a counter. ``IL_SEQ`` advances like a counter. Counters and ``IL_SEQ``
-count every event, including events of one cycle from several ports.
+sets a counter. ``IL_SEQ`` advances like a counter, once for each good plain
+interlink frame when its last word is parsed. Counters and ``IL_SEQ`` count
+every event, including events of one cycle from several ports. An event
+reaches its counter a few core cycles after it is seen at the ports. A write
+and an increment that reach the counter in the same core cycle give the
+written value plus one, so no event is lost. A read returns the counter as it
+stands when the core performs the access, so whether an event close to the
+access is included is free.
 
 
 Resets
@@ -562,8 +602,11 @@ the logic behind it is in reset.
      - Settings, counters, queues and the sequence table are reset. Receive
        ports take no frame, and a frame in progress is dropped. A transmit
        frame in progress is ended with ``tlast`` and ``tuser`` set, then the
-       ports stay idle. A register access in flight is held and repeated after
-       the reset, so ``cfg_ack`` rises only then. After the release the
+       ports stay idle. A register access in flight that the core has not
+       performed is held and repeated after the reset, so ``cfg_ack`` rises
+       only then. An access that the core performed just before the reset
+       asserted may still be acknowledged up to about 3 ``clk_cfg`` cycles
+       after it, and its effect is then cleared by the reset. After the release the
        sequence table is cleared in 512 core cycles (``STATUS[0]`` is 0 until
        then), and a frame whose first word arrives during the clear is dropped
        whole and counted in ``RX_DROP``.
@@ -610,18 +653,26 @@ their outcome at the ports.
      - Lookups requested in the cycle of a sweep visit go first, and each
        request sees every earlier one. A frame whose source is removed by the
        sweep just before its lookup is treated as from a new source.
-   * - Register write and counter increment on one counter in one cycle
+   * - Register write and counter increment reaching one counter in one core
+       cycle
      - The counter takes the written value plus the increments of that cycle
        (written value plus one for a single event). The same holds for
        ``IL_SEQ``. No event is lost.
-   * - Register read and counter increment in one cycle
-     - The read returns the value before that cycle's increment.
+   * - Register read and an event of the same counter at about the same time
+     - The read returns the value before the increments that reach the
+       counter in the cycle of the access. Because an event takes a few core
+       cycles to reach its counter, whether an event near the access is
+       included is free.
    * - Reset during a register access
      - ``rst_cfg_n``: a write that the core had taken is done, one that it had
        not is not, and ``cfg_ack`` does not rise for it. Repeating the access
-       is safe. ``rst_core_n``: the access is repeated after the core's reset
-       and acknowledged then, so a write lands in the reset registers and a
-       read returns the state after the reset.
+       is safe. ``rst_core_n``: an access that the core had not performed is
+       repeated after the core's reset and acknowledged then, so a write lands
+       in the reset registers and a read returns the state after the reset.
+       An access that the core performed just before the reset may be
+       acknowledged up to about 3 ``clk_cfg`` cycles after the reset asserts,
+       and its write is then cleared by the reset. A write acknowledged that
+       close to a core reset must be repeated after it.
    * - Two receive ports leaving cells in one cycle
      - The leaves are taken one per cycle, in an order that is free. Nothing
        is seen at the ports.
@@ -638,6 +689,10 @@ their outcome at the ports.
    * - Two copies queued for the last free descriptor in one cycle
      - One is queued, the other is dropped and counted in ``NO_BUFFER``. Which
        one is free.
+   * - Two receive ports queueing copies for one transmit port within three
+       core cycles
+     - Each is checked against the port's usage without the other, so the
+       port can go one copy over its descriptor or cell limit.
    * - Writer and a transmit port on one bank
      - The writer goes first and the transmit port waits. Only the copy's
        timing changes.

@@ -8,8 +8,9 @@ west edge and their transmit sides on its east edge. Frames from ring port A,
 ring port B and the interlink (I) are stored once in a shared cell buffer,
 looked up in a sequence table that decides which copies are duplicates, and
 queued to the three transmit ports. The block is one flat level,
-``phoebe_ddq``, in sky130hd with eight sky130 SRAM macros and about 35,000
-standard cells. It runs at 78.125 MHz (12.8 ns) on ``clk_core``. The ports,
+``phoebe_ddq``, in sky130hd with eight sky130 SRAM macros. The specification
+estimates about 35,000 standard cells, and synthesis gives about 75,000
+(section Sizes and margins). It runs at 78.125 MHz (12.8 ns) on ``clk_core``. The ports,
 the register map and what is seen at the ports are specified in the interface
 reference (*Phoebe-DDQ interface*).
 
@@ -48,31 +49,39 @@ Units
 =====
 
 ==================  ======================  ===================================================  ==============
-Unit                Module                  Function                                             Cells (est.)
+Unit                Modules                 Function                                             Plan (cells)
 ==================  ======================  ===================================================  ==============
 ingress (x3)        ``ddq_ingress``         receive write side, Gray FIFO, abort and timeout     4,500
 parser (x3)         ``ddq_parser``          source address, HSR tag, PRP trailer, hash,          2,100
                                             engine requests
-cell writer         ``ddq_cell_writer``     packs halfwords, allocates cells, writes banks and   2,500
-                                            link table, publishes progress
+cell writer         ``ddq_cell_writer``,    packs halfwords, allocates cells, writes banks and   2,500
+                    ``ddq_write_lane``      link table, publishes progress
 buffer              ``ddq_buffer``          four bank arbiters, read-data rows, link table       2,000
-sequence engine     ``ddq_seq_engine``      lookup pipeline with forwarding, sweep, table clear  3,500
-queue manager       ``ddq_queue_manager``   64 descriptors, three lists, limits, copy counts,    5,500
-                                            free map, release walk
+sequence engine     ``ddq_seq_engine``,     lookup pipeline with forwarding, sweep, table clear  3,500
+                    ``ddq_seq_update``
+queue manager       ``ddq_queue_manager``,  64 descriptors, three lists, limits, copy counts,    5,500
+                    ``ddq_free_map``,       free maps, release walk
+                    ``ddq_release_walk``
 egress (x3)         ``ddq_egress``          chain walk, tag insert or strip, Gray FIFO,          6,900
                                             transmit control
 registers           ``ddq_registers``,      register port handshake, settings, counters          4,500
-                    ``ddq_cfg_port``
+                    ``ddq_cfg_port``,
+                    ``ddq_counter``,
+                    ``ddq_setting``
 clock and reset     ``ddq_clock_control``,  five regional gates and their enable flops, reset    500
                     ``ddq_reset_control``   synchronizers, cross-domain clear levels
 total                                                                                            32,000
 ==================  ======================  ===================================================  ==============
 
+The cell figures are the plan's estimates, made before the RTL. Synthesis of
+the finished RTL (``make synth``, Yosys at the ss corner, ``FIFO_DEPTH`` 16)
+gives 65,065 cells, of which about 31,000 are in the queue manager. The
+difference is derived in section Sizes and margins.
+
 The top level ``phoebe_ddq`` holds instances and wiring only. SRAMs
 (``ddq_sram_512x32``, ``ddq_sram_256x32``), clock gates (``ddq_clock_gate``
 around ``sky130_fd_sc_hd__sdlclkp_4``) and synchronizers (``ddq_sync``,
 ``ddq_reset_sync``, ``ddq_async_fifo``) are used only through their wrappers.
-The cell figures are estimates until the trial synthesis.
 
 
 Pipeline and latency
@@ -81,28 +90,33 @@ Pipeline and latency
 The specification allows 14 core cycles (179.2 ns) from the sequence word of a
 ring frame leaving its ingress FIFO to the first halfword of the forwarded copy
 written into the opposite ring's egress FIFO, without contention. This is the
-ring's per-node delay budget. The path takes 10 edges:
+ring's per-node delay budget. The path takes 12 edges:
 
-====  ==================================================================
+====  ======================================================================
 Edge  Event
-====  ==================================================================
+====  ======================================================================
 0     sequence word leaves ingress FIFO A and is registered in the parser
 1     lookup request registered, hash ready from the source address
 2     ``seq0`` to ``seq2`` latch the index
 3     entry registered in the read-data row beside the macros
-4     decision and new entry registered
-5     queue manager links the copy for B as ready
-6     egress B sees a ready head and takes it
-7     bank 0 latches the address of word 0
-8     word registered in the bank's read-data row
-9     word registered in egress B
-10    first halfword written into egress FIFO B
-====  ==================================================================
+4     decision and new entry registered in the engine
+5     engine result registered on entry to the queue manager
+6     decision on the frame's copies registered
+7     copy for B linked ready at the head of list B
+8     egress B takes the head
+9     bank 0 latches the address of word 0
+10    word registered in the bank's read-data row
+11    word registered in egress B
+12    first halfword written into egress FIFO B
+====  ======================================================================
 
-The four spare cycles cover one write-back collision in the engine, one bank
-conflict with the writer and two wire-pipeline registers, should the floorplan
-need them between the engine and the queue manager or between the bank row and
-the egress.
+The latency script (``tests/latency/run.sh``) measures 12 cycles from A to B
+and from B to A, each with an interlink frame started one cycle before the
+ring frame. The two queue-manager stages at edges 5 and 6 were added for
+timing at placement and are not in the budget of 10 edges first planned. The
+two spare cycles cover one write-back collision in the engine or one bank
+conflict with the writer, and there is no room left for a wire-pipeline
+register on the path.
 
 
 Memories
@@ -182,6 +196,12 @@ ring frame gets no operation and is sent to the interlink only. An interlink
 frame gets one interlink commit at its last word, with the trailer's number for
 a PRP frame and otherwise the next interlink number (``IL_SEQ``), which is then
 advanced for each good plain interlink frame.
+
+A frame-end request (commit, check-and-commit or interlink commit) leaves the
+parser only after the cell writer has taken the frame's last halfword. When
+the writer cut the frame short for want of a cell, the request goes as bad,
+so the frame marks nothing and the good copy from the other ring can still
+be delivered to the interlink.
 
 Status
 ------
@@ -266,6 +286,13 @@ its end if it is good. The entry becomes free when the sweep ages out the old
 source after it stops sending, and the new source then takes the index at its
 next good commit. No alternative index is searched.
 
+A commit after a check does not count a collision again. A frame that passed
+its check but finds the index held by another source at its commit marks
+nothing, and its pending interlink copy is unlinked without a count. The
+reverse case is an open fault: when the entry that made a check drop its
+frame ages out before the frame's commit, the commit finds the index free and
+marks the number for the new source, although no copy of the frame was sent.
+
 Pipeline and forwarding
 -----------------------
 
@@ -298,21 +325,35 @@ The ingress sides accept no frame until the clear has ended.
 Queue rules
 ===========
 
+Events
+------
+
+The queue manager registers each engine result on entry. It then applies one
+event per cycle, a check result first, else the close of one frame chosen
+round robin among the lanes that are ready to close. An event is decided in
+one cycle and applied in the next, and a close waits while an event of its
+own lane is being applied, so a decision never reads a frame record that is
+about to change. An egress take waits while an event changes its list.
+
 Copies and live set
 -------------------
 
 Each lane has one frame record in the queue manager: whether a frame is open,
 its first cell, the number of cells the writer has left, its live copies and
 their descriptors. At the first halfword the live set is the lane's two
-destinations. A copy dies when it is dropped at its decision, dropped over its
-list's limits, unlinked, or aborted by its egress. A dying copy is removed from
-the live set before any leave in the same cycle is counted, so that the leave
-does not count it. A frame left with no live copy is no longer stored. The
-writer frees its current cell and drops the rest of the frame.
+destinations, or empty when the writer found no cell for it. A copy dies when
+it is dropped at its decision, dropped over its list's limits, unlinked, or
+aborted by its egress. A leave counts the copies that were live before the
+deaths of its own cycle, and a copy that dies in that cycle has the leaving
+cell added to its release instead. A frame left with no live copy is no
+longer stored. The writer frees its current cell and drops the rest of the
+frame.
 
-A lane takes the first halfword of its next frame only after the store has
-closed the previous one, meaning that its last halfword has been written and
-its final decision has been processed.
+A frame is closed when the writer has reported its end and, for every frame
+except a plain ring frame, the result of its frame-end request has been
+registered. A lane takes the first halfword of its next frame only after the
+store has closed the previous one and the release-walk queue has room for
+it (section Release walk).
 
 Copy counts
 -----------
@@ -332,40 +373,67 @@ link entry. A cell returns to the free map when its count reaches zero.
 Release walk
 ------------
 
-A copy that dies after it was linked gives back its share by a release walk.
-The walk starts at the copy's next unread cell and decrements exactly
-``counted`` minus the cells already done, reading the link table for each next
-cell. Because the walk is bounded by the cells counted while the copy was live,
-it never decrements a cell counted only for other copies, even when the copy
-ends before its frame does.
+A copy that dies after a cell was counted for it gives back its share by a
+release walk. The walk starts at the frame's first cell, or at an aborted
+copy's next unread cell, and decrements exactly the cells counted for the
+copy and not yet done, reading the link table for each next cell. Because the
+walk is bounded by the cells counted while the copy was live, it never
+decrements a cell counted only for other copies, even when the copy ends
+before its frame does.
+
+Walks wait in a queue of 16 jobs. Each open frame reserves two jobs, one for
+its decision and one for its close, and a lane opens a frame only when the
+queue keeps two jobs free beyond every reservation, including those of the
+lower-numbered lanes that may open in the same cycle. An egress abort is
+accepted only while two jobs are free. An earlier queue of 8 jobs filled when
+oversize frames ended on all three lanes at once, which held a lane closed
+until its ingress FIFO overflowed (bench run ``prp``).
 
 Descriptors and lists
 ---------------------
 
-The queue manager holds 64 descriptors in flops. A descriptor holds its port,
-previous and next links, its state (free, pending, ready, in service), the
-first cell, ``counted``, the lane, whether the frame is complete, the sequence
-number for an inserted tag, the frame length, the kind (forward as is, strip
-the HSR tag, insert the HSR tag) and a bad flag. Each egress port has one
-doubly linked list in order of linking. A ring copy is linked ready at its
-check, an interlink copy of an HSR ring frame pending at its check, and all
-other copies ready when its frame closes. Only the interlink list can hold
-pending copies, and a pending copy never delays ring-to-ring forwarding. A
-pending copy is unlinked from wherever it stands in the list. The egress takes
-only a ready head, and a taken copy leaves the list and is in service.
+The queue manager holds 64 descriptors in flops. A descriptor holds its
+previous and next links, a ready flag, the first cell, the lane, whether the
+frame is complete, the sequence number for an inserted tag, the frame length
+and the kind (forward as is, strip the HSR tag, insert the HSR tag). Its
+fields sit behind clock gates that open only when the copy is linked or its
+frame completes. Each egress port has one doubly linked list in order of
+linking. A ring copy is linked ready at its check, an interlink copy of an
+HSR ring frame pending at its check, and all other copies ready when their
+frame closes. Only the interlink list can hold pending copies, and a pending
+copy never delays ring-to-ring forwarding. A pending copy is unlinked from
+wherever it stands in the list. The egress takes only a ready head, and a
+taken copy leaves the list and is in service.
+
+A copy that is linked at its frame's close is linked only if the frame ended
+good and was not cut short for want of a cell. A bad PRP, plain or interlink
+frame is therefore sent nowhere, and only a cut-through ring copy of an HSR
+frame can leave with ``tuser``.
 
 Limits
 ------
 
 Each list has its own descriptor limit (copies in the list plus the one in
-service) and cell limit (cells counted for the port's live copies), set in
-``LIMIT_A``, ``LIMIT_B`` and ``LIMIT_I``. They are checked when a copy is
-linked. A copy that would take its list past either limit is dropped then and
-counted in ``DROP_LIMIT``, so a port held by ``tready`` cannot starve the
-others. A copy that finds no free descriptor is dropped the same way and
-counted in ``NO_BUFFER``. A frame that finds no free cell is closed bad, its
-last cell written with err set, and counted in ``NO_BUFFER``. Cells counted to
-a copy after it was linked are not checked against the limit.
+service) and cell limit (cells counted for the port's live copies and not yet
+released), set in ``LIMIT_A``, ``LIMIT_B`` and ``LIMIT_I``. They are checked
+only when a copy is linked. The copy is linked when the port holds fewer
+copies than its descriptor limit and when the port's cells plus the cells
+counted so far for the frame are fewer than its cell limit. Otherwise it is
+dropped and counted in ``DROP_LIMIT``, so a port held by ``tready`` cannot
+starve the others.
+
+Cells counted to a copy after it was linked are not checked. A ring copy
+linked cut-through at its check therefore takes its port over the cell limit
+by up to one maximum frame (48 cells) while its frame is received. The usage
+that a link is compared with is registered to keep the adders off the event
+path, and a link to the same port in the previous two cycles (descriptors) or
+three cycles (cells) is not yet in it. Two lanes feed each port, so when both
+link a copy to one port that close together, the port can exceed a limit by
+one copy.
+
+A copy that finds no free descriptor is dropped and counted in
+``NO_BUFFER``. A frame that finds no free cell is closed bad, its last cell
+written with err set, and counted in ``NO_BUFFER``.
 
 Cut-through progress
 --------------------
@@ -381,9 +449,12 @@ ends the frame with ``tuser`` and the copy is aborted and released.
 Ingress and egress
 ==================
 
-A receive write side accepts a frame only from its first word, only when it
-and the core side are out of reset and the core side reports ready, and only
-when the FIFO has at least two free words. When one free word is left in
+A receive write side registers the port and accepts a frame only from its
+first word, only when it and the core side are out of reset and the core side
+reports ready, and only when the FIFO has at least two free words. A first
+word is one that follows an idle cycle or a last word sampled after the write
+side's own reset, because that reset can end in the middle of a frame on the
+wire, and a middle word must not be taken as the start of a frame. When one free word is left in
 mid-frame, it writes an abort word (last and bad) in place of the data word and
 drops the rest of the frame. The core side passes one abort word when the
 other side's reset clears the FIFO under an open frame.
@@ -463,7 +534,9 @@ in another.
      - All core logic, settings and counters are reset. Receive sides stop
        accepting, transmit sides end a frame in progress with ``tlast`` and
        ``tuser`` set, and the ``clk_cfg`` side repeats an access in flight
-       once the core is out of reset. The table clear follows the release.
+       once the core is out of reset, unless the core had performed it just
+       before the reset (*Phoebe-DDQ interface*, section Resets). The table
+       clear follows the release.
 
 Minimum lengths
 ---------------
@@ -539,18 +612,23 @@ to west:
    * - 1 x ``sky130_sram_1kbyte_1rw1r_32x256_8``
      - 479.78 x 397.5 um
      - 0.191 mm2
-   * - standard cells after scan, about 35,000
+   * - standard cells before scan, 65,065 cells
      -
-     - 0.45 mm2
+     - 0.53 mm2
    * - total
      -
-     - 2.63 mm2
+     - 2.87 mm2
    * - core at 46%
      -
-     - 5.72 mm2
+     - 6.24 mm2
 
-With 2.2:1 the core is about 3,550 um by 1,610 um. The outline is recomputed
-from the trial synthesis by the same rule.
+The floorplan script measures the cell area of the synthesized netlist after
+the scan flops are swapped in, and the outline above follows from it. At 2.2:1
+the core width is 3,705.30 um. Its height is then moved by a few rows, so that
+the top edge of each macro row lies on the grid that lets global routing reach
+the macro pins on met3 and met4. The floorplan run (``make floorplan``) gives
+a core of 3,705.30 x 1,713.60 um (2.16:1) and a die of 3,725.54 x 1,751.68 um.
+After placement, cells and macros fill 45.5% of the core.
 
 Macros stand in two rows, 60 um apart, each with a placement halo:
 
@@ -568,9 +646,11 @@ part of its west edge, and port 1 faces north and east. In R0 the north row
 turns port 0 towards the channel, and the mirrored south row does the same, so
 only unused port 1 pins face the die edge. The 60 um gaps carry the west-edge
 ``clk0``, ``csb0``, ``web0`` and upper address pins. The channel between the rows
-is 1,610 - 2 x 416.54, about 777 um tall, and holds the logic. Both rows start
-at x = 330 um. The west 330 um hold the ingress sides and parsers, the east
-300 um the egress sides. The sequence engine sits below seq0 to seq2, the cell
+is 1,713.60 - 2 x 416.54, about 880 um tall, and holds the logic. The
+3,705.30 - 2,912 um of core width beside the bank row is split 330 to 300
+between west and east, as planned for the first outline, so both rows start
+about 415 um from the west core edge. The west strip holds the ingress sides
+and parsers, and the east strip of about 378 um the egress sides. The sequence engine sits below seq0 to seq2, the cell
 writer above the bank row, the registers below the north gap and the queue
 manager beside the link table.
 
@@ -583,6 +663,11 @@ east   ``txa_*``, ``txb_*``, ``txi_*``, ``clk_tx``, ``rst_tx_n``
 north  ``cfg_*``, ``clk_cfg``, ``rst_cfg_n``, in the 200 um gap of the north row
 south  ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``, west of the bank row
 =====  =========================================================================
+
+On the west and east edges the pins lie within the channel, ring A in its
+upper part, the interlink in the middle and ring B in its lower part, facing
+the same order on both sides. Horizontal pins are on met3 and vertical pins on
+met2.
 
 Signals route on li1 to met4, around the macros, which block met1 to met4.
 The floorplan, macro placement and pin placement are made by scripts that find
@@ -692,17 +777,30 @@ interval.
 FIFO depth
 ----------
 
-All six FIFOs have ``FIFO_DEPTH`` words of 19 bits, between 16 and 48, planned
-at 32. The lower end is set by the egress side. Its transmit side starts at 8
-halfwords, the core fills at up to one halfword per 12.8 ns against a drain of
-one per 16 ns, and each cell change waits for a link read two cycles deep. The
-pointer round trip through two synchronizers each way adds about three cycles
-per side. Sixteen words hold the start threshold with room for these. The
-ingress side needs less, because the core drains faster than the port fills and
-only the close of the previous frame (about six core cycles) and engine
-arbitration hold it. The upper end is set by area. A step of 8 moves about
-1,800 cells over the six FIFOs, and the depth is chosen after the trial
-synthesis to bring the total nearest 35,000 cells.
+All six FIFOs have ``FIFO_DEPTH`` words of 19 bits, which the specification
+allows between 16 and 48. The lower end is set by the egress side. Its transmit
+side starts at 8 halfwords, the core fills at up to one halfword per 12.8 ns
+against a drain of one per 16 ns, and each cell change waits for a link read
+two cycles deep. The pointer round trip through two synchronizers each way
+adds about three cycles per side. Sixteen words hold the start threshold with
+room for these. The ingress side needs less, because the core drains faster
+than the port fills, and only the close of the previous frame and engine
+arbitration hold it. The upper end is set by area, and the depth is the one
+that brings the cell count nearest the specification's 35,000.
+
+The first synthesis (``make synth``, Yosys at the ss corner) of the complete
+RTL at a depth of 32 gave 82,701 cells and 13,253 flops. A step of 8 words
+moves about 1,800 cells over the six FIFOs, so no depth in the range reaches
+35,000, and the depth is set to 16, the nearest. After the queue manager was
+reworked for timing, synthesis at 32 gave 75,089 cells and 13,314 flops
+(0.605 mm2 before scan), and synthesis at 16 gives 65,065 cells and 11,409
+flops. The total is about 1.9 times the specification's
+estimate. Most of the difference lies in the queue manager, about 31,000 cells
+against the 5,500 planned, because its 64 descriptors (53 bits each, with
+their link, head and unlink multiplexers) and the copy counts of 256 cells
+(2 bits each, with their per-cell update) are all held in flops. Every bench
+run and every unit bench passes at a depth of 16, and the workload run holds
+line rate on all ports.
 
 Sequence window in time
 -----------------------
@@ -743,4 +841,36 @@ wrapper drives them from a strong inverter that is placed beside the pin.
 Model checking
 ==============
 
-The models are in ``model/murphi`` and their results are listed there.
+The duplicate-discard protocol and the engine pipeline were checked with two
+Murphi models before the RTL was written (``make model``, described in
+*Phoebe-DDQ models*). The message model holds the three lanes, the engine, the
+frame records, the descriptor lists, the cell counts and the egresses, and
+treats every message that a record does not expect as an error. It checks
+that a linked copy is in exactly one list, that a cell is freed only when no
+live copy counts it, that the interlink receives each number at most once and
+every deliverable number exactly once, that a lane's copies leave in link
+order, and that every state can return to an empty store. It explores 529,252
+states in 41 s. The pipeline model runs the engine cycle by cycle against a
+reference that applies each operation alone, and explores 931,808 states in
+58 s. Each of its bypasses and its write-back stall, when removed, gives a
+counterexample two or three cycles long. The engine's unit bench
+(``tb/unit/run_seq_engine.sh``) must see operations on one index at every
+spacing from one to five cycles, which includes those of the
+counterexamples, and compares every result with a reference table.
+
+Writing the models fixed these rules, which the sections above follow. A copy
+that dies while still undecided releases every cell left since its frame's
+first halfword. A frame cut short for want of a cell is committed as bad. A
+plain ring frame or an interlink frame that ends bad is not linked. The cell
+limit is compared only at link time, so a cut-through copy can take its port
+one frame over it. A pending copy at the head of the interlink list holds the
+copies behind it until its commit, and ring lists never hold one. An entry
+that ages out can let a late copy of an old number reach the interlink a
+second time, and a number older than the window is never delivered. Both are
+accepted outcomes.
+
+To stay within five minutes the models use frames of one cell, one frame on
+each lane, a window of one number in the message model and three pairs of
+source and number. They leave out sequence number wrap, the table clear after a
+reset, single-domain resets and cut-through timing, which the testbench
+covers.

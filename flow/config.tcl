@@ -14,7 +14,6 @@ set site_width 0.46
 set threads 6
 
 # synthesis
-set fifo_depth 32
 set clock_period_ps 12800
 # enable flops stay out because their scan twins cost 0.39 ns against 0.18 ns for a plain flop and a mux
 set synth_dont_use {

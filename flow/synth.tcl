@@ -11,7 +11,7 @@ foreach master $sram_masters {
 }
 
 # elaborate
-read_slang --top $design -G FIFO_DEPTH=$fifo_depth {*}$::env(DESIGN_FILES)
+read_slang --top $design {*}$::env(DESIGN_FILES)
 hierarchy -check -top $design
 setattr -unset init
 
