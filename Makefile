@@ -24,7 +24,7 @@ define track
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: all synth floorplan pdn place early ci model clean FORCE
+.PHONY: all synth floorplan pdn place early ci own model clean FORCE
 all: place
 
 # run-time copies of the macro views
@@ -84,9 +84,19 @@ early: $(B)/4_place.odb
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(B)/4_place.odb --out build/signoff-early
 
 # Every step runs, so that one report shows all that fails.
+# unit benches, the latency and four-state scripts and the reference model's tests
+own:
+	status=0; \
+	for script in tb/unit/run_*.sh tests/latency/run.sh tests/fourstate/run.sh; do \
+	  echo "== $$script"; bash $$script || status=1; \
+	done; \
+	$(PYTHON) -m pytest -q model || status=1; \
+	exit $$status
+
 ci:
 	status=0; \
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff-function || status=1; \
+	$(MAKE) own || status=1; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff-function || status=1; \
 	if $(MAKE) place; then \
 	  $(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(B)/4_place.odb --out build/signoff-early || status=1; \
 	  openroad -no_init -no_splash -exit -python scripts/check_floorplan.py $(B)/4_place.odb --netlist $(B)/1_synth.v || status=1; \

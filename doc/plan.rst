@@ -617,10 +617,10 @@ to west:
      - 0.53 mm2
    * - total
      -
-     - 2.87 mm2
+     - 2.71 mm2
    * - core at 46%
      -
-     - 6.24 mm2
+     - 5.90 mm2
 
 The floorplan script measures the cell area of the synthesized netlist after
 the scan flops are swapped in, and the outline above follows from it. At 2.2:1
