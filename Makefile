@@ -79,6 +79,8 @@ $(B)/4_place.odb: $(B)/detail.sum
 
 place: $(B)/4_place.odb
 
+include flow/backend.mk
+
 # checks
 early: $(B)/4_place.odb
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(B)/4_place.odb --out build/signoff-early

@@ -6,6 +6,7 @@ set top_layer [lindex $signal_layers end]
 set_routing_layers -signal met1-$top_layer -clock met3-$top_layer
 detailed_route -droute_end_iter 64 -or_seed 42 \
   -output_drc $out/reports/route_drc.rpt -verbose 1
+write_db $out/5_3_route.odb
 
 # antennas left by the router
 # Each round adds diodes where a routed net still breaks the ratio and routes the change again.
