@@ -24,7 +24,7 @@ define track
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: all synth floorplan pdn place early ci own model clean FORCE
+.PHONY: all synth floorplan pdn place early ci own model picture clean FORCE
 all: place
 
 # run-time copies of the macro views
@@ -109,6 +109,10 @@ ci:
 
 model:
 	bash model/murphi/run.sh
+
+# the picture in the README, from the placed database
+picture: $(B)/4_place.odb
+	BUILD_DIR=$(B) $(OPENROAD) scripts/layout_picture.tcl $(B)/4_place.odb doc/placed.png
 
 clean:
 	rm -rf $(B) build/signoff-function build/signoff-early

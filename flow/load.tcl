@@ -12,9 +12,6 @@ foreach corner $corners {
   }
 }
 
-# probe buffers carry metal up to met5, above the signal layers
-set_dont_use {sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__probec_p_8 sky130_fd_sc_hd__lpflow_*}
-
 proc read_constraints {} {
   read_sdc constraints/func.sdc
 

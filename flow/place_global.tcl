@@ -9,6 +9,9 @@ if {[regexp {not found} $sdc_messages]} {
   error "the constraints name objects that the netlist does not have"
 }
 
+# probe buffers carry metal up to met5, above the signal layers
+set_dont_use {sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__probec_p_8 sky130_fd_sc_hd__lpflow_*}
+
 # global placement
 set_routing_layers -signal [join $signal_layers -] -clock [join $signal_layers -]
 global_placement -timing_driven -density $place_density

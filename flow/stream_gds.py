@@ -14,6 +14,8 @@ design = globals()["design"]
 def_file = globals()["def_file"]
 gds_file = globals()["gds_file"]
 image_file = globals().get("image_file", "")
+image_width = int(globals().get("image_width", "2400"))
+image_height = int(globals().get("image_height", "1140"))
 lyt_file = globals()["lyt_file"]
 lef_files = globals()["lef_files"].split()
 cell_gds_files = globals()["cell_gds_files"].split()
@@ -96,5 +98,5 @@ if image_file:
             view.set_layer_properties(layers, properties)
         layers.next()
     view.zoom_fit()
-    view.save_image(image_file, 2400, 1140)
+    view.save_image(image_file, image_width, image_height)
     print(f"wrote {image_file}")
