@@ -112,7 +112,7 @@ model:
 
 # the picture in the README, from the placed database
 picture: $(B)/4_place.odb
-	BUILD_DIR=$(B) $(OPENROAD) scripts/layout_picture.tcl $(B)/4_place.odb doc/placed.png
+	BUILD_DIR=$(B) DATABASE=$(B)/4_place.odb PICTURE=doc/placed.png $(OPENROAD) scripts/layout_picture.tcl
 
 clean:
 	rm -rf $(B) build/signoff-function build/signoff-early

@@ -1,6 +1,7 @@
-# usage: BUILD_DIR=build/phoebe_ddq openroad -exit scripts/layout_picture.tcl DATABASE PICTURE
+# usage: BUILD_DIR=build/phoebe_ddq DATABASE=... PICTURE=... openroad -exit scripts/layout_picture.tcl
 source flow/config.tcl
-lassign $argv database picture
+set database $::env(DATABASE)
+set picture $::env(PICTURE)
 set scratch [file rootname $picture]_scratch
 file mkdir $scratch
 
