@@ -88,12 +88,7 @@ early: $(B)/4_place.odb
 # Every step runs, so that one report shows all that fails.
 # unit benches, the latency and four-state scripts and the reference model's tests
 own:
-	status=0; \
-	for script in tb/unit/run_*.sh tests/latency/run.sh tests/fourstate/run.sh; do \
-	  echo "== $$script"; bash $$script || status=1; \
-	done; \
-	$(PYTHON) -m pytest -q model || status=1; \
-	exit $$status
+	bash tests/run_own.sh
 
 ci:
 	status=0; \

@@ -1,0 +1,50 @@
+#!/bin/bash
+# The project's own checks. A check that fails is a miss only while signoff/pending lists its key;
+# a listed key whose check passes is an error too, since its row must then be removed.
+cd "$(dirname "$0")/.."
+
+checks=(
+  "unit_async_fifo      bash tb/unit/run_async_fifo.sh"
+  "unit_ingress         bash tb/unit/run_ingress.sh"
+  "unit_parser          bash tb/unit/run_parser.sh"
+  "unit_seq_engine      bash tb/unit/run_seq_engine.sh"
+  "unit_store           bash tb/unit/run_store.sh"
+  "unit_egress          bash tb/unit/run_egress.sh"
+  "unit_registers       bash tb/unit/run_registers.sh"
+  "ring_latency         bash tests/latency/run.sh"
+  "four_state           bash tests/fourstate/run.sh"
+  "reference_model      python3 -m pytest -q model"
+)
+
+listed() {
+  grep -qE "^$1([[:space:]]|$)" signoff/pending 2>/dev/null
+}
+
+passed=0
+failed=0
+status=0
+for entry in "${checks[@]}"; do
+  key=${entry%% *}
+  command=${entry#* }
+  command=${command#"${command%%[! ]*}"}
+  echo "== $key: $command"
+  if $command; then
+    if listed "$key"; then
+      echo "ERROR $key passes but signoff/pending still lists it"
+      status=1
+    fi
+    echo "PASS $key"
+    passed=$((passed + 1))
+  else
+    failed=$((failed + 1))
+    if listed "$key"; then
+      echo "MISS $key (listed in signoff/pending)"
+    else
+      echo "FAIL $key"
+      status=1
+    fi
+  fi
+done
+
+echo "own: $passed passed, $failed failed"
+exit $status
