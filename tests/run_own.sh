@@ -13,6 +13,8 @@ checks=(
   "unit_registers       bash tb/unit/run_registers.sh"
   "ring_latency         bash tests/latency/run.sh"
   "four_state           bash tests/fourstate/run.sh"
+  "hash_pair            bash tests/hash_pair/run.sh"
+  "late_copy            bash tests/late_copy/run.sh"
   "reference_model      python3 -m pytest -q model"
 )
 
