@@ -144,7 +144,10 @@ script. A case that no test covers yet says so.
        entry lives. A search of alternative indices is not built, and the case
        stays open.
      - bench run ``duplicates,ageing``, with the drop, the count and the
-       new source taking the index after the old one ages out
+       new source taking the index after the old one ages out, and
+       ``tests/hash_pair/run.sh``, which passes on the returning frames of
+       both sources and fails on the new source's frames reaching the rings
+       (listed as a miss)
    * - A copy delayed by more than 14 numbers behind its twin is discarded as
        old. When the early copy was bad, the only good copy is lost. At line
        rate 14 numbers span 9.4 us, and one 1,518-byte frame ahead of it at
@@ -152,7 +155,10 @@ script. A case that no test covers yet says so.
      - medium
      - None. The 14-number window is kept and the case is a known limitation.
      - bench run ``duplicates,ageing`` checks that a copy older than the
-       window is discarded. The loss of the only good copy is not tested.
+       window is discarded. ``tests/late_copy/run.sh`` sends the case and
+       fails, since the interlink never gets the frame (listed as a miss).
+       A copy 13 numbers behind is lost too when a later number from the
+       other ring commits while it is received.
    * - A ring break in mid-frame stops the receive clock without a reset. The
        frame's pending interlink copy then blocks the interlink list.
      - high
