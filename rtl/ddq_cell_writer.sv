@@ -160,11 +160,26 @@ module ddq_cell_writer (
     link_we = link_taken;
     link_wcell = op_leave_cell[link_owner];
     link_wdata = op_link[link_owner];
-    leave_valid = link_taken;
-    leave_lane = link_owner;
-    leave_cell = op_leave_cell[link_owner];
-    leave_last = op_last[link_owner];
-    leave_length = op_length[link_owner];
+  end
+
+  // leave report
+  // The leave reaches the queue manager a cycle after its link write, to keep the lane arbitration off the
+  // descriptor and cell count updates. The frame end of a lane follows its last leave by two cycles, so the
+  // order seen by the queue manager is unchanged.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      leave_valid <= 1'b0;
+      leave_lane <= '0;
+      leave_cell <= '0;
+      leave_last <= 1'b0;
+      leave_length <= '0;
+    end else begin
+      leave_valid <= link_taken;
+      leave_lane <= link_owner;
+      leave_cell <= op_leave_cell[link_owner];
+      leave_last <= op_last[link_owner];
+      leave_length <= op_length[link_owner];
+    end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin

@@ -69,6 +69,90 @@ module ddq_registers (
   assign write = access && req_write;
   assign busy = (request_sync != request_seen);
 
+  // write selects
+  // The address decode is registered as the toggle reaches request_q, a cycle before the access, so the
+  // write enables come from flops. req_write still gates them, because a cfg reset clears it together with
+  // the data before cfg_in_reset is seen here.
+  logic                select_load;
+  logic                control_select;
+  logic                sweep_select;
+  logic                age_select;
+  logic [2:0]          limit_select;
+  logic                il_seq_select;
+  logic [COUNTERS-1:0] counter_select;
+
+  assign select_load = (request_sync != request_q);
+
+  always_ff @(posedge clk_free or negedge rst_n) begin
+    if (!rst_n) begin
+      control_select <= 1'b0;
+      sweep_select <= 1'b0;
+      age_select <= 1'b0;
+      limit_select <= '0;
+      il_seq_select <= 1'b0;
+      counter_select <= '0;
+    end else if (select_load) begin
+      control_select <= (req_address == ADDR_CONTROL);
+      sweep_select <= (req_address == ADDR_SWEEP_INTERVAL);
+      age_select <= (req_address == ADDR_MAX_AGE);
+      for (int p = 0; p < 3; p++) begin
+        limit_select[p] <= (req_address == ADDR_LIMIT_A + 8'(p));
+      end
+      il_seq_select <= (req_address == ADDR_IL_SEQ);
+      for (int k = 0; k < COUNTERS; k++) begin
+        counter_select[k] <= (req_address == ADDR_COUNTERS + 8'(k));
+      end
+    end
+  end
+
+  // event pulses
+  // Every increment is registered here to keep the units' pulse logic off the counter adders. A counter
+  // therefore counts an event one cycle after its pulse, so the increment that meets a write comes from a
+  // pulse in the cycle before the write.
+  logic rx_frames_q [3];
+  logic rx_bad_q [3];
+  logic rx_drop_q [3];
+  logic discard_q [3];
+  logic tx_frames_q [3];
+  logic drop_limit_q [3];
+  logic rx_timeout_q [3];
+  logic tx_abort_q [3];
+  logic collision_q;
+  logic no_buffer_q;
+  logic il_seq_next_q;
+
+  always_ff @(posedge clk_free or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int p = 0; p < 3; p++) begin
+        rx_frames_q[p] <= 1'b0;
+        rx_bad_q[p] <= 1'b0;
+        rx_drop_q[p] <= 1'b0;
+        discard_q[p] <= 1'b0;
+        tx_frames_q[p] <= 1'b0;
+        drop_limit_q[p] <= 1'b0;
+        rx_timeout_q[p] <= 1'b0;
+        tx_abort_q[p] <= 1'b0;
+      end
+      collision_q <= 1'b0;
+      no_buffer_q <= 1'b0;
+      il_seq_next_q <= 1'b0;
+    end else begin
+      for (int p = 0; p < 3; p++) begin
+        rx_frames_q[p] <= rx_frames[p];
+        rx_bad_q[p] <= rx_bad[p];
+        rx_drop_q[p] <= rx_drop[p];
+        discard_q[p] <= discard[p];
+        tx_frames_q[p] <= tx_frames[p];
+        drop_limit_q[p] <= drop_limit[p];
+        rx_timeout_q[p] <= rx_timeout[p];
+        tx_abort_q[p] <= tx_abort[p];
+      end
+      collision_q <= collision;
+      no_buffer_q <= no_buffer;
+      il_seq_next_q <= il_seq_next;
+    end
+  end
+
   always_ff @(posedge clk_free or negedge rst_n) begin
     if (!rst_n) begin
       request_q <= 1'b0;
@@ -101,7 +185,7 @@ module ddq_registers (
     .clk(clk_free),
     .rst_n(rst_n),
     .test_mode(test_mode),
-    .write(write && (req_address == ADDR_CONTROL)),
+    .write(write && control_select),
     .write_data(req_data[2:0]),
     .value(control_value)
   );
@@ -113,7 +197,7 @@ module ddq_registers (
     .clk(clk_free),
     .rst_n(rst_n),
     .test_mode(test_mode),
-    .write(write && (req_address == ADDR_SWEEP_INTERVAL)),
+    .write(write && sweep_select),
     .write_data(req_data[15:0]),
     .value(sweep_value)
   );
@@ -125,7 +209,7 @@ module ddq_registers (
     .clk(clk_free),
     .rst_n(rst_n),
     .test_mode(test_mode),
-    .write(write && (req_address == ADDR_MAX_AGE)),
+    .write(write && age_select),
     .write_data(req_data[2:0]),
     .value(age_value)
   );
@@ -138,7 +222,7 @@ module ddq_registers (
       .clk(clk_free),
       .rst_n(rst_n),
       .test_mode(test_mode),
-      .write(write && (req_address == ADDR_LIMIT_A + 8'(p))),
+      .write(write && limit_select[p]),
       .write_data({req_data[15:8], req_data[5:0]}),
       .value(limit_value[p])
     );
@@ -159,9 +243,9 @@ module ddq_registers (
     .clk(clk_free),
     .rst_n(rst_n),
     .test_mode(test_mode),
-    .write(write && (req_address == ADDR_IL_SEQ)),
+    .write(write && il_seq_select),
     .write_data(req_data[15:0]),
-    .events(il_seq_next),
+    .events(il_seq_next_q),
     .value(il_seq)
   );
 
@@ -170,7 +254,7 @@ module ddq_registers (
   logic [COUNTERS-1:0][31:0] counter_value;
 
   for (genvar k = 0; k < COUNTERS; k++) begin : g_counter_write
-    assign counter_write[k] = write && (req_address == ADDR_COUNTERS + 8'(k));
+    assign counter_write[k] = write && counter_select[k];
   end
 
   for (genvar p = 0; p < 3; p++) begin : g_lane
@@ -180,7 +264,7 @@ module ddq_registers (
       .test_mode(test_mode),
       .write(counter_write[p]),
       .write_data(req_data),
-      .events(rx_frames[p]),
+      .events(rx_frames_q[p]),
       .value(counter_value[p])
     );
 
@@ -190,7 +274,7 @@ module ddq_registers (
       .test_mode(test_mode),
       .write(counter_write[3 + p]),
       .write_data(req_data),
-      .events(rx_bad[p]),
+      .events(rx_bad_q[p]),
       .value(counter_value[3 + p])
     );
 
@@ -200,7 +284,7 @@ module ddq_registers (
       .test_mode(test_mode),
       .write(counter_write[6 + p]),
       .write_data(req_data),
-      .events(rx_drop[p]),
+      .events(rx_drop_q[p]),
       .value(counter_value[6 + p])
     );
 
@@ -210,7 +294,7 @@ module ddq_registers (
       .test_mode(test_mode),
       .write(counter_write[9 + p]),
       .write_data(req_data),
-      .events(discard[p]),
+      .events(discard_q[p]),
       .value(counter_value[9 + p])
     );
 
@@ -220,7 +304,7 @@ module ddq_registers (
       .test_mode(test_mode),
       .write(counter_write[12 + p]),
       .write_data(req_data),
-      .events(tx_frames[p]),
+      .events(tx_frames_q[p]),
       .value(counter_value[12 + p])
     );
 
@@ -230,7 +314,7 @@ module ddq_registers (
       .test_mode(test_mode),
       .write(counter_write[15 + p]),
       .write_data(req_data),
-      .events(drop_limit[p]),
+      .events(drop_limit_q[p]),
       .value(counter_value[15 + p])
     );
   end
@@ -241,7 +325,7 @@ module ddq_registers (
     .test_mode(test_mode),
     .write(counter_write[18]),
     .write_data(req_data),
-    .events(collision),
+    .events(collision_q),
     .value(counter_value[18])
   );
 
@@ -251,7 +335,7 @@ module ddq_registers (
     .test_mode(test_mode),
     .write(counter_write[19]),
     .write_data(req_data),
-    .events(no_buffer),
+    .events(no_buffer_q),
     .value(counter_value[19])
   );
 
@@ -263,7 +347,7 @@ module ddq_registers (
     .test_mode(test_mode),
     .write(counter_write[20]),
     .write_data(req_data),
-    .events({rx_timeout[2], rx_timeout[1], rx_timeout[0]}),
+    .events({rx_timeout_q[2], rx_timeout_q[1], rx_timeout_q[0]}),
     .value(counter_value[20])
   );
 
@@ -275,7 +359,7 @@ module ddq_registers (
     .test_mode(test_mode),
     .write(counter_write[21]),
     .write_data(req_data),
-    .events({tx_abort[2], tx_abort[1], tx_abort[0]}),
+    .events({tx_abort_q[2], tx_abort_q[1], tx_abort_q[0]}),
     .value(counter_value[21])
   );
 

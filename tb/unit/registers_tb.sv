@@ -194,12 +194,14 @@ module registers_tb;
     end
   endtask
 
-  // raise the given events in the core cycle of the next register write
-  task automatic events_at_write(input logic [2:0] frames, input logic [2:0] timeouts, input logic il_next);
+  // raise the given events in the core cycle of the next register write, or in the cycle before it, which
+  // is the pulse whose registered increment reaches the counter together with the write
+  task automatic events_at_write(input logic [2:0] frames, input logic [2:0] timeouts, input logic il_next,
+                                 input bit early = 1'b0);
     do begin
       @(posedge clk_core);
       #1;
-    end while (!u_registers.write);
+    end while (early ? !(u_registers.select_load && u_registers.req_write) : !u_registers.write);
     for (int lane = 0; lane < 3; lane++) begin
       rx_frames[lane] = frames[lane];
       rx_timeout[lane] = timeouts[lane];
@@ -286,6 +288,7 @@ module registers_tb;
       events_at_write(3'b000, 3'b000, 1'b1);
     join
     expect_reg(8'h07, 32'h0000_0000, "il seq write with advance");
+
     check(il_seq == 16'd0, "il seq output");
     @(posedge clk_core);
     #1;
@@ -294,6 +297,24 @@ module registers_tb;
     #1;
     il_seq_next = 1'b0;
     expect_reg(8'h07, 32'h0000_0001, "il seq advance");
+
+    fork
+      write_reg(8'h10, 32'h0000_3000);
+      events_at_write(3'b001, 3'b000, 1'b0, 1'b1);
+    join
+    expect_reg(8'h10, 32'h0000_3001, "write with the increment of the pulse before it");
+
+    fork
+      write_reg(8'h24, 32'h0000_4000);
+      events_at_write(3'b000, 3'b101, 1'b0, 1'b1);
+    join
+    expect_reg(8'h24, 32'h0000_4002, "write with two timeouts of the cycle before it");
+
+    fork
+      write_reg(8'h07, 32'h0000_0100);
+      events_at_write(3'b000, 3'b000, 1'b1, 1'b1);
+    join
+    expect_reg(8'h07, 32'h0000_0101, "il seq write with the advance before it");
   endtask
 
   // core reset with an access in flight, for every delay across the access
