@@ -7,17 +7,18 @@ uncertainty. Before the clock tree the clocks are ideal and parasitics are
 estimated from placement. Area is standard-cell area without macros. A dash
 means the run did not reach the stage that gives the figure.
 
-====  ======================  ==============  ========  =========  =========  ========  ===  ==========
-Run   RTL                     Stage reached   WNS (ns)  TNS (ns)   Hold (ns)  Overflow  DRC  Area (um2)
-====  ======================  ==============  ========  =========  =========  ========  ===  ==========
-01    complete RTL, depth 32  synthesis       \-        \-         \-         \-        \-   640,000
-02 a  complete RTL, depth 32  detailed place  -6.52     -14,339.5  \-         \-        \-   \-
-02 b  store rework, part way  detailed place  -4.14     -2,570.9   \-         \-        \-   \-
-02 c  store rework, depth 32  detailed place  -1.26     -425.5     \-         \-        \-   605,000
-03    as 02 b, back end       detailed route  -3.93     -1,067     +0.10      0         0    841,100
-====  ======================  ==============  ========  =========  =========  ========  ===  ==========
+====  =======================  ==============  ========  =========  =========  ========  ===  ==========
+Run   RTL                      Stage reached   WNS (ns)  TNS (ns)   Hold (ns)  Overflow  DRC  Area (um2)
+====  =======================  ==============  ========  =========  =========  ========  ===  ==========
+01    complete RTL, depth 32   synthesis       \-        \-         \-         \-        \-   640,000
+02 a  complete RTL, depth 32   detailed place  -6.52     -14,339.5  \-         \-        \-   \-
+02 b  store rework, part way   detailed place  -4.14     -2,570.9   \-         \-        \-   \-
+02 c  store rework, depth 32   detailed place  -1.26     -425.5     \-         \-        \-   605,000
+03    as 02 b, back end        detailed route  -3.93     -1,067     +0.10      0         0    841,100
+04    counter paths, depth 16  detailed place  -1.19     -299.9     \-         \-        \-   \-
+====  =======================  ==============  ========  =========  =========  ========  ===  ==========
 
 Run 03 gives its timing at global route and its hold at ff. Its detailed
 route ended with no router markers but 147 antenna nets, and the antenna round
-after it was stopped, so it wrote no routed database. The records of runs 01,
-02 and 03 are in this folder.
+after it was stopped, so it wrote no routed database. The records of runs 01 to
+04 are in this folder.

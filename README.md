@@ -25,7 +25,7 @@ database or a GDS. What is open is listed below and in `signoff/pending`.
 |---|---|---|---|
 | line rate, every port, minimum frames | 100% | 100.0% | bench run `workload` |
 | ring-to-ring forwarding | 14 core cycles | 12 | `tests/latency/run.sh` |
-| setup at ss, func and shift, with OCV | 0 ns | -1.26 ns after placement, routed not reached | runs 02 c, 03 |
+| setup at ss, func and shift, with OCV | 0 ns | -1.19 ns after placement (func), routed not reached | run 04 |
 | hold at ss and ff | 0 ns | +0.10 ns at ff after global route | run 03 |
 | clk_core insertion delay | 3.5 ns | 3.63 ns after the tree (miss) | run 03 |
 | clk_core skew across regions | 0.6 ns | 1.03 ns after the tree (miss) | run 03 |
@@ -83,9 +83,9 @@ sky130hd cells and `sky130_sram_macros` under `$PDK_ROOT`.
 
 ## Open items
 
-- Setup after placement misses by 1.26 ns at ss against a target of 0.64 ns
-  (5% of the period). The worst paths run into the 32-bit counters and the
-  queue manager's copy counts.
+- Setup after placement misses by 1.19 ns at ss (run 04) against a target of
+  0.64 ns (5% of the period). The worst path runs from the release-walk room
+  of a lane through the writer's ready into the parser's request registers.
 - The clock tree misses its insertion and skew limits on clk_core, because the
   queue manager's local gates and the SRAM clock pins are not balanced against
   the registers.
