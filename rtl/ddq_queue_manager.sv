@@ -576,6 +576,7 @@ module ddq_queue_manager (
   logic [1:0]  end_port;
   logic [5:0]  end_share [3];
   logic [2:0]  reserved;
+  logic [2:0]  room_ok;
   logic [5:0]  job_room;
   logic        job_room_ok;
   logic        end_found;
@@ -814,11 +815,48 @@ module ddq_queue_manager (
     for (int l = 0; l < 3; l++) begin
       store_stop[l] = rec_open[l] && rec_live[l] == 3'b000;
     end
-    lane_free[0] = !rec_open[0] && ({1'b0, job_count} + {3'd0, reserved} + 6'd4 <= 6'(JOB_DEPTH));
-    lane_free[1] = !rec_open[1] && ({1'b0, job_count} + {3'd0, reserved} + 6'd4
-                   + (rec_open[0] ? 6'd0 : 6'd2) <= 6'(JOB_DEPTH));
-    lane_free[2] = !rec_open[2] && ({1'b0, job_count} + {3'd0, reserved} + 6'd4
-                   + (rec_open[0] ? 6'd0 : 6'd2) + (rec_open[1] ? 6'd0 : 6'd2) <= 6'(JOB_DEPTH));
+    for (int l = 0; l < 3; l++) begin
+      lane_free[l] = !rec_open[l] && room_ok[l];
+    end
+  end
+
+  // walk room for a new frame, registered
+  // The test is made a cycle early from flops, so it takes the worst case for the cycle between. Every
+  // other closed lane may open in it and an abort may push one job. Closes and pushes now are exact.
+  logic [2:0] open_after;
+  logic [1:0] jobs_after [3];
+  logic [5:0] held_after;
+  logic [5:0] room_need [3];
+
+  always_comb begin
+    held_after = {1'b0, job_count} + {5'd0, ev_push} + 6'd1;
+    for (int m = 0; m < 3; m++) begin
+      open_after[m] = rec_open[m] && !(ev_close && ev_lane == 2'(m));
+      jobs_after[m] = rec_jobs[m] + {1'b0, ev_push && ev_lane == 2'(m)};
+      if (open_after[m]) begin
+        held_after = held_after + 6'd2 - {4'd0, jobs_after[m]};
+      end
+    end
+    for (int l = 0; l < 3; l++) begin
+      room_need[l] = held_after + 6'd4;
+      for (int m = 0; m < 3; m++) begin
+        if (m != l && !rec_open[m]) begin
+          room_need[l] = room_need[l] + 6'd2;
+        end else if (m < l && rec_open[m] && !open_after[m]) begin
+          room_need[l] = room_need[l] + 6'd2;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      room_ok <= '0;
+    end else begin
+      for (int l = 0; l < 3; l++) begin
+        room_ok[l] <= room_need[l] <= 6'(JOB_DEPTH);
+      end
+    end
   end
 
   // fields of a new copy

@@ -794,6 +794,20 @@ module store_tb;
     end
   end
 
+  // release walk queue bound
+  int walk_peak = 0;
+
+  always @(posedge clk) begin
+    if (rst_n) begin
+      if (int'(u_queue.job_count) > 16) begin
+        error($sformatf("release walk holds %0d jobs", u_queue.job_count));
+      end
+      if (int'(u_queue.job_count) > walk_peak) begin
+        walk_peak = int'(u_queue.job_count);
+      end
+    end
+  end
+
   // checks after the traffic has drained
   task automatic drain(int limit_cycles);
     int quiet;
@@ -1084,6 +1098,35 @@ module store_tb;
       error("buffer never ran out");
     end
     finish_test("buffer exhaustion", errors_before);
+
+    // release walk stalled while copies keep dying
+    // The walk's link reads are held off, so jobs pile up and new frames must wait for room.
+    errors_before = errors;
+    first_id = next_id;
+    clear_counts();
+    default_settings();
+    abort_percent = 60;
+    abort_last = 3;
+    lane_gap_percent = 0;
+    check_delay_max = 3;
+    walk_peak = 0;
+    for (int p = 0; p < 3; p++) begin
+      take_percent[p] = 100;
+    end
+    force walk_lk_ready = 1'b0;
+    send_random(120, -1);
+    repeat (20000) @(posedge clk);
+    #1;
+    release walk_lk_ready;
+    drain(4000000);
+    check_copies(1'b1, first_id);
+    check_free();
+    if (walk_peak < 8) begin
+      error($sformatf("release walk queue peaked at %0d jobs", walk_peak));
+    end else begin
+      $display("release walk queue peaked at %0d jobs", walk_peak);
+    end
+    finish_test("walk stalled", errors_before);
 
     $display("%0d passed, %0d failed", passed, failed);
     $finish;
