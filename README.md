@@ -46,14 +46,18 @@ views and are estimates. The runs are described in `runs/`.
 
     bash .ci/run
 
-This runs `make ci`: the sign-off command on the function checks (lock, design,
-the twelve testbench runs, coverage and mutants), the unit benches, the latency
-and four-state scripts and the reference model's tests (`make own`), the flow
+This runs `make ci`: the project's own checks (`make own`, which runs
+`tests/run_own.sh`: the unit benches, the latency, four-state, `hash_pair` and
+`late_copy` scripts and the reference model's tests, where a failure counts as
+a miss only while `signoff/pending` lists its key), the sign-off command on the
+function checks (lock, design, the twelve testbench runs, coverage and
+mutants), the flow
 through detailed placement, which stops on an unconstrained endpoint, a
 constraint that matches nothing, an illegal macro or an unconnected supply,
 `signoff run --early` on the placed database, and `scripts/check_floorplan.py`,
-which holds the placement to the floorplan and scan targets. It takes about
-an hour on a 15-core machine.
+which holds the placement to the floorplan and scan targets. One run on a fresh
+clone took about 40 minutes on a 15-core machine, 20 of them in global
+placement.
 
 Other targets: `make synth floorplan pdn place` (front end, checkpoints in
 `build/phoebe_ddq/`), `make cts route_global route eco final clocks` (back end),
@@ -96,6 +100,7 @@ sky130hd cells and `sky130_sram_macros` under `$PDK_ROOT`.
   at the ports by reading of the RTL, which is not a proof.
 - The design is 1.9 times the estimated cell count, mostly in the queue
   manager's descriptors and copy counts held in flops.
-- Known functional limits are listed in `doc/design_review.rst`: a second
-  source on a live table entry is dropped and counted, and a good copy arriving
-  more than 14 numbers late is discarded.
+- Known functional limits are listed in `doc/design_review.rst` and shown by
+  two own scripts that fail and are listed in `signoff/pending`: a second
+  source on a live table entry is dropped and counted (`hash_pair`), and a
+  good copy arriving 14 or more numbers late is discarded (`late_copy`).
