@@ -624,11 +624,11 @@ to west:
 
 The floorplan script measures the cell area of the synthesized netlist after
 the scan flops are swapped in, and the outline above follows from it. At 2.2:1
-the core width is 3,705.30 um. Its height is then moved by a few rows, so that
+the core width follows from the cell area. Its height is then moved by a few rows, so that
 the top edge of each macro row lies on the grid that lets global routing reach
 the macro pins on met3 and met4. The floorplan run (``make floorplan``) gives
-a core of 3,705.30 x 1,713.60 um (2.16:1) and a die of 3,725.54 x 1,751.68 um.
-After placement, cells and macros fill 45.5% of the core.
+a core of 3,653.78 x 1,713.60 um (2.13:1) and a die of 3,674.02 x 1,751.68 um,
+with an effective utilization of 44.6% (run 05 of the run table).
 
 Macros stand in two rows, 60 um apart, each with a placement halo:
 
@@ -647,10 +647,10 @@ turns port 0 towards the channel, and the mirrored south row does the same, so
 only unused port 1 pins face the die edge. The 60 um gaps carry the west-edge
 ``clk0``, ``csb0``, ``web0`` and upper address pins. The channel between the rows
 is 1,713.60 - 2 x 416.54, about 880 um tall, and holds the logic. The
-3,705.30 - 2,912 um of core width beside the bank row is split 330 to 300
+3,653.78 - 2,912 um of core width beside the bank row is split 330 to 300
 between west and east, as planned for the first outline, so both rows start
 about 415 um from the west core edge. The west strip holds the ingress sides
-and parsers, and the east strip of about 378 um the egress sides. The sequence engine sits below seq0 to seq2, the cell
+and parsers, and the east strip the egress sides. The sequence engine sits below seq0 to seq2, the cell
 writer above the bank row, the registers below the north gap and the queue
 manager beside the link table.
 

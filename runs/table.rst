@@ -16,9 +16,11 @@ Run   RTL                      Stage reached   WNS (ns)  TNS (ns)   Hold (ns)  O
 02 c  store rework, depth 32   detailed place  -1.26     -425.5     \-         \-        \-   605,000
 03    as 02 b, back end        detailed route  -3.93     -1,067     +0.10      0         0    841,100
 04    counter paths, depth 16  detailed place  -1.19     -299.9     \-         \-        \-   \-
+05    walk room registered     detailed place  +0.60     0          \-         \-        \-   609,159
 ====  =======================  ==============  ========  =========  =========  ========  ===  ==========
 
 Run 03 gives its timing at global route and its hold at ff. Its detailed
 route ended with no router markers but 147 antenna nets, and the antenna round
 after it was stopped, so it wrote no routed database. The records of runs 01 to
-04 are in this folder.
+05 are in this folder. The area of run 05 is the cell area that the floorplan
+measures after scan flops are swapped in.

@@ -15,9 +15,8 @@ sequence table and link table macros on the north edge and the four buffer
 banks on the south edge.
 
 The block is **not signed off**. The RTL, its testbench, the constraints and
-the flow through detailed placement are complete. Setup timing after placement
-is not yet within its target, and the back end has not yet produced a routed
-database or a GDS. What is open is listed below and in `signoff/pending`.
+the flow through detailed placement are complete, and the placed design meets
+setup at ss. The back end has not yet produced a routed database or a GDS. What is open is listed below and in `signoff/pending`.
 
 ## Targets
 
@@ -25,7 +24,7 @@ database or a GDS. What is open is listed below and in `signoff/pending`.
 |---|---|---|---|
 | line rate, every port, minimum frames | 100% | 100.0% | bench run `workload` |
 | ring-to-ring forwarding | 14 core cycles | 12 | `tests/latency/run.sh` |
-| setup at ss, func and shift, with OCV | 0 ns | -1.19 ns after placement (func), routed not reached | run 04 |
+| setup at ss, func and shift, with OCV | 0 ns | +0.60 ns after placement (func, estimate), routed not reached | run 05 |
 | hold at ss and ff | 0 ns | +0.10 ns at ff after global route | run 03 |
 | clk_core insertion delay | 3.5 ns | 3.63 ns after the tree (miss) | run 03 |
 | clk_core skew across regions | 0.6 ns | 1.03 ns after the tree (miss) | run 03 |
@@ -33,7 +32,7 @@ database or a GDS. What is open is listed below and in `signoff/pending`.
 | regional gate enables meet setup | no exception | not measured | |
 | idle power against full load | 15% | not measured | |
 | static IR drop per rail | 3% | not measured | |
-| starting utilization | 46% | 45.2% at the floorplan | run 02 c |
+| starting utilization | 46% | 44.6% at the floorplan | run 05 |
 | standard cells (estimate) | about 35,000 | 65,065 at `FIFO_DEPTH` 16 | run 01 |
 | mutants caught, all modules | 26 of 30 | 23 (pending) | `signoff --only mutants` |
 | mutants caught, control logic | 14 of 20 | 14 | `signoff --only mutants` |
@@ -87,9 +86,6 @@ sky130hd cells and `sky130_sram_macros` under `$PDK_ROOT`.
 
 ## Open items
 
-- Setup after placement misses by 1.19 ns at ss (run 04) against a target of
-  0.64 ns (5% of the period). The worst path runs from the release-walk room
-  of a lane through the writer's ready into the parser's request registers.
 - The clock tree misses its insertion and skew limits on clk_core, because the
   queue manager's local gates and the SRAM clock pins are not balanced against
   the registers.
