@@ -24,7 +24,7 @@ define track
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: all synth floorplan pdn place early ci own model picture clean FORCE
+.PHONY: all synth floorplan pdn place early ci own signoff model picture clean FORCE
 all: place
 
 # run-time copies of the macro views
@@ -72,7 +72,7 @@ $(B)/4_1_global.odb: $(B)/global.sum
 
 # detailed placement
 $(B)/detail.sum: FORCE $(B)/4_1_global.odb
-	$(call track,$(B)/4_1_global.odb flow/config.tcl flow/load.tcl flow/place_detail.tcl constraints/func.sdc)
+	$(call track,$(B)/4_1_global.odb flow/config.tcl flow/load.tcl flow/place_detail.tcl flow/scan_chains.tcl constraints/func.sdc)
 
 $(B)/4_place.odb: $(B)/detail.sum
 	time BUILD_DIR=$(B) $(OPENROAD) -log $(B)/logs/4_place.log flow/place_detail.tcl
@@ -102,6 +102,14 @@ ci:
 	fi; \
 	exit $$status
 
+# every check on the final layout, from a clean checkout to GDS
+signoff: final
+	status=0; \
+	$(MAKE) own || status=1; \
+	bash tests/run_own.sh layout || status=1; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --out build/signoff-full || status=1; \
+	exit $$status
+
 model:
 	bash model/murphi/run.sh
 
@@ -110,6 +118,6 @@ picture: $(B)/4_place.odb
 	BUILD_DIR=$(B) DATABASE=$(B)/4_place.odb PICTURE=doc/placed.png $(OPENROAD) scripts/layout_picture.tcl
 
 clean:
-	rm -rf $(B) build/signoff-function build/signoff-early
+	rm -rf $(B) build/signoff-function build/signoff-early build/signoff-full
 
 FORCE:

@@ -2,6 +2,10 @@ source flow/load.tcl
 read_db $out/4_1_global.odb
 read_constraints
 
+source flow/scan_chains.tcl
+estimate_parasitics -placement
+repair_design
+
 # legalize
 # conb_1 next to some cells breaks npc.2, so it keeps one site clear on either side.
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left $conb_padding -right $conb_padding

@@ -166,9 +166,86 @@ expect(not plain, f"{len(plain)} flops are not scan flops, for example {plain[:3
 expect(len(scan) == synthesized, f"{len(scan)} scan flops for {synthesized} flops in the netlist")
 unenabled = [inst.getName() for inst in scan if inst.findITerm("SCE").getNet() is None]
 expect(not unenabled, f"{len(unenabled)} scan flops have no scan enable")
-stitched = [inst for inst in scan if inst.findITerm("SCD").getNet() is not None]
-if not stitched:
-    print("note: the scan chains are not stitched yet, so chain count and length are not checked")
+open_inputs = [inst.getName() for inst in scan if inst.findITerm("SCD").getNet() is None]
+expect(not open_inputs, f"{len(open_inputs)} scan flops have an open scan input, for example {open_inputs[:3]}")
+
+# scan chains
+# Each chain runs from scan_in[i] to scan_out[i], through buffers that repair may have added.
+BUFFER = re.compile(r"sky130_fd_sc_hd__(clk)?(buf|dlygate|dlymetal|clkdlybuf)")
+GATE = re.compile(r"sky130_fd_sc_hd__s?dlclkp")
+
+
+def loads(net):
+    found = []
+    pending = [net]
+    while pending:
+        current = pending.pop()
+        for iterm in current.getITerms():
+            if not iterm.isInputSignal():
+                continue
+            inst = iterm.getInst()
+            if BUFFER.match(inst.getMaster().getName()):
+                output = inst.findITerm("X")
+                if output.getNet() is not None:
+                    pending.append(output.getNet())
+            else:
+                found.append(iterm)
+        found.extend(current.getBTerms())
+    return found
+
+
+def clock_root(iterm):
+    net = iterm.getNet()
+    for _ in range(64):
+        if net is None:
+            return None
+        ports = [bterm.getName() for bterm in net.getBTerms() if bterm.getIoType() == "INPUT"]
+        if ports:
+            return ports[0]
+        drivers = [other for other in net.getITerms() if other.isOutputSignal()]
+        if not drivers:
+            return None
+        inst = drivers[0].getInst()
+        pin = "CLK" if GATE.match(inst.getMaster().getName()) else "A"
+        if inst.findITerm(pin) is None:
+            return None
+        net = inst.findITerm(pin).getNet()
+    return None
+
+
+chain_clocks = ["clk_core"] * 4 + ["clk_rxa", "clk_rxb", "clk_tx", "clk_cfg"]
+chained = set()
+lengths = []
+for index, expected_clock in enumerate(chain_clocks):
+    port = block.findBTerm(f"scan_in[{index}]")
+    net = port.getNet() if port else None
+    flops = []
+    ended = False
+    while net is not None and len(flops) <= len(scan):
+        targets = loads(net)
+        exits = [target for target in targets if isinstance(target, odb.dbBTerm) and target.getName() == f"scan_out[{index}]"]
+        scan_inputs = [target for target in targets if isinstance(target, odb.dbITerm) and target.getMTerm().getName() == "SCD"]
+        if exits:
+            ended = True
+            expect(not scan_inputs, f"chain {index} goes on past scan_out[{index}]")
+            break
+        if len(scan_inputs) != 1:
+            failures.append(f"chain {index} reaches {len(scan_inputs)} scan inputs after {len(flops)} flops")
+            break
+        inst = scan_inputs[0].getInst()
+        flops.append(inst)
+        net = inst.findITerm("Q").getNet()
+    expect(ended, f"chain {index} does not reach scan_out[{index}]")
+    clocks = {clock_root(inst.findITerm("CLK")) for inst in flops}
+    expect(clocks == {expected_clock}, f"chain {index} is clocked by {sorted(map(str, clocks))}, not {expected_clock}")
+    if flops:
+        expect(not re.search(r"sync\.stage1", flops[-1].getName()), f"chain {index} ends on a synchronizer's first stage")
+    chained.update(inst.getName() for inst in flops)
+    lengths.append(len(flops))
+print(f"scan chains: {lengths}")
+expect(len(chained) == len(scan) == sum(lengths), f"{len(chained)} flops in chains, {len(scan)} scan flops")
+core_lengths = lengths[:4]
+expect(max(core_lengths) - min(core_lengths) <= 1, f"the clk_core chains are not balanced: {core_lengths}")
 
 for failure in failures:
     print(f"FAIL {failure}")
