@@ -1,6 +1,9 @@
 source flow/load.tcl
 read_db $out/4_place.odb
 read_constraints
+
+# scan_en and test_mode are constants in every sign-off mode, so their own transitions are not timed
+set_false_path -from [get_ports {scan_en test_mode}]
 set_propagated_clock [all_clocks]
 
 set block [ord::get_db_block]
@@ -234,65 +237,227 @@ clock_tree_synthesis -clk_nets [join $tree_names " "] \
   -root_buf sky130_fd_sc_hd__clkbuf_16 \
   -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} \
   -sink_clustering_enable -sink_clustering_size 30 -sink_clustering_max_diameter 80 -apply_ndr none
+
+# local gates
+# Below a local gate the tree builder puts a root buffer that only drives two or three leaf
+# buffers. The gate drives those itself, which takes about 0.25 ns off the latest sinks at ss.
+set root_buffers {}
+foreach inst [$block getInsts] {
+  if {![regexp {__s?dlclkp_\d+$} [[$inst getMaster] getName]] || [string match u_clocks.* [$inst getName]]} {
+    continue
+  }
+  set loads [lsearch -all -inline -not [lmap iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    expr {[$iterm isInputSignal] ? [$iterm getInst] : "NULL"}
+  }] NULL]
+  if {[llength $loads] != 1} {
+    continue
+  }
+  set root [lindex $loads 0]
+  if {![string match clkbuf_0_* [$root getName]]} {
+    continue
+  }
+  set fanout [llength [lsearch -all [lmap iterm [[[$root findITerm X] getNet] getITerms] {$iterm isInputSignal}] 1]]
+  if {$fanout <= 4} {
+    lappend root_buffers $root
+  }
+}
+foreach root $root_buffers {
+  set input_net [[$root findITerm A] getNet]
+  set output_net [[$root findITerm X] getNet]
+  foreach iterm [$output_net getITerms] {
+    if {[$iterm getInst] ne $root} {
+      $iterm disconnect
+      $iterm connect $input_net
+    }
+  }
+  odb::dbInst_destroy $root
+  odb::dbNet_destroy $output_net
+}
+puts "local gate root buffers removed: [llength $root_buffers]"
 detailed_placement
 estimate_parasitics -placement
 
 # balance at the sinks
-# Each branch is padded at its tap until the mean latency of its sinks reaches the slowest
-# branch's, or the target if that is later. The target is fixed in the first round, so a branch
-# that overshoots is left alone rather than dragging the others up. The first guess for a padding
-# stage is 0.17 ns at ss, and later rounds use the delay that the stages just added.
+# Sinks are grouped by the net that drives them, and SRAM clock pins form groups of their own. A
+# group that is the whole load of its net is padded ahead of the net's driver, and any other group
+# at its own pins. Each branch is first padded at its pin until its latest group reaches the target,
+# then every group until its mean latency does. The target is the latest group's mean after the
+# tree, or 3.2 ns at ss if that is later, and it stays fixed so that an overshoot drags nothing up.
+# The first guess for a padding stage is 0.17 ns at ss, and later rounds use what the stages added.
 set pad_cell sky130_fd_sc_hd__clkbuf_2
 set clock_target_ns 3.2
-set branch_sinks {}
-set stage_delay {}
-set pads {}
-dict for {feed net} $branch_nets {
-  dict set branch_sinks $feed [clock_sinks $net]
-  dict set stage_delay $feed 0.17
-  dict set pads $feed 0
-}
-for {set round 0} {$round < 4} {incr round} {
-  set means {}
-  dict for {feed sinks} $branch_sinks {
-    dict set means $feed [mean_latency $sinks]
+
+proc leaf_groups {net} {
+  set groups {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    set flops {}
+    set macros {}
+    set others 0
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[regexp {__(clk)?(buf|inv|dlybuf4s\d+)_\d+$|__s?dlclkp_\d+$} [[$inst getMaster] getName]]} {
+        incr others
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend nets [$output getNet]
+          }
+        }
+      } elseif {[[$inst getMaster] isBlock]} {
+        lappend macros $iterm
+      } elseif {![regexp {__diode_\d+$} [[$inst getMaster] getName]]} {
+        lappend flops $iterm
+      }
+    }
+    foreach sinks [list $flops $macros] {
+      if {![llength $sinks]} {
+        continue
+      }
+      set input NULL
+      if {!$others && [llength $sinks] == [llength $flops] + [llength $macros] && $driver ne "NULL"} {
+        set input [[$driver getInst] findITerm A]
+        if {$input eq "NULL"} {
+          set input [[$driver getInst] findITerm CLK]
+        }
+      }
+      lappend groups [list $sinks $input]
+    }
   }
-  if {$round > 0} {
-    dict for {feed count} $added {
-      set gained [expr {[dict get $means $feed] - [dict get $before $feed]}]
-      if {$count && $gained > 0.02} {
-        dict set stage_delay $feed [expr {$gained / $count}]
+  return $groups
+}
+
+# A group that shares its net and needs padding gets a buffer of its own first, which counts as
+# its first stage, so that the rest of its stages go in at one input pin.
+proc group_pad_pin {group} {
+  lassign $group sinks input
+  if {$input ne "NULL"} {
+    return [sta_pin_name $input]
+  }
+  set name clk_core_group_[incr ::pad_number]
+  set pins [lmap iterm $sinks {sta::find_pin [sta_pin_name $iterm]}]
+  insert_buffer -load_pins $pins -buffer_cell sky130_fd_sc_hd__clkbuf_8 \
+    -location [pad_location [sta_pin_name [lindex $sinks 0]]] -buffer_name $name -net_name $name
+  foreach iterm [[[lindex $sinks 0] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return "[[$iterm getInst] getName]/A"
+    }
+  }
+  error "no buffer drives [sta_pin_name [lindex $sinks 0]]"
+}
+
+proc sta_pin_name {iterm} {
+  return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+proc pad_location {pin_name} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set box [[$block findInst [file dirname $pin_name]] getBBox]
+  return [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
+}
+
+proc add_pads {pins count prefix} {
+  for {set index 0} {$index < $count} {incr index} {
+    set name ${prefix}_[incr ::pad_number]
+    insert_buffer -load_pins [lmap pin $pins {sta::find_pin $pin}] -buffer_cell $::pad_cell \
+      -location [pad_location [lindex $pins 0]] -buffer_name $name -net_name $name
+  }
+}
+
+set pad_number 0
+set branch_groups {}
+set pad_pins {}
+dict for {feed net} $branch_nets {
+  set groups [leaf_groups $net]
+  dict set branch_groups $feed $groups
+  foreach group $groups {
+    lassign $group sinks input
+    if {$input ne "NULL"} {
+      dict set pad_pins [sta_pin_name [lindex $sinks 0]] [sta_pin_name $input]
+    }
+  }
+}
+
+proc group_means {} {
+  set means {}
+  dict for {feed groups} $::branch_groups {
+    dict set means $feed [lmap group $groups {mean_latency [lindex $group 0]}]
+  }
+  return $means
+}
+
+# branches
+set means [group_means]
+set target [tcl::mathfunc::max $clock_target_ns {*}[concat {*}[dict values $means]]]
+set branch_delay 0.17
+for {set round 0} {$round < 3} {incr round} {
+  set added 0
+  dict for {feed values} $means {
+    set latest [tcl::mathfunc::max {*}$values]
+    puts [format "branch round %d: %s latest group %.3f ns, target %.3f ns" $round $feed $latest $target]
+    set count [expr {int(floor(($target - $latest) / $branch_delay))}]
+    if {$count > 0} {
+      add_pads [list [dict get $branch_pins $feed]] $count clk_core_pad_$feed
+      incr added $count
+    }
+  }
+  if {!$added} {
+    break
+  }
+  detailed_placement
+  estimate_parasitics -placement
+  set means [group_means]
+}
+
+# groups
+set stage_delay {}
+set before {}
+for {set round 0} {$round < 4} {incr round} {
+  set added {}
+  set all_means {}
+  dict for {feed groups} $branch_groups {
+    foreach group $groups mean [dict get $means $feed] {
+      lappend all_means $mean
+      set key [sta_pin_name [lindex $group 0 0]]
+      if {[dict exists $before $key]} {
+        lassign [dict get $before $key] old_mean count
+        set gained [expr {$mean - $old_mean}]
+        if {$count && $gained > 0.02} {
+          dict set stage_delay $key [expr {$gained / $count}]
+        }
+      }
+      set delay [expr {[dict exists $stage_delay $key] ? [dict get $stage_delay $key] : 0.17}]
+      set count [expr {int(floor(($target - $mean) / $delay + 0.3))}]
+      if {$count > 0} {
+        if {![dict exists $pad_pins $key]} {
+          dict set pad_pins $key [group_pad_pin $group]
+          add_pads [list [dict get $pad_pins $key]] [expr {$count - 1}] clk_core_pad
+        } else {
+          add_pads [list [dict get $pad_pins $key]] $count clk_core_pad
+        }
+        dict set added $key [list $mean $count]
       }
     }
   }
-  if {$round == 0} {
-    set target [tcl::mathfunc::max $clock_target_ns {*}[dict values $means]]
-  }
-  puts [format "balance round %d: target %.3f ns, %s" $round $target \
-    [join [lmap {feed mean} $means {format "%s %.3f" $feed $mean}] ", "]]
-
-  # Each stage goes in just ahead of the branch pin, so repeated stages form a chain.
-  set added {}
-  dict for {feed mean} $means {
-    set pin [dict get $branch_pins $feed]
-    set box [[$block findInst [file dirname $pin]] getBBox]
-    set location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu) - $row_height}]]
-    set count [expr {int(floor(($target - $mean) / [dict get $stage_delay $feed] + 0.5))}]
-    for {set index 0} {$index < $count} {incr index} {
-      set number [dict get $pads $feed]
-      insert_buffer -load_pins [get_pins $pin] -buffer_cell $pad_cell -location $location \
-        -buffer_name clk_core_pad_${feed}_$number -net_name clk_core_pad_${feed}_$number
-      dict incr pads $feed
-    }
-    dict set added $feed $count
-  }
-  if {[tcl::mathop::+ {*}[dict values $added]] == 0} {
+  puts [format "group round %d: %d groups, mean latency %.3f to %.3f ns, %d groups padded" $round \
+    [llength $all_means] [tcl::mathfunc::min {*}$all_means] [tcl::mathfunc::max {*}$all_means] [dict size $added]]
+  if {![dict size $added]} {
     break
   }
-  set before $means
+  set before $added
   detailed_placement
   estimate_parasitics -placement
+  set means [group_means]
 }
+puts "clock padding stages: $pad_number"
 
 report_clock_skew -setup
 write_db $out/5_1_cts_tree.odb
@@ -301,6 +466,7 @@ write_db $out/5_1_cts_tree.odb
 # Port budgets follow the built tree, so the constraints are read again with the tree marked as built.
 set ::clock_tree_built 1
 read_constraints
+set_false_path -from [get_ports {scan_en test_mode}]
 estimate_parasitics -placement
 repair_design
 

@@ -2,6 +2,7 @@ source flow/load.tcl
 read_db $out/5_3_route.odb
 set ::clock_tree_built 1
 read_constraints
+set_false_path -from [get_ports {scan_en test_mode}]
 set_dont_use {sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__probec_p_8 sky130_fd_sc_hd__lpflow_*}
 
 set block [ord::get_db_block]
@@ -92,7 +93,7 @@ if {$setup_slack < 0 || $hold_slack < 0} {
   global_route -end_incremental
   detailed_route -droute_end_iter 64 -or_seed 42 -output_drc $out/reports/eco_drc.rpt -verbose 1
   for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
-    repair_antennas sky130_fd_sc_hd__diode_2 -iterations 3 -ratio_margin 20
+    repair_antennas sky130_fd_sc_hd__diode_2 -iterations 3 -ratio_margin 30
     global_connect
     detailed_route -droute_end_iter 64 -or_seed 42 -output_drc $out/reports/eco_drc.rpt -verbose 1
   }

@@ -14,7 +14,7 @@ for {set round 0} {$round < 3} {incr round} {
   if {![check_antennas -report_file $out/reports/route_antenna.rpt]} {
     break
   }
-  repair_antennas sky130_fd_sc_hd__diode_2 -iterations 3 -ratio_margin 20
+  repair_antennas sky130_fd_sc_hd__diode_2 -iterations 3 -ratio_margin 30
   global_connect
   detailed_route -droute_end_iter 64 -or_seed 42 \
     -output_drc $out/reports/route_drc.rpt -verbose 1

@@ -2,6 +2,7 @@ source flow/load.tcl
 read_db $out/5_1_cts.odb
 set ::clock_tree_built 1
 read_constraints
+set_false_path -from [get_ports {scan_en test_mode}]
 set_dont_use {sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__probec_p_8 sky130_fd_sc_hd__lpflow_*}
 
 # SRAM antenna areas
@@ -40,7 +41,7 @@ global_route -congestion_iterations 50 -congestion_report_file $out/reports/cong
 # antennas
 # One diode on a pin did not always clear a long net into an SRAM, so repair looks for a ratio
 # well below the limit and runs several rounds.
-repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 20
+repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
 check_placement
 global_connect
 
