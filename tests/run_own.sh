@@ -3,6 +3,14 @@
 # a listed key whose check passes is an error too, since its row must then be removed.
 cd "$(dirname "$0")/.."
 
+if [ "${1:-}" = layout ]; then
+  checks=(
+    "scan_shift           bash tests/scan/run.sh"
+    "clock_tree           make --no-print-directory clocks"
+    "idle_power           bash tests/power/run.sh"
+    "utilization          openroad -no_init -no_splash -exit -python scripts/utilization.py build/phoebe_ddq/2_floorplan.odb build/phoebe_ddq/6_final.odb"
+  )
+else
 checks=(
   "unit_async_fifo      bash tb/unit/run_async_fifo.sh"
   "unit_ingress         bash tb/unit/run_ingress.sh"
@@ -17,6 +25,7 @@ checks=(
   "late_copy            bash tests/late_copy/run.sh"
   "reference_model      python3 -m pytest -q model"
 )
+fi
 
 listed() {
   grep -qE "^$1([[:space:]]|$)" signoff/pending 2>/dev/null
