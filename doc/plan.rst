@@ -579,8 +579,10 @@ egress     egress core sides                             ``gclk_egress``
 Each region exports a registered busy level. Every enable except that of the
 seq region is the OR of all regions' busy levels, the ingress FIFOs' not-empty
 flags, the open-frame levels and a pending register access. All regions that
-hand signals to each other are therefore awake together. The seq region is also opened by
-a due sweep visit and by the table clear. A gate opens in the cycle after its
+hand signals to each other are therefore awake together. The seq region's share
+of that OR counts only frame lookups, so a sweep visit in its pipeline wakes no
+other region. The seq region is also opened by its own sweep work, by a due
+sweep visit and by the table clear. A gate opens in the cycle after its
 enable flop sets and closes only after 8 consecutive cycles with nothing to do.
 With no traffic only the seq region runs, once per sweep interval.
 
@@ -589,8 +591,10 @@ while a region sleeps: the read-side pointer synchronizers and empty flags of
 the ingress FIFOs, the sweep interval counter, the register handshake and the
 clock control with its enable flops. The regional enables come only from flops
 on this branch, which keeps a closed gate able to see its wake-up. Settings and
-counters sit behind local gates that open only on a write or an increment. In
-scan shift the gates are forced on through their test enables.
+counters sit behind local gates that open only on a write or an increment, and
+the words of every FIFO behind a local gate that opens only on a push, on the
+FIFO's write clock. In scan shift the gates are forced on through their test
+enables.
 
 
 Floorplan

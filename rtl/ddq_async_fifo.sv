@@ -10,6 +10,8 @@ module ddq_async_fifo #(
   output logic                       wr_full,
   output logic [$clog2(DEPTH):0]     wr_free,
 
+  input  logic                       test_mode,
+
   input  logic                       rd_clk,
   input  logic                       rd_free_clk,
   input  logic                       rd_rst_n,
@@ -133,7 +135,18 @@ module ddq_async_fifo #(
     end
   end
 
-  always_ff @(posedge wr_clk) begin
+  // storage clock
+  // The words are clocked only on a push, so that an idle port's FIFO draws no clock power.
+  logic storage_clk;
+
+  ddq_clock_gate u_storage_gate (
+    .clk(wr_clk),
+    .enable(push_ok),
+    .test_enable(test_mode),
+    .gclk(storage_clk)
+  );
+
+  always_ff @(posedge storage_clk) begin
     if (push_ok) begin
       storage[wr_index] <= wr_data;
     end

@@ -7,6 +7,7 @@ module ddq_clock_control (
   input  logic [2:0] frame_open,
   input  logic [2:0] parser_busy,
   input  logic       seq_busy,
+  input  logic       seq_frame_busy,
   input  logic       writer_busy,
   input  logic       buffer_busy,
   input  logic       queue_busy,
@@ -28,11 +29,12 @@ module ddq_clock_control (
 
   assign clk_free = clk_core;
 
-  assign any_busy = (|ingress_wake) | (|frame_open) | (|parser_busy) | seq_busy | writer_busy | buffer_busy |
+  // the ageing sweep keeps only the sequence table awake, so an idle block clocks one region
+  assign any_busy = (|ingress_wake) | (|frame_open) | (|parser_busy) | seq_frame_busy | writer_busy | buffer_busy |
                     queue_busy | (|egress_busy) | register_busy;
 
   // the sequence table also runs for the sweep and the clear
-  assign seq_wanted = any_busy | wake_sweep | !clear_done;
+  assign seq_wanted = any_busy | seq_busy | wake_sweep | !clear_done;
 
   // every region has its own enable flop and idle count, placed beside its gate, so the keep attributes stop
   // synthesis from merging the identical ones.

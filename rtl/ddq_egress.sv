@@ -3,6 +3,7 @@ module ddq_egress #(
   parameter int FIFO_DEPTH = 32
 ) (
   input  logic             clk,
+  input  logic             test_mode,
   input  logic             rst_n,
   input  logic             tx_in_reset,
 
@@ -512,6 +513,7 @@ module ddq_egress #(
     .wr_clear(tx_in_reset),
     .wr_push(push),
     .wr_data(push_word),
+    .test_mode(test_mode),
     .wr_full(fifo_full),
     .wr_free(),
     .rd_clk(clk_tx),

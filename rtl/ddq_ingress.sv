@@ -2,6 +2,7 @@ module ddq_ingress #(
   parameter int FIFO_DEPTH = 32
 ) (
   input  logic        clk_rx,
+  input  logic        test_mode,
   input  logic        rst_rx_sync_n,
   input  logic        core_in_reset_rx,
   input  logic [15:0] rx_tdata,
@@ -156,6 +157,7 @@ module ddq_ingress #(
     .wr_clear(core_in_reset_rx),
     .wr_push(push),
     .wr_data(push_word),
+    .test_mode(test_mode),
     .wr_full(),
     .wr_free(fifo_free),
     .rd_clk(gclk),

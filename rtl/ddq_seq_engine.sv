@@ -27,6 +27,7 @@ module ddq_seq_engine (
   input  logic [2:0]  max_age,
   output logic        clear_done,
   output logic        busy,
+  output logic        frame_busy,
   output logic        wake_sweep,
   output logic        cnt_collision
 );
@@ -414,6 +415,16 @@ module ddq_seq_engine (
       busy <= 1'b1;
     end else begin
       busy <= clearing || lane_take || sweep_take || c0_valid || c1_valid || c2_valid;
+    end
+  end
+
+  // sweep work stays out of the busy that wakes the other regions
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      frame_busy <= 1'b1;
+    end else begin
+      frame_busy <= clearing || lane_take || (c0_valid && c0_op != OP_SWEEP) || (c1_valid && c1_op != OP_SWEEP)
+                    || (c2_valid && !c2_sweep);
     end
   end
 

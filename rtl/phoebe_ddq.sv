@@ -120,6 +120,7 @@ module phoebe_ddq #(
   logic [2:0] frame_open;
   logic [2:0] parser_busy;
   logic       seq_busy;
+  logic       seq_frame_busy;
   logic       writer_busy;
   logic       buffer_busy;
   logic       queue_busy;
@@ -136,6 +137,7 @@ module phoebe_ddq #(
     .frame_open(frame_open),
     .parser_busy(parser_busy),
     .seq_busy(seq_busy),
+    .seq_frame_busy(seq_frame_busy),
     .writer_busy(writer_busy),
     .buffer_busy(buffer_busy),
     .queue_busy(queue_busy),
@@ -165,6 +167,7 @@ module phoebe_ddq #(
     .FIFO_DEPTH(FIFO_DEPTH)
   ) u_ingress_a (
     .clk_rx(clk_rxa),
+    .test_mode(test_mode),
     .rst_rx_sync_n(rst_rxa_sync_n),
     .core_in_reset_rx(core_in_reset_rxa),
     .rx_tdata(rxa_tdata),
@@ -194,6 +197,7 @@ module phoebe_ddq #(
     .FIFO_DEPTH(FIFO_DEPTH)
   ) u_ingress_b (
     .clk_rx(clk_rxb),
+    .test_mode(test_mode),
     .rst_rx_sync_n(rst_rxb_sync_n),
     .core_in_reset_rx(core_in_reset_rxb),
     .rx_tdata(rxb_tdata),
@@ -224,6 +228,7 @@ module phoebe_ddq #(
     .FIFO_DEPTH(FIFO_DEPTH)
   ) u_ingress_i (
     .clk_rx(clk_tx),
+    .test_mode(test_mode),
     .rst_rx_sync_n(rst_tx_sync_n),
     .core_in_reset_rx(core_in_reset_tx),
     .rx_tdata(rxi_tdata),
@@ -428,6 +433,7 @@ module phoebe_ddq #(
     .max_age(max_age),
     .clear_done(clear_done),
     .busy(seq_busy),
+    .frame_busy(seq_frame_busy),
     .wake_sweep(wake_sweep),
     .cnt_collision(collision)
   );
@@ -662,6 +668,7 @@ module phoebe_ddq #(
     .FIFO_DEPTH(FIFO_DEPTH)
   ) u_egress_a (
     .clk(gclk_egress),
+    .test_mode(test_mode),
     .rst_n(rst_core_sync_n),
     .tx_in_reset(tx_in_reset),
     .head_valid(head_valid[0]),
@@ -711,6 +718,7 @@ module phoebe_ddq #(
     .FIFO_DEPTH(FIFO_DEPTH)
   ) u_egress_b (
     .clk(gclk_egress),
+    .test_mode(test_mode),
     .rst_n(rst_core_sync_n),
     .tx_in_reset(tx_in_reset),
     .head_valid(head_valid[1]),
@@ -760,6 +768,7 @@ module phoebe_ddq #(
     .FIFO_DEPTH(FIFO_DEPTH)
   ) u_egress_i (
     .clk(gclk_egress),
+    .test_mode(test_mode),
     .rst_n(rst_core_sync_n),
     .tx_in_reset(tx_in_reset),
     .head_valid(head_valid[2]),

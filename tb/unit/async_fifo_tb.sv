@@ -59,6 +59,7 @@ module async_fifo_tb;
       .WIDTH(19),
       .DEPTH(DEPTH)
     ) u_dut (
+      .test_mode(1'b0),
       .wr_clk(wr_clk),
       .wr_rst_n(wr_rst_n),
       .wr_clear(1'b0),

@@ -54,6 +54,7 @@ module egress_tb;
     .PORT(1),
     .FIFO_DEPTH(32)
   ) u_dut (
+    .test_mode(1'b0),
     .clk(clk),
     .rst_n(rst_n),
     .tx_in_reset(tx_in_reset),

@@ -66,6 +66,7 @@ module ingress_tb;
   ddq_ingress #(
     .FIFO_DEPTH(DEPTH)
   ) dut (
+    .test_mode(1'b0),
     .clk_rx(clk_rx),
     .rst_rx_sync_n(rst_rx_sync_n),
     .core_in_reset_rx(core_in_reset_rx),

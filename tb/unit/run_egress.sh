@@ -4,9 +4,9 @@ rtl="$here/../../rtl"
 build="${BUILD_DIR:-$here/../../build/unit}/egress"
 mkdir -p "$build"
 
-if ! verilator --binary --timing -j 2 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+if ! verilator --binary --timing -DFUNCTIONAL -DUNIT_DELAY= -Wno-TIMESCALEMOD -j 2 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
   --top-module egress_tb --Mdir "$build" \
-  "$here/egress_tb.sv" "$rtl/ddq_egress.sv" "$rtl/ddq_async_fifo.sv" "$rtl/ddq_sync.sv" > "$build/build.log" 2>&1; then
+  "$here/egress_tb.sv" "$rtl/ddq_egress.sv" "$rtl/ddq_async_fifo.sv" "$rtl/ddq_clock_gate.sv" "$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/verilog/primitives.v" "$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v" "$rtl/ddq_sync.sv" > "$build/build.log" 2>&1; then
   tail -20 "$build/build.log"
   echo "0 passed, 1 failed"
   exit 1

@@ -9,9 +9,9 @@ failed=0
 # the FIFO limits depend on the depth, so the bench runs at both ends of its range and in the middle
 for depth in 16 32 48; do
   mkdir -p "$build/$depth"
-  if ! verilator --binary --timing -j 2 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+  if ! verilator --binary --timing -DFUNCTIONAL -DUNIT_DELAY= -Wno-TIMESCALEMOD -j 2 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
     --top-module ingress_tb -GDEPTH=$depth --Mdir "$build/$depth" \
-    "$here/ingress_tb.sv" "$rtl/ddq_ingress.sv" "$rtl/ddq_async_fifo.sv" "$rtl/ddq_sync.sv" \
+    "$here/ingress_tb.sv" "$rtl/ddq_ingress.sv" "$rtl/ddq_async_fifo.sv" "$rtl/ddq_clock_gate.sv" "$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/verilog/primitives.v" "$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v" "$rtl/ddq_sync.sv" \
     "$rtl/ddq_reset_sync.sv" "$rtl/ddq_reset_control.sv" > "$build/$depth/build.log" 2>&1; then
     tail -20 "$build/$depth/build.log"
     failed=$((failed + 1))
