@@ -417,6 +417,29 @@ for {set round 0} {$round < 3} {incr round} {
   set means [group_means]
 }
 
+# other clocks
+# Each of the other four clocks is balanced on its own, to its latest group, so that the registers
+# behind its FIFO gates line up with the rest.
+set targets {}
+dict for {feed groups} $branch_groups {
+  dict set targets $feed $target
+}
+foreach port {clk_rxa clk_rxb clk_tx clk_cfg} {
+  set groups [leaf_groups [[$block findBTerm $port] getNet]]
+  dict set branch_groups $port $groups
+  foreach group $groups {
+    lassign $group sinks input
+    if {$input ne "NULL"} {
+      dict set pad_pins [sta_pin_name [lindex $sinks 0]] [sta_pin_name $input]
+    }
+  }
+}
+set means [group_means]
+foreach port {clk_rxa clk_rxb clk_tx clk_cfg} {
+  dict set targets $port [tcl::mathfunc::max {*}[dict get $means $port]]
+  puts [format "%s: %d groups, target %.3f ns" $port [llength [dict get $means $port]] [dict get $targets $port]]
+}
+
 # groups
 set stage_delay {}
 set before {}
@@ -435,13 +458,14 @@ for {set round 0} {$round < 4} {incr round} {
         }
       }
       set delay [expr {[dict exists $stage_delay $key] ? [dict get $stage_delay $key] : 0.17}]
-      set count [expr {int(floor(($target - $mean) / $delay + 0.3))}]
+      set count [expr {int(floor(([dict get $targets $feed] - $mean) / $delay + 0.3))}]
+      set prefix [expr {[dict exists $::branch_nets $feed] ? "clk_core_pad" : "${feed}_pad"}]
       if {$count > 0} {
         if {![dict exists $pad_pins $key]} {
           dict set pad_pins $key [group_pad_pin $group]
-          add_pads [list [dict get $pad_pins $key]] [expr {$count - 1}] clk_core_pad
+          add_pads [list [dict get $pad_pins $key]] [expr {$count - 1}] $prefix
         } else {
-          add_pads [list [dict get $pad_pins $key]] $count clk_core_pad
+          add_pads [list [dict get $pad_pins $key]] $count $prefix
         }
         dict set added $key [list $mean $count]
       }

@@ -1,18 +1,26 @@
 include = "signoff/phoebe_ddq.limits.toml"
 design = "design.json"
 
+# the flow's build folder, which a run can point elsewhere with -D build=PATH
+[vars]
+build = "build/phoebe_ddq"
+
 [files]
-synth = "build/phoebe_ddq/1_synth.v"
-odb = "build/phoebe_ddq/6_final.odb"
-gds = "build/phoebe_ddq/6_final.gds"
+synth = "$build/1_synth.v"
+odb = "$build/6_final.odb"
+gds = "$build/6_final.gds"
 
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
 model = ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
+# the run-time copy gives each input pin a gate area, so that antenna checks see nets into the macro
+lef = "$build/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
 model = ["tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v"]
+# the run-time copy gives each input pin a gate area, so that antenna checks see nets into the macro
+lef = "$build/lef/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 
 [[mode]]
 name = "func"
