@@ -878,3 +878,13 @@ each lane, a window of one number in the message model and three pairs of
 source and number. They leave out sequence number wrap, the table clear after a
 reset, single-domain resets and cut-through timing, which the testbench
 covers.
+
+
+RTL freeze
+==========
+
+The RTL is frozen at commit ``798a2cc``, the change that keeps an idle block to
+the seq region and gates the FIFO words. A later change to ``rtl/`` needs a
+reason from a report, a review finding or a failing test, and the commit that
+makes it names that reason. Changes to the flow, constraints, testbench and
+scripts are not covered by the freeze.

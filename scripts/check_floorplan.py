@@ -171,7 +171,7 @@ expect(not open_inputs, f"{len(open_inputs)} scan flops have an open scan input,
 
 # scan chains
 # Each chain runs from scan_in[i] to scan_out[i], through buffers that repair may have added.
-BUFFER = re.compile(r"sky130_fd_sc_hd__(clk)?(buf|dlygate|dlymetal|clkdlybuf)")
+BUFFER = re.compile(r"sky130_fd_sc_hd__((clk)?(buf|dlygate|dlymetal|clkdlybuf)|probec?_p)")
 GATE = re.compile(r"sky130_fd_sc_hd__s?dlclkp")
 
 
