@@ -69,10 +69,14 @@ set cfg_outputs [get_ports {cfg_ack cfg_rdata[*]}]
 set_output_delay {*}$cfg_clock -max 20.0 $cfg_outputs
 set_output_delay {*}$cfg_clock -min 0.0 $cfg_outputs
 
-# scan outputs
-# The chain ends are read only in shift mode, and in normal operation they carry whatever the last
-# flop of each chain holds.
-set_false_path -to [get_ports {scan_out[*]}]
+# scan ports
+# The chains are used only in shift mode, and in normal operation scan_out carries whatever the last
+# flop of its chain holds. The chain ends are bounded like asynchronous ports, by half a core period
+# with no hold check, so that no port is left unconstrained.
+set_max_delay 6.4 -ignore_clock_latency -from [get_ports {scan_in[*]}]
+set_false_path -hold -from [get_ports {scan_in[*]}]
+set_max_delay 6.4 -ignore_clock_latency -to [get_ports {scan_out[*]}]
+set_false_path -hold -to [get_ports {scan_out[*]}]
 
 # resets
 # Every reset is asserted asynchronously and released through a two-flop synchronizer in its own
