@@ -58,7 +58,6 @@ foreach inst [$block getInsts] {
 }
 set core_area [expr {($cell_area + $macro_area) / $start_utilization}]
 set target_height [expr {sqrt($core_area / $aspect_ratio)}]
-set core_width [expr {round($core_area / $target_height / $site_width) * $site_width}]
 
 # The core edges lie on the row grid of the die. Its height is chosen so that the top edge of each
 # macro row lies 0.8 um above a multiple of 6.9 um, which is the north core edge for the north row
@@ -84,6 +83,9 @@ for {set rows [expr {$first_rows - 20}]} {$rows <= $first_rows + 20} {incr rows}
 lassign $best cost rows core_bottom
 set core_left [expr {ceil($die_margin / $site_width) * $site_width}]
 set core_height [expr {$rows * $row_height}]
+
+# The width follows the chosen height, so that the core keeps the starting utilization.
+set core_width [expr {round($core_area / $core_height / $site_width) * $site_width}]
 set core_right [expr {$core_left + $core_width}]
 set core_top [expr {$core_bottom + $core_height}]
 set die_right [expr {$core_right + $core_left}]

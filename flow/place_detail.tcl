@@ -3,8 +3,46 @@ read_db $out/4_1_global.odb
 read_constraints
 
 source flow/scan_chains.tcl
+
+# SRAM pin drivers
+# Each strong inverter that drives an SRAM input is moved beside its pin, just outside the halo,
+# so that the wire into the macro is short and its slew stays low. Global placement puts them
+# next to their own drivers instead.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set halo [expr {round(($macro_halo + $row_height) * $dbu)}]
+set pin_drivers 0
+foreach inst [$block getInsts] {
+  if {![string match *_drv [$inst getName]]} {
+    continue
+  }
+  set pin NULL
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      set pin $iterm
+    }
+  }
+  if {$pin eq "NULL"} {
+    error "[$inst getName] drives no macro pin"
+  }
+  set box [[$pin getInst] getBBox]
+  lassign [$pin getAvgXY] found x y
+  set width [[$inst getMaster] getWidth]
+  set distances [list [expr {$y - [$box yMin]}] [expr {[$box yMax] - $y}] [expr {$x - [$box xMin]}] [expr {[$box xMax] - $x}]]
+  switch [lsearch $distances [tcl::mathfunc::min {*}$distances]] {
+    0 { $inst setLocation [expr {$x - $width / 2}] [expr {[$box yMin] - $halo}] }
+    1 { $inst setLocation [expr {$x - $width / 2}] [expr {[$box yMax] + $halo}] }
+    2 { $inst setLocation [expr {[$box xMin] - $halo - $width}] $y }
+    3 { $inst setLocation [expr {[$box xMax] + $halo}] $y }
+  }
+  incr pin_drivers
+}
+puts "SRAM pin drivers moved: $pin_drivers"
+
+# Nets longer than 1.2 mm get repeaters, because scan chain ends and a few cross-die nets run
+# that far and otherwise break the antenna ratio even with diodes.
 estimate_parasitics -placement
-repair_design
+repair_design -max_wire_length 1200
 
 # legalize
 # conb_1 next to some cells breaks npc.2, so it keeps one site clear on either side.
