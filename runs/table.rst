@@ -17,10 +17,17 @@ Run   RTL                      Stage reached   WNS (ns)  TNS (ns)   Hold (ns)  O
 03    as 02 b, back end        detailed route  -3.93     -1,067     +0.10      0         0    841,100
 04    counter paths, depth 16  detailed place  -1.19     -299.9     \-         \-        \-   \-
 05    walk room registered     detailed place  +0.60     0          \-         \-        \-   609,159
+06    scan, tree balance       detailed route  -0.04     -0.09      +0.10      0         0    \-
+07    idle gating, RTL freeze  detailed route  -0.00     -0.00      +0.08      0         0    687,094
 ====  =======================  ==============  ========  =========  =========  ========  ===  ==========
 
 Run 03 gives its timing at global route and its hold at ff. Its detailed
 route ended with no router markers but 147 antenna nets, and the antenna round
 after it was stopped, so it wrote no routed database. The records of runs 01 to
-05 are in this folder. The area of run 05 is the cell area that the floorplan
+07 are in this folder. The area of run 05 is the cell area that the floorplan
 measures after scan flops are swapped in.
+
+Runs 06 and 07 give their timing and hold at global route on estimated wires.
+Both reached 0 router violations in detailed routing and were stopped in an
+antenna round, so neither wrote a final database. The area of run 07 is the
+cell area after global routing, without taps, fill and decap.

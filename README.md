@@ -10,13 +10,17 @@ east edge, with the HSR tag inserted or stripped. It is one flat block,
 
 ![placed layout](doc/placed.png)
 
-The picture is the placed database of run 02 c (`make picture`), with the
+The picture is the placed database of run 02 c (`make picture`), not yet of a routed design, with the
 sequence table and link table macros on the north edge and the four buffer
 banks on the south edge.
 
-The block is **not signed off**. The RTL, its testbench, the constraints and
-the flow through detailed placement are complete, and the placed design meets
-setup at ss. The back end has not yet produced a routed database or a GDS. What is open is listed below and in `signoff/pending`.
+The block is **not signed off**. The RTL is frozen at commit `798a2cc`
+(see the RTL freeze section of `doc/plan.rst`). The flow stitches eight scan
+chains, builds and balances the clock trees, and routes without global-route
+overflow and with 0 detailed-routing violations, but no run has yet finished
+its antenna rounds, so there is no final database, GDS, extracted timing or
+whole sign-off run of the layout. What is open is listed below and in
+`signoff/pending`.
 
 ## Targets
 
@@ -24,22 +28,24 @@ setup at ss. The back end has not yet produced a routed database or a GDS. What 
 |---|---|---|---|
 | line rate, every port, minimum frames | 100% | 100.0% | bench run `workload` |
 | ring-to-ring forwarding | 14 core cycles | 12 | `tests/latency/run.sh` |
-| setup at ss, func and shift, with OCV | 0 ns | +0.60 ns after placement (func, estimate), routed not reached | run 05 |
-| hold at ss and ff | 0 ns | +0.10 ns at ff after global route | run 03 |
-| clk_core insertion delay | 3.5 ns | 3.63 ns after the tree (miss) | run 03 |
-| clk_core skew across regions | 0.6 ns | 1.03 ns after the tree (miss) | run 03 |
-| other clocks' skew | 0.5 ns | 0.19 ns after the tree | run 03 |
+| setup at ss, func, with OCV | 0 ns | -0.00 ns after global route (estimate), routed not reached | run 07 |
+| hold at ss and ff | 0 ns | +0.08 ns after global route | run 07 |
+| clk_core insertion delay | 3.5 ns | latest sink group 3.68 ns before padding (miss) | run 07 |
+| clk_core skew across regions | 0.6 ns | group means 3.39 to 3.66 ns, one SRAM group 3.90 ns (placement parasitics) | run 06 |
+| other clocks' skew | 0.5 ns | not measured on a routed tree | |
 | regional gate enables meet setup | no exception | not measured | |
-| idle power against full load | 15% | not measured | |
+| idle power against full load | 15% | 9.73% at ss, placed design before the tree (estimate) | run 07 |
 | static IR drop per rail | 3% | not measured | |
-| starting utilization | 46% | 44.6% at the floorplan | run 05 |
-| standard cells (estimate) | about 35,000 | 65,065 at `FIFO_DEPTH` 16 | run 01 |
+| starting utilization | 46% | 46.0% | run 07 |
+| standard cells (estimate) | about 35,000 | 66,633 at the floorplan | run 07 |
+| scan chains | 8, one clock each | 8 (2,530 x 4, 368, 368, 575, 86), shift simulation passes on the placed netlist | run 06 |
 | mutants caught, all modules | 26 of 30 | 23 (pending) | `signoff --only mutants` |
 | mutants caught, control logic | 14 of 20 | 14 | `signoff --only mutants` |
 | line and branch coverage | 90% | 98.6% and 96.9% | `signoff --only coverage` |
 
 Timing figures of paths through the SRAMs rest on their typical-only Liberty
-views and are estimates. The runs are described in `runs/`.
+views and are estimates, as are the power figures. The runs are described in
+`runs/`.
 
 ## Test
 
@@ -60,7 +66,14 @@ placement.
 
 Other targets: `make synth floorplan pdn place` (front end, checkpoints in
 `build/phoebe_ddq/`), `make cts route_global route eco final clocks` (back end),
-`make model` (the Murphi models, outside CI) and `make picture`.
+`make signoff` (everything from a clean checkout to GDS, then the own checks,
+the layout checks of `tests/run_own.sh layout` and a whole `signoff run` into
+`build/signoff-full`), `make model` (the Murphi models, outside CI) and
+`make picture`. The layout checks are the scan shift simulation
+(`tests/scan/run.sh`), the per-region clock report (`make clocks`), the idle
+power check (`tests/power/run.sh`) and `scripts/utilization.py`. Each was seen
+to fail on a bad input, but none has run on a final database yet, so each is
+listed in `signoff/pending`.
 
 ## Tools
 
@@ -76,7 +89,7 @@ sky130hd cells and `sky130_sram_macros` under `$PDK_ROOT`.
 |---|---|
 | `rtl/` | SystemVerilog, one module per file; `phoebe_ddq.sv` is the top |
 | `tb/` | the self-checking top-level testbench, quiet SRAM models, unit benches in `tb/unit/` |
-| `tests/` | the latency and four-state scripts |
+| `tests/` | the latency, four-state, scan shift and idle-power scripts |
 | `model/` | the frame-level Python reference model and the Murphi models |
 | `constraints/` | one SDC per mode (`func`, `shift`) |
 | `flow/` | one Yosys or OpenROAD script per stage, driven by the `Makefile` |
@@ -86,12 +99,16 @@ sky130hd cells and `sky130_sram_macros` under `$PDK_ROOT`.
 
 ## Open items
 
-- The clock tree misses its insertion and skew limits on clk_core, because the
-  queue manager's local gates and the SRAM clock pins are not balanced against
-  the registers.
-- Detailed routing of run 03 left 147 antenna nets, so no routed database,
-  GDS, extracted timing, power, IR drop or sign-off run of the layout exists.
-- Scan chains are not stitched yet, so the scan shift simulation has not run.
+- No back-end run has finished: runs 06 and 07 reached 0 detailed-routing
+  violations and were stopped in their antenna rounds, each of which reruns
+  detailed routing for 20 to 60 minutes. There is no final database, GDS,
+  extracted timing, IR drop, layout picture of a routed design or whole
+  sign-off run, and `make signoff` has not completed.
+- clk_core misses its insertion limit: the registers behind the queue
+  manager's local gates are at 3.68 ns at ss before any padding, so the
+  balanced tree sits near 3.7 ns against 3.5 ns.
+- The idle-power, clock, scan and utilization checks have run only on placed
+  databases.
 - The all-modules mutant bar is missed (23 of 30); the survivors change nothing
   at the ports by reading of the RTL, which is not a proof.
 - The design is 1.9 times the estimated cell count, mostly in the queue
