@@ -50,6 +50,4 @@ set strap_pitch 54.4
 
 # placement
 set place_density 0.55
-set clock_wire_layer met3
-set signal_wire_layer met2
 set conb_padding 1

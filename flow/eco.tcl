@@ -6,6 +6,23 @@ set_false_path -from [get_ports {scan_en test_mode}]
 set_dont_use {sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__probec_p_8 sky130_fd_sc_hd__lpflow_*}
 
 set block [ord::get_db_block]
+
+# net names
+# A net with an instance's name has its SPEF nodes (net:index) read as pins of that instance, and
+# loses those parasitics, so such nets (the clk_core trunk's) are renamed before extraction.
+set renamed 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$block findInst $name] ne "NULL"} {
+    set new_name ${name}_net
+    while {[$block findNet $new_name] ne "NULL"} {
+      append new_name _
+    }
+    $net rename $new_name
+    incr renamed
+  }
+}
+puts "eco: $renamed nets renamed apart from instances"
 set top_layer [lindex $signal_layers end]
 
 # parasitics from the routed wires
@@ -26,10 +43,11 @@ proc read_parasitics {} {
   }
 }
 
+# the slack commands give seconds
 proc show_slack {stage} {
   puts [format "%s: setup %.3f ns (tns %.3f), hold %.3f ns (tns %.3f)" $stage \
-    [sta::worst_slack_cmd max] [sta::total_negative_slack_cmd max] \
-    [sta::worst_slack_cmd min] [sta::total_negative_slack_cmd min]]
+    [expr {[sta::worst_slack_cmd max] * 1e9}] [expr {[sta::total_negative_slack_cmd max] * 1e9}] \
+    [expr {[sta::worst_slack_cmd min] * 1e9}] [expr {[sta::total_negative_slack_cmd min] * 1e9}]]
 }
 
 read_parasitics
@@ -38,11 +56,25 @@ report_checks -path_delay max -group_path_count 20 -format end > $out/reports/ec
 report_checks -path_delay min -group_path_count 20 -format end > $out/reports/eco_hold_before.txt
 
 # repair round
-# Only cells that the repair adds or resizes may move, and only nets that touch them lose their
-# wiring, so that the rest of the routed block stays as it is.
+# A round runs for a setup or hold miss or for antennas that the router left. Only cells that the
+# repair adds or resizes may move, and only nets that touch them lose their wiring, so that the
+# rest of the routed block stays as it is.
+proc lock_placed {block} {
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  return $locked
+}
+
 set setup_slack [sta::worst_slack_cmd max]
 set hold_slack [sta::worst_slack_cmd min]
-if {$setup_slack < 0 || $hold_slack < 0} {
+set antenna_nets [check_antennas -report_file $out/reports/eco_antenna_before.rpt]
+puts [format "eco: setup %.3f ns, hold %.3f ns, %d antenna nets" [expr {$setup_slack * 1e9}] [expr {$hold_slack * 1e9}] $antenna_nets]
+if {$setup_slack < 0 || $hold_slack < 0 || $antenna_nets > 0} {
   set before {}
   set locked {}
   foreach inst [$block getInsts] {
@@ -51,7 +83,9 @@ if {$setup_slack < 0 || $hold_slack < 0} {
 
   set_routing_layers -signal met1-$top_layer -clock met3-$top_layer
   global_route -start_incremental
-  repair_design
+  if {$setup_slack < 0 || $hold_slack < 0} {
+    repair_design
+  }
   if {$setup_slack < 0} {
     repair_timing -setup -repair_tns 10 -max_iterations 300
   }
@@ -91,9 +125,17 @@ if {$setup_slack < 0 || $hold_slack < 0} {
   puts "eco: [llength $moved] cells changed, $rewired nets to route again"
 
   global_route -end_incremental
-  detailed_route -droute_end_iter 64 -or_seed 42 -output_drc $out/reports/eco_drc.rpt -verbose 1
-  for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
-    repair_antennas sky130_fd_sc_hd__diode_2 -iterations 3 -ratio_margin 30
+  # The antenna diodes go into free sites only: every placed cell is locked while they are added,
+  # and each round makes one pass, since a later pass legalizes the whole block again.
+  if {[llength $moved] > 0} {
+    detailed_route -droute_end_iter 64 -or_seed 42 -output_drc $out/reports/eco_drc.rpt -verbose 1
+  }
+  for {set round 0} {$round < 2 && [check_antennas]} {incr round} {
+    set locked [lock_placed $block]
+    repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 30
+    foreach inst $locked {
+      $inst setPlacementStatus PLACED
+    }
     global_connect
     detailed_route -droute_end_iter 64 -or_seed 42 -output_drc $out/reports/eco_drc.rpt -verbose 1
   }

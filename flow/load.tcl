@@ -21,6 +21,31 @@ proc read_constraints {} {
   set_input_delay -clock clk_core -max 4.0 $test_ports
   set_input_delay -clock clk_core -min 0.0 $test_ports
 
-  set_wire_rc -signal -layer $::signal_wire_layer
-  set_wire_rc -clock -layer $::clock_wire_layer
+  wire_parasitics
+}
+
+# wire parasitics for estimates
+# The technology LEF gives about 0.08 fF/um on met1 to met3, while the slow corner's extraction of
+# the routed block read 0.198 fF/um over 3,726 mm of wire. Each layer gets the flow platform's
+# correlated figures scaled to that extraction's totals (capacitance 1.19 times, wire resistance
+# 1.35 times), so placement, the tree and repair see the wires that sign-off times.
+proc wire_parasitics {} {
+  foreach {layer capacitance resistance} {
+    li1  1.784e-4 9.69e-2
+    met1 2.051e-4 1.205e-3
+    met2 1.621e-4 1.205e-3
+    met3 2.558e-4 2.115e-4
+    met4 1.763e-4 2.115e-4
+    met5 1.834e-4 2.40e-5
+  } {
+    set_layer_rc -layer $layer -capacitance $capacitance -resistance $resistance
+  }
+  foreach {via resistance} {mcon 9.3e-3 via 4.5e-3 via2 3.41e-3 via3 3.41e-3 via4 0.38e-3} {
+    set_layer_rc -via $via -resistance $resistance
+  }
+
+  # Signal wires are a mix of met1 to met4 and run about 10% longer than their Steiner trees,
+  # and clock wires are mostly met3 and met4.
+  set_wire_rc -signal -capacitance 2.17e-4 -resistance 1.3e-3
+  set_wire_rc -clock -capacitance 2.3e-4 -resistance 3.5e-4
 }
