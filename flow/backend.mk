@@ -1,4 +1,4 @@
-.PHONY: cts route_global route eco final clocks
+.PHONY: cts route_global route eco final clocks views
 
 # run-time copies of the SRAM LEFs
 # The shipped LEFs give no gate area on the input pins, so antenna repair cannot see nets that end
@@ -37,10 +37,12 @@ $(B)/5_3_route.odb: $(B)/route.sum $(B)/5_2_route_global.odb
 route: $(B)/5_3_route.odb
 
 # repair round on extracted parasitics
+# The routed wires are extracted in a session of their own, since extraction alters them in memory.
 $(B)/eco.sum: FORCE $(B)/5_3_route.odb
-	$(call track,$(B)/5_3_route.odb flow/config.tcl flow/load.tcl flow/eco.tcl constraints/func.sdc)
+	$(call track,$(B)/5_3_route.odb flow/config.tcl flow/load.tcl flow/extract.tcl flow/eco.tcl constraints/func.sdc)
 
 $(B)/5_4_eco.odb: $(B)/eco.sum $(B)/5_3_route.odb
+	BUILD_DIR=$(B) EXTRACT_DB=$(B)/5_3_route.odb $(OPENROAD) -log $(B)/logs/5_3_extract.log flow/extract.tcl
 	time BUILD_DIR=$(B) $(OPENROAD) -log $(B)/logs/5_4_eco.log flow/eco.tcl
 
 eco: $(B)/5_4_eco.odb
@@ -57,3 +59,24 @@ final: $(B)/6_final.gds
 # clock latency and skew per region at every corner
 clocks: $(B)/6_final.odb
 	BUILD_DIR=$(B) $(OPENROAD) -log $(B)/logs/clock_report.log scripts/clock_report.tcl
+
+# hand-off views: timing models at each corner and the constraints of each mode as timed
+VIEW_CORNERS := ss_100C_1v60 ff_n40C_1v95
+VIEW_MODES := func shift
+VIEW_FILES := $(foreach corner,$(VIEW_CORNERS),$(B)/views/phoebe_ddq_$(corner).lib) \
+  $(foreach mode,$(VIEW_MODES),$(B)/views/phoebe_ddq_$(mode).sdc)
+
+$(B)/views.sum: FORCE $(B)/6_final.odb
+	$(call track,$(B)/6_final.odb $(foreach corner,$(VIEW_CORNERS),$(B)/6_final_$(corner).spef) \
+	  flow/config.tcl flow/views.tcl constraints/func.sdc constraints/shift.sdc)
+
+$(B)/views/phoebe_ddq_%.lib: $(B)/views.sum
+	BUILD_DIR=$(B) VIEW=liberty VIEW_CORNER=$* $(OPENROAD) -log $(B)/logs/views_$*.log flow/views.tcl
+
+$(B)/views/phoebe_ddq_%.sdc: $(B)/views.sum
+	BUILD_DIR=$(B) VIEW=sdc VIEW_MODE=$* $(OPENROAD) -log $(B)/logs/views_$*.log flow/views.tcl
+
+views: $(VIEW_FILES)
+	cp $(B)/6_final.gds $(B)/6_final.lef $(B)/6_final.v $(B)/views/
+	cp $(foreach corner,$(VIEW_CORNERS),$(B)/6_final_$(corner).spef) $(B)/views/
+	ls -l $(B)/views

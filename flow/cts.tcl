@@ -181,7 +181,7 @@ set segments {}
 for {set index 0} {$trunk_start + $index * $trunk_pitch < $trunk_end} {incr index} {
   set x [expr {$trunk_start + $index * $trunk_pitch}]
   set buffer [place_cell $trunk_cell clk_core_trunk_$index $x $trunk_y]
-  set net [make_clock_net clk_core_trunk_$index]
+  set net [make_clock_net clk_core_trunk_net_$index]
   [$buffer findITerm A] connect $driver_net
   [$buffer findITerm X] connect $net
   lappend segments $x $net

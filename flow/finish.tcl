@@ -28,7 +28,18 @@ foreach corner $corners {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $rcx_dir/rules.openrcx.sky130A.$rc.calibre
   write_spef $out/6_final_$corner.spef
+  read_spef -corner $corner $out/6_final_$corner.spef
 }
+
+# final timing
+set ::clock_tree_built 1
+read_constraints
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+puts [format "final: setup %.3f ns, hold %.3f ns" \
+  [expr {[sta::worst_slack_cmd max] * 1e9}] [expr {[sta::worst_slack_cmd min] * 1e9}]]
+report_checks -path_delay max -group_path_count 20 -format end > $out/reports/final_setup.txt
+report_checks -path_delay min -group_path_count 20 -format end > $out/reports/final_hold.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/reports/final_electrical.txt
 
 # GDS
 set lef_files [list $tech_lef $cell_lef]

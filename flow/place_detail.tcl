@@ -11,19 +11,51 @@ source flow/scan_chains.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set halo [expr {round(($macro_halo + $row_height) * $dbu)}]
-set pin_drivers 0
-foreach inst [$block getInsts] {
-  if {![string match *_drv [$inst getName]]} {
-    continue
-  }
-  set pin NULL
-  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
-    if {[[[$iterm getInst] getMaster] isBlock]} {
-      set pin $iterm
+# Repair in global placement may have buffered the long wire from a driver to its pin, and those
+# buffers go, since the driver itself moves beside the pin.
+proc macro_pin_path {inst} {
+  set buffers {}
+  set net [[$inst findITerm Y] getNet]
+  while {1} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
     }
+    foreach iterm $loads {
+      if {[[[$iterm getInst] getMaster] isBlock]} {
+        return [list $iterm $buffers]
+      }
+    }
+    set load [lindex $loads 0]
+    if {[llength $loads] != 1 || ![regexp {__buf_\d+$} [[[$load getInst] getMaster] getName]]} {
+      error "[$inst getName] drives no macro pin"
+    }
+    lappend buffers [[$load getInst] getName]
+    set net [[[$load getInst] findITerm X] getNet]
   }
-  if {$pin eq "NULL"} {
-    error "[$inst getName] drives no macro pin"
+}
+
+set drivers {}
+set pin_buffers {}
+foreach inst [$block getInsts] {
+  if {[string match *_drv [$inst getName]]} {
+    lappend drivers [$inst getName]
+    lappend pin_buffers {*}[lindex [macro_pin_path $inst] 1]
+  }
+}
+if {[llength $pin_buffers]} {
+  remove_buffers {*}$pin_buffers
+}
+puts "SRAM pin buffers removed: [llength $pin_buffers]"
+
+set pin_drivers 0
+foreach name $drivers {
+  set inst [$block findInst $name]
+  lassign [macro_pin_path $inst] pin buffers
+  if {[llength $buffers]} {
+    error "$name still reaches its pin through [join $buffers]"
   }
   set box [[$pin getInst] getBBox]
   lassign [$pin getAvgXY] found x y
