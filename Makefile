@@ -20,7 +20,7 @@ TOOL_VERSIONS := $(shell $(YOSYS) -V 2>/dev/null; openroad -version 2>/dev/null)
 # unchanged upstream result stops the chain.
 define track
 	@mkdir -p $(@D) $(B)/logs $(B)/reports
-	@{ sha256sum $(1); echo "$(TOOL_VERSIONS)"; } > $@.new
+	@{ sha256sum $(1); echo "$(TOOL_VERSIONS)"; $(2) } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
@@ -103,7 +103,7 @@ ci:
 	exit $$status
 
 # every check on the final layout, from a clean checkout to GDS
-signoff: final
+signoff: final views
 	status=0; \
 	$(MAKE) own || status=1; \
 	bash tests/run_own.sh layout || status=1; \
@@ -113,9 +113,9 @@ signoff: final
 model:
 	bash model/murphi/run.sh
 
-# the picture in the README, from the placed database
-picture: $(B)/4_place.odb
-	BUILD_DIR=$(B) DATABASE=$(B)/4_place.odb PICTURE=doc/placed.png $(OPENROAD) scripts/layout_picture.tcl
+# the picture in the README, from the final database
+picture: $(B)/6_final.odb
+	BUILD_DIR=$(B) DATABASE=$(B)/6_final.odb PICTURE=doc/layout.png $(OPENROAD) scripts/layout_picture.tcl
 
 clean:
 	rm -rf $(B) build/signoff-function build/signoff-early build/signoff-full

@@ -7,36 +7,39 @@ sky130 SRAM macros from ``sky130_sram_macros`` and is placed between the MAC
 receive blocks on its west side and the MAC transmit blocks on its east side.
 Its ports, their timing budgets and the register map are given in the
 interface reference (*Phoebe-DDQ interface*), and its outline in the floorplan
-section of the specification. The floorplan run gives a die of 3,725.54 x
-1,751.68 um. The block is built with ``FIFO_DEPTH`` 16, the default of the
-RTL.
+section of the specification. The floorplan gives a die of 3,562.24 x
+1,751.68 um (run 08). The block is built with ``FIFO_DEPTH`` 16, the default
+of the RTL.
 
 
 Hand-off views
 ==============
 
-The views are written by the flow's last stage (``flow/finish.tcl``) from
-the routed database.
+The views are written from the final database by ``make views`` into
+``build/phoebe_ddq/views/``.
 
 ===========  ===================================================================
 View         Content
 ===========  ===================================================================
-GDS          layout of the block
+GDS          layout of the block (``6_final.gds``)
 LEF          abstract with the outline, pins, met1 to met4 obstructions and the
-             met5 supply pins
+             met5 supply pins (``6_final.lef``)
 Liberty      timing model of the block at the slow (ss, 1.60 V, 100 C) and fast
-             (ff, 1.95 V, -40 C) corners
-netlist      gate-level Verilog with the scan chains stitched
-SPEF         extracted parasitics, one file per corner
-SDC          one file per mode, ``func`` and ``shift``
+             (ff, 1.95 V, -40 C) corners (``phoebe_ddq_<corner>.lib``)
+netlist      gate-level Verilog with the scan chains stitched (``6_final.v``)
+SPEF         extracted parasitics, one file per corner (``6_final_<corner>.spef``)
+SDC          one file per mode, ``func`` and ``shift``, as the block is timed
+             (``phoebe_ddq_<mode>.sdc``)
 ===========  ===================================================================
 
-The Makefile's targets end at placement. The stages from clock tree to GDS are
-written in ``flow/backend.mk``, which the Makefile does not yet include. The
-finishing stage writes the GDS, the abstract LEF, the netlist and one SPEF per
-corner. A timing model of the block is not yet written, and the SDC views are
-the constraint files themselves (``constraints/func.sdc``,
-``constraints/shift.sdc``). No routed run is recorded yet.
+Each timing model is written in a session that loads its corner alone, since
+with both corners loaded the fast model would take the slow corner's
+clock-to-output delays and hide hold misses at the top. The models are written
+from the functional constraints without the ports' driving cell, which would
+otherwise be counted into every arc. The SDC views are written by the timer
+after the tree is built, so the port budgets in them name the clock pins of
+the port registers (``-reference_pin``) and need none of the procedures that
+``constraints/func.sdc`` uses.
 
 Every timing figure of the block that involves an SRAM rests on the macros'
 typical-only Liberty view (TT, 1.8 V, 25 C), derated, and is an estimate. This

@@ -38,12 +38,15 @@ route: $(B)/5_3_route.odb
 
 # repair round on extracted parasitics
 # The routed wires are extracted in a session of their own, since extraction alters them in memory.
+# ECO_ROUND=0 skips the repair round.
+ECO_ROUND ?= 1
+
 $(B)/eco.sum: FORCE $(B)/5_3_route.odb
-	$(call track,$(B)/5_3_route.odb flow/config.tcl flow/load.tcl flow/extract.tcl flow/eco.tcl constraints/func.sdc)
+	$(call track,$(B)/5_3_route.odb flow/config.tcl flow/load.tcl flow/extract.tcl flow/eco.tcl constraints/func.sdc,echo "ECO_ROUND=$(ECO_ROUND)";)
 
 $(B)/5_4_eco.odb: $(B)/eco.sum $(B)/5_3_route.odb
 	BUILD_DIR=$(B) EXTRACT_DB=$(B)/5_3_route.odb $(OPENROAD) -log $(B)/logs/5_3_extract.log flow/extract.tcl
-	time BUILD_DIR=$(B) $(OPENROAD) -log $(B)/logs/5_4_eco.log flow/eco.tcl
+	time BUILD_DIR=$(B) ECO_ROUND=$(ECO_ROUND) $(OPENROAD) -log $(B)/logs/5_4_eco.log flow/eco.tcl
 
 eco: $(B)/5_4_eco.odb
 

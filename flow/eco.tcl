@@ -43,7 +43,10 @@ set setup_slack [sta::worst_slack_cmd max]
 set hold_slack [sta::worst_slack_cmd min]
 set antenna_nets [check_antennas -report_file $out/reports/eco_antenna_before.rpt]
 puts [format "eco: setup %.3f ns, hold %.3f ns, %d antenna nets" [expr {$setup_slack * 1e9}] [expr {$hold_slack * 1e9}] $antenna_nets]
-if {$setup_slack < 0 || $hold_slack < 0 || $antenna_nets > 0} {
+# ECO_ROUND=0 writes the routed block as it is, for a first sign-off run while a round would take
+# a full detailed route.
+set round_wanted [expr {![info exists ::env(ECO_ROUND)] || $::env(ECO_ROUND)}]
+if {$round_wanted && ($setup_slack < 0 || $hold_slack < 0 || $antenna_nets > 0)} {
   set before {}
   foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
