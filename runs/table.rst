@@ -19,6 +19,7 @@ Run   RTL                      Stage reached   WNS (ns)  TNS (ns)   Hold (ns)  O
 05    walk room registered     detailed place  +0.60     0          \-         \-        \-   609,159
 06    scan, tree balance       detailed route  -0.04     -0.09      +0.10      0         0    \-
 07    idle gating, RTL freeze  detailed route  -0.00     -0.00      +0.08      0         0    687,094
+08    extracted wires          GDS, sign-off   -0.92     -37.0      -0.01      0         0    735,585
 ====  =======================  ==============  ========  =========  =========  ========  ===  ==========
 
 Run 03 gives its timing at global route and its hold at ff. Its detailed
@@ -31,3 +32,10 @@ Runs 06 and 07 give their timing and hold at global route on estimated wires.
 Both reached 0 router violations in detailed routing and were stopped in an
 antenna round, so neither wrote a final database. The area of run 07 is the
 cell area after global routing, without taps, fill and decap.
+
+Run 08 is the first with wire estimates correlated to extraction, and gives
+extracted timing of the final database from the whole sign-off run (hold at
+ff in functional mode; shift mode misses hold by 3.29 ns). Its area is the
+standard-cell area of the final database without macros. Runs 02 to 07
+estimated wires from the technology LEF at about half the extracted
+capacitance, so their timing is optimistic.
