@@ -172,4 +172,6 @@ beside its gate does nothing, since the enable nets have no driving
 instance terminal where it looks, and the tree builder moves every gate to
 the centre of its load afterwards. IR drop was analysed with the supply at
 every met5 pin shape. Run 08 b, the ECO round with its full detailed
-route, had not finished when this record was written.
+route, had not finished when this record was written. Its detailed route had
+gone from 93,596 violations after the first pass to 1 at the 25th pass after
+110 minutes, so it has no extracted timing, antenna count or GDS here.
