@@ -171,7 +171,30 @@ The clock-tree script's step that places each regional gate's enable flop
 beside its gate does nothing, since the enable nets have no driving
 instance terminal where it looks, and the tree builder moves every gate to
 the centre of its load afterwards. IR drop was analysed with the supply at
-every met5 pin shape. Run 08 b, the ECO round with its full detailed
-route, had not finished when this record was written. Its detailed route had
-gone from 93,596 violations after the first pass to 1 at the 25th pass after
-110 minutes, so it has no extracted timing, antenna count or GDS here.
+every met5 pin shape. Run 08 b
+--------
+
+The ECO round on run 08's routed database (``make final`` with the round, in
+a second build folder) changed 96 cells, added 506 antenna diodes with every
+placed cell locked and routed every signal net again from its guides (93,596
+violations after the first pass, 0 after about 130 minutes), then wrote its
+own final database and GDS. ``signoff run --only slack,antenna`` on it::
+
+    setup/func/ss_100C_1v60: -0.71434 ns, u_writer.first_lane[0]$_DFF_PN0_/Q
+      to u_egress_a.inflight[0]$_DFF_PN0_/D; 105 of 23742 endpoints miss
+    hold/shift/ss_100C_1v60: -3.3404 ns; 959 of 23588 endpoints miss
+    antenna: 92 nets break an antenna rule
+
+Hold in functional mode passes at every corner there. The new route broke the
+antenna rule on nets that the first route had not, so 92 remain of 131. No
+whole sign-off run was made of run 08 b.
+
+=====================================  ==============  ==============
+Figure                                 Run 08          Run 08 b
+=====================================  ==============  ==============
+setup, func, ss (sign-off)             -0.924 ns       -0.714 ns
+failing setup endpoints                173             105
+hold, func, ff (sign-off)              -0.011 ns       met
+hold, shift, ss (sign-off)             -3.288 ns       -3.340 ns
+antenna nets                           131             92
+=====================================  ==============  ==============

@@ -127,7 +127,8 @@ sky130hd cells and `sky130_sram_macros` under `$PDK_ROOT`.
   an SRAM read data pin drives 122.8 fF against its 27.56 fF limit.
 - Run 08 was finished without the ECO round, so its 131 antenna nets have no
   diodes. The round ran on the same routed database in a second build
-  folder (run 08 b).
+  folder (run 08 b): setup -0.714 ns, functional hold met and 92 antenna
+  nets by `signoff run --only slack,antenna`, with no whole sign-off run.
 - The all-modules mutant bar is missed (23 of 30); the survivors change nothing
   at the ports by reading of the RTL, which is not a proof.
 - IR drop is analysed with the supply at every met5 pin shape, which shows
