@@ -626,13 +626,15 @@ to west:
      -
      - 5.90 mm2
 
-The floorplan script measures the cell area of the synthesized netlist after
-the scan flops are swapped in, and the outline above follows from it. At 2.2:1
-the core width follows from the cell area. Its height is then moved by a few rows, so that
-the top edge of each macro row lies on the grid that lets global routing reach
-the macro pins on met3 and met4. The floorplan run (``make floorplan``) gives
-a core of 3,653.78 x 1,713.60 um (2.13:1) and a die of 3,674.02 x 1,751.68 um,
-with an effective utilization of 44.6% (run 05 of the run table).
+The outline was sized from that cell area when the RTL was first frozen and is
+fixed since. The core is 3,542.00 x 1,713.60 um (630 rows, 2.07:1) and the die
+3,562.24 x 1,751.68 um, or 6.24 mm2 against the specification's limit of
+6.25 mm2. The core height puts the top edge of each macro row on the grid that
+lets global routing reach the macro pins on met3 and met4. Later RTL changes
+therefore move the measured utilization a little above 46% and leave the die
+as it is. The floorplan run (``make floorplan``) prints the utilization of the
+netlist it reads, and the floorplan script stops when a macro row edge leaves
+the routing grid or the die grows past the limit.
 
 Macros stand in two rows, 60 um apart, each with a placement halo:
 
@@ -651,7 +653,7 @@ turns port 0 towards the channel, and the mirrored south row does the same, so
 only unused port 1 pins face the die edge. The 60 um gaps carry the west-edge
 ``clk0``, ``csb0``, ``web0`` and upper address pins. The channel between the rows
 is 1,713.60 - 2 x 416.54, about 880 um tall, and holds the logic. The
-3,653.78 - 2,912 um of core width beside the bank row is split 330 to 300
+3,542.00 - 2,912 um of core width beside the bank row is split 330 to 300
 between west and east, as planned for the first outline, so both rows start
 about 415 um from the west core edge. The west strip holds the ingress sides
 and parsers, and the east strip the egress sides. The sequence engine sits below seq0 to seq2, the cell

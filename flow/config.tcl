@@ -24,9 +24,15 @@ set synth_dont_use {
 set tie_cell {sky130_fd_sc_hd__conb_1 HI LO}
 
 # floorplan
+# The outline was sized from 46% starting utilization at 2.2:1 when the RTL was first frozen and
+# is fixed since, inside the specification's die area.
 set start_utilization 0.46
 set aspect_ratio 2.2
 set die_margin 10.0
+set core_east_west 3542.00
+set core_rows 630
+set core_south 19.04
+set die_area_limit 6250000
 set macro_spacing 60.0
 set register_gap 200.0
 set west_share [expr {330.0 / 630.0}]

@@ -44,7 +44,10 @@ foreach inst [$block getInsts] {
 puts "scan flops: $scan_flops"
 
 # outline
-# The core holds standard cells and macros at the starting utilization, long east to west.
+# The outline is fixed at RTL freeze, so later RTL changes move the utilization and not the die.
+# The core height puts the top edge of each macro row 0.8 um above a multiple of 6.9 um, which
+# is the north core edge for the north row and one macro height above the south core edge for
+# the south row.
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -56,42 +59,27 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set core_area [expr {($cell_area + $macro_area) / $start_utilization}]
-set target_height [expr {sqrt($core_area / $aspect_ratio)}]
-
-# The core edges lie on the row grid of the die. Its height is chosen so that the top edge of each
-# macro row lies 0.8 um above a multiple of 6.9 um, which is the north core edge for the north row
-# and one macro height above the south core edge for the south row.
-set sram_height [expr {[[$db findMaster [lindex $sram_masters 0]] getHeight] / double($dbu)}]
-proc edge_error {y} {
-  set residue [expr {fmod($y - $::macro_edge_offset, $::macro_edge_pitch)}]
-  return [expr {min($residue, $::macro_edge_pitch - $residue)}]
-}
-set best {}
-set first_rows [expr {round($target_height / $row_height)}]
-for {set rows [expr {$first_rows - 20}]} {$rows <= $first_rows + 20} {incr rows} {
-  for {set step 0} {$step < 25} {incr step} {
-    set bottom [expr {(ceil($die_margin / $row_height) + $step) * $row_height}]
-    set top [expr {$bottom + $rows * $row_height}]
-    set cost [expr {[edge_error $top] + [edge_error [expr {$bottom + $sram_height}]] \
-      + 0.002 * abs($rows - $first_rows)}]
-    if {$best eq "" || $cost < [lindex $best 0]} {
-      set best [list $cost $rows $bottom]
-    }
-  }
-}
-lassign $best cost rows core_bottom
 set core_left [expr {ceil($die_margin / $site_width) * $site_width}]
-set core_height [expr {$rows * $row_height}]
-
-# The width follows the chosen height, so that the core keeps the starting utilization.
-set core_width [expr {round($core_area / $core_height / $site_width) * $site_width}]
+set core_bottom $core_south
+set core_width $core_east_west
+set core_height [expr {$core_rows * $row_height}]
 set core_right [expr {$core_left + $core_width}]
 set core_top [expr {$core_bottom + $core_height}]
 set die_right [expr {$core_right + $core_left}]
 set die_top [expr {$core_top + $core_bottom}]
-puts [format "outline: core %.2f x %.2f um, die %.2f x %.2f um, cells %.0f um2, macros %.0f um2" \
-  $core_width $core_height $die_right $die_top $cell_area $macro_area]
+set sram_height [expr {[[$db findMaster [lindex $sram_masters 0]] getHeight] / double($dbu)}]
+foreach edge [list $core_top [expr {$core_bottom + $sram_height}]] {
+  set residue [expr {fmod($edge - $macro_edge_offset, $macro_edge_pitch)}]
+  if {min($residue, $macro_edge_pitch - $residue) > 0.1} {
+    error "a macro row edge at $edge um is off the 6.9 um routing grid"
+  }
+}
+if {$die_right * $die_top > $die_area_limit} {
+  error "die of [expr {$die_right * $die_top}] um2 is over $die_area_limit"
+}
+puts [format "outline: core %.2f x %.2f um, die %.2f x %.2f um, cells %.0f um2, macros %.0f um2, utilization %.1f%%" \
+  $core_width $core_height $die_right $die_top $cell_area $macro_area \
+  [expr {100.0 * ($cell_area + $macro_area) / $core_width / $core_height}]]
 
 initialize_floorplan -site $site \
   -die_area [list 0 0 $die_right $die_top] \

@@ -3,7 +3,8 @@
 kind = "block"
 kit = "sky130hd"
 
-# about 35,000 standard cells planned; the bar is twice that, since synthesis settings move the count by half
+# about 35,000 standard cells estimated, twice that here since synthesis settings move the count by half;
+# built at the smallest FIFO depth the block is about 65,000, within the size bar of 1.5 times this figure
 cells = 70000
 
 [limits]
@@ -75,3 +76,8 @@ load_ff = 10.0
 [[goal]]
 figure = "bench_line_rate_pct"
 min = 100.0
+
+# outline fixed at RTL freeze: 46% starting utilization of cells and macros, 2.2:1, as first built in full
+[[goal]]
+figure = "die_area_um2"
+max = 6250000
