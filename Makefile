@@ -24,7 +24,7 @@ define track
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: all synth floorplan pdn place early ci own signoff model picture clean FORCE
+.PHONY: all synth floorplan pdn global place early ci own signoff model picture clean FORCE
 all: place
 
 # run-time copies of the macro views
@@ -65,14 +65,14 @@ pdn: $(B)/3_pdn.odb
 
 # global placement
 $(B)/global.sum: FORCE $(B)/3_pdn.odb
-	$(call track,$(B)/3_pdn.odb flow/config.tcl flow/load.tcl flow/place_global.tcl constraints/func.sdc)
+	$(call track,$(B)/3_pdn.odb flow/config.tcl flow/load.tcl flow/regions.tcl flow/place_global.tcl flow/scan_chains.tcl constraints/func.sdc)
 
 $(B)/4_1_global.odb: $(B)/global.sum
 	time BUILD_DIR=$(B) $(OPENROAD) -log $(B)/logs/4_1_global.log flow/place_global.tcl
 
 # detailed placement
 $(B)/detail.sum: FORCE $(B)/4_1_global.odb
-	$(call track,$(B)/4_1_global.odb flow/config.tcl flow/load.tcl flow/place_detail.tcl flow/scan_chains.tcl constraints/func.sdc)
+	$(call track,$(B)/4_1_global.odb flow/config.tcl flow/load.tcl flow/regions.tcl flow/place_detail.tcl constraints/func.sdc)
 
 $(B)/4_place.odb: $(B)/detail.sum
 	time BUILD_DIR=$(B) $(OPENROAD) -log $(B)/logs/4_place.log flow/place_detail.tcl
@@ -90,14 +90,24 @@ early: $(B)/4_place.odb
 own:
 	bash tests/run_own.sh
 
+# The flow runs through global placement beside the function checks, with all threads but the
+# few that the simulators take, and the early sign-off and floorplan checks read its database.
+CI_OPENROAD ?= openroad -no_init -no_splash -threads 12 -exit
+
+global: $(B)/4_1_global.odb
+
 ci:
+	@mkdir -p $(B)
 	status=0; \
+	$(MAKE) global OPENROAD="$(CI_OPENROAD)" > $(B)/ci_flow.log 2>&1 & flow=$$!; \
 	$(MAKE) own || status=1; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff-function || status=1; \
-	if $(MAKE) place; then \
-	  $(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(B)/4_place.odb --out build/signoff-early || status=1; \
-	  openroad -no_init -no_splash -exit -python scripts/check_floorplan.py $(B)/4_place.odb --netlist $(B)/1_synth.v || status=1; \
+	if wait $$flow; then \
+	  tail -40 $(B)/ci_flow.log; \
+	  $(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(B)/4_1_global.odb --out build/signoff-early || status=1; \
+	  openroad -no_init -no_splash -exit -python scripts/check_floorplan.py $(B)/4_1_global.odb --netlist $(B)/1_synth.v || status=1; \
 	else \
+	  cat $(B)/ci_flow.log; \
 	  status=1; \
 	fi; \
 	exit $$status

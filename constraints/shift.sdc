@@ -55,3 +55,18 @@ foreach reset {rst_core_n rst_rxa_n rst_rxb_n rst_tx_n rst_cfg_n} {
   set_max_delay 20.0 -ignore_clock_latency -from [get_ports $reset]
   set_false_path -hold -from [get_ports $reset]
 }
+
+# crossings between clocks
+# Each chain holds flops of one clock, and scan_en selects the scan input of every flop, so a path
+# from one clock to another ends at a functional input that takes no shifted bit. The shift clocks
+# share one waveform but reach the domains with insertion delays up to 4 ns apart, which such paths
+# would otherwise have to meet for hold. They are bounded by one shift period without a hold check,
+# as the functional mode bounds its crossings, and the scan-input paths inside each clock stay timed.
+foreach launch {clk_core clk_rxa clk_rxb clk_tx clk_cfg} {
+  foreach capture {clk_core clk_rxa clk_rxb clk_tx clk_cfg} {
+    if {$launch ne $capture} {
+      set_max_delay 40.0 -ignore_clock_latency -from [get_clocks $launch] -to [get_clocks $capture]
+      set_false_path -hold -from [get_clocks $launch] -to [get_clocks $capture]
+    }
+  }
+}

@@ -35,6 +35,7 @@ set core_south 19.04
 set die_area_limit 6250000
 set macro_spacing 60.0
 set register_gap 200.0
+set port1_room 27.6
 set west_share [expr {330.0 / 630.0}]
 set macro_halo 10.0
 set channel_mouth 40.0
@@ -55,5 +56,54 @@ set strap_width 3.2
 set strap_pitch 54.4
 
 # placement
-set place_density 0.55
+set place_density_margin 0.10
 set conb_padding 1
+
+# placement regions
+# Units by module path, and their areas of the channel (x0 y0 x1 y1 in um), after the floorplan.
+set region_units {
+  ingress   {u_ingress_a u_ingress_b u_ingress_i u_parser_a u_parser_b u_parser_i}
+  egress    {u_egress_a u_egress_b u_egress_i}
+  seq       {u_seq}
+  writer    {u_writer u_buffer}
+  queue     {u_queue}
+  registers {u_registers u_cfg_port}
+}
+set region_exempt {_drv$|^u_buffer\.rd_data|^u_buffer\.lk_data|^u_seq\.read_row}
+set region_boxes {
+  ingress   {{30 500 300 1250}}
+  egress    {{3214 456 3530 1296} {3274 300 3530 456}}
+  seq       {{1000 1100 1950 1270}}
+  writer    {{1000 456 2300 560}}
+  queue     {{2000 566 3190 1040} {2810 1040 3190 1296}}
+  registers {{2300 1070 2700 1270}}
+}
+
+# clock tree
+set trunk_pitch 600.0
+set clone_span 240.0
+set clone_flops 8
+set leaf_fanout 30
+set leaf_diameter 80
+set clock_sizing_slew_ns 0.25
+set clock_segment_cap_pf 0.15
+set clock_target_ns 3.2
+set clock_wire_limit 1200
+set clock_stage_budget {trunk 1.4 gate 0.45 tree 1.0 local 0.35 leaf 0.2}
+set max_insertion_ns 3.5
+set max_core_skew_ns 0.6
+set max_skew_ns 0.5
+set max_clock_slew_ps 150
+set clock_slew_corner tt_025C_1v80
+
+# routing
+# Global routing keeps back more of met1 and met2 than of the upper layers, because the cell pins
+# and rails crowd them and a long met1 run is both a short risk and an antenna.
+set route_layer_adjustments {met1 0.3 met2 0.25 met3 0.15 met4 0.15}
+set route_slew_margin 20
+set route_cap_margin 20
+set route_hold_margin 0.05
+set antenna_diode sky130_fd_sc_hd__diode_2
+set antenna_iterations 5
+set antenna_ratio_margin 30
+set route_end_iteration 30

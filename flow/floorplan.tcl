@@ -152,9 +152,12 @@ foreach inst $south_row {
   set x [expr {ceil(($x + [macro_width $inst] + $macro_spacing) / 0.92) * 0.92}]
 }
 
+# The sequence table reads its alternative index on port 1, whose pins face north, so seq0 to
+# seq2 stand a few rows below the north core edge to leave room for the port 1 pin drivers and
+# read-data registers. The offset is a multiple of 6.9 um to keep their top edge on the grid.
 set x $row_start
 foreach inst $north_row {
-  place_flush $inst $x [expr {$core_top - [macro_height $inst]}] R0
+  place_flush $inst $x [expr {$core_top - $port1_room - [macro_height $inst]}] R0
   set x [expr {ceil(($x + [macro_width $inst] + $macro_spacing) / 0.92) * 0.92}]
 }
 set gap_left [expr {$x - $macro_spacing}]

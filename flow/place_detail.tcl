@@ -2,8 +2,6 @@ source flow/load.tcl
 read_db $out/4_1_global.odb
 read_constraints
 
-source flow/scan_chains.tcl
-
 # SRAM pin drivers
 # Each strong inverter that drives an SRAM input is moved beside its pin, just outside the halo,
 # so that the wire into the macro is short and its slew stays low. Global placement puts them

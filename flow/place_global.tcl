@@ -12,9 +12,45 @@ if {[regexp {not found} $sdc_messages]} {
 # probe buffers carry metal up to met5, above the signal layers
 set_dont_use {sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__probec_p_8 sky130_fd_sc_hd__lpflow_*}
 
+# read-data registers
+source flow/regions.tcl
+set capture [place_read_capture]
+set capture_names {}
+foreach inst $capture {
+  lappend capture_names [$inst getName]
+}
+puts "read-data cells beside their pins: [llength $capture]"
+
 # global placement
+# The channel between the macro rows is about a fifth full. A target density a little above that
+# makes placement spread the units over the channel towards their pins and macros, instead of
+# packing them into one cluster in its middle.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set free_area [expr {double([[$block getCoreArea] dx]) * [[$block getCoreArea] dy]}]
+set cell_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {double([$master getWidth]) * [$master getHeight]}]
+  if {[$master isBlock]} {
+    set halo [expr {2.0 * $macro_halo * $dbu}]
+    set free_area [expr {$free_area - ([$master getWidth] + $halo) * ([$master getHeight] + $halo)}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+set place_density [expr {$cell_area / $free_area + $place_density_margin}]
+puts [format "channel density %.3f, placement density %.2f" [expr {$cell_area / $free_area}] $place_density]
 set_routing_layers -signal [join $signal_layers -] -clock [join $signal_layers -]
 global_placement -timing_driven -density $place_density
+
+# units into their areas
+set units [cell_units]
+unit_areas $units $capture_names
+move_into_areas $units $capture_names
+foreach inst $capture {
+  $inst setPlacementStatus PLACED
+}
 
 # tie cells
 # Synthesis leaves one tie cell for each constant value, so every constant pin gets a tie cell of its own.
@@ -89,5 +125,7 @@ set others [lsearch -all -inline -not -glob $endpoints */SCD]
 if {[llength $others] || [llength $endpoints] > $floating} {
   error "[llength $endpoints] unconstrained endpoints, [llength $others] of them besides open scan inputs: [lrange $others 0 4]"
 }
+
+source flow/scan_chains.tcl
 
 write_db $out/4_1_global.odb

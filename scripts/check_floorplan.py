@@ -59,10 +59,13 @@ expect(len(macros) == 8 and len(by_name) == 8, f"expected eight macros in the pl
 north = [by_name[key] for key in ("u_seq0", "u_seq1", "u_seq2", "u_link") if key in by_name]
 south = [by_name[key] for key in ("u_bank0", "u_bank1", "u_bank2", "u_bank3") if key in by_name]
 spacing = float(setting("macro_spacing"))
+port1_room = float(setting("port1_room")) * dbu
 for inst in north:
     box = inst.getBBox()
+    room = 0 if inst is by_name.get("u_link") else port1_room
     expect(inst.getOrient() == "R0", f"{inst.getName()} is {inst.getOrient()}, not R0")
-    expect(0 <= core.yMax() - box.yMax() < row_height * dbu, f"{inst.getName()} is not flush with the north core edge")
+    expect(0 <= core.yMax() - box.yMax() - room < row_height * dbu,
+           f"{inst.getName()} does not stand {room / dbu:g} um below the north core edge")
 for inst in south:
     box = inst.getBBox()
     expect(inst.getOrient() == "MX", f"{inst.getName()} is {inst.getOrient()}, not MX")
@@ -144,6 +147,45 @@ if "u_seq2" in by_name and "u_link" in by_name:
         if placed == "north":
             inside = by_name["u_seq2"].getBBox().xMax() <= box.xMin() and box.xMax() <= by_name["u_link"].getBBox().xMin()
             expect(inside, f"{name} is not in the register port gap")
+
+# unit areas
+# Every cell that carries a unit's module path lies in that unit's area, within a legalization
+# margin. Pin drivers and read-data registers stand beside their macros instead.
+def tcl_block(name):
+    found = re.search(rf"^set {name} \{{(.*?)^\}}", config_text, re.M | re.S)
+    if not found:
+        sys.exit(f"{arguments.config} does not set {name}")
+    entries = {}
+    for line in found.group(1).splitlines():
+        parts = line.split(None, 1)
+        if len(parts) == 2:
+            entries[parts[0]] = parts[1].strip()
+    return entries
+
+
+unit_prefixes = {unit: value.strip("{}").split() for unit, value in tcl_block("region_units").items()}
+unit_boxes = {unit: [[float(number) * dbu for number in box.split()] for box in re.findall(r"\{([-\d.\s]+)\}", value)]
+              for unit, value in tcl_block("region_boxes").items()}
+exempt = re.compile(setting("region_exempt").strip("{}"))
+margin = 20 * dbu
+expect(set(unit_prefixes) == set(unit_boxes), "units and their areas do not match in the flow settings")
+outside = {unit: [] for unit in unit_prefixes}
+members = {unit: 0 for unit in unit_prefixes}
+for inst in logic:
+    name = inst.getName()
+    unit = next((unit for unit, prefixes in unit_prefixes.items() if any(name.startswith(prefix + ".") for prefix in prefixes)), None)
+    if unit is None or exempt.search(name) or not inst.isPlaced():
+        continue
+    members[unit] += 1
+    box = inst.getBBox()
+    inside = any(x0 - margin <= box.xMin() and box.xMax() <= x1 + margin and y0 - margin <= box.yMin() and box.yMax() <= y1 + margin
+                 for x0, y0, x1, y1 in unit_boxes.get(unit, []))
+    if not inside:
+        outside[unit].append(name)
+for unit in unit_prefixes:
+    print(f"unit {unit}: {members[unit]} named cells, {len(outside[unit])} outside its area")
+    expect(members[unit] > 0, f"no cell of unit {unit} is placed")
+    expect(not outside[unit], f"{len(outside[unit])} cells of unit {unit} lie outside its area, for example {outside[unit][:3]}")
 
 # routing layers
 expect(setting("signal_layers").strip("{}").split() == ["li1", "met4"], "signals are not limited to li1 to met4")
