@@ -96,14 +96,14 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload +ppm",
-      "+test=duplicates,ageing",
+      "+test=duplicates,ageing,collision_ageing",
       "+test=duplicates +ppm +seed=9",
       "+test=bad_copies,ring_break +seed=2",
       "+test=prp +seed=3",
       "+test=interlink +ppm +seed=4",
       "+test=backpressure,tx_reset_held +seed=5",
       "+test=registers +seed=6",
-      "+test=latency,limits",
+      "+test=latency,limits,limit_exact,no_buffer_both",
       "+test=resets +seed=7",
       "+test=reset_all +seed=8",
       "+test=resets +ppm +seed=10"

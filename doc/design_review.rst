@@ -4,8 +4,9 @@ Phoebe-DDQ design review
 
 The plan was reviewed against the specification before design work, by working
 concrete cases through it and recomputing its budgets. The next six rows were
-found later by reading the plan, and the last five during design and
-verification of the RTL, and all were handled the same way. Each row gives
+found later by reading the plan, the following seven during design and
+verification of the RTL, and the last eight in a review of the change to two
+candidate indices and an 18-number window, and all were handled the same way. Each row gives
 the failing case, its severity, the change made or the reason for none, and the
 test or run that covers it. A bench run is named by its ``+test`` names, as in
 the bench entry of ``design.json``, and a unit bench or own script by its
@@ -139,26 +140,28 @@ script. A case that no test covers yet says so.
    * - Two sources share one hash index. With eviction, the returning frames
        of one source are taken as new and circulate.
      - medium
-     - A valid entry is never evicted. The new source's frames are dropped and
-       counted in ``COLLISION``, so that source loses its frames while the old
-       entry lives. A search of alternative indices is not built, and the case
-       stays open.
-     - bench run ``duplicates,ageing``, with the drop, the count and the
-       new source taking the index after the old one ages out, and
-       ``tests/hash_pair/run.sh``, which passes on the returning frames of
-       both sources and fails on the new source's frames reaching the rings
-       (listed as a miss)
+     - Fixed. A valid entry is never evicted. Each source has an alternative
+       index, read on port 1 in the same cycle as its primary, and a source
+       whose primary is held is inserted there, with no added cycle. Its
+       frames are dropped and counted in ``COLLISION`` only while both
+       candidates hold other sources.
+     - ``tests/hash_pair/run.sh`` (both sources reach the rings, a third
+       source on the same candidates is dropped and counted, returning
+       frames are removed), bench run ``duplicates,ageing``, the pipeline
+       model and ``tb/unit/run_seq_engine.sh``
    * - A copy delayed by more than 14 numbers behind its twin is discarded as
        old. When the early copy was bad, the only good copy is lost. At line
        rate 14 numbers span 9.4 us, and one 1,518-byte frame ahead of it at
        another node delays it by 12.3 us.
      - medium
-     - None. The 14-number window is kept and the case is a known limitation.
-     - bench run ``duplicates,ageing`` checks that a copy older than the
-       window is discarded. ``tests/late_copy/run.sh`` sends the case and
-       fails, since the interlink never gets the frame (listed as a miss).
-       A copy 13 numbers behind is lost too when a later number from the
-       other ring commits while it is received.
+     - Fixed. The specification states a tolerated skew of 11.4 us (17
+       minimum frames), and the window derived from it holds 18 numbers. The
+       entry makes room by keeping ``sa[47:9]``, since the index restores the
+       rest. A copy older than the window is still removed as seen on both
+       rings, so returning frames are removed.
+     - ``tests/late_copy/run.sh`` at 14 numbers behind, at the stated skew
+       and one frame beyond it, and the reference model's test at the stated
+       skew
    * - A ring break in mid-frame stops the receive clock without a reset. The
        frame's pending interlink copy then blocks the interlink list.
      - high
@@ -210,9 +213,10 @@ script. A case that no test covers yet says so.
        copy was sent, so the good copy from the other ring is not delivered
        to the interlink.
      - medium
-     - Open. A fix would send the commit of a frame dropped for a collision
-       as bad.
-     - not covered
+     - Fixed. The engine keeps a collision bit per ring lane, set by a check
+       that collides, and the lane's next commit then marks nothing.
+     - bench run ``duplicates,ageing,collision_ageing``, the message model
+       (which fails without the bit) and ``tb/unit/run_seq_engine.sh``
    * - Oversize frames end on all three ports together. Their release walks
        fill the queue of 8 jobs, a lane stays closed to new frames, and its
        ingress FIFO fills until the receive side cuts a later frame.
@@ -228,3 +232,95 @@ script. A case that no test covers yet says so.
        rule is given in the interface reference.
      - bench run ``latency,limits`` checks the limits of copies linked at
        the check. The overshoot itself is not tested.
+   * - Ring A and ring B each queue a copy for the interlink port in
+       consecutive core cycles, with the port one copy below its descriptor
+       limit. Each is compared with a usage that does not yet hold the other,
+       so both are queued and the port goes one copy over its limit. The cell
+       limit is passed the same way.
+     - medium
+     - Fixed. The check adds the copy linked in the previous cycle and the
+       current leave to the registered usage, so every earlier copy counts.
+     - bench run ``latency,limits,limit_exact,no_buffer_both``, whose
+       ``limit_exact`` part queues two copies for the last place under each
+       limit with their frames up to 20 ns apart
+   * - Both copies of an interlink frame, or the ring and interlink copies of
+       an HSR frame, find no free descriptor at one decision. ``NO_BUFFER``
+       goes up by one, although the register map counts dropped copies.
+     - low
+     - Fixed. Each dropped copy counts, and a second count from one decision
+       is given one cycle later, because a counter takes one pulse per cycle.
+     - bench run ``latency,limits,limit_exact,no_buffer_both``, whose
+       ``no_buffer_both`` part holds all 64 descriptors and then sends an
+       interlink frame and an HSR ring frame
+   * - A source collides whenever both of its candidates are held, by any
+       two sources. With N sources held, a new one is blocked with a
+       probability of about (N / 512)^2, 6% at 128 sources, and every node
+       uses the same hashes.
+     - high
+     - Partly fixed. The capacity is derived in the plan (about 32 sources
+       with a blocked source in one network of 25, 64 with one in four). The
+       drop is kept, because a source without an entry, or an evicted one,
+       would have its returning frames sent round again. More candidates or a
+       larger table stay open.
+     - ``tests/hash_pair/run.sh`` for the drop and its count. The figures are
+       estimates and are not tested.
+   * - ``dout1`` of ``seq0`` to ``seq2`` faces the north core edge, with no rows
+       for its capture flops or the ``addr1`` drivers, and at least 416 um of
+       wire to the channel within half a cycle.
+     - high
+     - Fixed. The macros stand 27.6 um below the north core edge. The rows
+       above them hold ``read_row_alt`` and the port 1 drivers, so ``dout1``
+       has the same budget as ``dout0``.
+     - sign-off timing of the read-data rows. Not covered yet, because the
+       flow has not been run with port 1.
+   * - A check, or a commit that goes as bad, is in c3 as the next operation
+       on its index reaches c2. As worded, its new entry is forwarded, and a
+       mark it never wrote hides the number from the interlink.
+     - medium
+     - Fixed in the plan. Only a writing operation is forwarded, and a check
+       or a bad commit leaves its candidate unchanged. The RTL and the models
+       already behaved so.
+     - ``tb/unit/run_seq_engine.sh`` (checks and commits one cycle apart on
+       one index) and the pipeline model
+   * - Plain interlink frames of all sources share ``IL_SEQ``. A source that
+       sends every 23 ms sees its number advance by more than 32,767, other
+       nodes discard the frame as old, and every second frame is lost beyond
+       its own node.
+     - medium
+     - Open. A fix needs numbers per source behind the interlink, which
+       changes the interface and the parser. The limitation is stated in the
+       plan.
+     - not covered
+   * - The model checking notes describe a pipeline without candidate
+       indices, and a unit bench could meet its spacing rule with operations
+       in one role only.
+     - medium
+     - Fixed. Both models were rerun with two candidates, crossed roles and a
+       sweep at either index. The unit bench requires writes at a lookup's
+       alternative index one to five cycles before it, a sweep there and an
+       insertion there.
+     - ``make model`` and ``tb/unit/run_seq_engine.sh``
+   * - With ``SWEEP_INTERVAL`` of 1 sweeps could take every open cycle and hold
+       the ring path three cycles beyond its 12.
+     - low
+     - None in the RTL. A sweep falls due only after the last one has issued,
+       so two never issue in consecutive cycles and a lookup waits for at
+       most one. The plan now states this and the longer round at intervals of
+       1 and 2.
+     - ``tb/unit/run_seq_engine.sh`` runs traffic at ``SWEEP_INTERVAL`` 1. The
+       ring path with the sweep running is not measured.
+   * - Both checks of a new source pass, two other sources then take both of
+       its candidates, and both commits find a collision. The interlink loses
+       the frame and no counter moves.
+     - low
+     - Fixed. A good commit that finds a collision after a passing check is
+       counted in ``COLLISION``.
+     - ``tb/unit/run_seq_engine.sh`` and the reference model's test of the
+       case
+   * - A sweep issued during the table clear writes a stale entry back after
+       the clear has passed its index.
+     - low
+     - None in the RTL. Nothing is issued during the clear, and its writes go
+       through c3. The plan now says so.
+     - ``tb/unit/run_seq_engine.sh``, with a reset in mid-traffic and the
+       sweep running

@@ -273,14 +273,14 @@ Duplicate rules
 ---------------
 
 The block keeps, for each source address, the newest sequence number seen and
-which of the 14 numbers up to it (the newest and the 13 before it) have been
+which of the 18 numbers up to it (the newest and the 17 before it) have been
 seen on ring A and on ring B. A number is marked as seen on a ring when a good
 HSR or PRP frame with that number, not dropped for a collision, ends on that
 ring. A good interlink frame marks its number on both rings. Relative to the
 newest number of its source, a number is:
 
 * seen on a ring, when it lies in the window and is marked on that ring,
-* seen on both rings, when it is older than the window (more than 13 below the
+* seen on both rings, when it is older than the window (more than 17 below the
   newest, in 16-bit arithmetic),
 * not seen, when it is newer than the newest number, or when the source has no
   entry.
@@ -328,21 +328,38 @@ with the registers.
 
 A source keeps its entry while new numbers arrive. An entry is removed when no
 new number has been marked for between ``MAX_AGE`` and ``MAX_AGE`` + 1 sweep
-rounds, a round being 512 x ``SWEEP_INTERVAL`` core cycles. A discarded frame,
+rounds, a round being 512 x ``SWEEP_INTERVAL`` core cycles, or 1,024 cycles
+for a ``SWEEP_INTERVAL`` of 1 or 2. A discarded frame,
 a bad frame or a number older than the window does not keep the entry alive,
 so a source that restarts its numbering has its frames discarded as old until
-its entry is removed. Sources are held in 512 entries indexed by a 9-bit hash
-of the source address ``sa``:
+its entry is removed.
 
-``index = sa[8:0] ^ sa[17:9] ^ sa[26:18] ^ sa[35:27] ^ sa[44:36] ^ {6'b0, sa[47:45]}``
+The two copies of a frame may arrive up to 11.4 us apart (17 minimum frames of
+line time, measured between their first words at the two receive ports). Within
+that skew each copy is handled by the window above. A copy that arrives later
+and finds its number more than 17 below the newest is handled as seen on both
+rings, so it is not sent and is counted in ``DISCARD_A`` or ``DISCARD_B``.
 
-While an entry holds one source, every frame of another source with the same
-index is dropped whole (no copy is sent) and counted once in ``COLLISION``. A
-bad PRP or interlink frame of that source is counted in ``RX_BAD`` only. This
-lasts until the first source's entry is removed. When the entry is removed
-between the check and the end of an HSR frame that was dropped at its check,
-the frame still marks its number for its own source at the end if it is good,
-although none of its copies was sent.
+Sources are held in 512 entries. Each source has two candidate entries, at its
+primary index and at its alternative index, both 9-bit hashes of the source
+address ``sa``:
+
+``primary = sa[8:0] ^ sa[17:9] ^ sa[26:18] ^ sa[35:27] ^ sa[44:36] ^ {6'b0, sa[47:45]}``
+
+``alternative = primary ^ {1'b1, sa[16:9] ^ sa[24:17] ^ sa[32:25] ^ sa[40:33] ^ {1'b0, sa[47:41]}}``
+
+A source uses the candidate that holds it, else its primary if that is free,
+else its alternative if that is free. A new source takes an entry when a good
+frame of it ends, at the primary when both are free, and keeps that entry until
+the entry is removed. While both candidates hold other sources, every frame of
+the source is dropped whole (no copy is sent) and counted once in
+``COLLISION``, an HSR frame at its check and a PRP or interlink frame at its end
+if it is good. A bad PRP or interlink frame of that source is counted in
+``RX_BAD`` only. This lasts until one of the holders' entries is removed. An
+HSR frame dropped at its check marks nothing at its end, even when a candidate
+has become free in between. A good HSR frame that passed its check but finds
+both candidates held at its end marks nothing, its interlink copy is not sent,
+and it is counted in ``COLLISION``.
 
 Queues and order
 ----------------
@@ -365,17 +382,23 @@ Otherwise it is not sent and is counted in ``DROP_LIMIT`` of that port. A
 limit of 0 drops every copy for that port. A port held by a low ``tready``
 therefore delays no other port.
 
+The usage that a copy is compared with includes every copy queued for the
+port before it, with the cells counted for those copies, even when two
+receive ports queue copies for one transmit port in consecutive core cycles.
+A port therefore never holds more copies than its descriptor limit. A copy
+that leaves the port, and the cells released with it, still count for two
+core cycles after the release, so a copy queued in that time can be dropped
+although the port has just made room.
+
 Cells stored after a copy was queued are not checked, so a ring copy queued
 at its check can take its port over the cell limit by up to one maximum frame
-(48 cells) while the frame is received. The usage that a copy is compared
-with leaves out copies queued for the same port in the previous two core
-cycles (descriptor limit) or three (cell limit). When two receive ports queue
-copies for one transmit port that close together, the port can therefore
-exceed a limit by one copy.
+(48 cells) while the frame is received.
 
 A copy that finds none of the 64 descriptors free is not sent and is counted
-in ``NO_BUFFER``. A frame that finds none of the 256 cells free is truncated
-and ended bad, and counted in ``NO_BUFFER``. Such a frame marks no number,
+in ``NO_BUFFER``, once for each such copy. When both copies of a frame find no
+descriptor, ``NO_BUFFER`` goes up by 2, the second time one core cycle after
+the first. A frame that finds none of the 256 cells free is truncated and
+ended bad, and counted once in ``NO_BUFFER``. Such a frame marks no number,
 its ring copy, if sent, ends with ``tuser``, and its interlink copy is not
 sent.
 
@@ -535,16 +558,16 @@ Registers
      - ``COLLISION``
      - RW
      - 0
-     - frames dropped because another source holds the entry: HSR ring
-       frames at their check, good PRP and interlink frames at their end
+     - frames dropped because other sources hold both candidate entries:
+       HSR ring frames at their check, good PRP and interlink frames at their
+       end, and good HSR ring frames that passed their check at their end
    * - 0x23
      - ``NO_BUFFER``
      - RW
      - 0
      - frames cut short for want of a cell, counted when they close, and
-       frame decisions at which a copy found no free descriptor. A decision
-       counts once, even when both copies of an interlink frame are
-       dropped.
+       copies dropped because they found no free descriptor, one count for
+       each copy
    * - 0x24
      - ``RX_TIMEOUT``
      - RW
@@ -590,8 +613,13 @@ the logic behind it is in reset.
      - 64 ns
      - All ``tx*`` outputs are 0 while it is asserted. The interlink port
        behaves as a receive port in reset. A copy being sent is aborted and
-       counted in ``TX_ABORT``. Copies queued stay and are sent after the
-       reset.
+       counted in ``TX_ABORT``, even when all its words had been written
+       into the egress FIFO. Copies queued stay and are sent after the
+       reset. A copy whose last word was transferred less than 4
+       ``clk_core`` cycles (51.2 ns) before the reset asserts may be counted
+       in ``TX_ABORT`` in place of ``TX_FRAMES``, because the transmit side
+       reports each frame sent to the core through a synchronizer, and the
+       reset clears that report before the core can see it.
    * - ``rst_cfg_n``
      - 160 ns
      - ``cfg_ack`` and ``cfg_rdata`` are 0. Settings and counters are kept. An
@@ -689,10 +717,10 @@ their outcome at the ports.
    * - Two copies queued for the last free descriptor in one cycle
      - One is queued, the other is dropped and counted in ``NO_BUFFER``. Which
        one is free.
-   * - Two receive ports queueing copies for one transmit port within three
-       core cycles
-     - Each is checked against the port's usage without the other, so the
-       port can go one copy over its descriptor or cell limit.
+   * - Two receive ports queueing copies for one transmit port in
+       consecutive core cycles
+     - The later copy is checked against a usage that includes the earlier
+       one, so the port never goes over its descriptor limit.
    * - Writer and a transmit port on one bank
      - The writer goes first and the transmit port waits. Only the copy's
        timing changes.

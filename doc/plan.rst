@@ -110,6 +110,9 @@ Edge  Event
 12    first halfword written into egress FIFO B
 ====  ======================================================================
 
+A source at its alternative index takes the same edges, because both of its
+candidate entries are latched at edge 2 and compared at edge 4.
+
 The latency script (``tests/latency/run.sh``) measures 12 cycles from A to B
 and from B to A, each with an interlink frame started one cycle before the
 ring frame. The two queue-manager stages at edges 5 and 6 were added for
@@ -122,9 +125,15 @@ register on the path.
 Memories
 ========
 
-All eight macros use port 0 only. Port 1 is tied off (``csb1`` high, ``clk1``
-low, ``addr1`` zero). A macro latches its inputs at the rising edge and its read
-data is valid after the following falling edge. The data is captured in a
+The cell buffer and the link table use port 0 only, and their port 1 is tied
+off (``csb1`` high, ``clk1`` low, ``addr1`` zero). ``seq0`` to ``seq2`` also read on
+port 1, the read-only port, to fetch a source's alternative index in the
+cycle that port 0 fetches its primary. Port 1 has its own ``clk1``, which is
+the same gated clock as ``clk0``, and its pins are driven through the same
+strong inverters as port 0's. Its read data leaves on the macro's north edge,
+so the north row needs rows of standard cells between that edge and the core
+edge for the port 1 read-data row. A macro latches its inputs at the rising
+edge and its read data is valid after the following falling edge. The data is captured in a
 flop row beside the macro at the next rising edge. An access whose address is
 driven in cycle t gives data in the read-data row in cycle t+2.
 
@@ -166,19 +175,31 @@ to the egresses in round robin.
 Sequence table entry
 --------------------
 
-An entry is 96 bits across the three macros at one index.
+An entry is 96 bits across the three macros at one index. It holds the upper
+39 bits of the source address. The lower 9 bits are not stored, because each of
+the source's two candidate indices (section Candidate indices) is a one-to-one
+function of ``sa[8:0]`` once ``sa[47:9]`` is fixed. The upper bits and the
+alternative bit therefore identify the source exactly at a given index, and
+the bits saved widen the windows to 18 numbers.
 
-=====  ==========================================================
-Macro  Bits [31:0]
-=====  ==========================================================
-seq0   source address [47:16]
-seq1   source address [15:0], newest sequence number [15:0]
-seq2   valid, age [2:0], seen_b [13:0], seen_a [13:0]
-=====  ==========================================================
+=====  ======  ==================================================
+Macro  Bits    Field
+=====  ======  ==================================================
+seq0   31:0    source address [47:16]
+seq1   31:25   source address [15:9]
+seq1   24      alternative, the entry sits at its alternative index
+seq1   23:8    newest sequence number
+seq1   7       valid
+seq1   6:4     age
+seq1   3:0     ``seen_b`` [17:14]
+seq2   31:18   ``seen_b`` [13:0]
+seq2   17:0    ``seen_a`` [17:0]
+=====  ======  ==================================================
 
 Bit k of ``seen_a`` (``seen_b``) is set when number newest minus k was marked on
-ring A (B). The entry is indexed by the 9-bit hash of the source address given
-in the interface reference, section Duplicate rules.
+ring A (B). A write-back writes only the macros whose word changes. The sweep
+changes seq1 alone, a new number changes seq1 and seq2, and only a new entry
+writes seq0.
 
 
 Sequence table rules
@@ -203,12 +224,45 @@ the writer cut the frame short for want of a cell, the request goes as bad,
 so the frame marks nothing and the good copy from the other ring can still
 be delivered to the interlink.
 
+Candidate indices
+-----------------
+
+Every source has two candidate indices, and both entries are read in the same
+cycle, the primary on port 0 and the alternative on port 1. The primary index
+is the hash of the interface reference (section Duplicate rules). The
+alternative index is
+
+``alternative = primary ^ {1'b1, sa[16:9] ^ sa[24:17] ^ sa[32:25] ^ sa[40:33] ^ {1'b0, sa[47:41]}}``
+
+Its top bit is the inverse of the primary's, so the two never coincide. The
+upper address bits are folded 8 bits wide here and 9 bits wide in the primary
+hash, so two sources that share a primary index usually differ at the
+alternative (for example two sources that differ only in ``sa[0]`` and
+``sa[9]``). A source still collides whenever both of its candidates are held,
+by any two other sources.
+
+A candidate matches a request when its entry is valid, holds ``sa[47:9]`` and
+has the alternative bit of the candidate it was read from (0 at the primary, 1
+at the alternative). A request uses, in this order:
+
+1. the candidate that matches,
+2. the primary, when its entry is free,
+3. the alternative, when its entry is free,
+4. none, when both entries hold other sources, which is a collision.
+
+Only a mark inserts a source. With both candidates free it goes to the primary,
+so a source lives at its alternative only when its primary held another source
+at the time of insertion. It stays there until its own entry ages out, even
+when the primary frees. At most one candidate can match, because a mark
+inserts only when neither does and forwarding (section Pipeline and
+forwarding) shows every earlier insertion.
+
 Status
 ------
 
 For a request with source ``sa``, number ``seq``, own ring r and other ring o,
-the entry matches when it is valid and holds ``sa``. A valid entry with another
-address is a collision. With a match, d is newest minus ``seq`` as a signed
+the status comes from the candidate in use. With no match, or a free candidate,
+the number is not seen. With a match, d is newest minus ``seq`` as a signed
 16-bit value:
 
 =============  ==================================  ==================================
@@ -216,12 +270,28 @@ d              seen on own ring                    seen on other ring
 =============  ==================================  ==================================
 no match       no                                  no
 d < 0          no                                  no
-0 to 13        ``seen_r[d]``                       ``seen_o[d]``
-d > 13         yes                                 yes
+0 to 17        ``seen_r[d]``                       ``seen_o[d]``
+d > 17         yes                                 yes
 =============  ==================================  ==================================
 
-A number older than the window counts as seen on both rings, so a copy that
-comes back late is removed rather than sent round the ring again.
+Skew and window
+---------------
+
+The block tolerates a skew of 11.4 us, 17 minimum frames of line time, between
+the two copies of a frame, measured between their first words at the two
+receive ports. Within it both copies are judged by the window, so a
+legitimate copy is never discarded. The window of 18 numbers is derived from
+this skew in section Sizes and margins.
+
+A copy more than 17 numbers below the newest counts as seen on both rings. Its
+ring copy is dropped, no interlink copy is sent, and it is counted in
+``DISCARD_A`` or ``DISCARD_B``. Such a copy lies beyond the stated skew, so its
+twin passed the block long before, and a frame that has gone round the ring is
+far more likely than a good copy whose twin was lost. Forwarding it would let
+a returning frame go round again. An interlink frame marks its number on both
+rings, and when it comes back to this node after a ring round trip it is
+removed either way, by its bit while the number is in the window and as old
+after that.
 
 Decisions
 ---------
@@ -231,9 +301,10 @@ Operation               Ring copy                                      Interlink
 ======================  =============================================  ==============================================
 check                   dropped on collision or seen on own ring,      pending only if seen on neither ring
                         else forwarded                                 and no collision
-commit                  (already decided)                              delivered if the frame is good, no collision,
-                                                                       and the number is seen on neither ring as
-                                                                       read before this commit's own mark
+commit                  (already decided)                              delivered if the frame is good, its check had
+                                                                       no collision, the commit has none, and the
+                                                                       number is seen on neither ring as read before
+                                                                       this commit's own mark
 check-and-commit (PRP)  forwarded if good, no collision and not seen   delivered under the commit rule
                         on own ring
 interlink commit        copies to A and B sent if good and no          (none)
@@ -252,9 +323,9 @@ A commit of a good frame without collision marks the number on its ring. The
 interlink commit marks it on both rings, so that the frame is discarded when it
 returns on either ring.
 
-* An invalid entry becomes ``{valid, sa, newest = seq}`` with only bit 0 of the
-  marked ring set and age 0.
-* A newer number (d < 0) shifts both windows by -d (clearing them when -d is 14
+* A free candidate becomes ``{valid, sa[47:9], alternative, newest = seq}``
+  with only bit 0 of the marked ring set and age 0.
+* A newer number (d < 0) shifts both windows by -d (clearing them when -d is 18
   or more), becomes the newest and sets bit 0.
 * A number in the window sets its bit.
 * A number older than the window changes nothing.
@@ -269,57 +340,96 @@ Ageing
 ------
 
 The sweep visits one index every ``SWEEP_INTERVAL`` core cycles, from 0 to 511
-and round again, through the same pipeline as the lookups and behind them. At a
-valid entry it clears the valid bit when the age has reached ``MAX_AGE``, and
-otherwise increments the age, saturating at 7. ``MAX_AGE`` of 0 disables
-ageing, and a ``SWEEP_INTERVAL`` of 0 stops the sweep. An entry is invalidated
-between ``MAX_AGE`` and ``MAX_AGE`` + 1 sweep rounds after its last new number,
-where a round is 512 x ``SWEEP_INTERVAL`` cycles.
+and round again, through the same pipeline as the lookups and behind them. It
+reads port 0 only and treats an entry the same whether it sits at its
+source's primary or alternative index. At a valid entry it clears the valid
+bit when the age has reached ``MAX_AGE``, and otherwise increments the age,
+saturating at 7. ``MAX_AGE`` of 0 disables ageing, and a ``SWEEP_INTERVAL`` of
+0 stops the sweep. An entry is invalidated between ``MAX_AGE`` and ``MAX_AGE``
++ 1 sweep rounds after its last new number, where a round is 512 x
+``SWEEP_INTERVAL`` cycles.
 
 Collisions
 ----------
 
-A valid entry that holds another source address is never evicted. The frames
-of the new source are dropped whole at their first operation and counted once
-each in ``COLLISION``, an HSR frame at its check and a PRP or interlink frame at
-its end if it is good. The entry becomes free when the sweep ages out the old
-source after it stops sending, and the new source then takes the index at its
-next good commit. No alternative index is searched.
+A valid entry is never evicted. When both candidates of a source hold other
+sources, its frames are dropped whole at their first operation and counted
+once each in ``COLLISION``, an HSR frame at its check and a PRP or interlink
+frame at its end if it is good. The source takes a candidate at its next good
+commit after the sweep has aged out one of the holders. Dropping is kept
+because a source without an entry has no record of its numbers, so its frames
+could not be removed when they return and would go round the ring. Evicting a
+holder would do the same to the holder's frames. The number of sources that the
+table serves is derived in section Sizes and margins.
 
-A commit after a check does not count a collision again. A frame that passed
-its check but finds the index held by another source at its commit marks
-nothing, and its pending interlink copy is unlinked without a count. The
-reverse case is an open fault: when the entry that made a check drop its
-frame ages out before the frame's commit, the commit finds the index free and
-marks the number for the new source, although no copy of the frame was sent.
+The commit of a frame whose check found a collision goes as bad, so it marks
+nothing and delivers nothing, even when a candidate has become free since the
+check, because no copy of the frame was sent. The engine keeps a collision bit
+for each ring lane, written by every check of that lane and read by its next
+commit. A lane holds at most one frame in the store, so that commit belongs to
+the same frame, and the check leaves c2 before the commit reaches it, so the
+bit needs no bypass. A good frame that passed its check but finds both
+candidates held at its commit marks nothing, its pending interlink copy is
+unlinked, and the commit is counted in ``COLLISION``, because the interlink
+has lost the frame. A commit after a check that collided is not counted
+again.
 
 Pipeline and forwarding
 -----------------------
 
-The engine is a four-stage pipeline on port 0 of ``seq0`` to ``seq2``:
+The engine is a four-stage pipeline on ``seq0`` to ``seq2``:
 
-=====  ==========================================================
+=====  ==========================================================================
 Stage  Action
-=====  ==========================================================
-c0     request register drives the macro address for a read
-c1     macros read, read-data row registered at the end
-c2     compare and update, result and new entry registered
-c3     write-back drives the macros
-=====  ==========================================================
+=====  ==========================================================================
+c0     request register drives the primary index on port 0 and the alternative
+       index on port 1 for a read
+c1     macros read, both read-data rows (``read_row``, ``read_row_alt``)
+       registered at the end
+c2     both candidates compared, candidate chosen and updated, result, new entry
+       and chosen index registered
+c3     write-back drives port 0 at the chosen index
+=====  ==========================================================================
 
 Requests from the three lanes are taken round robin, ahead of the sweep. A
-write-back takes the port in its cycle, and no read is issued in a cycle whose
-c3 holds a writing operation. Commits, check-and-commits, interlink commits and
-sweeps always reserve their c3 slot, even when the entry is unchanged. At c2
-the entry is taken from the operation in c3 when it writes the same index,
-else from the operation that wrote in the previous cycle when the index
-matches, else from the read-data row. An operation thus sees the effects of
-all earlier ones, which matters because the copy from the other ring can
-follow in the next cycle. This read-modify-write loop is the block's hardest
-timing path.
+write-back takes port 0 in its cycle, and no read is issued on either port in a
+cycle whose c3 holds a writing operation. Port 1 is therefore never read in the
+cycle that port 0 writes. Commits, check-and-commits, interlink commits and
+sweeps always reserve their c3 slot, even when the entry is unchanged. A check,
+and a commit that goes as bad, leave their chosen candidate unchanged, and a
+check reserves no slot.
 
-After ``rst_core_n`` the engine writes zero to all 512 indices (512 cycles).
-The ingress sides accept no frame until the clear has ended.
+A sweep falls due once every ``SWEEP_INTERVAL`` cycles and is issued only in a
+cycle that no lane requests. A new sweep falls due only after the last one has
+issued, so two sweeps never issue in consecutive cycles, and each closes
+issue for exactly one cycle, while it is in c2. A lookup therefore waits for
+the sweep by at most one cycle, at any ``SWEEP_INTERVAL``. With a
+``SWEEP_INTERVAL`` of 1 or 2 the sweep visits every second cycle, so a round is
+1,024 cycles.
+
+Every operation must see the effects of all earlier ones, because the copy from
+the other ring can follow in the next cycle, at either candidate. An operation
+writes one index, which is the candidate it chose, or the visited index for a
+sweep. Two bypasses cover the writes that its reads miss:
+
+* The write-back in c3 while the operation is in c1 lands after its reads.
+  Each read-data row whose index equals that write-back's index takes the
+  written entry instead of the macro data.
+* The operation in c3 when this one is in c2 has not yet written. If it is a
+  writing operation, a candidate whose index equals its chosen index takes its
+  new entry.
+
+The chosen index of the operation ahead is known only at the end of its own
+c2. To keep that choice off the compare path, the four equalities between the
+two operations' candidate indices are registered as they enter c2, and the
+registered choice of the operation ahead selects among them. A sweep has only
+its primary candidate, which takes part in both bypasses like a lookup's, so a
+sweep and a lookup that meet at either candidate of the lookup see each
+other's writes. This read-modify-write loop is the block's hardest timing path.
+
+After ``rst_core_n`` the engine writes zero to all 512 indices (512 cycles)
+through c3. Nothing is issued during the clear, the sweep included, and the
+ingress sides accept no frame until it has ended.
 
 
 Queue rules
@@ -422,27 +532,37 @@ counted so far for the frame are fewer than its cell limit. Otherwise it is
 dropped and counted in ``DROP_LIMIT``, so a port held by ``tready`` cannot
 starve the others.
 
+The port's usage is held in registers (``port_usage``, ``port_desc_usage``)
+that take each link and leave one cycle after it. The check adds what is not
+yet in them, which is the copy linked by the event being applied and the
+leave of the current cycle, so every copy linked before is counted even when
+two lanes link to one port in consecutive cycles. Releases are registered once
+more before they are taken off, which keeps the adders off the event path. A
+copy and its cells therefore count for two cycles after their release, which
+can only turn a link into a drop.
+
 Cells counted to a copy after it was linked are not checked. A ring copy
 linked cut-through at its check therefore takes its port over the cell limit
-by up to one maximum frame (48 cells) while its frame is received. The usage
-that a link is compared with is registered to keep the adders off the event
-path, and a link to the same port in the previous two cycles (descriptors) or
-three cycles (cells) is not yet in it. Two lanes feed each port, so when both
-link a copy to one port that close together, the port can exceed a limit by
-one copy.
+by up to one maximum frame (48 cells) while its frame is received.
 
-A copy that finds no free descriptor is dropped and counted in
-``NO_BUFFER``. A frame that finds no free cell is closed bad, its last cell
-written with err set, and counted in ``NO_BUFFER``.
+A copy that finds no free descriptor is dropped and counted in ``NO_BUFFER``,
+once per copy. Both copies of a frame can miss at one decision, and the
+counter takes one pulse per cycle, so the second count is held and given in a
+following cycle. A frame that finds no free cell is closed bad, its last cell
+written with err set, and counted once in ``NO_BUFFER``.
 
 Cut-through progress
 --------------------
 
 The writer publishes, per lane, the number of halfwords of the current frame
-whose bank writes were issued in an earlier cycle, and whether a frame is
+whose bank writes were granted in an earlier cycle, and whether a frame is
 open. An egress reading a frame that is not complete never reads a halfword at
 or beyond that count, and reads a cell's link entry only after the writer has
-left the cell. If the egress FIFO runs dry in mid-frame, the transmit side
+left the cell. A granted write reaches its bank and the link table from
+registers in the next cycle, and each egress registers the counts once more
+on arrival. The earliest read of a newly counted word therefore comes in the
+cycle after the write, and a read that meets the write in one cycle waits,
+since the writer goes first. If the egress FIFO runs dry in mid-frame, the transmit side
 ends the frame with ``tuser`` and the copy is aborted and released.
 
 
@@ -559,6 +679,70 @@ Reset                                             Slowest clock seeing   Minimum
 
 The clocks of the domains involved must run while the reset is held.
 
+Reset tests
+-----------
+
+The reset bench (``tests/resets/run.sh``) judges the resets from the ports and
+the registers alone. Each episode starts from random settings and random
+traffic on all three receive ports, with every clock at a random phase and up
+to 150 ppm off its nominal frequency. It then asserts one reset, or all five,
+each for exactly its minimum length. Once every port takes frames again, two
+more frames are sent on each receive port. Every frame is then checked at the
+transmit ports, every counter against the range that the reset allows, and
+``STATUS`` (256 free cells, 64 free descriptors) and the settings are read
+back. The specification gives no figure for four of the bench's margins:
+
+=============================================================  ====================
+Margin                                                         Value
+=============================================================  ====================
+frame end to the reset, beyond which the frame has crossed     250 ns
+release (or end of the table clear) until a port takes frames  20 port clock cycles
+``rst_core_n`` until a transmit port has ended its frame       80 ns
+``rst_core_n`` until a late acknowledge                        3 ``clk_cfg`` cycles
+=============================================================  ====================
+
+==============================  ==============================================================
+Check                           Asserts
+==============================  ==============================================================
+``alone_rst_rxa_n``             A frame in progress on the port is truncated (ring copy, if
+                                sent, ends with ``tuser``, no interlink copy, ``RX_BAD``).
+                                The port takes nothing while in reset, and the other ports
+                                lose nothing.
+``alone_rst_rxb_n``             As ``alone_rst_rxa_n``, for ring B.
+``alone_rst_tx_n``              All ``tx*`` outputs are 0 while asserted. A copy being sent
+                                is cut and counted in ``TX_ABORT``, at most two copies per
+                                port are lost, and queued copies are sent whole afterwards.
+                                The interlink port behaves as a receive port in reset.
+``alone_rst_cfg_n``             ``cfg_ack`` and ``cfg_rdata`` are 0 while asserted. No frame
+                                is lost and settings and counters are kept.
+``alone_rst_core_n``            Frames in flight are lost or end with ``tuser``, no port
+                                starts a frame while asserted, counters and settings return
+                                to their reset values, and a register read in flight returns
+                                valid data.
+``all_together``                All five at their minimum lengths, with the outcomes above.
+``first_cycle_rst_*``           After each reset alone, a frame starts on every
+                                receive port in the first cycle after the release, a register
+                                write is requested in that cycle and every ``tready`` rises in
+                                it. Frames behind the reset are dropped whole, all others and
+                                the next frame are taken, the write lands (after
+                                ``rst_core_n`` with ``STATUS[0]`` still 0), copies held by
+                                ``tready`` leave whole and a held word never changes.
+``first_cycle_all``             As ``first_cycle_rst_*``, after all five resets together.
+``sweep_ingress_*``             One frame on each receive port from a quiet start. The reset
+                                (``rst_rxa_n``, ``rst_rxb_n``, ``rst_tx_n``, ``rst_core_n``
+                                or all) is asserted every 5.3 ns across the first-word and
+                                the last-word crossings of the three ingress FIFOs.
+``sweep_egress_*``              As above, with ``rst_tx_n``, ``rst_core_n`` or all swept
+                                across the egress FIFO crossings of the first and the last
+                                words of the first copy on each transmit port. One episode
+                                without a reset (``sweep_egress_calibration``) finds them.
+``sweep_register_*``            ``rst_cfg_n``, ``rst_core_n`` or all swept every 5.3 ns
+                                across one register read or write, both toggles included.
+                                The access is either done or not done as the interface
+                                reference allows, a request raised in reset is not performed,
+                                and the next access returns settled data.
+==============================  ==============================================================
+
 
 Clock gating
 ============
@@ -646,11 +830,14 @@ north  seq0, seq1, seq2, 200 um register port gap,   2,849 um  R0
 south  bank0, bank1, bank2, bank3                    2,912 um  MX
 =====  ============================================  ========  ===========
 
-The north row is flush with the north core edge and the south row with the
-south core edge. Port 0 pins of both macro types lie on the macro's south edge and on the lower
+The link table is flush with the north core edge and the bank row with the
+south core edge. seq0 to seq2 stand 27.6 um (four steps of the 6.9 um grid)
+below the north core edge, because their port 1 reads the alternative index
+and its address drivers and read-data registers need rows beside the north
+edge of each macro. Port 0 pins of both macro types lie on the macro's south edge and on the lower
 part of its west edge, and port 1 faces north and east. In R0 the north row
 turns port 0 towards the channel, and the mirrored south row does the same, so
-only unused port 1 pins face the die edge. The 60 um gaps carry the west-edge
+port 1 faces the die edge, where only seq0 to seq2 use it. The 60 um gaps carry the west-edge
 ``clk0``, ``csb0``, ``web0`` and upper address pins. The channel between the rows
 is 1,713.60 - 2 x 416.54, about 880 um tall, and holds the logic. The
 3,542.00 - 2,912 um of core width beside the bank row is split 330 to 300
@@ -679,37 +866,178 @@ Signals route on li1 to met4, around the macros, which block met1 to met4.
 The floorplan, macro placement and pin placement are made by scripts that find
 the macros and ports by name.
 
+Placement
+---------
+
+Each unit is placed in its own area of the channel. A cell belongs to the
+unit whose module path its name carries (registers, clock gates and pin
+drivers), and a cell that synthesis left unnamed belongs to the unit of the
+register it feeds, found by a walk backwards from all named cells at once.
+
+=========  ==================================  ==============================
+Unit       Modules                             Area (x0, y0, x1, y1 in um)
+=========  ==================================  ==============================
+ingress    ingress sides, parsers              30, 500, 300, 1,250
+egress     egress sides                        3,214, 456, 3,530, 1,296 and
+                                               3,274, 300, 3,530, 456
+seq        sequence engine                     1,000, 1,100, 1,950, 1,270
+writer     cell writer, buffer arbiters        1,000, 456, 2,300, 560
+queue      queue manager                       2,000, 566, 3,190, 1,040 and
+                                               2,810, 1,040, 3,190, 1,296
+registers  registers, register port            2,300, 1,070, 2,700, 1,270
+=========  ==================================  ==============================
+
+The areas leave the middle of the channel, along its centre line, to the
+trunk, the clock control, the resets and the repair buffers, and at least
+20 um between each other and to the core edge for port and repair buffers. Each area is
+sized for about 40% of its cells' area at global placement, which leaves room
+for scan, repair and clock buffers. The channel as a whole is about 18% full,
+so global placement runs at that density plus 0.10, and the units spread
+towards their pins and macros instead of packing into one cluster.
+
+Global placement itself runs without fences, because its fence model counts
+every macro against every fence. The cells of each unit are then spread over
+the first box of the unit's area by rank in x and in y, which keeps the order
+that global placement gave them, and cells of no unit move to the centre of
+the cells they connect to. The areas are fences for legalization in placement,
+and repair buffers that lie inside an area, or within 20 um of it, join it
+first. The fences are
+removed after placement, so that the tree and later repair legalize where
+they insert. The floorplan check holds every named cell of a unit to its area
+within 20 um.
+
+Read data leaves each macro after the falling edge of its clock and has the
+rest of the cycle to reach its register. Each ``dout0`` pin therefore drives
+only its capture register (``rd_data``, ``lk_data``, ``read_row``) and the
+cells between, which stand in a column just outside the halo at the pin, and
+the register's output runs to the logic. The SRAM pin drivers are placed
+beside their pins in the same way.
+
 
 Clock tree
 ==========
 
-``clk_core`` enters at mid-west. A trunk of placed buffers runs along the
-channel's centre line and feeds the five regional gates at about these
-positions:
+``clk_core`` enters at mid-west and drives a trunk of ``clkbuf_16`` buffers
+along the centre line of the channel, one every 700 um from the pin. Each
+regional gate stands on the trunk line above the middle of its own loads,
+and its clock pin hangs on the trunk segment below it. The flop that
+registers the gate's enable is placed beside the gate, on the ungated branch.
+Every position is found from the placed loads, so the tree follows the
+placement of the units.
 
-========  ============  ==================================================
-Region    Gate x (um)   Sinks
-========  ============  ==================================================
-ingress   170           ingress core sides, parsers
-seq       1,400         engine, seq0 to seq2 clock pins and read rows
-buffer    1,800         writer, arbiters, bank and link clock pins and
-                        read rows, the bank row spanning 2.9 mm
-queue     2,900         queue manager
-egress    3,400         egress core sides
-========  ============  ==================================================
+Beside the output of each regional gate stand up to three ``clkbuf_16``
+branch buffers, one for the region's local gates, one for its flops and one
+for its SRAM clock pins. The gate drives only these short stubs, and each
+branch buffer drives the wire to the root of a tree of its own:
 
-Balance is set at the sinks, not at the gates. All flops and SRAM clock pins on
-``clk_core`` aims at one insertion delay near 3.2 ns at the slow corner, inside
-the specification's 3.5 ns, with skew across all regions within 0.6 ns. A region
-whose sinks lie far from its gate, such as the bank row, has its gate tapped
-early from the trunk and a buffered spine below it. A near region is padded.
-The leaves below each gate, local gates from the RTL included, are built to
-that region's target. The enable flop of each gate sits beside it on the
-ungated branch at leaf latency. Its enable launches about 1 ns after the gate
-sees the clock and still meets setup within the cycle, with no exception. The
-other four clocks get trees balanced across their local gates, with skew within
-0.5 ns. ``clk_tx`` spans the die, from the interlink ingress on the west to the
-egress sides on the east.
+=========  ==================================================  ===============
+Region     Sinks                                               Branches
+=========  ==================================================  ===============
+ingress    ingress core sides, parsers                         flops
+seq        engine, ``seq0`` to ``seq2`` clock pins, read rows  flops, SRAMs
+buffer     writer, arbiters, bank and link clock pins, rows    flops, SRAMs
+queue      queue manager                                       local gates,
+                                                               flops
+egress     egress core sides                                   local gates,
+                                                               flops
+=========  ==================================================  ===============
+
+The ungated branch has two taps on the trunk, one for the flops on
+``clk_core`` itself and one for the local gates of the counters and settings.
+A local gate whose flops span more than 240 um (half the perimeter of their
+box) is copied once for each part of its flops, found by halving the longer
+side of the box until each part fits, with at least 8 flops in a part. Each
+copy sits at the middle of its part on the same enable, test enable and
+clock, so it is the same clock gate, and the leaf wires below it stay short.
+The tree builder then makes the tree below every tap, branch buffer, port
+buffer and local gate, with leaf buffers of at most 30 sinks within 80 um.
+It moves the driver of each tree net to the tree root, so the port buffers,
+taps and branch buffers are put back where they were placed afterwards.
+
+The other four clocks each get a ``clkbuf_16`` at their port pin, which
+drives the wire to the root of their tree. ``clk_tx`` spans the die, from
+the interlink ingress on the west to the egress sides on the east, and its
+root sits between them.
+
+Balance
+-------
+
+Balance is set at the sinks. Sinks are grouped by the net that drives them,
+with SRAM clock pins in groups of their own. Each branch is first padded
+with ``clkbuf_2`` stages ahead of its branch buffer or tap until its latest
+group reaches the target, and every group is then padded ahead of its own
+driver until its mean latency does. The target is 3.2 ns at ss, or the
+latest group after the tree if that is later. A local gate adds about two
+stages that a flop on the same branch does not see, and the separate
+branches let that difference be padded once per branch instead of once per
+group. The other clocks are balanced the same way, each to its own latest
+group.
+
+Latency budget
+--------------
+
+The specification allows 3.5 ns of insertion delay at ss from the
+``clk_core`` pin to every flop and SRAM clock pin. The figures below include
+the constraints' 5% late derate, and the 0.1 ns left over covers the
+difference between placement estimates and extracted wires.
+
+=============  ===============================================  ===========
+Stage          Cells                                            Budget, ss
+=============  ===============================================  ===========
+trunk          port pin to the regional gate's clock pin,       1.40 ns
+               up to three trunk buffers
+regional gate  ``sdlclkp_4`` driving its branch buffers         0.45 ns
+regional tree  branch buffer, tree root and levels down to      1.00 ns
+               the local gate or the flop
+local gate     ``sdlclkp_4`` or its copy                        0.35 ns
+leaf           one leaf buffer to the flops                     0.20 ns
+total                                                           3.40 ns
+=============  ===============================================  ===========
+
+At ss a ``clkbuf_16`` that drives 0.1 to 0.2 pF takes 0.40 to 0.55 ns with
+its input slew, and an ``sdlclkp_4`` 0.45 to 0.6 ns. A trunk segment of
+700 um loads its buffer with about 0.17 pF, which gives 0.27 ns of slew at
+ss and about 0.13 ns at tt, so the pitch cannot grow without breaking the
+clock slew limit. The budget therefore holds about eight stages in all.
+The tree builder gives a region of 500 to 2,000 sinks a root and three
+levels (1.8 to 2.0 ns), and a gate east of x 2,100 um sees the clock about
+2.0 ns after the pin, so the tree as built from the placement of run 08
+reaches 5.1 to 5.5 ns at ss and misses the budget in the trunk and the
+regional trees.
+
+Enables
+-------
+
+The enable of a regional gate is launched by its flop on the ungated branch
+at leaf latency and is captured by the gate's latch at the next rising edge
+at the gate, which arrives a trunk delay after the pin. The path is about
+8 ns shorter than the cycle, so the enable meets setup with no exception.
+
+Checks
+------
+
+``make clocks`` reports each region's trunk latency, stages, leaf latency
+range, insertion range and skew, the other clocks, the enable slack of each
+regional gate and the worst slew on the clock network, one corner a session.
+``DATABASE`` selects the checkpoint (the final database by default, or
+``5_1_cts.odb`` on placement estimates). Corners without a SPEF from the
+flow are extracted in the report's own session. The target fails when one
+of these limits is missed:
+
+=============================================  ==========  ==============
+Check                                          Limit       Corners
+=============================================  ==========  ==============
+``clk_core`` insertion, every flop and SRAM    3.5 ns      ss
+``clk_core`` skew across all regions           0.6 ns      ss, tt, ff
+skew of ``clk_rxa``, ``clk_rxb``, ``clk_tx``,  0.5 ns      ss, tt, ff
+``clk_cfg``
+setup slack of each regional gate's enable     0 ns        ss, tt, ff
+slew at every pin of the clock network         150 ps      tt
+=============================================  ==========  ==============
+
+The stage budget above is reported at ss, and a stage over it is noted
+without failing the target. The slew at ss and ff is reported for
+information.
 
 
 Power plan
@@ -748,6 +1076,16 @@ pass their reset straight through. No chain ends on the first stage of a
 synchronizer. ``scan_out`` is tied to 0 in the RTL and the flow stitches the
 chains.
 
+The shift clocks share one waveform, but their trees reach the domains up to
+about 4 ns apart. A path from one clock to another ends at a functional input,
+which takes no shifted bit while ``scan_en`` is 1, so the shift constraints
+bound such paths by one shift period (40 ns) without a hold check, as the
+functional constraints bound their crossings. Paths into scan inputs stay
+within one clock and are timed for setup and hold. ``tests/scan/scan_timing.tcl``
+traces every chain on the final database and fails when a scan input after the
+first flop of a chain has no timed hold path or misses setup or hold at either
+corner.
+
 
 Sizes and margins
 =================
@@ -774,8 +1112,9 @@ The link table takes one write per cell and one read per cell for every linked
 copy, made either by its egress or by its release walk. Long frames load it
 most. A 1,514-byte frame fills 48 cells in 961 core cycles of line time, and
 with two copies three ports give 3 x 48 x 3 / 961, or 0.45 accesses per cycle.
-Minimum frames (2 cells, 2 copies) give 3 x 6 / 52.5, or 0.34. The sequence table takes a read for each operation and a write-back
-for each writing one. An HSR ring frame needs two reads and a write and an
+Minimum frames (2 cells, 2 copies) give 3 x 6 / 52.5, or 0.34. The sequence table takes a read on both ports for each lookup, a
+read on port 0 for a sweep, and a write-back on port 0 for each writing
+operation. An HSR ring frame needs two reads and a write and an
 interlink frame a read and a write. Three ports of minimum frames load it
 with 8 / 52.5, about 0.15 per cycle, plus one read and write per sweep
 interval.
@@ -808,17 +1147,64 @@ their link, head and unlink multiplexers) and the copy counts of 256 cells
 run and every unit bench passes at a depth of 16, and the workload run holds
 line rate on all ports.
 
-Sequence window in time
+Sequence window and skew
+------------------------
+
+The window is sized from the skew between the two copies of a frame that the
+block must tolerate. A port carries at most one frame every 672 ns (52.5 core
+cycles), and each ring keeps the order of one source's frames. Let the late
+copy of number n start S after the early copy, and let both be L long. On the
+early ring, frame n is followed by 192 ns of preamble, FCS and gap, every later
+number takes at least 672 ns of line time, and a frame ends at least 480 ns
+after it starts. Frame n + k therefore ends at least L + k x 672 ns after the
+early copy of n starts, while the late copy ends S + L after that start and is
+checked earlier still. The number can thus be at most S / 672 ns below the
+newest at the late copy's check and at its commit, and a window of W numbers
+tolerates a skew of (W - 1) x 672 ns.
+
+The entry keeps 36 bits for the two windows (96 bits less 39 address bits, the
+alternative bit, 16 bits of newest number, the valid bit and 3 bits of age), so
+W is 18 and the tolerated skew is 17 x 672 ns = 11,424 ns. The two lanes'
+crossing and arbitration differ by a few core cycles, well inside the 672 ns
+that a distance of 18 would need. The skew covers a difference of 63 nodes
+between the two ring paths when each node forwards within the specification's
+14 cycles (63 x 179.2 ns = 11.3 us). A copy held behind a maximum-size frame at
+another node is delayed by up to 12.3 us and can fall outside the window. It is
+then removed as old, and is lost to the interlink only when its twin was bad.
+At the reset values (``SWEEP_INTERVAL`` of 1,024, ``MAX_AGE`` of 4) a sweep
+round is 512 x 1,024 x 12.8 ns, about 6.7 ms, and an idle source ages out after
+27 to 34 ms.
+
+Plain interlink frames of every source behind the interlink take their numbers
+from one counter (``IL_SEQ``). A source that sends rarely can see the counter
+advance by more than 32,767 between two of its frames, which takes 22 ms of
+minimum frames from other sources. The other nodes then take its frame as
+older than the window and discard it until its entry ages out. This remains
+open, because a fix needs numbers per source behind the interlink.
+
+Sequence table capacity
 -----------------------
 
-One source sends at most one number per minimum frame, and the 14 numbers of
-the window span at least 14 x 672 ns, about 9.4 us. A copy delayed by more than
-that behind its twin can fall outside the window and is then discarded, even
-when it is the only good copy. This is a known limitation of the 14-number
-window. Storing only the upper 39 address bits, which the index and the hash
-restore, would widen the window to 18 numbers. At the reset values (``SWEEP_INTERVAL`` of 1,024, ``MAX_AGE`` of 4) a
-sweep round is 512 x 1,024 x 12.8 ns, about 6.7 ms, and an idle source ages out
-after 27 to 34 ms.
+A source is dropped while both of its candidates hold other sources. With N
+sources held in the 512 entries, a new source finds both held with a
+probability of about (N / 512)^2, against N / 512 with a single candidate. The
+figures below assume that the hashes spread sources evenly. The last column
+is the expected number of sources left without an entry once N have arrived
+one after another, about N^3 / (3 x 512^2).
+
+=============  ==============  ===============  =================
+Sources held   Two candidates  One candidate    Sources blocked
+=============  ==============  ===============  =================
+32             0.4%            6.3%             0.04
+64             1.6%            12.5%            0.33
+128            6.3%            25%              2.7
+=============  ==============  ===============  =================
+
+The table therefore serves up to about 32 active sources with a blocked source
+in about one network of 25, and 64 with one in four. Every node uses the same
+hashes, so a blocked source is blocked at every node and recovers only when one
+of its holders stops sending for an ageing period. A network with more sources
+needs more candidates per source or a larger table.
 
 SRAM read data
 --------------
@@ -842,6 +1228,9 @@ margin                                              4.3
 The margin covers the typical delay growing about eight times at the slow
 corner. ``addr0`` and ``wmask0`` carry a 40 ps transition limit, and each
 wrapper drives them from a strong inverter that is placed beside the pin.
+Port 1 of ``seq0`` to ``seq2`` has the same budget. Its ``dout1`` is captured
+in ``read_row_alt``, in the rows between the macros' north edge and the core
+edge, and ``addr1`` and ``csb1`` are driven like the port 0 pins.
 
 
 Model checking
@@ -849,20 +1238,32 @@ Model checking
 
 The duplicate-discard protocol and the engine pipeline were checked with two
 Murphi models before the RTL was written (``make model``, described in
-*Phoebe-DDQ models*). The message model holds the three lanes, the engine, the
-frame records, the descriptor lists, the cell counts and the egresses, and
-treats every message that a record does not expect as an error. It checks
-that a linked copy is in exactly one list, that a cell is freed only when no
-live copy counts it, that the interlink receives each number at most once and
-every deliverable number exactly once, that a lane's copies leave in link
-order, and that every state can return to an empty store. It explores 529,252
-states in 41 s. The pipeline model runs the engine cycle by cycle against a
-reference that applies each operation alone, and explores 931,808 states in
-58 s. Each of its bypasses and its write-back stall, when removed, gives a
-counterexample two or three cycles long. The engine's unit bench
-(``tb/unit/run_seq_engine.sh``) must see operations on one index at every
-spacing from one to five cycles, which includes those of the
-counterexamples, and compares every result with a reference table.
+*Phoebe-DDQ models*), and again before the change to two candidate indices.
+The message model holds the three lanes, the engine, the frame records, the
+descriptor lists, the cell counts and the egresses, and treats every message
+that a record does not expect as an error. It checks that a linked copy is in
+exactly one list, that a cell is freed only when no live copy counts it, that
+the interlink receives each number at most once and every deliverable number
+exactly once, that a lane's copies leave in link order, and that every state
+can return to an empty store. It explores 549,564 states in 45 s. Without the
+per-lane collision bit it fails the delivery check: a check collides, the
+holder ages out, and the commit marks a number that no copy delivered.
+
+The pipeline model runs the engine cycle by cycle, with both candidate reads,
+both bypasses at each candidate, the write-back stall and the collision bits,
+against a reference that applies each operation alone. Three sources use two
+indices: two share both candidates, and the third has them swapped and the
+first one's stored address bits, so that a match that ignored the alternative
+bit would find the wrong source. Each index starts empty or held and due to
+age out, and the sweep starts at either index. It explores 2,154,775 states in
+84 s. Each bypass, the bypasses at the alternative candidate, the write-back
+stall and the alternative bit in the match, when removed, gives a
+counterexample. The engine's unit bench (``tb/unit/run_seq_engine.sh``) must
+see operations on one index at every spacing from one to five cycles, a write
+at a lookup's alternative index one, two, four and five cycles before it, a
+sweep at an alternative index, an insertion at an alternative index and a
+commit held back by its lane's collision bit, and compares every result with
+a reference table.
 
 Writing the models fixed these rules, which the sections above follow. A copy
 that dies while still undecided releases every cell left since its frame's
@@ -873,13 +1274,16 @@ one frame over it. A pending copy at the head of the interlink list holds the
 copies behind it until its commit, and ring lists never hold one. An entry
 that ages out can let a late copy of an old number reach the interlink a
 second time, and a number older than the window is never delivered. Both are
-accepted outcomes.
+accepted outcomes. A frame dropped for a collision at its check marks nothing
+at its commit.
 
 To stay within five minutes the models use frames of one cell, one frame on
-each lane, a window of one number in the message model and three pairs of
-source and number. They leave out sequence number wrap, the table clear after a
-reset, single-domain resets and cut-through timing, which the testbench
-covers.
+each lane, a window of one number in the message model and a window of two in
+the pipeline model, and few pairs of source and number. The message model has
+one table index, which stands for both candidates of its sources, so a
+collision there means that both are held. They leave out sequence number wrap,
+the table clear after a reset, single-domain resets and cut-through timing,
+which the testbench covers.
 
 
 RTL freeze
@@ -890,3 +1294,79 @@ the seq region and gates the FIFO words. A later change to ``rtl/`` needs a
 reason from a report, a review finding or a failing test, and the commit that
 makes it names that reason. Changes to the flow, constraints, testbench and
 scripts are not covered by the freeze.
+
+Changes after the freeze:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Change
+     - Reason
+   * - The cell writer registers its bank and link writes, which reach the
+       macros a cycle after the grant, and resolves its lane order with fixed
+       indices. The buffer's bank and link arbiters do the same.
+     - Run 08 missed setup by 7.46 ns after placement and 0.92 ns routed on
+       paths of 40 to 50 cells from the writer's lane choice through the bank
+       arbiters to ``addr0`` of the banks and to the egress read state.
+   * - Each egress registers the writer's progress counts on arrival, keeps
+       its read limit in a register formed from the next state, and forms
+       both of its in-flight counts before the grant selects one.
+     - The same run, on the egress endpoints ``inflight`` and the word
+       counters (``rd_addr``, ``rd_bank``). With the writer taken off the
+       path, run 08's placement still gave -3.06 ns from an egress's lane
+       flop through its read request to ``addr0`` of bank 0.
+   * - The queue manager chooses the head to load from flops alone and lets
+       an event on the same list cancel the load. The walk room for a new
+       frame is summed as one expression.
+     - Run 08's placement, with the writer's paths left out, gave -1.47 ns
+       from the event lane through the head load multiplexers to
+       ``head_first_cell`` and -1.62 ns through the chained sums to
+       ``room_ok``.
+   * - A limit check adds the copy linked in the previous cycle and the
+       current leave to the port's registered usage.
+     - Review finding: two lanes that link to one port in consecutive cycles
+       could take it one copy over a limit.
+   * - ``NO_BUFFER`` counts each copy that finds no descriptor.
+     - Review finding: both copies of a frame dropped at one decision counted
+       once, against the register map.
+   * - The sequence engine reads a source's alternative index on port 1 of
+       ``seq0`` to ``seq2`` in the cycle that port 0 reads its primary, and
+       inserts a source at the alternative when the primary holds another.
+       The entry keeps ``sa[47:9]`` and an alternative bit. The table wrapper
+       gains the read port (``READ_PORT``).
+     - Review case and failing test: a second source on a live entry's index
+       lost every frame (``tests/hash_pair/run.sh``, 0 of 3 sent).
+   * - The window holds 18 numbers in place of 14.
+     - Review case and failing test: a good copy 14 numbers behind its bad
+       twin was discarded (``tests/late_copy/run.sh``).
+   * - The commit of a frame whose check collided marks nothing, and a commit
+       that finds both candidates held after a passing check is counted in
+       ``COLLISION``.
+     - Review findings: a collided frame marked its number when the holder
+       aged out before its end, and a frame could be lost to the interlink
+       with no count.
+   * - The read data held for the ``clk_cfg`` side (``ack_data`` in
+       ``ddq_registers``) has no reset and is loaded with every access.
+     - Failing test: a read that the core performed just before
+       ``rst_core_n`` was acknowledged within the 3 ``clk_cfg`` cycles that
+       the interface allows, but the reset had already cleared its data, so
+       ``cfg_rdata`` was 0 (``tests/resets/run.sh``, checks
+       ``alone_rst_core_n`` and ``sweep_register_rst_core_n``).
+   * - An egress counts ``TX_FRAMES`` when its transmit side reports a last
+       word sent (a toggle back to the core), not when the last word enters
+       the egress FIFO. A copy whose words are all in the FIFO when
+       ``rst_tx_n`` is seen is counted in ``TX_ABORT``, as is one cut by an
+       underrun after its last word was written. The egress region stays
+       awake until every such copy has been reported.
+     - Failing test: a copy cut by ``rst_tx_n`` after its last word had
+       entered the FIFO was counted in ``TX_FRAMES`` and not in
+       ``TX_ABORT`` (``tests/resets/run.sh``, check
+       ``sweep_egress_rst_tx_n``).
+   * - The descriptor free map prefetches 8 descriptors in place of 4.
+     - Failing test: after a core reset the frames of all three lanes ended
+       together. Three decisions that each linked two copies came in
+       consecutive cycles, the prefetch held one descriptor for the third
+       while 57 were free, and the interlink frame lost its copy to B and
+       counted ``NO_BUFFER`` (``tests/resets/run.sh``, check
+       ``sweep_ingress_all``).

@@ -15,9 +15,10 @@ DESTINATIONS = {RING_A: (RING_B, INTERLINK), RING_B: (RING_A, INTERLINK), INTERL
 WORD_NS = 16.0
 CORE_NS = 12.8
 BYTE_NS = 8.0
-WINDOW = 14
+WINDOW = 18
 ENTRIES = 512
 CELL_BYTES = 32
+DESCRIPTORS = 64
 MAX_FRAME = 1536
 MIN_FRAME = 18
 HSR_TYPE = (0x89, 0x2F)
@@ -60,6 +61,7 @@ class Entry:
     newest: int
     seen: list
     age: int = 0
+    alternative: bool = False
 
 
 @dataclass
@@ -99,6 +101,13 @@ def table_index(source):
     return index
 
 
+def alternative_index(source):
+    fold = 0
+    for shift in (9, 17, 25, 33, 41):
+        fold ^= (source >> shift) & 0xFF
+    return table_index(source) ^ 0x100 ^ fold
+
+
 def hsr_number(data):
     if len(data) >= MIN_FRAME and (data[12], data[13]) == HSR_TYPE:
         return (data[16] << 8) | data[17]
@@ -128,12 +137,26 @@ class SequenceTable:
     def __init__(self):
         self.entries = {}
 
+    def slot(self, source):
+        """Index that a source uses, or None when both candidates hold other sources."""
+        primary = table_index(source)
+        alternative = alternative_index(source)
+        for index, at_alternative in ((primary, False), (alternative, True)):
+            entry = self.entries.get(index)
+            if entry is not None and entry.source == source and entry.alternative == at_alternative:
+                return index
+        for index in (primary, alternative):
+            if index not in self.entries:
+                return index
+        return None
+
     def status(self, index, source, number, ring):
+        index = self.slot(source)
+        if index is None:
+            return True, False, False
         entry = self.entries.get(index)
         if entry is None:
             return False, False, False
-        if entry.source != source:
-            return True, False, False
         distance = (entry.newest - number) & 0xFFFF
         if distance >= 0x8000:
             return False, False, False
@@ -142,11 +165,14 @@ class SequenceTable:
         return False, entry.seen[ring][distance], entry.seen[1 - ring][distance]
 
     def mark(self, index, source, number, ring):
+        index = self.slot(source)
+        if index is None:
+            return
         entry = self.entries.get(index)
         if entry is None:
             seen = [[False] * WINDOW, [False] * WINDOW]
             seen[ring][0] = True
-            self.entries[index] = Entry(source, number, seen)
+            self.entries[index] = Entry(source, number, seen, alternative=index != table_index(source))
             return
         distance = (entry.newest - number) & 0xFFFF
         if distance >= 0x8000:
@@ -237,8 +263,11 @@ class Model:
             kind = STRIP
         descriptors, cells = self.occupancy(port, time)
         if (descriptors + 1 > self.settings.desc_limit[port]
-                or cells + self.cells_at(record, time) > self.settings.cell_limit[port]):
+                or cells + self.cells_at(record, time) >= self.settings.cell_limit[port]):
             self.count("DROP_LIMIT", port)
+            return
+        if sum(self.occupancy(other, time)[0] for other in self.lists) >= DESCRIPTORS:
+            self.count("NO_BUFFER")
             return
         copy = Copy(record, port, kind, state, time)
         if state == "ready":
@@ -282,9 +311,10 @@ class Model:
     def commit(self, record, time):
         collision, same, other = self.table.status(record.index, record.source, record.number, record.lane)
         copy = record.copies.get(INTERLINK)
-        if collision:
+        # a frame dropped for a collision at its check marks nothing, even when its candidate has freed since
+        good = not record.bad and not collision and not record.collided
+        if collision and not record.bad and not record.collided:
             self.collision(record)
-        good = not record.bad and not collision
         if good:
             self.table.mark(record.index, record.source, record.number, record.lane)
         if copy is None:
@@ -300,10 +330,10 @@ class Model:
     def check_commit(self, record, time):
         other_ring, interlink = DESTINATIONS[record.lane]
         collision, same, other = self.table.status(record.index, record.source, record.number, record.lane)
+        if record.bad:
+            return
         if collision:
             self.collision(record)
-            return
-        if record.bad:
             return
         if same:
             self.count("DISCARD", record.lane)
@@ -315,10 +345,10 @@ class Model:
 
     def commit_interlink(self, record, time):
         collision, _, _ = self.table.status(record.index, record.source, record.number, RING_A)
+        if record.bad:
+            return
         if collision:
             self.collision(record)
-            return
-        if record.bad:
             return
         self.table.mark(record.index, record.source, record.number, RING_A)
         self.table.mark(record.index, record.source, record.number, RING_B)

@@ -30,29 +30,57 @@ module ddq_buffer (
   output logic        busy
 );
 
+  function automatic logic [2:0] rotate_pick(input logic [2:0] request, input logic [1:0] first);
+    logic [2:0] pick;
+    pick = '0;
+    case (first)
+      2'd1: begin
+        pick[1] = request[1];
+        pick[2] = request[2] && !request[1];
+        pick[0] = request[0] && !request[1] && !request[2];
+      end
+      2'd2: begin
+        pick[2] = request[2];
+        pick[0] = request[0] && !request[2];
+        pick[1] = request[1] && !request[2] && !request[0];
+      end
+      default: begin
+        pick[0] = request[0];
+        pick[1] = request[1] && !request[0];
+        pick[2] = request[2] && !request[0] && !request[1];
+      end
+    endcase
+    return pick;
+  endfunction
+
   // bank arbitration, writer first, then the egress ports in turn
+  // Each rotation is resolved with fixed indices, and the bank's rotation flop picks one.
   logic [1:0]  bank_first [4];
+  logic [2:0]  bank_request [4];
+  logic [2:0]  bank_grant [4];
   logic        bank_read [4];
   logic [1:0]  bank_reader [4];
   logic [31:0] bank_rdata [4];
-  logic [1:0]  bank_port;
+  logic [8:0]  bank_addr [4];
 
   always_comb begin
     for (int e = 0; e < 3; e++) begin
       rd_ready[e] = 1'b0;
     end
     for (int b = 0; b < 4; b++) begin
-      bank_read[b] = 1'b0;
-      bank_reader[b] = '0;
-      for (int k = 2; k >= 0; k--) begin
-        bank_port = (32'(bank_first[b]) + k >= 3) ? 2'(32'(bank_first[b]) + k - 3) : 2'(32'(bank_first[b]) + k);
-        if (!bank_we[b] && rd_valid[bank_port] && rd_bank[bank_port] == 2'(b)) begin
-          bank_read[b] = 1'b1;
-          bank_reader[b] = bank_port;
-        end
+      for (int e = 0; e < 3; e++) begin
+        bank_request[b][e] = !bank_we[b] && rd_valid[e] && rd_bank[e] == 2'(b);
       end
-      if (bank_read[b]) begin
-        rd_ready[bank_reader[b]] = 1'b1;
+      bank_grant[b] = rotate_pick(bank_request[b], bank_first[b]);
+      bank_read[b] = |bank_grant[b];
+      bank_reader[b] = '0;
+      bank_addr[b] = bank_we[b] ? bank_waddr[b] : '0;
+      for (int e = 0; e < 3; e++) begin
+        if (bank_grant[b][e]) begin
+          rd_ready[e] = 1'b1;
+          bank_reader[b] = 2'(e);
+          bank_addr[b] = bank_addr[b] | rd_addr[e];
+        end
       end
     end
   end
@@ -61,14 +89,6 @@ module ddq_buffer (
   logic        bank_pending [4];
   logic [1:0]  bank_pending_owner [4];
 
-  logic [8:0]  bank_addr [4];
-
-  always_comb begin
-    for (int b = 0; b < 4; b++) begin
-      bank_addr[b] = bank_we[b] ? bank_waddr[b] : rd_addr[bank_reader[b]];
-    end
-  end
-
   ddq_sram_512x32 u_bank0 (
     .clk(clk),
     .cs(bank_we[0] || bank_read[0]),
@@ -76,7 +96,10 @@ module ddq_buffer (
     .wmask(4'hf),
     .addr(bank_addr[0]),
     .wdata(bank_wdata[0]),
-    .rdata(bank_rdata[0])
+    .rdata(bank_rdata[0]),
+    .read_cs(1'b0),
+    .read_addr(9'd0),
+    .read_rdata()
   );
 
   ddq_sram_512x32 u_bank1 (
@@ -86,7 +109,10 @@ module ddq_buffer (
     .wmask(4'hf),
     .addr(bank_addr[1]),
     .wdata(bank_wdata[1]),
-    .rdata(bank_rdata[1])
+    .rdata(bank_rdata[1]),
+    .read_cs(1'b0),
+    .read_addr(9'd0),
+    .read_rdata()
   );
 
   ddq_sram_512x32 u_bank2 (
@@ -96,7 +122,10 @@ module ddq_buffer (
     .wmask(4'hf),
     .addr(bank_addr[2]),
     .wdata(bank_wdata[2]),
-    .rdata(bank_rdata[2])
+    .rdata(bank_rdata[2]),
+    .read_cs(1'b0),
+    .read_addr(9'd0),
+    .read_rdata()
   );
 
   ddq_sram_512x32 u_bank3 (
@@ -106,7 +135,10 @@ module ddq_buffer (
     .wmask(4'hf),
     .addr(bank_addr[3]),
     .wdata(bank_wdata[3]),
-    .rdata(bank_rdata[3])
+    .rdata(bank_rdata[3]),
+    .read_cs(1'b0),
+    .read_addr(9'd0),
+    .read_rdata()
   );
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -150,31 +182,24 @@ module ddq_buffer (
   logic [31:0] link_rdata;
   logic        link_pending;
   logic [1:0]  link_pending_owner;
-  logic [1:0]  link_port;
+
+  logic [2:0]  link_request;
+  logic [2:0]  link_grant;
 
   always_comb begin
+    walk_lk_ready = !link_we && walk_lk_valid;
     for (int e = 0; e < 3; e++) begin
-      lk_ready[e] = 1'b0;
+      link_request[e] = !link_we && !walk_lk_valid && lk_valid[e];
     end
-    walk_lk_ready = 1'b0;
-    link_read = 1'b0;
+    link_grant = rotate_pick(link_request, link_first);
+    link_read = walk_lk_ready || (|link_grant);
     link_reader = 2'd3;
-    link_read_cell = walk_lk_cell;
-    link_port = '0;
-    if (!link_we && walk_lk_valid) begin
-      walk_lk_ready = 1'b1;
-      link_read = 1'b1;
-    end else if (!link_we) begin
-      for (int k = 2; k >= 0; k--) begin
-        link_port = (32'(link_first) + k >= 3) ? 2'(32'(link_first) + k - 3) : 2'(32'(link_first) + k);
-        if (lk_valid[link_port]) begin
-          link_read = 1'b1;
-          link_reader = link_port;
-          link_read_cell = lk_cell[link_port];
-        end
-      end
-      if (link_read) begin
-        lk_ready[link_reader] = 1'b1;
+    link_read_cell = walk_lk_ready ? walk_lk_cell : '0;
+    for (int e = 0; e < 3; e++) begin
+      lk_ready[e] = link_grant[e];
+      if (link_grant[e]) begin
+        link_reader = 2'(e);
+        link_read_cell = link_read_cell | lk_cell[e];
       end
     end
   end

@@ -107,38 +107,37 @@ module ddq_cell_writer (
   // lane arbitration
   // A lane is granted only when its bank and, for a leave, the link port are both free,
   // so a word and the link entry that goes with it are always written in the same cycle.
+  // Each rotation of the lane order is resolved with fixed indices and the rotation flop picks
+  // one, which keeps the arbiter a few gates deep.
   logic [1:0] first_lane;
-  logic [3:0] bank_taken;
-  logic       link_taken;
-  logic [1:0] bank_owner [4];
-  logic [1:0] link_owner;
-  logic [1:0] lane;
+  logic [2:0] conflict [3];
+  logic [2:0] order_grant [3];
+  logic [2:0] grant;
 
   always_comb begin
-    bank_taken = '0;
-    link_taken = 1'b0;
-    link_owner = '0;
-    for (int b = 0; b < 4; b++) begin
-      bank_owner[b] = '0;
-    end
-    for (int l = 0; l < 3; l++) begin
-      op_grant[l] = 1'b0;
-    end
-    for (int k = 0; k < 3; k++) begin
-      lane = (32'(first_lane) + k >= 3) ? 2'(32'(first_lane) + k - 3) : 2'(32'(first_lane) + k);
-      if (op_valid[lane]
-          && !(op_word[lane] && bank_taken[op_bank[lane]])
-          && !(op_leave[lane] && link_taken)) begin
-        op_grant[lane] = 1'b1;
-        if (op_word[lane]) begin
-          bank_taken[op_bank[lane]] = 1'b1;
-          bank_owner[op_bank[lane]] = lane;
-        end
-        if (op_leave[lane]) begin
-          link_taken = 1'b1;
-          link_owner = lane;
-        end
+    for (int i = 0; i < 3; i++) begin
+      for (int j = 0; j < 3; j++) begin
+        conflict[i][j] = (op_word[i] && op_word[j] && op_bank[i] == op_bank[j]) || (op_leave[i] && op_leave[j]);
       end
+    end
+
+    for (int r = 0; r < 3; r++) begin
+      order_grant[r] = '0;
+      order_grant[r][r] = op_valid[r];
+      order_grant[r][(r + 1) % 3] = op_valid[(r + 1) % 3] && !(order_grant[r][r] && conflict[r][(r + 1) % 3]);
+      order_grant[r][(r + 2) % 3] = op_valid[(r + 2) % 3]
+                                    && !(order_grant[r][r] && conflict[r][(r + 2) % 3])
+                                    && !(order_grant[r][(r + 1) % 3] && conflict[(r + 1) % 3][(r + 2) % 3]);
+    end
+
+    case (first_lane)
+      2'd1: grant = order_grant[1];
+      2'd2: grant = order_grant[2];
+      default: grant = order_grant[0];
+    endcase
+
+    for (int l = 0; l < 3; l++) begin
+      op_grant[l] = grant[l];
     end
   end
 
@@ -150,22 +149,72 @@ module ddq_cell_writer (
     end
   end
 
-  // bank and link writes
+  // bank and link write selection
+  logic        bank_taken [4];
+  logic [8:0]  bank_addr_next [4];
+  logic [31:0] bank_data_next [4];
+  logic        link_taken;
+  logic [1:0]  link_owner;
+
   always_comb begin
     for (int b = 0; b < 4; b++) begin
-      bank_we[b] = bank_taken[b];
-      bank_waddr[b] = op_addr[bank_owner[b]];
-      bank_wdata[b] = op_data[bank_owner[b]];
+      bank_taken[b] = 1'b0;
+      bank_addr_next[b] = '0;
+      bank_data_next[b] = '0;
+      for (int l = 0; l < 3; l++) begin
+        if (grant[l] && op_word[l] && op_bank[l] == 2'(b)) begin
+          bank_taken[b] = 1'b1;
+          bank_addr_next[b] = bank_addr_next[b] | op_addr[l];
+          bank_data_next[b] = bank_data_next[b] | op_data[l];
+        end
+      end
     end
-    link_we = link_taken;
-    link_wcell = op_leave_cell[link_owner];
-    link_wdata = op_link[link_owner];
+
+    link_taken = 1'b0;
+    link_owner = '0;
+    for (int l = 0; l < 3; l++) begin
+      if (grant[l] && op_leave[l]) begin
+        link_taken = 1'b1;
+        link_owner = 2'(l);
+      end
+    end
+  end
+
+  // bank and link write registers
+  // Granted writes reach the macros one cycle later from flops, so the lane arbitration stays off the
+  // bank read arbitration and the address pins. A reader that follows the published progress can only ask
+  // for the written bank in the cycle of the write, where the writer still goes first.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int b = 0; b < 4; b++) begin
+        bank_we[b] <= 1'b0;
+      end
+      link_we <= 1'b0;
+    end else begin
+      for (int b = 0; b < 4; b++) begin
+        bank_we[b] <= bank_taken[b];
+      end
+      link_we <= link_taken;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < 4; b++) begin
+      if (bank_taken[b]) begin
+        bank_waddr[b] <= bank_addr_next[b];
+        bank_wdata[b] <= bank_data_next[b];
+      end
+    end
+    if (link_taken) begin
+      link_wcell <= op_leave_cell[link_owner];
+      link_wdata <= op_link[link_owner];
+    end
   end
 
   // leave report
-  // The leave reaches the queue manager a cycle after its link write, to keep the lane arbitration off the
-  // descriptor and cell count updates. The frame end of a lane follows its last leave by two cycles, so the
-  // order seen by the queue manager is unchanged.
+  // The leave reaches the queue manager in the cycle that the link table is written, a cycle after the grant,
+  // to keep the lane arbitration off the descriptor and cell count updates. The frame end of a lane follows
+  // its last leave by two cycles, so the order seen by the queue manager is unchanged.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       leave_valid <= 1'b0;

@@ -128,10 +128,22 @@ module ddq_egress #(
   logic       abort_seen;
   logic       abort_request;
 
+  // frames sent whole, reported by the transmit side
+  logic       sent_toggle;
+  logic       sent_sync;
+  logic       sent_q;
+  logic       sent_seen;
+  logic       sent;
+  logic [3:0] unsent;
+  logic       tx_in_reset_q;
+  logic       cut;
+  logic       late_abort;
+  logic       final_push;
+  logic       abort_owed;
+
   // read issue
   logic [9:0] word_hw;
   logic [9:0] progress;
-  logic [9:0] limit;
   logic       cell_left;
   logic       word_allowed;
   logic       link_allowed;
@@ -140,7 +152,36 @@ module ddq_egress #(
   logic       link_grant;
   logic       last_word;
 
-  assign progress = prog_hw[lane];
+  // writer progress and read limit, registered
+  // Progress comes from the far end of the bank row, so it is taken a cycle old, which only holds reads
+  // back. The read limit is formed from the next state, so the read request starts from flops.
+  logic [2:0][9:0] progress_seen;
+  logic [9:0]      limit_next;
+  logic [9:0]      read_limit;
+
+  always_comb begin
+    if (take) begin
+      limit_next = head_complete ? 10'((head_length + 11'd1) >> 1) : prog_hw[head_lane];
+    end else if (length_known) begin
+      limit_next = total_hw;
+    end else if (complete || svc_complete) begin
+      limit_next = '0;
+    end else begin
+      limit_next = prog_hw[lane];
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      progress_seen <= '0;
+      read_limit <= '0;
+    end else begin
+      progress_seen <= prog_hw;
+      read_limit <= (limit_next > 10'd2) ? limit_next - 10'd2 : 10'd0;
+    end
+  end
+
+  assign progress = progress_seen[lane];
   assign word_hw = {cell_position, word[2:0], 1'b0};
   assign cell_left = complete || (progress > {cell_position + 6'd1, 4'b0000});
   assign room = (3'(queue_count) + 3'(inflight)) < 3'(QUEUE);
@@ -149,17 +190,10 @@ module ddq_egress #(
   // last halfword of the frame and its flags are final when it is read. once a cut-through copy completes, the lane's
   // progress may belong to its next frame, so reads then wait for the link entry.
   always_comb begin
-    if (length_known) begin
-      limit = total_hw;
-    end else if (complete) begin
-      limit = '0;
-    end else begin
-      limit = progress;
-    end
     if (link_known) begin
       word_allowed = word < link_words;
     end else begin
-      word_allowed = !word[3] && (word_hw + 10'd2 < limit);
+      word_allowed = !word[3] && (word_hw < read_limit);
     end
   end
 
@@ -216,9 +250,11 @@ module ddq_egress #(
       end_done_cells <= '0;
       cnt_tx_frames <= 1'b0;
       cnt_tx_abort <= 1'b0;
+      abort_owed <= 1'b0;
     end else begin
-      cnt_tx_frames <= 1'b0;
-      cnt_tx_abort <= 1'b0;
+      cnt_tx_frames <= sent;
+      cnt_tx_abort <= cut || late_abort || abort_owed;
+      abort_owed <= 1'b0;
       complete <= complete || svc_complete;
 
       if (cell_done_valid && cell_done_ready) begin
@@ -312,8 +348,8 @@ module ddq_egress #(
             end_abort <= aborted;
             end_cell <= current_cell;
             end_done_cells <= done_cells;
-            cnt_tx_frames <= !aborted;
-            cnt_tx_abort <= aborted;
+            cnt_tx_abort <= aborted || cut || late_abort;
+            abort_owed <= aborted && (cut || late_abort);
             state <= IDLE;
           end
         end
@@ -322,6 +358,13 @@ module ddq_egress #(
   end
 
   // read pipeline and word queue
+  // Both in-flight counts are formed from flops, so the late grant only selects one.
+  logic [1:0] inflight_up;
+  logic [1:0] inflight_down;
+
+  assign inflight_up = inflight + 2'd1 - 2'(read_stage2);
+  assign inflight_down = inflight - 2'(read_stage2);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_stage1 <= 1'b0;
@@ -350,7 +393,7 @@ module ddq_egress #(
       two_stage2 <= two_stage1;
       last_stage1 <= last_word;
       last_stage2 <= last_stage1;
-      inflight <= inflight + 2'(read_grant) - 2'(read_stage2);
+      inflight <= read_grant ? inflight_up : inflight_down;
     end
   end
 
@@ -495,7 +538,46 @@ module ddq_egress #(
     end
   end
 
-  assign busy = (state != IDLE) || cell_done_valid || end_valid;
+  // frames sent whole
+  // A copy is counted in TX_FRAMES only once its last word has left the port, because a transmit reset can
+  // still cut a copy whose words are all in the fifo. That copy is counted in TX_ABORT when the reset is seen.
+  // The extra flop on the toggle lets tx_in_reset arrive first when the reset clears the toggle.
+  ddq_sync #(
+    .WIDTH(1)
+  ) u_sent_sync (
+    .clk(clk),
+    .rst_n(rst_n),
+    .d(sent_toggle),
+    .q(sent_sync)
+  );
+
+  assign sent = (sent_q != sent_seen) && !tx_in_reset;
+  assign cut = tx_in_reset && !tx_in_reset_q && (unsent != '0);
+  assign final_push = push && !marker && push_word[16];
+
+  // an underrun can also hit a copy whose last word is already in the fifo, which the core then counts here
+  assign late_abort = (abort_sync != abort_seen) && !tx_in_reset && !abort_request && (unsent != '0);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sent_q <= 1'b0;
+      sent_seen <= 1'b0;
+      unsent <= '0;
+      tx_in_reset_q <= 1'b0;
+    end else begin
+      sent_q <= sent_sync;
+      tx_in_reset_q <= tx_in_reset;
+      if (tx_in_reset) begin
+        sent_seen <= 1'b0;
+        unsent <= '0;
+      end else begin
+        sent_seen <= sent_q;
+        unsent <= unsent + 4'(final_push) - 4'(sent) - 4'(late_abort);
+      end
+    end
+  end
+
+  assign busy = (state != IDLE) || cell_done_valid || end_valid || (unsent != '0);
 
   // fifo to the transmit clock
   logic [18:0]   tx_head;
@@ -533,6 +615,7 @@ module ddq_egress #(
   logic [3:0] frames_sent;
   logic       slot_free;
   logic       start;
+  logic       tx_whole;
 
   assign slot_free = !tx_tvalid || tx_tready;
   assign start = (tx_level >= CW'(8)) || ((tx_level != '0) && tx_tail[16]);
@@ -562,18 +645,26 @@ module ddq_egress #(
       frames_sent <= '0;
       abort_toggle <= 1'b0;
       abort_frame <= '0;
+      sent_toggle <= 1'b0;
+      tx_whole <= 1'b0;
     end else begin
+      if (tx_tvalid && tx_tready && tx_tlast && tx_whole) begin
+        sent_toggle <= !sent_toggle;
+      end
+
       if (slot_free) begin
         tx_tvalid <= 1'b0;
         tx_tdata <= '0;
         tx_tkeep <= '0;
         tx_tlast <= 1'b0;
         tx_tuser <= 1'b0;
+        tx_whole <= 1'b0;
       end
 
       if (core_in_reset_tx) begin
         skipping <= 1'b0;
         abort_toggle <= 1'b0;
+        sent_toggle <= 1'b0;
         frames_sent <= '0;
         if (slot_free) begin
           if (sending) begin
@@ -595,6 +686,7 @@ module ddq_egress #(
           tx_tkeep <= tx_head[18] ? 2'b01 : 2'b11;
           tx_tlast <= tx_head[16];
           tx_tuser <= tx_head[17];
+          tx_whole <= tx_head[16];
           sending <= !tx_head[16];
           if (tx_head[16]) begin
             frames_sent <= frames_sent + 1'b1;

@@ -218,10 +218,12 @@ module ddq_queue_manager (
   logic [5:0] desc_head_index [2];
   logic [6:0] desc_free_count;
 
+  // Eight descriptors are prefetched because the three lanes can each link two copies in consecutive cycles,
+  // while the map refills one a cycle and skips a cycle when it changes group.
   ddq_free_map #(
     .ENTRIES(64),
     .GROUP(8),
-    .DEPTH(4)
+    .DEPTH(8)
   ) u_desc_map (
     .clk(clk),
     .rst_n(rst_n),
@@ -285,8 +287,8 @@ module ddq_queue_manager (
   logic [1:0]  svc_lane [3];
 
   // limits
-  logic [8:0]  port_cells [3];
-  logic [6:0]  port_descs [3];
+  logic [8:0]  port_usage [3];
+  logic [6:0]  port_desc_usage [3];
 
   // release walk
   logic        push_valid [2];
@@ -345,7 +347,7 @@ module ddq_queue_manager (
   logic [2:0]  link_ok;
   logic [5:0]  link_desc [3];
   logic [2:0]  limit_drop;
-  logic        desc_short;
+  logic [1:0]  desc_short;
   logic [2:0]  want_ready;
   logic [1:0]  want_kind [3];
 
@@ -399,22 +401,26 @@ module ddq_queue_manager (
     end
   end
 
-  // cell limit checks, one cycle ahead of the link
-  // The room for a lane's frame on each port is registered to keep the adders off the event path,
-  // so a link sees cell usage that is one cycle old.
+  // limit checks against every copy already queued
+  // A copy linked in the previous cycle and this cycle's leave are not yet in port_usage and
+  // port_desc_usage, so they are added here and two copies queued close together each see the other.
+  // Releases reach the usage two cycles late, which only errs towards a drop.
   logic [2:0] room [3];
+  logic [2:0] desc_room;
+  logic [5:0] frame_cells [3];
+  logic [6:0] cells_pending [3];
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int p = 0; p < 3; p++) begin
-        room[p] <= '0;
+  always_comb begin
+    for (int l = 0; l < 3; l++) begin
+      frame_cells[l] = (leave_valid && leave_lane == 2'(l)) ? leave_counted : rec_cells[l];
+    end
+    for (int p = 0; p < 3; p++) begin
+      cells_pending[p] = {6'd0, leave_valid && rec_live[leave_lane][p] && rec_linked[leave_lane][p]}
+                         + (link_ok[p] ? {1'b0, ev_cells} : 7'd0);
+      for (int l = 0; l < 3; l++) begin
+        room[p][l] = (10'(port_usage[p]) + 10'(cells_pending[p]) + 10'(frame_cells[l])) < 10'(cell_limit[p]);
       end
-    end else begin
-      for (int p = 0; p < 3; p++) begin
-        for (int l = 0; l < 3; l++) begin
-          room[p][l] <= (port_cells[p] + {3'd0, rec_cells[l]}) < {1'b0, cell_limit[p]};
-        end
-      end
+      desc_room[p] = (port_desc_usage[p] + 7'(link_ok[p])) < {1'b0, desc_limit[p]};
     end
   end
 
@@ -433,7 +439,7 @@ module ddq_queue_manager (
   logic [2:0]  choice_link;
   logic [5:0]  choice_desc [3];
   logic [2:0]  choice_drop;
-  logic        choice_short;
+  logic [1:0]  choice_short;
   logic        slot_used;
   logic        limit_ok;
   logic        pass;
@@ -497,17 +503,17 @@ module ddq_queue_manager (
     // link attempts take the prefetched descriptors in port order
     choice_link = '0;
     choice_drop = '0;
-    choice_short = 1'b0;
+    choice_short = '0;
     slot_used = 1'b0;
     for (int p = 0; p < 3; p++) begin
       choice_desc[p] = slot_used ? desc_head_index[1] : desc_head_index[0];
-      limit_ok = room[p][choice_lane] && (port_descs[p] < {1'b0, desc_limit[p]});
+      limit_ok = room[p][choice_lane] && desc_room[p];
       if (choice_want[p]) begin
         if (!limit_ok) begin
           choice_drop[p] = 1'b1;
           choice_die[p] = 1'b1;
         end else if (!(slot_used ? desc_head_valid[1] : desc_head_valid[0])) begin
-          choice_short = 1'b1;
+          choice_short = choice_short + 2'd1;
           choice_die[p] = 1'b1;
         end else begin
           choice_link[p] = 1'b1;
@@ -534,7 +540,7 @@ module ddq_queue_manager (
       discard_i <= 1'b0;
       link_ok <= '0;
       limit_drop <= '0;
-      desc_short <= 1'b0;
+      desc_short <= '0;
       want_ready <= '0;
       for (int p = 0; p < 3; p++) begin
         link_desc[p] <= '0;
@@ -828,24 +834,23 @@ module ddq_queue_manager (
   logic [5:0] held_after;
   logic [5:0] room_need [3];
 
+  // The terms are summed in one expression, so that synthesis builds one adder tree instead of a chain.
+  logic [1:0] share_after [3];
+  logic [2:0] may_open [3];
+
   always_comb begin
-    held_after = {1'b0, job_count} + {5'd0, ev_push} + 6'd1;
     for (int m = 0; m < 3; m++) begin
       open_after[m] = rec_open[m] && !(ev_close && ev_lane == 2'(m));
       jobs_after[m] = rec_jobs[m] + {1'b0, ev_push && ev_lane == 2'(m)};
-      if (open_after[m]) begin
-        held_after = held_after + 6'd2 - {4'd0, jobs_after[m]};
-      end
+      share_after[m] = open_after[m] ? 2'd2 - jobs_after[m] : 2'd0;
     end
+    held_after = {1'b0, job_count} + {5'd0, ev_push} + 6'd1
+                 + {4'd0, share_after[0]} + {4'd0, share_after[1]} + {4'd0, share_after[2]};
     for (int l = 0; l < 3; l++) begin
-      room_need[l] = held_after + 6'd4;
       for (int m = 0; m < 3; m++) begin
-        if (m != l && !rec_open[m]) begin
-          room_need[l] = room_need[l] + 6'd2;
-        end else if (m < l && rec_open[m] && !open_after[m]) begin
-          room_need[l] = room_need[l] + 6'd2;
-        end
+        may_open[l][m] = (m != l) && (!rec_open[m] || (m < l && !open_after[m]));
       end
+      room_need[l] = held_after + 6'd4 + {3'd0, ones(may_open[l]), 1'b0};
     end
   end
 
@@ -1067,15 +1072,20 @@ module ddq_queue_manager (
   // from the length when it is taken.
   logic [5:0] load_counted;
 
+  // The port is chosen from flops alone, and a list that an event changes in this cycle only cancels the
+  // load. This keeps the event lane off the wide descriptor multiplexers.
+  logic       load_found;
+
   always_comb begin
-    load_valid = 1'b0;
+    load_found = 1'b0;
     load_port = '0;
     for (int p = 2; p >= 0; p--) begin
-      if (!list_empty[p] && !head_loaded[p] && !block[p]) begin
-        load_valid = 1'b1;
+      if (!list_empty[p] && !head_loaded[p]) begin
+        load_found = 1'b1;
         load_port = 2'(p);
       end
     end
+    load_valid = load_found && !block[load_port];
     load_desc = list_head[load_port];
     load_counted = rec_cells[d_lane[load_desc]];
   end
@@ -1235,38 +1245,31 @@ module ddq_queue_manager (
   end
 
   // per-port usage against the limits
-  // Changes are registered and added a cycle later to keep the adders off the event path.
-  logic [6:0] cells_added [3];
+  // Releases are registered and taken off a cycle later to keep the adders off the event path.
   logic       cells_done [3];
   logic [5:0] cells_unlinked [3];
   logic [5:0] cells_ended [3];
-  logic [1:0] descs_added [3];
   logic [1:0] descs_removed [3];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int p = 0; p < 3; p++) begin
-        cells_added[p] <= '0;
         cells_done[p] <= 1'b0;
         cells_unlinked[p] <= '0;
         cells_ended[p] <= '0;
-        descs_added[p] <= '0;
         descs_removed[p] <= '0;
-        port_cells[p] <= '0;
-        port_descs[p] <= '0;
+        port_usage[p] <= '0;
+        port_desc_usage[p] <= '0;
       end
     end else begin
       for (int p = 0; p < 3; p++) begin
-        cells_added[p] <= {6'd0, leave_valid && rec_live[leave_lane][p] && rec_linked[leave_lane][p]}
-                          + (link_ok[p] ? {1'b0, ev_cells} : 7'd0);
         cells_done[p] <= done_accept[p];
         cells_unlinked[p] <= (p == 2 && unlink_i) ? ev_cells : 6'd0;
         cells_ended[p] <= end_accept[p] ? end_share[p] : 6'd0;
-        descs_added[p] <= {1'b0, link_ok[p]};
         descs_removed[p] <= {1'b0, p == 2 && unlink_i} + {1'b0, end_accept[p]};
-        port_cells[p] <= port_cells[p] + {2'd0, cells_added[p]} - {8'd0, cells_done[p]}
+        port_usage[p] <= port_usage[p] + {2'd0, cells_pending[p]} - {8'd0, cells_done[p]}
                          - {3'd0, cells_unlinked[p]} - {3'd0, cells_ended[p]};
-        port_descs[p] <= port_descs[p] + {5'd0, descs_added[p]} - {5'd0, descs_removed[p]};
+        port_desc_usage[p] <= port_desc_usage[p] + {6'd0, link_ok[p]} - {5'd0, descs_removed[p]};
       end
     end
   end
@@ -1293,6 +1296,15 @@ module ddq_queue_manager (
   end
 
   // event counters
+  // Both copies of a frame can miss a descriptor at one decision, and NO_BUFFER takes one pulse a cycle,
+  // so the second count is held and given in a later cycle.
+  logic [1:0] no_buffer_new;
+  logic [2:0] no_buffer_owed;
+  logic [2:0] no_buffer_total;
+
+  assign no_buffer_new = (ev_close && rec_trunc[ev_lane]) ? 2'd1 : desc_short;
+  assign no_buffer_total = no_buffer_owed + {1'b0, no_buffer_new};
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int l = 0; l < 3; l++) begin
@@ -1303,6 +1315,7 @@ module ddq_queue_manager (
       end
       collision <= 1'b0;
       no_buffer <= 1'b0;
+      no_buffer_owed <= '0;
     end else begin
       for (int l = 0; l < 3; l++) begin
         rx_frames[l] <= ev_close && ev_lane == 2'(l) && !rec_bad[l] && !rec_trunc[l];
@@ -1313,7 +1326,8 @@ module ddq_queue_manager (
       discard[1] <= result_valid && result_lane == 2'd1 && result_discard && (result_op == OP_CHECK || result_op == OP_CHECK_COMMIT);
       discard[2] <= discard_i;
       collision <= result_valid && result_collision && result_op != OP_COMMIT;
-      no_buffer <= desc_short || (ev_close && rec_trunc[ev_lane]);
+      no_buffer <= no_buffer_total != '0;
+      no_buffer_owed <= (no_buffer_total != '0) ? no_buffer_total - 3'd1 : 3'd0;
     end
   end
 

@@ -158,7 +158,6 @@ module ddq_registers (
       request_q <= 1'b0;
       request_seen <= 1'b0;
       ack_toggle <= 1'b0;
-      ack_data <= '0;
     end else begin
       request_q <= request_sync;
       if (cfg_in_reset) begin
@@ -167,8 +166,15 @@ module ddq_registers (
       end else if (access) begin
         request_seen <= request_q;
         ack_toggle <= ~ack_toggle;
-        ack_data <= req_write ? 32'd0 : read_data;
       end
+    end
+  end
+
+  // The read data has no reset, because the clk_cfg side may still take it up to three of its cycles after a
+  // core reset asserts. It is loaded with every access, before the acknowledge toggle can be seen.
+  always_ff @(posedge clk_free) begin
+    if (access) begin
+      ack_data <= req_write ? 32'd0 : read_data;
     end
   end
 

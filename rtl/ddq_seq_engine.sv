@@ -81,17 +81,21 @@ module ddq_seq_engine (
 
   // pipeline state
   logic        c0_valid;
+  logic        c0_lookup;
   logic [2:0]  c0_op;
   logic [1:0]  c0_lane;
   logic [8:0]  c0_index;
+  logic [8:0]  c0_alternative;
   logic [47:0] c0_sa;
   logic [15:0] c0_seq;
   logic        c0_good;
 
   logic        c1_valid;
+  logic        c1_lookup;
   logic [2:0]  c1_op;
   logic [1:0]  c1_lane;
   logic [8:0]  c1_index;
+  logic [8:0]  c1_alternative;
   logic [47:0] c1_sa;
   logic [15:0] c1_seq;
   logic        c1_good;
@@ -101,12 +105,16 @@ module ddq_seq_engine (
   logic [2:0]  c2_op;
   logic [1:0]  c2_lane;
   logic [8:0]  c2_index;
+  logic [8:0]  c2_alternative;
   logic [47:0] c2_sa;
   logic [15:0] c2_seq;
-  logic [11:0] c2_seq_high_next;
-  logic [11:0] c2_seq_high_prev;
+  logic [10:0] c2_seq_high_next;
+  logic [10:0] c2_seq_high_prev;
   logic        c2_writes;
-  logic        c2_forward;
+  logic        primary_on_primary;
+  logic        primary_on_alternative;
+  logic        alternative_on_primary;
+  logic        alternative_on_alternative;
   logic        c2_check;
   logic        c2_check_commit;
   logic        c2_commit;
@@ -120,10 +128,12 @@ module ddq_seq_engine (
 
   logic        c3_slot;
   logic [8:0]  c3_index;
+  logic        c3_alternative;
   logic [2:0]  c3_write;
   logic [95:0] c3_entry;
 
   logic [95:0] read_row;
+  logic [95:0] read_row_alt;
   logic        issue_open;
 
   // request arbitration
@@ -153,6 +163,17 @@ module ddq_seq_engine (
   assign lane_take = issue_open && pick_valid;
   assign sweep_take = issue_open && !pick_valid && wake_sweep;
 
+  // alternative index
+  // The upper address bits are folded 8 wide, against 9 in the primary hash, and bit 8 is inverted so the
+  // two candidates never coincide.
+  logic [47:0] pick_sa;
+  logic [7:0]  pick_fold;
+  logic [8:0]  pick_alternative;
+
+  assign pick_sa = req_sa[pick_lane];
+  assign pick_fold = pick_sa[16:9] ^ pick_sa[24:17] ^ pick_sa[32:25] ^ pick_sa[40:33] ^ {1'b0, pick_sa[47:41]};
+  assign pick_alternative = req_index[pick_lane] ^ {1'b1, pick_fold};
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       last_lane <= 2'd2;
@@ -170,11 +191,15 @@ module ddq_seq_engine (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       c0_valid <= 1'b0;
+      c0_lookup <= 1'b0;
       c0_index <= '0;
+      c0_alternative <= '0;
     end else begin
       c0_valid <= lane_take || sweep_take;
+      c0_lookup <= lane_take;
       if (lane_take) begin
         c0_index <= req_index[pick_lane];
+        c0_alternative <= pick_alternative;
       end else if (sweep_take) begin
         c0_index <= sweep_index;
       end
@@ -199,9 +224,11 @@ module ddq_seq_engine (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       c1_valid <= 1'b0;
+      c1_lookup <= 1'b0;
       c1_writes <= 1'b0;
     end else begin
       c1_valid <= c0_valid;
+      c1_lookup <= c0_lookup;
       c1_writes <= c0_valid && c0_op != OP_CHECK;
     end
   end
@@ -211,19 +238,24 @@ module ddq_seq_engine (
       c1_op <= c0_op;
       c1_lane <= c0_lane;
       c1_index <= c0_index;
+      c1_alternative <= c0_alternative;
       c1_sa <= c0_sa;
       c1_seq <= c0_seq;
       c1_good <= c0_good;
     end
   end
 
-  // read row and forwarding selects
-  // The write-back in c3 during c1 lands in the macro after this read, so its entry replaces the read data
-  // here. The write-back one cycle later is taken from c3 in c2.
+  // read rows and forwarding selects
+  // The write-back in c3 during c1 lands in the macros after these reads, so its entry replaces the read
+  // data of either row at its index. The write-back one cycle later is taken from c3 in c2. Its index is
+  // chosen only at the end of c2, so the four index equalities are registered here and the choice picks one.
   logic [95:0] read_data;
+  logic [95:0] read_data_alt;
   logic        row_from_write;
+  logic        alt_from_write;
 
   assign row_from_write = c3_slot && c3_index == c1_index;
+  assign alt_from_write = c3_slot && c3_index == c1_alternative;
 
   always_ff @(posedge clk) begin
     if (c1_valid) begin
@@ -231,15 +263,27 @@ module ddq_seq_engine (
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (c1_lookup) begin
+      read_row_alt <= alt_from_write ? c3_entry : read_data_alt;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       c2_valid <= 1'b0;
       c2_writes <= 1'b0;
-      c2_forward <= 1'b0;
+      primary_on_primary <= 1'b0;
+      primary_on_alternative <= 1'b0;
+      alternative_on_primary <= 1'b0;
+      alternative_on_alternative <= 1'b0;
     end else begin
       c2_valid <= c1_valid;
       c2_writes <= c1_writes;
-      c2_forward <= c1_valid && c2_writes && c2_index == c1_index;
+      primary_on_primary <= c1_valid && c2_writes && c2_index == c1_index;
+      primary_on_alternative <= c1_valid && c2_writes && c2_alternative == c1_index;
+      alternative_on_primary <= c1_lookup && c2_writes && c2_index == c1_alternative;
+      alternative_on_alternative <= c1_lookup && c2_writes && c2_alternative == c1_alternative;
     end
   end
 
@@ -248,10 +292,11 @@ module ddq_seq_engine (
       c2_op <= c1_op;
       c2_lane <= c1_lane;
       c2_index <= c1_index;
+      c2_alternative <= c1_alternative;
       c2_sa <= c1_sa;
       c2_seq <= c1_seq;
-      c2_seq_high_next <= c1_seq[15:4] + 12'd1;
-      c2_seq_high_prev <= c1_seq[15:4] - 12'd1;
+      c2_seq_high_next <= c1_seq[15:5] + 11'd1;
+      c2_seq_high_prev <= c1_seq[15:5] - 11'd1;
       c2_good <= c1_good;
       c2_check <= c1_op == OP_CHECK;
       c2_check_commit <= c1_op == OP_CHECK_COMMIT;
@@ -265,73 +310,104 @@ module ddq_seq_engine (
     end
   end
 
-  // c2 compare and update
-  // The update is formed for the read row and for the entry in c3 at once, and c2_forward picks one at
-  // the end, so the forwarding select stays off the compare path.
-  logic [95:0] row_updated;
-  logic        row_collision;
-  logic        row_seen_same;
-  logic        row_seen_other;
-  logic        row_create;
-  logic        row_shift;
-  logic        row_fresh;
-  logic        row_age_step;
+  // check collisions per ring lane
+  // A check dropped for a collision leaves its bit set, and the lane's next op on the engine is the same
+  // frame's commit, which then marks nothing even if a candidate has freed since the check.
+  logic [1:0] check_collided;
+  logic       commit_blocked;
 
-  logic [95:0] forward_updated;
-  logic        forward_collision;
-  logic        forward_seen_same;
-  logic        forward_seen_other;
-  logic        forward_create;
-  logic        forward_shift;
-  logic        forward_fresh;
-  logic        forward_age_step;
+  assign commit_blocked = c2_commit && check_collided[c2_ring_b];
 
-  ddq_seq_update u_row_update (
-    .entry_in(read_row),
+  // c2 candidates
+  logic        forward_primary;
+  logic        forward_alternative;
+  logic [95:0] primary_entry;
+  logic [95:0] alternative_entry;
+  logic        mark;
+  logic        mark_a;
+  logic        mark_b;
+
+  assign forward_primary = c3_alternative ? primary_on_alternative : primary_on_primary;
+  assign forward_alternative = c3_alternative ? alternative_on_alternative : alternative_on_primary;
+  assign primary_entry = forward_primary ? c3_entry : read_row;
+  assign alternative_entry = forward_alternative ? c3_entry : read_row_alt;
+  assign mark = c2_mark && !commit_blocked;
+  assign mark_a = c2_mark_a && !commit_blocked;
+  assign mark_b = c2_mark_b && !commit_blocked;
+
+  logic [95:0] primary_updated;
+  logic        primary_held;
+  logic        primary_match;
+  logic        primary_seen_same;
+  logic        primary_seen_other;
+  logic        primary_create;
+  logic        primary_shift;
+  logic        primary_fresh;
+  logic        primary_age_step;
+
+  logic [95:0] alternative_updated;
+  logic        alternative_held;
+  logic        alternative_match;
+  logic        alternative_seen_same;
+  logic        alternative_seen_other;
+  logic        alternative_create;
+  logic        alternative_shift;
+  logic        alternative_fresh;
+  logic        alternative_age_step;
+
+  ddq_seq_update u_primary_update (
+    .entry_in(primary_entry),
+    .at_alternative(1'b0),
     .sa(c2_sa),
     .seq(c2_seq),
     .seq_high_next(c2_seq_high_next),
     .seq_high_prev(c2_seq_high_prev),
     .ring_b(c2_ring_b),
-    .mark(c2_mark),
-    .mark_a(c2_mark_a),
-    .mark_b(c2_mark_b),
+    .mark(mark),
+    .mark_a(mark_a),
+    .mark_b(mark_b),
     .sweep(c2_sweep),
     .max_age(max_age),
-    .entry_out(row_updated),
-    .collision(row_collision),
-    .seen_same(row_seen_same),
-    .seen_other(row_seen_other),
-    .create(row_create),
-    .shift(row_shift),
-    .fresh(row_fresh),
-    .age_step(row_age_step)
+    .entry_out(primary_updated),
+    .held(primary_held),
+    .match(primary_match),
+    .seen_same(primary_seen_same),
+    .seen_other(primary_seen_other),
+    .create(primary_create),
+    .shift(primary_shift),
+    .fresh(primary_fresh),
+    .age_step(primary_age_step)
   );
 
-  ddq_seq_update u_forward_update (
-    .entry_in(c3_entry),
+  ddq_seq_update u_alternative_update (
+    .entry_in(alternative_entry),
+    .at_alternative(1'b1),
     .sa(c2_sa),
     .seq(c2_seq),
     .seq_high_next(c2_seq_high_next),
     .seq_high_prev(c2_seq_high_prev),
     .ring_b(c2_ring_b),
-    .mark(c2_mark),
-    .mark_a(c2_mark_a),
-    .mark_b(c2_mark_b),
-    .sweep(c2_sweep),
+    .mark(mark),
+    .mark_a(mark_a),
+    .mark_b(mark_b),
+    .sweep(1'b0),
     .max_age(max_age),
-    .entry_out(forward_updated),
-    .collision(forward_collision),
-    .seen_same(forward_seen_same),
-    .seen_other(forward_seen_other),
-    .create(forward_create),
-    .shift(forward_shift),
-    .fresh(forward_fresh),
-    .age_step(forward_age_step)
+    .entry_out(alternative_updated),
+    .held(alternative_held),
+    .match(alternative_match),
+    .seen_same(alternative_seen_same),
+    .seen_other(alternative_seen_other),
+    .create(alternative_create),
+    .shift(alternative_shift),
+    .fresh(alternative_fresh),
+    .age_step(alternative_age_step)
   );
 
-  logic [95:0] updated;
+  // candidate choice
+  // The match comes first, then a free primary, then a free alternative. A sweep has only its primary.
+  logic        use_alternative;
   logic        collision;
+  logic [95:0] updated;
   logic        seen_same;
   logic        seen_other;
   logic        create;
@@ -339,14 +415,24 @@ module ddq_seq_engine (
   logic        fresh;
   logic        age_step;
 
-  assign updated = c2_forward ? forward_updated : row_updated;
-  assign collision = c2_forward ? forward_collision : row_collision;
-  assign seen_same = c2_forward ? forward_seen_same : row_seen_same;
-  assign seen_other = c2_forward ? forward_seen_other : row_seen_other;
-  assign create = c2_forward ? forward_create : row_create;
-  assign shift = c2_forward ? forward_shift : row_shift;
-  assign fresh = c2_forward ? forward_fresh : row_fresh;
-  assign age_step = c2_forward ? forward_age_step : row_age_step;
+  assign use_alternative = !c2_sweep && !primary_match && (alternative_match || primary_held);
+  assign collision = !c2_sweep && primary_held && !primary_match && alternative_held && !alternative_match;
+
+  assign updated = use_alternative ? alternative_updated : primary_updated;
+  assign seen_same = use_alternative ? alternative_seen_same : primary_seen_same;
+  assign seen_other = use_alternative ? alternative_seen_other : primary_seen_other;
+  assign create = use_alternative ? alternative_create : primary_create;
+  assign shift = use_alternative ? alternative_shift : primary_shift;
+  assign fresh = use_alternative ? alternative_fresh : primary_fresh;
+  assign age_step = use_alternative ? alternative_age_step : primary_age_step;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      check_collided <= '0;
+    end else if (c2_valid && c2_check) begin
+      check_collided[c2_ring_b] <= collision;
+    end
+  end
 
   // c3 write-back
   // Every op but the check keeps its c3 slot, even when nothing changes, so the issue rule stays fixed.
@@ -355,19 +441,22 @@ module ddq_seq_engine (
     if (!rst_n) begin
       c3_slot <= 1'b0;
       c3_index <= '0;
+      c3_alternative <= 1'b0;
       c3_write <= '0;
     end else if (clearing) begin
       c3_slot <= 1'b1;
       c3_index <= clear_index;
+      c3_alternative <= 1'b0;
       c3_write <= 3'b111;
     end else begin
       c3_slot <= c2_writes;
       if (c2_valid) begin
-        c3_index <= c2_index;
+        c3_index <= use_alternative ? c2_alternative : c2_index;
+        c3_alternative <= use_alternative;
       end
       c3_write[0] <= c2_valid && create;
-      c3_write[1] <= c2_valid && (create || shift);
-      c3_write[2] <= c2_valid && (create || shift || fresh || age_step);
+      c3_write[1] <= c2_valid && (create || shift || fresh || age_step);
+      c3_write[2] <= c2_valid && (create || shift || fresh);
     end
   end
 
@@ -395,13 +484,15 @@ module ddq_seq_engine (
       cnt_collision <= 1'b0;
     end else begin
       res_valid <= c2_valid && !c2_sweep;
-      cnt_collision <= c2_valid && collision && (c2_check || ((c2_check_commit || c2_commit_i) && c2_good));
+      cnt_collision <= c2_valid && collision
+                       && (c2_check || ((c2_commit && !commit_blocked || c2_check_commit || c2_commit_i) && c2_good));
       if (c2_valid && !c2_sweep) begin
         res_lane <= c2_lane;
         res_op <= c2_op;
         res_ring_fwd <= (c2_check || (c2_check_commit && c2_good)) && !collision && !seen_same;
         res_icopy_pending <= c2_check && !collision && !seen_same && !seen_other;
-        res_deliver_i <= (c2_commit || c2_check_commit) && c2_good && !collision && !seen_same && !seen_other;
+        res_deliver_i <= (c2_commit || c2_check_commit) && c2_good && !commit_blocked && !collision && !seen_same
+                         && !seen_other;
         res_to_rings <= c2_commit_i && c2_good && !collision;
         res_seq <= c2_seq;
         res_collision <= collision;
@@ -430,39 +521,56 @@ module ddq_seq_engine (
 
   // table macros
   logic        table_read;
+  logic        table_read_alt;
   logic [8:0]  table_address;
 
   assign table_read = c0_valid;
+  assign table_read_alt = c0_lookup;
   assign table_address = c3_slot ? c3_index : c0_index;
 
-  ddq_sram_512x32 u_seq0 (
+  ddq_sram_512x32 #(
+    .READ_PORT(1'b1)
+  ) u_seq0 (
     .clk(clk),
     .cs(table_read || c3_write[0]),
     .we(c3_slot),
     .wmask(4'hf),
     .addr(table_address),
     .wdata(c3_entry[95:64]),
-    .rdata(read_data[95:64])
+    .rdata(read_data[95:64]),
+    .read_cs(table_read_alt),
+    .read_addr(c0_alternative),
+    .read_rdata(read_data_alt[95:64])
   );
 
-  ddq_sram_512x32 u_seq1 (
+  ddq_sram_512x32 #(
+    .READ_PORT(1'b1)
+  ) u_seq1 (
     .clk(clk),
     .cs(table_read || c3_write[1]),
     .we(c3_slot),
     .wmask(4'hf),
     .addr(table_address),
     .wdata(c3_entry[63:32]),
-    .rdata(read_data[63:32])
+    .rdata(read_data[63:32]),
+    .read_cs(table_read_alt),
+    .read_addr(c0_alternative),
+    .read_rdata(read_data_alt[63:32])
   );
 
-  ddq_sram_512x32 u_seq2 (
+  ddq_sram_512x32 #(
+    .READ_PORT(1'b1)
+  ) u_seq2 (
     .clk(clk),
     .cs(table_read || c3_write[2]),
     .we(c3_slot),
     .wmask(4'hf),
     .addr(table_address),
     .wdata(c3_entry[31:0]),
-    .rdata(read_data[31:0])
+    .rdata(read_data[31:0]),
+    .read_cs(table_read_alt),
+    .read_addr(c0_alternative),
+    .read_rdata(read_data_alt[31:0])
   );
 
 endmodule

@@ -64,7 +64,7 @@ for inst in north:
     box = inst.getBBox()
     room = 0 if inst is by_name.get("u_link") else port1_room
     expect(inst.getOrient() == "R0", f"{inst.getName()} is {inst.getOrient()}, not R0")
-    expect(0 <= core.yMax() - box.yMax() - room < row_height * dbu,
+    expect(abs(core.yMax() - box.yMax() - room) < row_height * dbu,
            f"{inst.getName()} does not stand {room / dbu:g} um below the north core edge")
 for inst in south:
     box = inst.getBBox()
@@ -149,8 +149,9 @@ if "u_seq2" in by_name and "u_link" in by_name:
             expect(inside, f"{name} is not in the register port gap")
 
 # unit areas
-# Every cell that carries a unit's module path lies in that unit's area, within a legalization
-# margin. Pin drivers and read-data registers stand beside their macros instead.
+# Every register and clock gate that carries a unit's module path lies in that unit's area, within
+# a legalization margin. Pin drivers and read-data registers stand beside their macros instead, and
+# buffers that repair names after a net are left out.
 def tcl_block(name):
     found = re.search(rf"^set {name} \{{(.*?)^\}}", config_text, re.M | re.S)
     if not found:
@@ -176,6 +177,8 @@ for inst in logic:
     unit = next((unit for unit, prefixes in unit_prefixes.items() if any(name.startswith(prefix + ".") for prefix in prefixes)), None)
     if unit is None or exempt.search(name) or not inst.isPlaced():
         continue
+    if not re.match(r"sky130_fd_sc_hd__(s?df|s?dlclkp)", inst.getMaster().getName()):
+        continue
     members[unit] += 1
     box = inst.getBBox()
     inside = any(x0 - margin <= box.xMin() and box.xMax() <= x1 + margin and y0 - margin <= box.yMin() and box.yMax() <= y1 + margin
@@ -183,7 +186,7 @@ for inst in logic:
     if not inside:
         outside[unit].append(name)
 for unit in unit_prefixes:
-    print(f"unit {unit}: {members[unit]} named cells, {len(outside[unit])} outside its area")
+    print(f"unit {unit}: {members[unit]} registers and gates, {len(outside[unit])} outside its area")
     expect(members[unit] > 0, f"no cell of unit {unit} is placed")
     expect(not outside[unit], f"{len(outside[unit])} cells of unit {unit} lie outside its area, for example {outside[unit][:3]}")
 

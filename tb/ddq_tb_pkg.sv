@@ -23,7 +23,7 @@ package ddq_tb_pkg;
   localparam int TX_RANDOM = 3;
 
   localparam int MAX_FRAME = 1536;
-  localparam int WINDOW = 14;
+  localparam int WINDOW = 18;
 
   // register map
   localparam bit [7:0] REG_ID = 8'h00;
@@ -67,6 +67,27 @@ package ddq_tb_pkg;
 
   function automatic bit [8:0] table_index(bit [47:0] sa);
     return sa[8:0] ^ sa[17:9] ^ sa[26:18] ^ sa[35:27] ^ sa[44:36] ^ {6'b0, sa[47:45]};
+  endfunction
+
+  function automatic bit [8:0] alternative_index(bit [47:0] sa);
+    return table_index(sa) ^ {1'b1, sa[16:9] ^ sa[24:17] ^ sa[32:25] ^ sa[40:33] ^ {1'b0, sa[47:41]}};
+  endfunction
+
+  // another source with both candidate indices of sa
+  function automatic bit [47:0] same_candidates(bit [47:0] sa, int skip);
+    bit [47:0] candidate;
+    int found;
+    found = 0;
+    for (int k = 1; k < 1 << 20; k++) begin
+      candidate = sa ^ {20'(k), 28'h0};
+      candidate[8:0] = candidate[8:0] ^ table_index(candidate) ^ table_index(sa);
+      if (alternative_index(candidate) == alternative_index(sa)) begin
+        if (found == skip)
+          return candidate;
+        found++;
+      end
+    end
+    return sa;
   endfunction
 
   // one frame on a receive port, and what should leave the transmit ports
@@ -157,12 +178,12 @@ package ddq_tb_pkg;
     endfunction
   endclass
 
-  // sequence table model
+  // sequence table model, two candidate entries per source
   class seq_table;
     bit valid[512];
     bit [47:0] sa[512];
     bit [15:0] newest[512];
-    bit [13:0] seen[2][512];
+    bit [WINDOW-1:0] seen[2][512];
 
     function new();
       clear();
@@ -178,20 +199,36 @@ package ddq_tb_pkg;
       end
     endfunction
 
+    // entry in use, the one holding the source, else a free one, else -1 for a collision
+    function automatic int slot(bit [47:0] source, output bit found);
+      bit [8:0] primary;
+      bit [8:0] alternative;
+      primary = table_index(source);
+      alternative = alternative_index(source);
+      found = 1;
+      if (valid[primary] && sa[primary] == source)
+        return primary;
+      if (valid[alternative] && sa[alternative] == source)
+        return alternative;
+      found = 0;
+      if (!valid[primary])
+        return primary;
+      if (!valid[alternative])
+        return alternative;
+      return -1;
+    endfunction
+
     function automatic void status(input bit [47:0] source, input bit [15:0] number, input int ring,
                                    output bit collision, output bit seen_same, output bit seen_other);
-      bit [8:0] index;
+      int index;
+      bit found;
       int distance;
-      index = table_index(source);
-      collision = 0;
+      index = slot(source, found);
+      collision = index < 0;
       seen_same = 0;
       seen_other = 0;
-      if (!valid[index])
+      if (!found)
         return;
-      if (sa[index] != source) begin
-        collision = 1;
-        return;
-      end
       distance = int'($signed(newest[index] - number));
       if (distance < 0)
         return;
@@ -205,17 +242,18 @@ package ddq_tb_pkg;
     endfunction
 
     function automatic void mark(bit [47:0] source, bit [15:0] number, bit [1:0] rings);
-      bit [8:0] index;
+      int index;
+      bit found;
       int distance;
-      index = table_index(source);
-      if (valid[index] && sa[index] != source)
+      index = slot(source, found);
+      if (index < 0)
         return;
-      if (!valid[index]) begin
+      if (!found) begin
         valid[index] = 1;
         sa[index] = source;
         newest[index] = number;
-        seen[0][index] = {13'b0, rings[0]};
-        seen[1][index] = {13'b0, rings[1]};
+        seen[0][index] = WINDOW'(rings[0]);
+        seen[1][index] = WINDOW'(rings[1]);
         return;
       end
       distance = int'($signed(newest[index] - number));
@@ -236,6 +274,14 @@ package ddq_tb_pkg;
         if (rings[1])
           seen[1][index][distance] = 1;
       end
+    endfunction
+
+    function automatic void remove(bit [47:0] source);
+      int index;
+      bit found;
+      index = slot(source, found);
+      if (found)
+        valid[index] = 0;
     endfunction
   endclass
 
@@ -509,10 +555,7 @@ package ddq_tb_pkg;
 
     // one source removed by the sweep
     function automatic void forget(bit [47:0] source);
-      bit [8:0] index;
-      index = table_index(source);
-      if (table_model.valid[index] && table_model.sa[index] == source)
-        table_model.valid[index] = 0;
+      table_model.remove(source);
     endfunction
 
     // copies of an earlier test in the same run are judged already
@@ -641,8 +684,11 @@ package ddq_tb_pkg;
         if (c.bad || c.need[other] == NEED_NEVER && !c.in_group)
           return;
         table_model.status(c.sa, c.seq, c.lane, collision, seen_same, seen_other);
-        if (collision)
+        // a check that passed and a commit that finds both entries held, counted at the commit
+        if (collision) begin
+          bump(REG_COLLISION);
           return;
+        end
         rx_frames_low[c.lane]++;
         g = group_of(c.sa, c.seq);
         if (c.loose)

@@ -294,7 +294,7 @@ module phoebe_ddq_tb;
     end
   end
 
-  // sources with distinct table entries
+  // sources whose candidate entries are all distinct
   bit [47:0] ring_source[8];
   bit [47:0] link_source[4];
   int ring_next_seq[8];
@@ -309,8 +309,9 @@ module phoebe_ddq_tb;
     candidate = 48'h0050C2_100000;
     while (found < 12) begin
       candidate = candidate + 48'h000000_010203;
-      if (!used[table_index(candidate)]) begin
+      if (!used[table_index(candidate)] && !used[alternative_index(candidate)]) begin
         used[table_index(candidate)] = 1;
+        used[alternative_index(candidate)] = 1;
         if (found < 8)
           ring_source[found] = candidate;
         else
@@ -322,12 +323,14 @@ module phoebe_ddq_tb;
       ring_next_seq[i] = $urandom_range(65535);
   endfunction
 
-  // a source whose table entry is held by ring_source[0]
+  // a source that takes the alternative entry of ring_source[0]
+  function automatic bit [47:0] neighbour_source();
+    return same_candidates(ring_source[0], 0);
+  endfunction
+
+  // a source whose two candidate entries are held by ring_source[0] and its neighbour
   function automatic bit [47:0] colliding_source();
-    bit [47:0] candidate;
-    candidate = ring_source[0] ^ 48'h000000_000200;
-    candidate[8:0] = candidate[8:0] ^ table_index(candidate) ^ table_index(ring_source[0]);
-    return candidate;
+    return same_candidates(ring_source[0], 1);
   endfunction
 
   function automatic tb_copy queue_frame(int lane, int kind, bit [47:0] sa, bit [15:0] seq, int length, bit bad,
@@ -553,7 +556,7 @@ module phoebe_ddq_tb;
     // copies older than the window
     number = next_seq(3);
     void'(queue_frame(LANE_A, KIND_HSR, ring_source[3], number, 60, 0));
-    for (int k = 0; k < 15; k++)
+    for (int k = 0; k < WINDOW + 1; k++)
       void'(queue_frame(LANE_A, KIND_HSR, ring_source[3], next_seq(3), 60, 0));
     drain(1500.0);
     void'(queue_frame(LANE_B, KIND_HSR, ring_source[3], number, 60, 0));
@@ -561,10 +564,22 @@ module phoebe_ddq_tb;
     void'(queue_frame(LANE_B, KIND_HSR, ring_source[3], number + 16'd3, 60, 0));
     drain(1500.0);
 
-    // a source whose entry is held by another
+    // a source on the alternative entry, and one whose both entries are held by others
+    void'(queue_frame(LANE_A, KIND_HSR, ring_source[0], next_seq(0), 64, 0));
+    void'(queue_frame(LANE_B, KIND_HSR, neighbour_source(), 16'h0200, 64, 0));
+    drain(1500.0);
+    void'(queue_frame(LANE_A, KIND_HSR, neighbour_source(), 16'h0200, 64, 0));
     void'(queue_frame(LANE_A, KIND_HSR, colliding_source(), 16'h0100, 64, 0));
     void'(queue_frame(LANE_B, KIND_PRP, colliding_source(), 16'h0101, 64, 0));
     void'(queue_frame(LANE_I, KIND_PLAIN, colliding_source(), 0, 64, 0));
+    drain(1500.0);
+
+    // copies older than the window for the source on the alternative entry
+    for (int k = 1; k <= WINDOW + 1; k++)
+      void'(queue_frame(LANE_A, KIND_HSR, neighbour_source(), 16'(16'h0200 + k), 60, 0));
+    drain(1500.0);
+    void'(queue_frame(LANE_B, KIND_HSR, neighbour_source(), 16'h0201, 60, 0));
+    void'(queue_frame(LANE_B, KIND_HSR, neighbour_source(), 16'h0203, 60, 0));
     drain(1500.0);
 
     // pairs at line rate with random skew
@@ -1320,6 +1335,202 @@ module phoebe_ddq_tb;
     check_counters();
   endtask
 
+  // two lanes queue copies for port I within a few core cycles, and the port stays within its limits
+  task automatic limit_pair(bit [31:0] limit, int held_frames, int length, real offset);
+    tb_copy pair[2];
+    realtime start;
+    bit [31:0] value;
+    u_cfg.write(REG_LIMIT_A + 2, limit);
+    tx_mode[LANE_I] = TX_HOLD;
+    for (int k = 0; k < held_frames; k++)
+      void'(queue_frame(LANE_A, KIND_PLAIN, ring_source[k], 0, length, 0));
+    wait_senders();
+    wait_ns(1000.0);
+    start = $realtime + 300.0;
+    pair[0] = queue_frame(LANE_A, KIND_PLAIN, ring_source[6], 0, length, 0);
+    pair[1] = queue_frame(LANE_B, KIND_PLAIN, ring_source[7], 0, length, 0);
+    pair[0].start_at = start;
+    pair[1].start_at = start + offset;
+    wait_senders();
+    wait_ns(2000.0);
+    expect_status(0, 256, 64 - held_frames - 1, $sformatf("with LIMIT_I %08x and frames %0.1f ns apart", limit, offset));
+    u_cfg.read(REG_DROP_LIMIT + 2, value);
+    if (value != 1)
+      fail($sformatf("DROP_LIMIT_I is %0d after two copies met the last place under LIMIT_I %08x, expected 1", value, limit));
+    // which of the two is queued is free
+    for (int k = 0; k < 2; k++)
+      pair[k].need[LANE_I] = NEED_MAY;
+    tx_mode[LANE_I] = TX_MAC;
+    drain(1500.0);
+    if (sb.received[LANE_I] != held_frames + 1)
+      fail($sformatf("port I sent %0d copies under LIMIT_I %08x, expected %0d", sb.received[LANE_I], limit, held_frames + 1));
+    sb.settle();
+    check_free_lists();
+    zero_counters();
+  endtask
+
+  task automatic test_limit_exact();
+    real offsets[4] = '{0.0, 8.0, -8.0, 20.0};
+    // three descriptors, two of them taken
+    foreach (offsets[k])
+      limit_pair(32'h0000_FF03, 2, 60, offsets[k]);
+    // seven cells, four of them taken by two frames of two cells
+    foreach (offsets[k])
+      limit_pair(32'h0000_073F, 2, 60, offsets[k]);
+    u_cfg.write(REG_LIMIT_A + 2, 32'h0000_8020);
+    traffic(4, 100);
+    drain();
+    check_counters();
+  endtask
+
+  // every descriptor in use, then frames whose two copies find none, each copy counted
+  task automatic test_no_buffer_both();
+    tb_copy link_frame;
+    tb_copy ring_frame;
+    bit [31:0] value;
+    for (int p = 0; p < 3; p++) begin
+      u_cfg.write(REG_LIMIT_A + 8'(p), 32'h0000_FF3F);
+      tx_mode[p] = TX_HOLD;
+    end
+    for (int k = 0; k < 32; k++)
+      void'(queue_frame(LANE_A, KIND_HSR, ring_source[k % 8], next_seq(k % 8), 60, 0));
+    wait_senders();
+    wait_ns(2000.0);
+    expect_status(256 - 64, 256 - 62, 0, "with 32 ring frames held on ports B and I");
+
+    // interlink frame, copies to A and B
+    link_frame = queue_frame(LANE_I, KIND_PLAIN, link_source[0], 0, 60, 0);
+    wait_senders();
+    wait_ns(2000.0);
+    link_frame.need[LANE_A] = NEED_NEVER;
+    link_frame.need[LANE_B] = NEED_NEVER;
+    sb.bump(REG_NO_BUFFER);
+    sb.bump(REG_NO_BUFFER);
+    u_cfg.read(REG_NO_BUFFER, value);
+    if (value != 2)
+      fail($sformatf("NO_BUFFER is %0d after both copies of an interlink frame found no descriptor, expected 2", value));
+
+    // HSR frame from ring B, ring copy and interlink copy at its check
+    ring_frame = queue_frame(LANE_B, KIND_HSR, ring_source[1], next_seq(1), 60, 0);
+    wait_senders();
+    wait_ns(2000.0);
+    ring_frame.need[LANE_A] = NEED_NEVER;
+    sb.group_of(ring_frame.sa, ring_frame.seq).need = NEED_NEVER;
+    sb.bump(REG_NO_BUFFER);
+    sb.bump(REG_NO_BUFFER);
+    u_cfg.read(REG_NO_BUFFER, value);
+    if (value != 4)
+      fail($sformatf("NO_BUFFER is %0d after both copies of an HSR frame found no descriptor, expected 4", value));
+
+    for (int p = 0; p < 3; p++)
+      tx_mode[p] = TX_MAC;
+    drain();
+    check_counters();
+    for (int p = 0; p < 3; p++)
+      u_cfg.write(REG_LIMIT_A + 8'(p), 32'h0000_8020);
+    zero_counters();
+    traffic(4, 100);
+    drain();
+    check_counters();
+  endtask
+
+  // a holder that the sweep has not yet removed, back in the table model at its own entry
+  function automatic void restore_entry(int index, bit [47:0] source, bit [15:0] number);
+    sb.table_model.valid[index] = 1;
+    sb.table_model.sa[index] = source;
+    sb.table_model.newest[index] = number;
+    sb.table_model.seen[0][index] = 0;
+    sb.table_model.seen[1][index] = 1;
+  endfunction
+
+  // a frame dropped at its check for a collision, whose holders age out before its end, marks nothing
+  task automatic test_collision_ageing();
+    bit [47:0] holder[2];
+    bit [15:0] held_number[2];
+    bit [47:0] source;
+    bit [15:0] number;
+    tb_copy dropped;
+    tb_copy twin;
+    tb_copy probe[2];
+    bit [31:0] value;
+    realtime written;
+    real round;
+    int gone;
+
+    holder[0] = ring_source[5];
+    holder[1] = same_candidates(holder[0], 0);
+    source = same_candidates(holder[0], 1);
+    round = 512.0 * core_period;
+
+    // fastest sweep without ageing, until the holders' ages pass 0
+    u_cfg.write(REG_MAX_AGE, 32'h0);
+    u_cfg.write(REG_SWEEP_INTERVAL, 32'h1);
+    held_number[0] = next_seq(5);
+    held_number[1] = 16'h0400;
+    for (int h = 0; h < 2; h++)
+      void'(queue_frame(LANE_B, KIND_HSR, holder[h], held_number[h], 60, 0));
+    drain(1500.0);
+    wait_ns(4.0 * round);
+
+    // the longest frame from the third source, its check a collision
+    number = 16'h0500;
+    dropped = queue_frame(LANE_A, KIND_HSR, source, number, MAX_FRAME, 0);
+    while (dropped.t_seq == 0.0)
+      @(posedge clk_rxa);
+    wait_ns(200.0);
+
+    // MAX_AGE 1 removes each holder at its next sweep visit
+    // A sweep writes back, so at SWEEP_INTERVAL 1 it is issued at most every second cycle and a round takes
+    // longer than the longest frame. The test therefore needs one holder gone by the frame's end, not both.
+    u_cfg.write(REG_MAX_AGE, 32'h1);
+    written = $realtime;
+    wait_until(dropped.t_first + MAX_FRAME / 2 * rxa_period - 1500.0);
+    sb.forget_all();
+
+    // bad copies of the holders' numbers on ring B, checked just before the frame ends, are forwarded once the
+    // entries are gone and mark nothing
+    for (int h = 0; h < 2; h++)
+      probe[h] = queue_frame(LANE_B, KIND_HSR, holder[h], held_number[h], 60, 1);
+    while (!probe[1].ended)
+      @(posedge clk_rxb);
+    if (dropped.ended)
+      fail("the collision frame ended before the holders were probed");
+    while (!dropped.ended)
+      @(posedge clk_rxa);
+    wait_ns(1000.0);
+    gone = 0;
+    for (int h = 0; h < 2; h++) begin
+      $display("holder %012x %0s %0.1f ns after MAX_AGE 1 was written", holder[h],
+               probe[h].got[LANE_A] ? "gone" : "still held", probe[h].t_seq - written);
+      if (probe[h].got[LANE_A]) begin
+        gone++;
+      end else begin
+        probe[h].need[LANE_A] = NEED_NEVER;
+        sb.bump(REG_DISCARD + 1);
+        restore_entry(h == 0 ? table_index(holder[0]) : alternative_index(holder[0]), holder[h], held_number[h]);
+      end
+    end
+    if (gone == 0)
+      fail("neither holder aged out before the collision frame ended, so no entry was freed between its check and its commit");
+
+    // the good copy from ring B is forwarded and delivered to the interlink
+    twin = queue_frame(LANE_B, KIND_HSR, source, number, 60, 0);
+    drain(1500.0);
+    if (!twin.got[LANE_A] || !twin.got[LANE_I])
+      fail($sformatf("ring B copy of number %04x after the collision on ring A: sent on A %0d, on I %0d",
+                     number, twin.got[LANE_A], twin.got[LANE_I]));
+    u_cfg.read(REG_COLLISION, value);
+    if (value != 1)
+      fail($sformatf("COLLISION is %0d, expected 1", value));
+    check_counters();
+
+    // leave an empty table behind
+    wait_ns(6.0 * round);
+    sb.forget_all();
+    u_cfg.write(REG_SWEEP_INTERVAL, 32'h400);
+    u_cfg.write(REG_MAX_AGE, 32'h4);
+  endtask
+
   // entries age out after MAX_AGE to MAX_AGE + 1 sweep rounds without a new number
   task automatic test_ageing();
     real round;
@@ -1347,11 +1558,13 @@ module phoebe_ddq_tb;
       ends.push_back(queue_frame(LANE_A, KIND_HSR, ring_source[s], fresh[s], 60, 0));
       ends.push_back(queue_frame(LANE_B, KIND_HSR, ring_source[s], fresh[s], 60, 0));
     end
+    ends.push_back(queue_frame(LANE_A, KIND_HSR, neighbour_source(), 16'h0300, 60, 0));
+    ends.push_back(queue_frame(LANE_B, KIND_HSR, neighbour_source(), 16'h0300, 60, 0));
     wait_senders();
     // the second copy of each number sets a new bit, so its commit clears the age
     newest_low = 1.0e12;
     newest_high = 0.0;
-    for (int s = 0; s < 8; s++) begin
+    for (int s = 0; s < ends.size() / 2; s++) begin
       realtime later;
       later = ends[2 * s].t_end > ends[2 * s + 1].t_end ? ends[2 * s].t_end : ends[2 * s + 1].t_end;
       if (later < newest_low)
@@ -1386,6 +1599,7 @@ module phoebe_ddq_tb;
     wait_until(newest_high + 3.0 * round + 1000.0);
     for (int s = 0; s < 8; s++)
       sb.forget(ring_source[s]);
+    sb.forget(neighbour_source());
     void'(queue_frame(LANE_B, KIND_HSR, colliding_source(), 16'h0101, 60, 0));
     drain(1500.0);
     void'(queue_frame(LANE_A, KIND_HSR, ring_source[0], fresh[0] + 16'd1, 60, 0));
@@ -1550,6 +1764,9 @@ module phoebe_ddq_tb;
           "ageing": test_ageing();
           "ring_break": test_ring_break();
           "tx_reset_held": test_tx_reset_held();
+          "limit_exact": test_limit_exact();
+          "no_buffer_both": test_no_buffer_both();
+          "collision_ageing": test_collision_ageing();
           default: fail($sformatf("unknown test %s", names[k]));
         endcase
       end

@@ -6,6 +6,7 @@ cd "$(dirname "$0")/.."
 if [ "${1:-}" = layout ]; then
   checks=(
     "scan_shift           bash tests/scan/run.sh"
+    "scan_timing          env BUILD_DIR=build/phoebe_ddq openroad -no_init -no_splash -exit tests/scan/scan_timing.tcl"
     "clock_tree           make --no-print-directory clocks"
     "idle_power           bash tests/power/run.sh"
     "utilization          openroad -no_init -no_splash -exit -python scripts/utilization.py build/phoebe_ddq/2_floorplan.odb build/phoebe_ddq/6_final.odb"
@@ -23,6 +24,7 @@ checks=(
   "four_state           bash tests/fourstate/run.sh"
   "hash_pair            bash tests/hash_pair/run.sh"
   "late_copy            bash tests/late_copy/run.sh"
+  "resets               bash tests/resets/run.sh"
   "reference_model      python3 -m pytest -q model"
 )
 fi

@@ -11,6 +11,7 @@ const
   MAX_AGE: 1;
   DESC_LIMIT: 2;
   CELL_LIMIT: 3;
+  COLLISION_BIT: true;
 
 type
   lane_t: 0..2;
@@ -84,6 +85,7 @@ var
   cell_count: array [cell_t] of 0..2;
   cell_free: array [cell_t] of boolean;
   entry: entry_t;
+  check_collided: array [ring_t] of boolean;
 
   -- ghost state for the data check
   delivered: array [source_t] of array [number_t] of 0..2;
@@ -462,12 +464,10 @@ begin
       error "check result not expected";
     end;
     st := status(frame[f].source, frame[f].number, l);
-    if st.collision then
-      excuse(f);
-    end;
     if st.stale then
       excuse(f);
     end;
+    check_collided[l] := st.collision;
     frame[f].check_done := true;
     if copy[ring_copy].state = C_PROV then
       if st.collision | st.same then
@@ -489,10 +489,7 @@ begin
       error "commit result not expected";
     end;
     st := status(frame[f].source, frame[f].number, l);
-    good := q.good & !st.collision;
-    if st.collision then
-      excuse(f);
-    end;
+    good := q.good & !st.collision & !(COLLISION_BIT & check_collided[l]);
     if st.stale then
       excuse(f);
     end;
@@ -518,9 +515,6 @@ begin
     end;
     st := status(frame[f].source, frame[f].number, l);
     good := q.good & !st.collision;
-    if st.collision then
-      excuse(f);
-    end;
     if st.stale then
       excuse(f);
     end;
@@ -870,6 +864,9 @@ begin
     cell_free[x] := true;
   end;
   entry.valid := false;
+  for r: ring_t do
+    check_collided[r] := false;
+  end;
   for s: source_t do
     aged[s] := false;
     for n: number_t do

@@ -1,6 +1,6 @@
 const
   INDICES: 2;
-  SOURCES: 2;
+  SOURCES: 3;
   TOP_NUMBER: 1;
   WINDOW: 2;
   MAX_AGE: 1;
@@ -9,11 +9,14 @@ const
   SWEEPS: 1;
   FORWARD_RESULT: true;
   FORWARD_WRITEBACK: true;
+  FORWARD_ALTERNATIVE: true;
   WRITEBACK_STALL: true;
+  MATCH_ROLE: true;
 
 type
   index_t: 0..INDICES-1;
   source_t: 0..SOURCES-1;
+  tag_t: 0..1;
   number_t: 0..TOP_NUMBER;
   bit_t: 0..WINDOW-1;
   age_t: 0..MAX_AGE;
@@ -21,9 +24,13 @@ type
   lane_t: 0..1;
   op_t: enum { CHECK, COMMIT, CHECK_COMMIT, COMMIT_I, SWEEP };
 
+  -- owner is not stored by the design: it follows from tag, alternative and index,
+  -- and is kept only to check that a match finds the requesting source
   entry_t: record
     valid: boolean;
-    source: source_t;
+    tag: tag_t;
+    alternative: boolean;
+    owner: source_t;
     newest: number_t;
     seen: array [ring_t] of array [bit_t] of boolean;
     age: age_t;
@@ -52,12 +59,18 @@ type
     request: request_t;
     expected: result_t;
     row: entry_t;
+    row_alt: entry_t;
+    chosen: index_t;
     result: entry_t;
   end;
 
+  table_t: array [index_t] of entry_t;
+
 var
-  table: array [index_t] of entry_t;
-  reference: array [index_t] of entry_t;
+  table: table_t;
+  reference: table_t;
+  collided: array [lane_t] of boolean;
+  reference_collided: array [lane_t] of boolean;
   pending: array [lane_t] of request_t;
   has_pending: array [lane_t] of boolean;
   ops_left: array [lane_t] of 0..A_OPS;
@@ -69,9 +82,29 @@ var
   c1: stage_t;
   c2: stage_t;
   c3: stage_t;
-  last_write_valid: boolean;
-  last_write_index: index_t;
-  last_write_entry: entry_t;
+
+-- sources 0 and 1 share both candidates, and source 2 has them swapped with the tag of source 1,
+-- so that a match on the tag alone would find the wrong source
+function primary(s: source_t): index_t;
+begin
+  if s = 2 then
+    return 1;
+  end;
+  return 0;
+end;
+
+function alternative(s: source_t): index_t;
+begin
+  return 1 - primary(s);
+end;
+
+function tag(s: source_t): tag_t;
+begin
+  if s = 0 then
+    return 0;
+  end;
+  return 1;
+end;
 
 function writes(op: op_t): boolean;
 begin
@@ -87,8 +120,16 @@ begin
   return e;
 end;
 
+function matches(e: entry_t; s: source_t; at_alternative: boolean): boolean;
+begin
+  if MATCH_ROLE then
+    return e.valid & e.tag = tag(s) & e.alternative = at_alternative;
+  end;
+  return e.valid & e.tag = tag(s);
+end;
+
 -- mark a number seen on one ring
-function mark(e: entry_t; s: source_t; n: number_t; r: ring_t): entry_t;
+function mark(e: entry_t; s: source_t; at_alternative: boolean; n: number_t; r: ring_t): entry_t;
 var
   m: entry_t;
   d: -TOP_NUMBER..TOP_NUMBER;
@@ -96,7 +137,9 @@ begin
   m := e;
   if !m.valid then
     m.valid := true;
-    m.source := s;
+    m.tag := tag(s);
+    m.alternative := at_alternative;
+    m.owner := s;
     m.newest := n;
     for x: ring_t do
       for b: bit_t do
@@ -130,9 +173,12 @@ begin
   return m;
 end;
 
--- decision of one op on the entry it sees
-procedure decide(q: request_t; e: entry_t; var result: result_t; var next: entry_t);
+-- decision of one op on the two candidate entries it sees
+procedure decide(q: request_t; primary_entry: entry_t; alternative_entry: entry_t; var check_collided: boolean;
+                 var result: result_t; var chosen: index_t; var next: entry_t);
 var
+  e: entry_t;
+  at_alternative: boolean;
   matched: boolean;
   same: boolean;
   other: boolean;
@@ -145,21 +191,42 @@ begin
   result.to_rings := false;
   result.collision := false;
   result.discard := false;
-  next := e;
 
   if q.op = SWEEP then
-    if e.valid then
-      if e.age >= MAX_AGE then
+    chosen := q.index;
+    next := primary_entry;
+    if primary_entry.valid then
+      if primary_entry.age >= MAX_AGE then
         next := empty_entry();
       else
-        next.age := e.age + 1;
+        next.age := primary_entry.age + 1;
       end;
     end;
     return;
   end;
 
-  matched := e.valid & e.source = q.source;
-  result.collision := e.valid & !matched;
+  -- candidate in use: the match, else a free primary, else a free alternative
+  if matches(primary_entry, q.source, false) then
+    at_alternative := false;
+    matched := true;
+  elsif matches(alternative_entry, q.source, true) then
+    at_alternative := true;
+    matched := true;
+  else
+    matched := false;
+    at_alternative := primary_entry.valid;
+    result.collision := primary_entry.valid & alternative_entry.valid;
+  end;
+  if at_alternative then
+    chosen := alternative(q.source);
+    e := alternative_entry;
+  else
+    chosen := primary(q.source);
+    e := primary_entry;
+  end;
+  next := e;
+  assert !matched | e.owner = q.source "entry matched another source";
+
   same := false;
   other := false;
   if matched then
@@ -179,22 +246,23 @@ begin
     result.discard := same;
     result.ring_forward := !result.collision & !same;
     result.icopy_pending := !result.collision & !same & !other;
+    check_collided := result.collision;
   case COMMIT:
-    if good then
+    if good & !check_collided then
       result.deliver := !same & !other;
-      next := mark(e, q.source, q.number, q.ring);
+      next := mark(e, q.source, at_alternative, q.number, q.ring);
     end;
   case CHECK_COMMIT:
     if good then
       result.discard := same;
       result.ring_forward := !same;
       result.deliver := !same & !other;
-      next := mark(e, q.source, q.number, q.ring);
+      next := mark(e, q.source, at_alternative, q.number, q.ring);
     end;
   case COMMIT_I:
     if good then
       result.to_rings := true;
-      next := mark(mark(e, q.source, q.number, 0), q.source, q.number, 1);
+      next := mark(mark(e, q.source, at_alternative, q.number, 0), q.source, at_alternative, q.number, 1);
     end;
   end;
 end;
@@ -206,20 +274,19 @@ begin
 end;
 
 -- one request per lane, held until issued
-ruleset l: lane_t; o: op_t; i: index_t; s: source_t; n: number_t; g: boolean do
+ruleset l: lane_t; o: op_t; s: source_t; n: number_t do
   rule "lane request"
-    !has_pending[l] & ops_left[l] > 0 & o != SWEEP
-    & (s = 0 | n = 0)
-    & g & o != CHECK_COMMIT
+    !has_pending[l] & ops_left[l] > 0 & o != SWEEP & o != CHECK_COMMIT
+    & (n = 0 | s = 0)
     & (o != COMMIT_I | l = 1)
   ==>
   begin
     pending[l].op := o;
-    pending[l].index := i;
+    pending[l].index := primary(s);
     pending[l].source := s;
     pending[l].number := n;
     pending[l].ring := l;
-    pending[l].good := g;
+    pending[l].good := true;
     has_pending[l] := true;
     ops_left[l] := ops_left[l] - 1;
   end;
@@ -237,72 +304,93 @@ rule "clock"
   true
 ==>
 var
-  entry: entry_t;
+  primary_entry: entry_t;
+  alternative_entry: entry_t;
   result: result_t;
+  chosen: index_t;
   next: entry_t;
   write: boolean;
-  chosen: request_t;
+  picked: request_t;
   issue: boolean;
   stall: boolean;
+  lane_bit: boolean;
 begin
-  -- c3 write-back and c0 read share port 0
+  -- c3 write-back and c0 reads share the cycle
   write := c3.valid & writes(c3.request.op);
   assert !(write & c0.valid) "table port used twice in one cycle";
 
-  -- c2 compare and update
+  -- c2 compare and update, forwarded from the op in c3
   if c2.valid then
-    if FORWARD_RESULT & write & c3.request.index = c2.request.index then
-      entry := c3.result;
-    elsif FORWARD_WRITEBACK & last_write_valid & last_write_index = c2.request.index then
-      entry := last_write_entry;
-    else
-      entry := c2.row;
+    primary_entry := c2.row;
+    alternative_entry := c2.row_alt;
+    if FORWARD_RESULT & write & c3.chosen = c2.request.index then
+      primary_entry := c3.result;
     end;
-    decide(c2.request, entry, result, next);
+    if c2.request.op != SWEEP then
+      if FORWARD_RESULT & FORWARD_ALTERNATIVE & write & c3.chosen = alternative(c2.request.source) then
+        alternative_entry := c3.result;
+      end;
+    end;
+    if c2.request.op = SWEEP then
+      lane_bit := false;
+    else
+      lane_bit := collided[c2.request.ring];
+    end;
+    decide(c2.request, primary_entry, alternative_entry, lane_bit, result, chosen, next);
+    if c2.request.op != SWEEP then
+      collided[c2.request.ring] := lane_bit;
+    end;
     assert result = c2.expected "result differs from the reference";
     c2.result := next;
+    c2.chosen := chosen;
   end;
 
-  -- edge: macro write, read row capture, stage shift
+  -- c1 read rows, replaced by the write-back that lands after the reads
+  if c1.valid then
+    if FORWARD_WRITEBACK & write & c3.chosen = c1.request.index then
+      c1.row := c3.result;
+    else
+      c1.row := table[c1.request.index];
+    end;
+    if c1.request.op != SWEEP then
+      if FORWARD_WRITEBACK & FORWARD_ALTERNATIVE & write & c3.chosen = alternative(c1.request.source) then
+        c1.row_alt := c3.result;
+      else
+        c1.row_alt := table[alternative(c1.request.source)];
+      end;
+    end;
+  end;
+
+  -- edge: macro write, stage shift
   if write then
-    table[c3.request.index] := c3.result;
-    last_write_valid := true;
-    last_write_index := c3.request.index;
-    last_write_entry := c3.result;
-  else
-    last_write_valid := false;
-    undefine last_write_index;
-    undefine last_write_entry;
+    table[c3.chosen] := c3.result;
   end;
   c3 := c2;
   c2 := c1;
   c1 := c0;
-  if c1.valid then
-    c1.row := table[c1.request.index];
-  end;
 
   -- issue, lanes round robin ahead of the sweep
   stall := WRITEBACK_STALL & c3.valid & writes(c3.request.op);
   issue := false;
   if !stall then
     if has_pending[1 - last_lane] then
-      chosen := pending[1 - last_lane];
+      picked := pending[1 - last_lane];
       has_pending[1 - last_lane] := false;
       undefine pending[1 - last_lane];
       last_lane := 1 - last_lane;
       issue := true;
     elsif has_pending[last_lane] then
-      chosen := pending[last_lane];
+      picked := pending[last_lane];
       has_pending[last_lane] := false;
       undefine pending[last_lane];
       issue := true;
     elsif sweep_due then
-      chosen.op := SWEEP;
-      chosen.index := sweep_index;
-      undefine chosen.source;
-      undefine chosen.number;
-      undefine chosen.ring;
-      undefine chosen.good;
+      picked.op := SWEEP;
+      picked.index := sweep_index;
+      undefine picked.source;
+      undefine picked.number;
+      undefine picked.ring;
+      undefine picked.good;
       sweep_index := (sweep_index + 1) % INDICES;
       sweep_due := false;
       issue := true;
@@ -312,40 +400,76 @@ begin
   if issue then
     -- the reference applies ops one at a time in issue order
     c0.valid := true;
-    c0.request := chosen;
-    decide(chosen, reference[chosen.index], result, next);
+    c0.request := picked;
+    if picked.op = SWEEP then
+      lane_bit := false;
+      decide(picked, reference[picked.index], reference[picked.index], lane_bit, result, chosen, next);
+    else
+      lane_bit := reference_collided[picked.ring];
+      decide(picked, reference[primary(picked.source)], reference[alternative(picked.source)], lane_bit,
+             result, chosen, next);
+      reference_collided[picked.ring] := lane_bit;
+    end;
     c0.expected := result;
-    reference[chosen.index] := next;
+    reference[chosen] := next;
   end;
 end;
 
-startstate
+-- a held entry at the start, number 0 seen on ring A, due to age out at its next sweep visit
+function held_entry(s: source_t; at_alternative: boolean): entry_t;
+var
+  e: entry_t;
 begin
-  for i: index_t do
-    table[i] := empty_entry();
-    reference[i] := empty_entry();
+  e := mark(empty_entry(), s, at_alternative, 0, 0);
+  e.age := MAX_AGE;
+  return e;
+end;
+
+-- index 0 starts empty or held by source 0, index 1 empty, held by source 2 or by source 1 at its
+-- alternative, so that a single op can already collide, and the sweep starts at either index
+ruleset first: 0..1; second: 0..2; visit: index_t do
+  startstate
+  begin
+    for i: index_t do
+      table[i] := empty_entry();
+    end;
+    if first = 1 then
+      table[0] := held_entry(0, false);
+    end;
+    if second = 1 then
+      table[1] := held_entry(2, false);
+    elsif second = 2 then
+      table[1] := held_entry(1, true);
+    end;
+    reference := table;
+    for l: lane_t do
+      collided[l] := false;
+      reference_collided[l] := false;
+    end;
+    undefine pending;
+    for l: lane_t do
+      has_pending[l] := false;
+    end;
+    ops_left[0] := A_OPS;
+    ops_left[1] := B_OPS;
+    sweep_due := false;
+    sweeps_left := SWEEPS;
+    sweep_index := visit;
+    last_lane := 1;
+    clear_stage(c0);
+    clear_stage(c1);
+    clear_stage(c2);
+    clear_stage(c3);
   end;
-  undefine pending;
-  for l: lane_t do
-    has_pending[l] := false;
-  end;
-  ops_left[0] := A_OPS;
-  ops_left[1] := B_OPS;
-  sweep_due := false;
-  sweeps_left := SWEEPS;
-  sweep_index := 0;
-  last_lane := 1;
-  clear_stage(c0);
-  clear_stage(c1);
-  clear_stage(c2);
-  clear_stage(c3);
-  last_write_valid := false;
-  undefine last_write_index;
-  undefine last_write_entry;
 end;
 
 invariant "table equals the reference once the pipeline drains"
   (!c0.valid & !c1.valid & !c2.valid & !c3.valid) -> table = reference;
+
+invariant "a source holds at most one entry"
+  forall s: source_t do
+    !(matches(table[primary(s)], s, false) & matches(table[alternative(s)], s, true))
+  end;
 
 liveness "every request issues and the pipeline drains"
   !has_pending[0] & !has_pending[1] & !sweep_due

@@ -24,11 +24,15 @@ check() {
   echo "$name: $(grep -o '[0-9]* states, [0-9]* rules fired' "$build/$name.log"), $((SECONDS - start)) s"
 }
 
-# each removed bypass or stall must give a counterexample
+# each removed bypass, stall or rule must give a counterexample
 expect_failure() {
-  local name=$1 setting=$2 message=$3
-  sed "s/^  $setting: true;/  $setting: false;/" "$here/ddq_seq_pipeline.m" > "$build/$name.m"
-  compile "$name" "$build/$name.m" stuck
+  local model=$1 name=$2 setting=$3 message=$4
+  local deadlock=stuck
+  if [ "$model" = ddq_messages ]; then
+    deadlock=off
+  fi
+  sed "s/^  $setting: true;/  $setting: false;/" "$here/$model.m" > "$build/$name.m"
+  compile "$name" "$build/$name.m" "$deadlock"
   if "$build/$name" > "$build/$name.log" 2>&1; then
     echo "$name: no counterexample found"
     exit 1
@@ -39,6 +43,9 @@ expect_failure() {
 
 check ddq_messages off
 check ddq_seq_pipeline stuck
-expect_failure no_forward_result FORWARD_RESULT "result differs from the reference"
-expect_failure no_forward_writeback FORWARD_WRITEBACK "result differs from the reference"
-expect_failure no_writeback_stall WRITEBACK_STALL "table port used twice in one cycle"
+expect_failure ddq_seq_pipeline no_forward_result FORWARD_RESULT "result differs from the reference\|table equals the reference"
+expect_failure ddq_seq_pipeline no_forward_writeback FORWARD_WRITEBACK "result differs from the reference"
+expect_failure ddq_seq_pipeline no_forward_alternative FORWARD_ALTERNATIVE "result differs from the reference"
+expect_failure ddq_seq_pipeline no_writeback_stall WRITEBACK_STALL "table port used twice in one cycle"
+expect_failure ddq_seq_pipeline no_role_match MATCH_ROLE "entry matched another source"
+expect_failure ddq_messages no_collision_bit COLLISION_BIT "interlink gets every good number exactly once"

@@ -9,13 +9,16 @@ module seq_engine_tb;
   localparam int OP_SWEEP = 5;
   localparam int LATENCY = 4;
 
+  localparam int WINDOW = 18;
+
   typedef struct {
     bit        valid;
-    bit [47:0] sa;
+    bit [38:0] tag;
+    bit        alternative;
     bit [15:0] newest;
     bit [2:0]  age;
-    bit [13:0] seen_a;
-    bit [13:0] seen_b;
+    bit [17:0] seen_a;
+    bit [17:0] seen_b;
   } model_entry_t;
 
   typedef struct {
@@ -145,6 +148,14 @@ module seq_engine_tb;
   int seen_expire = 0;
   int seen_create = 0;
   int seen_pair = 0;
+  int seen_alternative = 0;
+  int seen_alternative_insert = 0;
+  int seen_blocked_commit = 0;
+  int spacing_alternative [6];
+  int sweep_at_alternative = 0;
+  longint last_written [512];
+  bit last_written_sweep [512];
+  bit check_collided [2];
   int woken_sweeps = 0;
   bit slept = 0;
   int gate_closed = 0;
@@ -161,7 +172,11 @@ module seq_engine_tb;
       table_model[i] = '{default: 0};
       last_issue[i] = -100;
       last_writes[i] = 0;
+      last_written[i] = -100;
+      last_written_sweep[i] = 0;
     end
+    check_collided[0] = 0;
+    check_collided[1] = 0;
     expected.delete();
   endtask
 
@@ -181,6 +196,8 @@ module seq_engine_tb;
 
   function automatic void model_sweep(int index);
     note_spacing(index, 1);
+    last_written[index] = edges;
+    last_written_sweep[index] = 1;
     if (table_model[index].valid) begin
       if (max_age != 0 && table_model[index].age >= max_age) begin
         table_model[index].valid = 0;
@@ -191,11 +208,23 @@ module seq_engine_tb;
     end
   endfunction
 
+  function automatic int alternative_of(int index, bit [47:0] sa);
+    bit [7:0] fold;
+
+    fold = sa[16:9] ^ sa[24:17] ^ sa[32:25] ^ sa[40:33] ^ {1'b0, sa[47:41]};
+    return index ^ int'({1'b1, fold});
+  endfunction
+
   function automatic void model_request(int lane, int op, int index, bit [47:0] sa, bit [15:0] seq, bit good);
     model_entry_t entry;
+    model_entry_t primary;
+    model_entry_t second;
     result_t result;
+    int alternative;
+    int slot;
     bit match;
     bit collision;
+    bit blocked;
     int distance;
     bit on_a;
     bit on_b;
@@ -205,17 +234,43 @@ module seq_engine_tb;
     bit mark_b;
     bit marks;
 
-    entry = table_model[index];
-    result = '{default: 0};
-    match = entry.valid && entry.sa == sa;
-    collision = entry.valid && !match;
+    alternative = alternative_of(index, sa);
+    primary = table_model[index];
+    second = table_model[alternative];
+    note_spacing(index, op != OP_CHECK);
+    if (edges - last_written[alternative] <= 5) begin
+      spacing_alternative[edges - last_written[alternative]]++;
+      if (last_written_sweep[alternative] && edges - last_written[alternative] <= 2) begin
+        sweep_at_alternative++;
+      end
+    end
+
+    // the match, else a free primary, else a free alternative
+    collision = 0;
+    match = 1;
+    if (primary.valid && primary.tag == sa[47:9] && !primary.alternative) begin
+      slot = index;
+    end else if (second.valid && second.tag == sa[47:9] && second.alternative) begin
+      slot = alternative;
+    end else begin
+      match = 0;
+      slot = primary.valid ? alternative : index;
+      collision = primary.valid && second.valid;
+    end
+    if (slot == alternative) begin
+      seen_alternative++;
+    end
+    entry = table_model[slot];
+    blocked = op == OP_COMMIT && check_collided[lane];
+    if (op == OP_CHECK) begin
+      check_collided[lane] = collision;
+    end
     distance = $signed(16'(entry.newest - seq));
     on_a = 0;
     on_b = 0;
-    note_spacing(index, op != OP_CHECK);
 
     if (match) begin
-      if (distance > 13) begin
+      if (distance >= WINDOW) begin
         on_a = 1;
         on_b = 1;
       end else if (distance >= 0) begin
@@ -239,7 +294,8 @@ module seq_engine_tb;
         result.count_collision = collision;
       end
       OP_COMMIT: begin
-        result.deliver_i = good && !collision && !same && !other;
+        result.deliver_i = good && !blocked && !collision && !same && !other;
+        result.count_collision = collision && good && !blocked;
       end
       OP_CHECK_COMMIT: begin
         result.ring_fwd = good && !collision && !same;
@@ -257,25 +313,36 @@ module seq_engine_tb;
     if (collision) begin
       seen_collision++;
     end
+    if (blocked && good && !collision) begin
+      seen_blocked_commit++;
+    end
 
-    marks = op != OP_CHECK && good && !collision;
+    marks = op != OP_CHECK && good && !collision && !blocked;
     mark_a = marks && lane != 1;
     mark_b = marks && lane != 0;
+    if (op != OP_CHECK) begin
+      last_written[slot] = edges;
+      last_written_sweep[slot] = 0;
+    end
     if (!marks) begin
       return;
     end
 
     if (!entry.valid) begin
       seen_create++;
+      if (slot == alternative) begin
+        seen_alternative_insert++;
+      end
       entry = '{default: 0};
       entry.valid = 1;
-      entry.sa = sa;
+      entry.tag = sa[47:9];
+      entry.alternative = slot == alternative;
       entry.newest = seq;
       entry.seen_a[0] = mark_a;
       entry.seen_b[0] = mark_b;
     end else if (distance < 0) begin
       seen_shift++;
-      if (-distance >= 14) begin
+      if (-distance >= WINDOW) begin
         seen_clear_shift++;
         entry.seen_a = 0;
         entry.seen_b = 0;
@@ -291,7 +358,7 @@ module seq_engine_tb;
       if (mark_b) begin
         entry.seen_b[0] = 1;
       end
-    end else if (distance <= 13) begin
+    end else if (distance < WINDOW) begin
       seen_in_window++;
       if ((mark_a && !entry.seen_a[distance]) || (mark_b && !entry.seen_b[distance])) begin
         entry.age = 0;
@@ -305,7 +372,7 @@ module seq_engine_tb;
     end else begin
       seen_older++;
     end
-    table_model[index] = entry;
+    table_model[slot] = entry;
   endfunction
 
   // stimulus pools
@@ -329,12 +396,12 @@ module seq_engine_tb;
       current[source] = current[source] + 16'($urandom_range(0, 2));
       return current[source] - 16'($urandom_range(0, 6));
     end else if (choice < 75) begin
-      return current[source] - 16'($urandom_range(7, 20));
+      return current[source] - 16'($urandom_range(7, 24));
     end else if (choice < 92) begin
       current[source] = current[source] + 16'($urandom_range(1, 12));
       return current[source];
     end else if (choice < 98) begin
-      current[source] = current[source] + 16'($urandom_range(14, 40));
+      current[source] = current[source] + 16'($urandom_range(16, 40));
       return current[source];
     end
     return current[source] + 16'($urandom_range(20000, 40000));
@@ -553,6 +620,11 @@ module seq_engine_tb;
       current[source] = 16'hfff0 + 16'(source * 3);
     end
 
+    // Source 4 shares index 5 with source 0 and has its alternative at 300, the primary of source 2, and the
+    // alternative of source 3 is 6, the primary of source 1. Lookups then meet writes at either candidate.
+    sources[4][16:9] = 8'h29 ^ sources[4][24:17] ^ sources[4][32:25] ^ sources[4][40:33] ^ {1'b0, sources[4][47:41]};
+    sources[3][16:9] = 8'hf9 ^ sources[3][24:17] ^ sources[3][32:25] ^ sources[3][40:33] ^ {1'b0, sources[3][47:41]};
+
     // the reset falls after time zero, so that every flop sees the edge
     #1;
     reset_and_clear(3);
@@ -615,6 +687,10 @@ module seq_engine_tb;
     $display("coverage: collision %0d create %0d shift %0d clear-shift %0d in-window %0d older %0d expire %0d pair %0d woken sweeps %0d gate closed %0d",
              seen_collision, seen_create, seen_shift, seen_clear_shift, seen_in_window, seen_older, seen_expire,
              seen_pair, woken_sweeps, gate_closed);
+    $display("coverage: alternative %0d alternative insert %0d blocked commit %0d sweep at alternative %0d",
+             seen_alternative, seen_alternative_insert, seen_blocked_commit, sweep_at_alternative);
+    $display("spacing after a write at the alternative: 1:%0d 2:%0d 4:%0d 5:%0d", spacing_alternative[1],
+             spacing_alternative[2], spacing_alternative[4], spacing_alternative[5]);
     $display("spacing after any op: 1:%0d 2:%0d 3:%0d 4:%0d 5:%0d", spacing_any[1], spacing_any[2],
              spacing_any[3], spacing_any[4], spacing_any[5]);
     $display("spacing after a write: 1:%0d 2:%0d 4:%0d 5:%0d", spacing_write[1], spacing_write[2],
@@ -622,12 +698,17 @@ module seq_engine_tb;
 
     // every case must have happened for the run to count
     if (seen_collision == 0 || seen_create == 0 || seen_shift == 0 || seen_clear_shift == 0 || seen_in_window == 0 ||
-        seen_older == 0 || seen_expire == 0 || seen_pair == 0 || woken_sweeps == 0 || gate_closed == 0) begin
+        seen_older == 0 || seen_expire == 0 || seen_pair == 0 || woken_sweeps == 0 || gate_closed == 0 ||
+        seen_alternative == 0 || seen_alternative_insert == 0 || seen_blocked_commit == 0 ||
+        sweep_at_alternative == 0) begin
       report("a coverage case was not reached");
     end
     for (int gap = 1; gap <= 5; gap++) begin
       if (spacing_any[gap] == 0 || (gap != 3 && spacing_write[gap] == 0)) begin
         report($sformatf("no pair of ops on one index %0d cycles apart", gap));
+      end
+      if (gap != 3 && spacing_alternative[gap] == 0) begin
+        report($sformatf("no write at an alternative index %0d cycles before its lookup", gap));
       end
     end
 

@@ -16,5 +16,5 @@ iverilog -g2012 -DFUNCTIONAL -DUNIT_DELAY= -s fourstate_tb -o "$build/fourstate.
   > "$build/build.log" 2>&1 || { grep -v "sorry: constant selects" "$build/build.log" | tail -20; echo "FOURSTATE FAIL: build"; exit 1; }
 
 vvp -n "$build/fourstate.vvp" > "$build/run.log" 2>&1 || true
-grep -E "unknown|samples|^FOURSTATE" "$build/run.log"
+grep -E "unknown|samples|idle window|progress after reset|while idle|^FOURSTATE" "$build/run.log"
 grep -q "^FOURSTATE PASS" "$build/run.log"

@@ -223,11 +223,26 @@ module hash_pair_tb;
     end
   endfunction
 
-  // two interlink sources on one table index
+  // two interlink sources on one primary index, then two more that share both candidates with X
   localparam bit [47:0] SOURCE_X = 48'h0050c2_3a0117;
   localparam bit [47:0] SOURCE_Y = SOURCE_X ^ 48'h000000_000201;
   localparam int Y_FRAMES = 3;
+  localparam int SHARED_FRAMES = 2;
   localparam bit [15:0] X_NUMBER = 16'd5;
+
+  // the second holds X's alternative entry, the third finds both entries held
+  bit [47:0] shared_source [2];
+  bytes_t shared_frame [2][SHARED_FRAMES];
+  bytes_t shared_back [2][SHARED_FRAMES][2];
+  int shared_out [2][2];
+
+  function automatic int shared_id(int which, int k);
+    return 2 + Y_FRAMES + which * SHARED_FRAMES + k;
+  endfunction
+
+  function automatic bit [15:0] shared_number(int which, int k);
+    return X_NUMBER + 16'(1 + Y_FRAMES + which * SHARED_FRAMES + k);
+  endfunction
 
   bytes_t none;
   bytes_t x_frame;
@@ -252,6 +267,13 @@ module hash_pair_tb;
              table_index(SOURCE_Y));
     if (table_index(SOURCE_X) != table_index(SOURCE_Y))
       $fatal(1, "sources do not share a table index");
+    for (int which = 0; which < 2; which++) begin
+      shared_source[which] = same_candidates(SOURCE_X, which);
+      if (shared_source[which] == SOURCE_X)
+        $fatal(1, "no source shares both candidate indices of X");
+    end
+    $display("sources %012x and %012x share index %0d and alternative %0d with X", shared_source[0],
+             shared_source[1], table_index(SOURCE_X), alternative_index(SOURCE_X));
 
     // frame 5 of X sent both ways round
     u_cfg.write(REG_IL_SEQ, 32'(X_NUMBER));
@@ -267,9 +289,22 @@ module hash_pair_tb;
       y_frame[k] = build_plain(2 + k, LANE_I, SOURCE_Y, 60);
       send(LANE_I, y_frame[k]);
     end
+
+    // frames of the sources that share both candidates
+    for (int which = 0; which < 2; which++)
+      for (int k = 0; k < SHARED_FRAMES; k++) begin
+        shared_frame[which][k] = build_plain(shared_id(which, k), LANE_I, shared_source[which], 60);
+        send(LANE_I, shared_frame[which][k]);
+      end
     #4000;
     u_cfg.read(REG_COLLISION, collision_first);
     u_cfg.read(REG_IL_SEQ, il_seq_after);
+    for (int which = 0; which < 2; which++)
+      for (int port = 0; port < 2; port++) begin
+        shared_out[which][port] = 0;
+        for (int k = 0; k < SHARED_FRAMES; k++)
+          shared_out[which][port] += copies(port, shared_id(which, k), 0);
+      end
     for (int port = 0; port < 2; port++) begin
       y_out[port] = 0;
       for (int k = 0; k < Y_FRAMES; k++)
@@ -286,6 +321,13 @@ module hash_pair_tb;
       y_back[k][LANE_A] = copy_of(LANE_B, 2 + k, insert_tag(y_frame[k], X_NUMBER + 16'(1 + k)));
       y_back[k][LANE_B] = copy_of(LANE_A, 2 + k, insert_tag(y_frame[k], X_NUMBER + 16'(1 + k)));
     end
+    for (int which = 0; which < 2; which++)
+      for (int k = 0; k < SHARED_FRAMES; k++) begin
+        shared_back[which][k][LANE_A] = copy_of(LANE_B, shared_id(which, k),
+                                                insert_tag(shared_frame[which][k], shared_number(which, k)));
+        shared_back[which][k][LANE_B] = copy_of(LANE_A, shared_id(which, k),
+                                                insert_tag(shared_frame[which][k], shared_number(which, k)));
+      end
 
     // returning frames
     for (int port = 0; port < 3; port++)
@@ -295,12 +337,18 @@ module hash_pair_tb;
         send(LANE_A, x_back[LANE_A]);
         for (int k = 0; k < Y_FRAMES; k++)
           send(LANE_A, y_back[k][LANE_A]);
+        for (int which = 0; which < 2; which++)
+          for (int k = 0; k < SHARED_FRAMES; k++)
+            send(LANE_A, shared_back[which][k][LANE_A]);
       end
       begin
         #300;
         send(LANE_B, x_back[LANE_B]);
         for (int k = 0; k < Y_FRAMES; k++)
           send(LANE_B, y_back[k][LANE_B]);
+        for (int which = 0; which < 2; which++)
+          for (int k = 0; k < SHARED_FRAMES; k++)
+            send(LANE_B, shared_back[which][k][LANE_B]);
       end
     join
     #5000;
@@ -333,6 +381,24 @@ module hash_pair_tb;
       check(y_out[0] == Y_FRAMES && y_out[1] == Y_FRAMES, "Y frames reach both rings",
             $sformatf("ring A sent %0d of %0d, ring B sent %0d of %0d, COLLISION counted %0d", y_out[0], Y_FRAMES,
                       y_out[1], Y_FRAMES, collision_first));
+      check(shared_out[0][0] == SHARED_FRAMES && shared_out[0][1] == SHARED_FRAMES,
+            "second source on X's alternative reaches both rings",
+            $sformatf("ring A sent %0d of %0d, ring B sent %0d of %0d", shared_out[0][0], SHARED_FRAMES,
+                      shared_out[0][1], SHARED_FRAMES));
+      check(shared_out[1][0] == 0 && shared_out[1][1] == 0 && collision_first == SHARED_FRAMES,
+            "third source dropped and counted",
+            $sformatf("ring A sent %0d, ring B sent %0d of its %0d frames, COLLISION %0d, expected %0d",
+                      shared_out[1][0], shared_out[1][1], SHARED_FRAMES, collision_first, SHARED_FRAMES));
+      for (int which = 0; which < 2; which++) begin
+        int leaked;
+        leaked = 0;
+        for (int k = 0; k < SHARED_FRAMES; k++)
+          for (int port = 0; port < 3; port++)
+            leaked += copies(port, shared_id(which, k), first_back[port]);
+        check(leaked == 0, which == 0 ? "returning frames of the second source removed" :
+                                        "returning frames of the third source removed",
+              $sformatf("%0d copies returned, %0d sent on", 2 * SHARED_FRAMES, leaked));
+      end
     end
     if (errors > 0)
       check(0, "register port", $sformatf("%0d bench errors", errors));

@@ -176,11 +176,15 @@ module late_copy_tb;
     endcase
   endtask
 
+  realtime first_word [3];
+
   task automatic send(int port, bytes_t data, bit bad = 1'b0);
     int words;
     words = (data.size() + 1) / 2;
     for (int w = 0; w < words; w++) begin
       wait_rx_edge(port);
+      if (w == 0)
+        first_word[port] = $realtime;
       rx_tvalid[port] <= 1'b1;
       rx_tdata[port] <= {2 * w + 1 < data.size() ? data[2 * w + 1] : 8'h00, data[2 * w]};
       rx_tkeep[port] <= 2 * w + 1 < data.size() ? 2'b11 : 2'b01;
@@ -228,8 +232,11 @@ module late_copy_tb;
   localparam int FOLLOW = 14;
   localparam bit [15:0] LATE = 16'h0100;
 
-  // the good copy on ring B comes after this many later numbers
+  // the good copy on ring B comes after this many later numbers, so it starts behind + 1 slots after ring A's
   int behind = FOLLOW;
+  int follow;
+  bit within_skew;
+  realtime late_start [2];
   bit [31:0] value;
   bit [31:0] discard [3];
   bit [31:0] rx_bad_a;
@@ -244,6 +251,11 @@ module late_copy_tb;
 
   initial begin
     void'($value$plusargs("behind=%d", behind));
+    follow = behind > FOLLOW ? behind : FOLLOW;
+    // the stated skew is WINDOW - 1 slots, and a copy WINDOW or more numbers behind is older than the window
+    within_skew = behind + 1 <= WINDOW - 1;
+    if (!within_skew && behind < WINDOW)
+      $fatal(1, "the specification states no outcome for a copy %0d numbers behind", behind);
     #200;
     rst_n = 1'b1;
     do
@@ -253,8 +265,11 @@ module late_copy_tb;
 
     fork
       begin
-        for (int k = -LEAD; k <= FOLLOW; k++)
+        for (int k = -LEAD; k <= follow; k++) begin
           send(LANE_A, frame_of(LANE_A, number_at(k)), k == 0);
+          if (k == 0)
+            late_start[LANE_A] = first_word[LANE_A];
+        end
       end
       begin
         for (int k = -LEAD; k < 0; k++)
@@ -264,7 +279,8 @@ module late_copy_tb;
         for (int k = 1; k <= behind; k++)
           send(LANE_B, frame_of(LANE_B, number_at(k)));
         send(LANE_B, frame_of(LANE_B, LATE));
-        for (int k = behind + 1; k <= FOLLOW; k++)
+        late_start[LANE_B] = first_word[LANE_B];
+        for (int k = behind + 1; k <= follow; k++)
           send(LANE_B, frame_of(LANE_B, number_at(k)));
       end
     join
@@ -281,7 +297,7 @@ module late_copy_tb;
       others_wrong = 0;
       wrong = "";
       cause = "";
-      for (int k = -LEAD; k <= FOLLOW; k++) begin
+      for (int k = -LEAD; k <= follow; k++) begin
         int id;
         id = int'(number_at(k));
         if (k != 0 && (copies(LANE_I, id, 0) != 1 || copies(LANE_I, id, 1) != 1)) begin
@@ -294,16 +310,24 @@ module late_copy_tb;
                copies(LANE_B, int'(LATE), 1), copies(LANE_B, int'(LATE), 0) - copies(LANE_B, int'(LATE), 1));
       $display("DISCARD_A %0d, DISCARD_B %0d, DISCARD_I %0d, RX_BAD_A %0d", discard[0], discard[1], discard[2],
                rx_bad_a);
+      $display("first words of the two copies %0.1f ns apart, the stated skew is %0.1f ns",
+               late_start[LANE_B] - late_start[LANE_A], (WINDOW - 1) * 672.0);
       if (copies(LANE_I, int'(LATE), 0) == 0 && discard[LANE_B] > 0)
         cause = $sformatf(", the ring B copy was discarded at its check, %0d below the newest number and so older than the %0d-number window",
                           behind, WINDOW);
       else if (copies(LANE_I, int'(LATE), 0) == 0)
         cause = ", the ring B copy passed its check but the window had moved past it by its end";
-      check(copies(LANE_I, int'(LATE), 0) == 1 && copies(LANE_I, int'(LATE), 1) == 1, "late good copy delivered",
-            $sformatf("interlink sent number %04x %0d times, %0d of them good%s", LATE, copies(LANE_I, int'(LATE), 0),
-                      copies(LANE_I, int'(LATE), 1), cause));
+      if (within_skew)
+        check(copies(LANE_I, int'(LATE), 0) == 1 && copies(LANE_I, int'(LATE), 1) == 1, "late good copy delivered",
+              $sformatf("interlink sent number %04x %0d times, %0d of them good%s", LATE, copies(LANE_I, int'(LATE), 0),
+                        copies(LANE_I, int'(LATE), 1), cause));
+      else
+        check(copies(LANE_I, int'(LATE), 0) == 0 && copies(LANE_A, int'(LATE), 0) == 0 && discard[LANE_B] == 1,
+              "copy beyond the skew removed as old",
+              $sformatf("number %04x sent %0d times on the interlink and %0d times on ring A, DISCARD_B %0d, expected 0, 0 and 1",
+                        LATE, copies(LANE_I, int'(LATE), 0), copies(LANE_A, int'(LATE), 0), discard[LANE_B]));
       check(others_wrong == 0, "other numbers delivered once",
-            others_wrong == 0 ? $sformatf("each of the %0d other numbers sent once and good", LEAD + FOLLOW) :
+            others_wrong == 0 ? $sformatf("each of the %0d other numbers sent once and good", LEAD + follow) :
                                 $sformatf("%0d numbers not sent exactly once:%s", others_wrong, wrong));
     end
     if (errors > 0)
