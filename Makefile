@@ -6,7 +6,7 @@ BUILD_DIR ?= build/phoebe_ddq
 SIGNOFF_CONFIG ?= signoff/phoebe_ddq.toml
 PYTHON ?= python3
 YOSYS ?= yosys
-OPENROAD ?= openroad -no_init -no_splash -threads 6 -exit
+OPENROAD ?= openroad -no_init -no_splash -threads 12 -exit
 SIGNOFF ?= signoff
 
 B := $(BUILD_DIR)
@@ -90,16 +90,14 @@ early: $(B)/4_place.odb
 own:
 	bash tests/run_own.sh
 
-# The flow runs through global placement beside the function checks, with all threads but the
-# few that the simulators take, and the early sign-off and floorplan checks read its database.
-CI_OPENROAD ?= openroad -no_init -no_splash -threads 12 -exit
-
+# The flow runs through global placement beside the function checks, and the early sign-off and
+# floorplan checks read its database.
 global: $(B)/4_1_global.odb
 
 ci:
 	@mkdir -p $(B)
 	status=0; \
-	$(MAKE) global OPENROAD="$(CI_OPENROAD)" > $(B)/ci_flow.log 2>&1 & flow=$$!; \
+	$(MAKE) global > $(B)/ci_flow.log 2>&1 & flow=$$!; \
 	$(MAKE) own || status=1; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff-function || status=1; \
 	if wait $$flow; then \

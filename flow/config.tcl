@@ -11,7 +11,7 @@ set slow_corner ss_100C_1v60
 set site unithd
 set row_height 2.72
 set site_width 0.46
-set threads 6
+set threads 12
 
 # synthesis
 set clock_period_ps 12800
