@@ -59,19 +59,28 @@ $(B)/6_final.odb $(B)/6_final.gds &: $(B)/final.sum $(B)/5_4_eco.odb
 
 final: $(B)/6_final.gds
 
-# clock latency and skew per region at every corner
-clocks: $(B)/6_final.odb
-	BUILD_DIR=$(B) $(OPENROAD) -log $(B)/logs/clock_report.log scripts/clock_report.tcl
+# clock latency, skew, slew and gate enables, one corner a session
+# DATABASE selects another checkpoint, such as $(B)/5_1_cts.odb with placement estimates.
+CLOCK_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+CLOCK_DATABASE = $(or $(DATABASE),$(B)/6_final.odb)
 
-# hand-off views: timing models at each corner and the constraints of each mode as timed
-VIEW_CORNERS := ss_100C_1v60 ff_n40C_1v95
+clocks: $(CLOCK_DATABASE)
+	status=0; \
+	for corner in $(CLOCK_CORNERS); do \
+	  BUILD_DIR=$(B) DATABASE=$(CLOCK_DATABASE) CLOCK_CORNER=$$corner \
+	    $(OPENROAD) -log $(B)/logs/clocks_$$corner.log scripts/clock_report.tcl || status=1; \
+	done; \
+	exit $$status
+
+# hand-off views: GDS, abstract, netlists, parasitics, a timing model per corner (one corner a
+# session) and the constraints of each mode as timed, each read back by the tool that uses it
+VIEW_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 VIEW_MODES := func shift
 VIEW_FILES := $(foreach corner,$(VIEW_CORNERS),$(B)/views/phoebe_ddq_$(corner).lib) \
-  $(foreach mode,$(VIEW_MODES),$(B)/views/phoebe_ddq_$(mode).sdc)
+  $(foreach mode,$(VIEW_MODES),$(B)/views/phoebe_ddq_$(mode).sdc) $(B)/views/phoebe_ddq.v
 
 $(B)/views.sum: FORCE $(B)/6_final.odb
-	$(call track,$(B)/6_final.odb $(foreach corner,$(VIEW_CORNERS),$(B)/6_final_$(corner).spef) \
-	  flow/config.tcl flow/views.tcl constraints/func.sdc constraints/shift.sdc)
+	$(call track,$(B)/6_final.odb flow/config.tcl flow/views.tcl constraints/func.sdc constraints/shift.sdc)
 
 $(B)/views/phoebe_ddq_%.lib: $(B)/views.sum
 	BUILD_DIR=$(B) VIEW=liberty VIEW_CORNER=$* $(OPENROAD) -log $(B)/logs/views_$*.log flow/views.tcl
@@ -79,7 +88,19 @@ $(B)/views/phoebe_ddq_%.lib: $(B)/views.sum
 $(B)/views/phoebe_ddq_%.sdc: $(B)/views.sum
 	BUILD_DIR=$(B) VIEW=sdc VIEW_MODE=$* $(OPENROAD) -log $(B)/logs/views_$*.log flow/views.tcl
 
+$(B)/views/phoebe_ddq.v: $(B)/views.sum
+	BUILD_DIR=$(B) VIEW=netlist $(OPENROAD) -log $(B)/logs/views_netlist.log flow/views.tcl
+
 views: $(VIEW_FILES)
-	cp $(B)/6_final.gds $(B)/6_final.lef $(B)/6_final.v $(B)/views/
+	cp $(B)/6_final.gds $(B)/views/phoebe_ddq.gds
+	cp $(B)/6_final.lef $(B)/views/phoebe_ddq.lef
 	cp $(foreach corner,$(VIEW_CORNERS),$(B)/6_final_$(corner).spef) $(B)/views/
+	BUILD_DIR=$(B) $(OPENROAD) -log $(B)/logs/views_check.log flow/views_check.tcl
+	for corner in $(VIEW_CORNERS); do \
+	  for mode in $(VIEW_MODES); do \
+	    BUILD_DIR=$(B) VIEW_CORNER=$$corner VIEW_MODE=$$mode sta -no_init -exit flow/views_sta.tcl \
+	      > $(B)/logs/views_sta_$${corner}_$$mode.log 2>&1 || { tail -20 $(B)/logs/views_sta_$${corner}_$$mode.log; exit 1; }; \
+	    grep '^constraints' $(B)/logs/views_sta_$${corner}_$$mode.log; \
+	  done; \
+	done
 	ls -l $(B)/views
