@@ -15,46 +15,62 @@ foreach corner $corners {
 
 # the slack commands give seconds
 proc show_slack {stage} {
-  puts [format "%s: setup %.3f ns (tns %.3f), hold %.3f ns (tns %.3f)" $stage \
+  puts [format "%s: setup %.3f ns (tns %.3f), hold %.3f ns (tns %.3f), %d slew, %d capacitance" $stage \
     [expr {[sta::worst_slack_cmd max] * 1e9}] [expr {[sta::total_negative_slack_cmd max] * 1e9}] \
-    [expr {[sta::worst_slack_cmd min] * 1e9}] [expr {[sta::total_negative_slack_cmd min] * 1e9}]]
+    [expr {[sta::worst_slack_cmd min] * 1e9}] [expr {[sta::total_negative_slack_cmd min] * 1e9}] \
+    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+}
+
+proc placed_cells {block} {
+  set cells {}
+  foreach inst [$block getInsts] {
+    dict set cells [$inst getName] [[$inst getMaster] getName]
+  }
+  return $cells
+}
+
+# each signal net with the place, master and pin of every cell on it
+proc net_pins {block} {
+  set pins {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set terms {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend terms [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] \
+        [$inst getLocation] [$inst getOrient]]
+    }
+    dict set pins [$net getName] [lsort $terms]
+  }
+  return $pins
 }
 
 show_slack "routed"
 report_checks -path_delay max -group_path_count 20 -format end > $out/reports/eco_setup_before.txt
 report_checks -path_delay min -group_path_count 20 -format end > $out/reports/eco_hold_before.txt
-
-# repair round
-# A round runs for a setup or hold miss or for antennas that the router left. Only cells that the
-# repair adds or resizes may move, and antenna diodes go into free sites with every placed cell
-# locked.
-proc lock_placed {block} {
-  set locked {}
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  return $locked
-}
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/reports/eco_electrical_before.txt
 
 set setup_slack [sta::worst_slack_cmd max]
 set hold_slack [sta::worst_slack_cmd min]
+set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 set antenna_nets [check_antennas -report_file $out/reports/eco_antenna_before.rpt]
-puts [format "eco: setup %.3f ns, hold %.3f ns, %d antenna nets" [expr {$setup_slack * 1e9}] [expr {$hold_slack * 1e9}] $antenna_nets]
-# ECO_ROUND=0 writes the routed block as it is, for a first sign-off run while a round would take
-# a full detailed route.
+puts "eco: $electrical slew and capacitance misses, $antenna_nets antenna nets"
+
+# repair round
+# ECO_ROUND=0 passes the routed block on as it is.
 set round_wanted [expr {![info exists ::env(ECO_ROUND)] || $::env(ECO_ROUND)}]
-if {$round_wanted && ($setup_slack < 0 || $hold_slack < 0 || $antenna_nets > 0)} {
-  set before {}
-  foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-  }
+if {$round_wanted && ($setup_slack < 0 || $hold_slack < 0 || $electrical > 0 || $antenna_nets > 0)} {
+  set before [placed_cells $block]
+  set pins_before [net_pins $block]
 
   set_routing_layers -signal met1-$top_layer -clock met3-$top_layer
+  dict for {layer adjustment} $route_layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
   global_route -start_incremental
-  if {$setup_slack < 0 || $hold_slack < 0} {
+  if {$electrical > 0} {
     repair_design
   }
   if {$setup_slack < 0} {
@@ -64,17 +80,15 @@ if {$round_wanted && ($setup_slack < 0 || $hold_slack < 0 || $antenna_nets > 0)}
     repair_timing -hold -hold_margin 0.02 -max_buffer_percent 2
   }
 
+  # legalize new and resized cells only
   set locked {}
-  set changed 0
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
-      if {[$inst getPlacementStatus] eq "PLACED"} {
+    if {[dict exists $before $name] && [$inst getPlacementStatus] eq "PLACED"} {
+      if {[dict get $before $name] eq [[$inst getMaster] getName]} {
         $inst setPlacementStatus LOCKED
         lappend locked $inst
       }
-    } else {
-      incr changed
     }
   }
   set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left $conb_padding -right $conb_padding
@@ -82,29 +96,75 @@ if {$round_wanted && ($setup_slack < 0 || $hold_slack < 0 || $antenna_nets > 0)}
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
-  puts "eco: $changed cells changed"
 
   # antenna diodes from the routed wires
+  # Diodes go into free sites with every other cell locked, so that no routed pin moves.
   if {$antenna_nets > 0} {
-    set locked [lock_placed $block]
-    repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 30
+    set locked {}
+    foreach inst [$block getInsts] {
+      if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+      }
+    }
+    repair_antennas $antenna_diode -iterations 1 -ratio_margin $antenna_ratio_margin
     foreach inst $locked {
       $inst setPlacementStatus PLACED
     }
   }
   global_connect
-  global_route -end_incremental
 
-  # detailed route
-  # An incremental detailed route of this block stopped on pins without access points (DRT-1231)
-  # on nets that it had not touched, so every signal net is routed again from its guides.
-  foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
+  # wires of changed nets
+  # Every net that gained, lost or moved a pin loses its wires, because a removed or moved cell
+  # leaves its old wire behind on the net (seen after a buffer removal).
+  set pins_after [net_pins $block]
+  set rerouted 0
+  dict for {name terms} $pins_after {
+    if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq $terms} {
+      continue
+    }
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    incr rerouted
+  }
+  set after [placed_cells $block]
+  set added [llength [dict keys [dict remove $after {*}[dict keys $before]]]]
+  set removed [llength [dict keys [dict remove $before {*}[dict keys $after]]]]
+  puts "eco: $added cells added, $removed removed, $rerouted nets to route"
+  global_route -end_incremental -congestion_report_file $out/reports/eco_congestion.rpt
+
+  # detailed route of the changed nets
+  # The router can stop on a pin of an untouched net (DRT-1231) where the first route ended the wire
+  # on the pin shape away from every access point, as it does on run 08's block with nothing
+  # changed. That net loses its wires and the route starts again.
+  for {set attempt 1} {$attempt <= 4} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {
+      detailed_route -droute_end_iter $route_end_iteration -or_seed 42 \
+        -output_drc $out/reports/eco_drc.rpt -verbose 1
+    } message]
+    set messages [utl::teeStringEnd]
+    if {!$failed} {
+      break
+    }
+    if {![string match *DRT-1231* $message] || $attempt == 4} {
+      error $message
+    }
+    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $messages]
+    foreach {line pin} $pins {
+      set slash [string last / $pin]
+      set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+      set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
+      puts "eco: [$net getName] routed again for $pin"
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
     }
   }
-  detailed_route -droute_end_iter 64 -or_seed 42 -output_drc $out/reports/eco_drc.rpt -verbose 1
-  check_antennas -report_file $out/reports/eco_antenna.rpt
+  set antenna_nets [check_antennas -report_file $out/reports/eco_antenna.rpt]
+  puts "eco: $antenna_nets antenna nets after the round"
 }
 
 write_db $out/5_4_eco.odb

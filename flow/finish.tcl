@@ -8,6 +8,7 @@ check_placement
 
 # metal fill
 density_fill -rules $platform_dir/fill.json
+check_antennas -report_file $out/reports/final_antenna.rpt
 
 # final views
 # The database and the DEF are written before extraction, which drops the router's patches.

@@ -31,30 +31,39 @@ foreach master $sram_masters {
 }
 
 # global route
-# Signals stay on met1 to the top signal layer, and li1 is left to the cells' own wiring.
+# Signals stay on met1 to the top signal layer, and li1 is left to the cells' own wiring. The layer
+# adjustments are set here and not before placement, because the placer would read them as
+# congestion and inflate the cells.
 set top_layer [lindex $signal_layers end]
 set_routing_layers -signal met1-$top_layer -clock met3-$top_layer
-set_global_routing_layer_adjustment met1-$top_layer 0.15
+dict for {layer adjustment} $route_layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left $conb_padding -right $conb_padding
 global_route -congestion_iterations 50 -congestion_report_file $out/reports/congestion.rpt -verbose
 
-# antennas
-# One diode on a pin did not always clear a long net into an SRAM, so repair looks for a ratio
-# well below the limit and runs several rounds.
-repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
-check_placement
-global_connect
-
 # timing on routed estimates
+# Repair keeps a margin on slew and capacitance because the detailed routes run longer than the
+# global ones and the diodes come later.
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_design
+repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
 repair_timing -setup -repair_tns 10 -max_iterations 300
-repair_timing -hold -hold_margin 0.05 -max_buffer_percent 5
+repair_timing -hold -hold_margin $route_hold_margin -max_buffer_percent 5
 detailed_placement
 global_route -end_incremental -congestion_report_file $out/reports/congestion_repair.rpt
 check_placement
 global_connect
+
+# antennas
+# Diodes go in after timing repair, so that no rerouted net escapes the check, and repair aims
+# below the limit because one diode did not always clear a long net into an SRAM. The slew that
+# the diodes add is left to the ECO round, since a second electrical repair here buffered the SRAM
+# read data on their detours and cost 3 ns of setup.
+repair_antennas $antenna_diode -iterations $antenna_iterations -ratio_margin $antenna_ratio_margin
+check_placement
+global_connect
+set antenna_nets [check_antennas -report_file $out/reports/grt_antenna.rpt]
 
 # reports
 set_case_analysis 0 [get_ports {scan_en test_mode}]
@@ -65,7 +74,8 @@ report_tns -max
 report_tns -min
 report_checks -path_delay max -group_path_count 20 -format end > $out/reports/grt_setup_endpoints.txt
 report_checks -path_delay min -group_path_count 20 -format end > $out/reports/grt_hold_endpoints.txt
-check_antennas -report_file $out/reports/grt_antenna.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/reports/grt_electrical.txt
+puts "global route: $antenna_nets antenna nets"
 report_design_area
 
 write_db $out/5_2_route_global.odb
