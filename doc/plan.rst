@@ -712,7 +712,10 @@ Check                           Asserts
 ``alone_rst_tx_n``              All ``tx*`` outputs are 0 while asserted. A copy being sent
                                 is cut and counted in ``TX_ABORT``, at most two copies per
                                 port are lost, and queued copies are sent whole afterwards.
-                                The interlink port behaves as a receive port in reset.
+                                A copy whose last word left less than 51.2 ns before the
+                                reset is counted once, in ``TX_FRAMES`` or ``TX_ABORT``,
+                                and every other whole copy in ``TX_FRAMES``. The interlink
+                                port behaves as a receive port in reset.
 ``alone_rst_cfg_n``             ``cfg_ack`` and ``cfg_rdata`` are 0 while asserted. No frame
                                 is lost and settings and counters are kept.
 ``alone_rst_core_n``            Frames in flight are lost or end with ``tuser``, no port
@@ -954,6 +957,15 @@ buffer and local gate, with leaf buffers of at most 30 sinks within 80 um.
 It moves the driver of each tree net to the tree root, so the port buffers,
 taps and branch buffers are put back where they were placed afterwards.
 
+The tree builder sizes its nets against the buffers' own slew limit of
+1.5 ns, so every tree cell is checked afterwards against a limit of 0.28 ns
+at ss, which stands for the 150 ps limit at tt. A smaller buffer is
+replaced by the next size. A cell already at its strongest size has its
+loads halved by location, and each half gets a ``clkbuf_16`` halfway between
+the driver and the half. Both halves gain the same stage, so the balance
+below the driver is kept, and a long wire to a lone SRAM clock pin is cut
+in two.
+
 The other four clocks each get a ``clkbuf_16`` at their port pin, which
 drives the wire to the root of their tree. ``clk_tx`` spans the die, from
 the interlink ingress on the west to the egress sides on the east, and its
@@ -984,8 +996,8 @@ difference between placement estimates and extracted wires.
 =============  ===============================================  ===========
 Stage          Cells                                            Budget, ss
 =============  ===============================================  ===========
-trunk          port pin to the regional gate's clock pin,       1.40 ns
-               up to three trunk buffers
+trunk          port pin to the regional gate's clock pin        1.40 ns
+               through the trunk buffers
 regional gate  ``sdlclkp_4`` driving its branch buffers         0.45 ns
 regional tree  branch buffer, tree root and levels down to      1.00 ns
                the local gate or the flop
@@ -995,15 +1007,18 @@ total                                                           3.40 ns
 =============  ===============================================  ===========
 
 At ss a ``clkbuf_16`` that drives 0.1 to 0.2 pF takes 0.40 to 0.55 ns with
-its input slew, and an ``sdlclkp_4`` 0.45 to 0.6 ns. A trunk segment of
-700 um loads its buffer with about 0.17 pF, which gives 0.27 ns of slew at
-ss and about 0.13 ns at tt, so the pitch cannot grow without breaking the
-clock slew limit. The budget therefore holds about eight stages in all.
-The tree builder gives a region of 500 to 2,000 sinks a root and three
-levels (1.8 to 2.0 ns), and a gate east of x 2,100 um sees the clock about
-2.0 ns after the pin, so the tree as built from the placement of run 08
-reaches 5.1 to 5.5 ns at ss and misses the budget in the trunk and the
-regional trees.
+its input slew, and an ``sdlclkp_4`` 0.45 to 0.6 ns, so the budget holds
+about eight stages in all. A trunk segment of 700 um loads its buffer with
+about 0.17 pF, which gives 0.27 ns of slew at ss and about 0.13 ns at tt.
+The stubs of the regional gates and taps add to that load, and the busiest
+segment reaches about 210 ps at tt. A pitch of 600 um left it at 178 ps
+and added 0.55 ns of insertion, so the pitch stays at 700 um.
+
+The budget is not met. The tree builder gives a region of 500 to 2,000
+sinks a root and three levels (1.8 to 2.0 ns), and a gate east of
+x 2,100 um sees the clock about 2.0 ns after the pin. The tree built on
+the placement of run 08 therefore reaches 5.4 to 5.9 ns at ss, with the
+trunk and the regional trees over their budgets.
 
 Enables
 -------

@@ -22,6 +22,9 @@ module resets_tb;
   localparam real TX_SEES_CORE_NS = 80.0;
   localparam int LATE_ACK_CYCLES = 3;
 
+  // a copy that left this close before rst_tx_n may be counted in TX_ABORT instead of TX_FRAMES
+  localparam real REPORT_NS = 4 * CORE_PERIOD;
+
   real minimum_ns [5] = '{160.0, 64.0, 64.0, 64.0, 160.0};
   string reset_name [5] = '{"rst_core_n", "rst_rxa_n", "rst_rxb_n", "rst_tx_n", "rst_cfg_n"};
   real period [5] = '{CORE_PERIOD, 16.0, 16.0, 16.0, CFG_PERIOD};
@@ -682,10 +685,15 @@ module resets_tb;
   // counter ranges for one episode
   int low [COUNTERS];
   int high [COUNTERS];
+  int movable [3];
 
   function automatic void expect_count(bit [7:0] address, int from, int to);
     low[address - 8'h10] += from;
     high[address - 8'h10] += to;
+  endfunction
+
+  function automatic bit report_cleared(tx_frame copy);
+    return event_mask[TX] && copy.t_end < asserted_at && asserted_at - copy.t_end < REPORT_NS;
   endfunction
 
   // a copy of a frame that the receive side took whole, under the transmit side of the reset
@@ -732,6 +740,7 @@ module resets_tb;
       high[k] = 0;
     end
     lost_on = '{0, 0, 0};
+    movable = '{0, 0, 0};
     foreach (offered[i])
       known[offered[i].id] = 1;
 
@@ -852,8 +861,11 @@ module resets_tb;
         end
         for (int port = 0; port < 3; port++)
           if (frame.dest[port]) begin
-            if (result[port] == WHOLE)
+            if (result[port] == WHOLE) begin
               expect_count(REG_TX_FRAMES + 8'(port), 1, 1);
+              if (report_cleared(copy_of[4 * frame.id + port]))
+                movable[port]++;
+            end
             if (fits_in && !ambiguous && lost[port]) begin
               expect_count(REG_TX_ABORT, 1, 1);
               lost_on[port]++;
@@ -886,7 +898,10 @@ module resets_tb;
   endfunction
 
   task automatic judge();
+    localparam int FRAMES = REG_TX_FRAMES - 8'h10;
+    localparam int ABORT = REG_TX_ABORT - 8'h10;
     bit [31:0] now [COUNTERS];
+    int delta [COUNTERS];
     int failures;
     bit [31:0] status;
     bit [31:0] value;
@@ -898,12 +913,44 @@ module resets_tb;
     // counters against the ranges
     read_counters(now);
     for (int k = 0; k < COUNTERS; k++) begin
-      int delta;
-      delta = int'(now[k] - (core ? 32'h0 : base[k]));
-      if (delta < low[k] || delta > high[k])
-        wrong($sformatf("counter %02x moved by %0d in the episode, expected %0d to %0d at %s", 8'h10 + k, delta,
-                        low[k], high[k], event_name()));
+      delta[k] = int'(now[k] - (core ? 32'h0 : base[k]));
       base[k] = now[k];
+      if (movable.sum() > 0 && (k == ABORT || k >= FRAMES && k < FRAMES + 3))
+        continue;
+      if (delta[k] < low[k] || delta[k] > high[k])
+        wrong($sformatf("counter %02x moved by %0d in the episode, expected %0d to %0d at %s", 8'h10 + k, delta[k],
+                        low[k], high[k], event_name()));
+    end
+
+    // each movable copy takes one count either from TX_FRAMES of its port or from TX_ABORT
+    if (movable.sum() > 0) begin
+      int least;
+      int most;
+      bit fits;
+      least = 0;
+      most = 0;
+      fits = 1;
+      for (int port = 0; port < 3; port++) begin
+        int from;
+        int to;
+        from = low[FRAMES + port] - delta[FRAMES + port];
+        from = from < 0 ? 0 : from;
+        to = high[FRAMES + port] - delta[FRAMES + port];
+        to = to > movable[port] ? movable[port] : to;
+        if (from > to)
+          fits = 0;
+        least += from;
+        most += to;
+      end
+      if (delta[ABORT] - high[ABORT] > least)
+        least = delta[ABORT] - high[ABORT];
+      if (delta[ABORT] - low[ABORT] < most)
+        most = delta[ABORT] - low[ABORT];
+      if (!fits || least > most)
+        wrong($sformatf("TX_FRAMES moved by %0d, %0d, %0d and TX_ABORT by %0d, expected %0d to %0d, %0d to %0d, %0d to %0d and %0d to %0d with %0d, %0d, %0d copies counted in either at %s",
+                        delta[FRAMES], delta[FRAMES + 1], delta[FRAMES + 2], delta[ABORT], low[FRAMES], high[FRAMES],
+                        low[FRAMES + 1], high[FRAMES + 1], low[FRAMES + 2], high[FRAMES + 2], low[ABORT], high[ABORT],
+                        movable[0], movable[1], movable[2], event_name()));
     end
     u_cfg.read(REG_STATUS, status);
     if (status[0] !== 1'b1 || status[16:8] !== 9'd256 || status[30:24] !== 7'd64)
