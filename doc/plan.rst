@@ -1011,8 +1011,11 @@ its input slew, and an ``sdlclkp_4`` 0.45 to 0.6 ns, so the budget holds
 about eight stages in all. A trunk segment of 700 um loads its buffer with
 about 0.17 pF, which gives 0.27 ns of slew at ss and about 0.13 ns at tt.
 The stubs of the regional gates and taps add to that load, and the busiest
-segment reaches about 210 ps at tt. A pitch of 600 um left it at 178 ps
-and added 0.55 ns of insertion, so the pitch stays at 700 um.
+segment reaches about 210 ps at tt, over the 150 ps limit. The trunk is
+therefore built at a 600 um pitch, with clock cells sized up until their loads
+see at most 0.25 ns at ss. On run 08's placement that left the busiest segment
+at 178 ps and cut the clock pins over the limit at tt from 634 to 407, for
+0.55 ns more insertion, which misses its limit at either pitch.
 
 The budget is not met. The tree builder gives a region of 500 to 2,000
 sinks a root and three levels (1.8 to 2.0 ns), and a gate east of
