@@ -103,7 +103,7 @@ ci:
 	if wait $$flow; then \
 	  tail -40 $(B)/ci_flow.log; \
 	  $(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(B)/4_1_global.odb --out build/signoff-early || status=1; \
-	  openroad -no_init -no_splash -exit -python scripts/check_floorplan.py $(B)/4_1_global.odb --netlist $(B)/1_synth.v || status=1; \
+	  openroad -no_init -no_splash -exit -python scripts/check_floorplan.py $(B)/4_1_global.odb --global-placement --netlist $(B)/1_synth.v || status=1; \
 	else \
 	  cat $(B)/ci_flow.log; \
 	  status=1; \

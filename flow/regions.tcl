@@ -91,10 +91,9 @@ proc unit_areas {units exempt} {
 
 # units moved into their areas
 # Global placement runs without fences, because its fence model counts every macro against every
-# fence. Each unit's cells are then spread over the first box of its area by rank in x and in y,
-# which keeps their order from global placement, and every cell of no unit moves to the centre of
-# the cells it connects to. Legalization then moves cells by a few microns only, since no area is
-# more than about half full.
+# fence. The box that holds each unit's cells (without the outer 2% on each side) is then mapped
+# linearly onto the first box of its area, which keeps every cell's neighbours, and every cell of
+# no unit moves to the centre of the cells it connects to.
 proc move_into_areas {units exempt} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -115,32 +114,33 @@ proc move_into_areas {units exempt} {
     }
     set cells [dict get $members $unit]
     lassign [lindex $boxes 0] x0 y0 x1 y1
-    set count [llength $cells]
-    set order_x {}
-    set order_y {}
-    set index 0
+    set xs {}
+    set ys {}
     foreach inst $cells {
       lassign [$inst getLocation] x y
-      lappend order_x [list $x $index]
-      lappend order_y [list $y $index]
-      incr index
+      lappend xs $x
+      lappend ys $y
     }
-    set new_x [lrepeat $count 0]
-    set new_y [lrepeat $count 0]
-    set rank 0
-    foreach entry [lsort -integer -index 0 $order_x] {
-      lset new_x [lindex $entry 1] [expr {round(($x0 + ($x1 - $x0 - 5.0) * ($rank + 0.5) / $count) * $dbu)}]
-      incr rank
+    set count [llength $cells]
+    set xs_sorted [lsort -integer $xs]
+    set ys_sorted [lsort -integer $ys]
+    set low [expr {$count / 50}]
+    set high [expr {$count - 1 - $count / 50}]
+    set from_x0 [lindex $xs_sorted $low]
+    set from_x1 [expr {max([lindex $xs_sorted $high], $from_x0 + 1)}]
+    set from_y0 [lindex $ys_sorted $low]
+    set from_y1 [expr {max([lindex $ys_sorted $high], $from_y0 + 1)}]
+    set to_x0 [expr {$x0 * $dbu}]
+    set to_x1 [expr {($x1 - 5.0) * $dbu}]
+    set to_y0 [expr {$y0 * $dbu}]
+    set to_y1 [expr {($y1 - $::row_height) * $dbu}]
+    foreach inst $cells x $xs y $ys {
+      set new_x [expr {$to_x0 + ($x - $from_x0) * ($to_x1 - $to_x0) / double($from_x1 - $from_x0)}]
+      set new_y [expr {$to_y0 + ($y - $from_y0) * ($to_y1 - $to_y0) / double($from_y1 - $from_y0)}]
+      $inst setLocation [expr {round(min(max($new_x, $to_x0), $to_x1))}] [expr {round(min(max($new_y, $to_y0), $to_y1))}]
     }
-    set rank 0
-    foreach entry [lsort -integer -index 0 $order_y] {
-      lset new_y [lindex $entry 1] [expr {round(($y0 + ($y1 - $y0 - $::row_height) * ($rank + 0.5) / $count) * $dbu)}]
-      incr rank
-    }
-    foreach inst $cells x $new_x y $new_y {
-      $inst setLocation $x $y
-    }
-    puts "unit $unit: $count cells spread over its area"
+    puts [format "unit %s: %d cells from %.0f x %.0f um to its area" $unit $count \
+      [expr {($from_x1 - $from_x0) / double($dbu)}] [expr {($from_y1 - $from_y0) / double($dbu)}]]
   }
 
   set free {}

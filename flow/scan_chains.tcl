@@ -81,9 +81,9 @@ proc serpentine {group} {
 # clk_core is cut into four slabs of equal count from west to east.
 set chains {}
 set core_flops [lsort -real -index 1 $flops(clk_core)]
-set slab [expr {([llength $core_flops] + 3) / 4}]
+set count [llength $core_flops]
 for {set chain 0} {$chain < 4} {incr chain} {
-  lappend chains [serpentine [lrange $core_flops [expr {$chain * $slab}] [expr {($chain + 1) * $slab - 1}]]]
+  lappend chains [serpentine [lrange $core_flops [expr {$chain * $count / 4}] [expr {($chain + 1) * $count / 4 - 1}]]]
 }
 foreach domain {clk_rxa clk_rxb clk_tx clk_cfg} {
   lappend chains [serpentine $flops($domain)]

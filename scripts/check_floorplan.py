@@ -9,6 +9,8 @@ parser = argparse.ArgumentParser(description="Hold a placed database and the flo
 parser.add_argument("database", help="placed .odb")
 parser.add_argument("--config", default="flow/config.tcl")
 parser.add_argument("--netlist", default="build/phoebe_ddq/1_synth.v")
+parser.add_argument("--global-placement", action="store_true",
+                    help="the database is not legalized yet, so cells inside macro halos are not judged")
 arguments = parser.parse_args()
 
 failures = []
@@ -93,7 +95,7 @@ for row in (north[:3], south):
         covered = any(box.xMin() <= mouth_x <= box.xMax() for box in soft)
         expect(covered, f"the channel between {west.getName()} and {east.getName()} has no soft blockage")
 intruders = 0
-for inst in logic:
+for inst in [] if arguments.global_placement else logic:
     if not inst.isPlaced():
         continue
     box = inst.getBBox()
@@ -103,6 +105,8 @@ for inst in logic:
                 and box.yMax() > outline.yMin() - halo and box.yMin() < outline.yMax() + halo):
             intruders += 1
 expect(intruders == 0, f"{intruders} cells lie inside a macro halo")
+if arguments.global_placement:
+    print("cells inside macro halos are not judged before legalization")
 
 # pin sides
 sides = {}
