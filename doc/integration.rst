@@ -21,16 +21,27 @@ The views are written from the final database by ``make views`` into
 ===========  ===================================================================
 View         Content
 ===========  ===================================================================
-GDS          layout of the block (``6_final.gds``)
-LEF          abstract with the outline, pins, met1 to met4 obstructions and the
-             met5 supply pins (``6_final.lef``)
-Liberty      timing model of the block at the slow (ss, 1.60 V, 100 C) and fast
-             (ff, 1.95 V, -40 C) corners (``phoebe_ddq_<corner>.lib``)
-netlist      gate-level Verilog with the scan chains stitched (``6_final.v``)
+GDS          layout of the block with metal fill (``phoebe_ddq.gds``)
+LEF          abstract with the outline, pins, li1 to met4 obstructions and the
+             met5 supply pins (``phoebe_ddq.lef``)
+Liberty      timing model of the block at ss (1.60 V, 100 C), tt (1.80 V,
+             25 C) and ff (1.95 V, -40 C) (``phoebe_ddq_<corner>.lib``)
+netlist      gate-level Verilog with the scan chains stitched, without and with
+             supply pins (``phoebe_ddq.v``, ``phoebe_ddq_pg.v``)
 SPEF         extracted parasitics, one file per corner (``6_final_<corner>.spef``)
-SDC          one file per mode, ``func`` and ``shift``, as the block is timed
-             (``phoebe_ddq_<mode>.sdc``)
+SDC          one file per mode, ``func`` and ``shift``, as the block is timed,
+             followed by the clock latencies of the built trees at ss as
+             comments (``phoebe_ddq_<mode>.sdc``)
 ===========  ===================================================================
+
+``make views`` then reads every view back in the tool that uses it: the
+abstract and the netlist in OpenROAD (pins on their layers, supply pins on
+met5, obstructions on li1 to met4, a netlist that links against the cell and
+macro views, and supply pins on the powered netlist), and each model and mode
+in OpenSTA against the netlist and that corner's SPEF (``flow/views_check.tcl``,
+``flow/views_sta.tcl``). A missing view or one that does not load stops make.
+The tt parasitics are extracted in the model's own session with the nominal
+rules, since sign-off extracts ss and ff only.
 
 Each timing model is written in a session that loads its corner alone, since
 with both corners loaded the fast model would take the slow corner's
