@@ -14,39 +14,49 @@ The picture is the final database of run 08 (`make picture`), with the
 sequence table and link table macros on the north edge, the four buffer banks
 on the south edge and the logic between them, under the metal fill.
 
-The block is **not signed off**. The RTL is frozen at commit `798a2cc`
-(see the RTL freeze section of `doc/plan.rst`). Run 08 took the block through
-every stage to GDS and through a whole sign-off run in both modes at every
-corner, which ended `SIGNOFF FAIL`. Its misses are listed below and in
-`signoff/pending`. Most of them follow from wire estimates that were half the
-extracted capacitance until run 08 (`runs/08-extracted-wires.rst`): the RTL's
-deepest paths and the clock tree were built against wires that sign-off does
-not see.
+The block is **not signed off**. Run 08 (RTL `798a2cc`) is the latest run
+that reached GDS and a whole sign-off run, which ended `SIGNOFF FAIL`; its
+figures stand in the table below. Since then the RTL has had its last round of
+changes (commit `c2d64dd`, each with its reason in the RTL freeze section of
+`doc/plan.rst`): the writer and egress paths of 40 to 50 cells are registered,
+the sequence table tracks a second source at an alternative index with an
+18-number window, and six faults found by review and by the reset test are
+fixed. The flow places each unit in its own area, builds the clock trees to a
+stage budget, repairs antennas on the global routes and routes only changed
+nets in the ECO stage. Run 09 took the new RTL through placement only
+(`runs/09-closure-round.rst`); its placement is worse than run 08's, so no
+routed database of the new RTL exists yet. Every miss is listed in
+`signoff/pending`.
 
 ## Targets
 
+Figures of run 08 come from its whole sign-off run on RTL `798a2cc`; the
+function figures come from `signoff run --only lock,design,bench,coverage,mutants`
+on RTL `c2d64dd` (run 09).
+
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| line rate, every port, minimum frames | 100% | 100.0% | bench run `workload` |
-| ring-to-ring forwarding | 14 core cycles | 12 | `tests/latency/run.sh` |
+| line rate, every port, minimum frames | 100% | 100.0% | run 09, bench run `workload` |
+| ring-to-ring forwarding | 14 core cycles | 12 | run 09, `tests/latency/run.sh` |
 | setup at ss, func, with OCV | 0 ns | -0.924 ns, 173 endpoints (miss) | run 08, sign-off |
 | hold, func | 0 ns | -0.011 ns at ff, 3 endpoints (miss) | run 08, sign-off |
-| hold, shift | 0 ns | -3.29 ns at ss, 965 endpoints (miss) | run 08, sign-off |
-| clk_core insertion delay | 3.5 ns | 4.71 to 5.82 ns at ss (miss) | run 08, `make clocks` |
-| clk_core skew across regions | 0.6 ns | 1.10 ns at ss, 0.43 ns at ff (miss) | run 08, `make clocks` |
+| hold, shift | 0 ns | -3.29 ns at ss, 965 endpoints (miss; crossings now bounded in `constraints/shift.sdc`, scan inputs timed by `tests/scan/scan_timing.tcl`, not yet rerun on a new database) | run 08, sign-off |
+| clk_core insertion delay | 3.5 ns | 4.71 to 5.82 ns at ss (miss); 5.42 to 5.86 ns with the new tree on run 08's placement, estimated | run 08, `make clocks`; tree trial |
+| clk_core skew across regions | 0.6 ns | 1.10 ns at ss (miss); 0.44 ns with the new tree, estimated | run 08; tree trial |
 | other clocks' skew | 0.5 ns | 0.02 to 0.27 ns | run 08, `make clocks` |
-| clock slew at tt | 150 ps | 274 ps at 2,890 of 11,517 clock pins (miss) | run 08, sign-off |
+| clock slew at tt | 150 ps | 274 ps at 2,890 clock pins (miss); 211 ps at 634 pins with the new tree, estimated | run 08, sign-off; tree trial |
 | slew and capacitance | Liberty and SDC | 36 pins over 1.5 ns, one SRAM output at 122.8 fF (miss) | run 08, sign-off |
-| antenna | no violation | 131 nets, ECO round skipped (miss) | run 08, sign-off |
+| antenna | no violation | 131 nets (miss); 0 on the global routes with the new route stage | run 08, sign-off; route trial |
 | DRC, LVS, equivalence, RTL match, gate-level simulation | clean | pass | run 08, sign-off |
 | idle power against full load | 15% | 10.57% at ss, 9.80% at ff (estimate) | run 08, `tests/power/run.sh` |
 | static IR drop per rail | 3% | 0.043% on VPWR, 0.042% on VGND, fed at every met5 pin shape (estimate) | run 08, sign-off |
-| starting and final utilization | 46% at start | 46.0% and 48.1% | run 08, `scripts/utilization.py` |
-| standard cells | 70,000 (sign-off bar) | 66,633 at the floorplan, 79,502 final | run 08 |
-| scan chains | 8, one clock each | 8 (2,530 x 4, 368, 368, 575, 86), shift simulation passes on the final netlist | run 08, `tests/scan/run.sh` |
-| mutants caught, all modules | 26 of 30 | 23 (pending) | run 08, sign-off |
-| mutants caught, control logic | 14 of 20 | 14 | run 08, sign-off |
-| line and branch coverage | 90% | pass | run 08, sign-off |
+| die area | 6.25 mm2 | 6.24 mm2, fixed at RTL freeze | run 08 and run 09 |
+| standard cells | 70,000 (sign-off bar) | 69,304 after synthesis | run 09 |
+| mutants caught, all modules | 26 of 30 | 24 (pending) | run 09, sign-off |
+| mutants caught, control logic | 14 of 20 | met | run 09, sign-off |
+| line and branch coverage | 90% | pass | run 09, sign-off |
+| testbench runs | all pass | 19 of 19 | run 09, sign-off |
+| reset test from the specification | all pass | 46 of 48 checks (pending) | `tests/resets/run.sh` on RTL `c2d64dd` |
 
 Timing figures of paths through the SRAMs rest on their typical-only Liberty
 views and are estimates, as are the power and IR figures. The runs are
@@ -56,33 +66,31 @@ described in `runs/`.
 
     bash .ci/run
 
-This runs `make ci`: the project's own checks (`make own`, which runs
-`tests/run_own.sh`: the unit benches, the latency, four-state, `hash_pair` and
-`late_copy` scripts and the reference model's tests, where a failure counts as
-a miss only while `signoff/pending` lists its key), the sign-off command on the
-function checks (lock, design, the twelve testbench runs, coverage and
-mutants), the flow
-through detailed placement, which stops on an unconstrained endpoint, a
-constraint that matches nothing, an illegal macro or an unconnected supply,
-`signoff run --early` on the placed database, and `scripts/check_floorplan.py`,
-which holds the placement to the floorplan and scan targets. One run on a fresh
-clone of the flow of run 08 took 47 minutes on a 15-core machine while two
-back-end runs shared it.
+This runs `make ci`. The flow runs through global placement in the
+background, which stops on an unconstrained endpoint, a constraint that
+matches nothing, an illegal macro or an unconnected supply. Beside it run the
+project's own checks (`make own`, which runs `tests/run_own.sh`: the unit
+benches, the latency, four-state, `hash_pair`, `late_copy` and reset scripts
+and the reference model's tests, where a failure counts as a miss only while
+`signoff/pending` lists its key) and the sign-off command on the function
+checks (lock, design, the twelve testbench runs, coverage and mutants). Then
+`signoff run --early` reads the global placement, and
+`scripts/check_floorplan.py` holds it to the floorplan and scan targets
+(utilization, halos, pin sides, macro rows, unit areas, routing layers and the
+eight chains).
 
-Other targets: `make synth floorplan pdn place` (front end, checkpoints in
-`build/phoebe_ddq/`), `make cts route_global route eco final clocks views`
-(back end, the hand-off views in `build/phoebe_ddq/views/`), `make signoff`
-(everything from a clean checkout to GDS and the views, then the own checks,
-the layout checks of `tests/run_own.sh layout` and a whole `signoff run` into
+Other targets: `make synth floorplan pdn global place` (front end,
+checkpoints in `build/phoebe_ddq/`), `make cts route_global route eco final
+clocks views` (back end, the hand-off views in `build/phoebe_ddq/views/`, each
+read back by the tool that uses it), `make signoff` (everything from a clean
+checkout to GDS and the views, then the own checks, the layout checks of
+`tests/run_own.sh layout` and a whole `signoff run` into
 `build/signoff-full`), `make model` (the Murphi models, outside CI) and
-`make picture`. The layout checks are the scan shift simulation
-(`tests/scan/run.sh`), the per-region clock report (`make clocks`), the idle
-power check (`tests/power/run.sh`) and `scripts/utilization.py`. Each was seen
-to fail on a bad input. On run 08 the scan, power and utilization checks pass
-and the clock report fails, which `signoff/pending` lists. `ECO_ROUND=0` on
-`make` skips the ECO stage's repair round, which routes every signal net again
-(run 08 used it, see its record). A whole sign-off run took 41 minutes and
-detailed routing 110 minutes at 6 threads on a 15-core machine.
+`make picture`. The layout checks are the scan shift simulation and the
+scan-input timing of every chain (`tests/scan/`), the per-region clock report
+(`make clocks`, at ss, tt and ff), the idle power check (`tests/power/run.sh`)
+and `scripts/utilization.py`. The flow runs at 12 threads. In run 08 a whole
+sign-off run took 41 minutes and detailed routing 110 minutes at 6 threads.
 
 ## Tools
 
@@ -108,32 +116,28 @@ sky130hd cells and `sky130_sram_macros` under `$PDK_ROOT`.
 
 ## Open items
 
-- Setup misses by 0.924 ns at ss in functional mode, on paths of 40 to 50
-  cells from the cell writer's lane choice to the buffer banks' addresses and
-  the egress in-flight counts. Until run 08 every stage estimated wires from
-  the technology LEF at half the extracted capacitance, so the RTL's depth was
-  judged on estimates that hid about 7 ns. Closing it needs pipelining in the
-  writer and queue manager, which the RTL freeze admits with this report as
-  its reason.
-- clk_core reaches its flops 4.71 to 5.82 ns after the edge at ss, against
-  3.5 ns, with 1.10 ns of skew against 0.6 ns. The trunk, the regional gates
-  driving long wires and the queue region's local gates over widely spread
-  flops give 5.6 ns before padding. The clock slew at tt misses 150 ps at
-  2,890 clock pins.
-- Shift mode misses hold by 3.29 ns at ss on 965 functional crossings into
-  synchronizers, whose clocks differ by up to 4.4 ns of insertion when every
-  clock pulses together.
-- The clk_tx port drives its tree root over 440 fF of wire (1.91 ns slew), and
-  an SRAM read data pin drives 122.8 fF against its 27.56 fF limit.
-- Run 08 was finished without the ECO round, so its 131 antenna nets have no
-  diodes. The round ran on the same routed database in a second build
-  folder (run 08 b): setup -0.714 ns, functional hold met and 92 antenna
-  nets by `signoff run --only slack,antenna`, with no whole sign-off run.
-- The all-modules mutant bar is missed (23 of 30); the survivors change nothing
-  at the ports by reading of the RTL, which is not a proof.
+- No routed database of the RTL of commit `c2d64dd` exists. Run 09's
+  placement moved each unit into its area by rank, which scattered the
+  free-cell map of the queue manager and read -15.24 ns at ss before the tree.
+  The units now keep their placed shape and are mapped linearly onto their
+  areas; placements of that kind are judged in `runs/09-closure-round.rst`.
+- clk_core insertion misses 3.5 ns by about 2 ns with the new tree on run 08's
+  placement (5.42 to 5.86 ns at ss, estimated). At ss a `clkbuf_16` stage costs
+  0.40 to 0.55 ns and a gate 0.45 to 0.6 ns, and the trunk to the east gates
+  and the regional trees alone take about 4 ns. Skew (0.44 ns) and clock slew
+  at tt (634 pins over 150 ps at a 700 um trunk pitch, 407 at 600 um) improved
+  but the slew limit is still missed.
+- Setup at ss, hold at ff, the clk_tx port and SRAM read-data capacitance,
+  clock slew and antennas are run 08's figures until a new database is routed.
+  The flow changes aimed at each are described in `runs/09-closure-round.rst`.
+- The all-modules mutant bar is missed (24 of 30). Five survivors change
+  nothing at the ports by reading of the RTL, which is not a proof; the sixth
+  needs all 16 release-walk jobs stored while the walk is busy.
+- The reset test fails one check: a copy that `rst_tx_n` cuts on the wire with
+  its last word already in the egress FIFO is counted twice in `TX_ABORT`.
+- A source is dropped while two other sources hold both of its candidate
+  indices (review of the sequence-table change, finding 1), and plain
+  interlink frames of all sources share one number counter (finding 4). Both
+  are stated in the specification and the design review.
 - IR drop is analysed with the supply at every met5 pin shape, which shows
   little; the chip's real feed points are not known to the block.
-- Known functional limits are listed in `doc/design_review.rst` and shown by
-  two own scripts that fail and are listed in `signoff/pending`: a second
-  source on a live table entry is dropped and counted (`hash_pair`), and a
-  good copy arriving 14 or more numbers late is discarded (`late_copy`).
