@@ -40,7 +40,7 @@ on RTL `c2d64dd` (run 09).
 | ring-to-ring forwarding | 14 core cycles | 12 | run 09, `tests/latency/run.sh` |
 | setup at ss, func, with OCV | 0 ns | -0.924 ns, 173 endpoints (miss) | run 08, sign-off |
 | hold, func | 0 ns | -0.011 ns at ff, 3 endpoints (miss) | run 08, sign-off |
-| hold, shift | 0 ns | -3.29 ns at ss, 965 endpoints (miss; crossings now bounded in `constraints/shift.sdc`, scan inputs timed by `tests/scan/scan_timing.tcl`, not yet rerun on a new database) | run 08, sign-off |
+| hold, shift | 0 ns | -3.29 ns at ss, 965 endpoints, before the crossings between clocks were bounded; with `constraints/shift.sdc` as it is now, met at ss and -0.011 ns at ff on the same 3 endpoints as in functional mode; every chain's scan inputs timed and met at ss and ff | run 08, sign-off; run 08 database, `signoff run --only slack` and `tests/scan/scan_timing.tcl` |
 | clk_core insertion delay | 3.5 ns | 4.71 to 5.82 ns at ss (miss); 5.42 to 5.86 ns with the new tree on run 08's placement, estimated | run 08, `make clocks`; tree trial |
 | clk_core skew across regions | 0.6 ns | 1.10 ns at ss (miss); 0.44 ns with the new tree, estimated | run 08; tree trial |
 | other clocks' skew | 0.5 ns | 0.02 to 0.27 ns | run 08, `make clocks` |
