@@ -65,14 +65,14 @@ pdn: $(B)/3_pdn.odb
 
 # global placement
 $(B)/global.sum: FORCE $(B)/3_pdn.odb
-	$(call track,$(B)/3_pdn.odb flow/config.tcl flow/load.tcl flow/regions.tcl flow/place_global.tcl flow/scan_chains.tcl constraints/func.sdc)
+	$(call track,$(B)/3_pdn.odb flow/config.tcl flow/load.tcl flow/read_capture.tcl flow/place_global.tcl flow/scan_chains.tcl constraints/func.sdc)
 
 $(B)/4_1_global.odb: $(B)/global.sum
 	time BUILD_DIR=$(B) $(OPENROAD) -log $(B)/logs/4_1_global.log flow/place_global.tcl
 
 # detailed placement
 $(B)/detail.sum: FORCE $(B)/4_1_global.odb
-	$(call track,$(B)/4_1_global.odb flow/config.tcl flow/load.tcl flow/regions.tcl flow/place_detail.tcl constraints/func.sdc)
+	$(call track,$(B)/4_1_global.odb flow/config.tcl flow/load.tcl flow/place_detail.tcl constraints/func.sdc)
 
 $(B)/4_place.odb: $(B)/detail.sum
 	time BUILD_DIR=$(B) $(OPENROAD) -log $(B)/logs/4_place.log flow/place_detail.tcl

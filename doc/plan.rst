@@ -872,10 +872,9 @@ the macros and ports by name.
 Placement
 ---------
 
-Each unit is placed in its own area of the channel. A cell belongs to the
-unit whose module path its name carries (registers, clock gates and pin
-drivers), and a cell that synthesis left unnamed belongs to the unit of the
-register it feeds, found by a walk backwards from all named cells at once.
+The floorplan plans an area of the channel for each unit. A cell belongs to
+the unit whose module path its name carries (registers, clock gates and pin
+drivers).
 
 =========  ==================================  ==============================
 Unit       Modules                             Area (x0, y0, x1, y1 in um)
@@ -892,26 +891,25 @@ registers  registers, register port            2,300, 1,070, 2,700, 1,270
 
 The areas leave the middle of the channel, along its centre line, to the
 trunk, the clock control, the resets and the repair buffers, and at least
-20 um between each other and to the core edge for port and repair buffers. Each area is
-sized for about 40% of its cells' area at global placement, which leaves room
-for scan, repair and clock buffers. The channel as a whole is about 18% full,
-so global placement runs at that density plus 0.10, and the units spread
-towards their pins and macros instead of packing into one cluster.
+20 um between each other and to the core edge for port and repair buffers.
+Each area is sized for about 40% of its cells' area at global placement.
 
-Global placement itself runs without fences, because its fence model counts
-every macro against every fence. The cells of each unit are then spread over
-the first box of the unit's area by rank in x and in y, which keeps the order
-that global placement gave them, and cells of no unit move to the centre of
-the cells they connect to. The areas are fences for legalization in placement,
-and repair buffers that lie inside an area, or within 20 um of it, join it
-first. The fences are
-removed after placement, so that the tree and later repair legalize where
-they insert. The floorplan check holds every named cell of a unit to its area
-within 20 um.
+The channel as a whole is less than a fifth full (0.187 of the free core area
+after synthesis of the current RTL), so global placement runs at that density
+plus 0.10 and spreads the units towards their pins and macros instead of
+packing them into one cluster in its middle. The placement does not yet hold
+the units to their areas. Three ways of doing so each cost more setup than
+they could give back (run 09): fences in global placement did not converge,
+because the placer counts every macro against every fence; units spread over
+their areas by rank lost their internal order (-15.24 ns at ss before the
+tree); and units mapped linearly onto their areas stretched the wires between
+units (-27.89 ns), against -10.56 ns for the spread placement alone. The
+floorplan check measures the units against their areas
+(``scripts/check_floorplan.py --unit-areas``), and the miss is listed.
 
 Read data leaves each macro after the falling edge of its clock and has the
-rest of the cycle to reach its register. Each ``dout0`` pin therefore drives
-only its capture register (``rd_data``, ``lk_data``, ``read_row``) and the
+rest of the cycle to reach its register. Each ``dout0`` and ``dout1`` pin drives
+only its capture register (``rd_data``, ``lk_data``, ``read_row``, ``read_row_alt``) and the
 cells between, which stand in a column just outside the halo at the pin, and
 the register's output runs to the logic. The SRAM pin drivers are placed
 beside their pins in the same way.

@@ -60,7 +60,8 @@ set place_density_margin 0.10
 set conb_padding 1
 
 # placement regions
-# Units by module path, and their areas of the channel (x0 y0 x1 y1 in um), after the floorplan.
+# Units by module path, and the areas of the channel (x0 y0 x1 y1 in um) that the floorplan plans
+# for them, which the floorplan check measures the placement against.
 set region_units {
   ingress   {u_ingress_a u_ingress_b u_ingress_i u_parser_a u_parser_b u_parser_i}
   egress    {u_egress_a u_egress_b u_egress_i}

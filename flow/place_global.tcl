@@ -13,18 +13,14 @@ if {[regexp {not found} $sdc_messages]} {
 set_dont_use {sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__probec_p_8 sky130_fd_sc_hd__lpflow_*}
 
 # read-data registers
-source flow/regions.tcl
+source flow/read_capture.tcl
 set capture [place_read_capture]
-set capture_names {}
-foreach inst $capture {
-  lappend capture_names [$inst getName]
-}
 puts "read-data cells beside their pins: [llength $capture]"
 
 # global placement
-# The channel between the macro rows is about a fifth full. A target density a little above that
-# makes placement spread the units over the channel towards their pins and macros, instead of
-# packing them into one cluster in its middle.
+# The channel between the macro rows is less than a fifth full. A target density a little above
+# that makes placement spread the units over the channel towards their pins and macros, instead
+# of packing them into one cluster in its middle.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set free_area [expr {double([[$block getCoreArea] dx]) * [[$block getCoreArea] dy]}]
@@ -43,11 +39,6 @@ set place_density [expr {$cell_area / $free_area + $place_density_margin}]
 puts [format "channel density %.3f, placement density %.2f" [expr {$cell_area / $free_area}] $place_density]
 set_routing_layers -signal [join $signal_layers -] -clock [join $signal_layers -]
 global_placement -timing_driven -density $place_density
-
-# units into their areas
-set units [cell_units]
-unit_areas $units $capture_names
-move_into_areas $units $capture_names
 foreach inst $capture {
   $inst setPlacementStatus PLACED
 }

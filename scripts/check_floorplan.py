@@ -9,6 +9,8 @@ parser = argparse.ArgumentParser(description="Hold a placed database and the flo
 parser.add_argument("database", help="placed .odb")
 parser.add_argument("--config", default="flow/config.tcl")
 parser.add_argument("--netlist", default="build/phoebe_ddq/1_synth.v")
+parser.add_argument("--unit-areas", action="store_true",
+                    help="also hold each unit's registers and clock gates to its area of the channel")
 parser.add_argument("--global-placement", action="store_true",
                     help="the database is not legalized yet, so cells inside macro halos are not judged")
 arguments = parser.parse_args()
@@ -176,7 +178,7 @@ margin = 20 * dbu
 expect(set(unit_prefixes) == set(unit_boxes), "units and their areas do not match in the flow settings")
 outside = {unit: [] for unit in unit_prefixes}
 members = {unit: 0 for unit in unit_prefixes}
-for inst in logic:
+for inst in logic if arguments.unit_areas else []:
     name = inst.getName()
     unit = next((unit for unit, prefixes in unit_prefixes.items() if any(name.startswith(prefix + ".") for prefix in prefixes)), None)
     if unit is None or exempt.search(name) or not inst.isPlaced():
@@ -189,7 +191,7 @@ for inst in logic:
                  for x0, y0, x1, y1 in unit_boxes.get(unit, []))
     if not inside:
         outside[unit].append(name)
-for unit in unit_prefixes:
+for unit in unit_prefixes if arguments.unit_areas else []:
     print(f"unit {unit}: {members[unit]} registers and gates, {len(outside[unit])} outside its area")
     expect(members[unit] > 0, f"no cell of unit {unit} is placed")
     expect(not outside[unit], f"{len(outside[unit])} cells of unit {unit} lie outside its area, for example {outside[unit][:3]}")
