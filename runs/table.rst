@@ -20,6 +20,12 @@ Run   RTL                      Stage reached   WNS (ns)  TNS (ns)   Hold (ns)  O
 06    scan, tree balance       detailed route  -0.04     -0.09      +0.10      0         0    \-
 07    idle gating, RTL freeze  detailed route  -0.00     -0.00      +0.08      0         0    687,094
 08    extracted wires          GDS, sign-off   -0.92     -37.0      -0.01      0         0    735,585
+08 t  new tree on 08's place   clock tree      -1.26     -268.3     +0.06      \-        \-   \-
+08 r  new global route         global route    -1.01     -222.4     +0.06      0         \-   \-
+09    RTL round, rank move     detailed place  -15.24    -8,390.2   \-         \-        \-   \-
+09 b  linear move              detailed place  -27.89    -22,397.0  \-         \-        \-   \-
+09 c  spread, no move          detailed place  -10.56    -1,423.9   \-         \-        \-   \-
+09 d  clustered, density 0.55  detailed place  -13.61    -1,795.1   \-         \-        \-   \-
 ====  =======================  ==============  ========  =========  =========  ========  ===  ==========
 
 Run 03 gives its timing at global route and its hold at ff. Its detailed
@@ -39,3 +45,9 @@ ff in functional mode; shift mode misses hold by 3.29 ns). Its area is the
 standard-cell area of the final database without macros. Runs 02 to 07
 estimated wires from the technology LEF at about half the extracted
 capacitance, so their timing is optimistic.
+
+Rows 08 t and 08 r run the new tree step on run 08's placed database and the
+new global-route stage on run 08's tree, both on run 08's netlist with the
+flow's placement or global-route estimates. Runs 09 to 09 d place the RTL of
+commit ``c2d64dd`` and differ only in how the units are placed
+(``runs/09-closure-round.rst``).
