@@ -97,6 +97,24 @@ index, so the RTL round's target of -0.64 ns at placement is missed by about
 10 ns on that path. The writer and egress paths of run 08 are no longer among
 the worst.
 
+Run 09 c went on through the tree step and global routing in its own
+folder, to judge the flow's later stages on the new netlist::
+
+    clock padding stages: 4970
+    worst slack max -6.03            (after the tree and its repair)
+    met1            826112        314854           38.11%             0 /  0 /  0
+    [INFO GRT-0018] Total wirelength: 6932678 um
+    [INFO ANT-0002] Found 0 net violations.
+    worst slack max -6.40            (after global routing and its repair)
+
+Global routing had no overflow and left no antenna net, with 6.93 m of wire
+against run 08's 5.24 m, since the spread placement lengthens the nets
+between units. Setup is missed by 6.40 ns (TNS -1,704.8 ns) on the descriptor
+free-map path, and hold is met (+0.03 ns). The tree padded every group of
+``clk_core`` to 6.69 ns, the latest group of the queue manager's local gates.
+Detailed routing was not started, since the setup miss needs an RTL change
+first.
+
 Read data leaves each SRAM after the falling edge of its clock. The
 registers behind each ``dout`` pin (``rd_data``, ``lk_data``, ``read_row`` and
 ``read_row_alt``) and the cells between are found from the pin and placed in a

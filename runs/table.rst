@@ -25,6 +25,7 @@ Run   RTL                      Stage reached   WNS (ns)  TNS (ns)   Hold (ns)  O
 09    RTL round, rank move     detailed place  -15.24    -8,390.2   \-         \-        \-   \-
 09 b  linear move              detailed place  -27.89    -22,397.0  \-         \-        \-   \-
 09 c  spread, no move          detailed place  -10.56    -1,423.9   \-         \-        \-   \-
+09 c  as 09 c, tree and route  global route    -6.40     -1,704.8   +0.03      0         \-   \-
 09 d  clustered, density 0.55  detailed place  -13.61    -1,795.1   \-         \-        \-   \-
 ====  =======================  ==============  ========  =========  =========  ========  ===  ==========
 
