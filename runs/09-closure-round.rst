@@ -115,6 +115,25 @@ free-map path, and hold is met (+0.03 ns). The tree padded every group of
 Detailed routing was not started, since the setup miss needs an RTL change
 first.
 
+``make clocks`` on run 09 c's tree (placement estimates, ``DATABASE`` set to
+its ``5_1_cts.odb``) fails at ss on insertion and at tt on slew, and meets
+the skew limits and every enable setup::
+
+    ss_100C_1v60, placement estimates, 5_1_cts.odb
+    branch      sinks     trunk    gate    tree   local    leaf      leaf_range       insertion    skew
+    ingress       518     0.925   0.361   5.589       -       -     5.679-5.950     6.605-6.875   0.271
+    queue        5412     1.423   0.424   5.075    0.52   2.045     5.112-5.499     6.535-6.922   0.387
+    egress       2134     2.337   0.359   4.173   0.478   0.758     4.209-4.532     6.547-6.869   0.323
+    clk_core    10628         -       -       -       -       -               -     6.535-6.922   0.387
+    clk_tx        594     5.082-5.319   0.237
+    enable ingress  setup slack   4.661 ns
+    clock pin slew: worst 379.4 ps at u_seq.u_seq0.u_macro/clk0, 773 of 28288 pins over 150 ps   (tt)
+
+The tree column includes the padding that lifts every group to the latest one
+(4,970 stages), so the regions' own trees are shorter than it shows. The SRAM
+clock pins rest on the typical-only macro views, so these figures are
+estimates.
+
 Read data leaves each SRAM after the falling edge of its clock. The
 registers behind each ``dout`` pin (``rd_data``, ``lk_data``, ``read_row`` and
 ``read_row_alt``) and the cells between are found from the pin and placed in a
