@@ -116,17 +116,24 @@ sky130hd cells and `sky130_sram_macros` under `$PDK_ROOT`.
 
 ## Open items
 
-- No routed database of the RTL of commit `c2d64dd` exists. Run 09's
-  placement moved each unit into its area by rank, which scattered the
-  free-cell map of the queue manager and read -15.24 ns at ss before the tree.
-  The units now keep their placed shape and are mapped linearly onto their
-  areas; placements of that kind are judged in `runs/09-closure-round.rst`.
-- clk_core insertion misses 3.5 ns by about 2 ns with the new tree on run 08's
-  placement (5.42 to 5.86 ns at ss, estimated). At ss a `clkbuf_16` stage costs
-  0.40 to 0.55 ns and a gate 0.45 to 0.6 ns, and the trunk to the east gates
-  and the regional trees alone take about 4 ns. Skew (0.44 ns) and clock slew
-  at tt (634 pins over 150 ps at a 700 um trunk pitch, 407 at 600 um) improved
-  but the slew limit is still missed.
+- No routed database of the RTL of commit `c2d64dd` exists. Its placement
+  (run 09 c, the units spread at the channel's density) reads -10.56 ns at ss
+  and its global route -6.40 ns (TNS -1,704.8 ns), with no overflow and no
+  antenna net on the global routes. The worst paths now run about 60 cells
+  from the writer's leave signals through the queue manager's exact limit
+  check and descriptor choice into the descriptor free map's refill, which
+  needs another RTL change. The writer and egress paths of run 08 are no
+  longer among the worst.
+- The units do not stay in the areas that the floorplan plans for them.
+  Forcing them there cost 5 to 17 ns of setup in the three ways tried
+  (`runs/09-closure-round.rst`), so the placement spreads them and the floorplan
+  check measures them against their areas as a listed layout check.
+- clk_core insertion misses 3.5 ns: 6.54 to 6.92 ns at ss on run 09 c's tree
+  (placement estimates), where the skew across regions (0.39 ns) and of the
+  other clocks (0.05 to 0.24 ns) and every enable setup are met. At ss a
+  `clkbuf_16` stage costs 0.40 to 0.55 ns and a gate 0.45 to 0.6 ns, and the
+  trunk to the east gates and the regional trees alone take about 4 ns. At tt,
+  773 clock pins are over 150 ps of slew (worst 379 ps at an SRAM clock pin).
 - Setup at ss, hold at ff, the clk_tx port and SRAM read-data capacitance,
   clock slew and antennas are run 08's figures until a new database is routed.
   The flow changes aimed at each are described in `runs/09-closure-round.rst`.
