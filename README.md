@@ -30,23 +30,24 @@ routed database of the new RTL exists yet. Every miss is listed in
 
 ## Targets
 
-Figures of run 08 come from its whole sign-off run on RTL `798a2cc`; the
+Figures of run 08 come from its whole sign-off run on RTL `798a2cc`. The
 function figures come from `signoff run --only lock,design,bench,coverage,mutants`
-on RTL `c2d64dd` (run 09).
+on RTL `c2d64dd` (run 09), and run 09 c's figures from its placement, tree and
+global route with the flow's wire estimates, which are not sign-off figures.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | line rate, every port, minimum frames | 100% | 100.0% | run 09, bench run `workload` |
 | ring-to-ring forwarding | 14 core cycles | 12 | run 09, `tests/latency/run.sh` |
-| setup at ss, func, with OCV | 0 ns | -0.924 ns, 173 endpoints (miss) | run 08, sign-off |
+| setup at ss, func, with OCV | 0 ns | -0.924 ns, 173 endpoints (miss); new RTL -6.40 ns at global route, estimated (miss) | run 08, sign-off; run 09 c |
 | hold, func | 0 ns | -0.011 ns at ff, 3 endpoints (miss) | run 08, sign-off |
 | hold, shift | 0 ns | -3.29 ns at ss, 965 endpoints, before the crossings between clocks were bounded; with `constraints/shift.sdc` as it is now, met at ss and -0.011 ns at ff on the same 3 endpoints as in functional mode; every chain's scan inputs timed and met at ss and ff | run 08, sign-off; run 08 database, `signoff run --only slack` and `tests/scan/scan_timing.tcl` |
-| clk_core insertion delay | 3.5 ns | 4.71 to 5.82 ns at ss (miss); 5.42 to 5.86 ns with the new tree on run 08's placement, estimated | run 08, `make clocks`; tree trial |
-| clk_core skew across regions | 0.6 ns | 1.10 ns at ss (miss); 0.44 ns with the new tree, estimated | run 08; tree trial |
-| other clocks' skew | 0.5 ns | 0.02 to 0.27 ns | run 08, `make clocks` |
-| clock slew at tt | 150 ps | 274 ps at 2,890 clock pins (miss); 211 ps at 634 pins with the new tree, estimated | run 08, sign-off; tree trial |
+| clk_core insertion delay | 3.5 ns | 4.71 to 5.82 ns at ss (miss); 6.54 to 6.92 ns on the new RTL's tree, estimated (miss) | run 08, `make clocks`; run 09 c |
+| clk_core skew across regions | 0.6 ns | 1.10 ns at ss (miss); 0.39 ns at ss, 0.24 ns at tt on the new RTL's tree, estimated | run 08; run 09 c |
+| other clocks' skew | 0.5 ns | 0.02 to 0.27 ns; 0.05 to 0.24 ns on the new RTL's tree | run 08; run 09 c |
+| clock slew at tt | 150 ps | 274 ps at 2,890 clock pins (miss); 379 ps at 773 of 28,288 pins on the new RTL's tree, estimated (miss) | run 08, sign-off; run 09 c |
 | slew and capacitance | Liberty and SDC | 36 pins over 1.5 ns, one SRAM output at 122.8 fF (miss) | run 08, sign-off |
-| antenna | no violation | 131 nets (miss); 0 on the global routes with the new route stage | run 08, sign-off; route trial |
+| antenna | no violation | 131 nets (miss); 0 on the global routes of the new RTL, before detailed routing | run 08, sign-off; run 09 c |
 | DRC, LVS, equivalence, RTL match, gate-level simulation | clean | pass | run 08, sign-off |
 | idle power against full load | 15% | 10.57% at ss, 9.80% at ff (estimate) | run 08, `tests/power/run.sh` |
 | static IR drop per rail | 3% | 0.043% on VPWR, 0.042% on VGND, fed at every met5 pin shape (estimate) | run 08, sign-off |
