@@ -1386,3 +1386,19 @@ Changes after the freeze:
        while 57 were free, and the interlink frame lost its copy to B and
        counted ``NO_BUFFER`` (``tests/resets/run.sh``, check
        ``sweep_ingress_all``).
+   * - A limit check sums the registered usage, the cells of the copy
+       linked in the previous cycle (``link_cells``, registered with the
+       decision) and the frame's cells, compares the sum for each number of
+       cells the current leave can add, and lets the leave select the
+       result. The descriptor free map forms its next queue, count and free
+       count for each pop count, and the link decision selects one. Every
+       port keeps its cycle behaviour.
+     - Run 09 missed setup at ss by 10.56 ns after placement and 6.40 ns
+       after the clock tree and global routing, on paths of about 60 cells
+       from the writer's leave flops (``leave_lane``) through the limit
+       adders, the link decision and the descriptor choice to the free map's
+       queue and map (``u_queue.u_desc_map.queue``). After synthesis, with
+       no wire load, the worst path into the queue manager went from 55
+       cells and 15.73 ns (from ``leave_lane``) to 50 cells and 12.98 ns
+       (from ``choice_check``, through the frame's cell count and the
+       limit adder to ``u_queue.u_desc_map.map``), still 0.74 ns short.

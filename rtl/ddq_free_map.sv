@@ -22,7 +22,6 @@ module ddq_free_map #(
   localparam int GROUP_BITS = $clog2(GROUPS);
   localparam int LOCAL_BITS = $clog2(GROUP);
   localparam int COUNT_BITS = $clog2(DEPTH + 1);
-  localparam int QUEUE_BITS = $clog2(DEPTH);
 
   logic [ENTRIES-1:0]          map;
   logic [INDEX_BITS:0]         map_count;
@@ -63,7 +62,6 @@ module ddq_free_map #(
   logic [LOCAL_BITS-1:0]       local_pick;
   logic                        found;
   logic [INDEX_BITS-1:0]       found_index;
-  logic [COUNT_BITS-1:0]       kept;
   logic                        push;
 
   always_comb begin
@@ -76,8 +74,31 @@ module ddq_free_map #(
     end
     found = first_group_valid && (|group_bits);
     found_index = {first_group, local_pick};
-    kept = queue_count - COUNT_BITS'(pop_count);
-    push = found && (kept < COUNT_BITS'(DEPTH));
+  end
+
+  // next queue for each pop count
+  // Every outcome is formed from flops and pop_count only selects one, because pop_count arrives late
+  // from the link decisions. At most two heads are taken in a cycle.
+  logic [COUNT_BITS-1:0]       kept_for [3];
+  logic                        push_for [3];
+  logic [COUNT_BITS-1:0]       count_for [3];
+  logic [INDEX_BITS-1:0]       queue_for [3][DEPTH];
+  logic [1:0]                  taken;
+
+  always_comb begin
+    for (int k = 0; k < 3; k++) begin
+      kept_for[k] = queue_count - COUNT_BITS'(k);
+      push_for[k] = found && (kept_for[k] < COUNT_BITS'(DEPTH));
+      count_for[k] = kept_for[k] + COUNT_BITS'(push_for[k]);
+      for (int i = 0; i < DEPTH; i++) begin
+        queue_for[k][i] = (i + k < DEPTH) ? queue[(i + k) % DEPTH] : queue[i];
+        if (push_for[k] && kept_for[k] == COUNT_BITS'(i)) begin
+          queue_for[k][i] = found_index;
+        end
+      end
+    end
+    taken = pop_count[1] ? 2'd2 : pop_count;
+    push = push_for[taken];
   end
 
   // releases are registered before they reach the map
@@ -98,6 +119,17 @@ module ddq_free_map #(
     end
   end
 
+  // free count for each pop count
+  logic [INDEX_BITS:0]         free_returned;
+  logic [INDEX_BITS:0]         free_for [3];
+
+  always_comb begin
+    free_returned = free_count + (INDEX_BITS+1)'(returned_valid[0]) + (INDEX_BITS+1)'(returned_valid[1]);
+    for (int k = 0; k < 3; k++) begin
+      free_for[k] = free_returned - (INDEX_BITS+1)'(k);
+    end
+  end
+
   // map and counts
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -115,8 +147,7 @@ module ddq_free_map #(
       end
       map_count <= map_count + (INDEX_BITS+1)'(returned_valid[0]) + (INDEX_BITS+1)'(returned_valid[1])
                    - (INDEX_BITS+1)'(push);
-      free_count <= free_count + (INDEX_BITS+1)'(returned_valid[0]) + (INDEX_BITS+1)'(returned_valid[1])
-                    - (INDEX_BITS+1)'(pop_count);
+      free_count <= free_for[taken];
     end
   end
 
@@ -129,16 +160,9 @@ module ddq_free_map #(
       end
     end else begin
       for (int i = 0; i < DEPTH; i++) begin
-        if (i + 2 < DEPTH && pop_count == 2'd2) begin
-          queue[i] <= queue[i+2];
-        end else if (i + 1 < DEPTH && pop_count == 2'd1) begin
-          queue[i] <= queue[i+1];
-        end
+        queue[i] <= queue_for[taken][i];
       end
-      if (push) begin
-        queue[kept[QUEUE_BITS-1:0]] <= found_index;
-      end
-      queue_count <= kept + COUNT_BITS'(push);
+      queue_count <= count_for[taken];
     end
   end
 

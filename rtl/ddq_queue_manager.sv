@@ -405,21 +405,42 @@ module ddq_queue_manager (
   // A copy linked in the previous cycle and this cycle's leave are not yet in port_usage and
   // port_desc_usage, so they are added here and two copies queued close together each see the other.
   // Releases reach the usage two cycles late, which only errs towards a drop.
-  logic [2:0] room [3];
-  logic [2:0] desc_room;
-  logic [5:0] frame_cells [3];
+  // The linked copy's cells come from link_cells, registered with the decision, so the sums start
+  // from flops without a lane multiplexer.
+  logic [5:0] link_cells;
   logic [6:0] cells_pending [3];
 
   always_comb begin
-    for (int l = 0; l < 3; l++) begin
-      frame_cells[l] = (leave_valid && leave_lane == 2'(l)) ? leave_counted : rec_cells[l];
-    end
     for (int p = 0; p < 3; p++) begin
-      cells_pending[p] = {6'd0, leave_valid && rec_live[leave_lane][p] && rec_linked[leave_lane][p]}
-                         + (link_ok[p] ? {1'b0, ev_cells} : 7'd0);
-      for (int l = 0; l < 3; l++) begin
-        room[p][l] = (10'(port_usage[p]) + 10'(cells_pending[p]) + 10'(frame_cells[l])) < 10'(cell_limit[p]);
+      cells_pending[p] = (link_ok[p] ? {1'b0, link_cells} : 7'd0)
+                         + {6'd0, leave_valid && rec_live[leave_lane][p] && rec_linked[leave_lane][p]}
+                         + {6'd0, link_ok[p] && leave_valid && leave_lane == ev_lane};
+    end
+  end
+
+  // The sum without the leave is compared for each number of cells the leave can add (0 to 3), and the
+  // leave only selects a result. This keeps the adders off the path from the writer's leave flops.
+  logic [5:0] choice_cells;
+  logic [9:0] cell_base [3];
+  logic [3:0] cell_fits [3];
+  logic [1:0] leave_adds [3][3];
+  logic [2:0] leave_fits [3];
+  logic [2:0] room;
+  logic [2:0] desc_room;
+
+  always_comb begin
+    choice_cells = rec_cells[choice_lane];
+    for (int p = 0; p < 3; p++) begin
+      cell_base[p] = 10'(port_usage[p]) + (link_ok[p] ? 10'(link_cells) : 10'd0) + 10'(choice_cells);
+      for (int k = 0; k < 4; k++) begin
+        cell_fits[p][k] = cell_base[p] + 10'(k) < 10'(cell_limit[p]);
       end
+      for (int m = 0; m < 3; m++) begin
+        leave_adds[p][m] = {1'b0, rec_live[m][p] && rec_linked[m][p]} + {1'b0, link_ok[p] && ev_lane == 2'(m)}
+                           + {1'b0, choice_lane == 2'(m)};
+        leave_fits[p][m] = cell_fits[p][leave_adds[p][m]];
+      end
+      room[p] = leave_valid ? leave_fits[p][leave_lane] : cell_fits[p][0];
       desc_room[p] = (port_desc_usage[p] + 7'(link_ok[p])) < {1'b0, desc_limit[p]};
     end
   end
@@ -507,7 +528,7 @@ module ddq_queue_manager (
     slot_used = 1'b0;
     for (int p = 0; p < 3; p++) begin
       choice_desc[p] = slot_used ? desc_head_index[1] : desc_head_index[0];
-      limit_ok = room[p][choice_lane] && desc_room[p];
+      limit_ok = room[p] && desc_room[p];
       if (choice_want[p]) begin
         if (!limit_ok) begin
           choice_drop[p] = 1'b1;
@@ -542,6 +563,7 @@ module ddq_queue_manager (
       limit_drop <= '0;
       desc_short <= '0;
       want_ready <= '0;
+      link_cells <= '0;
       for (int p = 0; p < 3; p++) begin
         link_desc[p] <= '0;
         want_kind[p] <= '0;
@@ -560,6 +582,13 @@ module ddq_queue_manager (
       limit_drop <= choice_drop;
       desc_short <= choice_short;
       want_ready <= choice_ready;
+      if (fs_valid[choice_lane]) begin
+        link_cells <= '0;
+      end else if (leave_valid && leave_lane == choice_lane) begin
+        link_cells <= leave_counted;
+      end else begin
+        link_cells <= choice_cells;
+      end
       for (int p = 0; p < 3; p++) begin
         link_desc[p] <= choice_desc[p];
         want_kind[p] <= choice_kind[p];
