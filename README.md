@@ -77,8 +77,11 @@ and the reference model's tests, where a failure counts as a miss only while
 checks (lock, design, the twelve testbench runs, coverage and mutants). Then
 `signoff run --early` reads the global placement, and
 `scripts/check_floorplan.py` holds it to the floorplan and scan targets
-(utilization, halos, pin sides, macro rows, unit areas, routing layers and the
-eight chains).
+(utilization, halos, pin sides, macro rows, routing layers and the eight
+chains). One run of `.ci/run` on a fresh clone of commit `ac3723b`, with an
+empty home folder, passed in 39 minutes on a 15-core machine that was running
+a tree and global-route trial and an RTL engineer's simulations at the same
+time; the timing-driven global placement takes about 37 of them.
 
 Other targets: `make synth floorplan pdn global place` (front end,
 checkpoints in `build/phoebe_ddq/`), `make cts route_global route eco final
