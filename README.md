@@ -21,11 +21,14 @@ changes (commit `c2d64dd`, each with its reason in the RTL freeze section of
 `doc/plan.rst`): the writer and egress paths of 40 to 50 cells are registered,
 the sequence table tracks a second source at an alternative index with an
 18-number window, and six faults found by review and by the reset test are
-fixed. The flow places each unit in its own area, builds the clock trees to a
-stage budget, repairs antennas on the global routes and routes only changed
-nets in the ECO stage. Run 09 took the new RTL through placement only
-(`runs/09-closure-round.rst`); its placement is worse than run 08's, so no
-routed database of the new RTL exists yet. Every miss is listed in
+fixed. A further change (commit `5b81f2f`) shortens the queue manager's
+limit check and descriptor free map, the worst path that run 09 found. The
+flow spreads the units at the channel's density, places every SRAM read-data
+register beside its pin, builds the clock trees to a stage budget, repairs
+antennas on the global routes and routes only changed nets in the ECO stage.
+Runs 09 and 10 took the new RTL through placement, the tree and global route
+only (`runs/09-closure-round.rst`), so no routed database of the new RTL
+exists yet. Every miss is listed in
 `signoff/pending`.
 
 ## Targets
