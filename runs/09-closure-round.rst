@@ -198,3 +198,24 @@ access, removes that net's wires and routes again. On run 08's database its
 first route passed the failing pin after one retry and was stopped at 90% of
 its first pass (9,593 violations) when the trial ended, so its time is not
 known.
+
+Run 10
+------
+
+The queue manager then compares the usage for every cell count that the
+current leave can add and lets the leave select the result, registers the
+linked copy's cells with the decision, and the descriptor free map forms its
+next state for each pop count (commit ``5b81f2f``). Without wires at ss the
+path fell from 15.73 to 12.98 ns (55 to 50 cells). ``make place`` on that RTL
+in a clean clone (run 10, the flow of run 09 c) reads::
+
+    worst slack max -8.39
+    tns max -1138.06
+    u_queue.u_desc_map.map[43]$_DFF_PN1_/D (sky130_fd_sc_hd__sdfstp_1)   11.96   20.35   -8.39 (VIOLATED)
+
+The same free map is still the worst endpoint, now reached from the choice of
+the closing lane through that lane's cell count, the limit adder and the link
+decision. The next step is to form the limit sums from flops for each lane and
+let the lane choice select after the compare. The bench (19 of 19), coverage,
+the unit benches and the latency script pass on this RTL, and mutants stay at
+24 of 30.

@@ -27,6 +27,7 @@ Run   RTL                      Stage reached   WNS (ns)  TNS (ns)   Hold (ns)  O
 09 c  spread, no move          detailed place  -10.56    -1,423.9   \-         \-        \-   \-
 09 c  as 09 c, tree and route  global route    -6.40     -1,704.8   +0.03      0         \-   \-
 09 d  clustered, density 0.55  detailed place  -13.61    -1,795.1   \-         \-        \-   \-
+10    queue manager paths      detailed place  -8.39     -1,138.1   \-         \-        \-   \-
 ====  =======================  ==============  ========  =========  =========  ========  ===  ==========
 
 Run 03 gives its timing at global route and its hold at ff. Its detailed
@@ -50,5 +51,6 @@ capacitance, so their timing is optimistic.
 Rows 08 t and 08 r run the new tree step on run 08's placed database and the
 new global-route stage on run 08's tree, both on run 08's netlist with the
 flow's placement or global-route estimates. Runs 09 to 09 d place the RTL of
-commit ``c2d64dd`` and differ only in how the units are placed
+commit ``c2d64dd`` and differ only in how the units are placed, and run 10
+places the RTL of commit ``5b81f2f`` as run 09 c does
 (``runs/09-closure-round.rst``).

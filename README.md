@@ -42,7 +42,7 @@ global route with the flow's wire estimates, which are not sign-off figures.
 |---|---|---|---|
 | line rate, every port, minimum frames | 100% | 100.0% | run 09, bench run `workload` |
 | ring-to-ring forwarding | 14 core cycles | 12 | run 09, `tests/latency/run.sh` |
-| setup at ss, func, with OCV | 0 ns | -0.924 ns, 173 endpoints (miss); new RTL -6.40 ns at global route, estimated (miss) | run 08, sign-off; run 09 c |
+| setup at ss, func, with OCV | 0 ns | -0.924 ns, 173 endpoints (miss); RTL `c2d64dd` -6.40 ns at global route, RTL `5b81f2f` -8.39 ns at placement, estimated (miss) | run 08, sign-off; runs 09 c and 10 |
 | hold, func | 0 ns | -0.011 ns at ff, 3 endpoints (miss) | run 08, sign-off |
 | hold, shift | 0 ns | -3.29 ns at ss, 965 endpoints, before the crossings between clocks were bounded; with `constraints/shift.sdc` as it is now, met at ss and -0.011 ns at ff on the same 3 endpoints as in functional mode; every chain's scan inputs timed and met at ss and ff | run 08, sign-off; run 08 database, `signoff run --only slack` and `tests/scan/scan_timing.tcl` |
 | clk_core insertion delay | 3.5 ns | 4.71 to 5.82 ns at ss (miss); 6.54 to 6.92 ns on the new RTL's tree, estimated (miss) | run 08, `make clocks`; run 09 c |
@@ -55,11 +55,11 @@ global route with the flow's wire estimates, which are not sign-off figures.
 | idle power against full load | 15% | 10.57% at ss, 9.80% at ff (estimate) | run 08, `tests/power/run.sh` |
 | static IR drop per rail | 3% | 0.043% on VPWR, 0.042% on VGND, fed at every met5 pin shape (estimate) | run 08, sign-off |
 | die area | 6.25 mm2 | 6.24 mm2, fixed at RTL freeze | run 08 and run 09 |
-| standard cells | 70,000 (sign-off bar) | 69,304 after synthesis | run 09 |
-| mutants caught, all modules | 26 of 30 | 24 (pending) | run 09, sign-off |
+| standard cells | 70,000 (sign-off bar) | 69,304 after synthesis (run 09), 69,070 (RTL `5b81f2f`, synthesis alone) | run 09 |
+| mutants caught, all modules | 26 of 30 | 24 (pending) | runs 09 and 10, sign-off |
 | mutants caught, control logic | 14 of 20 | met | run 09, sign-off |
 | line and branch coverage | 90% | pass | run 09, sign-off |
-| testbench runs | all pass | 19 of 19 | run 09, sign-off |
+| testbench runs | all pass | 19 of 19 | runs 09 and 10, sign-off |
 | reset test from the specification | all pass | 46 of 48 checks (pending) | `tests/resets/run.sh` on RTL `c2d64dd` |
 
 Timing figures of paths through the SRAMs rest on their typical-only Liberty
@@ -123,14 +123,15 @@ sky130hd cells and `sky130_sram_macros` under `$PDK_ROOT`.
 
 ## Open items
 
-- No routed database of the RTL of commit `c2d64dd` exists. Its placement
-  (run 09 c, the units spread at the channel's density) reads -10.56 ns at ss
+- No routed database of the new RTL exists. Run 09 c's placement (RTL
+  `c2d64dd`, the units spread at the channel's density) read -10.56 ns at ss
   and its global route -6.40 ns (TNS -1,704.8 ns), with no overflow and no
-  antenna net on the global routes. The worst paths now run about 60 cells
-  from the writer's leave signals through the queue manager's exact limit
-  check and descriptor choice into the descriptor free map's refill, which
-  needs another RTL change. The writer and egress paths of run 08 are no
-  longer among the worst.
+  antenna net on the global routes. Its worst paths ran about 60 cells from
+  the writer's leave signals through the queue manager's exact limit check
+  and descriptor choice into the descriptor free map. Commit `5b81f2f`
+  shortened them, and run 10's placement reads -8.39 ns (TNS -1,138.1 ns),
+  still on the free map, now through the closing lane's cell count. The
+  writer and egress paths of run 08 are no longer among the worst.
 - The units do not stay in the areas that the floorplan plans for them.
   Forcing them there cost 5 to 17 ns of setup in the three ways tried
   (`runs/09-closure-round.rst`), so the placement spreads them and the floorplan
