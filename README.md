@@ -55,7 +55,7 @@ global route with the flow's wire estimates, which are not sign-off figures.
 | idle power against full load | 15% | 10.57% at ss, 9.80% at ff (estimate) | run 08, `tests/power/run.sh` |
 | static IR drop per rail | 3% | 0.043% on VPWR, 0.042% on VGND, fed at every met5 pin shape (estimate) | run 08, sign-off |
 | die area | 6.25 mm2 | 6.24 mm2, fixed at RTL freeze | run 08 and run 09 |
-| standard cells | 70,000 (sign-off bar) | 69,304 after synthesis (run 09), 69,070 (RTL `5b81f2f`, synthesis alone) | run 09 |
+| standard cells | 70,000 (sign-off bar) | 69,304 after synthesis on RTL `c2d64dd`, 69,070 on RTL `5b81f2f` | runs 09 and 10 |
 | mutants caught, all modules | 26 of 30 | 24 (pending) | runs 09 and 10, sign-off |
 | mutants caught, control logic | 14 of 20 | met | run 09, sign-off |
 | line and branch coverage | 90% | pass | run 09, sign-off |
