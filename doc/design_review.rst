@@ -79,16 +79,17 @@ script. A case that no test covers yet says so.
        25 C, so it is not taken as data for these macros. The half cycle
        leaves about 4 ns beyond the derated typical delay, and SRAM timing is
        reported as an estimate.
-     - sign-off timing of the read-data rows. Not covered yet, because the
-       flow has not yet reached routed timing.
+     - sign-off timing of the read-data rows. Run 08's routed database was
+       timed, but its read-data rows were not reported apart from its other
+       paths, and the current placement of those rows has not been routed.
    * - Enable flops clocked at the trunk (about 2.0 ns) launch 1.3 ns ahead of
        bank0's clock pin (about 3.3 ns), beyond the 0.6 ns skew limit.
      - high
      - Enable flops sit on the ungated branch at leaf latency, beside their
        gates. The enable path absorbs the 1 ns.
      - ``scripts/clock_report.tcl`` and gate enable setup in sign-off
-       timing. Not covered yet, because no clock tree result has been
-       recorded.
+       timing, met on run 08's routed database and on run 09 c's tree
+       (every regional enable at least 4.66 ns of slack at ss)
    * - Balanced at the gates, the buffer gate at x 1,800 needs about 1.75 ns
        to reach bank0's read row 1.7 mm away, giving 3.75 ns against 3.5 ns.
        Regions below their gates differ by up to 1 ns.
@@ -96,15 +97,16 @@ script. A case that no test covers yet says so.
      - Balance is set at the sinks, all near 3.2 ns. Far regions have their
        gates tapped early with a spine below, near regions are padded, and the
        other clocks are balanced across their local gates.
-     - ``scripts/clock_report.tcl`` at every corner. Not covered yet, as
-       above.
+     - ``scripts/clock_report.tcl`` at every corner. The skew limit is met
+       on run 09 c's tree (0.39 ns at ss), but every sink is padded to
+       6.5 to 6.9 ns, against 3.5 ns, which is listed
    * - About 1,100 counter and setting flops clocked every cycle draw about
        4 mW, so idle power comes to 20 to 25% of full load.
      - medium
      - Counters and settings sit behind local gates opened by a write or an
        increment.
-     - not covered. The idle-power script is not yet written. The bench run
-       ``workload`` gives the activity it needs.
+     - ``tests/power/run.sh`` with the activity of bench run ``workload``:
+       10.57% at ss and 9.80% at ff on run 08's final database (estimates)
    * - The ingress gate closes and stops its own write-pointer synchronizers,
        so an arriving frame never opens it. The sweep counter stops the same
        way.
@@ -120,8 +122,8 @@ script. A case that no test covers yet says so.
      - Each wrapper drives these pins from a strong inverter that a script
        places beside the pin. A pin that still misses is listed with its
        measured slew.
-     - sign-off electrical checks at ss. Not covered yet, because the flow
-       has not yet reached a routed design.
+     - sign-off electrical checks at ss. Run 08's check failed on other
+       pins, and these pins' own slews were not read out of it.
    * - At a depth of 48 a plain Gray pointer wraps from 111000 to 000000,
        three bits at once, and a synchronizer can read a false count.
      - medium
