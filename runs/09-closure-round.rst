@@ -219,3 +219,16 @@ decision. The next step is to form the limit sums from flops for each lane and
 let the lane choice select after the compare. The bench (19 of 19), coverage,
 the unit benches and the latency script pass on this RTL, and mutants stay at
 24 of 30.
+
+``make route_global`` then took run 10 through the tree and global routing::
+
+    clock padding stages: 6206
+    worst slack max -3.58            (after the tree and its repair)
+    met1            826051        310211           37.55%             0 /  0 /  0
+    [INFO GRT-0018] Total wirelength: 6842999 um
+    global route: 0 antenna nets
+    worst slack max -3.77            (after global routing, TNS -1,292.4 ns, hold +0.01 ns)
+    u_queue.g_pointer[62].u_prev_gate.u_cell/GATE (sky130_fd_sc_hd__sdlclkp_4)   16.43   20.20   -3.77 (VIOLATED)
+
+The worst endpoints after the tree are the queue manager's pointer gate
+enables and its descriptor free count. Detailed routing was not started.

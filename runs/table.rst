@@ -28,6 +28,7 @@ Run   RTL                      Stage reached   WNS (ns)  TNS (ns)   Hold (ns)  O
 09 c  as 09 c, tree and route  global route    -6.40     -1,704.8   +0.03      0         \-   \-
 09 d  clustered, density 0.55  detailed place  -13.61    -1,795.1   \-         \-        \-   \-
 10    queue manager paths      detailed place  -8.39     -1,138.1   \-         \-        \-   \-
+10    as 10, tree and route    global route    -3.77     -1,292.4   +0.01      0         \-   \-
 ====  =======================  ==============  ========  =========  =========  ========  ===  ==========
 
 Run 03 gives its timing at global route and its hold at ff. Its detailed

@@ -42,7 +42,7 @@ global route with the flow's wire estimates, which are not sign-off figures.
 |---|---|---|---|
 | line rate, every port, minimum frames | 100% | 100.0% | run 09, bench run `workload` |
 | ring-to-ring forwarding | 14 core cycles | 12 | run 09, `tests/latency/run.sh` |
-| setup at ss, func, with OCV | 0 ns | -0.924 ns, 173 endpoints (miss); RTL `c2d64dd` -6.40 ns at global route, RTL `5b81f2f` -8.39 ns at placement, estimated (miss) | run 08, sign-off; runs 09 c and 10 |
+| setup at ss, func, with OCV | 0 ns | -0.924 ns, 173 endpoints (miss); RTL `c2d64dd` -6.40 ns at global route, RTL `5b81f2f` -3.77 ns at global route, estimated (miss) | run 08, sign-off; runs 09 c and 10 |
 | hold, func | 0 ns | -0.011 ns at ff, 3 endpoints (miss) | run 08, sign-off |
 | hold, shift | 0 ns | -3.29 ns at ss, 965 endpoints, before the crossings between clocks were bounded; with `constraints/shift.sdc` as it is now, met at ss and -0.011 ns at ff on the same 3 endpoints as in functional mode; every chain's scan inputs timed and met at ss and ff | run 08, sign-off; run 08 database, `signoff run --only slack` and `tests/scan/scan_timing.tcl` |
 | clk_core insertion delay | 3.5 ns | 4.71 to 5.82 ns at ss (miss); 6.54 to 6.92 ns on the new RTL's tree, estimated (miss) | run 08, `make clocks`; run 09 c |
@@ -129,8 +129,10 @@ sky130hd cells and `sky130_sram_macros` under `$PDK_ROOT`.
   antenna net on the global routes. Its worst paths ran about 60 cells from
   the writer's leave signals through the queue manager's exact limit check
   and descriptor choice into the descriptor free map. Commit `5b81f2f`
-  shortened them, and run 10's placement reads -8.39 ns (TNS -1,138.1 ns),
-  still on the free map, now through the closing lane's cell count. The
+  shortened them: run 10's placement reads -8.39 ns (TNS -1,138.1 ns), still
+  on the free map, and its global route -3.77 ns (TNS -1,292.4 ns, hold met,
+  no overflow, no antenna net), on the queue manager's pointer gate enables
+  and descriptor free count. The
   writer and egress paths of run 08 are no longer among the worst.
 - The units do not stay in the areas that the floorplan plans for them.
   Forcing them there cost 5 to 17 ns of setup in the three ways tried
