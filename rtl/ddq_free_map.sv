@@ -1,7 +1,8 @@
 module ddq_free_map #(
   parameter int ENTRIES = 256,
   parameter int GROUP = 16,
-  parameter int DEPTH = 4
+  parameter int DEPTH = 4,
+  parameter int HEADS = 2
 ) (
   input  logic                         clk,
   input  logic                         rst_n,
@@ -10,8 +11,8 @@ module ddq_free_map #(
   input  logic [$clog2(ENTRIES)-1:0]   release_index [2],
 
   input  logic [1:0]                   pop_count,
-  output logic                         head_valid [2],
-  output logic [$clog2(ENTRIES)-1:0]   head_index [2],
+  output logic                         head_valid [HEADS],
+  output logic [$clog2(ENTRIES)-1:0]   head_index [HEADS],
 
   output logic [$clog2(ENTRIES):0]     free_count,
   output logic                         map_empty
@@ -166,10 +167,10 @@ module ddq_free_map #(
     end
   end
 
-  assign head_valid[0] = queue_count >= COUNT_BITS'(1);
-  assign head_valid[1] = queue_count >= COUNT_BITS'(2);
-  assign head_index[0] = queue[0];
-  assign head_index[1] = queue[1];
+  for (genvar h = 0; h < HEADS; h++) begin : g_head
+    assign head_valid[h] = queue_count >= COUNT_BITS'(h + 1);
+    assign head_index[h] = queue[h];
+  end
   assign map_empty = (map_count == '0) && !returned_valid[0] && !returned_valid[1];
 
 endmodule

@@ -214,8 +214,8 @@ module ddq_queue_manager (
   logic       desc_release_valid [2];
   logic [5:0] desc_release_index [2];
   logic [1:0] desc_pop;
-  logic       desc_head_valid [2];
-  logic [5:0] desc_head_index [2];
+  logic       desc_head_valid [4];
+  logic [5:0] desc_head_index [4];
   logic [6:0] desc_free_count;
 
   // Eight descriptors are prefetched because the three lanes can each link two copies in consecutive cycles,
@@ -223,7 +223,8 @@ module ddq_queue_manager (
   ddq_free_map #(
     .ENTRIES(64),
     .GROUP(8),
-    .DEPTH(8)
+    .DEPTH(8),
+    .HEADS(4)
   ) u_desc_map (
     .clk(clk),
     .rst_n(rst_n),
@@ -408,40 +409,57 @@ module ddq_queue_manager (
   // The linked copy's cells come from link_cells, registered with the decision, so the sums start
   // from flops without a lane multiplexer.
   logic [5:0] link_cells;
-  logic [6:0] cells_pending [3];
+  logic [8:0] queued_cells [3];
+  logic [1:0] leave_queued [3];
 
   always_comb begin
     for (int p = 0; p < 3; p++) begin
-      cells_pending[p] = (link_ok[p] ? {1'b0, link_cells} : 7'd0)
-                         + {6'd0, leave_valid && rec_live[leave_lane][p] && rec_linked[leave_lane][p]}
-                         + {6'd0, link_ok[p] && leave_valid && leave_lane == ev_lane};
+      queued_cells[p] = port_usage[p] + (link_ok[p] ? {3'd0, link_cells} : 9'd0);
+      leave_queued[p] = {1'b0, leave_valid && rec_live[leave_lane][p] && rec_linked[leave_lane][p]}
+                        + {1'b0, link_ok[p] && leave_valid && leave_lane == ev_lane};
     end
   end
 
-  // The sum without the leave is compared for each number of cells the leave can add (0 to 3), and the
-  // leave only selects a result. This keeps the adders off the path from the writer's leave flops.
+  // The sum without the leave is compared for each number of cells the leave can add (0 to 3) and for
+  // every lane that the choice can take. The leave and then the choice only select a result, which keeps
+  // the adders off the paths from the writer's leave flops and from the event choice.
   logic [5:0] choice_cells;
-  logic [9:0] cell_base [3];
-  logic [3:0] cell_fits [3];
+  logic [9:0] lane_base [3][3];
+  logic [3:0] lane_fits [3][3];
   logic [1:0] leave_adds [3][3];
-  logic [2:0] leave_fits [3];
+  logic [2:0] lane_room [3];
   logic [2:0] room;
   logic [2:0] desc_room;
 
   always_comb begin
     choice_cells = rec_cells[choice_lane];
     for (int p = 0; p < 3; p++) begin
-      cell_base[p] = 10'(port_usage[p]) + (link_ok[p] ? 10'(link_cells) : 10'd0) + 10'(choice_cells);
-      for (int k = 0; k < 4; k++) begin
-        cell_fits[p][k] = cell_base[p] + 10'(k) < 10'(cell_limit[p]);
+      for (int l = 0; l < 3; l++) begin
+        lane_base[p][l] = 10'(queued_cells[p]) + 10'(rec_cells[l]);
+        for (int k = 0; k < 4; k++) begin
+          lane_fits[p][l][k] = lane_base[p][l] + 10'(k) < 10'(cell_limit[p]);
+        end
+        leave_adds[p][l] = {1'b0, rec_live[leave_lane][p] && rec_linked[leave_lane][p]}
+                           + {1'b0, link_ok[p] && ev_lane == leave_lane} + {1'b0, leave_lane == 2'(l)};
+        lane_room[p][l] = leave_valid ? lane_fits[p][l][leave_adds[p][l]] : lane_fits[p][l][0];
       end
-      for (int m = 0; m < 3; m++) begin
-        leave_adds[p][m] = {1'b0, rec_live[m][p] && rec_linked[m][p]} + {1'b0, link_ok[p] && ev_lane == 2'(m)}
-                           + {1'b0, choice_lane == 2'(m)};
-        leave_fits[p][m] = cell_fits[p][leave_adds[p][m]];
-      end
-      room[p] = leave_valid ? leave_fits[p][leave_lane] : cell_fits[p][0];
+      room[p] = lane_room[p][choice_lane];
       desc_room[p] = (port_desc_usage[p] + 7'(link_ok[p])) < {1'b0, desc_limit[p]};
+    end
+  end
+
+  // descriptors offered to the decision
+  // The links of the previous decision are taken from the map in this cycle, so the decision is offered
+  // the two heads behind them. This keeps the map's next state off the decision path.
+  logic       offered_valid [2];
+  logic [5:0] offered_index [2];
+
+  assign desc_pop = ones(link_ok);
+
+  always_comb begin
+    for (int s = 0; s < 2; s++) begin
+      offered_valid[s] = desc_head_valid[32'(desc_pop) + s];
+      offered_index[s] = desc_head_index[32'(desc_pop) + s];
     end
   end
 
@@ -527,13 +545,13 @@ module ddq_queue_manager (
     choice_short = '0;
     slot_used = 1'b0;
     for (int p = 0; p < 3; p++) begin
-      choice_desc[p] = slot_used ? desc_head_index[1] : desc_head_index[0];
+      choice_desc[p] = slot_used ? offered_index[1] : offered_index[0];
       limit_ok = room[p] && desc_room[p];
       if (choice_want[p]) begin
         if (!limit_ok) begin
           choice_drop[p] = 1'b1;
           choice_die[p] = 1'b1;
-        end else if (!(slot_used ? desc_head_valid[1] : desc_head_valid[0])) begin
+        end else if (!(slot_used ? offered_valid[1] : offered_valid[0])) begin
           choice_short = choice_short + 2'd1;
           choice_die[p] = 1'b1;
         end else begin
@@ -542,7 +560,6 @@ module ddq_queue_manager (
         end
       end
     end
-    desc_pop = ones(choice_link);
   end
 
   // registered decisions, applied in the next cycle
@@ -597,13 +614,34 @@ module ddq_queue_manager (
   end
 
   // unlink neighbours
-  logic [5:0] unlink_desc;
-  logic [5:0] unlink_next;
-  logic [5:0] unlink_prev;
+  // The interlink descriptor of the closing lane is registered with the decision, one-hot as well, so the
+  // pointer reads and the gate enables behind them start from flops. A close never shares its lane with
+  // the event being applied, so the record cannot change in between.
+  logic [5:0]  unlink_desc;
+  logic [63:0] unlink_select;
+  logic [5:0]  unlink_next;
+  logic [5:0]  unlink_prev;
 
-  assign unlink_desc = rec_idesc[ev_lane];
-  assign unlink_next = d_next[unlink_desc];
-  assign unlink_prev = d_prev[unlink_desc];
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      unlink_desc <= '0;
+      unlink_select <= '0;
+    end else begin
+      unlink_desc <= rec_idesc[choice_lane];
+      for (int d = 0; d < 64; d++) begin
+        unlink_select[d] <= rec_idesc[choice_lane] == 6'(d);
+      end
+    end
+  end
+
+  always_comb begin
+    unlink_next = '0;
+    unlink_prev = '0;
+    for (int d = 0; d < 64; d++) begin
+      unlink_next = unlink_next | (unlink_select[d] ? d_next[d] : 6'd0);
+      unlink_prev = unlink_prev | (unlink_select[d] ? d_prev[d] : 6'd0);
+    end
+  end
 
   // egress ends, one per cycle
   logic [2:0]  end_accept;
@@ -927,7 +965,7 @@ module ddq_queue_manager (
         end
       end
       leave_hit[d] = leave_valid && d_lane[d] == leave_lane && !d_complete[d];
-      mark_hit[d] = mark_i && unlink_desc == 6'(d);
+      mark_hit[d] = mark_i && unlink_select[d];
     end
   end
 
@@ -1279,6 +1317,18 @@ module ddq_queue_manager (
   logic [5:0] cells_unlinked [3];
   logic [5:0] cells_ended [3];
   logic [1:0] descs_removed [3];
+  logic [8:0] usage_kept [3];
+  logic [8:0] usage_next [3][3];
+
+  // The leave only selects one of the sums, which are formed from flops.
+  always_comb begin
+    for (int p = 0; p < 3; p++) begin
+      usage_kept[p] = queued_cells[p] - {8'd0, cells_done[p]} - {3'd0, cells_unlinked[p]} - {3'd0, cells_ended[p]};
+      for (int k = 0; k < 3; k++) begin
+        usage_next[p][k] = usage_kept[p] + 9'(k);
+      end
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -1296,8 +1346,7 @@ module ddq_queue_manager (
         cells_unlinked[p] <= (p == 2 && unlink_i) ? ev_cells : 6'd0;
         cells_ended[p] <= end_accept[p] ? end_share[p] : 6'd0;
         descs_removed[p] <= {1'b0, p == 2 && unlink_i} + {1'b0, end_accept[p]};
-        port_usage[p] <= port_usage[p] + {2'd0, cells_pending[p]} - {8'd0, cells_done[p]}
-                         - {3'd0, cells_unlinked[p]} - {3'd0, cells_ended[p]};
+        port_usage[p] <= usage_next[p][leave_queued[p]];
         port_desc_usage[p] <= port_desc_usage[p] + {6'd0, link_ok[p]} - {5'd0, descs_removed[p]};
       end
     end

@@ -111,10 +111,9 @@ module ddq_seq_engine (
   logic [10:0] c2_seq_high_next;
   logic [10:0] c2_seq_high_prev;
   logic        c2_writes;
-  logic        primary_on_primary;
-  logic        primary_on_alternative;
-  logic        alternative_on_primary;
-  logic        alternative_on_alternative;
+  logic        forward_primary;
+  logic        forward_alternative;
+  logic        use_alternative;
   logic        c2_check;
   logic        c2_check_commit;
   logic        c2_commit;
@@ -128,7 +127,6 @@ module ddq_seq_engine (
 
   logic        c3_slot;
   logic [8:0]  c3_index;
-  logic        c3_alternative;
   logic [2:0]  c3_write;
   logic [95:0] c3_entry;
 
@@ -248,7 +246,7 @@ module ddq_seq_engine (
   // read rows and forwarding selects
   // The write-back in c3 during c1 lands in the macros after these reads, so its entry replaces the read
   // data of either row at its index. The write-back one cycle later is taken from c3 in c2. Its index is
-  // chosen only at the end of c2, so the four index equalities are registered here and the choice picks one.
+  // chosen only at the end of c2, so the choice selects which equality is registered as the forward flag.
   logic [95:0] read_data;
   logic [95:0] read_data_alt;
   logic        row_from_write;
@@ -273,17 +271,15 @@ module ddq_seq_engine (
     if (!rst_n) begin
       c2_valid <= 1'b0;
       c2_writes <= 1'b0;
-      primary_on_primary <= 1'b0;
-      primary_on_alternative <= 1'b0;
-      alternative_on_primary <= 1'b0;
-      alternative_on_alternative <= 1'b0;
+      forward_primary <= 1'b0;
+      forward_alternative <= 1'b0;
     end else begin
       c2_valid <= c1_valid;
       c2_writes <= c1_writes;
-      primary_on_primary <= c1_valid && c2_writes && c2_index == c1_index;
-      primary_on_alternative <= c1_valid && c2_writes && c2_alternative == c1_index;
-      alternative_on_primary <= c1_lookup && c2_writes && c2_index == c1_alternative;
-      alternative_on_alternative <= c1_lookup && c2_writes && c2_alternative == c1_alternative;
+      forward_primary <= c1_valid && c2_writes
+                         && (use_alternative ? c2_alternative == c1_index : c2_index == c1_index);
+      forward_alternative <= c1_lookup && c2_writes
+                             && (use_alternative ? c2_alternative == c1_alternative : c2_index == c1_alternative);
     end
   end
 
@@ -319,16 +315,12 @@ module ddq_seq_engine (
   assign commit_blocked = c2_commit && check_collided[c2_ring_b];
 
   // c2 candidates
-  logic        forward_primary;
-  logic        forward_alternative;
   logic [95:0] primary_entry;
   logic [95:0] alternative_entry;
   logic        mark;
   logic        mark_a;
   logic        mark_b;
 
-  assign forward_primary = c3_alternative ? primary_on_alternative : primary_on_primary;
-  assign forward_alternative = c3_alternative ? alternative_on_alternative : alternative_on_primary;
   assign primary_entry = forward_primary ? c3_entry : read_row;
   assign alternative_entry = forward_alternative ? c3_entry : read_row_alt;
   assign mark = c2_mark && !commit_blocked;
@@ -405,7 +397,6 @@ module ddq_seq_engine (
 
   // candidate choice
   // The match comes first, then a free primary, then a free alternative. A sweep has only its primary.
-  logic        use_alternative;
   logic        collision;
   logic [95:0] updated;
   logic        seen_same;
@@ -441,18 +432,15 @@ module ddq_seq_engine (
     if (!rst_n) begin
       c3_slot <= 1'b0;
       c3_index <= '0;
-      c3_alternative <= 1'b0;
       c3_write <= '0;
     end else if (clearing) begin
       c3_slot <= 1'b1;
       c3_index <= clear_index;
-      c3_alternative <= 1'b0;
       c3_write <= 3'b111;
     end else begin
       c3_slot <= c2_writes;
       if (c2_valid) begin
         c3_index <= use_alternative ? c2_alternative : c2_index;
-        c3_alternative <= use_alternative;
       end
       c3_write[0] <= c2_valid && create;
       c3_write[1] <= c2_valid && (create || shift || fresh || age_step);
