@@ -1402,3 +1402,24 @@ Changes after the freeze:
        cells and 15.73 ns (from ``leave_lane``) to 50 cells and 12.98 ns
        (from ``choice_check``, through the frame's cell count and the
        limit adder to ``u_queue.u_desc_map.map``), still 0.74 ns short.
+   * - The limit compares are formed for every lane that the event choice
+       can take, and the choice selects one result. The descriptor map takes
+       the previous decision's links in the cycle after it (the pop count
+       comes from ``link_ok``) and offers the decision the two heads behind
+       them. The interlink descriptor that a close unlinks is registered
+       with the decision, also one-hot, so the pointer reads behind it
+       start from flops. The port usage update selects among sums formed
+       from flops. In the sequence engine the forward flags are registered
+       after the candidate choice in place of four equalities and the c3
+       alternative bit. No port changes its cycle behaviour; the free
+       descriptor count reads one cycle later.
+     - Run 10 missed setup at ss by 3.77 ns after the clock tree and global
+       routing, with 837 of 1,199 failing endpoints in the queue manager:
+       from the close choice through the frame's cell count, the limit
+       adders and the link decision to the descriptor map (``map``,
+       ``queue``, ``free_count``), and from ``ev_lane`` through the
+       interlink descriptor and the pointer arrays to the pointer gate
+       enables (-3.77 ns, 128 gates) and the pointer fields (-1.02 ns, 585
+       flops). The sequence engine's c3 entry missed by 2.82 ns from the
+       c3 alternative bit, and the port usage by 2.53 ns from the writer's
+       ``leave_lane``.
