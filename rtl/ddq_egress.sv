@@ -83,6 +83,8 @@ module ddq_egress #(
   logic        aborted;
   logic        final_pushed;
   logic [3:0]  frames_pushed;
+  logic        service_pushed;
+  logic        service_counted;
 
   // link entry of the current cell
   logic        link_known;
@@ -251,6 +253,7 @@ module ddq_egress #(
       cnt_tx_frames <= 1'b0;
       cnt_tx_abort <= 1'b0;
       abort_owed <= 1'b0;
+      service_counted <= 1'b0;
     end else begin
       cnt_tx_frames <= sent;
       cnt_tx_abort <= cut || late_abort || abort_owed;
@@ -314,6 +317,8 @@ module ddq_egress #(
         end
 
         ACTIVE: begin
+          // an abort is not counted for a copy whose last word has already been reported sent
+          service_counted <= !final_pushed || (unsent != '0);
           if (tx_in_reset || abort_request) begin
             aborted <= 1'b1;
             state <= FLUSH;
@@ -348,8 +353,8 @@ module ddq_egress #(
             end_abort <= aborted;
             end_cell <= current_cell;
             end_done_cells <= done_cells;
-            cnt_tx_abort <= aborted || cut || late_abort;
-            abort_owed <= aborted && (cut || late_abort);
+            cnt_tx_abort <= (aborted && service_counted) || cut || late_abort;
+            abort_owed <= aborted && service_counted && (cut || late_abort);
             state <= IDLE;
           end
         end
@@ -552,7 +557,9 @@ module ddq_egress #(
   );
 
   assign sent = (sent_q != sent_seen) && !tx_in_reset;
-  assign cut = tx_in_reset && !tx_in_reset_q && (unsent != '0);
+  // the cut leaves out a copy in service whose last word is in the fifo, because its abort counts it
+  assign service_pushed = (state == ACTIVE) && final_pushed;
+  assign cut = tx_in_reset && !tx_in_reset_q && (unsent > 4'(service_pushed));
   assign final_push = push && !marker && push_word[16];
 
   // an underrun can also hit a copy whose last word is already in the fifo, which the core then counts here
