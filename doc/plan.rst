@@ -1423,12 +1423,15 @@ Changes after the freeze:
        flops). The sequence engine's c3 entry missed by 2.82 ns from the
        c3 alternative bit, and the port usage by 2.53 ns from the writer's
        ``leave_lane``.
-   * - The cut at a transmit reset leaves out the copy in service whose
-       last word is already in the egress FIFO, and the core's abort of a
-       copy is not counted once the copy has been reported sent.
-     - Failing test: a copy cut by ``rst_tx_n`` with its last word in the
+   * - A transmit reset counts every copy whose last word is in the egress
+       FIFO and not yet sent, except the copy in service, which its abort
+       counts. The counts are owed and given one a cycle, and the egress
+       region stays awake until they are given. The core's abort of a copy
+       is not counted once the copy has been reported sent.
+     - Failing tests: a copy cut by ``rst_tx_n`` with its last word in the
        FIFO was counted twice in ``TX_ABORT``, once as cut and once as
        aborted (``tests/resets/run.sh``, check ``sweep_egress_rst_tx_n``, 8
-       and 11 of 192 episodes). Reading the RTL found the second case, a
-       copy already counted in ``TX_FRAMES`` that a reset also counted in
-       ``TX_ABORT``.
+       and 11 of 192 episodes). The egress unit bench then showed a copy
+       already counted in ``TX_FRAMES`` that a reset also counted in
+       ``TX_ABORT``, and two unsent copies of 18 bytes that a reset counted
+       once.

@@ -138,10 +138,12 @@ module ddq_egress #(
   logic       sent;
   logic [3:0] unsent;
   logic       tx_in_reset_q;
-  logic       cut;
+  logic [3:0] cut;
   logic       late_abort;
   logic       final_push;
-  logic       abort_owed;
+  logic       finish_abort;
+  logic [4:0] aborts_due;
+  logic [4:0] aborts_owed;
 
   // read issue
   logic [9:0] word_hw;
@@ -252,12 +254,12 @@ module ddq_egress #(
       end_done_cells <= '0;
       cnt_tx_frames <= 1'b0;
       cnt_tx_abort <= 1'b0;
-      abort_owed <= 1'b0;
+      aborts_owed <= '0;
       service_counted <= 1'b0;
     end else begin
       cnt_tx_frames <= sent;
-      cnt_tx_abort <= cut || late_abort || abort_owed;
-      abort_owed <= 1'b0;
+      cnt_tx_abort <= aborts_due != '0;
+      aborts_owed <= (aborts_due != '0) ? aborts_due - 5'd1 : 5'd0;
       complete <= complete || svc_complete;
 
       if (cell_done_valid && cell_done_ready) begin
@@ -353,8 +355,6 @@ module ddq_egress #(
             end_abort <= aborted;
             end_cell <= current_cell;
             end_done_cells <= done_cells;
-            cnt_tx_abort <= (aborted && service_counted) || cut || late_abort;
-            abort_owed <= aborted && service_counted && (cut || late_abort);
             state <= IDLE;
           end
         end
@@ -557,9 +557,12 @@ module ddq_egress #(
   );
 
   assign sent = (sent_q != sent_seen) && !tx_in_reset;
-  // the cut leaves out a copy in service whose last word is in the fifo, because its abort counts it
+  // A reset cuts every copy whose last word is in the fifo and not yet sent, but the copy in service is
+  // counted by its abort instead. TX_ABORT takes one pulse a cycle, so the counts are owed and paid in turn.
   assign service_pushed = (state == ACTIVE) && final_pushed;
-  assign cut = tx_in_reset && !tx_in_reset_q && (unsent > 4'(service_pushed));
+  assign cut = (tx_in_reset && !tx_in_reset_q && unsent > 4'(service_pushed)) ? unsent - 4'(service_pushed) : 4'd0;
+  assign finish_abort = (state == FINISH) && !cell_done_valid && !end_valid && aborted && service_counted;
+  assign aborts_due = aborts_owed + 5'(cut) + 5'(late_abort) + 5'(finish_abort);
   assign final_push = push && !marker && push_word[16];
 
   // an underrun can also hit a copy whose last word is already in the fifo, which the core then counts here
@@ -584,7 +587,7 @@ module ddq_egress #(
     end
   end
 
-  assign busy = (state != IDLE) || cell_done_valid || end_valid || (unsent != '0);
+  assign busy = (state != IDLE) || cell_done_valid || end_valid || (unsent != '0) || (aborts_owed != '0);
 
   // fifo to the transmit clock
   logic [18:0]   tx_head;

@@ -111,6 +111,7 @@ module egress_tb;
   logic [31:0] link_word2 = '0;
   int grant_chance = 80;
   int tready_chance = 90;
+  bit hold_cell_done = 1'b0;
 
   // inputs change on the falling edge, so the rising edge sees settled handshakes
   always @(negedge clk) begin
@@ -119,7 +120,7 @@ module egress_tb;
     lk_data = link_word2;
     rd_ready = ($urandom_range(99) < grant_chance);
     lk_ready = ($urandom_range(99) < grant_chance);
-    cell_done_ready = ($urandom_range(99) < 70);
+    cell_done_ready = ($urandom_range(99) < 70) && !hold_cell_done;
     end_ready = ($urandom_range(99) < 70);
   end
 
@@ -388,6 +389,66 @@ module egress_tb;
     end
   endtask
 
+  // transmit reset as in the mid-frame case
+  task automatic transmit_reset();
+    @(negedge clk);
+    rst_tx_sync_n = 1'b0;
+    tx_in_reset = 1'b1;
+    repeat (6) @(negedge clk);
+    rst_tx_sync_n = 1'b1;
+    repeat (3) @(negedge clk);
+    tx_in_reset = 1'b0;
+  endtask
+
+  task automatic send_stored(input int length);
+    make_frame(length, 1'b0);
+    store_whole();
+    svc_complete = 1'b1;
+    offer(2'd0, 16'h0000, 1'b1);
+  endtask
+
+  task automatic wait_core(input int ends_before);
+    int cycles;
+    cycles = 0;
+    while ((ends_seen == ends_before || u_dut.state != 0) && cycles < 2000) begin
+      @(negedge clk);
+      cycles = cycles + 1;
+    end
+  endtask
+
+  task automatic wait_last_pushed();
+    int cycles;
+    cycles = 0;
+    while (!(u_dut.state == 1 && u_dut.final_pushed) && cycles < 2000) begin
+      @(negedge clk);
+      cycles = cycles + 1;
+    end
+    repeat (4) @(negedge clk);
+  endtask
+
+  task automatic wait_reported(input int frames_before);
+    int cycles;
+    cycles = 0;
+    while (frames_counted == frames_before && cycles < 4000) begin
+      @(negedge clk);
+      cycles = cycles + 1;
+    end
+    repeat (4) @(negedge clk);
+  endtask
+
+  function automatic void check_counts(input string name, input bit reached, input int frames_before,
+                                       input int aborts_before, input int frames_expected, input int aborts_expected);
+    int frames_added;
+    int aborts_added;
+    frames_added = frames_counted - frames_before;
+    aborts_added = aborts_counted - aborts_before;
+    if (!reached) begin
+      $display("%s: copies did not reach the state under test", name);
+    end
+    $display("%s: TX_FRAMES +%0d, TX_ABORT +%0d", name, frames_added, aborts_added);
+    check(name, reached && frames_added == frames_expected && aborts_added == aborts_expected);
+  endfunction
+
   // watchdog
   initial begin
     #20ms;
@@ -510,6 +571,86 @@ module egress_tb;
       check("transmit reset aborts the copy", aborts_seen == ends_before + 1 && !tx_tvalid);
     end
     run_whole("insert 200 bytes after a transmit reset", 200, 2'd2, 1'b0);
+
+    // transmit reset while the copy in service is held by cell_done_ready
+    // a held copy needs two cells, because only the release of its first cell can hold it in ACTIVE once its last
+    // word is pushed
+    begin
+      int frames_before;
+      int aborts_before;
+      int ends_before;
+      int wire_before;
+      bit reached;
+
+      // last word in the fifo, not yet on the wire
+      wait_copy();
+      tready_chance = 0;
+      hold_cell_done = 1'b1;
+      repeat (2) @(negedge clk_tx);
+      frames_before = frames_counted;
+      aborts_before = aborts_counted;
+      wire_before = received_frames;
+      send_stored(60);
+      wait_last_pushed();
+      reached = u_dut.state == 1 && u_dut.final_pushed && cell_done_valid && received_frames == wire_before;
+      transmit_reset();
+      hold_cell_done = 1'b0;
+      tready_chance = 90;
+      wait_copy();
+      check_counts("reset with the last word in the fifo counts one abort", reached, frames_before, aborts_before, 0, 1);
+
+      // last word already reported sent
+      hold_cell_done = 1'b1;
+      frames_before = frames_counted;
+      aborts_before = aborts_counted;
+      wire_before = received_frames;
+      send_stored(60);
+      wait_reported(frames_before);
+      reached = u_dut.state == 1 && cell_done_valid && received_frames == wire_before + 1 && !received_user;
+      transmit_reset();
+      hold_cell_done = 1'b0;
+      wait_copy();
+      check_counts("reset after the copy was reported sent counts it only as sent", reached, frames_before, aborts_before, 1, 0);
+
+      // an earlier copy and the held copy both unsent
+      tready_chance = 0;
+      repeat (2) @(negedge clk_tx);
+      frames_before = frames_counted;
+      aborts_before = aborts_counted;
+      wire_before = received_frames;
+      ends_before = ends_seen;
+      send_stored(20);
+      wait_core(ends_before);
+      hold_cell_done = 1'b1;
+      send_stored(40);
+      wait_last_pushed();
+      reached = u_dut.state == 1 && u_dut.final_pushed && cell_done_valid && ends_seen == ends_before + 1
+                && received_frames == wire_before;
+      transmit_reset();
+      hold_cell_done = 1'b0;
+      tready_chance = 90;
+      wait_copy();
+      check_counts("reset with an earlier copy and the copy in service unsent counts two aborts", reached,
+                   frames_before, aborts_before, 0, 2);
+
+      // two finished copies unsent, none in service
+      tready_chance = 0;
+      repeat (2) @(negedge clk_tx);
+      frames_before = frames_counted;
+      aborts_before = aborts_counted;
+      wire_before = received_frames;
+      ends_before = ends_seen;
+      send_stored(18);
+      wait_core(ends_before);
+      send_stored(18);
+      wait_core(ends_before + 1);
+      repeat (4) @(negedge clk);
+      reached = u_dut.state == 0 && ends_seen == ends_before + 2 && received_frames == wire_before;
+      transmit_reset();
+      tready_chance = 90;
+      wait_copy();
+      check_counts("reset with two finished copies unsent counts two aborts", reached, frames_before, aborts_before, 0, 2);
+    end
 
     check("transmit protocol", protocol_errors == 0);
     $display("%0d frames seen on the transmit port", received_frames);
