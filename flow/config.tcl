@@ -86,7 +86,7 @@ set clone_span 240.0
 set clone_flops 8
 set leaf_fanout 30
 set leaf_diameter 80
-set clock_sizing_slew_ns 0.25
+set clock_sizing_slew_ns 0.20
 set clock_segment_cap_pf 0.15
 set clock_target_ns 3.2
 set clock_wire_limit 1200

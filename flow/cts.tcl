@@ -442,7 +442,8 @@ estimate_parasitics -placement
 
 # clock driver sizes
 # A tree cell whose load sees more than the sizing limit at ss gets the next drive strength. The
-# limit at ss stands for the 150 ps clock-pin slew limit at tt, which the session does not load.
+# limit at ss stands for the 150 ps clock-pin slew limit at tt, which the session does not load. Run 09 c
+# had 773 clock pins at 150 to 379 ps at tt behind drivers that met 0.25 ns at ss, so the limit is 0.20 ns.
 proc clock_drivers {} {
   set drivers {}
   set nets {}
@@ -512,7 +513,7 @@ proc halves {iterms} {
 }
 
 set split_number 0
-for {set round 0} {$round < 3} {incr round} {
+for {set round 0} {$round < 5} {incr round} {
   set resized 0
   set split 0
   sta::worst_slack_cmd max
