@@ -64,11 +64,14 @@ $(B)/3_pdn.odb: $(B)/pdn.sum
 pdn: $(B)/3_pdn.odb
 
 # global placement
+# GLOBAL_TIMING_DRIVEN=0 places without the timing-driven rounds, for continuous integration only.
+GLOBAL_TIMING_DRIVEN ?= 1
+
 $(B)/global.sum: FORCE $(B)/3_pdn.odb
-	$(call track,$(B)/3_pdn.odb flow/config.tcl flow/load.tcl flow/read_capture.tcl flow/place_global.tcl flow/scan_chains.tcl constraints/func.sdc)
+	$(call track,$(B)/3_pdn.odb flow/config.tcl flow/load.tcl flow/read_capture.tcl flow/place_global.tcl flow/scan_chains.tcl constraints/func.sdc,echo "GLOBAL_TIMING_DRIVEN=$(GLOBAL_TIMING_DRIVEN)";)
 
 $(B)/4_1_global.odb: $(B)/global.sum
-	time BUILD_DIR=$(B) $(OPENROAD) -log $(B)/logs/4_1_global.log flow/place_global.tcl
+	time BUILD_DIR=$(B) GLOBAL_TIMING_DRIVEN=$(GLOBAL_TIMING_DRIVEN) $(OPENROAD) -log $(B)/logs/4_1_global.log flow/place_global.tcl
 
 # detailed placement
 $(B)/detail.sum: FORCE $(B)/4_1_global.odb
@@ -97,9 +100,11 @@ global: $(B)/4_1_global.odb
 ci:
 	@mkdir -p $(B)
 	status=0; \
-	$(MAKE) global > $(B)/ci_flow.log 2>&1 & flow=$$!; \
-	$(MAKE) own || status=1; \
+	$(MAKE) global GLOBAL_TIMING_DRIVEN=0 > $(B)/ci_flow.log 2>&1 & flow=$$!; \
+	$(MAKE) own > build/ci_own.log 2>&1 & own=$$!; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff-function || status=1; \
+	wait $$own || status=1; \
+	cat build/ci_own.log; \
 	if wait $$flow; then \
 	  tail -40 $(B)/ci_flow.log; \
 	  $(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(B)/4_1_global.odb --out build/signoff-early || status=1; \

@@ -38,7 +38,14 @@ foreach inst [$block getInsts] {
 set place_density [expr {$cell_area / $free_area + $place_density_margin}]
 puts [format "channel density %.3f, placement density %.2f" [expr {$cell_area / $free_area}] $place_density]
 set_routing_layers -signal [join $signal_layers -] -clock [join $signal_layers -]
-global_placement -timing_driven -density $place_density
+
+# The continuous-integration run places without the timing-driven rounds, which take most of the
+# stage's time and change none of the checks that it makes on this database.
+if {$::env(GLOBAL_TIMING_DRIVEN)} {
+  global_placement -timing_driven -density $place_density
+} else {
+  global_placement -density $place_density
+}
 foreach inst $capture {
   $inst setPlacementStatus PLACED
 }
