@@ -98,7 +98,7 @@
       "+test=workload +ppm",
       "+test=duplicates,ageing,collision_ageing",
       "+test=duplicates +ppm +seed=9",
-      "+test=bad_copies,ring_break +seed=2",
+      "+test=bad_copies,ring_break,walk_burst +seed=2",
       "+test=prp +seed=3",
       "+test=interlink +ppm +seed=4",
       "+test=backpressure,tx_reset_held +seed=5",

@@ -87,7 +87,14 @@ module ddq_cfg_master (
   endtask
 
   // outputs stay known and the acknowledge only answers a request
+  bit reset_seen = 0;
+
+  always @(posedge clk)
+    reset_seen <= !rst_n;
+
   always @(posedge clk) begin
+    if (armed && !rst_n && reset_seen && {ack, rdata} !== '0)
+      fail("register port output not 0 during rst_cfg_n");
     if (armed && rst_n) begin
       if ($isunknown({ack, rdata}))
         fail("register port output unknown");

@@ -38,6 +38,11 @@ module ddq_tx_monitor #(
     endcase
   end
 
+  bit reset_seen = 0;
+
+  always @(posedge clk)
+    reset_seen <= !rst_n;
+
   always @(posedge clk) begin
     if (gap > 0)
       gap <= gap - 1;
@@ -82,6 +87,9 @@ module ddq_tx_monitor #(
       if (sb.measure && (tvalid || gap > 0 || sb.owed(PORT, $realtime)))
         sb.window_cycles[PORT]++;
     end else begin
+      // every output is 0 while the transmit side is held in reset, judged from its second edge
+      if (armed && reset_seen && {tdata, tkeep, tvalid, tlast, tuser} !== '0)
+        fail($sformatf("port %s output not 0 during rst_tx_n", lane_name(PORT)));
       // a reset of the transmit side may cut a frame without tlast
       if (armed && in_frame)
         sb.observe(PORT, frame, 1'b1, 1'b1, $realtime, first_word);

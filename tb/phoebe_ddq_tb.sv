@@ -1722,6 +1722,75 @@ module phoebe_ddq_tb;
     check_counters();
   endtask
 
+  // a frame of a burst, which may be cut or dropped anywhere
+  function automatic tb_copy burst_frame(int lane, int kind, bit [47:0] sa, bit [15:0] seq, int length, bit bad);
+    tb_copy c;
+    c = queue_frame(lane, kind, sa, seq, length, bad, 1);
+    c.loose = 1;
+    c.cut_ok = 1;
+    return c;
+  endfunction
+
+  // release walk under a burst of deaths
+  // Ports A and B are held with room for two copies, so each later ring copy dies at its check. Bad HSR
+  // frames then lose their pending interlink copy at the commit, which gives two walk jobs a frame. Two
+  // transmit resets abort the copies in service, and then the copies queued behind them, while the walk is
+  // still busy with long jobs.
+  task automatic test_walk_burst();
+    int rounds;
+    real reset_step;
+    rounds = 12;
+    reset_step = 150.0;
+    void'($value$plusargs("rounds=%d", rounds));
+    void'($value$plusargs("reset_step_ns=%f", reset_step));
+    u_cfg.write(REG_LIMIT_A, 32'h0000_FF02);
+    u_cfg.write(REG_LIMIT_A + 1, 32'h0000_FF02);
+    u_cfg.write(REG_LIMIT_A + 2, 32'h0000_FF3F);
+    for (int p = 0; p < 3; p++)
+      tx_mode[p] = TX_HOLD;
+    sb.loose_all = 1;
+    for (int round = 0; round < rounds; round++) begin
+      tb_copy long_copy[2];
+      bit [15:0] number;
+
+      // long copies in service on every port, and the interlink copy that loses the race dies
+      number = next_seq(0);
+      void'(burst_frame(LANE_A, KIND_HSR, ring_source[0], number, MAX_FRAME, 0));
+      void'(burst_frame(LANE_B, KIND_HSR, ring_source[0], number, MAX_FRAME, 0));
+      wait_senders();
+      wait_ns(1000.0);
+
+      // long bad frames, then short ones on both rings
+      long_copy[0] = burst_frame(LANE_A, KIND_HSR, ring_source[1], next_seq(1), MAX_FRAME, 1);
+      long_copy[1] = burst_frame(LANE_B, KIND_HSR, ring_source[2], next_seq(2), MAX_FRAME, 1);
+      for (int k = 0; k < 24; k++) begin
+        void'(burst_frame(LANE_A, KIND_HSR, ring_source[3], next_seq(3), 20 + k % 3, 1));
+        void'(burst_frame(LANE_B, KIND_HSR, ring_source[4], next_seq(4), 20 + k % 5, 1));
+      end
+      while (!long_copy[0].ended || !long_copy[1].ended)
+        @(posedge clk_tx);
+
+      // the aborts land at a different point of the walk in each round
+      wait_ns(300.0 + reset_step * (round % 6));
+      pulse_reset(1'b0, 1'b0, 1'b0, 1'b1, 1'b0);
+      wait_ns(500.0 + 64.0 * (round % 5));
+      pulse_reset(1'b0, 1'b0, 1'b0, 1'b1, 1'b0);
+      wait_senders();
+      wait_ns(2000.0);
+    end
+
+    for (int p = 0; p < 3; p++) begin
+      tx_mode[p] = TX_MAC;
+      u_cfg.write(REG_LIMIT_A + 8'(p), 32'h0000_8020);
+    end
+    drain();
+    check_free_lists();
+    zero_counters();
+    traffic(4, 100);
+    drain();
+    check_counters();
+  endtask
+
   // main sequence
   initial begin
     start_bench();
@@ -1767,6 +1836,7 @@ module phoebe_ddq_tb;
           "limit_exact": test_limit_exact();
           "no_buffer_both": test_no_buffer_both();
           "collision_ageing": test_collision_ageing();
+          "walk_burst": test_walk_burst();
           default: fail($sformatf("unknown test %s", names[k]));
         endcase
       end
