@@ -52,6 +52,34 @@ report_checks -path_delay max -group_path_count 20 -format end > $out/reports/ec
 report_checks -path_delay min -group_path_count 20 -format end > $out/reports/eco_hold_before.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/reports/eco_electrical_before.txt
 
+# SRAM clock pins far from their driver
+# The tree's slew pass places a buffer halfway towards the middle of its load, which for a lone
+# SRAM clock pin lies inside the macro, so the legalizer moves it away and the pin can be left at
+# the end of 700 to 900 um of wire. Such a pin gets a buffer every 300 um on the line from its driver
+# to the pin itself.
+proc far_macro_clock_pins {block limit} {
+  set far {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {![string match clk* [[$iterm getMTerm] getName]] || $net eq "NULL"} {
+        continue
+      }
+      set pin [sta::find_pin "[$inst getName]/[[$iterm getMTerm] getName]"]
+      if {[get_property $pin slew_max] * 1e9 > $limit} {
+        lappend far $iterm
+      }
+    }
+  }
+  return $far
+}
+
+set far_clock_pins [far_macro_clock_pins $block $clock_sizing_slew_ns]
+puts "eco: [llength $far_clock_pins] SRAM clock pins over [format %.2f $clock_sizing_slew_ns] ns at ss"
+
 set setup_slack [sta::worst_slack_cmd max]
 set hold_slack [sta::worst_slack_cmd min]
 set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
@@ -61,7 +89,8 @@ puts "eco: $electrical slew and capacitance misses, $antenna_nets antenna nets"
 # repair round
 # ECO_ROUND=0 passes the routed block on as it is.
 set round_wanted [expr {![info exists ::env(ECO_ROUND)] || $::env(ECO_ROUND)}]
-if {$round_wanted && ($setup_slack < 0 || $hold_slack < 0 || $electrical > 0 || $antenna_nets > 0)} {
+if {$round_wanted && ($setup_slack < 0 || $hold_slack < 0 || $electrical > 0 || $antenna_nets > 0
+                      || [llength $far_clock_pins] > 0)} {
   set before [placed_cells $block]
   set pins_before [net_pins $block]
 
@@ -70,6 +99,42 @@ if {$round_wanted && ($setup_slack < 0 || $hold_slack < 0 || $electrical > 0 || 
     set_global_routing_layer_adjustment $layer $adjustment
   }
   global_route -start_incremental
+
+  set dbu [$block getDbUnitsPerMicron]
+  set clock_buffer_number 0
+  foreach iterm $far_clock_pins {
+    set driver ""
+    foreach term [[$iterm getNet] getITerms] {
+      if {[$term isOutputSignal]} {
+        set driver [$term getInst]
+      }
+    }
+    if {$driver eq ""} {
+      continue
+    }
+    set box [$driver getBBox]
+    set from_x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set from_y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    set box [$iterm getBBox]
+    set to_x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set to_y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    set segments [expr {int(ceil((abs($to_x - $from_x) + abs($to_y - $from_y)) / 300.0))}]
+    set load $iterm
+    for {set k [expr {$segments - 1}]} {$k >= 1} {incr k -1} {
+      set name eco_macro_clock_[incr clock_buffer_number]
+      insert_buffer -load_pins [list [sta::find_pin "[[$load getInst] getName]/[[$load getMTerm] getName]"]] \
+        -buffer_cell sky130_fd_sc_hd__clkbuf_16 \
+        -location [list [expr {$from_x + ($to_x - $from_x) * $k / $segments}] \
+          [expr {$from_y + ($to_y - $from_y) * $k / $segments}]] \
+        -buffer_name $name -net_name $name
+      foreach term [[$load getNet] getITerms] {
+        if {[$term isOutputSignal]} {
+          set load [[$term getInst] findITerm A]
+        }
+      }
+    }
+  }
+  puts "eco: $clock_buffer_number buffers on SRAM clock wires"
   if {$electrical > 0} {
     repair_design
   }
