@@ -116,11 +116,14 @@ ci:
 	exit $$status
 
 # every check on the final layout, from a clean checkout to GDS
+# The sign-off run reads only the final database, so it runs beside the own checks.
 signoff: final views
 	status=0; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --out build/signoff-full > build/signoff-full.log 2>&1 & full=$$!; \
 	$(MAKE) own || status=1; \
 	bash tests/run_own.sh layout || status=1; \
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --out build/signoff-full || status=1; \
+	wait $$full || status=1; \
+	cat build/signoff-full.log; \
 	exit $$status
 
 model:
