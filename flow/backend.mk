@@ -36,25 +36,31 @@ $(B)/5_3_route.odb: $(B)/route.sum $(B)/5_2_route_global.odb
 
 route: $(B)/5_3_route.odb
 
-# repair round on extracted parasitics
+# repair rounds on extracted parasitics
 # The routed wires are extracted in a session of their own, since extraction alters them in memory.
-# ECO_ROUND=0 skips the repair round.
+# A second round reads the first round's wires extracted afresh, because cells that the first round
+# adds on clock nets have no parasitics in its own session (run 11: hold -0.26 ns at SRAM inputs
+# behind new SRAM clock buffers). ECO_ROUND=0 skips the repair in both.
 ECO_ROUND ?= 1
 
 $(B)/eco.sum: FORCE $(B)/5_3_route.odb
 	$(call track,$(B)/5_3_route.odb flow/config.tcl flow/load.tcl flow/extract.tcl flow/eco.tcl constraints/func.sdc,echo "ECO_ROUND=$(ECO_ROUND)";)
 
-$(B)/5_4_eco.odb: $(B)/eco.sum $(B)/5_3_route.odb
+$(B)/5_5_eco.odb: $(B)/eco.sum $(B)/5_3_route.odb
 	BUILD_DIR=$(B) EXTRACT_DB=$(B)/5_3_route.odb $(OPENROAD) -log $(B)/logs/5_3_extract.log flow/extract.tcl
-	time BUILD_DIR=$(B) ECO_ROUND=$(ECO_ROUND) $(OPENROAD) -log $(B)/logs/5_4_eco.log flow/eco.tcl
+	time BUILD_DIR=$(B) ECO_ROUND=$(ECO_ROUND) ECO_INPUT=5_3_route ECO_OUTPUT=5_4_eco \
+	  $(OPENROAD) -log $(B)/logs/5_4_eco.log flow/eco.tcl
+	BUILD_DIR=$(B) EXTRACT_DB=$(B)/5_4_eco.odb $(OPENROAD) -log $(B)/logs/5_4_extract.log flow/extract.tcl
+	time BUILD_DIR=$(B) ECO_ROUND=$(ECO_ROUND) ECO_INPUT=5_4_eco ECO_OUTPUT=5_5_eco \
+	  $(OPENROAD) -log $(B)/logs/5_5_eco.log flow/eco.tcl
 
-eco: $(B)/5_4_eco.odb
+eco: $(B)/5_5_eco.odb
 
 # fill, final database, netlist, parasitics and GDS
-$(B)/final.sum: FORCE $(B)/5_4_eco.odb
-	$(call track,$(B)/5_4_eco.odb flow/config.tcl flow/load.tcl flow/finish.tcl flow/stream_gds.py)
+$(B)/final.sum: FORCE $(B)/5_5_eco.odb
+	$(call track,$(B)/5_5_eco.odb flow/config.tcl flow/load.tcl flow/finish.tcl flow/stream_gds.py)
 
-$(B)/6_final.odb $(B)/6_final.gds &: $(B)/final.sum $(B)/5_4_eco.odb
+$(B)/6_final.odb $(B)/6_final.gds &: $(B)/final.sum $(B)/5_5_eco.odb
 	time BUILD_DIR=$(B) $(OPENROAD) -log $(B)/logs/6_final.log flow/finish.tcl
 
 final: $(B)/6_final.gds

@@ -1,5 +1,6 @@
 source flow/load.tcl
-read_db $out/5_3_route.odb
+set eco_input $::env(ECO_INPUT)
+read_db $out/$eco_input.odb
 set ::clock_tree_built 1
 read_constraints
 set_false_path -from [get_ports {scan_en test_mode}]
@@ -10,7 +11,7 @@ set top_layer [lindex $signal_layers end]
 
 # parasitics from the routed wires
 foreach corner $corners {
-  read_spef -corner $corner $out/5_3_route_$corner.spef
+  read_spef -corner $corner $out/${eco_input}_$corner.spef
 }
 
 # the slack commands give seconds
@@ -232,4 +233,4 @@ if {$round_wanted && ($setup_slack < 0 || $hold_slack < 0 || $electrical > 0 || 
   puts "eco: $antenna_nets antenna nets after the round"
 }
 
-write_db $out/5_4_eco.odb
+write_db $out/$::env(ECO_OUTPUT).odb

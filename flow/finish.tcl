@@ -1,5 +1,5 @@
 source flow/load.tcl
-read_db $out/5_4_eco.odb
+read_db $out/5_5_eco.odb
 
 # filler cells
 filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
