@@ -1,5 +1,18 @@
 source flow/load.tcl
 read_db $out/5_5_eco.odb
+set block [ord::get_db_block]
+
+# nets that share a cell's name
+# The tree step names a local gate copy's clock net and a branch buffer after the cell, which a
+# Verilog netlist cannot hold, so those nets take a suffix.
+set renamed 0
+foreach net [$block getNets] {
+  if {[$block findInst [$net getName]] ne "NULL"} {
+    $net rename "[$net getName]_net"
+    incr renamed
+  }
+}
+puts "nets renamed apart from cells: $renamed"
 
 # filler cells
 filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
