@@ -136,6 +136,30 @@ if {$round_wanted && ($setup_slack < 0 || $hold_slack < 0 || $electrical > 0 || 
     }
   }
   puts "eco: $clock_buffer_number buffers on SRAM clock wires"
+
+  # scan inputs
+  # The chains are stitched after the ports are buffered, so a scan input can reach its first flop
+  # with no buffer between (run 11: scan_in[0] and scan_in[5]). Each such input gets one beside its pin.
+  set scan_buffers 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {![string match scan_in* [$bterm getName]] || $net eq "NULL"} {
+      continue
+    }
+    set sinks [$net getITerms]
+    if {[llength $sinks] == 1 && [string match *__buf_* [[[lindex $sinks 0] getInst] getMaster] getName]]} {
+      continue
+    }
+    set box [$bterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    set core [$block getCoreArea]
+    set y [expr {max($y, [$core yMin] / double($dbu) + 5.0)}]
+    set name eco_scan_in_[incr scan_buffers]
+    insert_buffer -load_pins [lmap iterm $sinks {sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"}] \
+      -buffer_cell sky130_fd_sc_hd__buf_4 -location [list $x $y] -buffer_name $name -net_name $name
+  }
+  puts "eco: $scan_buffers buffers at scan inputs"
   if {$electrical > 0} {
     repair_design
   }

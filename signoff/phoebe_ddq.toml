@@ -34,8 +34,8 @@ name = "shift"
 sdc = ["constraints/shift.sdc"]
 
 [[timing.macro_pin]]
-name = ["*.u_macro/addr0", "*.u_macro/wmask0"]
-reason = "the SRAM view allows 40 ps of input slew on addr0 and wmask0, which no cell meets over a wire, so these pins are held to the design's limit and each is driven by a strong inverter beside it"
+name = ["*.u_macro/addr0", "*.u_macro/addr1", "*.u_macro/wmask0"]
+reason = "the SRAM view allows 40 ps of input slew on the address pins of both ports and on wmask0, which no cell meets over a wire, so these pins are held to the design's limit"
 
 [[inserted]]
 hold = { scan_en = 0 }
