@@ -147,7 +147,7 @@ if {$round_wanted && ($setup_slack < 0 || $hold_slack < 0 || $electrical > 0 || 
       continue
     }
     set sinks [$net getITerms]
-    if {[llength $sinks] == 1 && [string match *__buf_* [[[lindex $sinks 0] getInst] getMaster] getName]]} {
+    if {[llength $sinks] == 1 && [string match *__buf_* [[[[lindex $sinks 0] getInst] getMaster] getName]]} {
       continue
     }
     set box [$bterm getBBox]
