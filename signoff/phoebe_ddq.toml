@@ -68,8 +68,8 @@ reason = "address, write data and read data are held from before their toggle ch
 # flags between the receive, transmit and core sides
 [[crossing]]
 scheme = "synchroniser"
-from = ["*drop_toggle*", "*abort_toggle*", "*core_ready*"]
-reason = "frame drop and abort toggles and the ingress ready level, each a single bit"
+from = ["*drop_toggle*", "*abort_toggle*", "*sent_toggle*", "*core_ready*"]
+reason = "frame drop, abort and sent toggles and the ingress ready level, each a single bit"
 
 [[crossing]]
 scheme = "qualified"
