@@ -8,8 +8,10 @@ receive blocks on its west side and the MAC transmit blocks on its east side.
 Its ports, their timing budgets and the register map are given in the
 interface reference (*Phoebe-DDQ interface*), and its outline in the floorplan
 section of the specification. The floorplan gives a die of 3,562.24 x
-1,751.68 um (run 08). The block is built with ``FIFO_DEPTH`` 16, the default
-of the RTL.
+1,751.68 um, fixed since run 08. The block is built with ``FIFO_DEPTH`` 16,
+the default of the RTL. The figures below come from run 11 b
+(``runs/11-final-rtl-to-gds.rst``), the final database, and its whole
+sign-off run.
 
 
 Hand-off views
@@ -91,10 +93,12 @@ Clock          Frequency    Expected at the pin
 =============  ===========  ====================================================
 
 The five clocks are asynchronous to each other, and the block synchronizes
-every crossing itself. Inside the block ``clk_core`` is built to an insertion
-delay of at most 3.5 ns at the slow corner, near 3.2 ns at every sink, which
-the chip's tree must account for at the port. In scan shift every clock pin
-carries the 25 MHz shift clock.
+every crossing itself. The chip's tree must account for the insertion delay
+inside the block at each port, which the SDC views give as comments and the
+clock report below gives per region. ``clk_core`` reaches its sinks
+6.52 to 7.63 ns after the port at ss, against the specification's 3.5 ns, which
+the block misses (see Known limits). In scan shift every clock pin carries
+the 25 MHz shift clock.
 
 Each reset is active low and may be asserted and released at any time. The
 block synchronizes the release in each domain. A reset must be held for its
@@ -102,6 +106,64 @@ minimum length with the clocks of the domains involved running, as the
 interface reference gives it. A reset of one domain alone leaves the others
 working. A stopped receive clock in mid-frame is handled without a reset, by
 the receive timeout.
+
+
+Clock report
+------------
+
+``make clocks`` reports every clock at ss, tt and ff on the extracted final
+database. For ``clk_core`` it gives each region's trunk, gate, tree, local
+gate and leaf latency, the leaf and insertion ranges and the skew, and the
+setup slack of each regional gate's enable. The paths to SRAM clock pins rest
+on the typical-only SRAM view and are estimates. Run 11 b at ss::
+
+    branch      sinks     trunk    gate    tree   local    leaf      leaf_range       insertion    skew
+    ingress       512     0.799   0.346   5.857       -       -     5.865-6.203     6.664-7.002   0.338
+    seq           640     0.801   0.373   6.451       -       -     5.715-6.824     6.516-7.625   1.109
+    buffer        870     1.248   0.379    5.44       -       -     5.305-5.819     6.553-7.066   0.514
+    queue        5489     1.253     0.4   5.292   0.488   2.326     5.280-6.214     6.532-7.467   0.935
+    egress       2153     2.124    0.35   4.424   0.416   1.066     4.401-4.774     6.525-6.898   0.373
+    ungated      1043     2.124       -   4.696   0.434   1.016     4.442-4.744     6.566-6.868   0.302
+    clk_core    10707         -       -       -       -       -               -     6.516-7.625   1.109
+    budget                  1.4    0.45     1.0    0.35     0.2
+
+    clk_rxa       381     2.271-2.450   0.179
+    clk_rxb       377     1.821-1.973   0.152
+    clk_tx        597     5.771-6.157   0.386
+    clk_cfg        86     1.159-1.196   0.037
+
+    enable ingress  setup slack   4.821 ns
+    enable seq      setup slack   4.617 ns
+    enable buffer   setup slack   5.213 ns
+    enable queue    setup slack   5.540 ns
+    enable egress   setup slack   6.229 ns
+
+At tt ``clk_core`` reaches its sinks in 3.61 to 4.27 ns (0.66 ns of skew)
+and at ff in 2.40 to 2.83 ns (0.43 ns). The other clocks' skew is at most
+0.39 ns at every corner. Every regional enable meets setup with at least
+4.62 ns at ss.
+
+
+Port timing
+-----------
+
+The port budgets of the interface reference (6.4 ns on the receive inputs,
+7.2 ns each way on the transmit ports, 20 ns each way on the register port)
+are the constraints that the block was signed off against, counted from the
+mean clock arrival at the port registers. Setup and hold are met in both
+modes at ss, tt and ff with them (+0.038 ns setup at ss and +0.042 ns hold
+at ff in functional mode), and the port registers of each clock arrive within
+207 ns of their mean.
+
+
+Idle power
+----------
+
+``tests/power/run.sh`` simulates the final netlist twice, with no traffic and
+the ageing sweep running, and with the workload bench run at full load, and
+computes the standard-cell power from that activity with the extracted
+parasitics. In run 11 b the standard cells drew 9.51 mW idle against 71.28 mW at full load at ss (13.34%, within the specification's 15%) and 12.51 mW against 98.78 mW at ff (12.67%). All 312,191 cell pins took their activity from the simulations, no local clock gate pulsed in the idle window, and of the regional gates only the sequence table's ran (16 MHz), for the ageing sweep. The SRAMs add 2.79 mW idle and 23.22 mW at full load at both corners, from their typical view. These figures rest on simulated activity and the SRAMs'
+typical-only views and are estimates.
 
 
 Register port
@@ -124,3 +186,29 @@ Every flop is on one of eight scan chains, four on ``clk_core`` and one each on
 ``test_mode`` are 1 during shift. ``test_mode`` forces every clock gate on and
 passes the resets straight through the synchronizers. Both must be 0 in
 functional mode. The SRAMs are not on the chains.
+
+
+Known limits
+============
+
+The block is not signed off. The whole sign-off run of run 11 b with
+``--record`` ended ``SIGNOFF OPEN``, with the mutant bar open, and the own
+checks left two specification targets open. The items in
+``signoff/pending`` are:
+
+* Mutants: 24 of 30 caught over all modules against 26 (the control bar is
+  met). Five survivors change nothing at the ports by reading of the RTL,
+  which is not a proof, and the sixth needs all 16 release-walk jobs stored,
+  which no bench run reached.
+* ``clk_core`` insertion delay and skew: 6.52 to 7.63 ns at ss against 3.5 ns,
+  and 1.11 ns of skew across the regions against 0.6 ns. The latest
+  branch before padding is the queue manager's local gates, and every other
+  branch is padded up to it; the SRAM clock buffers added in the ECO stage
+  make the sequence table's macros the latest sinks.
+* The units do not stay in the areas that the floorplan plans for them. The
+  placement spreads them across the channel, because forcing them into their
+  areas cost 5 to 17 ns of setup.
+
+A source is dropped while two other sources hold both of its candidate
+indices, and plain interlink frames of all sources share one number counter.
+Both are stated in the specification.

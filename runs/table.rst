@@ -29,6 +29,9 @@ Run   RTL                      Stage reached   WNS (ns)  TNS (ns)   Hold (ns)  O
 09 d  clustered, density 0.55  detailed place  -13.61    -1,795.1   \-         \-        \-   \-
 10    queue manager paths      detailed place  -8.39     -1,138.1   \-         \-        \-   \-
 10    as 10, tree and route    global route    -3.77     -1,292.4   +0.01      0         \-   \-
+11    last RTL round           detailed place  -2.77     -178.8     \-         \-        \-   \-
+11    as 11, tree and route    global route    -0.81     -109.7     +0.03      0         \-   \-
+11 b  two ECO rounds, fixes    GDS, sign-off   +0.04     0          +0.04      0         0    879,980
 ====  =======================  ==============  ========  =========  =========  ========  ===  ==========
 
 Run 03 gives its timing at global route and its hold at ff. Its detailed
@@ -38,6 +41,8 @@ after it was stopped, so it wrote no routed database. The records of runs 01 to
 measures after scan flops are swapped in.
 
 Runs 06 and 07 give their timing and hold at global route on estimated wires.
+Run 11 b gives the sign-off run's figures: setup at ss and hold at ff, in
+both modes, on the extracted final layout.
 Both reached 0 router violations in detailed routing and were stopped in an
 antenna round, so neither wrote a final database. The area of run 07 is the
 cell area after global routing, without taps, fill and decap.
@@ -55,3 +60,6 @@ flow's placement or global-route estimates. Runs 09 to 09 d place the RTL of
 commit ``c2d64dd`` and differ only in how the units are placed, and run 10
 places the RTL of commit ``5b81f2f`` as run 09 c does
 (``runs/09-closure-round.rst``).
+Run 11 places the RTL of commit ``e45effd`` with the flow of run 10 and the
+tree's driver sizing at 0.20 ns, and run 11 b is its build from the ECO stage onwards with the later flow fixes
+(``runs/11-final-rtl-to-gds.rst``).

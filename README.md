@@ -10,61 +10,57 @@ east edge, with the HSR tag inserted or stripped. It is one flat block,
 
 ![routed layout](doc/layout.png)
 
-The picture is the final database of run 08 (`make picture`), with the
+The picture is the final database of run 11 b (`make picture`), with the
 sequence table and link table macros on the north edge, the four buffer banks
-on the south edge and the logic between them, under the metal fill.
+on the south edge and the logic spread between them, under the metal fill.
 
-The block is **not signed off**. Run 08 (RTL `798a2cc`) is the latest run
-that reached GDS and a whole sign-off run, which ended `SIGNOFF FAIL`; its
-figures stand in the table below. Since then the RTL has had its last round of
-changes (commit `c2d64dd`, each with its reason in the RTL freeze section of
-`doc/plan.rst`): the writer and egress paths of 40 to 50 cells are registered,
-the sequence table tracks a second source at an alternative index with an
-18-number window, and six faults found by review and by the reset test are
-fixed. A further change (commit `5b81f2f`) shortens the queue manager's
-limit check and descriptor free map, the worst path that run 09 found. The
-flow spreads the units at the channel's density, places every SRAM read-data
-register beside its pin, builds the clock trees to a stage budget, repairs
-antennas on the global routes and routes only changed nets in the ECO stage.
-Runs 09 and 10 took the new RTL through placement, the tree and global route
-only (`runs/09-closure-round.rst`), so no routed database of the new RTL
-exists yet. Every miss is listed in
-`signoff/pending`.
+The block is **not signed off**. Run 11 b (RTL `e45effd`, flow `04ff1d8`) took
+the final RTL to GDS. The whole sign-off run that `make signoff` started
+ended `SIGNOFF FAIL` on the `record` check alone, because `runs/signoff.csv`
+still held run 08's figures. A second whole run on the same database with
+`--record`, which wrote `runs/signoff.csv` anew, ended `SIGNOFF OPEN`: 27
+checks passed (DRC, LVS, equivalence, the RTL match, gate-level simulation,
+crossings, setup and hold in both modes at ss, tt and ff, electrical, clocks,
+antennas, IR and power among them) and only the mutant bar is open, as
+`signoff/pending` lists it.
+Two targets of the specification that the sign-off command does not measure
+are missed and listed too: the `clk_core` insertion delay and skew
+(`make clocks`) and the units' placement in their planned areas. Since the
+RTL freeze every change to `rtl/` has its reason in the RTL freeze section
+of `doc/plan.rst`; the runs are described in `runs/`.
 
 ## Targets
 
-Figures of run 08 come from its whole sign-off run on RTL `798a2cc`. The
-function figures come from `signoff run --only lock,design,bench,coverage,mutants`
-on RTL `c2d64dd` (run 09), and run 09 c's figures from its placement, tree and
-global route with the flow's wire estimates, which are not sign-off figures.
+Figures come from run 11 b: its whole sign-off run, and its own checks
+(`make signoff` runs both). Timing at ss is functional mode with 5% derates and
+the specified uncertainty on the extracted final layout.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| line rate, every port, minimum frames | 100% | 100.0% | run 09, bench run `workload` |
-| ring-to-ring forwarding | 14 core cycles | 12 | run 09, `tests/latency/run.sh` |
-| setup at ss, func, with OCV | 0 ns | -0.924 ns, 173 endpoints (miss); RTL `c2d64dd` -6.40 ns at global route, RTL `5b81f2f` -3.77 ns at global route, estimated (miss) | run 08, sign-off; runs 09 c and 10 |
-| hold, func | 0 ns | -0.011 ns at ff, 3 endpoints (miss) | run 08, sign-off |
-| hold, shift | 0 ns | -3.29 ns at ss, 965 endpoints, before the crossings between clocks were bounded; with `constraints/shift.sdc` as it is now, met at ss and -0.011 ns at ff on the same 3 endpoints as in functional mode; every chain's scan inputs timed and met at ss and ff | run 08, sign-off; run 08 database, `signoff run --only slack` and `tests/scan/scan_timing.tcl` |
-| clk_core insertion delay | 3.5 ns | 4.71 to 5.82 ns at ss (miss); 6.54 to 6.92 ns on the new RTL's tree, estimated (miss) | run 08, `make clocks`; run 09 c |
-| clk_core skew across regions | 0.6 ns | 1.10 ns at ss (miss); 0.39 ns at ss, 0.24 ns at tt on the new RTL's tree, estimated | run 08; run 09 c |
-| other clocks' skew | 0.5 ns | 0.02 to 0.27 ns; 0.05 to 0.24 ns on the new RTL's tree | run 08; run 09 c |
-| clock slew at tt | 150 ps | 274 ps at 2,890 clock pins (miss); 379 ps at 773 of 28,288 pins on the new RTL's tree, estimated (miss) | run 08, sign-off; run 09 c |
-| slew and capacitance | Liberty and SDC | 36 pins over 1.5 ns, one SRAM output at 122.8 fF (miss) | run 08, sign-off |
-| antenna | no violation | 131 nets (miss); 0 on the global routes of the new RTL, before detailed routing | run 08, sign-off; run 09 c |
-| DRC, LVS, equivalence, RTL match, gate-level simulation | clean | pass | run 08, sign-off |
-| idle power against full load | 15% | 10.57% at ss, 9.80% at ff (estimate) | run 08, `tests/power/run.sh` |
-| static IR drop per rail | 3% | 0.043% on VPWR, 0.042% on VGND, fed at every met5 pin shape (estimate) | run 08, sign-off |
-| die area | 6.25 mm2 | 6.24 mm2, fixed at RTL freeze | run 08 and run 09 |
-| standard cells | 70,000 (sign-off bar) | 69,304 after synthesis on RTL `c2d64dd`, 69,070 on RTL `5b81f2f` | runs 09 and 10 |
-| mutants caught, all modules | 26 of 30 | 24 (pending) | runs 09 and 10, sign-off |
-| mutants caught, control logic | 14 of 20 | met | run 09, sign-off |
-| line and branch coverage | 90% | pass | run 09, sign-off |
-| testbench runs | all pass | 19 of 19 | runs 09 and 10, sign-off |
-| reset test from the specification | all pass | 46 of 48 checks (pending) | `tests/resets/run.sh` on RTL `c2d64dd` |
+| line rate, every port, minimum frames | 100% | 100.0% | run 11 b, bench run `workload` |
+| ring-to-ring forwarding | 14 core cycles | 12 | run 11 b, `tests/latency/run.sh` |
+| setup, both modes, ss/tt/ff | 0 ns | +0.038 ns (func, ss) | run 11 b, sign-off |
+| hold, both modes, ss/tt/ff | 0 ns | +0.042 ns (func and shift, ff) | run 11 b, sign-off |
+| clock-pin slew at tt | 150 ps | 122.1 ps | run 11 b, sign-off |
+| port registers' spread about their mean | sign-off bar | 207 ps | run 11 b, sign-off |
+| clk_core insertion delay | 3.5 ns | 6.52 to 7.63 ns at ss (miss, pending) | run 11 b, `make clocks` |
+| clk_core skew across regions | 0.6 ns | 1.11 ns at ss, 0.66 ns at tt (miss, pending) | run 11 b, `make clocks` |
+| other clocks' skew | 0.5 ns | 0.39 ns at most | run 11 b, `make clocks` |
+| slew, capacitance and fanout | Liberty and SDC | pass | run 11 b, sign-off |
+| antenna | no violation | pass | run 11 b, sign-off |
+| DRC, LVS, equivalence, RTL match, gate-level simulation, crossings | clean | pass | run 11 b, sign-off |
+| idle power against full load | 15% | 13.34% at ss, 12.67% at ff (estimate) | run 11 b, `tests/power/run.sh` |
+| static IR drop per rail | 3% | 0.053% (estimate) | run 11 b, sign-off |
+| die area | 6.25 mm2 | 6.24 mm2, fixed at RTL freeze | run 11 b, sign-off |
+| synthesized cells | 105,000 (1.5 times the estimate of 70,000) | 69,524 | run 11 b, sign-off |
+| mutants caught, all modules | 26 of 30 | 24 (miss, pending) | run 11 b, sign-off |
+| mutants caught, control logic | 14 of 20 | 15 | run 11 b, sign-off |
+| line and branch coverage | 90% | 99.1% and 97.1% | run 11 b, sign-off |
+| testbench runs | all pass | 19 of 19 | run 11 b, sign-off |
+| reset test from the specification | all pass | 48 of 48 checks | run 11 b, `tests/resets/run.sh` |
 
 Timing figures of paths through the SRAMs rest on their typical-only Liberty
-views and are estimates, as are the power and IR figures. The runs are
-described in `runs/`.
+views and are estimates, as are the power and IR figures.
 
 ## Test
 
@@ -72,19 +68,21 @@ described in `runs/`.
 
 This runs `make ci`. The flow runs through global placement in the
 background, which stops on an unconstrained endpoint, a constraint that
-matches nothing, an illegal macro or an unconnected supply. Beside it run the
-project's own checks (`make own`, which runs `tests/run_own.sh`: the unit
-benches, the latency, four-state, `hash_pair`, `late_copy` and reset scripts
-and the reference model's tests, where a failure counts as a miss only while
-`signoff/pending` lists its key) and the sign-off command on the function
-checks (lock, design, the twelve testbench runs, coverage and mutants). Then
-`signoff run --early` reads the global placement, and
-`scripts/check_floorplan.py` holds it to the floorplan and scan targets
-(utilization, halos, pin sides, macro rows, routing layers and the eight
-chains). One run of `.ci/run` on a fresh clone of commit `ac3723b`, with an
-empty home folder, passed in 39 minutes on a 15-core machine that was running
-a tree and global-route trial and an RTL engineer's simulations at the same
-time; the timing-driven global placement takes about 37 of them.
+matches nothing, an illegal macro or an unconnected supply. It places without
+the timing-driven rounds (`GLOBAL_TIMING_DRIVEN=0`), which take most of the
+stage's time and change none of these checks; `make place` and `make signoff`
+place timing-driven. Beside it run the project's own checks (`make own`,
+which runs `tests/run_own.sh`: the unit benches, the latency, four-state,
+`hash_pair`, `late_copy` and reset scripts and the reference model's tests,
+where a failure counts as a miss only while `signoff/pending` lists its key)
+and the sign-off command on the function checks (lock, design, the 19
+testbench runs, coverage and mutants). Then `signoff run --early` reads the
+global placement, and `scripts/check_floorplan.py` holds it to the floorplan
+and scan targets (utilization, halos, pin sides, macro rows, routing layers
+and the eight chains). One run of `.ci/run` on a fresh clone of commit
+`b909b0c`, with an empty home folder, passed in 27 minutes on a 15-core
+machine that was running run 11's two ECO rounds at 12 threads at the same
+time; the global placement step took 23 of them.
 
 Other targets: `make synth floorplan pdn global place` (front end,
 checkpoints in `build/phoebe_ddq/`), `make cts route_global route eco final
@@ -96,8 +94,11 @@ checkout to GDS and the views, then the own checks, the layout checks of
 `make picture`. The layout checks are the scan shift simulation and the
 scan-input timing of every chain (`tests/scan/`), the per-region clock report
 (`make clocks`, at ss, tt and ff), the idle power check (`tests/power/run.sh`)
-and `scripts/utilization.py`. The flow runs at 12 threads. In run 08 a whole
-sign-off run took 41 minutes and detailed routing 110 minutes at 6 threads.
+and `scripts/utilization.py`. The flow runs at 12 threads. In runs 11 and
+11 b, global placement took 38 minutes, the tree 20, global routing 5,
+detailed routing 26, the two ECO rounds 22 and the final stage 4, and
+`make signoff` then ran the views, the own checks and a whole sign-off run
+in about 55 minutes.
 
 ## Tools
 
@@ -123,38 +124,36 @@ sky130hd cells and `sky130_sram_macros` under `$PDK_ROOT`.
 
 ## Open items
 
-- No routed database of the new RTL exists. Run 09 c's placement (RTL
-  `c2d64dd`, the units spread at the channel's density) read -10.56 ns at ss
-  and its global route -6.40 ns (TNS -1,704.8 ns), with no overflow and no
-  antenna net on the global routes. Its worst paths ran about 60 cells from
-  the writer's leave signals through the queue manager's exact limit check
-  and descriptor choice into the descriptor free map. Commit `5b81f2f`
-  shortened them: run 10's placement reads -8.39 ns (TNS -1,138.1 ns), still
-  on the free map, and its global route -3.77 ns (TNS -1,292.4 ns, hold met,
-  no overflow, no antenna net), on the queue manager's pointer gate enables
-  and descriptor free count. The
-  writer and egress paths of run 08 are no longer among the worst.
+- The all-modules mutant bar is missed (24 of 30 against 26). Five survivors
+  change nothing at the ports by reading of the RTL, which is not a proof:
+  two hold every regional clock gate open, one inverts a synchronizer stage
+  that differs only in the first idle cycle after a reset, one leaves a
+  progress count unreset that every frame start clears, and one writes a
+  descriptor length that the last leave overwrites before it is read. The
+  sixth shows only with all 16 release-walk jobs stored, and the bench run
+  `walk_burst` reached 15.
+- `clk_core` misses its insertion delay (6.52 to 7.63 ns at ss against 3.5 ns)
+  and its skew across regions (1.11 ns against 0.6 ns). Before padding
+  the latest branch is the queue manager's local gates (7.04 ns on the tree's
+  estimates), and every other branch is padded up to it. The SRAM clock
+  buffers that the ECO stage adds to meet the clock-pin slew limit make the
+  sequence table's macros the latest sinks. Two structures of the tree were
+  tried (runs 08 and 09 to 11); a third was not.
 - The units do not stay in the areas that the floorplan plans for them.
   Forcing them there cost 5 to 17 ns of setup in the three ways tried
   (`runs/09-closure-round.rst`), so the placement spreads them and the floorplan
   check measures them against their areas as a listed layout check.
-- clk_core insertion misses 3.5 ns: 6.54 to 6.92 ns at ss on run 09 c's tree
-  (placement estimates), where the skew across regions (0.39 ns) and of the
-  other clocks (0.05 to 0.24 ns) and every enable setup are met. At ss a
-  `clkbuf_16` stage costs 0.40 to 0.55 ns and a gate 0.45 to 0.6 ns, and the
-  trunk to the east gates and the regional trees alone take about 4 ns. At tt,
-  773 clock pins are over 150 ps of slew (worst 379 ps at an SRAM clock pin).
-- Setup at ss, hold at ff, the clk_tx port and SRAM read-data capacitance,
-  clock slew and antennas are run 08's figures until a new database is routed.
-  The flow changes aimed at each are described in `runs/09-closure-round.rst`.
-- The all-modules mutant bar is missed (24 of 30). Five survivors change
-  nothing at the ports by reading of the RTL, which is not a proof; the sixth
-  needs all 16 release-walk jobs stored while the walk is busy.
-- The reset test fails one check: a copy that `rst_tx_n` cuts on the wire with
-  its last word already in the egress FIFO is counted twice in `TX_ABORT`.
+- At placement, before repair, the worst path reads -2.77 ns, against the
+  closure plan's -0.64 ns. It runs from the linked copy's cells through the
+  limit compare's ripple adders to the link decision.
 - A source is dropped while two other sources hold both of its candidate
   indices (review of the sequence-table change, finding 1), and plain
   interlink frames of all sources share one number counter (finding 4). Both
   are stated in the specification and the design review.
 - IR drop is analysed with the supply at every met5 pin shape, which shows
   little; the chip's real feed points are not known to the block.
+- The tree step aims the buffers that it adds towards a macro's centre, which
+  the legalizer then moves off the macro, so the ECO stage buffers the SRAM
+  clock wires again. The tree step's names for local gate clock nets clash
+  with its cell names, which the final stage renames. Both are mended after
+  the fact and not at their cause.
