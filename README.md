@@ -157,3 +157,12 @@ sky130hd cells and `sky130_sram_macros` under `$PDK_ROOT`.
   clock wires again. The tree step's names for local gate clock nets clash
   with its cell names, which the final stage renames. Both are mended after
   the fact and not at their cause.
+- Found by reading and not tested: after a transmit reset the core is told
+  that a copy already reported sent was aborted (its cells are released
+  correctly, only the report differs), and a copy still flushing when
+  `rst_tx_n` ends could push its abort marker into the cleared egress FIFO.
+  The egress unit bench's check that an underrun aborts the copy fails when
+  its counters start from random values (`+verilator+rand+reset+2`), since
+  it compares a total against exactly one.
+- Idle power rose from 10.57% of full load (run 08) to 13.34% (run 11 b);
+  where the difference arises was not analysed.
