@@ -160,9 +160,14 @@ if {$round_wanted && ($setup_slack < 0 || $hold_slack < 0 || $electrical > 0 || 
       -buffer_cell sky130_fd_sc_hd__buf_4 -location [list $x $y] -buffer_name $name -net_name $name
   }
   puts "eco: $scan_buffers buffers at scan inputs"
-  if {$electrical > 0} {
-    repair_design
-  }
+  # Electrical repair with a margin
+  # On the release run's parasitics, the resizer's count (max_capacitance_violation_count) and
+  # report_check_types -violators read no miss at an o21ai_0 on a local gate enable, while the
+  # worst-pin report_check_types at ss read 26.72 fF against 26.56 fF (its load pin is 1.70 fF
+  # rising, 1.99 fF falling), as sign-off did, so no round repaired it. Every round therefore repairs drivers within 5% of their slew and
+  # capacitance limits (one cell resized on the release database).
+  set electrical_margin_pct 5
+  repair_design -slew_margin $electrical_margin_pct -cap_margin $electrical_margin_pct
   # Rerouting the changed nets moves the slack of the paths through them, by up to 0.08 ns on the
   # release run's second round, so a setup repair aims 0.1 ns above zero.
   set setup_margin_ns 0.1

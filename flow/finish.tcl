@@ -53,7 +53,18 @@ puts [format "final: setup %.3f ns, hold %.3f ns" \
   [expr {[sta::worst_slack_cmd max] * 1e9}] [expr {[sta::worst_slack_cmd min] * 1e9}]]
 report_checks -path_delay max -group_path_count 20 -format end > $out/reports/final_setup.txt
 report_checks -path_delay min -group_path_count 20 -format end > $out/reports/final_hold.txt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/reports/final_electrical.txt
+# Each corner gets the list of violators and the worst pin of each check: on the release run the
+# list (and the resizer's count) left out an o21ai_0 0.16 fF over its capacitance limit at ss,
+# which the worst-pin report showed, as sign-off did.
+set report_file $out/reports/final_electrical.txt
+file delete $report_file
+foreach corner $corners {
+  set report [open $report_file a]
+  puts $report "corner $corner"
+  close $report
+  report_check_types -max_slew -max_capacitance -max_fanout -violators -corner $corner >> $report_file
+  report_check_types -max_slew -max_capacitance -max_fanout -digits 4 -corner $corner >> $report_file
+}
 
 # GDS
 set lef_files [list $tech_lef $cell_lef]
