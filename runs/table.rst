@@ -35,6 +35,7 @@ Run   RTL                      Stage reached   WNS (ns)  TNS (ns)   Hold (ns)  O
 12    tree trials on 11 b      clock tree      \-        \-         \-         \-        \-   \-
 13    release, clean clone     GDS, final      +0.05     0          +0.04      0         0    \-
 13 b  antenna stage            GDS, sign-off   +0.05     0          +0.04      0         0    878,215
+14    ECO electrical margin    GDS, sign-off   +0.05     0          +0.04      0         0    878,212
 ====  =======================  ==============  ========  =========  =========  ========  ===  ==========
 
 Run 03 gives its timing at global route and its hold at ff. Its detailed
@@ -72,3 +73,5 @@ Run 13 is the release run from an empty build folder, which stopped after
 the final stage with one antenna net (its figures are the final stage's own
 report), and run 13 b is its build from the new antenna stage onwards, whose
 whole sign-off run gives its figures (``runs/13-release-run.rst``).
+Run 14 repeats run 13 b's build from the ECO stage onwards with a 5% slew
+and capacitance margin in every ECO round (``runs/14-capacitance-margin.rst``).
