@@ -98,12 +98,12 @@
       "+test=workload +ppm",
       "+test=duplicates,ageing,collision_ageing",
       "+test=duplicates +ppm +seed=9",
-      "+test=bad_copies,ring_break,walk_burst +seed=2",
+      "+test=bad_copies,ring_break,walk_burst,walk_full +seed=2",
       "+test=prp +seed=3",
       "+test=interlink +ppm +seed=4",
       "+test=backpressure,tx_reset_held +seed=5",
       "+test=registers +seed=6",
-      "+test=latency,limits,limit_exact,no_buffer_both",
+      "+test=latency,limits,limit_exact,no_buffer_both,idle_wake",
       "+test=resets +seed=7",
       "+test=reset_all +seed=8",
       "+test=resets +ppm +seed=10"

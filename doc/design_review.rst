@@ -242,7 +242,7 @@ script. A case that no test covers yet says so.
      - medium
      - Fixed. The check adds the copy linked in the previous cycle and the
        current leave to the registered usage, so every earlier copy counts.
-     - bench run ``latency,limits,limit_exact,no_buffer_both``, whose
+     - bench run ``latency,limits,limit_exact,no_buffer_both,idle_wake``, whose
        ``limit_exact`` part queues two copies for the last place under each
        limit with their frames up to 20 ns apart
    * - Both copies of an interlink frame, or the ring and interlink copies of
@@ -251,7 +251,7 @@ script. A case that no test covers yet says so.
      - low
      - Fixed. Each dropped copy counts, and a second count from one decision
        is given one cycle later, because a counter takes one pulse per cycle.
-     - bench run ``latency,limits,limit_exact,no_buffer_both``, whose
+     - bench run ``latency,limits,limit_exact,no_buffer_both,idle_wake``, whose
        ``no_buffer_both`` part holds all 64 descriptors and then sends an
        interlink frame and an HSR ring frame
    * - A source collides whenever both of its candidates are held, by any

@@ -1254,6 +1254,41 @@ in ``read_row_alt``, in the rows between the macros' north edge and the core
 edge, and ``addr1`` and ``csb1`` are driven like the port 0 pins.
 
 
+Directed tests
+==============
+
+The top-level testbench (``tb/phoebe_ddq_tb.sv``) drives only the ports and
+the register port, and its runs are listed in ``design.json``. Most of its
+tests load a behaviour with traffic. Two directed tests build states that
+ordinary traffic does not reach:
+
+===============  ==============================================================
+Test             Asserts
+===============  ==============================================================
+``idle_wake``    A one-word frame followed one idle word later by a 60-byte HSR
+                 frame on ring A is sent once after every regional gate has
+                 closed and once while a frame on the disabled ring B holds the
+                 gates open, at four offsets of ``clk_rxa`` against
+                 ``clk_core``. After the idle period the HSR frame's first
+                 word on port B leaves one ``clk_tx`` cycle later at three or
+                 four offsets, and at the same time at the others.
+``walk_full``    After ``rst_core_n``, four copies over the limit of port B, two
+                 long bad frames, short bad frames and five ``rst_tx_n`` pulses
+                 against held copies fill all 16 release-walk jobs while the
+                 oldest waiting job, a long one, is in slot 7. Every cell and
+                 descriptor returns (``STATUS``) and later traffic is delivered.
+===============  ==============================================================
+
+Both tests rely on properties that the specification leaves free.
+``idle_wake`` relies on a closed gate delaying the first ingress read by
+exactly one core cycle, and on a lane taking no frame before its previous
+frame is closed, which passes that delay on to the frame behind a one-word
+frame. A longer first frame would catch up before its check, so the delay
+would not reach the port. ``walk_full`` relies on the order in which the walk
+queue takes its jobs. With another order it still checks that every cell
+returns, but it may no longer fill that slot.
+
+
 Model checking
 ==============
 

@@ -1798,6 +1798,126 @@ module phoebe_ddq_tb;
     check_counters();
   endtask
 
+  // a frame behind one that wakes the block, against the same pair sent while the block is awake
+  // The one-word frame is read a core cycle late while the gates open, and the frame behind it, which waits for
+  // its close, keeps that delay to its first transmit word. A longer frame would catch up before its check.
+  task automatic test_idle_wake();
+    real latency[2][4];
+    int later;
+    // no sweep visit may meet a check
+    u_cfg.write(REG_SWEEP_INTERVAL, 32'h0);
+    u_cfg.write(REG_CONTROL, 32'h5);
+    for (int p = 0; p < 3; p++)
+      tx_mode[p] = TX_READY;
+    drain(1500.0);
+
+    // the clocks realign every 64 ns, so four offsets of one clk_rxa cycle cover its every phase against clk_core
+    for (int offset = 0; offset < 4; offset++) begin
+      for (int idle = 0; idle < 2; idle++) begin
+        tb_copy short_frame;
+        tb_copy c;
+        realtime start;
+        start = 64.0 * $ceil(($realtime + 2000.0) / 64.0) + 16.0 * offset;
+        // a frame on the disabled ring B holds every region awake
+        if (!idle) begin
+          tb_copy keep;
+          keep = queue_frame(LANE_B, KIND_PLAIN, ring_source[7], 0, 120, 0);
+          keep.start_at = start - 320.0;
+          keep.dropped_rx = 1;
+        end
+        short_frame = queue_frame(LANE_A, KIND_PLAIN, ring_source[6], 0, 2, 0, 1);
+        short_frame.start_at = start;
+        c = queue_frame(LANE_A, KIND_HSR, ring_source[offset], next_seq(offset), 60, 0);
+        drain(1500.0);
+        latency[idle][offset] = c.out_first[LANE_B] - c.t_first;
+        $display("%s pair at offset %0d: %0.1f ns from the first receive word to the first word on port B",
+                 idle ? "idle" : "awake", offset, latency[idle][offset]);
+      end
+    end
+
+    later = 0;
+    for (int offset = 0; offset < 4; offset++) begin
+      real shift;
+      shift = latency[1][offset] - latency[0][offset];
+      if (shift > 0.5 * tx_period)
+        later++;
+      if (shift < -0.1 || shift > 0.1 && (shift < tx_period - 0.1 || shift > tx_period + 0.1))
+        fail($sformatf("frame behind a wake-up at offset %0d is %0.1f ns later than the awake one, expected 0 or %0.1f",
+                       offset, shift, tx_period));
+    end
+    $display("idle pairs later at %0d of 4 offsets", later);
+    // A 12.8 ns delay moves a word sampled by clk_tx by 0 or 16 ns. Only one of the five clk_core phases in 64 ns
+    // hides it, and the four offsets fall on four different phases, so at least three pairs are later.
+    if (later < 3)
+      fail($sformatf("a frame behind a wake-up was later at %0d of 4 offsets, expected at least 3", later));
+    u_cfg.write(REG_CONTROL, 32'h7);
+    u_cfg.write(REG_SWEEP_INTERVAL, 32'h400);
+    check_counters();
+  endtask
+
+  // every slot of the release-walk job queue in use, the oldest waiting job a long one
+  // After rst_core_n the queue starts at slot 0. Four over-limit copies and the long frames' check deaths take
+  // slots 0 to 5 and the first long interlink job slot 6, so the second waits in slot 7 while aborts fill the rest.
+  task automatic test_walk_full();
+    tb_copy long_frame[2];
+
+    // start from an empty job queue
+    sb.loosen_in_flight();
+    pulse_reset(1'b1, 1'b0, 1'b0, 1'b0, 1'b0);
+    wait_clear_done();
+    zero_counters();
+    u_cfg.write(REG_LIMIT_A, 32'h0000_FF04);
+    u_cfg.write(REG_LIMIT_A + 1, 32'h0000_FF04);
+    u_cfg.write(REG_LIMIT_A + 2, 32'h0000_FF3F);
+    for (int p = 0; p < 3; p++)
+      tx_mode[p] = TX_HOLD;
+    sb.loose_all = 1;
+
+    // a copy in service and three queued on every port
+    for (int k = 0; k < 4; k++) begin
+      void'(burst_frame(LANE_A, KIND_HSR, ring_source[k % 2], next_seq(k % 2), 200, 0));
+      void'(burst_frame(LANE_B, KIND_HSR, ring_source[k % 2 + 2], next_seq(k % 2 + 2), 200, 0));
+    end
+    wait_senders();
+    wait_ns(1000.0);
+
+    // ring copies over the limit of port B, one job each
+    for (int k = 0; k < 4; k++)
+      void'(burst_frame(LANE_A, KIND_HSR, ring_source[4], next_seq(4), 60, 0));
+    wait_senders();
+    wait_ns(1000.0);
+
+    // long bad frames, whose interlink copies die at their ends, then short bad frames
+    long_frame[0] = burst_frame(LANE_A, KIND_HSR, ring_source[5], next_seq(5), MAX_FRAME, 1);
+    long_frame[1] = burst_frame(LANE_B, KIND_HSR, ring_source[6], next_seq(6), MAX_FRAME, 1);
+    for (int k = 0; k < 4; k++) begin
+      void'(burst_frame(LANE_A, KIND_HSR, ring_source[7], next_seq(7), 20, 1));
+      void'(burst_frame(LANE_B, KIND_HSR, ring_source[3], next_seq(3), 20, 1));
+    end
+    while (!long_frame[0].ended || !long_frame[1].ended)
+      @(posedge clk_tx);
+
+    // transmit resets abort the copies in service while the walk releases the first long frame
+    wait_ns(200.0);
+    for (int r = 0; r < 5; r++) begin
+      pulse_reset(1'b0, 1'b0, 1'b0, 1'b1, 1'b0);
+      wait_ns(150.0);
+    end
+    wait_senders();
+    wait_ns(3000.0);
+
+    for (int p = 0; p < 3; p++) begin
+      tx_mode[p] = TX_MAC;
+      u_cfg.write(REG_LIMIT_A + 8'(p), 32'h0000_8020);
+    end
+    drain();
+    check_free_lists(100);
+    zero_counters();
+    traffic(4, 100);
+    drain();
+    check_counters();
+  endtask
+
   // main sequence
   initial begin
     start_bench();
@@ -1844,6 +1964,8 @@ module phoebe_ddq_tb;
           "no_buffer_both": test_no_buffer_both();
           "collision_ageing": test_collision_ageing();
           "walk_burst": test_walk_burst();
+          "idle_wake": test_idle_wake();
+          "walk_full": test_walk_full();
           default: fail($sformatf("unknown test %s", names[k]));
         endcase
       end
