@@ -9,8 +9,8 @@ Its ports, their timing budgets and the register map are given in the
 interface reference (*Phoebe-DDQ interface*), and its outline in the floorplan
 section of the specification. The floorplan gives a die of 3,562.24 x
 1,751.68 um, fixed since run 08. The block is built with ``FIFO_DEPTH`` 16,
-the default of the RTL. The figures below come from run 13 b
-(``runs/13-release-run.rst``), the final database of release 1.0, and its
+the default of the RTL. The figures below come from run 15
+(``runs/15-release-run.rst``), the final database of release 1.0, and its
 whole sign-off run.
 
 
@@ -115,16 +115,16 @@ Clock report
 database. For ``clk_core`` it gives each region's trunk, gate, tree, local
 gate and leaf latency, the leaf and insertion ranges and the skew, and the
 setup slack of each regional gate's enable. The paths to SRAM clock pins rest
-on the typical-only SRAM view and are estimates. Run 13 b at ss::
+on the typical-only SRAM view and are estimates. Run 15 at ss::
 
     branch      sinks     trunk    gate    tree   local    leaf      leaf_range       insertion    skew
     ingress       512     0.794   0.343   5.844       -       -     5.845-6.187     6.639-6.982   0.343
     seq           640     0.797    0.37   5.882       -       -     5.714-6.252     6.511-7.048   0.538
-    buffer        870     1.241    0.38   5.443       -       -     5.323-5.823     6.564-7.064   0.500
-    queue        5489     1.246   0.399   5.276   0.489   2.316     5.240-6.186     6.486-7.432   0.946
-    egress       2153     2.139    0.35   4.422   0.417   1.063     4.399-4.773     6.538-6.912   0.374
-    ungated      1043     2.139       -   4.668   0.437   1.019     4.389-4.712     6.529-6.851   0.322
-    clk_core    10707         -       -       -       -       -               -     6.486-7.432   0.946
+    buffer        870     1.241    0.38   5.443       -       -     5.322-5.823     6.564-7.064   0.500
+    queue        5489     1.246   0.399   5.278   0.488   2.316     5.241-6.186     6.487-7.432   0.945
+    egress       2153     2.139    0.35   4.422   0.417   1.063     4.398-4.773     6.537-6.912   0.375
+    ungated      1043     2.139       -   4.667   0.437   1.019     4.388-4.712     6.528-6.851   0.323
+    clk_core    10707         -       -       -       -       -               -     6.487-7.432   0.945
     budget                  1.4    0.45     1.0    0.35     0.2
 
     clk_rxa       381     2.270-2.449   0.179
@@ -132,13 +132,13 @@ on the typical-only SRAM view and are estimates. Run 13 b at ss::
     clk_tx        597     5.758-6.157   0.399
     clk_cfg        86     1.160-1.196   0.035
 
-    enable ingress  setup slack   4.851 ns
-    enable seq      setup slack   4.563 ns
-    enable buffer   setup slack   5.268 ns
-    enable queue    setup slack   5.565 ns
+    enable ingress  setup slack   4.850 ns
+    enable seq      setup slack   4.564 ns
+    enable buffer   setup slack   5.277 ns
+    enable queue    setup slack   5.566 ns
     enable egress   setup slack   6.273 ns
 
-At tt ``clk_core`` reaches its sinks in 3.61 to 4.10 ns (0.48 ns of skew)
+At tt ``clk_core`` reaches its sinks in 3.61 to 4.10 ns (0.49 ns of skew)
 and at ff in 2.40 to 2.70 ns (0.30 ns). The other clocks' skew is at most
 0.40 ns at every corner. Every regional enable meets setup with at least
 4.56 ns at ss.
@@ -151,7 +151,7 @@ The port budgets of the interface reference (6.4 ns on the receive inputs,
 7.2 ns each way on the transmit ports, 20 ns each way on the register port)
 are the constraints that the block was signed off against, counted from the
 mean clock arrival at the port registers. Setup and hold are met in both
-modes at ss, tt and ff with them (+0.046 ns setup at ss and +0.036 ns hold
+modes at ss, tt and ff with them (+0.055 ns setup at ss and +0.036 ns hold
 at ff in functional mode), and the port registers of each clock arrive within
 217 ps of their mean.
 
@@ -162,7 +162,7 @@ Idle power
 ``tests/power/run.sh`` simulates the final netlist twice, with no traffic and
 the ageing sweep running, and with the workload bench run at full load, and
 computes the standard-cell power from that activity with the extracted
-parasitics. In run 13 b the standard cells drew 9.51 mW idle against 70.78 mW at full load at ss (13.44%, within the specification's 15%) and 12.51 mW against 98.78 mW at ff (12.67%). All 311,921 cell pins took their activity from the simulations, no local clock gate pulsed in the idle window, and of the regional gates only the sequence table's ran (16 MHz), for the ageing sweep. The SRAMs add 2.79 mW idle and 23.22 mW at full load at both corners, from their typical view. These figures rest on simulated activity and the SRAMs'
+parasitics. In run 15 the standard cells drew 9.51 mW idle against 70.78 mW at full load at ss (13.44%, within the specification's 15%) and 12.51 mW against 98.78 mW at ff (12.67%). All 311,921 cell pins took their activity from the simulations, no local clock gate pulsed in the idle window, and of the regional gates only the sequence table's ran (16 MHz), for the ageing sweep. The SRAMs add 2.79 mW idle and 23.22 mW at full load at both corners, from their typical view. These figures rest on simulated activity and the SRAMs'
 typical-only views and are estimates.
 
 
@@ -191,25 +191,21 @@ functional mode. The SRAMs are not on the chains.
 Known limits
 ============
 
-The block is not signed off. The whole sign-off run of run 13 b with ``--record`` ended
-``SIGNOFF OPEN``, and the own checks left two specification targets open. The
-items in ``signoff/pending`` are:
+The block is signed off: the whole sign-off run of run 15 ended ``SIGNOFF
+PASS``. The own checks leave two targets of the specification open, listed
+in ``signoff/pending``:
 
-* Mutants: 24 of 30 caught over all modules against 26 (the control bar is
-  met). Two survivors only hold the regional clock gates open, three change
-  nothing at the ports by reading of the RTL, which is not a proof, and the
-  sixth needs all 16 release-walk jobs stored, which no bench run reached.
 * ``clk_core`` insertion delay and skew: 6.49 to 7.43 ns at ss against 3.5 ns,
-  and 0.95 ns of skew across the regions at ss against 0.6 ns (0.48 ns at
+  and 0.95 ns of skew across the regions at ss against 0.6 ns (0.49 ns at
   tt, 0.30 ns at ff). The latest branch before padding is the queue
   manager's local gates, and every other branch is padded up to it. An
   integrator balancing a top-level tree should use the latencies that the
-  SDC views give for each clock.
+  SDC views give for each clock. Setup and hold are met with this tree, and
+  15 tree-cell input pins are over 150 ps at tt while every register clock
+  pin meets it.
 * The units do not stay in the areas that the floorplan plans for them. The
   placement spreads them across the channel, because forcing them into their
   areas cost 5 to 17 ns of setup.
-* One pin (``_110577_/Y``, an ``o21ai_0`` driving a local gate's enable) is
-  0.16 fF over its capacitance limit at ss by the sign-off's extraction.
 
 A source is dropped while two other sources hold both of its candidate
 indices, and plain interlink frames of all sources share one number counter.

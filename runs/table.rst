@@ -36,6 +36,7 @@ Run   RTL                      Stage reached   WNS (ns)  TNS (ns)   Hold (ns)  O
 13    release, clean clone     GDS, final      +0.05     0          +0.04      0         0    \-
 13 b  antenna stage            GDS, sign-off   +0.05     0          +0.04      0         0    878,215
 14    ECO electrical margin    GDS, sign-off   +0.05     0          +0.04      0         0    878,212
+15    release, clean clone     GDS, sign-off   +0.05     0          +0.04      0         0    878,212
 ====  =======================  ==============  ========  =========  =========  ========  ===  ==========
 
 Run 03 gives its timing at global route and its hold at ff. Its detailed
@@ -75,3 +76,5 @@ report), and run 13 b is its build from the new antenna stage onwards, whose
 whole sign-off run gives its figures (``runs/13-release-run.rst``).
 Run 14 repeats run 13 b's build from the ECO stage onwards with a 5% slew
 and capacitance margin in every ECO round (``runs/14-capacitance-margin.rst``).
+Run 15 is the release run of release 1.0 from an empty build folder, whose
+whole sign-off run ended ``SIGNOFF PASS`` (``runs/15-release-run.rst``).

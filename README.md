@@ -10,59 +10,57 @@ east edge, with the HSR tag inserted or stripped. It is one flat block,
 
 ![routed layout](doc/layout.png)
 
-The picture is the final database of run 13 b (`make picture`), with the
+The picture is the final database of run 15 (`make picture`), with the
 sequence table and link table macros on the north edge, the four buffer banks
 on the south edge and the logic spread between them, under the metal fill.
 
-Release 1.0 is commit `ca7c1a3`, built by run 13 b. The block is **not
-signed off**. Run 13 took the RTL to GDS in a clean clone whose build folder
-began empty, with the clone moved on to later flow commits before the stages
-they change, and run 13 b is `make signoff` on its build folder from a new
-antenna stage onwards (`runs/13-release-run.rst`). The whole sign-off run that
-`make signoff` started failed only `record`, since `runs/signoff.csv` held
-run 11 b's figures, and a second whole run with `--record` ended `SIGNOFF
-OPEN`: 26 checks passed (DRC, LVS, equivalence, the RTL match, gate-level
-simulation, crossings, setup and hold in both modes at ss, tt and ff, clocks,
-antennas, IR and power among them), and what failed is listed in
-`signoff/pending`: the mutant bar (24 of 30 against 26) and one pin 0.6% over
-its capacitance limit by the sign-off's extraction. Two targets of the
-specification that the sign-off command does not measure are missed and
-listed too: the `clk_core` insertion delay and skew at ss (`make clocks`) and
-the units' placement in their planned areas. The mutant bar, the clock tree
-and the unit areas have each had three attempts, recorded in `runs/` and in
-their pending rows. The capacitance pin was first seen in this run and has
-had none. Since the RTL freeze every change to `rtl/` has its reason in the
-RTL freeze section of `doc/plan.rst`.
+Release 1.0 is commit `4ad879b`, built by run 15, and the block is **signed
+off**: the whole sign-off run that `make signoff` started ended `SIGNOFF
+PASS` (29 checks passed, among them DRC, LVS, equivalence, the RTL match,
+gate-level simulation, crossings, setup and hold in both modes at ss, tt and
+ff, clocks, electrical limits, antennas, IR, power, the mutant bars and the
+record of `runs/signoff.csv`). Run 15 began in a fresh clone with no build
+folder, and the clone was moved once during detailed routing, from
+`efccccc` to `4ad879b`, by commits that change only the testbench, its run
+list, documents and the pending list, which no flow stage reads
+(`runs/15-release-run.rst`). Two targets of the specification that the
+sign-off command does not measure are missed and listed in
+`signoff/pending` as the project's own rows: the `clk_core` insertion delay
+and skew at ss (`make clocks`) and the units' placement in their planned
+areas. Each has had three attempts, recorded in `runs/` and in its row.
+Since the RTL freeze every change to `rtl/` has its reason in the RTL freeze
+section of `doc/plan.rst`.
 
 ## Targets
 
-Figures come from run 13 b: its whole sign-off run and its own checks, both
-started by `make signoff`. Timing at ss is functional mode with 5% derates and
-the specified uncertainty on the extracted final layout.
+Figures come from run 15 at commit `4ad879b`: its whole sign-off run and
+its own checks, both started by `make signoff`. Timing at ss is functional
+mode with 5% derates and the specified uncertainty on the extracted final
+layout.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| line rate, every port, minimum frames | 100% | 100.0% | run 13 b, bench run `workload` |
-| ring-to-ring forwarding | 14 core cycles | 12 | run 13 b, `tests/latency/run.sh` |
-| setup, both modes, ss/tt/ff | 0 ns | +0.046 ns (func, ss) | run 13 b, sign-off |
-| hold, both modes, ss/tt/ff | 0 ns | +0.036 ns (func and shift, ff) | run 13 b, sign-off |
-| clock-pin slew at tt | 150 ps | 129.8 ps | run 13 b, sign-off |
-| port registers' spread about their mean | sign-off bar | 217 ps | run 13 b, sign-off |
-| clk_core insertion delay | 3.5 ns | 6.49 to 7.43 ns at ss (miss, pending) | run 13 b, `make clocks` |
-| clk_core skew across regions | 0.6 ns | 0.95 ns at ss (miss, pending), 0.48 ns at tt, 0.30 ns at ff | run 13 b, `make clocks` |
-| other clocks' skew | 0.5 ns | 0.40 ns at most | run 13 b, `make clocks` |
-| slew, capacitance and fanout | Liberty and SDC | one pin 0.16 fF over (pending) | run 13 b, sign-off |
-| antenna | no violation | pass | run 13 b, sign-off |
-| DRC, LVS, equivalence, RTL match, gate-level simulation, crossings | clean | pass | run 13 b, sign-off |
-| idle power against full load | 15% | 13.44% at ss, 12.67% at ff (estimate) | run 13 b, `tests/power/run.sh` |
-| static IR drop per rail | 3% | 0.053% (estimate) | run 13 b, sign-off |
-| die area | 6.25 mm2 | 6.24 mm2, fixed at RTL freeze | run 13 b, sign-off |
-| synthesized cells | 105,000 (1.5 times the estimate of 70,000) | 69,524 | run 13 b, sign-off |
-| mutants caught, all modules | 26 of 30 | 24 (miss, pending) | run 13 b, sign-off |
-| mutants caught, control logic | 14 of 20 | 15 | run 13 b, sign-off |
-| line and branch coverage | 90% | 99.1% and 97.1% | run 13 b, sign-off |
-| testbench runs | all pass | 19 of 19 | run 13 b, sign-off |
-| reset test from the specification | all pass | 48 of 48 checks | run 13 b, `tests/resets/run.sh` |
+| line rate, every port, minimum frames | 100% | 100.0% | run 15, bench run `workload` |
+| ring-to-ring forwarding | 14 core cycles | 12 | run 15, `tests/latency/run.sh` |
+| setup, both modes, ss/tt/ff | 0 ns | +0.055 ns (func, ss) | run 15, sign-off |
+| hold, both modes, ss/tt/ff | 0 ns | +0.036 ns (func and shift, ff) | run 15, sign-off |
+| clock-pin slew at tt | 150 ps | 129.8 ps | run 15, sign-off |
+| port registers' spread about their mean | sign-off bar | 217 ps | run 15, sign-off |
+| clk_core insertion delay | 3.5 ns | 6.49 to 7.43 ns at ss (miss, pending) | run 15, `make clocks` |
+| clk_core skew across regions | 0.6 ns | 0.95 ns at ss (miss, pending), 0.49 ns at tt, 0.30 ns at ff | run 15, `make clocks` |
+| other clocks' skew | 0.5 ns | 0.40 ns at most | run 15, `make clocks` |
+| slew, capacitance and fanout | Liberty and SDC | pass (worst capacitance 23.61 fF against 26.56 fF) | run 15, sign-off |
+| antenna | no violation | pass | run 15, sign-off |
+| DRC, LVS, equivalence, RTL match, gate-level simulation, crossings | clean | pass | run 15, sign-off |
+| idle power against full load | 15% | 13.44% at ss, 12.67% at ff (estimate) | run 15, `tests/power/run.sh` |
+| static IR drop per rail | 3% | 0.053% (estimate) | run 15, sign-off |
+| die area | 6.25 mm2 | 6.24 mm2, fixed at RTL freeze | run 15, sign-off |
+| synthesized cells | 105,000 (1.5 times the estimate of 70,000) | 69,524 | run 15, sign-off |
+| mutants caught, all modules | 26 of 30 | 27 | run 15, sign-off |
+| mutants caught, control logic | 14 of 20 | 16 | run 15, sign-off |
+| line and branch coverage | 90% | 99.1% and 97.2% | run 15, sign-off |
+| testbench runs | all pass | 19 of 19 | run 15, sign-off |
+| reset test from the specification | all pass | 48 of 48 checks | run 15, `tests/resets/run.sh` |
 
 Timing figures of paths through the SRAMs rest on their typical-only Liberty
 views and are estimates, as are the power and IR figures.
@@ -80,7 +78,7 @@ place timing-driven. Beside it run the project's own checks (`make own`,
 which runs `tests/run_own.sh`: the unit benches, the latency, four-state,
 `hash_pair`, `late_copy` and reset scripts and the reference model's tests,
 where a failure counts as a miss only while `signoff/pending` lists its key)
-and the sign-off command on the function checks (lock, design, the 19
+and the sign-off command on the function checks (lock, design, the 12
 testbench runs, coverage and mutants). Then `signoff run --early` reads the
 global placement, and `scripts/check_floorplan.py` holds it to the floorplan
 and scan targets (utilization, halos, pin sides, macro rows, routing layers
@@ -98,12 +96,12 @@ checkout to GDS and the views, then the own checks, the layout checks of
 `make picture`. The layout checks are the scan shift simulation and the
 scan-input timing of every chain (`tests/scan/`), the per-region clock report
 (`make clocks`, at ss, tt and ff), the idle power check (`tests/power/run.sh`)
-and `scripts/utilization.py`. The flow runs at 12 threads. In run 13, from
-an empty build folder, synthesis took 3 minutes, global placement 42, the
-tree 23, global routing 6, detailed routing 31, the three ECO rounds 30
-with their extractions, the antenna stage 4 and the final stage 4, and
+and `scripts/utilization.py`. The flow runs at 12 threads. In run 15, from
+an empty build folder, synthesis took 2 minutes, global placement 33, the
+tree 20, global routing 5, detailed routing 27, the three ECO rounds about
+30 with their extractions, the antenna stage 3 and the final stage 4, and
 `make signoff` then ran the views, the own checks and a whole sign-off run in
-about 50 minutes.
+about 43 minutes, 166 minutes in all.
 
 ## Tools
 
@@ -129,20 +127,18 @@ sky130hd cells and `sky130_sram_macros` under `$PDK_ROOT`.
 
 ## Open items
 
-- The all-modules mutant bar is missed (24 of 30 against 26). Two survivors
-  hold every regional clock gate open, which changes power and the cycle of
-  the first ingress FIFO read after idle, a latency that the specification
-  leaves free. A checker bound to the clock gate cells caught both in a
-  scratch run, but the sign-off design check refuses a testbench that reaches
-  inside the design, so it is not in the bench. By reading of the RTL, which
-  is not a proof, three more change nothing at the ports: one inverts a
-  synchronizer stage that matters only in the first cycle after a reset, one
-  leaves a progress count unreset that every frame start clears, and one
-  writes a descriptor length that the last leave overwrites before it is
-  read. The sixth shows only with all 16 release-walk jobs stored and the
-  walk's write pointer at 7, and 18 `walk_burst` runs reached 15 jobs.
+- Three mutants over all modules survive (27 of 30 are caught, against the
+  bar of 26). By reading of the RTL, which is not a proof, they change
+  nothing at the ports: one inverts a synchronizer stage that matters only
+  in the first cycle after a reset, one leaves a progress count unreset that
+  every frame start clears, and one writes a descriptor length that the last
+  leave overwrites before it is read. The tests `idle_wake` and `walk_full`,
+  which catch three more, rely on properties that the specification leaves
+  free (a one-cycle wake-up of a closed clock gate, and the order of the
+  release walk's job queue), as the directed tests section of
+  `doc/plan.rst` says.
 - `clk_core` misses its insertion delay (6.49 to 7.43 ns at ss against 3.5 ns)
-  and its skew across regions at ss (0.95 ns against 0.6 ns; 0.48 ns at tt and
+  and its skew across regions at ss (0.95 ns against 0.6 ns; 0.49 ns at tt and
   0.30 ns at ff). The latest branch before padding is the queue manager's
   local gates (7.04 ns on the tree's estimates), whose sinks lie up to
   1,500 um apart, and every other branch is padded up to it. Three
@@ -151,11 +147,6 @@ sky130hd cells and `sky130_sram_macros` under `$PDK_ROOT`.
   Forcing them there cost 5 to 17 ns of setup in the three ways tried
   (`runs/09-closure-round.rst`), so the placement spreads them and the floorplan
   check measures them against their areas as a listed layout check.
-- One pin, the `o21ai_0` that drives the enable of the local gate
-  `u_queue.g_pointer[59].u_prev_gate`, is 0.16 fF (0.6%) over its capacitance
-  limit by the sign-off's extraction, while the flow's extraction reads it
-  under the limit. The ECO stage's electrical repair has no margin for the
-  difference between the two extractions.
 - At placement, before repair, the worst path reads -2.77 ns, against the
   closure plan's -0.64 ns. It runs from the linked copy's cells through the
   limit compare's ripple adders to the link decision.
@@ -165,8 +156,13 @@ sky130hd cells and `sky130_sram_macros` under `$PDK_ROOT`.
   are stated in the specification and the design review.
 - IR drop is analysed with the supply at every met5 pin shape, which shows
   little; the chip's real feed points are not known to the block.
-- The tree step's names for local gate clock nets clash with its cell names,
-  which the final stage renames after the fact.
+- The tree step's names for 148 clock nets (local gate copies and regional
+  branches) equal cell names, and the final stage renames them after the
+  fact. Until then the flow's own timing reads the SPEF nodes of those nets
+  as pins of the cells and drops them (STA-1652, over 1,000 lines in each ECO
+  round), so the ECO rounds time those clock nets with part of their
+  parasitics. In run 15 the final stage and sign-off, which read the renamed
+  nets, gave the same setup slack (+0.055 ns).
 - Found by reading and not tested: after a transmit reset the core is told
   that a copy already reported sent was aborted (its cells are released
   correctly, only the report differs), and a copy still flushing when
@@ -174,7 +170,7 @@ sky130hd cells and `sky130_sram_macros` under `$PDK_ROOT`.
   The egress unit bench's check that an underrun aborts the copy fails when
   its counters start from random values (`+verilator+rand+reset+2`), since
   it compares a total against exactly one.
-- Idle power rose from 10.57% of full load (run 08) to 13.44% (run 13 b). A power
+- Idle power rose from 10.57% of full load (run 08) to 13.44% (runs 13 b and 15). A power
   report by cell class on run 11 b's idle activity at ss, made outside the
   checks, gave 5.28 mW in the clock tree's buffers and
   1.43 mW in its 7,406 padding stages and 2.13 mW in the flops, of 9.52 mW of
