@@ -23,7 +23,8 @@ record of `runs/signoff.csv`). Run 15 began in a fresh clone with no build
 folder, and the clone was moved once during detailed routing, from
 `efccccc` to `4ad879b`, by commits that change only the testbench, its run
 list, documents and the pending list, which no flow stage reads
-(`runs/15-release-run.rst`). Two targets of the specification that the
+(`runs/15-release-run.rst`). Later commits change records, documents and
+the wording of the pending rows only. Two targets of the specification that the
 sign-off command does not measure are missed and listed in
 `signoff/pending` as the project's own rows: the `clk_core` insertion delay
 and skew at ss (`make clocks`) and the units' placement in their planned
