@@ -81,6 +81,16 @@ line and branch coverage            99.1%, 97.2%
 mutants, all and control            27 of 30, 16 of 20
 ==================================  ===============================
 
+Release bars
+------------
+
+``signoff/pending`` holds only the project's own rows (``clock_tree`` and
+``unit_areas``), which the sign-off command does not judge, so
+``signoff run --release`` was run on the same database after ``make
+signoff`` (30 minutes). It ended::
+
+    SIGNOFF PASS phoebe_ddq: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+
 Own checks
 ----------
 

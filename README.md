@@ -19,7 +19,8 @@ off**: the whole sign-off run that `make signoff` started ended `SIGNOFF
 PASS` (29 checks passed, among them DRC, LVS, equivalence, the RTL match,
 gate-level simulation, crossings, setup and hold in both modes at ss, tt and
 ff, clocks, electrical limits, antennas, IR, power, the mutant bars and the
-record of `runs/signoff.csv`). Run 15 began in a fresh clone with no build
+record of `runs/signoff.csv`), and `signoff run --release` on the same
+database ended `SIGNOFF PASS` as well. Run 15 began in a fresh clone with no build
 folder, and the clone was moved once during detailed routing, from
 `efccccc` to `4ad879b`, by commits that change only the testbench, its run
 list, documents and the pending list, which no flow stage reads
