@@ -85,7 +85,7 @@ testbench runs, coverage and mutants). Then `signoff run --early` reads the
 global placement, and `scripts/check_floorplan.py` holds it to the floorplan
 and scan targets (utilization, halos, pin sides, macro rows, routing layers
 and the eight chains). One run of `.ci/run` on a fresh clone of commit
-`8102d7b`, with an empty home folder, passed in 25 minutes on a 15-core
+`0fc5b7e`, with an empty home folder, passed in 24 minutes on a 15-core
 machine with nothing else running.
 
 Other targets: `make synth floorplan pdn global place` (front end,
