@@ -24,7 +24,7 @@ define track
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: all synth floorplan pdn global place early ci own signoff model picture clean FORCE
+.PHONY: all tools synth floorplan pdn global place early ci own signoff model picture clean FORCE
 all: place
 
 # run-time copies of the macro views
@@ -90,9 +90,13 @@ include flow/backend.mk
 early: $(B)/4_place.odb
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(B)/4_place.odb --out build/signoff-early
 
+# every command and module that the build and the checks call, checked before any work starts
+tools:
+	bash scripts/check_tools.sh
+
 # Every step runs, so that one report shows all that fails.
 # unit benches, the latency and four-state scripts and the reference model's tests
-own:
+own: tools
 	bash tests/run_own.sh
 
 # The flow runs through global placement beside the function checks, and the early sign-off and
@@ -119,7 +123,7 @@ ci:
 
 # every check on the final layout, from a clean checkout to GDS
 # The sign-off run reads only the final database, so it runs beside the own checks.
-signoff: final views
+signoff: tools final views
 	status=0; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --out build/signoff-full > build/signoff-full.log 2>&1 & full=$$!; \
 	$(MAKE) own || status=1; \

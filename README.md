@@ -14,24 +14,38 @@ The picture is the final database of run 15 (`make picture`), with the
 sequence table and link table macros on the north edge, the four buffer banks
 on the south edge and the logic spread between them, under the metal fill.
 
-Release 1.0 is commit `4ad879b`, built by run 15, and the block is **signed
-off**: the whole sign-off run that `make signoff` started ended `SIGNOFF
+Release 1.0 is commit `4ad879b`, built by run 15, and the block is **not
+signed off**. The specification counts the block signed off only when one
+`make signoff` run gives `SIGNOFF PASS` and the project's own checks pass.
+In run 15 the whole sign-off run that `make signoff` started ended `SIGNOFF
 PASS` (29 checks passed, among them DRC, LVS, equivalence, the RTL match,
 gate-level simulation, crossings, setup and hold in both modes at ss, tt and
 ff, clocks, electrical limits, antennas, IR, power, the mutant bars and the
 record of `runs/signoff.csv`), and `signoff run --release` on the same
-database ended `SIGNOFF PASS` as well. Run 15 began in a fresh clone with no build
-folder, and the clone was moved once during detailed routing, from
-`efccccc` to `4ad879b`, by commits that change only the testbench, its run
-list, documents and the pending list, which no flow stage reads
-(`runs/15-release-run.rst`). Later commits change records, documents and
-the wording of the pending rows only. Two targets of the specification that the
-sign-off command does not measure are missed and listed in
-`signoff/pending` as the project's own rows: the `clk_core` insertion delay
-and skew at ss (`make clocks`) and the units' placement in their planned
-areas. Each has had three attempts, recorded in `runs/` and in its row.
-Since the RTL freeze every change to `rtl/` has its reason in the RTL freeze
-section of `doc/plan.rst`.
+database ended `SIGNOFF PASS` as well, but two of the project's own layout
+checks missed and are listed in `signoff/pending`:
+
+| Own check | Limit | Release 1.0 (run 15) |
+|---|---|---|
+| `clock_tree`: `clk_core` insertion at ss | 3.5 ns | 6.49 to 7.43 ns |
+| `clock_tree`: `clk_core` skew across regions | 0.6 ns | 0.95 ns at ss, 0.49 ns at tt, 0.30 ns at ff |
+| `unit_areas`: cells of each unit in its planned area | all | 4,235 queue manager cells outside, 7,735 in all |
+
+A later run of `make signoff` at commit `d8019a3` on a machine whose flow
+stages ran 1.8 to 2.2 times slower than run 15 (323 minutes in all) repeated
+run 15's figures and ended the sign-off run with `SIGNOFF PASS`, but
+`make signoff` exited 2: `reference_model` failed for want of pytest, which
+only `.ci/run` installed, and `scan_shift` stopped at its fixed 1,200 s
+limit. `make signoff` now checks every tool and module that it calls before
+any work (`make tools`), and the scan shift limit follows the speed measured
+in the run itself.
+
+Run 15 began in a fresh clone with no build folder, and the clone was moved
+once during detailed routing, from `efccccc` to `4ad879b`, by commits that
+change only the testbench, its run list, documents and the pending list,
+which no flow stage reads (`runs/15-release-run.rst`). Since the RTL freeze
+every change to `rtl/` has its reason in the RTL freeze section of
+`doc/plan.rst`.
 
 ## Targets
 
@@ -98,8 +112,9 @@ checkout to GDS and the views, then the own checks, the layout checks of
 `make picture`. The layout checks are the scan shift simulation and the
 scan-input timing of every chain (`tests/scan/`), the per-region clock report
 (`make clocks`, at ss, tt and ff), the idle power check (`tests/power/run.sh`)
-and `scripts/utilization.py`. The flow runs at 12 threads. In run 15, from
-an empty build folder, synthesis took 2 minutes, global placement 33, the
+and `scripts/utilization.py`. The flow runs at 12 threads. In run 15, on a
+15-core machine with 47 GB and nothing else running, from an empty build
+folder, synthesis took 2 minutes, global placement 33, the
 tree 20, global routing 5, detailed routing 27, the three ECO rounds about
 30 with their extractions, the antenna stage 3 and the final stage 4, and
 `make signoff` then ran the views, the own checks and a whole sign-off run in
@@ -111,7 +126,9 @@ The project needs the installed `signoff` command, which is its sign-off: only
 `SIGNOFF PASS` from a whole run is signed off. It also uses Yosys with its
 built-in slang front end, OpenROAD, OpenSTA, Verilator, Icarus Verilog, KLayout,
 rumur (for `make model`), Python 3 with pytest, and the sky130A PDK with the
-sky130hd cells and `sky130_sram_macros` under `$PDK_ROOT`.
+sky130hd cells and `sky130_sram_macros` under `$PDK_ROOT`. `make tools`
+(`scripts/check_tools.sh`), which `make own` and `make signoff` run first,
+names whatever of these is missing and stops.
 
 ## Layout of the repository
 
