@@ -4,6 +4,7 @@ module scan_tb;
 
   localparam int CHAINS = 8;
   localparam int MAX_CYCLES = 16384;
+  localparam int MARK_INTERVAL = 256;
   localparam real HALF_PERIOD = 20.0;
 
   logic       shift_clock = 1'b0;
@@ -145,6 +146,10 @@ module scan_tb;
     reset_n = 1'b1;
     repeat (4) @(negedge shift_clock);
 
+    // The marks are flushed at once because the run script times the shift from them.
+    $display("shift start, %0d cycles, mark every %0d", cycles, MARK_INTERVAL);
+    $fflush;
+
     // Each bit is driven and the outputs sampled at the falling edge, so the output seen in cycle n
     // holds the bit driven in cycle n - length.
     for (int cycle = 0; cycle < cycles; cycle++) begin
@@ -153,7 +158,13 @@ module scan_tb;
         observed[chain][cycle] = scan_out[chain];
         scan_in[chain] = stream[chain][cycle];
       end
+      if ((cycle + 1) % MARK_INTERVAL == 0) begin
+        $display("shift cycle %0d", cycle + 1);
+        $fflush;
+      end
     end
+    $display("shift end");
+    $fflush;
 
     for (int chain = 0; chain < CHAINS; chain++) begin
       int first_errors;
