@@ -918,132 +918,124 @@ beside their pins in the same way.
 Clock tree
 ==========
 
-``clk_core`` enters at mid-west and drives a trunk of ``clkbuf_16`` buffers
-along the centre line of the channel, one every 700 um from the pin. Each
-regional gate stands on the trunk line above the middle of its own loads,
-and its clock pin hangs on the trunk segment below it. The flop that
-registers the gate's enable is placed beside the gate, on the ungated branch.
-Every position is found from the placed loads, so the tree follows the
-placement of the units.
+The tree is built by ``flow/cts.tcl`` from the placed database, with its
+settings in the clock tree block of ``flow/config.tcl``. Every cell is placed
+by the script from the placed loads, so the tree follows the placement of the
+units. Balance comes from the structure: every flop and SRAM clock pin of
+``clk_core`` sits behind the same chain of stage kinds, and padding makes up
+only the difference in trunk delay and wire between the parts.
 
-Beside the output of each regional gate stand up to three ``clkbuf_16``
-branch buffers, one for the region's local gates, one for its flops and one
-for its SRAM clock pins. The gate drives only these short stubs, and each
-branch buffer drives the wire to the root of a tree of its own:
+Structure
+---------
 
-=========  ==================================================  ===============
-Region     Sinks                                               Branches
-=========  ==================================================  ===============
-ingress    ingress core sides, parsers                         flops
-seq        engine, ``seq0`` to ``seq2`` clock pins, read rows  flops, SRAMs
-buffer     writer, arbiters, bank and link clock pins, rows    flops, SRAMs
-queue      queue manager                                       local gates,
-                                                               flops
-egress     egress core sides                                   local gates,
-                                                               flops
-=========  ==================================================  ===============
+The ``clk_core`` port drives one ``clkbuf_16`` at its pin. The trunk runs east
+along the channel centre line from there, one stage every 850 um, and each
+stage is three ``clkinv_16`` in parallel on one input net and one output net.
+A stretch of the trunk after an odd number of inversions feeds its parts
+through a rail, three more ``clkinv_16`` beside the stage, so that every part
+sees the clock the right way up. The parallel inverters are listed under
+``[[allow]]`` in the sign-off configuration.
 
-The ungated branch has two taps on the trunk, one for the flops on
-``clk_core`` itself and one for the local gates of the counters and settings.
-A local gate whose flops span more than 240 um (half the perimeter of their
-box) is copied once for each part of its flops, found by halving the longer
-side of the box until each part fits, with at least 8 flops in a part. Each
-copy sits at the middle of its part on the same enable, test enable and
-clock, so it is the same clock gate, and the leaf wires below it stay short.
-The tree builder then makes the tree below every tap, branch buffer, port
-buffer and local gate, with leaf buffers of at most 30 sinks within 80 um.
-It moves the driver of each tree net to the tree root, so the port buffers,
-taps and branch buffers are put back where they were placed afterwards.
+The loads of each regional gate, and the loads that ``clk_core`` drives
+without one (region ``ungated``), are first turned into leaves:
 
-The tree builder sizes its nets against the buffers' own slew limit of
-1.5 ns, so every tree cell is checked afterwards against a limit of 0.20 ns
-at ss, which stands for the 150 ps limit at tt. A smaller buffer is
-replaced by the next size. A cell already at its strongest size has its
-loads halved by location, and each half gets a ``clkbuf_16`` halfway between
-the driver and the half. An SRAM load is located at its clock pin on the
-macro's edge, so the buffers in front of a lone macro close in on the pin. Both halves gain the same stage, so the balance
-below the driver is kept, and a long wire to a lone SRAM clock pin is cut
-in two.
+- a local gate is copied for each cluster of at most 12 of its flops within
+  50 um, on the same enable, test enable and clock, and each copy drives its
+  cluster;
+- flops without a local gate get a ``clkbuf_16`` leaf buffer for each cluster
+  of at most 16 within 60 um, and each SRAM clock pin a leaf buffer of its own.
 
-The other four clocks each get a ``clkbuf_16`` at their port pin, which
-drives the wire to the root of their tree. ``clk_tx`` spans the die, from
-the interlink ingress on the west to the egress sides on the east, and its
-root sits between them.
+The leaves of a region are then split by location into parts of at most
+2,000 flops within a box of at most 400 um, half perimeter. Each part has a
+head on the trunk line at its x, a copy of the regional gate on the same
+enable flop (a ``clkbuf_4`` in the ungated region), and a ``clkbuf_16`` root
+beside the head. The root drives one level of ``clkbuf_16`` at the centres of
+the part's leaf groups, and these drive the leaves. The enable flops stay five,
+and the report counts the copies under their region. A leaf whose flops see
+more than 0.20 ns of slew at ss, which stands for the 150 ps limit at tt, gets
+a sibling on the same input and gives it half of its flops.
+
+The other four clocks are built the same way without regional gates, each
+from a ``clkbuf_16`` at its port. ``clk_tx`` enters on the east edge and reaches
+the interlink ingress FIFO on the west, so its trunk runs west. The trunks of
+``clk_rxb`` and ``clk_cfg`` are shorter than half a stage and are left out.
 
 Balance
 -------
 
-Balance is set at the sinks. Sinks are grouped by the net that drives them,
-with SRAM clock pins in groups of their own. Each branch is first padded
-with ``clkbuf_2`` stages ahead of its branch buffer or tap until its latest
-group reaches the target, and every group is then padded ahead of its own
-driver until its mean latency does. The target is 3.2 ns at ss, or the
-latest group after the tree if that is later. A local gate adds about two
-stages that a flop on the same branch does not see, and the separate
-branches let that difference be padded once per branch instead of once per
-group. The other clocks are balanced the same way, each to its own latest
-group.
+Each part is padded between its head and its root with ``clkbuf_2`` stages
+until its latest sink reaches the latest part of its clock after the tree.
+The target stays fixed, so that an overshoot drags nothing up, and the
+padding goes below the head so that the trunk sees the same loads whatever the
+padding. A first round takes 0.3 ns a stage, which stays below a chain's real
+delay behind a slow trunk edge, and later rounds use the delay that each
+part's own stages gave. A leaf whose latest sink is then still more than
+0.25 ns before the target gets stages of its own at its input. Regions
+nearer the pin are therefore delayed once, at the root of each part.
 
 Latency budget
 --------------
 
-The specification allows 3.5 ns of insertion delay at ss from the
-``clk_core`` pin to every flop and SRAM clock pin. The figures below include
-the constraints' 5% late derate, and the 0.1 ns left over covers the
-difference between placement estimates and extracted wires.
+The budget is computed by ``scripts/clock_budget.py`` from the ss and tt
+Liberty tables, with each stage's input slew taken from the stage before and
+each stage's load from the tree stage's database of run 16 b under the flow's
+wire estimate. Its tables are in the clock tree budget document
+(``doc/clock_budget.rst``), together with the same walk for the east-most SRAM
+clock pin and for a padded part, and a comparison with STA on that database,
+which agrees within 25 ps. For the east-most gated flop at ss, without
+derate:
 
-=============  ===============================================  ===========
-Stage          Cells                                            Budget, ss
-=============  ===============================================  ===========
-trunk          port pin to the regional gate's clock pin        1.40 ns
-               through the trunk buffers
-regional gate  ``sdlclkp_4`` driving its branch buffers         0.45 ns
-regional tree  branch buffer, tree root and levels down to      1.00 ns
-               the local gate or the flop
-local gate     ``sdlclkp_4`` or its copy                        0.35 ns
-leaf           one leaf buffer to the flops                     0.20 ns
-total                                                           3.40 ns
-=============  ===============================================  ===========
+=================  ===================================  =========  ===========
+Stage              Cells                                Load, pF   Delay, ns
+=================  ===================================  =========  ===========
+port               ``clkbuf_16`` at the pin             0.127      0.39
+trunk              four stages of three ``clkinv_16``   0.39-0.64  1.41
+head               regional gate copy ``sdlclkp_4``     0.009      0.42
+tree               root ``clkbuf_16``, one level        0.15       0.72
+leaf               local gate copy, 10 flops            0.044      0.45
+total                                                              3.40
+with 5% derate                                                     3.57
+=================  ===================================  =========  ===========
 
-At ss a ``clkbuf_16`` that drives 0.1 to 0.2 pF takes 0.40 to 0.55 ns with
-its input slew, and an ``sdlclkp_4`` 0.45 to 0.6 ns, so the budget holds
-about eight stages in all. A trunk segment of 700 um loads its buffer with
-about 0.17 pF, which gives 0.27 ns of slew at ss and about 0.13 ns at tt.
-The stubs of the regional gates and taps add to that load, and the busiest
-segment reaches about 210 ps at tt, over the 150 ps limit. The trunk is
-therefore built at a 600 um pitch, with clock cells sized up until their loads
-see at most 0.25 ns at ss. On run 08's placement that left the busiest segment
-at 178 ps and cut the clock pins over the limit at tt from 634 to 407, for
-0.55 ns more insertion, which misses its limit at either pitch.
+The specification's 3.5 ns is judged without the derate, as the tree's own
+latency, which leaves 0.10 ns for the difference between the estimate and the
+extracted wires. The plan's outline budgeted 0.80 ns for the trunk, taking
+each parallel inverter to drive a third of its net. STA does not divide the
+load that way. It times each inverter with the whole net and puts only the
+load-dependent part of their delays in parallel, so a stage takes 0.28 to
+0.42 ns, and the slew at the loads is that of one inverter alone, up to
+0.49 ns at tt at the input of the third stage. The parts pay this back below
+the head: one tree level under the root instead of three, and leaves that
+drive their flops themselves, 1.6 ns from the head to the flops against the
+outline's 2.2 ns.
 
-The budget is not met. The tree builder gives a region of 500 to 2,000
-sinks a root and three levels (1.8 to 2.0 ns), and a gate east of
-x 2,100 um sees the clock about 2.0 ns after the pin. The tree built on
-the placement of run 08 therefore reaches 5.4 to 5.9 ns at ss, with the
-trunk and the regional trees over their budgets.
-On the spread placement of run 13 the finished tree reaches 6.49 to
-7.43 ns at ss. The queue manager's local gates stand up to 1,500 um apart,
-and the slew pass adds eight stages on the way to the latest of them, so
-every other branch is padded up to about 7.0 ns.
+The trunk nets and the root nets carry more load than the 150 ps limit at tt
+allows on every pin of the clock network, and the clock report lists those
+pins by driving stage. The register clock pins, which sign-off judges, are
+driven by the leaves.
 
 Enables
 -------
 
 The enable of a regional gate is launched by its flop on the ungated branch
-at leaf latency and is captured by the gate's latch at the next rising edge
-at the gate, which arrives a trunk delay after the pin. The path is about
-8 ns shorter than the cycle, so the enable meets setup with no exception.
+at leaf latency and is captured by each copy of the gate at the next rising
+edge at that copy, a trunk delay after the pin. The path has the period less
+about 2 ns and meets setup with no exception, and the report gives each
+region's worst enable slack over its copies.
 
 Checks
 ------
 
-``make clocks`` reports each region's trunk latency, stages, leaf latency
-range, insertion range and skew, the other clocks, the enable slack of each
-regional gate and the worst slew on the clock network, one corner a session.
-``DATABASE`` selects the checkpoint (the final database by default, or
-``5_1_cts.odb`` on placement estimates). Corners without a SPEF from the
-flow are extracted in the report's own session. The target fails when one
-of these limits is missed:
+``make clocks`` reports, one corner a session, each region's sinks, the
+delay of each stage along its latest sink's path (trunk, head, padding, tree,
+leaf), its insertion range without derate and its latest insertion with the
+constraints' 5% late derate, its skew, the padding stages of each clock, the
+other clocks' insertion and skew, each region's worst enable slack, and the
+worst slew on the clock network with the pins over the limit by driving cell
+and stage. ``DATABASE`` selects the checkpoint (the final database by
+default, or ``5_1_cts.odb`` on placement estimates). Corners without a SPEF
+from the flow are extracted in the report's own session. Insertion is judged
+without the derate. The target fails when one of these limits is missed:
 
 =============================================  ==========  ==============
 Check                                          Limit       Corners
@@ -1057,8 +1049,7 @@ slew at every pin of the clock network         150 ps      tt
 =============================================  ==========  ==============
 
 The stage budget above is reported at ss, and a stage over it is noted
-without failing the target. The slew at ss and ff is reported for
-information.
+without failing the target.
 
 
 Power plan

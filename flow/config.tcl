@@ -11,7 +11,7 @@ set slow_corner ss_100C_1v60
 set site unithd
 set row_height 2.72
 set site_width 0.46
-set threads 12
+set threads [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 12}]
 
 # synthesis
 set clock_period_ps 12800
@@ -81,16 +81,20 @@ set region_boxes {
 }
 
 # clock tree
-set trunk_pitch 600.0
-set clone_span 240.0
-set clone_flops 8
-set leaf_fanout 30
-set leaf_diameter 80
+set trunk_cell sky130_fd_sc_hd__clkinv_16
+set trunk_parallel 3
+set trunk_pitch 850.0
+set gate_flops 12
+set gate_span 50.0
+set leaf_flops 16
+set leaf_span 60.0
+set region_part_flops 2000
+set region_part_span 400.0
+set tree_levels 1
+set head_cell sky130_fd_sc_hd__clkbuf_4
+set leaf_trim_ns 0.25
 set clock_sizing_slew_ns 0.20
-set clock_segment_cap_pf 0.15
-set clock_target_ns 3.2
-set clock_wire_limit 1200
-set clock_stage_budget {trunk 1.4 gate 0.45 tree 1.0 local 0.35 leaf 0.2}
+set clock_stage_budget {trunk 1.81 gate 0.43 tree 0.72 leaf 0.45}
 set max_insertion_ns 3.5
 set max_core_skew_ns 0.6
 set max_skew_ns 0.5

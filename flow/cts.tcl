@@ -23,17 +23,18 @@ foreach inst [$block getInsts] {
 }
 puts "probe cells swapped: $probes"
 
-set tree_cell_pattern {__(clk)?(buf|inv|dlybuf4s\d+)_\d+$}
 set gate_pattern {__s?dlclkp_\d+$}
-
-proc is_tree_cell {inst} {
-  return [regexp $::tree_cell_pattern [[$inst getMaster] getName]]
-}
 
 proc is_gate {inst} {
   return [regexp $::gate_pattern [[$inst getMaster] getName]]
 }
 
+proc is_regional_gate {inst} {
+  return [string match u_clocks.u_gate_* [$inst getName]]
+}
+
+# Cells and nets of the tree get names of two different forms, since the timer reads a parasitic
+# node named like a cell as a pin of that cell and drops it (STA-1652).
 proc place_cell {master name x y} {
   set inst [odb::dbInst_create $::block [[ord::get_db] findMaster $master] $name]
   set x [expr {min(max($x, [$::core xMin] / double($::dbu)), [$::core xMax] / double($::dbu) - 20.0)}]
@@ -44,7 +45,7 @@ proc place_cell {master name x y} {
 }
 
 proc make_clock_net {name} {
-  set net [odb::dbNet_create $::block $name]
+  set net [odb::dbNet_create $::block ${name}_clock]
   $net setSigType CLOCK
   return $net
 }
@@ -76,6 +77,18 @@ proc centre {iterms} {
   return [list [expr {$x / $count}] [expr {$y / $count}]]
 }
 
+proc extent {iterms} {
+  set xs {}
+  set ys {}
+  foreach iterm $iterms {
+    lassign [sink_location $iterm] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  return [list [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}] \
+    [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
+}
+
 proc loads {net} {
   set result {}
   foreach iterm [$net getITerms] {
@@ -97,13 +110,422 @@ proc sta_pin_name {iterm} {
   return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
 }
 
-proc sta_pin {iterm} {
-  return [sta::find_pin [sta_pin_name $iterm]]
+# splitting by location
+# A set of pins is cut at the median of the longer side of its box, into parts of given counts.
+proc split_in {iterms parts} {
+  if {$parts <= 1 || [llength $iterms] <= 1} {
+    return [list $iterms]
+  }
+  lassign [extent $iterms] width height
+  set axis [expr {$width >= $height ? 0 : 1}]
+  set keyed {}
+  foreach iterm $iterms {
+    lappend keyed [list [lindex [sink_location $iterm] $axis] $iterm]
+  }
+  set keyed [lsort -real -index 0 $keyed]
+  set low_parts [expr {$parts / 2}]
+  set cut [expr {round([llength $keyed] * double($low_parts) / $parts)}]
+  set low [lmap item [lrange $keyed 0 [expr {$cut - 1}]] {lindex $item 1}]
+  set high [lmap item [lrange $keyed $cut end] {lindex $item 1}]
+  return [concat [split_in $low $low_parts] [split_in $high [expr {$parts - $low_parts}]]]
 }
 
+# Halving the longer side until every part holds at most the given count within the given box.
+proc clusters {iterms count span} {
+  lassign [extent $iterms] width height
+  if {[llength $iterms] <= $count && max($width, $height) <= $span} {
+    return [list $iterms]
+  }
+  set result {}
+  foreach part [split_in $iterms 2] {
+    lappend result {*}[clusters $part $count $span]
+  }
+  return $result
+}
+
+# tree below a driver
+# Every level splits its pins into about the same number of groups, each behind a clkbuf_16 at
+# its middle, so that every pin below the driver sits the same number of stages down.
+proc build_tree {net iterms levels name} {
+  if {$levels == 0} {
+    move_loads $iterms $net
+    return
+  }
+  set groups [expr {max(1, int(ceil(pow([llength $iterms], 1.0 / ($levels + 1)))))}]
+  set index 0
+  foreach part [split_in $iterms $groups] {
+    if {![llength $part]} {
+      continue
+    }
+    set part_name ${name}_[incr index]
+    lassign [centre $part] x y
+    set buffer [place_cell $::tree_cell $part_name $x $y]
+    set part_net [make_clock_net $part_name]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $part_net
+    incr ::tree_buffers
+    build_tree $part_net $part [expr {$levels - 1}] $part_name
+  }
+}
+
+set tree_cell sky130_fd_sc_hd__clkbuf_16
+set leaf_cell sky130_fd_sc_hd__clkbuf_16
+set tree_buffers 0
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left $conb_padding -right $conb_padding
+
+# leaves
+# Every local gate is copied for each cluster of its flops, and each copy drives its cluster. Flops
+# without a local gate and SRAM clock pins get leaf buffers of their own. A copy's clock pin or a
+# leaf buffer's input stands for its cluster in the tree above it.
+set copy_number 0
+set leaf_number 0
+
+proc leaf_buffer {iterms prefix} {
+  set name ${prefix}_leaf_[incr ::leaf_number]
+  lassign [centre $iterms] x y
+  set buffer [place_cell $::leaf_cell $name $x $y]
+  set net [make_clock_net $name]
+  move_loads $iterms $net
+  [$buffer findITerm X] connect $net
+  return [$buffer findITerm A]
+}
+
+proc gated_leaves {gate prefix} {
+  set sinks [loads [[$gate findITerm GCLK] getNet]]
+  set result {}
+  set first 1
+  foreach part [clusters $sinks $::gate_flops $::gate_span] {
+    lassign [centre $part] x y
+    if {$first} {
+      set copy $gate
+      $copy setLocation [expr {round($x * $::dbu)}] [expr {round($y * $::dbu)}]
+      set first 0
+    } else {
+      set name local_gate_copy_[incr ::copy_number]
+      set copy [place_cell [[$gate getMaster] getName] $name $x $y]
+      foreach pin {GATE SCE} {
+        [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+      }
+      set net [make_clock_net $name]
+      [$copy findITerm GCLK] connect $net
+    }
+    move_loads $part [[$copy findITerm GCLK] getNet]
+    [$copy findITerm CLK] disconnect
+    lappend result [$copy findITerm CLK]
+  }
+  return $result
+}
+
+# A region's loads: local gates become gated leaves, flops and SRAM pins shallow leaves.
+proc region_leaves {iterms prefix} {
+  set gated {}
+  set flops {}
+  set shallow {}
+  foreach iterm $iterms {
+    set inst [$iterm getInst]
+    if {[is_gate $inst]} {
+      lappend gated {*}[gated_leaves $inst $prefix]
+    } elseif {[[$inst getMaster] isBlock]} {
+      lappend shallow [leaf_buffer [list $iterm] $prefix]
+    } else {
+      lappend flops $iterm
+    }
+  }
+  foreach part [clusters $flops $::leaf_flops $::leaf_span] {
+    lappend shallow [leaf_buffer $part $prefix]
+  }
+  return [list $gated $shallow]
+}
+
+# port buffers
+# Every clock port drives one strong buffer at its pin, so that the port sees one input pin and
+# the wire to the tree is driven by a cell.
+proc port_buffer {port} {
+  set bterm [$::block findBTerm $port]
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]
+  set port_net [$bterm getNet]
+  set buffer [place_cell $::tree_cell ${port}_port $x $y]
+  set net [make_clock_net ${port}_port]
+  move_loads [loads $port_net] $net
+  [$buffer findITerm A] connect $port_net
+  [$buffer findITerm X] connect $net
+  return $net
+}
+
+# leaves of a clock
+# Each regional gate and the other loads of the port buffer are turned into leaves. The regional
+# gates of clk_core give one region each, and the rest of a clock's loads the region free.
+proc flop_count {leaf_pins} {
+  set count 0
+  foreach pin $leaf_pins {
+    set inst [$pin getInst]
+    set net [[expr {[is_gate $inst] ? [$inst findITerm GCLK] : [$inst findITerm X]}] getNet]
+    foreach iterm [loads $net] {
+      set below [$iterm getInst]
+      if {[[$below getMaster] isBlock] || ![regexp {__clkbuf_} [[$below getMaster] getName]]} {
+        incr count
+      } else {
+        incr count [llength [loads [[$below findITerm X] getNet]]]
+      }
+    }
+  }
+  return $count
+}
+
+# Halving the longer side until every part has at most region_part_flops flops within a box of at
+# most region_part_span um, half perimeter.
+proc region_parts {pins} {
+  lassign [extent $pins] width height
+  if {[llength $pins] <= 1 || ([flop_count $pins] <= $::region_part_flops && $width + $height <= $::region_part_span)} {
+    return [list $pins]
+  }
+  set result {}
+  foreach part [split_in $pins 2] {
+    lappend result {*}[region_parts $part]
+  }
+  return $result
+}
+
+# parts
+# Each part has a copy of its regional gate on the same enable (or, for the region free, a buffer
+# in its place) on the trunk line at the part's x, and a root buffer beside it, which drives one
+# tree to the part's local gate copies and leaf buffers.
+proc build_parts {clock region gate gated shallow y} {
+  set index 0
+  foreach part [region_parts [concat $gated $shallow]] {
+    set name ${clock}_${region}_[incr index]
+    set x [expr {[lindex [centre $part] 0] - 10.0}]
+    if {$gate eq "NULL"} {
+      set head [place_cell $::head_cell ${name}_head $x [expr {$y - $::row_height}]]
+      set head_input [$head findITerm A]
+      set head_output [$head findITerm X]
+    } elseif {$index == 1} {
+      set head $gate
+      $head setLocation [expr {round($x * $::dbu)}] [expr {round(($y + $::row_height) * $::dbu)}]
+      set head_input [$head findITerm CLK]
+      set head_output [$head findITerm GCLK]
+      $head_input disconnect
+      odb::dbNet_destroy [$head_output getNet]
+    } else {
+      set head [place_cell [[$gate getMaster] getName] ${name}_gate $x [expr {$y + $::row_height}]]
+      foreach pin {GATE SCE} {
+        [$head findITerm $pin] connect [[$gate findITerm $pin] getNet]
+      }
+      set head_input [$head findITerm CLK]
+      set head_output [$head findITerm GCLK]
+    }
+    set head_net [make_clock_net ${name}_head]
+    $head_output connect $head_net
+    set root [place_cell $::tree_cell ${name}_root [expr {$x + 12.0}] [expr {$y + $::row_height}]]
+    [$root findITerm A] connect $head_net
+    set root_net [make_clock_net ${name}_root]
+    [$root findITerm X] connect $root_net
+    set part_gated [lmap pin $part {expr {$pin in $gated ? $pin : [continue]}}]
+    set part_shallow [lmap pin $part {expr {$pin in $shallow ? $pin : [continue]}}]
+    build_tree $root_net $part $::tree_levels ${name}_tree
+    dict set ::parts $name [dict create clock $clock x $x input $head_input root $root_net gated $part_gated \
+      shallow $part_shallow]
+  }
+}
+
+# trunk
+# Inverters in parallel run along the trunk line from the port buffer towards the far end of the
+# clock's parts, and each part hangs on the trunk net at its x. After an odd number of inversions
+# the parts hang on a rail beside the trunk instead, driven by one more set of inverters, so that
+# every part sees the clock the right way up.
+proc build_trunk {clock port_net y} {
+  set xs [lmap {name part} $::parts {expr {[dict get $part clock] eq $clock ? [dict get $part x] : [continue]}}]
+  set port_x [lindex [inst_centre [$::block findInst ${clock}_port]] 0]
+  set far [expr {abs([tcl::mathfunc::max {*}$xs] - $port_x) > abs([tcl::mathfunc::min {*}$xs] - $port_x) ?
+    [tcl::mathfunc::max {*}$xs] : [tcl::mathfunc::min {*}$xs]}]
+  set step [expr {$far >= $port_x ? $::trunk_pitch : -$::trunk_pitch}]
+  set length [expr {abs($far - $port_x)}]
+  if {$length < $::trunk_pitch / 2.0} {
+    foreach {name part} $::parts {
+      if {[dict get $part clock] eq $clock} {
+        [dict get $part input] connect $port_net
+      }
+    }
+    return 0
+  }
+  set driver_net $port_net
+  set segments {}
+  set inverted 0
+  set x [expr {$port_x + ($step > 0 ? 5.0 : -25.0)}]
+  for {set index 0} {$index == 0 || abs($x - $port_x) < $length - $::trunk_pitch / 2.0} {incr index} {
+    set net [make_clock_net ${clock}_trunk_$index]
+    for {set copy 0} {$copy < $::trunk_parallel} {incr copy} {
+      set stage [place_cell $::trunk_cell ${clock}_trunk_${index}_$copy $x [expr {$y + $copy * $::row_height}]]
+      [$stage findITerm A] connect $driver_net
+      [$stage findITerm Y] connect $net
+    }
+    set inverted [expr {!$inverted}]
+    if {$inverted} {
+      set rail [make_clock_net ${clock}_rail_$index]
+      for {set copy 0} {$copy < $::trunk_parallel} {incr copy} {
+        set stage [place_cell $::trunk_cell ${clock}_rail_${index}_$copy [expr {$x + 12.0}] \
+          [expr {$y - ($copy + 1) * $::row_height}]]
+        [$stage findITerm A] connect $net
+        [$stage findITerm Y] connect $rail
+      }
+      lappend segments $x $rail
+    } else {
+      lappend segments $x $net
+    }
+    set driver_net $net
+    set x [expr {$x + $step}]
+  }
+  foreach {name part} $::parts {
+    if {[dict get $part clock] ne $clock} {
+      continue
+    }
+    set part_x [dict get $part x]
+    foreach {start net} $segments {
+      if {($step > 0 && $start <= $part_x) || ($step < 0 && $start >= $part_x)} {
+        set segment $net
+      }
+    }
+    [dict get $part input] connect $segment
+  }
+  return [expr {[llength $segments] / 2}]
+}
+
+# channel between the macro rows
+set middle [expr {([$core yMin] + [$core yMax]) / 2.0 / $dbu}]
+set channel_south [expr {[$core yMin] / double($dbu)}]
+set channel_north [expr {[$core yMax] / double($dbu)}]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    if {[$box yMax] / double($dbu) < $middle} {
+      set channel_south [expr {max($channel_south, [$box yMax] / double($dbu))}]
+    } else {
+      set channel_north [expr {min($channel_north, [$box yMin] / double($dbu))}]
+    }
+  }
+}
+
+set parts {}
+foreach clock {clk_core clk_rxa clk_rxb clk_tx clk_cfg} {
+  set pin_box [[lindex [[$block findBTerm $clock] getBPins] 0] getBBox]
+  set port_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0 / $dbu}]
+  set trunk_y [expr {floor(min(max($port_y, $channel_south + 20.0), $channel_north - 20.0) / $row_height) * $row_height}]
+  set port_net [port_buffer $clock]
+  set loads_left {}
+  foreach iterm [loads $port_net] {
+    set inst [$iterm getInst]
+    if {[is_regional_gate $inst]} {
+      set region [regsub {^u_clocks\.u_gate_(\w+)\.u_cell$} [$inst getName] {\1}]
+      lassign [region_leaves [loads [[$inst findITerm GCLK] getNet]] ${clock}_$region] gated shallow
+      build_parts $clock $region $inst $gated $shallow $trunk_y
+    } else {
+      lappend loads_left $iterm
+    }
+  }
+  if {[llength $loads_left]} {
+    lassign [region_leaves $loads_left ${clock}_free] gated shallow
+    build_parts $clock free NULL $gated $shallow $trunk_y
+  }
+  set stages [build_trunk $clock $port_net $trunk_y]
+  set count [llength [lmap {name part} $parts {expr {[dict get $part clock] eq $clock ? $name : [continue]}}]]
+  puts "$clock: $count parts, $stages trunk stages"
+}
+puts "tree: $copy_number local gate copies, $leaf_number leaves, $tree_buffers tree buffers"
+global_connect
+detailed_placement
+estimate_parasitics -placement
+
+# drivers over the slew limit
+# A leaf buffer or local gate copy whose flops see more than clock_sizing_slew_ns at ss gets a
+# sibling on the same input, and the flops are halved between them by location. The siblings sit
+# at the same level, so the balance below the part is kept. The limit at ss stands for the 150 ps
+# limit at tt, which this session does not load.
+proc load_slew {inst} {
+  set worst 0.0
+  foreach output [$inst getITerms] {
+    if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
+      continue
+    }
+    foreach iterm [loads [$output getNet]] {
+      set worst [expr {max($worst, [get_property [sta::find_pin [sta_pin_name $iterm]] slew_max])}]
+    }
+  }
+  return $worst
+}
+
+set leaf_parts {}
+dict for {name part} $parts {
+  foreach branch {gated shallow} {
+    foreach pin [dict get $part $branch] {
+      dict set leaf_parts [sta_pin_name $pin] [list $name $branch]
+    }
+  }
+}
+set sibling_number 0
+for {set round 0} {$round < 3} {incr round} {
+  sta::worst_slack_cmd max
+  set split 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    set tree_driver [regexp {_leaf_\d+$} $name]
+    set gate_copy [expr {[is_gate $inst] && ![is_regional_gate $inst] && ![regexp {^clk_} $name]}]
+    if {!$tree_driver && !$gate_copy} {
+      continue
+    }
+    set output [$inst findITerm [expr {$gate_copy ? "GCLK" : "X"}]]
+    set sinks [loads [$output getNet]]
+    if {[llength $sinks] < 2 || [load_slew $inst] <= $clock_sizing_slew_ns} {
+      continue
+    }
+    lassign [split_in $sinks 2] low high
+    lassign [centre $high] x y
+    set sibling_name ${name}_sibling_[incr sibling_number]
+    set sibling [place_cell $master $sibling_name $x $y]
+    foreach pin [expr {$gate_copy ? {CLK GATE SCE} : {A}}] {
+      [$sibling findITerm $pin] connect [[$inst findITerm $pin] getNet]
+    }
+    set net [make_clock_net $sibling_name]
+    [$sibling findITerm [expr {$gate_copy ? "GCLK" : "X"}]] connect $net
+    move_loads $high $net
+    set input [expr {$gate_copy ? "CLK" : "A"}]
+    if {[dict exists $leaf_parts $name/$input]} {
+      lassign [dict get $leaf_parts $name/$input] part_name branch
+      dict set parts $part_name $branch [concat [dict get $parts $part_name $branch] [list [$sibling findITerm $input]]]
+      dict set leaf_parts $sibling_name/$input [list $part_name $branch]
+    }
+    lassign [centre $low] x y
+    $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    incr split
+  }
+  puts "slew round $round: $split drivers split"
+  if {!$split} {
+    break
+  }
+  detailed_placement
+  estimate_parasitics -placement
+}
+
+# names
+set clashes 0
+foreach net [$block getNets] {
+  if {[$block findInst [$net getName]] ne "NULL"} {
+    incr clashes
+  }
+}
+puts "nets named like cells: $clashes"
+if {$clashes} {
+  error "$clashes clock nets are named like cells"
+}
+
+write_db $out/5_1_cts_built.odb
+
+# latencies
 # late arrival of the rising clock edge at the slow corner, in ns
-proc latency {iterm} {
-  set vertex [lindex [[sta_pin $iterm] vertices] 0]
+proc latency {pin_name} {
+  set vertex [lindex [[sta::find_pin $pin_name] vertices] 0]
   set paths [$vertex path_iterator rise max]
   set worst ""
   while {[$paths has_next]} {
@@ -119,664 +541,158 @@ proc latency {iterm} {
   return $worst
 }
 
-proc mean_latency {iterms} {
-  sta::worst_slack_cmd max
-  set sum 0.0
-  set count 0
-  foreach iterm $iterms {
-    set time [latency $iterm]
-    if {$time ne ""} {
-      set sum [expr {$sum + $time}]
-      incr count
-    }
-  }
-  return [expr {$sum / $count}]
-}
-
-# local gate clones
-# A local gate whose flops lie far apart is split by location, halving the longer side of the
-# box until each part fits, and each part gets a copy of the gate on the same enable, test enable
-# and clock, placed at the middle of its flops. A copy keeps the latch of the original, so it is
-# an equivalent clock gate, and the leaf wire below it stays short.
-proc split_sinks {sinks span} {
-  set xs {}
-  set ys {}
-  foreach iterm $sinks {
-    lassign [inst_centre [$iterm getInst]] x y
-    lappend xs $x
-    lappend ys $y
-  }
-  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  if {$width + $height <= $span || [llength $sinks] < 2 * $::clone_flops} {
-    return [list $sinks]
-  }
-  set axis [expr {$width >= $height ? 0 : 1}]
-  set keyed {}
-  foreach iterm $sinks x $xs y $ys {
-    lappend keyed [list [expr {$axis ? $y : $x}] $iterm]
-  }
-  set keyed [lsort -real -index 0 $keyed]
-  set half [expr {[llength $keyed] / 2}]
-  set low [lmap item [lrange $keyed 0 [expr {$half - 1}]] {lindex $item 1}]
-  set high [lmap item [lrange $keyed $half end] {lindex $item 1}]
-  return [concat [split_sinks $low $span] [split_sinks $high $span]]
-}
-
-set local_gates {}
-foreach inst [$block getInsts] {
-  if {[is_gate $inst] && ![string match u_clocks.* [$inst getName]]} {
-    lappend local_gates $inst
-  }
-}
-set clone_number 0
-foreach gate $local_gates {
-  set output_net [[$gate findITerm GCLK] getNet]
-  if {$output_net eq "NULL"} {
-    continue
-  }
-  set parts [split_sinks [loads $output_net] $clone_span]
-  lassign [centre [lindex $parts 0]] x y
-  $gate setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
-  foreach part [lrange $parts 1 end] {
-    set name local_gate_copy_[incr clone_number]
-    lassign [centre $part] x y
-    set copy [place_cell [[$gate getMaster] getName] $name $x $y]
-    foreach pin {CLK GATE SCE} {
-      [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
-    }
-    set net [make_clock_net $name]
-    [$copy findITerm GCLK] connect $net
-    move_loads $part $net
-  }
-}
-puts "local gates: [llength $local_gates], copies added: $clone_number"
-
-set trunk_cell sky130_fd_sc_hd__clkbuf_16
-
-# port buffers
-# Every clock port drives one strong buffer at its pin, so that the port sees one input pin and
-# the wire to the tree is driven by a cell.
-proc port_buffer {port} {
-  set bterm [$::block findBTerm $port]
-  set box [[lindex [$bterm getBPins] 0] getBBox]
-  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}]
-  set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]
-  set port_net [$bterm getNet]
-  set buffer [place_cell $::trunk_cell ${port}_port $x $y]
-  set net [make_clock_net ${port}_port_net]
-  move_loads [loads $port_net] $net
-  [$buffer findITerm A] connect $port_net
-  [$buffer findITerm X] connect $net
-  return $net
-}
-
-set port_nets {}
-foreach port {clk_rxa clk_rxb clk_tx clk_cfg} {
-  dict set port_nets $port [port_buffer $port]
-}
-
-# regional gates
-# Each regional gate sits on the trunk line above the middle of its own loads, with its enable flop
-# on the ungated branch beside it, and drives only the branch buffers beside its output. The gate
-# alone would drive the wire to its tree root, which cost up to 1.1 ns at ss.
-set regions {ingress seq buffer queue egress}
-set region_gates {}
-foreach region $regions {
-  set gate [$block findInst u_clocks.u_gate_$region.u_cell]
-  if {$gate eq "NULL"} {
-    error "no clock gate for region $region"
-  }
-  dict set region_gates $region $gate
-}
-
-proc enable_chain {gate} {
-  set chain {}
-  set net [[$gate findITerm GATE] getNet]
-  while {$net ne "NULL"} {
-    set driver NULL
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      }
-    }
-    if {$driver eq "NULL"} {
-      break
-    }
-    lappend chain $driver
-    if {![regexp {__(buf|inv|clkbuf)_\d+$} [[$driver getMaster] getName]]} {
-      break
-    }
-    set net [[$driver findITerm A] getNet]
-  }
-  return $chain
-}
-
-set pin_box [[lindex [[$block findBTerm clk_core] getBPins] 0] getBBox]
-set trunk_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0 / $dbu}]
-set trunk_y [expr {floor($trunk_y / $row_height) * $row_height}]
-
-# Local gates, flops and SRAM clock pins below a regional gate get one buffer each, so that the
-# flops and macros can be padded as a whole for the stage that the local gates add. The tree
-# builder would otherwise split flops from macros behind a buffer of its own.
-proc split_loads {net name x y} {
-  set gates {}
-  set flops {}
-  set macros {}
-  foreach iterm [loads $net] {
-    set inst [$iterm getInst]
-    if {[is_gate $inst]} {
-      lappend gates $iterm
-    } elseif {[[$inst getMaster] isBlock]} {
-      lappend macros $iterm
-    } else {
-      lappend flops $iterm
-    }
-  }
+# clock pins of the flops and SRAMs below the given pins
+proc sinks_below {iterms} {
   set result {}
-  set offset 6.0
-  foreach kind {gates flops macros} group [list $gates $flops $macros] {
-    if {![llength $group]} {
+  while {[llength $iterms]} {
+    set iterms [lassign $iterms iterm]
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock] || ![regexp {__(clkbuf|clkinv|s?dlclkp)_\d+$} [[$inst getMaster] getName]]} {
+      lappend result $iterm
       continue
     }
-    set buffer [place_cell $::trunk_cell ${name}_$kind [expr {$x + $offset}] $y]
-    set offset [expr {$offset + 12.0}]
-    set branch_net [make_clock_net ${name}_$kind]
-    move_loads $group $branch_net
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm X] connect $branch_net
-    dict set result ${name}_$kind $branch_net
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+        lappend iterms {*}[loads [$output getNet]]
+      }
+    }
   }
   return $result
 }
 
-set moved_enables 0
-set split_nets {}
-dict for {region gate} $region_gates {
-  set output_net [[$gate findITerm GCLK] getNet]
-  set x [lindex [centre [loads $output_net]] 0]
-  set y [expr {$trunk_y + $row_height}]
-  $gate setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
-  set split_nets [dict merge $split_nets [split_loads $output_net gclk_$region $x $y]]
-  set step 1
-  foreach inst [enable_chain $gate] {
-    $inst setLocation [expr {round($x * $dbu)}] [expr {round(($y + $step * $row_height) * $dbu)}]
-    incr step
-    incr moved_enables
-  }
-}
-puts "enable cells moved beside their gates: $moved_enables"
-
-# branches of clk_core
-# The regional gates hang straight on the trunk segment below them. Flops on clk_core itself form
-# the ungated branch, and the local gates of the counters and settings hang on a branch of their
-# own, each behind a tap buffer on the trunk.
-set root [[$block findBTerm clk_core] getNet]
-set feeds {}
-foreach region $regions {
-  dict set feeds $region [list [[dict get $region_gates $region] findITerm CLK]]
-}
-foreach iterm [loads $root] {
-  set inst [$iterm getInst]
-  if {$inst in [dict values $region_gates]} {
-    continue
-  }
-  if {[is_gate $inst]} {
-    dict lappend feeds counters $iterm
-  } else {
-    dict lappend feeds free $iterm
-  }
-}
-
-# trunk
-# Buffers run east along the channel centre line from the clock pin.
-set trunk_start [expr {[$core xMin] / double($dbu) + 5.0}]
-
-set feed_x {}
-dict for {feed iterms} $feeds {
-  dict set feed_x $feed [lindex [centre $iterms] 0]
-}
-set trunk_end [tcl::mathfunc::max {*}[dict values $feed_x]]
-
-set driver_net $root
-set segments {}
-for {set index 0} {$index == 0 || $trunk_start + $index * $trunk_pitch < $trunk_end} {incr index} {
-  set x [expr {$trunk_start + $index * $trunk_pitch}]
-  set buffer [place_cell $trunk_cell clk_core_trunk_$index $x $trunk_y]
-  set net [make_clock_net clk_core_trunk_net_$index]
-  [$buffer findITerm A] connect $driver_net
-  [$buffer findITerm X] connect $net
-  lappend segments $x $net
-  set driver_net $net
-}
-
-set branch_pins {}
-set branch_nets {}
-dict for {feed iterms} $feeds {
-  set x [dict get $feed_x $feed]
-  foreach {start net} $segments {
-    if {$start <= $x} {
-      set segment $net
-    }
-  }
-  if {[dict exists $region_gates $feed]} {
-    move_loads [list [[dict get $region_gates $feed] findITerm CLK]] $segment
-    continue
-  }
-  set tap [place_cell $trunk_cell clk_core_tap_$feed $x [expr {$trunk_y - $row_height}]]
-  set net [make_clock_net clk_core_$feed]
-  [$tap findITerm A] connect $segment
-  [$tap findITerm X] connect $net
-  move_loads $iterms $net
-  dict set branch_pins $feed clk_core_tap_$feed/A
-  dict set branch_nets $feed $net
-}
-dict for {name net} $split_nets {
-  dict set branch_pins $name $name/A
-  dict set branch_nets $name $net
-}
-global_connect
-
-# tree nets
-# The trunk is left as built. Every net below a tap, a branch buffer, a port buffer or a local gate
-# gets a tree of its own.
-set tree_nets [list [dict get $branch_nets free] [dict get $branch_nets counters]]
-dict for {name net} $split_nets {
-  lappend tree_nets $net
-}
-foreach inst [$block getInsts] {
-  if {[is_gate $inst] && ![string match u_clocks.* [$inst getName]]} {
-    lappend tree_nets [[$inst findITerm GCLK] getNet]
-  }
-}
-dict for {port net} $port_nets {
-  lappend tree_nets $net
-}
-set tree_names [lmap net $tree_nets {$net getName}]
-
-# The tree builder moves the driver of each tree net to the root of its tree. Port buffers, taps and
-# the buffers beside the regional gates go back where they were placed, so that they drive the wire
-# to the root rather than the gate or the port.
-set held {}
-foreach inst [$block getInsts] {
-  if {[regexp {^(clk_core_tap_|gclk_|clk_(rxa|rxb|tx|cfg)_port$)} [$inst getName]]} {
-    dict set held [$inst getName] [$inst getLocation]
-  }
-}
-
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left $conb_padding -right $conb_padding
-
-clock_tree_synthesis -clk_nets [join $tree_names " "] \
-  -root_buf sky130_fd_sc_hd__clkbuf_16 \
-  -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} \
-  -sink_clustering_enable -sink_clustering_size $leaf_fanout -sink_clustering_max_diameter $leaf_diameter \
-  -apply_ndr none
-
-dict for {name location} $held {
-  [$block findInst $name] setLocation {*}$location
-}
-
-# local gates
-# Below a small local gate the tree builder puts a root buffer that only drives two or three leaf
-# buffers. The gate drives those itself, which saves one stage.
-set root_buffers {}
-foreach inst [$block getInsts] {
-  if {![is_gate $inst] || [string match u_clocks.* [$inst getName]]} {
-    continue
-  }
-  set gate_loads [loads [[$inst findITerm GCLK] getNet]]
-  if {[llength $gate_loads] != 1} {
-    continue
-  }
-  set root_buffer [[lindex $gate_loads 0] getInst]
-  if {![string match clkbuf_0_* [$root_buffer getName]]} {
-    continue
-  }
-  if {[llength [loads [[$root_buffer findITerm X] getNet]]] <= 4} {
-    lappend root_buffers $root_buffer
-  }
-}
-foreach root_buffer $root_buffers {
-  set input_net [[$root_buffer findITerm A] getNet]
-  set output_net [[$root_buffer findITerm X] getNet]
-  move_loads [loads $output_net] $input_net
-  odb::dbInst_destroy $root_buffer
-  odb::dbNet_destroy $output_net
-}
-puts "local gate root buffers removed: [llength $root_buffers]"
-
-# long wires from a gate or a port buffer to the root of its tree
-repair_clock_nets -max_wire_length $clock_wire_limit
-detailed_placement
-estimate_parasitics -placement
-
-# clock driver sizes
-# A tree cell whose load sees more than the sizing limit at ss gets the next drive strength. The
-# limit at ss stands for the 150 ps clock-pin slew limit at tt, which the session does not load. Run 09 c
-# had 773 clock pins at 150 to 379 ps at tt behind drivers that met 0.25 ns at ss, so the limit is 0.20 ns.
-proc clock_drivers {} {
-  set drivers {}
-  set nets {}
-  foreach port {clk_core clk_rxa clk_rxb clk_tx clk_cfg} {
-    lappend nets [[$::block findBTerm $port] getNet]
-  }
-  while {[llength $nets]} {
-    set nets [lassign $nets net]
-    foreach iterm [loads $net] {
-      set inst [$iterm getInst]
-      if {[is_tree_cell $inst] || [is_gate $inst]} {
-        lappend drivers $inst
-        foreach output [$inst getITerms] {
-          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-            lappend nets [$output getNet]
-          }
-        }
-      }
-    }
-  }
-  return $drivers
-}
-
-proc load_slew {inst} {
-  set worst 0.0
-  foreach output [$inst getITerms] {
-    if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
+# earliest and latest sink below the given pins, and the latest sink's pin
+proc range_of {iterms} {
+  set low ""
+  set high ""
+  set latest ""
+  foreach iterm [sinks_below $iterms] {
+    set value [latency [sta_pin_name $iterm]]
+    if {$value eq ""} {
       continue
     }
-    foreach iterm [loads [$output getNet]] {
-      set worst [expr {max($worst, [get_property [sta_pin $iterm] slew_max])}]
+    if {$high eq "" || $value > $high} {
+      set high $value
+      set latest [sta_pin_name $iterm]
+    }
+    if {$low eq "" || $value < $low} {
+      set low $value
     }
   }
-  return $worst
+  return [list $low $high $latest]
 }
 
-set larger {
-  sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_4
-  sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4
-  sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8
-  sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
-  sky130_fd_sc_hd__sdlclkp_1 sky130_fd_sc_hd__sdlclkp_4
-  sky130_fd_sc_hd__sdlclkp_2 sky130_fd_sc_hd__sdlclkp_4
-  sky130_fd_sc_hd__buf_1 sky130_fd_sc_hd__clkbuf_4
-  sky130_fd_sc_hd__buf_2 sky130_fd_sc_hd__clkbuf_4
-  sky130_fd_sc_hd__buf_4 sky130_fd_sc_hd__clkbuf_8
-}
-# A tree cell that is already at its strongest size has its loads halved by location, and each half
-# gets a buffer of its own halfway between the driver and the half. Both halves gain one stage, so
-# the balance below the driver is kept, and a long wire to a lone SRAM clock pin is cut in two.
-proc halves {iterms} {
-  set keyed {}
-  set xs {}
-  set ys {}
-  foreach iterm $iterms {
-    lassign [sink_location $iterm] x y
-    lappend xs $x
-    lappend ys $y
-    lappend keyed [list $x $y $iterm]
-  }
-  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  set keyed [lsort -real -index [expr {$width >= $height ? 0 : 1}] $keyed]
-  set half [expr {[llength $keyed] / 2}]
-  return [list [lmap item [lrange $keyed 0 [expr {$half - 1}]] {lindex $item 2}] \
-    [lmap item [lrange $keyed $half end] {lindex $item 2}]]
-}
-
-set split_number 0
-for {set round 0} {$round < 5} {incr round} {
-  set resized 0
-  set split 0
+proc part_report {label} {
   sta::worst_slack_cmd max
-  foreach inst [clock_drivers] {
-    if {[load_slew $inst] <= $clock_sizing_slew_ns} {
-      continue
+  set lines {}
+  dict for {name part} $::parts {
+    set figures {}
+    set latest_pin ""
+    set latest_value ""
+    foreach branch {gated shallow} {
+      lassign [range_of [dict get $part $branch]] low high latest
+      dict set ::branch_latest $name $branch $high
+      lappend figures [expr {$low eq "" ? "          -" : [format "%5.3f-%5.3f" $low $high]}]
+      if {$high ne "" && ($latest_value eq "" || $high > $latest_value)} {
+        set latest_value $high
+        set latest_pin $latest
+      }
     }
-    set master [[$inst getMaster] getName]
-    if {[dict exists $larger $master]} {
-      $inst swapMaster [[ord::get_db] findMaster [dict get $larger $master]]
-      incr resized
-      continue
-    }
-    if {[string match clk_core_trunk_* [$inst getName]]} {
-      continue
-    }
-    set output [lindex [lmap iterm [$inst getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
-    set sinks [loads [$output getNet]]
-    lassign [inst_centre $inst] driver_x driver_y
-    foreach part [expr {[llength $sinks] > 1 ? [halves $sinks] : [list $sinks]}] {
-      lassign [centre $part] x y
-      set name clock_split_[incr split_number]
-      insert_buffer -load_pins [lmap iterm $part {sta_pin $iterm}] -buffer_cell $trunk_cell \
-        -location [list [expr {($x + $driver_x) / 2.0}] [expr {($y + $driver_y) / 2.0}]] \
-        -buffer_name $name -net_name $name
-    }
-    incr split
+    puts [format "%s: %-20s x %5.0f input %5.3f gated %s shallow %s latest %s" $label $name [dict get $part x] \
+      [latency [sta_pin_name [dict get $part input]]] {*}$figures $latest_pin]
   }
-  puts "clock driver round $round: $resized resized, $split split"
-  if {!$resized && !$split} {
-    break
-  }
-  detailed_placement
-  estimate_parasitics -placement
 }
 
-# balance at the sinks
-# Sinks are grouped by the net that drives them, and SRAM clock pins form groups of their own. A
-# group that is the whole load of its net is padded ahead of the net's driver, and any other group
-# at its own pins. Each branch is first padded at its pin until its latest group reaches the target,
-# then every group until its mean latency does. The target is the latest group's mean after the
-# tree, or the planned insertion if that is later, and it stays fixed so that an overshoot drags
-# nothing up. The first guess for a padding stage is 0.17 ns at ss, and later rounds use what the
-# stages added.
-set pad_cell sky130_fd_sc_hd__clkbuf_2
-
-proc leaf_groups {net} {
-  set groups {}
-  set nets [list $net]
-  while {[llength $nets]} {
-    set nets [lassign $nets net]
-    set flops {}
-    set macros {}
-    set others 0
-    set driver NULL
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver $iterm
-      }
-      if {![$iterm isInputSignal]} {
-        continue
-      }
-      set inst [$iterm getInst]
-      if {[is_tree_cell $inst] || [is_gate $inst]} {
-        incr others
-        foreach output [$inst getITerms] {
-          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-            lappend nets [$output getNet]
-          }
-        }
-      } elseif {[[$inst getMaster] isBlock]} {
-        lappend macros $iterm
-      } elseif {![regexp {__diode_\d+$} [[$inst getMaster] getName]]} {
-        lappend flops $iterm
-      }
-    }
-    foreach sinks [list $flops $macros] {
-      if {![llength $sinks]} {
-        continue
-      }
-      set input NULL
-      if {!$others && [llength $sinks] == [llength $flops] + [llength $macros] && $driver ne "NULL"} {
-        set input [[$driver getInst] findITerm A]
-        if {$input eq "NULL"} {
-          set input [[$driver getInst] findITerm CLK]
-        }
-      }
-      lappend groups [list $sinks $input]
-    }
-  }
-  return $groups
-}
-
-# A group that shares its net and needs padding gets a buffer of its own first, which counts as
-# its first stage, so that the rest of its stages go in at one input pin.
-proc group_pad_pin {group} {
-  lassign $group sinks input
-  if {$input ne "NULL"} {
-    return [sta_pin_name $input]
-  }
-  set name clk_core_group_[incr ::pad_number]
-  set pins [lmap iterm $sinks {sta::find_pin [sta_pin_name $iterm]}]
-  insert_buffer -load_pins $pins -buffer_cell sky130_fd_sc_hd__clkbuf_16 \
-    -location [centre $sinks] -buffer_name $name -net_name $name
-  foreach iterm [[[lindex $sinks 0] getNet] getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return "[[$iterm getInst] getName]/A"
-    }
-  }
-  error "no buffer drives [sta_pin_name [lindex $sinks 0]]"
-}
-
-proc pad_location {pin_name} {
-  set box [[$::block findInst [file dirname $pin_name]] getBBox]
-  return [list [expr {[$box xMin] / double($::dbu)}] [expr {[$box yMin] / double($::dbu)}]]
-}
-
-proc add_pads {pins count prefix} {
+# balance
+# Each part is padded at its root buffer's input to the latest part of its clock, so that the
+# trunk sees the same loads whatever the padding. Each round
+# takes the delay that a part's stages gave in the round before, and the target stays at the latest
+# part after the tree, so that an overshoot drags nothing up.
+proc pad {pins count prefix} {
+  set location [inst_centre [[sta::sta_to_db_pin [sta::find_pin [lindex $pins 0]]] getInst]]
   for {set index 0} {$index < $count} {incr index} {
-    set name ${prefix}_[incr ::pad_number]
-    insert_buffer -load_pins [lmap pin $pins {sta::find_pin $pin}] -buffer_cell $::pad_cell \
-      -location [pad_location [lindex $pins 0]] -buffer_name $name -net_name $name
+    set name ${prefix}_pad_[incr ::pad_number]
+    set buffer [insert_buffer -load_pins [lmap pin $pins {sta::find_pin $pin}] -buffer_cell $::pad_cell \
+      -location $location -buffer_name $name -net_name ${name}_clock]
+    set pins [list [get_full_name $buffer]/A]
   }
 }
 
+# A first guess of 0.3 ns a stage at ss stays below the delay of a chain behind a slow trunk edge,
+# so the first round pads no part past the target.
+set pad_cell sky130_fd_sc_hd__clkbuf_2
+set first_pad_delay 0.3
 set pad_number 0
-set branch_groups {}
-set pad_pins {}
-dict for {feed net} $branch_nets {
-  set groups [leaf_groups $net]
-  dict set branch_groups $feed $groups
-  foreach group $groups {
-    lassign $group sinks input
-    if {$input ne "NULL"} {
-      dict set pad_pins [sta_pin_name [lindex $sinks 0]] [sta_pin_name $input]
-    }
-  }
-}
-
-proc group_means {} {
-  set means {}
-  dict for {feed groups} $::branch_groups {
-    dict set means $feed [lmap group $groups {mean_latency [lindex $group 0]}]
-  }
-  return $means
-}
-
-proc report_branches {means label} {
-  dict for {feed values} $means {
-    if {[llength $values]} {
-      puts [format "%s: %-14s %4d groups, mean latency %.3f to %.3f ns" $label $feed [llength $values] \
-        [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
-    }
-  }
-}
-
-# branches
-set means [group_means]
-report_branches $means "after the tree"
-set target [tcl::mathfunc::max $clock_target_ns {*}[concat {*}[dict values $means]]]
-set branch_delay 0.17
-for {set round 0} {$round < 3} {incr round} {
+set stage_delay {}
+set padded {}
+set branch_latest {}
+part_report "after the tree"
+for {set round 0} {$round < 4} {incr round} {
   set added 0
-  dict for {feed values} $means {
-    if {![llength $values]} {
-      continue
+  set next_padded {}
+  if {$round == 0} {
+    set targets {}
+    dict for {name part} $parts {
+      set clock [dict get $part clock]
+      set latest [tcl::mathfunc::max {*}[lmap value [dict values [dict get $branch_latest $name]] \
+        {expr {$value eq "" ? [continue] : $value}}]]
+      if {![dict exists $targets $clock] || $latest > [dict get $targets $clock]} {
+        dict set targets $clock $latest
+      }
     }
-    set latest [tcl::mathfunc::max {*}$values]
-    puts [format "branch round %d: %s latest group %.3f ns, target %.3f ns" $round $feed $latest $target]
-    set count [expr {int(floor(($target - $latest) / $branch_delay))}]
+  }
+  dict for {name part} $parts {
+    set latest_gated [dict get $branch_latest $name gated]
+    set latest_shallow [dict get $branch_latest $name shallow]
+    set latest [expr {$latest_gated eq "" ? $latest_shallow : ($latest_shallow eq "" ? $latest_gated :
+      max($latest_gated, $latest_shallow))}]
+    if {[dict exists $padded $name]} {
+      lassign [dict get $padded $name] old_latest old_count
+      if {$latest - $old_latest > 0.02} {
+        dict set stage_delay $name [expr {($latest - $old_latest) / $old_count}]
+      }
+    }
+    set delay [expr {[dict exists $stage_delay $name] ? [dict get $stage_delay $name] : $first_pad_delay}]
+    set count [expr {int(floor(([dict get $targets [dict get $part clock]] - $latest) / $delay + 0.2))}]
     if {$count > 0} {
-      add_pads [list [dict get $branch_pins $feed]] $count clk_core_pad_$feed
+      pad [list ${name}_root/A] $count $name
+      dict set next_padded $name [list $latest $count]
       incr added $count
     }
   }
+  set padded $next_padded
+  puts [format "balance round %d: %d padding stages" $round $added]
   if {!$added} {
     break
   }
   detailed_placement
   estimate_parasitics -placement
-  set means [group_means]
+  part_report "balance round $round"
 }
 
-# other clocks
-# Each of the other four clocks is balanced on its own, to its latest group, so that the registers
-# behind its FIFO gates line up with the rest.
-set targets {}
-dict for {feed groups} $branch_groups {
-  dict set targets $feed $target
-}
-foreach port {clk_rxa clk_rxb clk_tx clk_cfg} {
-  set groups [leaf_groups [[$block findBTerm $port] getNet]]
-  dict set branch_groups $port $groups
-  foreach group $groups {
-    lassign $group sinks input
-    if {$input ne "NULL"} {
-      dict set pad_pins [sta_pin_name [lindex $sinks 0]] [sta_pin_name $input]
+# leaves
+# A leaf whose latest sink is still more than leaf_trim_ns before its clock's target gets padding
+# stages at its own input, so that the spread inside a part does not add to the skew.
+set trimmed 0
+dict for {name part} $parts {
+  set target [dict get $targets [dict get $part clock]]
+  foreach pin [concat [dict get $part gated] [dict get $part shallow]] {
+    lassign [range_of [list $pin]] low high latest
+    if {$high eq "" || $target - $high <= $leaf_trim_ns} {
+      continue
+    }
+    set count [expr {int(floor(($target - $high) / $first_pad_delay))}]
+    if {$count > 0} {
+      pad [list [sta_pin_name $pin]] $count ${name}_leaf
+      incr trimmed
     }
   }
 }
-set means [group_means]
-foreach port {clk_rxa clk_rxb clk_tx clk_cfg} {
-  dict set targets $port [tcl::mathfunc::max {*}[dict get $means $port]]
-  puts [format "%s: %d groups, target %.3f ns" $port [llength [dict get $means $port]] [dict get $targets $port]]
-}
-
-# groups
-set stage_delay {}
-set before {}
-for {set round 0} {$round < 4} {incr round} {
-  set added {}
-  set all_means {}
-  dict for {feed groups} $branch_groups {
-    foreach group $groups mean [dict get $means $feed] {
-      lappend all_means $mean
-      set key [sta_pin_name [lindex $group 0 0]]
-      if {[dict exists $before $key]} {
-        lassign [dict get $before $key] old_mean count
-        set gained [expr {$mean - $old_mean}]
-        if {$count && $gained > 0.02} {
-          dict set stage_delay $key [expr {$gained / $count}]
-        }
-      }
-      set delay [expr {[dict exists $stage_delay $key] ? [dict get $stage_delay $key] : 0.17}]
-      set count [expr {int(floor(([dict get $targets $feed] - $mean) / $delay + 0.3))}]
-      set prefix [expr {[dict exists $::branch_nets $feed] ? "clk_core_pad" : "${feed}_pad"}]
-      if {$count > 0} {
-        if {![dict exists $pad_pins $key]} {
-          dict set pad_pins $key [group_pad_pin $group]
-          add_pads [list [dict get $pad_pins $key]] [expr {$count - 1}] $prefix
-        } else {
-          add_pads [list [dict get $pad_pins $key]] $count $prefix
-        }
-        dict set added $key [list $mean $count]
-      }
-    }
-  }
-  puts [format "group round %d: %d groups, mean latency %.3f to %.3f ns, %d groups padded" $round \
-    [llength $all_means] [tcl::mathfunc::min {*}$all_means] [tcl::mathfunc::max {*}$all_means] [dict size $added]]
-  if {![dict size $added]} {
-    break
-  }
-  set before $added
-  detailed_placement
-  estimate_parasitics -placement
-  set means [group_means]
-}
-report_branches $means "after padding"
+puts "leaves trimmed: $trimmed"
+detailed_placement
+estimate_parasitics -placement
+part_report "after the leaves"
 puts "clock padding stages: $pad_number"
-
-report_clock_skew -setup
 write_db $out/5_1_cts_tree.odb
-
 # timing repair
 # Port budgets follow the built tree, so the constraints are read again with the tree marked as built.
 set ::clock_tree_built 1

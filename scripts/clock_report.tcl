@@ -91,11 +91,17 @@ proc pin_name {iterm} {
 
 # Everything below a clock net that is not a buffer, an inverter or a clock gate is a sink. Each
 # sink comes with the last local gate above it, or NULL.
+# The cells of a trunk stage drive one net in parallel, so every net is visited once.
 proc clock_sinks {net {skip {}}} {
   set sinks {}
   set queue [list $net NULL]
+  set seen {}
   while {[llength $queue]} {
     set queue [lassign $queue net local_gate]
+    if {[dict exists $seen $net]} {
+      continue
+    }
+    dict set seen $net 1
     foreach iterm [loads $net] {
       set inst [$iterm getInst]
       if {$inst in $skip || [regexp {__diode_\d+$} [[$inst getMaster] getName]]} {
@@ -121,8 +127,13 @@ proc clock_pins {} {
   foreach port {clk_core clk_rxa clk_rxb clk_tx clk_cfg} {
     lappend nets [[$::block findBTerm $port] getNet]
   }
+  set seen {}
   while {[llength $nets]} {
     set nets [lassign $nets net]
+    if {[dict exists $seen $net]} {
+      continue
+    }
+    dict set seen $net 1
     foreach iterm [loads $net] {
       set inst [$iterm getInst]
       if {[regexp {__diode_\d+$} [[$inst getMaster] getName]]} {
@@ -176,143 +187,177 @@ proc driver {net} {
   return NULL
 }
 
-# regions of clk_core
-set gates {}
-foreach region {ingress seq buffer queue egress} {
-  set gate [$block findInst u_clocks.u_gate_$region.u_cell]
-  if {$gate eq "NULL"} {
-    error "no clock gate for region $region"
+# stages
+# Every cell of the tree has a role that its name or its cell gives. A sink's path is split at the
+# first cell of each role.
+proc role {inst} {
+  set name [$inst getName]
+  if {[regexp {^clk_\w+_(port|trunk_\d+_\d+|rail_\d+_\d+)$} $name]} {
+    return trunk
   }
-  dict set gates $region $gate
+  if {[regexp {_pad_\d+} $name]} {
+    return padding
+  }
+  if {[regexp {^u_clocks\.u_gate_\w+\.u_cell$|^clk_core_\w+_\d+_(gate|head)$|^clk_\w+_free_\d+_head$} $name]} {
+    return gate
+  }
+  if {[regexp {_root$|_tree_[\d_]+$} $name]} {
+    return tree
+  }
+  return leaf
 }
 
-# The trunk is every cell between the clock port and the regional gates. The ungated branch leaves
-# it at the first cell that is not on it.
-set trunk_cells {}
-dict for {region gate} $gates {
-  set net [[$gate findITerm CLK] getNet]
+proc region_of {inst} {
+  set name [$inst getName]
+  if {[regexp {^u_clocks\.u_gate_(\w+)\.u_cell$} $name -> region]} {
+    return $region
+  }
+  if {[regexp {^clk_core_(\w+?)_\d+_(gate|head)$} $name -> region]} {
+    return [expr {$region eq "free" ? "ungated" : $region}]
+  }
+  return ""
+}
+
+# the cells from the port down to a sink, in order
+proc path_cells {iterm} {
+  set cells {}
+  set net [$iterm getNet]
   while {[set source [driver $net]] ne "NULL"} {
-    lappend trunk_cells [$source getInst]
-    set net [[lindex [lsearch -all -inline -not [lmap iterm [[$source getInst] getITerms] {
-      expr {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" ? $iterm : ""}
-    }] {}] 0] getNet]
+    set inst [$source getInst]
+    set cells [linsert $cells 0 $inst]
+    set input ""
+    foreach pin [$inst getITerms] {
+      if {[$pin isInputSignal] && [[$pin getMTerm] getName] in {A CLK}} {
+        set input $pin
+      }
+    }
+    set net [$input getNet]
   }
+  return $cells
 }
-set trunk_cells [lsort -unique $trunk_cells]
 
-set branches {}
-dict for {region gate} $gates {
-  dict set branches $region [clock_sinks [[$gate findITerm GCLK] getNet]]
-}
-dict set branches ungated [clock_sinks [[$block findBTerm clk_core] getNet] [dict values $gates]]
-
-proc branch_point {iterm} {
-  set pin $iterm
-  while {1} {
-    set source [driver [$pin getNet]]
-    if {$source eq "NULL" || [$source getInst] in $::trunk_cells} {
+proc input_pin {inst} {
+  foreach pin [$inst getITerms] {
+    if {[$pin isInputSignal] && [[$pin getMTerm] getName] in {A CLK}} {
       return [pin_name $pin]
     }
-    set inputs [lsearch -all -inline -not [lmap input [[$source getInst] getITerms] {
-      expr {[$input isInputSignal] && [$input getNet] ne "NULL" && [[$input getMTerm] getName] in {A CLK} ? $input : ""}
-    }] {}]
-    set pin [lindex $inputs 0]
   }
 }
 
-# stage budget at ss, in ns
-set budget $clock_stage_budget
-set budget_text [format "%-10s %6s %9s %7s %7s %7s %7s" budget "" [dict get $budget trunk] [dict get $budget gate] \
-  [dict get $budget tree] [dict get $budget local] [dict get $budget leaf]]
+# latency at each stage's first pin along a sink's path: trunk (the port pin), padding, gate, tree,
+# leaf, and the sink
+proc stage_times {iterm} {
+  set times [dict create trunk 0.0]
+  foreach inst [path_cells $iterm] {
+    set stage [role $inst]
+    if {![dict exists $times $stage]} {
+      dict set times $stage [latency [input_pin $inst]]
+    }
+  }
+  dict set times sink [latency [pin_name $iterm]]
+  return $times
+}
 
+# budget of the stages at ss, without derate
+set budget $clock_stage_budget
+set stages {trunk gate padding tree leaf}
+
+# Each stage lasts until the next stage in the path begins. Padding can stand both below the head
+# and at a leaf, and the padding stage then runs from its first stage to the tree.
+proc stage_delays {times} {
+  set ordered [lsort -real -stride 2 -index 1 [dict get $times]]
+  set delays {}
+  foreach {stage time} $ordered {next next_time} [lrange $ordered 2 end] {
+    if {$next ne ""} {
+      dict set delays $stage [expr {$next_time - $time}]
+    }
+  }
+  return $delays
+}
+
+# sinks of clk_core by region
+set regions {}
+foreach item [clock_sinks [[$block findBTerm clk_core] getNet]] {
+  set iterm [lindex $item 0]
+  set region ""
+  foreach inst [path_cells $iterm] {
+    if {[set found [region_of $inst]] ne ""} {
+      set region $found
+    }
+  }
+  if {$region eq ""} {
+    error "no part of the tree leads to [pin_name $iterm]"
+  }
+  dict lappend regions $region $iterm
+}
+
+# The constraints' 5% late derate is read with them. Insertion is judged without it, as the tree's
+# own latency, and the derated figure is given beside it.
 sta::worst_slack_cmd max
+set derated {}
+dict for {region iterms} $regions {
+  dict set derated $region [tcl::mathfunc::max {*}[lmap iterm $iterms {latency [pin_name $iterm]}]]
+}
+set enable_slack {}
+foreach inst [$block getInsts] {
+  if {[set region [region_of $inst]] ne "" && [[$inst getMaster] getName] ne "" && [is_gate $inst]} {
+    set slack [get_property [sta::find_pin [$inst getName]/GATE] slack_max]
+    dict lappend enable_slack $region $slack
+  }
+}
+unset_timing_derate
+sta::worst_slack_cmd max
+
 set failures {}
 set notes {}
 set lines {}
-lappend lines "$corner, $parasitics, [file tail $database]" ""
-lappend lines [format "%-10s %6s %9s %7s %7s %7s %7s %15s %15s %7s" branch sinks trunk gate tree local leaf \
-  leaf_range insertion skew]
+lappend lines "$corner, $parasitics, [file tail $database], insertion without derate" ""
+lappend lines [format "%-10s %6s %7s %7s %7s %7s %7s %15s %8s %7s" region sinks {*}$stages insertion derated skew]
 set core_latencies {}
-dict for {branch sinks} $branches {
-  set latencies {}
-  set local_in {}
-  set local_out {}
-  foreach item $sinks {
-    lassign $item iterm local_gate
-    lappend latencies [latency [pin_name $iterm]]
-    if {$local_gate ne "NULL" && ![dict exists $local_in $local_gate]} {
-      dict set local_in $local_gate [latency [$local_gate getName]/CLK]
-      dict set local_out $local_gate [latency [$local_gate getName]/GCLK]
-    }
-  }
+dict for {region iterms} $regions {
+  set latencies [lmap iterm $iterms {latency [pin_name $iterm]}]
   lappend core_latencies {*}$latencies
   lassign [spread $latencies] low high skew
-
-  if {[dict exists $gates $branch]} {
-    set gate [dict get $gates $branch]
-    set trunk [latency [$gate getName]/CLK]
-    set gate_out [latency [$gate getName]/GCLK]
-    set gate_stage [expr {$gate_out - $trunk}]
-  } else {
-    set points [lsort -unique [lmap item $sinks {branch_point [lindex $item 0]}]]
-    set trunk [tcl::mathfunc::max {*}[lmap point $points {latency $point}]]
-    set gate_out $trunk
-    set gate_stage ""
-  }
-
-  # stages along the latest paths
-  set direct {}
-  set leaf {}
-  foreach item $sinks latency $latencies {
-    set local_gate [lindex $item 1]
-    if {$local_gate eq "NULL"} {
-      lappend direct [expr {$latency - $gate_out}]
-    } else {
-      lappend leaf [expr {$latency - [dict get $local_out $local_gate]}]
-    }
-  }
-  if {[dict size $local_in]} {
-    set tree [expr {[tcl::mathfunc::max {*}[dict values $local_in]] - $gate_out}]
-    set local [tcl::mathfunc::max {*}[lmap {key value} $local_out {expr {$value - [dict get $local_in $key]}}]]
-    set leaf [tcl::mathfunc::max {*}$leaf]
-  } else {
-    set tree ""
-    set local ""
-    set leaf ""
-  }
-  if {[llength $direct]} {
-    set direct_latest [tcl::mathfunc::max {*}$direct]
-    set tree [expr {$tree eq "" ? $direct_latest : max($tree, $direct_latest)}]
-  }
-
+  set latest [lindex $iterms [lsearch -real -exact $latencies $high]]
+  set delays [stage_delays [stage_times $latest]]
   set figures {}
-  foreach stage {trunk gate tree local leaf} value [list $trunk $gate_stage $tree $local $leaf] {
-    lappend figures [expr {$value eq "" ? "-" : [format %.3f $value]}]
-    if {$corner eq $slow_corner && $value ne "" && $value > [dict get $budget $stage]} {
-      lappend notes [format "%s %s stage %.3f ns over its budget of %.3f" $branch $stage $value [dict get $budget $stage]]
+  foreach stage $stages {
+    lappend figures [expr {[dict exists $delays $stage] ? [format %.3f [dict get $delays $stage]] : "-"}]
+    if {$corner eq $slow_corner && [dict exists $delays $stage] && [dict exists $budget $stage]
+        && [dict get $delays $stage] > [dict get $budget $stage]} {
+      lappend notes [format "%s %s stage %.3f ns over its budget of %.3f" $region $stage [dict get $delays $stage] \
+        [dict get $budget $stage]]
     }
   }
-  lappend lines [format "%-10s %6d %9s %7s %7s %7s %7s %15s %15s %7.3f" $branch [llength $latencies] {*}$figures \
-    [format "%.3f-%.3f" [expr {$low - $trunk}] [expr {$high - $trunk}]] [format "%.3f-%.3f" $low $high] $skew]
-
+  lappend lines [format "%-10s %6d %7s %7s %7s %7s %7s %15s %8.3f %7.3f" $region [llength $latencies] {*}$figures \
+    [format "%.3f-%.3f" $low $high] [dict get $derated $region] $skew]
   if {$corner eq $slow_corner} {
-    foreach item $sinks latency $latencies {
+    foreach iterm $iterms latency $latencies {
       if {$latency > $max_insertion_ns} {
-        lappend failures [format "insertion %.3f ns at %s, over %.3f" $latency [pin_name [lindex $item 0]] \
-          $max_insertion_ns]
+        lappend failures [format "insertion %.3f ns at %s, over %.3f" $latency [pin_name $iterm] $max_insertion_ns]
       }
     }
   }
 }
 lassign [spread $core_latencies] low high skew
-lappend lines [format "%-10s %6d %9s %7s %7s %7s %7s %15s %15s %7.3f" clk_core [llength $core_latencies] - - - - - - \
-  [format "%.3f-%.3f" $low $high] $skew]
+lappend lines [format "%-10s %6d %7s %7s %7s %7s %7s %15s %8.3f %7.3f" clk_core [llength $core_latencies] - - - - - \
+  [format "%.3f-%.3f" $low $high] [tcl::mathfunc::max {*}[dict values $derated]] $skew]
 if {$corner eq $slow_corner} {
-  lappend lines $budget_text
+  lappend lines [format "%-10s %6s %7s %7s %7s %7s %7s" budget "" {*}[lmap stage $stages {
+    expr {[dict exists $budget $stage] ? [dict get $budget $stage] : "-"}}]]
 }
 if {$skew > $max_core_skew_ns} {
   lappend failures [format "clk_core skew %.3f ns across the regions, over %.3f" $skew $max_core_skew_ns]
 }
+
+# padding
+set padding {}
+foreach inst [$block getInsts] {
+  if {[role $inst] eq "padding" && [regexp {^(clk_\w+?)_} [$inst getName] -> clock]} {
+    dict incr padding $clock
+  }
+}
+lappend lines "" "padding stages: [expr {[dict size $padding] ? $padding : 0}]"
 
 # other clocks
 lappend lines ""
@@ -320,25 +365,28 @@ foreach clock {clk_rxa clk_rxb clk_tx clk_cfg} {
   set sinks [clock_sinks [[$block findBTerm $clock] getNet]]
   set latencies [lmap item $sinks {latency [pin_name [lindex $item 0]]}]
   lassign [spread $latencies] low high skew
-  lappend lines [format "%-10s %6d %15s %7.3f" $clock [llength $sinks] [format "%.3f-%.3f" $low $high] $skew]
+  lappend lines [format "%-10s %6d insertion %15s skew %7.3f" $clock [llength $sinks] [format "%.3f-%.3f" $low $high] $skew]
   if {$skew > $max_skew_ns} {
     lappend failures [format "%s skew %.3f ns, over %.3f" $clock $skew $max_skew_ns]
   }
 }
 
 # regional gate enables
-# The enable of each regional gate is timed as a clock gating setup check at its GATE pin.
+# The enable of each regional gate and its copies is timed as a clock gating setup check at the
+# GATE pin, with the constraints' derate.
 lappend lines ""
-dict for {region gate} $gates {
-  set slack [get_property [sta::find_pin [$gate getName]/GATE] slack_max]
-  if {![string is double -strict $slack] || abs($slack) > 1e6} {
-    lappend failures "the enable of the $region gate is not timed"
-    lappend lines [format "enable %-8s untimed" $region]
+dict for {region slacks} $enable_slack {
+  set timed [lmap slack $slacks {expr {[string is double -strict $slack] && abs($slack) < 1e6 ? $slack : [continue]}}]
+  if {[llength $timed] < [llength $slacks]} {
+    lappend failures "[expr {[llength $slacks] - [llength $timed]}] enables of the $region gates are not timed"
+  }
+  if {![llength $timed]} {
     continue
   }
-  lappend lines [format "enable %-8s setup slack %7.3f ns" $region $slack]
-  if {$slack < 0} {
-    lappend failures [format "enable of the %s gate misses setup by %.3f ns" $region [expr {-$slack}]]
+  set worst [tcl::mathfunc::min {*}$timed]
+  lappend lines [format "enable %-8s %3d gates, worst setup slack %7.3f ns" $region [llength $slacks] $worst]
+  if {$worst < 0} {
+    lappend failures [format "enable of the %s gates misses setup by %.3f ns" $region [expr {-$worst}]]
   }
 }
 
@@ -347,6 +395,7 @@ set worst_slew 0.0
 set worst_pin ""
 set over 0
 set over_drivers {}
+set over_stages {}
 set pins [clock_pins]
 foreach iterm $pins {
   set slew [expr {[get_property [sta::find_pin [pin_name $iterm]] slew_max] * 1e3}]
@@ -355,6 +404,7 @@ foreach iterm $pins {
     set source [driver [$iterm getNet]]
     set master [expr {$source eq "NULL" ? "port" : [regsub {^sky130_fd_sc_hd__} [[[$source getInst] getMaster] getName] {}]}]
     dict incr over_drivers $master
+    dict incr over_stages [expr {$source eq "NULL" ? "port" : [role [$source getInst]]}]
   }
   if {$slew > $worst_slew} {
     set worst_slew $slew
@@ -365,6 +415,7 @@ lappend lines "" [format "clock pin slew: worst %.1f ps at %s, %d of %d pins ove
   $over [llength $pins] $max_clock_slew_ps]
 if {$over} {
   lappend lines "pins over the limit by driving cell: [lsort -stride 2 -index 1 -integer -decreasing $over_drivers]"
+  lappend lines "pins over the limit by driving stage: [lsort -stride 2 -index 1 -integer -decreasing $over_stages]"
 }
 if {$corner eq $clock_slew_corner && $over} {
   lappend failures [format "clock pin slew %.1f ps at %s, %d pins over %d ps" $worst_slew $worst_pin $over \

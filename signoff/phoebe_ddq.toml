@@ -37,6 +37,12 @@ sdc = ["constraints/shift.sdc"]
 name = ["*.u_macro/addr0", "*.u_macro/addr1", "*.u_macro/wmask0"]
 reason = "the SRAM view allows 40 ps of input slew on the address pins of both ports and on wmask0, which no cell meets over a wire, so these pins are held to the design's limit"
 
+# clock trunks
+[[allow]]
+what = "drivers"
+names = ["clk_core_trunk_*_clock", "clk_core_rail_*_clock", "clk_tx_trunk_*_clock", "clk_tx_rail_*_clock", "clk_rxa_trunk_*_clock", "clk_rxa_rail_*_clock"]
+reason = "each trunk and rail stage of a clock is three clkinv_16 in parallel, with inputs and outputs on the same two nets, so that one stage drives 850 um of the trunk"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
