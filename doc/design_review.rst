@@ -326,3 +326,154 @@ script. A case that no test covers yet says so.
        through c3. The plan now says so.
      - ``tb/unit/run_seq_engine.sh``, with a reset in mid-traffic and the
        sweep running
+
+
+Clock tree for release 1.1
+==========================
+
+The clock tree section of the plan was rewritten as a budget per stage for
+release 1.1. The four cases below were found in the plan's outline before
+the tree was built, and the eighteen after them in one review of the
+rewritten section and its budget document against the specification alone,
+by reading.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 8 36 20
+
+   * - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - Two tree levels under a regional gate reach about 200 x 200 um, while
+       the queue manager holds about 5,400 flops and the egress strip reaches
+       390 um from its gate.
+     - high
+     - Fixed by the parts. Each region is split into parts of at most 2,000
+       flops within 400 um, each under its own copy of the gate.
+     - ``make clocks`` on the tree stage and on the extracted final database
+   * - One ``clkinv_16`` on a whole trunk stretch is over 150 ps at tt.
+     - high
+     - Not met. Three inverters stand in parallel, but the timer gives the
+       loads the edge of one of them, so the trunk nets read up to 488 ps at
+       tt on estimates. Register clock pins are within the limit.
+     - ``make clocks`` slew rows, sign-off clocks check
+   * - SRAM clock pins and flops without a local gate would arrive about
+       0.7 ns early beside gated leaves.
+     - high
+     - Fixed. Such sinks get leaf buffers, one stage as a local gate copy is,
+       and the leaf trim pads any leaf more than 0.25 ns early.
+     - ``make clocks`` skew at ss, tt and ff
+   * - Taps after an odd number of trunk inversions see an inverted clock.
+     - medium
+     - Fixed. Parts on those stretches hang on a rail of three more
+       inverters. A part on the wrong net would arrive half a period late
+       and fail the insertion limit in ``make clocks``.
+     - ``make clocks`` insertion, gate-level simulation in sign-off
+   * - The margin for extraction is 23 ps, not 0.10 ns, once the padded parts
+       are counted, and extraction at max RC adds about 0.05 ns on the trunk.
+     - high
+     - None in the plan. The target is judged on the extracted final
+       database, and the trunk's estimate uses about twice the resistance of
+       met3 and met4.
+     - ``make clocks`` at ss on the extracted final database
+   * - The 3.5 ns limit is judged without the 5% derate, while sign-off times
+       with it (3.57 ns for the east-most flop on the budget).
+     - high
+     - None. The limit is the tree's own latency, as the specification's
+       target is stated. ``make clocks`` reports the derated figure beside
+       it.
+     - ``make clocks`` at ss
+   * - The budget walks the east-most part, not the latest one, and a root's
+       load is not bounded, so a heavy part on the last stretch could reach
+       3.65 ns.
+     - high
+     - Partly. Parts stay within 400 um, and the balance targets the latest
+       part after the tree. The tree stage reports every part's latest sink.
+     - ``make clocks`` on the tree stage and the final database
+   * - The slew limit on every pin of the clock network cannot hold on the
+       trunk without more stages than the insertion limit allows.
+     - high
+     - Not met, and listed. Sign-off judges register clock pins, which the
+       leaves drive.
+     - sign-off clocks and electrical checks, ``make clocks`` at tt
+   * - The east-most leaf of the budget has 0.237 ns at ss, over the 0.20 ns
+       at which a leaf is split.
+     - medium
+     - Fixed in the flow after the budget's database was taken: a leaf over
+       the limit gets a sibling with half its flops.
+     - sign-off clocks check at tt
+   * - Padding can overshoot the target by one stage.
+     - medium
+     - Partly. The first round pads short, later rounds use each part's own
+       stage delay and round down, and the target stays fixed.
+     - ``make clocks`` skew at ss, tt and ff
+   * - The rules leave most of the 0.6 ns skew budget to leaves 0.25 ns early
+       and overshoot.
+     - medium
+     - None in the plan. The skew is measured at every corner on the
+       extracted database.
+     - ``make clocks`` at ss, tt and ff, sign-off hold at ff
+   * - The trunk has no layer or width rule, and its drivers' currents are
+       not derived.
+     - medium
+     - None. The router places the trunk like other clock nets. No check
+       of electromigration is made.
+     - not covered
+   * - Three drivers on one net pass the structure check only by its
+       ``[[allow]]`` entry, and equivalence and gate-level simulation might
+       not trace a clock through them.
+     - medium
+     - None needed. Sign-off's structure and equivalence checks passed on the
+       tree stage's netlist of run 16 (trial 20), and gate-level simulation
+       runs in every sign-off run.
+     - sign-off structure, equiv and gatesim, ``tests/scan/run.sh``
+   * - A part near a stage boundary could be joined to the inverted net, and
+       a rail runs beside the trunk in opposite phase.
+     - medium
+     - Partly. The script joins each part to the net of its own stretch by x.
+       A sink on the wrong edge arrives half a period late and fails the
+       insertion limit. Crosstalk between rail and trunk is not analysed.
+     - ``make clocks`` insertion at ss, gate-level simulation in sign-off
+   * - Only the rising edge is budgeted, while the SRAM read data is captured
+       half a cycle after the falling edge.
+     - low
+     - None. Sign-off times both edges.
+     - sign-off slack and pulse width
+   * - The enable penalty is about 2.6 ns with derate, not about 2 ns.
+     - low
+     - None needed. The regional enables keep more than 7 ns of slack at ss,
+       and every regional enable comes only from ungated flops.
+     - ``make clocks`` enable rows, sign-off gating checks
+   * - The idle power of the trunk and the part heads is not derived.
+     - medium
+     - Measured rather than derived, by class of cell.
+     - ``tests/power/run.sh``
+   * - Many small parts load the trunk (64 heads on the second stretch).
+     - medium
+     - None. Merging parts lengthens the trees below them by as much as it
+       shortens the trunk (run 16, trials 14 and 17).
+     - ``make clocks`` at ss
+   * - ``clk_tx`` spans the die, and its port registers at both ends must stay
+       near their mean for sign-off.
+     - medium
+     - None in the plan. ``clk_tx`` is balanced across its parts, and its
+       insertion at every corner is in the integration notes.
+     - sign-off clocks check, ``make clocks`` at ss, tt and ff
+   * - The rule for leaving out the trunk of a short clock is not argued.
+     - low
+     - A trunk is left out when the clock's parts span less than half a
+       stage from its port.
+     - ``make clocks`` other clocks
+   * - In shift mode scan paths could cross between clocks of different
+       insertion.
+     - high
+     - None needed. No chain mixes clocks, and neighbours of one chain in
+       different leaves get hold repair in shift mode.
+     - sign-off slack in shift mode, ``tests/scan/run.sh``
+   * - A copy of a regional gate without its test enable would leave its flops
+       unclocked in shift.
+     - low
+     - None needed. Every copy takes the enable and the test enable of its
+       original.
+     - ``tests/scan/run.sh``, sign-off equiv

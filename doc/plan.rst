@@ -978,8 +978,8 @@ Latency budget
 
 The budget is computed by ``scripts/clock_budget.py`` from the ss and tt
 Liberty tables, with each stage's input slew taken from the stage before and
-each stage's load from the tree stage's database of run 16 b under the flow's
-wire estimate. Its tables are in the clock tree budget document
+each stage's load from the tree stage's database of run 16, trial 20, under
+the flow's wire estimate. Its tables are in the clock tree budget document
 (``doc/clock_budget.rst``), together with the same walk for the east-most SRAM
 clock pin and for a padded part, and a comparison with STA on that database,
 which agrees within 25 ps. For the east-most gated flop at ss, without
