@@ -112,6 +112,7 @@ module latency_tb;
   int words_popped [2] = '{0, 0};
   longint seq_cycle [2] = '{-1, -1};
   longint first_push [2] = '{-1, -1};
+  longint first_out [2] = '{-1, -1};
 
   always @(posedge clk_core) begin
     cycle <= cycle + 1;
@@ -124,10 +125,30 @@ module latency_tb;
   logic [6:0] read_pointer [2];
   logic [6:0] write_pointer [2];
 
+  logic [1:0] parser_last;
+  logic table_cleared;
+
+`ifdef NETLIST
+  // Synthesis merges the top bit of a binary pointer with the top bit of its Gray code, so only the low
+  // four bits keep the pointer's name. Every move changes bit 0, which is enough here.
+  assign read_pointer[0] = {3'b000, dut.\u_ingress_a.u_fifo.rd_pointer[3] , dut.\u_ingress_a.u_fifo.rd_pointer[2] ,
+                            dut.\u_ingress_a.u_fifo.rd_pointer[1] , dut.\u_ingress_a.u_fifo.rd_pointer[0] };
+  assign read_pointer[1] = {3'b000, dut.\u_ingress_b.u_fifo.rd_pointer[3] , dut.\u_ingress_b.u_fifo.rd_pointer[2] ,
+                            dut.\u_ingress_b.u_fifo.rd_pointer[1] , dut.\u_ingress_b.u_fifo.rd_pointer[0] };
+  assign write_pointer[0] = {3'b000, dut.\u_egress_a.u_fifo.wr_pointer[3] , dut.\u_egress_a.u_fifo.wr_pointer[2] ,
+                             dut.\u_egress_a.u_fifo.wr_pointer[1] , dut.\u_egress_a.u_fifo.wr_pointer[0] };
+  assign write_pointer[1] = {3'b000, dut.\u_egress_b.u_fifo.wr_pointer[3] , dut.\u_egress_b.u_fifo.wr_pointer[2] ,
+                             dut.\u_egress_b.u_fifo.wr_pointer[1] , dut.\u_egress_b.u_fifo.wr_pointer[0] };
+  assign parser_last = {dut.\u_parser_b.hw_last , dut.\u_parser_a.hw_last };
+  assign table_cleared = !dut.\u_seq.clearing ;
+`else
   assign read_pointer[0] = 7'(dut.u_ingress_a.u_fifo.rd_pointer);
   assign read_pointer[1] = 7'(dut.u_ingress_b.u_fifo.rd_pointer);
   assign write_pointer[0] = 7'(dut.u_egress_a.u_fifo.wr_pointer);
   assign write_pointer[1] = 7'(dut.u_egress_b.u_fifo.wr_pointer);
+  assign parser_last = {dut.u_parser_b.hw_last, dut.u_parser_a.hw_last};
+  assign table_cleared = dut.clear_done;
+`endif
 
   // sequence word leaving ingress
   always @(negedge clk_core) begin
@@ -136,8 +157,7 @@ module latency_tb;
         if (words_popped[lane] == 8) begin
           seq_cycle[lane] = cycle - 1;
         end
-        words_popped[lane] = dut.u_parser_a.hw_last && lane == 0 || dut.u_parser_b.hw_last && lane == 1 ? 0 :
-                             words_popped[lane] + 1;
+        words_popped[lane] = parser_last[lane] ? 0 : words_popped[lane] + 1;
       end
       read_pointer_before[lane] = read_pointer[lane];
     end
@@ -150,6 +170,15 @@ module latency_tb;
         first_push[port] = cycle - 1;
       end
       write_pointer_before[port] = write_pointer[port];
+    end
+  end
+
+  // first word on the wire
+  always @(posedge clk_tx) begin
+    for (int port = 0; port < 2; port++) begin
+      if (tx_tvalid[port] && first_out[port] < 0) begin
+        first_out[port] = cycle;
+      end
     end
   end
 
@@ -230,6 +259,7 @@ module latency_tb;
     int latency;
     seq_cycle[lane] = -1;
     first_push[1 - lane] = -1;
+    first_out[1 - lane] = -1;
     words_popped[lane] = 0;
     if (with_interlink) begin
       fork
@@ -245,8 +275,8 @@ module latency_tb;
     number++;
     #5000;
     if (seq_cycle[lane] < 0 || first_push[1 - lane] < 0) begin
-      $display("%s: no frame seen (sequence word cycle %0d, first push cycle %0d)", name, seq_cycle[lane],
-               first_push[1 - lane]);
+      $display("%s: no frame seen (sequence word cycle %0d, first push cycle %0d, first word out in cycle %0d)", name,
+               seq_cycle[lane], first_push[1 - lane], first_out[1 - lane]);
       failures++;
     end else begin
       latency = int'(first_push[1 - lane] - seq_cycle[lane]);
@@ -262,7 +292,7 @@ module latency_tb;
     void'($value$plusargs("bound=%d", bound));
     #200;
     rst_n = 1'b1;
-    wait (dut.clear_done);
+    wait (table_cleared);
     #2000;
     measure(0, 0, 60, "ring A to B");
     measure(1, 0, 60, "ring B to A");

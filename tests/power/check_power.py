@@ -211,6 +211,74 @@ for corner in corners:
     if results[corner]["full"] and results[corner]["idle"]:
         ratios[corner] = 100.0 * results[corner]["idle"][0]["total"] / results[corner]["full"][0]["total"]
 
+
+# power by class
+# A problem here is printed as a note and leaves the verdict alone.
+class_names = {"tree": "clock tree", "padding": "padding stages", "flops": "flops", "other": "other logic",
+               "srams": "SRAM macros"}
+notes = []
+
+
+def classes(case, corner):
+    path = os.path.join(work, case, f"classes_{corner}.json")
+    try:
+        with open(path) as handle:
+            return json.load(handle)
+    except (OSError, json.JSONDecodeError) as error:
+        notes.append(f"{case} {corner}: no power by class ({error})")
+        return None
+
+
+lines = []
+for corner in corners:
+    split = {case: classes(case, corner) for case in ("full", "idle")}
+    if not all(split.values()):
+        continue
+    lines.append(f"power by class at {corner}")
+    lines.append(f"{'class':<16} {'cells':>7} {'idle mW':>9} {'idle %':>7} {'full mW':>9} {'full %':>7}")
+    totals = {case: sum(entry["total"] for entry in split[case]["classes"].values()) for case in split}
+    for name, label in class_names.items():
+        entries = {case: split[case]["classes"][name] for case in split}
+        if entries["full"]["cells"] != entries["idle"]["cells"]:
+            notes.append(f"{corner}: {label} have {entries['idle']['cells']} cells idle "
+                         f"and {entries['full']['cells']} at full load")
+        lines.append(f"{label:<16} {entries['full']['cells']:>7} "
+                     f"{entries['idle']['total'] * 1e3:>9.3f} {100 * entries['idle']['total'] / totals['idle']:>7.2f} "
+                     f"{entries['full']['total'] * 1e3:>9.3f} {100 * entries['full']['total'] / totals['full']:>7.2f}")
+    cell_sums = {case: totals[case] - split[case]["classes"]["srams"]["total"] for case in split}
+    lines.append(f"{'standard cells':<16} {'':>7} {cell_sums['idle'] * 1e3:>9.3f} "
+                 f"{100 * cell_sums['idle'] / totals['idle']:>7.2f} {cell_sums['full'] * 1e3:>9.3f} "
+                 f"{100 * cell_sums['full'] / totals['full']:>7.2f}")
+    lines.append(f"{'total':<16} {'':>7} {totals['idle'] * 1e3:>9.3f} {100.0:>7.2f} {totals['full'] * 1e3:>9.3f} "
+                 f"{100.0:>7.2f}")
+    lines.append(f"other logic includes {split['full']['physical']} fill, tap, decap and diode cells")
+    for case in ("idle", "full"):
+        design = split[case]["design_total"]
+        lines.append(f"{case}: classes add up to {totals[case] * 1e3:.4f} mW, the design total is "
+                     f"{design * 1e3:.4f} mW ({(totals[case] - design) * 1e6:+.2f} uW)")
+        if abs(totals[case] - design) > 1e-4 * design:
+            notes.append(f"{case} {corner}: classes add up to {totals[case] * 1e3:.4f} mW against the design's "
+                         f"{design * 1e3:.4f} mW")
+        if results[corner][case]:
+            reported = results[corner][case][0]["total"]
+            lines.append(f"{case}: standard cells by class {cell_sums[case] * 1e3:.3f} mW, in the table above "
+                         f"{reported * 1e3:.3f} mW from a total rounded to three digits "
+                         f"({(cell_sums[case] - reported) * 1e6:+.1f} uW)")
+        if split[case]["stray_padding"]:
+            notes.append(f"{case} {corner}: {split[case]['stray_padding']} padding cells are off the clock "
+                         f"network and counted as other logic")
+    lines.append("")
+class_file = os.path.join(work, "power_classes.txt")
+if lines:
+    print()
+    print("\n".join(lines))
+    with open(class_file, "w") as handle:
+        handle.write("\n".join(lines))
+elif os.path.exists(class_file):
+    os.remove(class_file)
+for note in notes:
+    print(f"POWER NOTE: {note}")
+
 for case in ("full", "idle"):
     if annotations[case]:
         done, left = annotations[case]

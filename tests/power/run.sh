@@ -57,6 +57,16 @@ rm -f "$work/full.vcd" "$work/idle.vcd"
 full_pid=$!
 "$work/obj/power_tb" +test=workload +ppm +frames=0 +vcd="$work/idle.vcd" > "$work/idle.log" 2>&1 &
 idle_pid=$!
+
+# LINE_RATE=1 also runs the workload to its end on the same build and takes the bench's own line-rate
+# figure. The window is put past the end of the run, so nothing is dumped.
+line_rate=${LINE_RATE:-0}
+if [ "$line_rate" = 1 ]; then
+  "$work/obj/power_tb" +test=workload +ppm +settle_ns=1000000000 > "$work/line_rate.log" 2>&1 &
+  line_rate_pid=$!
+  trap 'kill $line_rate_pid 2> /dev/null' EXIT
+fi
+
 wait $full_pid || fail "full load simulation, see $work/full.log"
 wait $idle_pid || fail "idle simulation, see $work/idle.log"
 echo "simulations done in $SECONDS s"
@@ -75,3 +85,17 @@ for case in full idle; do
 done
 
 python3 tests/power/check_power.py "$work" "$corners" power_tb/bench/dut
+status=$?
+
+if [ "$line_rate" = 1 ]; then
+  wait $line_rate_pid
+  trap - EXIT
+  grep -E "of line rate|^FIGURE line_rate_pct|^BENCH" "$work/line_rate.log"
+  if grep -q "^BENCH PASS" "$work/line_rate.log"; then
+    echo "LINE RATE PASS"
+  else
+    echo "LINE RATE FAIL: see $work/line_rate.log"
+    status=1
+  fi
+fi
+exit $status
