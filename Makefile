@@ -67,13 +67,15 @@ pdn: $(B)/3_pdn.odb
 
 # global placement
 # GLOBAL_TIMING_DRIVEN=0 places without the timing-driven rounds, for continuous integration only.
+# PLACE_UNITS=1 fences each unit in its planned area (flow/place_units.tcl).
 GLOBAL_TIMING_DRIVEN ?= 1
+PLACE_UNITS ?= 0
 
 $(B)/global.sum: FORCE $(B)/3_pdn.odb
-	$(call track,$(B)/3_pdn.odb flow/config.tcl flow/load.tcl flow/read_capture.tcl flow/place_global.tcl flow/scan_chains.tcl constraints/func.sdc,echo "GLOBAL_TIMING_DRIVEN=$(GLOBAL_TIMING_DRIVEN)";)
+	$(call track,$(B)/3_pdn.odb flow/config.tcl flow/load.tcl flow/read_capture.tcl flow/place_global.tcl flow/place_units.tcl flow/scan_chains.tcl constraints/func.sdc,echo "GLOBAL_TIMING_DRIVEN=$(GLOBAL_TIMING_DRIVEN) PLACE_UNITS=$(PLACE_UNITS)";)
 
 $(B)/4_1_global.odb: $(B)/global.sum
-	time BUILD_DIR=$(B) GLOBAL_TIMING_DRIVEN=$(GLOBAL_TIMING_DRIVEN) $(OPENROAD) -log $(B)/logs/4_1_global.log flow/place_global.tcl
+	time BUILD_DIR=$(B) GLOBAL_TIMING_DRIVEN=$(GLOBAL_TIMING_DRIVEN) PLACE_UNITS=$(PLACE_UNITS) $(OPENROAD) -log $(B)/logs/4_1_global.log flow/place_global.tcl
 
 # detailed placement
 $(B)/detail.sum: FORCE $(B)/4_1_global.odb

@@ -60,8 +60,10 @@ set place_density_margin 0.10
 set conb_padding 1
 
 # placement regions
-# Units by module path, and the areas of the channel (x0 y0 x1 y1 in um) that the floorplan plans
-# for them, which the floorplan check measures the placement against.
+# Units by module path, and the areas of the channel (x0 y0 x1 y1 in um) that global placement
+# fences them in and the floorplan check measures them against. No area crosses the band from
+# y 856 to 896 along the channel centre line, which is kept for the clock trunk and the clock
+# control, and the areas keep 20 um from each other and from the macro halos.
 set region_units {
   ingress   {u_ingress_a u_ingress_b u_ingress_i u_parser_a u_parser_b u_parser_i}
   egress    {u_egress_a u_egress_b u_egress_i}
@@ -72,12 +74,12 @@ set region_units {
 }
 set region_exempt {_drv$|^u_buffer\.rd_data|^u_buffer\.lk_data|^u_seq\.read_row}
 set region_boxes {
-  ingress   {{30 500 300 1250}}
-  egress    {{3214 456 3530 1296} {3274 300 3530 456}}
-  seq       {{1000 1100 1950 1270}}
-  writer    {{1000 456 2300 560}}
-  queue     {{2000 566 3190 1040} {2810 1040 3190 1296}}
-  registers {{2300 1070 2700 1270}}
+  ingress   {{30 466 300 856} {30 896 300 1258}}
+  egress    {{3160 466 3530 856} {3160 896 3530 1258}}
+  seq       {{800 1170 2000 1258}}
+  writer    {{900 466 2300 540}}
+  queue     {{1500 580 2900 856} {1500 896 2900 1140}}
+  registers {{2520 1160 2700 1720} {2150 1160 2520 1258}}
 }
 
 # clock tree

@@ -178,6 +178,7 @@ margin = 20 * dbu
 expect(set(unit_prefixes) == set(unit_boxes), "units and their areas do not match in the flow settings")
 outside = {unit: [] for unit in unit_prefixes}
 members = {unit: 0 for unit in unit_prefixes}
+extent = {unit: None for unit in unit_prefixes}
 for inst in logic if arguments.unit_areas else []:
     name = inst.getName()
     unit = next((unit for unit, prefixes in unit_prefixes.items() if any(name.startswith(prefix + ".") for prefix in prefixes)), None)
@@ -187,12 +188,15 @@ for inst in logic if arguments.unit_areas else []:
         continue
     members[unit] += 1
     box = inst.getBBox()
+    reach = extent[unit] or (box.xMin(), box.yMin(), box.xMax(), box.yMax())
+    extent[unit] = (min(reach[0], box.xMin()), min(reach[1], box.yMin()), max(reach[2], box.xMax()), max(reach[3], box.yMax()))
     inside = any(x0 - margin <= box.xMin() and box.xMax() <= x1 + margin and y0 - margin <= box.yMin() and box.yMax() <= y1 + margin
                  for x0, y0, x1, y1 in unit_boxes.get(unit, []))
     if not inside:
         outside[unit].append(name)
 for unit in unit_prefixes if arguments.unit_areas else []:
-    print(f"unit {unit}: {members[unit]} registers and gates, {len(outside[unit])} outside its area")
+    reach = " ".join(f"{value / dbu:.0f}" for value in extent[unit]) if extent[unit] else "none"
+    print(f"unit {unit}: {members[unit]} registers and gates within {reach}, {len(outside[unit])} outside its area")
     expect(members[unit] > 0, f"no cell of unit {unit} is placed")
     expect(not outside[unit], f"{len(outside[unit])} cells of unit {unit} lie outside its area, for example {outside[unit][:3]}")
 
