@@ -95,6 +95,7 @@ set region_part_span 400.0
 set tree_levels 1
 set head_cell sky130_fd_sc_hd__clkbuf_4
 set leaf_trim_ns 0.25
+set clock_trim_ns 0.1
 set clock_sizing_slew_ns 0.20
 set clock_stage_budget {trunk 1.81 gate 0.43 tree 0.72 leaf 0.45}
 set max_insertion_ns 3.5

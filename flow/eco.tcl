@@ -14,6 +14,47 @@ foreach corner $corners {
   read_spef -corner $corner $out/${eco_input}_$corner.spef
 }
 
+# late arrival of the rising clock edge at the slow corner, in ns
+proc slow_latency {pin_name} {
+  set vertex [lindex [[sta::find_pin $pin_name] vertices] 0]
+  set paths [$vertex path_iterator rise max]
+  set worst ""
+  while {[$paths has_next]} {
+    set path [$paths next]
+    if {[regexp "^\\S+ $::slow_corner \\S+ (\\S+) \\^ \\(clock prop\\)" [$path tag] -> clock]} {
+      set time [expr {([$path arrival] - [[sta::find_clock $clock] time rise]) * 1e9}]
+      if {$worst eq "" || $time > $worst} {
+        set worst $time
+      }
+    }
+  }
+  $paths finish
+  return $worst
+}
+
+# clock pins of the flops and SRAMs below the given pins
+proc clock_sinks_below {iterms} {
+  set result {}
+  while {[llength $iterms]} {
+    set iterms [lassign $iterms iterm]
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock] || ![regexp {__(clkbuf|clkinv|s?dlclkp)_\d+$} [[$inst getMaster] getName]]} {
+      lappend result $iterm
+      continue
+    }
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+        foreach load [[$output getNet] getITerms] {
+          if {[$load isInputSignal]} {
+            lappend iterms $load
+          }
+        }
+      }
+    }
+  }
+  return $result
+}
+
 # the slack commands give seconds
 proc show_slack {stage} {
   puts [format "%s: setup %.3f ns (tns %.3f), hold %.3f ns (tns %.3f), %d slew, %d capacitance" $stage \
@@ -160,6 +201,62 @@ if {$round_wanted && ($setup_slack < 0 || $hold_slack < 0 || $electrical > 0 || 
       -buffer_cell sky130_fd_sc_hd__buf_4 -location [list $x $y] -buffer_name $name -net_name $name
   }
   puts "eco: $scan_buffers buffers at scan inputs"
+
+  # clock parts on extracted wires
+  # The tree stage balances its parts on placement estimates, and the routed trunk is slower than
+  # its estimate far from the pin. In the first round each part of a clock whose latest sink is
+  # more than clock_trim_ns before the latest part of that clock gets clkbuf_2 stages before its
+  # root, at 0.2 ns a stage rounded down.
+  if {$eco_input eq "5_3_route"} {
+    set part_latest {}
+    sta::worst_slack_cmd max
+    foreach inst [$block getInsts] {
+      if {![regexp {^(clk_[a-z]+)_\w+_root$} [$inst getName] -> clock]} {
+        continue
+      }
+      set latest ""
+      foreach iterm [clock_sinks_below [list [$inst findITerm A]]] {
+        set value [slow_latency "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        if {$value ne "" && ($latest eq "" || $value > $latest)} {
+          set latest $value
+        }
+      }
+      if {$latest ne ""} {
+        dict set part_latest [$inst getName] [list $clock $latest]
+      }
+    }
+    set clock_latest {}
+    dict for {root figures} $part_latest {
+      lassign $figures clock latest
+      if {![dict exists $clock_latest $clock] || $latest > [dict get $clock_latest $clock]} {
+        dict set clock_latest $clock $latest
+      }
+    }
+    set trim_stages 0
+    set trimmed_parts 0
+    dict for {root figures} $part_latest {
+      lassign $figures clock latest
+      set gap [expr {[dict get $clock_latest $clock] - $latest}]
+      if {$gap <= $clock_trim_ns} {
+        continue
+      }
+      set count [expr {int(floor($gap / 0.2))}]
+      set pin [sta::find_pin $root/A]
+      set location [list [expr {[[[$block findInst $root] getBBox] xMin] / double([$block getDbUnitsPerMicron])}] \
+        [expr {[[[$block findInst $root] getBBox] yMin] / double([$block getDbUnitsPerMicron])}]]
+      for {set index 0} {$index < $count} {incr index} {
+        set name ${root}_trim_pad_[incr trim_stages]
+        set buffer [insert_buffer -load_pins [list $pin] -buffer_cell sky130_fd_sc_hd__clkbuf_2 \
+          -location $location -buffer_name $name -net_name ${name}_clock]
+        set pin [sta::find_pin [get_full_name $buffer]/A]
+      }
+      incr trimmed_parts
+    }
+    dict for {clock latest} $clock_latest {
+      puts [format "eco: %s latest part %.3f ns at ss" $clock $latest]
+    }
+    puts "eco: $trim_stages clock stages before the roots of $trimmed_parts parts"
+  }
   # Electrical repair with a margin
   # On the release run's parasitics, the resizer's count (max_capacitance_violation_count) and
   # report_check_types -violators read no miss at an o21ai_0 on a local gate enable, while the
@@ -170,12 +267,19 @@ if {$round_wanted && ($setup_slack < 0 || $hold_slack < 0 || $electrical > 0 || 
   repair_design -slew_margin $electrical_margin_pct -cap_margin $electrical_margin_pct
   # Rerouting the changed nets moves the slack of the paths through them, by up to 0.08 ns on the
   # release run's second round, so a setup repair aims 0.1 ns above zero.
+  # The resizer can stop on a net whose global route reaches fewer pins than the net has (RSZ-0074,
+  # on one net of a 3,000-net round), so a repair that stops leaves its round's other edits in
+  # place and the next round repairs again.
   set setup_margin_ns 0.1
-  if {$setup_slack < 0} {
+  if {$setup_slack < 0 && [catch {
     repair_timing -setup -setup_margin $setup_margin_ns -repair_tns 10 -max_iterations 300
+  } message]} {
+    puts "eco: setup repair stopped: $message"
   }
-  if {[sta::worst_slack_cmd min] < 0} {
+  if {[sta::worst_slack_cmd min] < 0 && [catch {
     repair_timing -hold -hold_margin 0.02 -max_buffer_percent 2
+  } message]} {
+    puts "eco: hold repair stopped: $message"
   }
 
   # legalize new and resized cells only
