@@ -876,35 +876,45 @@ The floorplan plans an area of the channel for each unit. A cell belongs to
 the unit whose module path its name carries (registers, clock gates and pin
 drivers).
 
-=========  ==================================  ==============================
-Unit       Modules                             Area (x0, y0, x1, y1 in um)
-=========  ==================================  ==============================
-ingress    ingress sides, parsers              30, 500, 300, 1,250
-egress     egress sides                        3,214, 456, 3,530, 1,296 and
-                                               3,274, 300, 3,530, 456
-seq        sequence engine                     1,000, 1,100, 1,950, 1,270
-writer     cell writer, buffer arbiters        1,000, 456, 2,300, 560
-queue      queue manager                       2,000, 566, 3,190, 1,040 and
-                                               2,810, 1,040, 3,190, 1,296
-registers  registers, register port            2,300, 1,070, 2,700, 1,270
-=========  ==================================  ==============================
+=========  ==================================  ==================================
+Unit       Modules                             Areas (x0, y0, x1, y1 in um)
+=========  ==================================  ==================================
+ingress    ingress sides, parsers              30, 466, 300, 856 and
+                                               30, 896, 300, 1,258
+egress     egress sides                        3,160, 466, 3,530, 856 and
+                                               3,160, 896, 3,530, 1,258
+seq        sequence engine                     800, 1,170, 2,000, 1,258
+writer     cell writer, buffer arbiters        900, 466, 2,300, 540
+queue      queue manager                       1,500, 580, 2,900, 856 and
+                                               1,500, 896, 2,900, 1,140
+registers  registers, register port            2,520, 1,160, 2,700, 1,720 and
+                                               2,150, 1,160, 2,520, 1,258
+=========  ==================================  ==================================
 
-The areas leave the middle of the channel, along its centre line, to the
-trunk, the clock control, the resets and the repair buffers, and at least
-20 um between each other and to the core edge for port and repair buffers.
-Each area is sized for about 40% of its cells' area at global placement.
+The areas follow the data flow. Ingress sits at the receive ports, the
+sequence engine under the port-0 pins of seq0 to seq2, the writer above
+banks 1 and 2, the queue manager between the writer, egress and the
+registers (its busiest neighbours, with 204, 339 and 233 nets), the registers
+at the register port's gap and egress at the transmit ports. No area crosses
+the band from y 856 to 896 along the channel centre line, which is kept for
+the clock trunk and the clock control, and every area keeps 20 um from its
+neighbours and from the macro halos for port, repair and clock buffers. Each
+area holds its unit's cells at 32 to 47% of its area.
 
 The channel as a whole is less than a fifth full (0.187 of the free core area
 after synthesis of the current RTL), so global placement runs at that density
 plus 0.10 and spreads the units towards their pins and macros instead of
-packing them into one cluster in its middle. The placement does not yet hold
-the units to their areas. Three ways of doing so each cost more setup than
-they could give back (run 09): fences in global placement did not converge,
-because the placer counts every macro against every fence; units spread over
-their areas by rank lost their internal order (-15.24 ns at ss before the
-tree); and units mapped linearly onto their areas stretched the wires between
-units (-27.89 ns), against -10.56 ns for the spread placement alone. The
-floorplan check measures the units against their areas
+packing them into one cluster in its middle. With ``PLACE_UNITS=1`` each
+unit is fenced in its areas instead (``flow/place_units.tcl``), at the
+fullest area's utilization plus 0.10. The placement blockages are lifted
+while the fenced placement runs, since the placer counts them against every
+fence, and a unit with two areas is placed in the box around both and then
+split between them. Only registers, clock gates and pin drivers carry a
+module path, so every other cell joins the unit that most of its neighbours
+belong to. The fenced placement holds every unit but reads -11.94 ns at ss
+after placement against -2.77 ns for the spread one (run 16), because that
+rule splits logic cones between areas, so the flow keeps the spread
+placement. The floorplan check measures the units against their areas
 (``scripts/check_floorplan.py --unit-areas``), and the miss is listed.
 
 Read data leaves each macro after the falling edge of its clock and has the
@@ -972,6 +982,13 @@ delay behind a slow trunk edge, and later rounds use the delay that each
 part's own stages gave. A leaf whose latest sink is then still more than
 0.25 ns before the target gets stages of its own at its input. Regions
 nearer the pin are therefore delayed once, at the root of each part.
+
+The routed trunk is slower than its estimate far from the pin, so the first
+ECO round (``flow/eco.tcl``) balances the parts again on the extracted wires:
+a part whose latest sink is more than 0.1 ns before the latest part of its
+clock gets ``clkbuf_2`` stages before its root, at 0.2 ns a stage rounded
+down. In run 17 that took ``clk_core`` from 0.92 ns of skew at ss after
+routing to 0.39 ns with 273 stages.
 
 Latency budget
 --------------

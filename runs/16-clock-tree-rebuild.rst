@@ -109,3 +109,47 @@ and the root nets carry up to 13 tree buffers over a part. The block was
 routed anyway, since the estimate's clock wire resistance (0.35 ohm/um) is
 about twice that of the trunk's met3 and met4 and the extracted figures
 decide the target.
+
+Placement by unit
+-----------------
+
+Beside the tree trials, three placements held the units in revised areas
+(``PLACE_UNITS=1``, ``flow/place_units.tcl``), without the timing-driven
+rounds, at 4 threads, from run 15's floorplan. Run 09's fences never
+converged because the placer counts all 13 placement blockages (2.41 mm2 of
+macro halos and channel mouths) against every fence, so each fence started
+at a negative utilization::
+
+    [INFO GPL-0015] Region area:                213840.000 um^2
+    [INFO GPL-0017] Fixed instances area:       2413263.261 um^2
+    [INFO GPL-0019] Utilization:                    -3.780 %
+
+With the blockages lifted while the fenced placement runs, and put back
+after it, every fence converged in 360 to 520 iterations. Only registers,
+clock gates and pin drivers carry a module path, so each other cell joins
+the unit that most of its neighbours belong to. The placer holds a group to
+the box around all of its areas, so a unit with two areas is placed in that
+box first and then split between its areas, each part in a rectangle of its
+own, from the first pass's positions.
+
+=======================================  ==============  =======  ===============  ==============
+Figure                                   Release 1.0     a        b                c
+=======================================  ==============  =======  ===============  ==============
+registers and gates outside their area   4,235 (queue)   643      0                0
+cells in the trunk band (y 856 to 896)   3,868           3,307    0                153
+total wire, half perimeter               4,098 mm        \-       4,686 mm         7,302 mm
+setup at ss after placement              -2.77 ns        \-       -11.94 ns        \-
+=======================================  ==============  =======  ===============  ==============
+
+Trial a used one fence per unit over both of its areas, so the fences
+covered the trunk band and the register unit spread over ``seq2``. Trial b's
+worst path runs from ``u_ingress_i.u_fifo.rd_index[0]`` to ``fr_seq[14]``
+and crosses between areas five times through about 20 wire buffers, because
+the cells of one logic cone joined three units by their neighbours, and
+repair buffered the core reset's 5,423 loads in a chain of 20 ``buf_16``
+stages (7 in release 1.0), which read -7.93 ns of recovery. Trial c let a
+cell join the unit of the cells it drives. Its nets between units were
+shorter, but the wide multiplexer cones moved away from their inputs and
+the total wire grew by 56%, and it was stopped in repair after 52 minutes.
+The flow keeps the spread placement, and the fenced one is an option of
+``make place``.
