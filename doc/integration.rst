@@ -165,6 +165,23 @@ computes the standard-cell power from that activity with the extracted
 parasitics. In run 15 the standard cells drew 9.51 mW idle against 70.78 mW at full load at ss (13.44%, within the specification's 15%) and 12.51 mW against 98.78 mW at ff (12.67%). All 311,921 cell pins took their activity from the simulations, no local clock gate pulsed in the idle window, and of the regional gates only the sequence table's ran (16 MHz), for the ageing sweep. The SRAMs add 2.79 mW idle and 23.22 mW at full load at both corners, from their typical view. These figures rest on simulated activity and the SRAMs'
 typical-only views and are estimates.
 
+By class of cell, from the same check on run 15's final database, in mW:
+
+================  ==========  ===========  ==========  ===========
+Class             Idle, ss    Full, ss     Idle, ff    Full, ff
+================  ==========  ===========  ==========  ===========
+clock tree        6.20        37.46        8.44        52.13
+padding stages    0.89        5.30         1.17        7.28
+flops             2.12        19.60        2.78        28.32
+other logic       0.25        8.43         0.07        10.90
+SRAM macros       2.79        23.21        2.79        23.21
+================  ==========  ===========  ==========  ===========
+
+The clock tree class holds every buffer, inverter and clock gate on the
+clock networks other than the padding stages. The main branch's new clock
+tree, not yet released, draws 10.87 mW idle and 50.26 mW at full load at ss
+in this class (run 17), and its idle power is 16.97% of full load.
+
 
 Register port
 =============

@@ -37,6 +37,8 @@ Run   RTL                      Stage reached   WNS (ns)  TNS (ns)   Hold (ns)  O
 13 b  antenna stage            GDS, sign-off   +0.05     0          +0.04      0         0    878,215
 14    ECO electrical margin    GDS, sign-off   +0.05     0          +0.04      0         0    878,212
 15    release, clean clone     GDS, sign-off   +0.05     0          +0.04      0         0    878,212
+16    tree trials on 15        clock tree      -0.36     -4.3       +0.08      \-        \-   \-
+17    new tree, routed         GDS, sign-off   +0.04     0          +0.00      0         0    858,660
 ====  =======================  ==============  ========  =========  =========  ========  ===  ==========
 
 Run 03 gives its timing at global route and its hold at ff. Its detailed
@@ -78,3 +80,7 @@ Run 14 repeats run 13 b's build from the ECO stage onwards with a 5% slew
 and capacitance margin in every ECO round (``runs/14-capacitance-margin.rst``).
 Run 15 is the release run of release 1.0 from an empty build folder, whose
 whole sign-off run ended ``SIGNOFF PASS`` (``runs/15-release-run.rst``).
+Run 16 rebuilds the clock tree on run 15's placement and gives the tree
+stage's timing after its repair (``runs/16-clock-tree-rebuild.rst``). Run 17
+routes that tree to GDS, and its whole sign-off run ended ``SIGNOFF PASS``
+(``runs/17-new-tree-routed.rst``). Its hold is +0.004 ns at ff.

@@ -47,6 +47,50 @@ which no flow stage reads (`runs/15-release-run.rst`). Since the RTL freeze
 every change to `rtl/` has its reason in the RTL freeze section of
 `doc/plan.rst`.
 
+## Since release 1.0
+
+The main branch builds a new clock tree, which is not released yet. The tree
+step places every cell itself: a trunk of three `clkinv_16` in parallel
+every 850 um, each region split into parts of at most 2,000 flops within
+400 um under a copy of its gate, one tree level below each part's root, and
+local gate copies and leaf buffers that drive their flops themselves
+(`doc/plan.rst`, clock tree). The parts are balanced below their heads at the
+tree stage and again on the extracted wires in the first ECO round. Run 17
+built it from run 15's placement (`runs/17-new-tree-routed.rst`), and its
+extracted final database gives, from `make clocks`, with insertion judged
+without the constraints' 5% late derate:
+
+| Figure | Limit | Release 1.0 (run 15) | Main (run 17) |
+|---|---|---|---|
+| `clk_core` insertion at ss | 3.5 ns | 6.49 to 7.43 ns | 3.78 to 4.17 ns (4.37 ns derated) |
+| `clk_core` skew at ss, tt, ff | 0.6 ns | 0.95, 0.49, 0.30 ns | 0.39, 0.34, 0.27 ns |
+| other clocks' skew | 0.5 ns | 0.40 ns | 0.25 ns |
+| padding stages | | 7,406 | 1,143 |
+| clock network pins over 150 ps at tt | 0 | 15 tree pins | 513 trunk and root pins (worst 938 ps) |
+| regional enable slack at ss | 0 ns | 4.56 ns | 6.81 ns |
+
+The whole sign-off run on run 17's final database ended `SIGNOFF PASS` (28
+checks passed, setup +0.038 ns at ss, hold +0.004 ns at ff, 124.43 mW), and
+`runs/signoff.csv` was renewed from it. The insertion still misses, because
+the routed trunk nets, each carrying the heads of up to 69 parts, give the
+third trunk stage 1.24 ns of input slew at ss, and idle power rose to 16.97%
+of full load at ss against 15% (release 1.0: 13.44%), so the main branch has
+three own checks that miss, all listed: `clock_tree`, `unit_areas` and
+`idle_power`. Standard-cell power by class at ss, in mW, from
+`tests/power/run.sh`:
+
+| Class | 1.0 idle | 1.0 full load | main idle | main full load |
+|---|---|---|---|---|
+| clock tree | 6.20 | 37.46 | 10.87 | 50.26 |
+| padding stages | 0.89 | 5.30 | 0.48 | 2.27 |
+| flops | 2.12 | 19.60 | 2.14 | 19.68 |
+| other logic | 0.25 | 8.43 | 0.25 | 8.46 |
+| all standard cells | 9.46 | 70.79 | 13.73 | 80.67 |
+
+Run 17 is not a `make signoff` run from a clean checkout: its ECO rounds ran
+apart from its routing at 6 threads. Power and IR figures rest on the
+typical-only SRAM views and are estimates.
+
 ## Targets
 
 Figures come from run 15 at commit `4ad879b`: its whole sign-off run and
@@ -156,16 +200,20 @@ names whatever of these is missing and stops.
   free (a one-cycle wake-up of a closed clock gate, and the order of the
   release walk's job queue), as the directed tests section of
   `doc/plan.rst` says.
-- `clk_core` misses its insertion delay (6.49 to 7.43 ns at ss against 3.5 ns)
-  and its skew across regions at ss (0.95 ns against 0.6 ns; 0.49 ns at tt and
-  0.30 ns at ff). The latest branch before padding is the queue manager's
-  local gates (7.04 ns on the tree's estimates), whose sinks lie up to
-  1,500 um apart, and every other branch is padded up to it. Three
-  structures were tried (runs 08, 09 to 11, and the trials of run 12).
-- The units do not stay in the areas that the floorplan plans for them.
-  Forcing them there cost 5 to 17 ns of setup in the three ways tried
-  (`runs/09-closure-round.rst`), so the placement spreads them and the floorplan
-  check measures them against their areas as a listed layout check.
+- On the main branch (run 17) `clk_core` misses its insertion delay (3.78 to
+  4.17 ns at ss against 3.5 ns) and meets its skew (0.39 ns at ss). The
+  routed trunk nets carry the heads of up to 69 parts each and give the
+  third trunk stage 1.24 ns of input slew at ss, and 513 pins of the trunk
+  and the root and tree nets are over 150 ps at tt. Release 1.0 misses both
+  (6.49 to 7.43 ns, 0.95 ns).
+- On the main branch idle power is 16.97% of full load at ss (limit 15%,
+  release 1.0: 13.44%). The new tree's 2,214 local gate copies, 2.8 flops a
+  copy on the spread placement, and its trunk of parallel inverters draw
+  4.7 mW more than release 1.0's tree with no traffic (`runs/17-new-tree-routed.rst`).
+- The units do not stay in the areas that the floorplan plans for them. A
+  fenced placement (`make place PLACE_UNITS=1`) holds them but cost 9 ns of
+  setup in run 16, so the placement spreads them and the floorplan check
+  measures them against their areas as a listed layout check.
 - At placement, before repair, the worst path reads -2.77 ns, against the
   closure plan's -0.64 ns. It runs from the linked copy's cells through the
   limit compare's ripple adders to the link decision.
@@ -175,13 +223,11 @@ names whatever of these is missing and stops.
   are stated in the specification and the design review.
 - IR drop is analysed with the supply at every met5 pin shape, which shows
   little; the chip's real feed points are not known to the block.
-- The tree step's names for 148 clock nets (local gate copies and regional
-  branches) equal cell names, and the final stage renames them after the
-  fact. Until then the flow's own timing reads the SPEF nodes of those nets
-  as pins of the cells and drops them (STA-1652, over 1,000 lines in each ECO
-  round), so the ECO rounds time those clock nets with part of their
-  parasitics. In run 15 the final stage and sign-off, which read the renamed
-  nets, gave the same setup slack (+0.055 ns).
+- The latency script run on a final netlist (`NETLIST=... tests/latency/run.sh`)
+  fails on release 1.0's netlist: no frame leaves a transmit port, while the
+  RTL reads 12 cycles and the testbench's own latency run on the same netlist
+  forwards every frame in 398 ns against its 444.8 ns bound. The cause was
+  not found.
 - Found by reading and not tested: after a transmit reset the core is told
   that a copy already reported sent was aborted (its cells are released
   correctly, only the report differs), and a copy still flushing when
@@ -189,9 +235,3 @@ names whatever of these is missing and stops.
   The egress unit bench's check that an underrun aborts the copy fails when
   its counters start from random values (`+verilator+rand+reset+2`), since
   it compares a total against exactly one.
-- Idle power rose from 10.57% of full load (run 08) to 13.44% (runs 13 b and 15). A power
-  report by cell class on run 11 b's idle activity at ss, made outside the
-  checks, gave 5.28 mW in the clock tree's buffers and
-  1.43 mW in its 7,406 padding stages and 2.13 mW in the flops, of 9.52 mW of
-  standard-cell power. The tree has grown since run 08 (2,339 padding
-  stages then), but the share of each change in the rise was not measured.
