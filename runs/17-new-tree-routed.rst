@@ -88,13 +88,31 @@ standard cells    9.46              70.79             13.73             80.67
 
 Idle power is 16.97% of full load at ss and 16.44% at ff, over the 15%
 limit, against 13.44% and 12.67% for release 1.0, and the own check fails.
-The tree costs 4.7 mW more idle and 12.8 mW more at full load. The clock
-pins of the 2,214 local gate copies toggle whenever their region is open, at
-2.8 flops a copy on the spread placement, and with no traffic the three
-parallel inverters of every trunk stage, the 190 part heads and the
-ungated region's parts all run. A tree with copies of up to 30 flops within
-100 um made 1,335 copies and needed 543 drivers split for slew at the tree stage, so it
-was not routed.
+The tree costs 4.7 mW more idle and 12.8 mW more at full load.
+
+The tree's power by role, in mW at ss, from a session of the power check
+on the same activity (outside the checks), puts the cost in the buffers, all
+``clkbuf_16``:
+
+============================  =======  =========  ==============
+Role                          Cells    Idle       Full load
+============================  =======  =========  ==============
+trunk and rails               44       2.48       2.48
+heads (gate copies, buffers)  211      0.49       1.16
+roots                         211      1.56       7.07
+tree buffers                  838      2.99       15.92
+leaf buffers                  1,056    2.48       16.66
+local gates and copies        2,709    0.71       6.14
+balance stages of the ECO     273      0.17       0.84
+============================  =======  =========  ==============
+
+With no traffic the other four clocks, which have no regional gate, and the
+ungated region keep their roots, tree buffers and leaf buffers running. A
+``clkbuf_16`` drives every leaf of at most 16 flops, where a smaller buffer
+may meet the slew limit (not tried), so sizing the tree's buffers to their
+loads is the next change. A tree with copies of up to 30 flops within
+100 um made 1,335 copies and needed 543 drivers split for slew at the tree
+stage, so it was not routed.
 
 Checks
 ------

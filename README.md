@@ -207,9 +207,10 @@ names whatever of these is missing and stops.
   and the root and tree nets are over 150 ps at tt. Release 1.0 misses both
   (6.49 to 7.43 ns, 0.95 ns).
 - On the main branch idle power is 16.97% of full load at ss (limit 15%,
-  release 1.0: 13.44%). The new tree's 2,214 local gate copies, 2.8 flops a
-  copy on the spread placement, and its trunk of parallel inverters draw
-  4.7 mW more than release 1.0's tree with no traffic (`runs/17-new-tree-routed.rst`).
+  release 1.0: 13.44%). Every root, tree buffer and leaf buffer of the new
+  tree is a `clkbuf_16`, and with no traffic its trunk of parallel inverters,
+  the ungated region and the four clocks without a regional gate keep them
+  running, 4.7 mW more than release 1.0's tree (`runs/17-new-tree-routed.rst`).
 - The units do not stay in the areas that the floorplan plans for them. A
   fenced placement (`make place PLACE_UNITS=1`) holds them but cost 9 ns of
   setup in run 16, so the placement spreads them and the floorplan check
