@@ -241,6 +241,9 @@ if {$round_wanted && ($setup_slack < 0 || $hold_slack < 0 || $electrical > 0 || 
         continue
       }
       set count [expr {int(floor($gap / 0.2))}]
+      if {!$count} {
+        continue
+      }
       set pin [sta::find_pin $root/A]
       set location [list [expr {[[[$block findInst $root] getBBox] xMin] / double([$block getDbUnitsPerMicron])}] \
         [expr {[[[$block findInst $root] getBBox] yMin] / double([$block getDbUnitsPerMicron])}]]

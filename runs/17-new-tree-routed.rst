@@ -145,3 +145,29 @@ kept line rate on every port (100.0%, ``LINE_RATE`` run of the power
 check's build) and its latency run forwarded a ring frame in 398.0 ns
 against its bound of 444.8 ns. The latency script on the netlist was not run
 again, since it fails on release 1.0's netlist for a cause not yet found.
+
+Trunk at double width
+---------------------
+
+A trial from run 17's tree database gave the trunk and rail nets a
+non-default rule of double width and spacing on met3 and met4 before global
+routing (``create_ndr``, ``assign_ndr`` on the 13 nets), at 4 threads beside
+the other runs. Global routing read -0.76 ns at ss, and detailed routing
+ended with no violation. ``make clocks`` on the routed and extracted
+database, before any ECO round:
+
+==========================================  ==================  ==================
+Figure at ss, before the ECO rounds         Minimum width       Double width
+==========================================  ==================  ==================
+``clk_core`` insertion                      3.26-4.17 ns        3.22-3.63 ns
+``clk_core`` skew                           0.92 ns             0.40 ns
+trunk stage to the egress parts             2.33 ns             1.89 ns
+worst slew on the trunk                     1,258 ps            795 ps
+==========================================  ==================  ==================
+
+The first ECO round balanced the parts with 62 stages and read +0.232 ns of
+setup and +0.048 ns of hold after it. The second round's detailed route then
+stopped on ``DRT-0206`` (a connectivity error) with the pins of nine of the
+wide nets, whose wires the round had removed for the antenna diodes it put on
+them (36 on ``clk_tx_rail_2_clock``), so the trial wrote no final database
+and the rule is not in the flow.
