@@ -65,7 +65,7 @@ without the constraints' 5% late derate:
 | `clk_core` insertion at ss | 3.5 ns | 6.49 to 7.43 ns | 3.78 to 4.17 ns (4.37 ns derated) |
 | `clk_core` skew at ss, tt, ff | 0.6 ns | 0.95, 0.49, 0.30 ns | 0.39, 0.34, 0.27 ns |
 | other clocks' skew | 0.5 ns | 0.40 ns | 0.25 ns |
-| padding stages | | 7,406 | 1,143 |
+| padding stages | | 7,406 | 1,143 (870 at the tree stage, 273 in the first ECO round) |
 | clock network pins over 150 ps at tt | 0 | 15 tree pins | 513 trunk and root pins (worst 938 ps) |
 | regional enable slack at ss | 0 ns | 4.56 ns | 6.81 ns |
 
@@ -74,9 +74,9 @@ checks passed, setup +0.038 ns at ss, hold +0.004 ns at ff, 124.43 mW), and
 `runs/signoff.csv` was renewed from it. The insertion still misses, because
 the routed trunk nets, each carrying the heads of up to 69 parts, give the
 third trunk stage 1.24 ns of input slew at ss, and idle power rose to 16.97%
-of full load at ss against 15% (release 1.0: 13.44%), so the main branch has
-three own checks that miss, all listed: `clock_tree`, `unit_areas` and
-`idle_power`. Standard-cell power by class at ss, in mW, from
+of full load at ss against 15% (release 1.0: 13.44%). Three own checks miss
+on the main branch, all listed in `signoff/pending` (`clock_tree`,
+`unit_areas` and `idle_power`), so it is not signed off either. Standard-cell power by class at ss, in mW, from
 `tests/power/run.sh`:
 
 | Class | 1.0 idle | 1.0 full load | main idle | main full load |
