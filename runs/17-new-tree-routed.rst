@@ -108,9 +108,16 @@ balance stages of the ECO     273      0.17       0.84
 
 With no traffic the other four clocks, which have no regional gate, and the
 ungated region keep their roots, tree buffers and leaf buffers running. A
-``clkbuf_16`` drives every leaf of at most 16 flops, where a smaller buffer
-may meet the slew limit (not tried), so sizing the tree's buffers to their
-loads is the next change. A tree with copies of up to 30 flops within
+``clkbuf_16`` drives every leaf of at most 16 flops. A trial of the tree
+stage on run 15's placement started every root, tree buffer and leaf buffer
+as a ``clkbuf_4`` and grew it while its loads saw more than 0.20 ns at ss,
+which left 1,209 ``clkbuf_4``, 613 ``clkbuf_8`` and 283 ``clkbuf_16``. With
+the same static activity (clock nets at their clock's rate, inputs at 0.1)
+on placement estimates, the tree cells drew 28.4 mW against 37.8 mW for the
+flow's tree (tree buffers 6.5 against 10.5, leaves 6.2 against 11.1, roots
+4.5 against 5.2), but the weaker buffers put ``clk_core`` at 3.46 to 4.02 ns
+at ss with 0.56 ns of skew, against 3.19 to 3.57 ns and 0.39 ns, so it was
+not routed. A tree with copies of up to 30 flops within
 100 um made 1,335 copies and needed 543 drivers split for slew at the tree
 stage, so it was not routed.
 
