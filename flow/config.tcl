@@ -84,7 +84,12 @@ set region_boxes {
 
 # clock tree
 set trunk_cell sky130_fd_sc_hd__clkinv_16
-set trunk_parallel 3
+# clk_core's trunk stages are three inverters in parallel, which put its far end 0.1 to 0.2 ns
+# earlier on placement estimates than one; the other clocks' insertion has no limit, so one
+# inverter a stage saves their power.
+set trunk_parallel {clk_core 3 clk_rxa 1 clk_rxb 1 clk_tx 1 clk_cfg 1}
+set trunk_tap_heads 16
+set trunk_tap_span 300.0
 set trunk_pitch 850.0
 set gate_flops 12
 set gate_span 50.0
@@ -97,6 +102,7 @@ set head_cell sky130_fd_sc_hd__clkbuf_4
 set leaf_trim_ns 0.25
 set clock_trim_ns 0.1
 set clock_sizing_slew_ns 0.20
+set clock_sized_parts {^clk_\w+_free_}
 set clock_stage_budget {trunk 1.81 gate 0.43 tree 0.72 leaf 0.45}
 set max_insertion_ns 3.5
 set max_core_skew_ns 0.6

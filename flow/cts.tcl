@@ -171,6 +171,7 @@ proc build_tree {net iterms levels name} {
 set tree_cell sky130_fd_sc_hd__clkbuf_16
 set leaf_cell sky130_fd_sc_hd__clkbuf_16
 set tree_buffers 0
+set tap_buffers 0
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left $conb_padding -right $conb_padding
 
 # leaves
@@ -331,10 +332,13 @@ proc build_parts {clock region gate gated shallow y} {
 }
 
 # trunk
-# Inverters in parallel run along the trunk line from the port buffer towards the far end of the
-# clock's parts, and each part hangs on the trunk net at its x. After an odd number of inversions
-# the parts hang on a rail beside the trunk instead, driven by one more set of inverters, so that
-# every part sees the clock the right way up.
+# Inverters, trunk_parallel of them in parallel for each clock, run along the trunk line from the
+# port buffer towards the far end of the clock's parts, one stage every trunk_pitch um. After an
+# odd number of inversions the parts of a stretch hang on a rail beside the trunk, driven by one
+# more set of inverters, so that every part sees the clock the right way up. On the other
+# stretches the trunk net also carries the next stage, so its parts hang on tap buffers of up to
+# trunk_tap_heads heads within trunk_tap_span um, which keep their load off the path to the far
+# end; the last stretch carries its parts itself.
 proc build_trunk {clock port_net y} {
   set xs [lmap {name part} $::parts {expr {[dict get $part clock] eq $clock ? [dict get $part x] : [continue]}}]
   set port_x [lindex [inst_centre [$::block findInst ${clock}_port]] 0]
@@ -350,13 +354,14 @@ proc build_trunk {clock port_net y} {
     }
     return 0
   }
+  set parallel [dict get $::trunk_parallel $clock]
   set driver_net $port_net
   set segments {}
   set inverted 0
   set x [expr {$port_x + ($step > 0 ? 5.0 : -25.0)}]
   for {set index 0} {$index == 0 || abs($x - $port_x) < $length - $::trunk_pitch / 2.0} {incr index} {
     set net [make_clock_net ${clock}_trunk_$index]
-    for {set copy 0} {$copy < $::trunk_parallel} {incr copy} {
+    for {set copy 0} {$copy < $parallel} {incr copy} {
       set stage [place_cell $::trunk_cell ${clock}_trunk_${index}_$copy $x [expr {$y + $copy * $::row_height}]]
       [$stage findITerm A] connect $driver_net
       [$stage findITerm Y] connect $net
@@ -364,7 +369,7 @@ proc build_trunk {clock port_net y} {
     set inverted [expr {!$inverted}]
     if {$inverted} {
       set rail [make_clock_net ${clock}_rail_$index]
-      for {set copy 0} {$copy < $::trunk_parallel} {incr copy} {
+      for {set copy 0} {$copy < $parallel} {incr copy} {
         set stage [place_cell $::trunk_cell ${clock}_rail_${index}_$copy [expr {$x + 12.0}] \
           [expr {$y - ($copy + 1) * $::row_height}]]
         [$stage findITerm A] connect $net
@@ -377,17 +382,56 @@ proc build_trunk {clock port_net y} {
     set driver_net $net
     set x [expr {$x + $step}]
   }
+  set members {}
   foreach {name part} $::parts {
     if {[dict get $part clock] ne $clock} {
       continue
     }
     set part_x [dict get $part x]
+    set position 0
+    set segment 0
     foreach {start net} $segments {
       if {($step > 0 && $start <= $part_x) || ($step < 0 && $start >= $part_x)} {
-        set segment $net
+        set segment [expr {$position / 2}]
       }
+      incr position 2
     }
-    [dict get $part input] connect $segment
+    dict lappend members $segment [list $part_x [dict get $part input]]
+  }
+  set last [expr {[llength $segments] / 2 - 1}]
+  dict for {segment entries} $members {
+    set net [lindex $segments [expr {2 * $segment + 1}]]
+    if {$segment == $last || [string match *_rail_* [$net getName]]} {
+      foreach entry $entries {
+        [lindex $entry 1] connect $net
+      }
+      continue
+    }
+    set groups {}
+    set group {}
+    foreach entry [lsort -real -index 0 $entries] {
+      if {[llength $group] && ([llength $group] >= $::trunk_tap_heads ||
+          abs([lindex $entry 0] - [lindex $group 0 0]) > $::trunk_tap_span)} {
+        lappend groups $group
+        set group {}
+      }
+      lappend group $entry
+    }
+    lappend groups $group
+    set number 0
+    foreach group $groups {
+      set xs [lmap entry $group {lindex $entry 0}]
+      set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0}]
+      set name ${clock}_tap_${segment}_[incr number]
+      set tap [place_cell $::tree_cell $name $x [expr {$y + ($parallel + 1) * $::row_height}]]
+      set tap_net [make_clock_net $name]
+      [$tap findITerm A] connect $net
+      [$tap findITerm X] connect $tap_net
+      foreach entry $group {
+        [lindex $entry 1] connect $tap_net
+      }
+      incr ::tap_buffers
+    }
   }
   return [expr {[llength $segments] / 2}]
 }
@@ -432,7 +476,7 @@ foreach clock {clk_core clk_rxa clk_rxb clk_tx clk_cfg} {
   set count [llength [lmap {name part} $parts {expr {[dict get $part clock] eq $clock ? $name : [continue]}}]]
   puts "$clock: $count parts, $stages trunk stages"
 }
-puts "tree: $copy_number local gate copies, $leaf_number leaves, $tree_buffers tree buffers"
+puts "tree: $copy_number local gate copies, $leaf_number leaves, $tree_buffers tree buffers, $tap_buffers trunk taps"
 global_connect
 detailed_placement
 estimate_parasitics -placement
@@ -507,6 +551,41 @@ for {set round 0} {$round < 3} {incr round} {
   detailed_placement
   estimate_parasitics -placement
 }
+
+# buffer sizes of the free parts
+# The parts without a regional gate (the free region of clk_core and the whole of the other
+# clocks) run with no traffic, so their roots, tree buffers and leaf buffers start as a clkbuf_4
+# and grow to the next size only while their loads see more than clock_sizing_slew_ns at ss. The
+# balance below pads them less for the delay that this adds.
+set sizes {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+set sized {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[regexp $clock_sized_parts $name] && [regexp {_root$|_tree_[\d_]+$|_leaf_\d+$|_sibling_\d+$} $name] &&
+      [regexp {__clkbuf_} [[$inst getMaster] getName]]} {
+    $inst swapMaster [[ord::get_db] findMaster [lindex $sizes 0]]
+    lappend sized $inst
+  }
+}
+estimate_parasitics -placement
+foreach size [lrange $sizes 1 end] {
+  sta::worst_slack_cmd max
+  set grown 0
+  foreach inst $sized {
+    set from [[$inst getMaster] getName]
+    if {$from ne [lindex $sizes end] && [load_slew $inst] > $clock_sizing_slew_ns} {
+      $inst swapMaster [[ord::get_db] findMaster [lindex $sizes [expr {[lsearch $sizes $from] + 1}]]]
+      incr grown
+    }
+  }
+  estimate_parasitics -placement
+  puts "free part buffers grown to $size: $grown"
+}
+set counts {}
+foreach inst $sized {
+  dict incr counts [regsub {^sky130_fd_sc_hd__} [[$inst getMaster] getName] {}]
+}
+puts "free part buffers: $counts"
 
 # names
 set clashes 0

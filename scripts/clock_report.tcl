@@ -192,7 +192,7 @@ proc driver {net} {
 # first cell of each role.
 proc role {inst} {
   set name [$inst getName]
-  if {[regexp {^clk_\w+_(port|trunk_\d+_\d+|rail_\d+_\d+)$} $name]} {
+  if {[regexp {^clk_\w+_(port|trunk_\d+_\d+|rail_\d+_\d+|tap_\d+_\d+)$} $name]} {
     return trunk
   }
   if {[regexp {_pad_\d+} $name]} {

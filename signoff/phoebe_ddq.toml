@@ -40,8 +40,8 @@ reason = "the SRAM view allows 40 ps of input slew on the address pins of both p
 # clock trunks
 [[allow]]
 what = "drivers"
-names = ["clk_core_trunk_*_clock", "clk_core_rail_*_clock", "clk_tx_trunk_*_clock", "clk_tx_rail_*_clock", "clk_rxa_trunk_*_clock", "clk_rxa_rail_*_clock"]
-reason = "each trunk and rail stage of a clock is three clkinv_16 in parallel, with inputs and outputs on the same two nets, so that one stage drives 850 um of the trunk"
+names = ["clk_core_trunk_*_clock", "clk_core_rail_*_clock"]
+reason = "each trunk and rail stage of clk_core is three clkinv_16 in parallel, with inputs and outputs on the same two nets, so that one stage drives 850 um of the trunk; the other clocks have one inverter a stage"
 
 [[inserted]]
 hold = { scan_en = 0 }
