@@ -944,7 +944,19 @@ stage is three ``clkinv_16`` in parallel on one input net and one output net.
 A stretch of the trunk after an odd number of inversions feeds its parts
 through a rail, three more ``clkinv_16`` beside the stage, so that every part
 sees the clock the right way up. The parallel inverters are listed under
-``[[allow]]`` in the sign-off configuration.
+``[[allow]]`` in the sign-off configuration. A stretch after an even number of
+inversions that also drives the next stage (stretch 1, from x 855 to
+1,705 um) carries its parts' heads on tap buffers, a ``clkbuf_16`` for each run
+of at most 16 heads within 300 um, so that the next stage's input sees four
+buffer inputs instead of 64 heads. The last stretch and the rails carry their
+heads directly, since nothing downstream waits on them. In run 18's trials on
+run 15's placement the taps brought the latest ``clk_core`` sink on estimates
+from 3.57 to 3.39 ns at ss (``make clocks`` on the tree stage). In the tree
+stage's own report, with the derate, taps on every stretch and rail made it
+0.38 ns later, since the rail stretches then pay a stage, and so did one
+inverter a stage (0.27 ns: STA times each parallel inverter with the whole
+net, but the three together still beat one), four in parallel (0.06 ns) and
+a pitch of 1,100 um with three stages (0.05 ns).
 
 The loads of each regional gate, and the loads that ``clk_core`` drives
 without one (region ``ungated``), are first turned into leaves:
@@ -965,8 +977,18 @@ and the report counts the copies under their region. A leaf whose flops see
 more than 0.20 ns of slew at ss, which stands for the 150 ps limit at tt, gets
 a sibling on the same input and gives it half of its flops.
 
+The parts without a regional gate, the ungated region of ``clk_core`` and
+every part of the other clocks, run with no traffic. Their roots, tree buffers
+and leaf buffers therefore start as a ``clkbuf_4`` and grow to ``clkbuf_8`` and
+``clkbuf_16`` only while their loads see more than 0.20 ns at ss (231, 98 and
+45 of them in run 18); the delay that this adds replaces padding, since the
+ungated parts stand near the pin. With the clocks at their rates and inputs
+at 0.1, the static power of these parts on placement estimates fell from
+6.95 to 4.49 mW in run 18.
+
 The other four clocks are built the same way without regional gates, each
-from a ``clkbuf_16`` at its port. ``clk_tx`` enters on the east edge and reaches
+from a ``clkbuf_16`` at its port, with one ``clkinv_16`` a trunk stage, since
+their insertion has no limit. ``clk_tx`` enters on the east edge and reaches
 the interlink ingress FIFO on the west, so its trunk runs west. The trunks of
 ``clk_rxb`` and ``clk_cfg`` are shorter than half a stage and are left out.
 
