@@ -1017,36 +1017,40 @@ Latency budget
 
 The budget is computed by ``scripts/clock_budget.py`` from the ss and tt
 Liberty tables, with each stage's input slew taken from the stage before and
-each stage's load from the tree stage's database of run 16, trial 20, under
-the flow's wire estimate. Its tables are in the clock tree budget document
+each stage's load from the tree stage's database of run 19 under the flow's
+wire estimate. Its tables are in the clock tree budget document
 (``doc/clock_budget.rst``), together with the same walk for the east-most SRAM
-clock pin and for a padded part, and a comparison with STA on that database,
-which agrees within 25 ps. For the east-most gated flop at ss, without
-derate:
+clock pin and for a padded part on a tap of stretch 1, and a comparison with
+STA on that database, which agrees within 35 ps. For the east-most gated flop
+at ss, without derate:
 
 =================  ===================================  =========  ===========
 Stage              Cells                                Load, pF   Delay, ns
 =================  ===================================  =========  ===========
 port               ``clkbuf_16`` at the pin             0.127      0.39
-trunk              four stages of three ``clkinv_16``   0.39-0.64  1.41
+trunk              four stages of three ``clkinv_16``   0.36-0.45  1.24
 head               regional gate copy ``sdlclkp_4``     0.009      0.42
-tree               root ``clkbuf_16``, one level        0.15       0.72
-leaf               local gate copy, 10 flops            0.044      0.45
-total                                                              3.40
-with 5% derate                                                     3.57
+tree               root ``clkbuf_16``, one level        0.15       0.75
+leaf               local gate copy, 9 flops             0.035      0.43
+total                                                              3.24
+with 5% derate                                                     3.40
 =================  ===================================  =========  ===========
 
-The specification's 3.5 ns is judged without the derate, as the tree's own
-latency, which leaves 0.10 ns for the difference between the estimate and the
+STA on the same database reads 3.203 ns (3.363 ns derated). The
+specification's 3.5 ns is judged without the derate, as the tree's own
+latency, which leaves 0.26 ns for the difference between the estimate and the
 extracted wires. The plan's outline budgeted 0.80 ns for the trunk, taking
 each parallel inverter to drive a third of its net. STA does not divide the
 load that way. It times each inverter with the whole net and puts only the
 load-dependent part of their delays in parallel, so a stage takes 0.28 to
-0.42 ns, and the slew at the loads is that of one inverter alone, up to
-0.49 ns at tt at the input of the third stage. The parts pay this back below
-the head: one tree level under the root instead of three, and leaves that
-drive their flops themselves, 1.6 ns from the head to the flops against the
-outline's 2.2 ns.
+0.32 ns, and the slew at the loads is that of one inverter alone, 0.28 ns at
+tt at the input of the third stage. Against run 16's budget the trunk gains
+0.17 ns, because the net of stage 1 carries four taps instead of 58 gate
+copies and 6 buffers (0.36 pF against 0.64 pF). A part on a tap pays the tap
+as a stage of its own (about 0.46 ns), which its padding would otherwise
+take. The parts pay the trunk back below the head: one tree level under the
+root instead of three, and leaves that drive their flops themselves, 1.6 ns
+from the head to the flops against the outline's 2.2 ns.
 
 The trunk nets and the root nets carry more load than the 150 ps limit at tt
 allows on every pin of the clock network, and the clock report lists those
@@ -1088,7 +1092,10 @@ slew at every pin of the clock network         150 ps      tt
 =============================================  ==========  ==============
 
 The stage budget above is reported at ss, and a stage over it is noted
-without failing the target.
+without failing the target. The own checks run the report twice:
+``clock_tree`` judges the first four rows, which are the specification's
+clock targets (``CLOCK_LIMITS=targets``), and ``clock_slew`` the last
+(``CLOCK_LIMITS=slew``). ``make clocks`` alone judges all five.
 
 
 Power plan

@@ -81,11 +81,12 @@ final: $(B)/6_final.gds
 # DATABASE selects another checkpoint, such as $(B)/5_1_cts.odb with placement estimates.
 CLOCK_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 CLOCK_DATABASE = $(or $(DATABASE),$(B)/6_final.odb)
+CLOCK_LIMITS ?= all
 
 clocks: $(CLOCK_DATABASE)
 	status=0; \
 	for corner in $(CLOCK_CORNERS); do \
-	  BUILD_DIR=$(B) DATABASE=$(CLOCK_DATABASE) CLOCK_CORNER=$$corner \
+	  BUILD_DIR=$(B) DATABASE=$(CLOCK_DATABASE) CLOCK_CORNER=$$corner CLOCK_LIMITS=$(CLOCK_LIMITS) \
 	    $(OPENROAD) -log $(B)/logs/clocks_$$corner.log scripts/clock_report.tcl || status=1; \
 	done; \
 	exit $$status

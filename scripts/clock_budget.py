@@ -145,14 +145,15 @@ class Library:
 
 
 # stages
-# Loads were read from the tree stage's database (5_1_cts.odb) with the flow's wire estimate. A
-# wire length is the net's Steiner estimate, its wire capacitance over the clock figure per um.
-# A pin load is the sum of the Liberty pin capacitances on the net at ss. The far pins sit at the
-# end of the path, near pins at the driver, and the rest are spread along the path.
+# Loads were read from the tree stage's database of run 19 (5_1_cts.odb) with the flow's wire
+# estimate. A wire length is the net's Steiner estimate, its wire capacitance over the clock figure
+# per um. A pin load is the sum of the Liberty pin capacitances on the net at ss. The far pins sit
+# at the end of the path, near pins at the driver, and the rest are spread along the path.
 
 CELL_PINS = {
     "buf_4": ("A", "X"),
     "clkbuf_2": ("A", "X"),
+    "clkbuf_4": ("A", "X"),
     "clkbuf_16": ("A", "X"),
     "clkinv_16": ("A", "Y"),
     "sdlclkp_4": ("CLK", "GCLK"),
@@ -259,58 +260,79 @@ DRIVER = Stage("port driver (constraints)", "buf_4", "clkbuf_16", 10.7, 0.0079, 
 PORT = Stage("port buffer", "clkbuf_16", "3 clkinv_16", 20.7, 0.1225, 0.1225)
 
 
-# A trunk stage sits every 850 um from x 5 um. Its reach is the distance along the trunk line to
-# the next stage or to the part head that the path takes, and a rail's inputs sit at its start.
+# A trunk stage sits every 850 um from x 25 um. Its reach is the distance along the trunk line to
+# the next stage or to the head or tap that the path takes, and a rail's inputs sit at its start.
 def trunk(index, loads, wire, pins, far, near=0.0, reach=850.0):
     return Stage("trunk %d" % index, "clkinv_16", loads, wire, pins, far, near, reach, drivers=3)
 
 
 TRUNK = [
-    trunk(0, "6 clkinv_16 (stage 1 and rail 0)", 881.0, 0.2450, 0.1225, near=0.1225),
-    trunk(1, "3 clkinv_16, 58 sdlclkp_4, 6 clkbuf_4", 1139.0, 0.3809, 0.1225),
-    trunk(2, "6 clkinv_16 (stage 3 and rail 2)", 890.0, 0.2450, 0.1225, near=0.1225),
+    trunk(0, "6 clkinv_16 (stage 1 and rail 0)", 881.2, 0.2450, 0.1225, near=0.1225),
+    trunk(1, "3 clkinv_16, 4 clkbuf_16 (taps)", 881.3, 0.1541, 0.1225),
+    trunk(2, "6 clkinv_16 (stage 3 and rail 2)", 890.5, 0.2450, 0.1225, near=0.1225),
 ]
 
+STRETCH_3 = "33 sdlclkp_4, 11 clkbuf_4"
+
 EAST_FLOP = [DRIVER, PORT] + TRUNK + [
-    trunk(3, "33 sdlclkp_4, 11 clkbuf_4", 994.0, 0.1639, 0.0042, reach=881.0),
+    trunk(3, STRETCH_3, 994.1, 0.1639, 0.0042, reach=865.0),
     Stage("part head (gate copy)", "sdlclkp_4", "root clkbuf_16", 3.8, 0.0079, 0.0079),
-    Stage("part root", "clkbuf_16", "5 clkbuf_16", 459.0, 0.0395, 0.0079),
-    Stage("leaf group buffer", "clkbuf_16", "4 sdlclkp_4", 122.0, 0.0169, 0.0042),
-    Stage("local gate copy", "sdlclkp_4", "10 sdfxtp_1", 118.0, 0.0172, 0.0017),
+    Stage("part root", "clkbuf_16", "5 clkbuf_16", 458.8, 0.0395, 0.0079),
+    Stage("leaf group buffer", "clkbuf_16", "7 sdlclkp_4", 174.4, 0.0296, 0.0042),
+    Stage("local gate copy", "sdlclkp_4", "9 sdfxtp_1", 86.2, 0.0154, 0.0017),
 ]
 
 # The macro's clock pin capacitance comes from its typical-only view, so this path is an estimate.
 EAST_SRAM = [DRIVER, PORT] + TRUNK + [
-    trunk(3, "33 sdlclkp_4, 11 clkbuf_4", 994.0, 0.1639, 0.0042, reach=353.0),
+    trunk(3, STRETCH_3, 994.1, 0.1639, 0.0042, reach=336.0),
     Stage("part head (gate copy)", "sdlclkp_4", "clkbuf_2", 19.5, 0.0023, 0.0023),
     Stage("padding 1", "clkbuf_2", "root clkbuf_16", 8.8, 0.0079, 0.0079),
-    Stage("part root", "clkbuf_16", "2 clkbuf_16", 646.0, 0.0158, 0.0079),
-    Stage("leaf group buffer", "clkbuf_16", "2 clkbuf_16", 123.0, 0.0158, 0.0079),
+    Stage("part root", "clkbuf_16", "2 clkbuf_16", 645.6, 0.0158, 0.0079),
+    Stage("leaf group buffer", "clkbuf_16", "2 clkbuf_16", 122.7, 0.0158, 0.0079),
     Stage("leaf buffer", "clkbuf_16", "link clk0", 15.8, 0.0069, 0.0069),
 ]
 
-TYPICAL_FLOP = [DRIVER, PORT] + TRUNK[:1] + [
-    trunk(1, "3 clkinv_16, 58 sdlclkp_4, 6 clkbuf_4", 1139.0, 0.3809, 0.0042, reach=736.0),
-    Stage("part head (gate copy)", "sdlclkp_4", "clkbuf_2", 15.0, 0.0023, 0.0023),
-    Stage("padding 1", "clkbuf_2", "clkbuf_2", 11.0, 0.0023, 0.0023),
-    Stage("padding 2", "clkbuf_2", "clkbuf_2", 5.3, 0.0023, 0.0023),
-    Stage("padding 3", "clkbuf_2", "root clkbuf_16", 9.7, 0.0079, 0.0079),
-    Stage("part root", "clkbuf_16", "13 clkbuf_16", 682.0, 0.1026, 0.0079),
-    Stage("leaf group buffer", "clkbuf_16", "12 sdlclkp_4", 131.0, 0.0507, 0.0042),
-    Stage("local gate copy", "sdlclkp_4", "3 sdfxtp_1", 81.0, 0.0052, 0.0017),
+# The tap is a stage of its own between trunk stage 1 and the part head.
+TAPPED_PART = [DRIVER, PORT] + TRUNK[:1] + [
+    trunk(1, "3 clkinv_16, 4 clkbuf_16 (taps)", 881.3, 0.1541, 0.0079, reach=520.0),
+    Stage("tap", "clkbuf_16", "16 sdlclkp_4", 180.0, 0.0676, 0.0042),
+    Stage("part head (gate copy)", "sdlclkp_4", "clkbuf_2", 13.9, 0.0023, 0.0023),
+    Stage("padding 1", "clkbuf_2", "clkbuf_2", 10.7, 0.0023, 0.0023),
+    Stage("padding 2", "clkbuf_2", "clkbuf_2", 1.4, 0.0023, 0.0023),
+    Stage("padding 3", "clkbuf_2", "clkbuf_2", 3.9, 0.0023, 0.0023),
+    Stage("padding 4", "clkbuf_2", "root clkbuf_16", 5.2, 0.0079, 0.0079),
+    Stage("part root", "clkbuf_16", "3 clkbuf_16", 574.3, 0.0237, 0.0079),
+    Stage("leaf group buffer", "clkbuf_16", "2 clkbuf_16", 57.8, 0.0158, 0.0079),
+    Stage("leaf buffer", "clkbuf_16", "4 sdfxtp_4", 52.4, 0.0069, 0.0017),
 ]
 
 # STA on the same database at ss with the derate set to 1 (report_checks -format
 # full_clock_expanded), as delay to the next stage's input and slew there, in ns
 STA_EAST_FLOP = [
-    (0.0445, 0.0704), (0.3468, 0.2148), (0.2671, 0.4587), (0.4209, 0.6807), (0.3796, 0.5004),
-    (0.3244, 0.4255), (0.4312, 0.0884), (0.3770, 0.2417), (0.3342, 0.1007), (0.4476, 0.2312),
+    (0.0445, 0.0704), (0.3468, 0.2148), (0.2670, 0.4586), (0.3147, 0.3987), (0.3143, 0.4742),
+    (0.3173, 0.4231), (0.4303, 0.0884), (0.3770, 0.2417), (0.3611, 0.1342), (0.4302, 0.1935),
 ]
-STA_LATENCY = {"east flop": (3.373, 3.542), "east sram": (3.380, 3.549), "typical flop": (3.473, 3.646)}
+STA_EAST_SRAM = [
+    (0.0445, 0.0704), (0.3468, 0.2148), (0.2670, 0.4586), (0.3147, 0.3987), (0.3143, 0.4742),
+    (0.2990, 0.4158), (0.4193, 0.0809), (0.2171, 0.1005), (0.4098, 0.2716), (0.3456, 0.1000),
+    (0.2221, 0.0741),
+]
+STA_TAPPED_PART = [
+    (0.0445, 0.0704), (0.3468, 0.2148), (0.2670, 0.4586), (0.2960, 0.3882), (0.4648, 0.1906),
+    (0.3339, 0.0724), (0.1813, 0.0611), (0.1605, 0.0456), (0.1578, 0.0496), (0.1981, 0.0941),
+    (0.3967, 0.2583), (0.3194, 0.0797), (0.2249, 0.0661),
+]
+# trunk stage 0 as STA times it on these paths: cell delay and wire delay to stage 1
+STA_TRUNK_0 = (0.2035, 0.0635)
+
+# STA's wire delay from a trunk stage to a head or tap partway along its stretch
+STA_PART_WAY_WIRE = {"tapped part": 0.0536, "east sram": 0.0410}
+
+STA_LATENCY = {"east flop": (3.203, 3.363), "east sram": (3.200, 3.360), "tapped part": (3.392, 3.561)}
 
 # trunk stage 2 as STA times it, from its own input slew: slew in, cell delay, driver slew, load slew
-STA_TRUNK_2 = (0.6807, 0.3147, 0.1621, 0.5004)
-STA_TRUNK_2_SLEW_TT = 0.4879
+STA_TRUNK_2 = (0.3987, 0.2496, 0.1531, 0.4742)
+STA_TRUNK_2_SLEW_TT = 0.2842
 
 
 # walk
@@ -376,28 +398,47 @@ def model_table(budget):
     return grid(["Model", "Cell delay (ns)", "Driver slew (ns)", "Slew at loads (ns)"], rows)
 
 
-def comparison_table(result):
+def comparison_table(result, sta):
     rows = []
-    largest = []
-    for stage, row, (sta_delay, sta_slew) in zip(result["stages"], result["ss"], STA_EAST_FLOP):
+    differences = []
+    for stage, row, (sta_delay, sta_slew) in zip(result["stages"], result["ss"], sta):
         difference = row["delay"] - sta_delay
-        largest.append((abs(difference), stage.label, difference))
+        differences.append((abs(difference), stage.label, difference))
         rows.append([stage.label, "%.3f" % row["delay"], "%.3f" % sta_delay, "%+.3f" % difference,
                      "%.3f" % row["slew"], "%.3f" % sta_slew])
     budget_total = total(result)
-    sta_total = sum(delay for delay, slew in STA_EAST_FLOP)
+    sta_total = sum(delay for delay, slew in sta)
     rows.append(["total", "%.3f" % budget_total, "%.3f" % sta_total, "%+.3f" % (budget_total - sta_total),
                  "", ""])
     header = ["Stage", "Budget (ns)", "STA (ns)", "Difference (ns)", "Budget slew (ns)", "STA slew (ns)"]
-    return grid(header, rows), sorted(largest, reverse=True)
+    return grid(header, rows), differences
+
+
+# load at which one driver of a parallel stage gives the given delay, by bisection
+def equivalent_load(library, stage, edge, slew, delay):
+    source, target = CELL_PINS[stage.cell]
+    sense, tables = library.arc(stage.cell, source, target)
+    out_edge = edge if sense == "positive_unate" else ("fall" if edge == "rise" else "rise")
+    table = tables["cell_" + out_edge]
+    unloaded = table(slew, 0.0)
+    low, high = 0.0, 2.0 * stage.load()
+    for _ in range(40):
+        middle = (low + high) / 2.0
+        if unloaded + (table(slew, middle) - unloaded) / stage.drivers < delay:
+            low = middle
+        else:
+            high = middle
+    return (low + high) / 2.0
 
 
 def document(budget):
     east = budget.run(EAST_FLOP)
     sram = budget.run(EAST_SRAM)
-    typical = budget.run(TYPICAL_FLOP)
+    tapped = budget.run(TAPPED_PART)
     divided = budget.run(EAST_FLOP, divided_load)
-    comparison, largest = comparison_table(east)
+    paths = (("east flop", east, STA_EAST_FLOP), ("east sram", sram, STA_EAST_SRAM),
+             ("tapped part", tapped, STA_TAPPED_PART))
+    comparisons = {name: comparison_table(result, sta) for name, result, sta in paths}
     lines = [
         ".. This file is generated by scripts/clock_budget.py from the PDK's Liberty tables.",
         "",
@@ -407,13 +448,19 @@ def document(budget):
         "The budget follows ``clk_core`` through the tree that the clock tree stage builds. A "
         "``clkbuf_16`` at the pin drives the first trunk stage. Each trunk stage is three ``clkinv_16`` "
         "in parallel on one input and one output net, placed every 850 um along the channel centre "
-        "line, and its net drives the next stage and the parts along its stretch. A stretch after an "
-        "odd number of inversions is fed by a rail of three more ``clkinv_16`` beside the stage. A "
-        "part starts with a copy of its regional gate (``sdlclkp_4``, or a ``clkbuf_4`` for the ungated "
-        "loads) on the trunk line, then a chain of ``clkbuf_2`` padding stages that is empty for the "
-        "latest part, then a root ``clkbuf_16`` that drives one level of ``clkbuf_16`` at the centres "
-        "of the leaf groups. A leaf is a local gate copy driving up to 12 flops within 50 um, or a "
-        "``clkbuf_16`` driving up to 16 flops within 60 um or one SRAM clock pin.",
+        "line, and its net drives the next stage. A stretch after an odd number of inversions is fed "
+        "by a rail of three more ``clkinv_16`` beside the stage, which carries the part heads of the "
+        "stretch. Stretch 1 (x 875 to 1,725 um) also drives stage 2, so its part heads hang on tap "
+        "buffers, one ``clkbuf_16`` for each run of at most 16 heads within 300 um, and its net "
+        "carries the three inverters of stage 2 and four taps. The last stretch carries its heads "
+        "directly. A part starts with a head on the trunk line, which is a copy of its regional gate "
+        "(``sdlclkp_4``) or, in the ungated region, a ``clkbuf_4``. A chain of ``clkbuf_2`` padding "
+        "stages follows, which is empty for the latest parts, and then a root that drives one tree "
+        "level at the centres of the leaf groups. A leaf is a local gate copy driving up to 12 flops "
+        "within 50 um, or a leaf buffer driving up to 16 flops within 60 um or one SRAM clock pin. "
+        "The roots, tree buffers and leaf buffers of the gated parts are ``clkbuf_16``. Those of the "
+        "ungated parts start as ``clkbuf_4`` and are grown only where their loads see too slow an "
+        "edge, and none of them lies on the three paths below.",
         "",
         "Every stage is read from the NLDM tables of ``sky130_fd_sc_hd`` with the slew at the end of "
         "the stage before it. Delays are at ss_100C_1v60 and follow the rising edge at the pin, which "
@@ -425,11 +472,11 @@ def document(budget):
         "and ln 4 times the Elmore delay added in quadrature.",
         "",
         "Wires take the flow's clock estimate of %.2f fF/um and %.2f ohm/um (``set_wire_rc -clock``). "
-        "The loads are those of the tree stage's database (``5_1_cts.odb``) with that estimate. A wire "
-        "length is the net's Steiner estimate (its estimated wire capacitance over %.2f fF/um) and the "
-        "pin load is the sum of the Liberty pin capacitances on the net at ss. The reach of a trunk "
-        "stage is its distance along the trunk line to the next stage or to the head on the path, and "
-        "a rail's inputs count at the start of the stretch."
+        "The loads are those of the tree stage's database of run 19 (``5_1_cts.odb``) with that "
+        "estimate. A wire length is the net's Steiner estimate (its estimated wire capacitance over "
+        "%.2f fF/um) and the pin load is the sum of the Liberty pin capacitances on the net at ss. The "
+        "reach of a trunk stage is its distance along the trunk line to the next stage or to the head "
+        "or tap on the path, and a rail's inputs count at the start of the stretch."
         % (CLOCK_WIRE[0] * 1e3, CLOCK_WIRE[1] * 1e3, CLOCK_WIRE[0] * 1e3),
         "",
         "Parallel drivers",
@@ -449,8 +496,8 @@ def document(budget):
         "East-most gated flop",
         "--------------------",
         "",
-        "The east-most part is ``clk_core_egress_22`` (root at x 3,453 um) and its latest sink is "
-        "``u_egress_a.u_fifo.storage[10][12]``. It hangs on trunk stage 3 and needs no padding.",
+        "The east-most part is ``clk_core_egress_22`` (root at x 3,454 um) and its latest sink is "
+        "``u_egress_a.u_fifo.storage[1][7]``. It hangs on trunk stage 3 and needs no padding.",
         "",
         stage_table(east),
         "",
@@ -463,42 +510,72 @@ def document(budget):
         "",
         stage_table(sram),
         "",
-        "Typical part",
-        "------------",
+        "Part on a tap",
+        "-------------",
         "",
-        "Part ``clk_core_queue_26`` (root at x 1,605 um) hangs on trunk stage 1, about 740 um along "
-        "its stretch, and takes three padding stages. Its latest sink is ``u_queue.d_seq[437]``.",
+        "Part ``clk_core_buffer_13`` (root at x 1,442 um) hangs on tap ``clk_core_tap_1_3`` (x "
+        "1,390 um), which trunk stage 1 reaches about 520 um along its stretch, and takes four padding "
+        "stages. Of the padded parts on the taps of stretch 1 it has the latest sink, "
+        "``rd_data[71]``, a read-data flop of the cell buffer behind a leaf buffer.",
         "",
-        stage_table(typical),
+        stage_table(tapped),
         "",
         "Budget against STA",
         "------------------",
         "",
         "STA was run at ss on the same database with the flow's constraints and wire estimate "
-        "(``estimate_parasitics -placement``) and with the derate set to 1. The table follows the "
-        "east-most part's latest sink.",
+        "(``estimate_parasitics -placement``) and with the derate set to 1. The tables follow the "
+        "latest sink of each of the three paths above.",
         "",
-        comparison,
+    ]
+    titles = {"east flop": "East-most gated flop:", "east sram": "East-most SRAM clock pin:",
+              "tapped part": "Part on a tap:"}
+    for name, result, sta in paths:
+        lines += [titles[name], "", comparisons[name][0], ""]
+
+    # largest stage difference over the three paths, and the trunk 0 load that STA's delay implies
+    largest = max((difference for name in comparisons for difference in comparisons[name][1]))
+    library = budget.libraries["ss"]
+    trunk_0 = east["ss"][2]
+    sta_load = equivalent_load(library, TRUNK[0], east["ss"][1]["edge"], STA_EAST_FLOP[1][1], STA_TRUNK_0[0])
+    trunk_0_tables = library.arc("clkinv_16", "A", "Y")[1]
+    budget_load = effective_load(trunk_0_tables[trunk_0["edge"] + "_transition"], trunk_0["slew_in"], TRUNK[0])
+    trunk_excess = sum(row["delay"] - sta_delay for stage, row, (sta_delay, sta_slew)
+                       in zip(east["stages"], east["ss"], STA_EAST_FLOP) if stage.label.startswith("trunk"))
+    east_excess = total(east) - sum(delay for delay, slew in STA_EAST_FLOP)
+    sram_stage = [(stage, row, sta_delay) for stage, row, (sta_delay, sta_slew)
+                  in zip(EAST_SRAM, sram["ss"], STA_EAST_SRAM) if stage.label == "trunk 3"][0]
+    tap_stage = [(stage, row, sta_delay) for stage, row, (sta_delay, sta_slew)
+                 in zip(TAPPED_PART, tapped["ss"], STA_TAPPED_PART) if stage.label == "trunk 1"][0]
+    lines += [
+        "The largest stage difference is at %s (%+.3f ns), which every path shares. Its cell delay "
+        "is %.3f ns against STA's %.3f ns, and its wire delay %.3f ns against %.3f ns. The budget's "
+        "effective capacitance of that stage is %.3f pF of its %.3f pF, where STA's cell delay "
+        "corresponds to about %.3f pF, so the timer's own reduction of the estimated net shields "
+        "more of the wire and the stage 1 inputs from the drivers. The same holds, less strongly, at "
+        "the other trunk stages. The four trunk stages account for %.3f ns of the east-most flop's "
+        "difference of %.3f ns."
+        % (largest[1], largest[2], trunk_0["cell"], STA_TRUNK_0[0], trunk_0["wire"], STA_TRUNK_0[1],
+           budget_load, TRUNK[0].load(), sta_load, trunk_excess, east_excess),
+        "",
+        "Where the path leaves a trunk stage partway along its stretch, at %s for the tap and at "
+        "%s for the SRAM part's head, the budget is %.3f and %.3f ns below STA. The budget spreads the "
+        "loads beyond the head along the path to it, while they hang on the whole wire resistance "
+        "to the head, so its Elmore delay of %.3f and %.3f ns falls short of STA's wire delay of "
+        "%.3f and %.3f ns. A slightly high cell delay makes up part of it."
+        % (tap_stage[0].label, sram_stage[0].label, tap_stage[2] - tap_stage[1]["delay"],
+           sram_stage[2] - sram_stage[1]["delay"], tap_stage[1]["wire"], sram_stage[1]["wire"],
+           STA_PART_WAY_WIRE["tapped part"], STA_PART_WAY_WIRE["east sram"]),
         "",
     ]
     rows = []
-    for name, result in (("east flop", east), ("east sram", sram), ("typical flop", typical)):
-        sta, sta_derated = STA_LATENCY[name]
-        rows.append([name, "%.3f" % total(result), "%.3f" % sta, "%.3f" % (total(result) * LATE_DERATE),
-                     "%.3f" % sta_derated])
-    slews = sorted((abs(row["slew"] - sta_slew), stage.label, row["slew"] - sta_slew)
-                   for stage, row, (sta_delay, sta_slew) in zip(east["stages"], east["ss"], STA_EAST_FLOP))
+    for name, result, sta in paths:
+        sta_latency, sta_derated = STA_LATENCY[name]
+        rows.append([name, "%.3f" % total(result), "%.3f" % sta_latency,
+                     "%.3f" % (total(result) * LATE_DERATE), "%.3f" % sta_derated])
     trunk_slews = [max(row["slew"] for stage, row in zip(result["stages"], result["tt"])
-                       if stage.label.startswith("trunk")) for result in (east, sram, typical)]
+                       if stage.label.startswith("trunk")) for name, result, sta in paths]
     lines += [
-        "The largest delay differences are at %s (%+.3f ns) and %s (%+.3f ns). There the budget's "
-        "effective capacitance and Elmore delay differ slightly from the timer's own reduction of the "
-        "same estimated net. The largest slew difference is at the loads of %s (%+.3f ns). The budget "
-        "takes the far slew from the driver's slew at its effective capacitance, where STA follows "
-        "the charge that the far capacitance still draws, but the next trunk stage's delay moves "
-        "little with its input slew at this load."
-        % (largest[0][1], largest[0][2], largest[1][1], largest[1][2], slews[-1][1], slews[-1][2]),
-        "",
         "Note that the slew at the loads of a trunk stage is that of one inverter alone, as STA times "
         "it, and reaches %.3f ns at tt in the budget, above the flow's clock slew limit of 150 ps at "
         "tt. STA reads %.3f ns at ss and %.3f ns at tt at the input of trunk stage 2."

@@ -417,10 +417,20 @@ if {$over} {
   lappend lines "pins over the limit by driving cell: [lsort -stride 2 -index 1 -integer -decreasing $over_drivers]"
   lappend lines "pins over the limit by driving stage: [lsort -stride 2 -index 1 -integer -decreasing $over_stages]"
 }
+set slew_failures {}
 if {$corner eq $clock_slew_corner && $over} {
-  lappend failures [format "clock pin slew %.1f ps at %s, %d pins over %d ps" $worst_slew $worst_pin $over \
+  lappend slew_failures [format "clock pin slew %.1f ps at %s, %d pins over %d ps" $worst_slew $worst_pin $over \
     $max_clock_slew_ps]
 }
+
+# CLOCK_LIMITS=targets judges the specification's insertion, skew and enable targets, slew the
+# slew at every pin of the clock network, and all (the default) both. Every miss is printed.
+set limits [expr {[info exists ::env(CLOCK_LIMITS)] ? $::env(CLOCK_LIMITS) : "all"}]
+if {$limits ni {all targets slew}} {
+  error "CLOCK_LIMITS is $limits, not all, targets or slew"
+}
+set judged [concat [expr {$limits eq "slew" ? {} : $failures}] [expr {$limits eq "targets" ? {} : $slew_failures}]]
+set failures [concat $failures $slew_failures]
 
 file mkdir $out/reports
 set report [open $out/reports/clocks_[file rootname [file tail $database]]_$corner.txt w]
@@ -439,8 +449,8 @@ foreach note $notes {
 foreach failure [lrange $failures 0 19] {
   puts "FAIL $failure"
 }
-if {[llength $failures]} {
-  puts "clock report, $corner: [llength $failures] failures"
+if {[llength $judged]} {
+  puts "clock report, $corner, limits $limits: [llength $judged] failures"
   exit 1
 }
-puts "clock report, $corner: pass"
+puts "clock report, $corner, limits $limits: pass"

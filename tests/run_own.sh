@@ -7,7 +7,8 @@ if [ "${1:-}" = layout ]; then
   checks=(
     "scan_shift           bash tests/scan/run.sh"
     "scan_timing          env BUILD_DIR=build/phoebe_ddq openroad -no_init -no_splash -exit tests/scan/scan_timing.tcl"
-    "clock_tree           make --no-print-directory clocks"
+    "clock_tree           make --no-print-directory clocks CLOCK_LIMITS=targets"
+    "clock_slew           make --no-print-directory clocks CLOCK_LIMITS=slew"
     "idle_power           bash tests/power/run.sh"
     "unit_areas           openroad -no_init -no_splash -exit -python scripts/check_floorplan.py build/phoebe_ddq/4_place.odb --unit-areas --netlist build/phoebe_ddq/1_synth.v"
     "utilization          openroad -no_init -no_splash -exit -python scripts/utilization.py build/phoebe_ddq/2_floorplan.odb build/phoebe_ddq/6_final.odb"
