@@ -84,9 +84,9 @@ set region_boxes {
 
 # clock tree
 set trunk_cell sky130_fd_sc_hd__clkinv_16
-# clk_core's trunk stages are three inverters in parallel, which put its far end 0.1 to 0.2 ns
-# earlier on placement estimates than one; the other clocks' insertion has no limit, so one
-# inverter a stage saves their power.
+# clk_core's trunk stages are three inverters in parallel, which put its latest sink 0.27 ns
+# earlier on placement estimates than one (run 18); the other clocks' insertion has no limit, so
+# one inverter a stage saves their power.
 set trunk_parallel {clk_core 3 clk_rxa 1 clk_rxb 1 clk_tx 1 clk_cfg 1}
 set trunk_tap_heads 16
 set trunk_tap_span 300.0
