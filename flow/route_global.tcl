@@ -30,32 +30,6 @@ foreach master $sram_masters {
   puts "$master: gate area on $pins pins"
 }
 
-# clk_core trunk at double width
-# The trunk nets that carry only the next stage, its rail and the taps run at double width and
-# spacing on met3 and met4, since their routed resistance made the far stages of run 17's trunk
-# about 0.5 ns slower than their estimate. Nets that carry part heads stay at the default rule: the heads'
-# small gates under wide metal needed 52 diodes on those nets in run 17's trial of the rule on
-# every trunk and rail net, and an ECO round's detailed route then stopped on one of them
-# (DRT-0206).
-create_ndr -name clock_trunk -spacing {met3 0.6 met4 0.6} -width {met3 0.6 met4 0.6}
-set wide_nets {}
-foreach net [[ord::get_db_block] getNets] {
-  if {![regexp {^clk_core_trunk_\d+_clock$} [$net getName]]} {
-    continue
-  }
-  set stages_only 1
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] && ![regexp {^clk_core_(trunk|rail|tap)_\d+_\d+$} [[$iterm getInst] getName]]} {
-      set stages_only 0
-    }
-  }
-  if {$stages_only} {
-    assign_ndr -ndr clock_trunk -net [$net getName]
-    lappend wide_nets [$net getName]
-  }
-}
-puts "clock trunk nets at double width: [llength $wide_nets] ($wide_nets)"
-
 # global route
 # Signals stay on met1 to the top signal layer, and li1 is left to the cells' own wiring. The layer
 # adjustments are set here and not before placement, because the placer would read them as
