@@ -40,6 +40,7 @@ Run   RTL                      Stage reached   WNS (ns)  TNS (ns)   Hold (ns)  O
 16    tree trials on 15        clock tree      -0.36     -4.3       +0.08      \-        \-   \-
 17    new tree, routed         GDS, sign-off   +0.04     0          +0.00      0         0    858,660
 18    trunk taps on 15         clock tree      \-        \-         \-         \-        \-   \-
+19    wide trunk on 15         ECO round 2     -0.76     -60.8      -0.06      0         0    \-
 ====  =======================  ==============  ========  =========  =========  ========  ===  ==========
 
 Run 03 gives its timing at global route and its hold at ff. Its detailed
@@ -86,4 +87,7 @@ stage's timing after its repair (``runs/16-clock-tree-rebuild.rst``). Run 17
 routes that tree to GDS, and its whole sign-off run ended ``SIGNOFF PASS``
 (``runs/17-new-tree-routed.rst``). Its hold is +0.004 ns at ff.
 Run 18 changes the tree step on run 15's placement in ten trials, stopped
-before timing repair, and gives no slack (``runs/18-trunk-taps.rst``).
+before timing repair, and gives no slack (``runs/18-trunk-taps.rst``). Run 19
+routes run 18's tree with the inner trunk nets at double width and stopped in
+the second ECO round; its figures are from global routing
+(``runs/19-wide-trunk.rst``).
