@@ -958,6 +958,13 @@ inverter a stage (0.27 ns: STA times each parallel inverter with the whole
 net, but the three together still beat one), four in parallel (0.06 ns) and
 a pitch of 1,100 um with three stages (0.05 ns).
 
+The trunk routes at the default rule. In run 19 the trunk nets that carry
+only stages and taps had double width and spacing on met3 and met4, and
+``clk_core`` read 2.90 to 3.45 ns at ss after routing, but the part heads'
+enable and test-enable nets, which run along the same row, could then not be
+routed in the ECO rounds (3,541 violations after the first, ``DRT-0206`` in
+the second).
+
 The loads of each regional gate, and the loads that ``clk_core`` drives
 without one (region ``ungated``), are first turned into leaves:
 
