@@ -226,10 +226,20 @@ names whatever of these is missing and stops.
 - IR drop is analysed with the supply at every met5 pin shape, which shows
   little; the chip's real feed points are not known to the block.
 - The latency script run on a final netlist (`NETLIST=... tests/latency/run.sh`)
-  fails on release 1.0's netlist: no frame leaves a transmit port, while the
-  RTL reads 12 cycles and the testbench's own latency run on the same netlist
-  forwards every frame in 398 ns against its 444.8 ns bound. The cause was
-  not found.
+  fails on run 17's netlist (no frame leaves a transmit port; the RTL reads
+  12 cycles), and its result on a netlist is not to be trusted either way.
+  Under Verilator the kit's flop models, which are built from primitives,
+  let a flop two clock buffers below another take that flop's new value at
+  the same edge. A two-flop test with the kit's models showed it at every
+  edge, and `UNIT_DELAY=#1` did not change it. On the same netlist a copy of
+  the script with probes and two edits that move no edge (the core clock
+  started after `#0`, the input offset held in a variable) passed with
+  12 cycles, and the copy with the probes alone failed, so the order of
+  evaluation decides the result. The testbench's own latency run, which the
+  sign-off command runs on the netlist, forwards every frame (398.0 ns
+  against 444.8 ns in run 17). The idle power check simulates the netlist with the same models
+  under Verilator, so its activity carries the same hazard, and its figures
+  are estimates.
 - Found by reading and not tested: after a transmit reset the core is told
   that a copy already reported sent was aborted (its cells are released
   correctly, only the report differs), and a copy still flushing when
