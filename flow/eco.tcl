@@ -55,6 +55,15 @@ proc clock_sinks_below {iterms} {
   return $result
 }
 
+proc clock_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
 # the slack commands give seconds
 proc show_slack {stage} {
   puts [format "%s: setup %.3f ns (tns %.3f), hold %.3f ns (tns %.3f), %d slew, %d capacitance" $stage \
@@ -203,10 +212,13 @@ if {$round_wanted && ($setup_slack < 0 || $hold_slack < 0 || $electrical > 0 || 
   puts "eco: $scan_buffers buffers at scan inputs"
 
   # clock parts on extracted wires
-  # The tree stage balances its parts on placement estimates, and the routed trunk is slower than
-  # its estimate far from the pin. In the first round each part of a clock whose latest sink is
-  # more than clock_trim_ns before the latest part of that clock gets clkbuf_2 stages before its
-  # root, at 0.2 ns a stage rounded down.
+  # The tree stage balances its parts on placement estimates, and the routed wires move them. In
+  # the first round a padded part whose latest sink is more than clock_trim_ns after the latest
+  # part without padding loses padding stages next to its root, at 0.3 ns a stage rounded up,
+  # since the latest sink of run 20 sat behind the padding of a part whose root net ran slower
+  # than its estimate. Then each part of a clock whose latest sink is more than clock_trim_ns
+  # before the latest part of that clock gets clkbuf_2 stages before its root, at 0.2 ns a stage
+  # rounded down.
   if {$eco_input eq "5_3_route"} {
     set part_latest {}
     sta::worst_slack_cmd max
@@ -225,6 +237,49 @@ if {$round_wanted && ($setup_slack < 0 || $hold_slack < 0 || $electrical > 0 || 
         dict set part_latest [$inst getName] [list $clock $latest]
       }
     }
+    set part_pads {}
+    set unpadded_latest {}
+    dict for {root figures} $part_latest {
+      lassign $figures clock latest
+      set pads {}
+      set iterm [[$block findInst $root] findITerm A]
+      while {[set source [clock_driver [$iterm getNet]]] ne "NULL" && [regexp {_pad_\d+$} [[$source getInst] getName]]} {
+        lappend pads [$source getInst]
+        set iterm [[$source getInst] findITerm A]
+      }
+      dict set part_pads $root $pads
+      if {![llength $pads] && (![dict exists $unpadded_latest $clock] || $latest > [dict get $unpadded_latest $clock])} {
+        dict set unpadded_latest $clock $latest
+      }
+    }
+    set removed_stages 0
+    set lifted_parts 0
+    dict for {root figures} $part_latest {
+      lassign $figures clock latest
+      set pads [dict get $part_pads $root]
+      if {![dict exists $unpadded_latest $clock] || ![llength $pads]} {
+        continue
+      }
+      set excess [expr {$latest - [dict get $unpadded_latest $clock]}]
+      if {$excess <= $clock_trim_ns} {
+        continue
+      }
+      set count [expr {min([llength $pads], int(ceil($excess / 0.3)))}]
+      set removed [lrange $pads 0 [expr {$count - 1}]]
+      set input [[[lindex $removed end] findITerm A] getNet]
+      set root_pin [[$block findInst $root] findITerm A]
+      $root_pin disconnect
+      foreach pad $removed {
+        set output [[$pad findITerm X] getNet]
+        odb::dbInst_destroy $pad
+        odb::dbNet_destroy $output
+      }
+      $root_pin connect $input
+      dict set part_latest $root [list $clock [expr {$latest - 0.3 * $count}]]
+      incr removed_stages $count
+      incr lifted_parts
+    }
+    puts "eco: $removed_stages padding stages removed from $lifted_parts parts"
     set clock_latest {}
     dict for {root figures} $part_latest {
       lassign $figures clock latest
