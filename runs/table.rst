@@ -41,6 +41,8 @@ Run   RTL                      Stage reached   WNS (ns)  TNS (ns)   Hold (ns)  O
 17    new tree, routed         GDS, sign-off   +0.04     0          +0.00      0         0    858,660
 18    trunk taps on 15         clock tree      \-        \-         \-         \-        \-   \-
 19    wide trunk on 15         ECO round 2     -0.76     -60.8      -0.06      0         0    \-
+20    release, clean clone     GDS, sign-off   +0.03     0          +0.02      0         0    851,661
+21    ECO of 20, 3 threads     final stage     +0.04     0          +0.00      0         0    \-
 ====  =======================  ==============  ========  =========  =========  ========  ===  ==========
 
 Run 03 gives its timing at global route and its hold at ff. Its detailed
@@ -90,4 +92,8 @@ Run 18 changes the tree step on run 15's placement in ten trials, stopped
 before timing repair, and gives no slack (``runs/18-trunk-taps.rst``). Run 19
 routes run 18's tree with the inner trunk nets at double width and stopped in
 the second ECO round; its figures are from global routing
-(``runs/19-wide-trunk.rst``).
+(``runs/19-wide-trunk.rst``). Run 20 is the release run of commit ``e5b6509`` from an empty
+build folder, whose whole sign-off run failed only the record check
+(``runs/20-release-run.rst``). Run 21 repeats run 20's ECO rounds with the
+padding removal and gives the flow's final figures
+(``runs/21-padding-removal.rst``).
