@@ -107,3 +107,33 @@ cell area                   878,212 um2      858,660 um2      851,661 um2
 wire length                 \-               5.49 m           5.49 m
 clock-pin slew, tt          129.8 ps         \-               111.6 ps
 ==========================  ===============  ===============  ===============
+
+``make signoff`` ended at 13:49 after 147 minutes and exited 2, for the
+sign-off verdict. The own checks passed 13 of 13, and the layout checks
+passed four (``scan_shift``, ``scan_timing``, ``idle_power``,
+``utilization``) and missed the three listed in ``signoff/pending``
+(``clock_tree``, ``clock_slew``, ``unit_areas``).
+
+Power
+-----
+
+``tests/power/run.sh`` on the final database: idle power is 13.82% of full
+load at ss and 13.06% at ff, within 15%, so the ``idle_power`` row of run 17
+(16.97%) is closed. By class, in mW:
+
+================  ==========  ==========  ==========  ==========
+Class             Idle, ss    Full, ss    Idle, ff    Full, ff
+================  ==========  ==========  ==========  ==========
+clock tree        7.69        46.39       10.67       65.44
+padding stages    0.50        2.71        0.69        3.76
+flops             2.13        19.67       2.78        28.40
+other logic       0.25        8.46        0.07        10.93
+standard cells    10.57       77.22       14.21       108.53
+SRAM macros       2.79        23.21       2.79        23.21
+================  ==========  ==========  ==========  ==========
+
+Against run 17 the tree draws 3.2 mW less idle and 3.9 mW less at full load
+at ss. In the idle window only the sequence table's regional gate runs
+(16.03 MHz, for the sweep), and 32 of 2,868 local gates pulse. The figures
+rest on the SRAMs' typical-only views and on a Verilator simulation of the
+netlist with the kit's primitive flop models, and are estimates.
