@@ -14,113 +14,97 @@ The picture is the final database of run 15 (`make picture`), with the
 sequence table and link table macros on the north edge, the four buffer banks
 on the south edge and the logic spread between them, under the metal fill.
 
-Release 1.0 is commit `4ad879b`, built by run 15, and the block is **not
-signed off**. The specification counts the block signed off only when one
-`make signoff` run gives `SIGNOFF PASS` and the project's own checks pass.
-In run 15 the whole sign-off run that `make signoff` started ended `SIGNOFF
-PASS` (29 checks passed, among them DRC, LVS, equivalence, the RTL match,
+Release 1.0 is commit `4ad879b`, built by run 15, and it is the latest
+release. The block is **not signed off**: the specification counts it signed
+off only when one `make signoff` run gives `SIGNOFF PASS` and the project's
+own checks pass. Run 15's whole sign-off run ended `SIGNOFF PASS`, but two of
+its own layout checks missed (`clock_tree`, `unit_areas`).
+
+The release run of 1.1 (run 20, `runs/20-release-run.rst`) built the new
+clock tree with `make signoff` in a fresh clone of commit `e5b6509`, with no
+build folder, in 147 minutes. Its whole sign-off run ended `SIGNOFF FAIL`
+with one check failed, `record`: `runs/signoff.csv` still held run 17's
+figures, and the tree moved the workload power from 124.43 to 120.3 mW (2%
+allowed) and the endpoints under exceptions from 23,330 to 23,366. Every
+other check passed (28), among them DRC, LVS, equivalence, the RTL match,
 gate-level simulation, crossings, setup and hold in both modes at ss, tt and
-ff, clocks, electrical limits, antennas, IR, power, the mutant bars and the
-record of `runs/signoff.csv`), and `signoff run --release` on the same
-database ended `SIGNOFF PASS` as well, but two of the project's own layout
-checks missed and are listed in `signoff/pending`:
+ff, clocks, electrical limits, antennas, IR, power and the mutant bars. Its
+own checks passed 13 of 13, and its layout checks passed `scan_shift`,
+`scan_timing`, `idle_power` and `utilization` and missed the three listed in
+`signoff/pending`. Release 1.1 is therefore not made. Run 20's build is the
+candidate that `doc/integration.rst` describes, and its figures against
+release 1.0:
 
-| Own check | Limit | Release 1.0 (run 15) |
-|---|---|---|
-| `clock_tree`: `clk_core` insertion at ss | 3.5 ns | 6.49 to 7.43 ns |
-| `clock_tree`: `clk_core` skew across regions | 0.6 ns | 0.95 ns at ss, 0.49 ns at tt, 0.30 ns at ff |
-| `unit_areas`: cells of each unit in its planned area | all | 4,235 queue manager cells outside, 7,735 in all |
-
-A later run of `make signoff` at commit `d8019a3` on a machine whose flow
-stages ran 1.8 to 2.2 times slower than run 15 (323 minutes in all) repeated
-run 15's figures and ended the sign-off run with `SIGNOFF PASS`, but
-`make signoff` exited 2: `reference_model` failed for want of pytest, which
-only `.ci/run` installed, and `scan_shift` stopped at its fixed 1,200 s
-limit. `make signoff` now checks every tool and module that it calls before
-any work (`make tools`), and the scan shift limit follows the speed measured
-in the run itself.
-
-Run 15 began in a fresh clone with no build folder, and the clone was moved
-once during detailed routing, from `efccccc` to `4ad879b`, by commits that
-change only the testbench, its run list, documents and the pending list,
-which no flow stage reads (`runs/15-release-run.rst`). Since the RTL freeze
-every change to `rtl/` has its reason in the RTL freeze section of
-`doc/plan.rst`.
-
-## Since release 1.0
-
-The main branch builds a new clock tree, which is not released yet. The tree
-step places every cell itself: a trunk of three `clkinv_16` in parallel
-every 850 um, each region split into parts of at most 2,000 flops within
-400 um under a copy of its gate, one tree level below each part's root, and
-local gate copies and leaf buffers that drive their flops themselves
-(`doc/plan.rst`, clock tree). The parts are balanced below their heads at the
-tree stage and again on the extracted wires in the first ECO round. Run 17
-built it from run 15's placement (`runs/17-new-tree-routed.rst`), and its
-extracted final database gives, from `make clocks`, with insertion judged
-without the constraints' 5% late derate:
-
-| Figure | Limit | Release 1.0 (run 15) | Main (run 17) |
+| Figure | Limit | Release 1.0 (run 15) | Run 20 |
 |---|---|---|---|
-| `clk_core` insertion at ss | 3.5 ns | 6.49 to 7.43 ns | 3.78 to 4.17 ns (4.37 ns derated) |
-| `clk_core` skew at ss, tt, ff | 0.6 ns | 0.95, 0.49, 0.30 ns | 0.39, 0.34, 0.27 ns |
-| other clocks' skew | 0.5 ns | 0.40 ns | 0.25 ns |
-| padding stages | | 7,406 | 1,143 (870 at the tree stage, 273 in the first ECO round) |
-| clock network pins over 150 ps at tt | 0 | 15 tree pins | 513 trunk and root pins (worst 938 ps) |
-| regional enable slack at ss | 0 ns | 4.56 ns | 6.81 ns |
+| `clk_core` insertion at ss, without derate | 3.5 ns | 6.49 to 7.43 ns | 3.14 to 3.54 ns (miss, 14 sinks over) |
+| `clk_core` skew at ss, tt, ff | 0.6 ns | 0.95, 0.49, 0.30 ns | 0.40, 0.25, 0.18 ns |
+| other clocks' skew | 0.5 ns | 0.40 ns | 0.28 ns |
+| regional enable slack at ss | 0 ns | 4.56 ns | 7.28 ns |
+| clock network pins over 150 ps at tt | 0 | 15 | 448 (miss, worst 374.5 ps) |
+| padding stages | | 7,406 | 997 |
+| idle power against full load, ss and ff | 15% | 13.44%, 12.67% | 13.82%, 13.06% |
+| cells outside their unit's planned area | 0 | 7,735 (areas of 1.0) | 6,081 (revised areas, same placement; miss) |
+| setup at ss, hold at ff | 0 ns | +0.055, +0.036 ns | +0.026, +0.018 ns |
+| workload power at tt | | 113.77 mW | 120.30 mW |
 
-The whole sign-off run on run 17's final database ended `SIGNOFF PASS` (28
-checks passed, setup +0.038 ns at ss, hold +0.004 ns at ff, 124.43 mW), and
-`runs/signoff.csv` was renewed from it. The insertion still misses, because
-the routed trunk nets, each carrying the heads of up to 69 parts, give the
-third trunk stage 1.24 ns of input slew at ss, and idle power rose to 16.97%
-of full load at ss against 15% (release 1.0: 13.44%). Three own checks miss
-on the main branch, all listed in `signoff/pending` (`clock_tree`,
-`unit_areas` and `idle_power`), so it is not signed off either. Standard-cell power by class at ss, in mW, from
-`tests/power/run.sh`:
+## Changes since release 1.0
 
-| Class | 1.0 idle | 1.0 full load | main idle | main full load |
-|---|---|---|---|---|
-| clock tree | 6.20 | 37.46 | 10.87 | 50.26 |
-| padding stages | 0.89 | 5.30 | 0.48 | 2.27 |
-| flops | 2.12 | 19.60 | 2.14 | 19.68 |
-| other logic | 0.25 | 8.43 | 0.25 | 8.46 |
-| all standard cells | 9.46 | 70.79 | 13.73 | 80.67 |
+The tree step places every cell itself (`doc/plan.rst`, clock tree): a
+trunk of three `clkinv_16` in parallel every 850 um, whose inner stretch
+carries its part heads on tap buffers, each region split into parts of at
+most 2,000 flops within 400 um under a copy of its gate, one tree level
+below each part's root, local gate copies and leaf buffers that drive their
+flops themselves, and buffers of the parts that run with no traffic sized
+from `clkbuf_4` up. The parts are balanced below their heads at the tree
+stage and again on the extracted wires in the first ECO round. The clock
+report judges the specification's clock targets (`clock_tree`) apart from
+the slew at every clock network pin (`clock_slew`), and `make tools` checks
+what `make signoff` uses before any work. Runs 16 to 19 record the trials.
 
-Run 17 is not a `make signoff` run from a clean checkout: its ECO rounds ran
-apart from its routing at 6 threads. Power and IR figures rest on the
-typical-only SRAM views and are estimates.
+In run 20 the latest sink after routing, 3.521 ns at ss, sat behind the
+padding of a part that the tree stage had padded on estimates, and the first
+ECO round padded the other parts up to it. The main branch's first ECO round
+now takes padding off such parts first: on run 20's routed database (run 21,
+at 3 threads) the final database reads `clk_core` at 2.95 to 3.39 ns at ss,
+with 0.45, 0.28 and 0.21 ns of skew, which meets `clock_tree` at every
+corner. No `make signoff` run has built that commit yet, and its record
+must be renewed from such a build before a release run. Power and IR
+figures rest on the typical-only SRAM views and are estimates.
 
 ## Targets
 
-Figures come from run 15 at commit `4ad879b`: its whole sign-off run and
-its own checks, both started by `make signoff`. Timing at ss is functional
-mode with 5% derates and the specified uncertainty on the extracted final
-layout.
+Figures come from run 20 at commit `e5b6509`: its whole sign-off run and its
+own checks, both started by `make signoff`. Release 1.0's figures are in
+`runs/15-release-run.rst`. Timing at ss is functional mode with 5% derates
+and the specified uncertainty on the extracted final layout.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| line rate, every port, minimum frames | 100% | 100.0% | run 15, bench run `workload` |
-| ring-to-ring forwarding | 14 core cycles | 12 | run 15, `tests/latency/run.sh` |
-| setup, both modes, ss/tt/ff | 0 ns | +0.055 ns (func, ss) | run 15, sign-off |
-| hold, both modes, ss/tt/ff | 0 ns | +0.036 ns (func and shift, ff) | run 15, sign-off |
-| clock-pin slew at tt | 150 ps | 129.8 ps | run 15, sign-off |
-| port registers' spread about their mean | sign-off bar | 217 ps | run 15, sign-off |
-| clk_core insertion delay | 3.5 ns | 6.49 to 7.43 ns at ss (miss, pending) | run 15, `make clocks` |
-| clk_core skew across regions | 0.6 ns | 0.95 ns at ss (miss, pending), 0.49 ns at tt, 0.30 ns at ff | run 15, `make clocks` |
-| other clocks' skew | 0.5 ns | 0.40 ns at most | run 15, `make clocks` |
-| slew, capacitance and fanout | Liberty and SDC | pass (worst capacitance 23.61 fF against 26.56 fF) | run 15, sign-off |
-| antenna | no violation | pass | run 15, sign-off |
-| DRC, LVS, equivalence, RTL match, gate-level simulation, crossings | clean | pass | run 15, sign-off |
-| idle power against full load | 15% | 13.44% at ss, 12.67% at ff (estimate) | run 15, `tests/power/run.sh` |
-| static IR drop per rail | 3% | 0.053% (estimate) | run 15, sign-off |
-| die area | 6.25 mm2 | 6.24 mm2, fixed at RTL freeze | run 15, sign-off |
-| synthesized cells | 105,000 (1.5 times the estimate of 70,000) | 69,524 | run 15, sign-off |
-| mutants caught, all modules | 26 of 30 | 27 | run 15, sign-off |
-| mutants caught, control logic | 14 of 20 | 16 | run 15, sign-off |
-| line and branch coverage | 90% | 99.1% and 97.2% | run 15, sign-off |
-| testbench runs | all pass | 19 of 19 | run 15, sign-off |
-| reset test from the specification | all pass | 48 of 48 checks | run 15, `tests/resets/run.sh` |
+| line rate, every port, minimum frames | 100% | 100.0% | run 20, bench run `workload` |
+| ring-to-ring forwarding | 14 core cycles | 12 | run 20, `tests/latency/run.sh` on the RTL |
+| setup, both modes, ss/tt/ff | 0 ns | +0.026 ns (func, ss) | run 20, sign-off |
+| hold, both modes, ss/tt/ff | 0 ns | +0.018 ns (func and shift, ff) | run 20, sign-off |
+| clock-pin slew at tt | 150 ps | 111.6 ps | run 20, sign-off |
+| port registers' spread about their mean | sign-off bar | 148 ps | run 20, sign-off |
+| clk_core insertion delay | 3.5 ns | 3.14 to 3.54 ns at ss (miss, pending) | run 20, `make clocks` |
+| clk_core skew across regions | 0.6 ns | 0.40 ns at ss, 0.25 ns at tt, 0.18 ns at ff | run 20, `make clocks` |
+| other clocks' skew | 0.5 ns | 0.28 ns at most | run 20, `make clocks` |
+| regional gate enables | meet setup | 7.28 ns of slack at least, at ss | run 20, `make clocks` |
+| slew at every clock network pin | 150 ps at tt | 374.5 ps, 448 pins over (miss, pending) | run 20, `make clocks` |
+| slew, capacitance and fanout | Liberty and SDC | pass (worst capacitance 25.01 fF against 29.31 fF) | run 20, sign-off |
+| antenna | no violation | pass | run 20, sign-off |
+| DRC, LVS, equivalence, RTL match, gate-level simulation, crossings | clean | pass | run 20, sign-off |
+| record of the main figures | within 2% of `runs/signoff.csv` | power 120.3 against 124.43 mW (fail) | run 20, sign-off |
+| idle power against full load | 15% | 13.82% at ss, 13.06% at ff (estimate) | run 20, `tests/power/run.sh` |
+| static IR drop per rail | 3% | 0.093% (estimate) | run 20, sign-off |
+| die area | 6.25 mm2 | 6.24 mm2, fixed at RTL freeze | run 20, sign-off |
+| synthesized cells | 105,000 (1.5 times the estimate of 70,000) | 69,524 | run 20, sign-off |
+| mutants caught, all modules | 26 of 30 | 27 | run 20, sign-off |
+| mutants caught, control logic | 14 of 20 | 16 | run 20, sign-off |
+| line and branch coverage | 90% | 99.1% and 97.2% | run 20, sign-off |
+| testbench runs | all pass | 19 of 19 | run 20, sign-off |
+| reset test from the specification | all pass | 48 of 48 checks | run 20, `tests/resets/run.sh` |
 
 Timing figures of paths through the SRAMs rest on their typical-only Liberty
 views and are estimates, as are the power and IR figures.
@@ -156,14 +140,18 @@ checkout to GDS and the views, then the own checks, the layout checks of
 `build/signoff-full`), `make model` (the Murphi models, outside CI) and
 `make picture`. The layout checks are the scan shift simulation and the
 scan-input timing of every chain (`tests/scan/`), the per-region clock report
-(`make clocks`, at ss, tt and ff), the idle power check (`tests/power/run.sh`)
-and `scripts/utilization.py`. The flow runs at 12 threads. In run 15, on a
+(`make clocks`, at ss, tt and ff, run once for the specification's clock
+targets and once for the slew at every clock network pin), the idle power
+check (`tests/power/run.sh`) and `scripts/utilization.py`. The flow runs at 12 threads. In run 15, on a
 15-core machine with 47 GB and nothing else running, from an empty build
 folder, synthesis took 2 minutes, global placement 33, the
 tree 20, global routing 5, detailed routing 27, the three ECO rounds about
 30 with their extractions, the antenna stage 3 and the final stage 4, and
 `make signoff` then ran the views, the own checks and a whole sign-off run in
-about 43 minutes, 166 minutes in all.
+about 43 minutes, 166 minutes in all. Run 20, on the same machine with 3-thread
+trials beside it, took 147 minutes: global placement 37, the new tree step 6,
+global routing 5, detailed routing 25, the ECO rounds about 17, the final
+stage 4, and the views, own checks and sign-off run about 54.
 
 ## Tools
 
