@@ -9,9 +9,11 @@ Its ports, their timing budgets and the register map are given in the
 interface reference (*Phoebe-DDQ interface*), and its outline in the floorplan
 section of the specification. The floorplan gives a die of 3,562.24 x
 1,751.68 um, fixed since run 08. The block is built with ``FIFO_DEPTH`` 16,
-the default of the RTL. The figures below come from run 15
-(``runs/15-release-run.rst``), the final database of release 1.0, and its
-whole sign-off run.
+the default of the RTL. The figures below come from run 20
+(``runs/20-release-run.rst``), the release run of commit ``e5b6509``, and its
+whole sign-off run, which passed every check but the record of the main
+figures. Release 1.0 (run 15) is the latest release. The views and the
+figures below are those of the 1.1 candidate.
 
 
 Hand-off views
@@ -96,8 +98,8 @@ The five clocks are asynchronous to each other, and the block synchronizes
 every crossing itself. The chip's tree must account for the insertion delay
 inside the block at each port, which the SDC views give as comments and the
 clock report below gives per region. ``clk_core`` reaches its sinks
-6.52 to 7.63 ns after the port at ss, against the specification's 3.5 ns, which
-the block misses (see Known limits). In scan shift every clock pin carries
+3.14 to 3.54 ns after the port at ss, against the specification's 3.5 ns, which
+the block misses by 0.044 ns (see Known limits). In scan shift every clock pin carries
 the 25 MHz shift clock.
 
 Each reset is active low and may be asserted and released at any time. The
@@ -115,33 +117,53 @@ Clock report
 database. For ``clk_core`` it gives each region's trunk, gate, tree, local
 gate and leaf latency, the leaf and insertion ranges and the skew, and the
 setup slack of each regional gate's enable. The paths to SRAM clock pins rest
-on the typical-only SRAM view and are estimates. Run 15 at ss::
+on the typical-only SRAM view and are estimates. Insertion is given
+without the constraints' 5% late derate, with the derated latest sink beside
+it. Run 20 at ss::
 
-    branch      sinks     trunk    gate    tree   local    leaf      leaf_range       insertion    skew
-    ingress       512     0.794   0.343   5.844       -       -     5.845-6.187     6.639-6.982   0.343
-    seq           640     0.797    0.37   5.882       -       -     5.714-6.252     6.511-7.048   0.538
-    buffer        870     1.241    0.38   5.443       -       -     5.322-5.823     6.564-7.064   0.500
-    queue        5489     1.246   0.399   5.278   0.488   2.316     5.241-6.186     6.487-7.432   0.945
-    egress       2153     2.139    0.35   4.422   0.417   1.063     4.398-4.773     6.537-6.912   0.375
-    ungated      1043     2.139       -   4.667   0.437   1.019     4.388-4.712     6.528-6.851   0.323
-    clk_core    10707         -       -       -       -       -               -     6.487-7.432   0.945
-    budget                  1.4    0.45     1.0    0.35     0.2
+    region      sinks   trunk    gate padding    tree    leaf       insertion  derated    skew
+    queue        5473   1.407   0.358   0.416   1.078   0.285     3.141-3.544    3.721   0.403
+    seq           639   0.939   0.395   1.003   0.991   0.194     3.205-3.523    3.699   0.318
+    ungated      1003   0.953   0.394   1.324   0.513   0.321     3.140-3.505    3.680   0.365
+    egress       2107   1.611    0.41   0.374    0.75   0.351     3.181-3.497    3.672   0.316
+    buffer        865   1.582   0.416   0.557    0.69   0.224     3.181-3.470    3.643   0.289
+    ingress       510   0.945    0.42   1.361   0.542   0.217     3.275-3.485    3.659   0.210
+    clk_core    10597       -       -       -       -       -     3.140-3.544    3.721   0.404
 
-    clk_rxa       381     2.270-2.449   0.179
-    clk_rxb       377     1.821-1.969   0.148
-    clk_tx        597     5.758-6.157   0.399
-    clk_cfg        86     1.160-1.196   0.035
+At tt::
 
-    enable ingress  setup slack   4.850 ns
-    enable seq      setup slack   4.564 ns
-    enable buffer   setup slack   5.277 ns
-    enable queue    setup slack   5.566 ns
-    enable egress   setup slack   6.273 ns
+    queue        5473   0.933   0.198   0.278   0.389   0.178     1.755-1.975    2.074   0.220
+    seq           639   0.948   0.204   0.286   0.434   0.112     1.822-1.984    2.083   0.161
+    ungated      1003   0.963   0.209   0.205   0.478   0.148     1.766-2.003    2.103   0.237
+    egress       2107   0.982   0.198   0.203   0.468   0.143     1.810-1.995    2.094   0.185
+    buffer        865   0.958   0.202   0.299   0.393   0.125     1.783-1.978    2.077   0.195
+    ingress       510   0.577   0.204   0.733   0.305   0.122     1.801-1.941    2.038   0.140
+    clk_core    10597       -       -       -       -       -     1.755-2.003    2.103   0.248
 
-At tt ``clk_core`` reaches its sinks in 3.61 to 4.10 ns (0.49 ns of skew)
-and at ff in 2.40 to 2.70 ns (0.30 ns). The other clocks' skew is at most
-0.40 ns at every corner. Every regional enable meets setup with at least
-4.56 ns at ss.
+At ff::
+
+    queue        5473   0.651   0.109   0.185   0.264   0.121     1.166-1.330    1.396   0.164
+    seq           639   0.663   0.113    0.19    0.29   0.076     1.215-1.331    1.398   0.117
+    ungated      1003   0.655   0.118   0.134   0.369   0.073     1.177-1.349    1.416   0.172
+    egress       2107   0.688    0.11   0.135   0.316   0.098     1.217-1.348    1.415   0.131
+    buffer        865   0.669   0.113   0.198   0.265   0.084     1.196-1.329    1.395   0.133
+    ingress       510   0.409   0.114   0.482   0.206   0.083     1.202-1.294    1.358   0.092
+    clk_core    10597       -       -       -       -       -     1.166-1.349    1.416   0.183
+
+Insertion of each clock from its port, without derate:
+
+=============  =================  =================  =================
+Clock          ss                 tt                 ff
+=============  =================  =================  =================
+``clk_core``   3.140-3.544 ns     1.755-2.003 ns     1.166-1.349 ns
+``clk_rxa``    1.640-1.869 ns     0.916-1.035 ns     0.617-0.706 ns
+``clk_rxb``    1.380-1.621 ns     0.766-0.879 ns     0.514-0.591 ns
+``clk_tx``     2.491-2.769 ns     1.386-1.531 ns     0.922-1.020 ns
+``clk_cfg``    1.550-1.684 ns     0.865-0.941 ns     0.576-0.630 ns
+=============  =================  =================  =================
+
+The other clocks' skew is at most 0.28 ns at every corner. Every regional
+enable meets setup with at least 7.28 ns at ss.
 
 
 Port timing
@@ -151,9 +173,9 @@ The port budgets of the interface reference (6.4 ns on the receive inputs,
 7.2 ns each way on the transmit ports, 20 ns each way on the register port)
 are the constraints that the block was signed off against, counted from the
 mean clock arrival at the port registers. Setup and hold are met in both
-modes at ss, tt and ff with them (+0.055 ns setup at ss and +0.036 ns hold
+modes at ss, tt and ff with them (+0.026 ns setup at ss and +0.018 ns hold
 at ff in functional mode), and the port registers of each clock arrive within
-217 ps of their mean.
+148 ps of their mean.
 
 
 Idle power
@@ -162,25 +184,30 @@ Idle power
 ``tests/power/run.sh`` simulates the final netlist twice, with no traffic and
 the ageing sweep running, and with the workload bench run at full load, and
 computes the standard-cell power from that activity with the extracted
-parasitics. In run 15 the standard cells drew 9.51 mW idle against 70.78 mW at full load at ss (13.44%, within the specification's 15%) and 12.51 mW against 98.78 mW at ff (12.67%). All 311,921 cell pins took their activity from the simulations, no local clock gate pulsed in the idle window, and of the regional gates only the sequence table's ran (16 MHz), for the ageing sweep. The SRAMs add 2.79 mW idle and 23.22 mW at full load at both corners, from their typical view. These figures rest on simulated activity and the SRAMs'
-typical-only views and are estimates.
+parasitics. In run 20 the standard cells drew 10.61 mW idle against
+76.78 mW at full load at ss (13.82%, within the specification's 15%) and
+14.21 mW against 108.78 mW at ff (13.06%). All 305,080 cell pins took their
+activity from the simulations. In the idle window of the regional gates only
+the sequence table's ran (16.03 MHz), for the ageing sweep, and 32 of 2,868
+local clock gates pulsed. The SRAMs add 2.79 mW idle and 23.22 mW at full
+load at both corners, from their typical view. These figures rest on
+simulated activity and the SRAMs' typical-only views and are estimates.
 
-By class of cell, from the same check on run 15's final database, in mW:
+By class of cell, from the same check, in mW, with release 1.0 (run 15) in
+brackets:
 
-================  ==========  ===========  ==========  ===========
-Class             Idle, ss    Full, ss     Idle, ff    Full, ff
-================  ==========  ===========  ==========  ===========
-clock tree        6.20        37.46        8.44        52.13
-padding stages    0.89        5.30         1.17        7.28
-flops             2.12        19.60        2.78        28.32
-other logic       0.25        8.43         0.07        10.90
-SRAM macros       2.79        23.21        2.79        23.21
-================  ==========  ===========  ==========  ===========
+================  ===============  ================  ===============  =================
+Class             Idle, ss         Full, ss          Idle, ff         Full, ff
+================  ===============  ================  ===============  =================
+clock tree        7.69 (6.20)      46.39 (37.46)     10.67 (8.44)     65.44 (52.13)
+padding stages    0.50 (0.89)      2.71 (5.30)       0.69 (1.17)      3.76 (7.28)
+flops             2.13 (2.12)      19.67 (19.60)     2.78 (2.78)      28.40 (28.32)
+other logic       0.25 (0.25)      8.46 (8.43)       0.07 (0.07)      10.93 (10.90)
+SRAM macros       2.79 (2.79)      23.21 (23.21)     2.79 (2.79)      23.21 (23.21)
+================  ===============  ================  ===============  =================
 
 The clock tree class holds every buffer, inverter and clock gate on the
-clock networks other than the padding stages. The main branch's new clock
-tree, not yet released, draws 10.87 mW idle and 50.26 mW at full load at ss
-in this class (run 17), and its idle power is 16.97% of full load.
+clock networks other than the padding stages.
 
 
 Register port
@@ -208,18 +235,18 @@ functional mode. The SRAMs are not on the chains.
 Known limits
 ============
 
-The block is signed off: the whole sign-off run of run 15 ended ``SIGNOFF
-PASS``. The own checks leave two targets of the specification open, listed
-in ``signoff/pending``:
+The block is not signed off. Run 20's whole sign-off run passed every check
+but the record of the main figures, which still held run 17's, and the own
+checks leave three targets open, listed in ``signoff/pending``:
 
-* ``clk_core`` insertion delay and skew: 6.49 to 7.43 ns at ss against 3.5 ns,
-  and 0.95 ns of skew across the regions at ss against 0.6 ns (0.49 ns at
-  tt, 0.30 ns at ff). The latest branch before padding is the queue
-  manager's local gates, and every other branch is padded up to it. An
-  integrator balancing a top-level tree should use the latencies that the
-  SDC views give for each clock. Setup and hold are met with this tree, and
-  15 tree-cell input pins are over 150 ps at tt while every register clock
-  pin meets it.
+* ``clk_core`` insertion delay: 3.14 to 3.54 ns at ss against 3.5 ns, with 14
+  sinks over. The skew, 0.40 ns at ss, meets the specification's 0.6 ns. The
+  latest sinks sit behind parts that the first ECO round padded up to a part
+  whose padding the tree stage had set on estimates. An integrator balancing
+  a top-level tree should use the latencies that the SDC views give for each
+  clock. Setup and hold are met with this tree.
+* 448 pins of the clock network, on trunk and tree nets, are over 150 ps at
+  tt (worst 374.5 ps), while every register clock pin meets it (111.6 ps).
 * The units do not stay in the areas that the floorplan plans for them. The
   placement spreads them across the channel, because forcing them into their
   areas cost 5 to 17 ns of setup.
