@@ -1012,12 +1012,19 @@ part's own stages gave. A leaf whose latest sink is then still more than
 0.25 ns before the target gets stages of its own at its input. Regions
 nearer the pin are therefore delayed once, at the root of each part.
 
-The routed trunk is slower than its estimate far from the pin, so the first
-ECO round (``flow/eco.tcl``) balances the parts again on the extracted wires:
-a part whose latest sink is more than 0.1 ns before the latest part of its
-clock gets ``clkbuf_2`` stages before its root, at 0.2 ns a stage rounded
-down. In run 17 that took ``clk_core`` from 0.92 ns of skew at ss after
-routing to 0.39 ns with 273 stages.
+The routed wires move the parts against their estimates, so the first ECO
+round (``flow/eco.tcl``) balances them again on the extracted wires. A padded
+part whose latest sink is more than 0.1 ns after the latest part without
+padding first loses padding stages next to its root, one for each 0.3 ns
+started. Then a part whose latest sink is more than 0.1 ns before the latest
+part of its clock gets ``clkbuf_2`` stages before its root, at 0.2 ns a
+stage rounded down. In run 17 the second step took ``clk_core`` from 0.92 ns
+of skew at ss after routing to 0.39 ns with 273 stages. In run 20, without
+the first step, the latest sink after routing (3.521 ns) sat behind the
+padding of a part near the pin whose root net ran to the sequence table, and
+the final database read 3.14 to 3.54 ns. On the same routed database the
+first step took 5 stages off 5 parts and the final database read 2.95 to
+3.39 ns (run 21).
 
 Latency budget
 --------------
