@@ -189,17 +189,23 @@ names whatever of these is missing and stops.
   free (a one-cycle wake-up of a closed clock gate, and the order of the
   release walk's job queue), as the directed tests section of
   `doc/plan.rst` says.
-- On the main branch (run 17) `clk_core` misses its insertion delay (3.78 to
-  4.17 ns at ss against 3.5 ns) and meets its skew (0.39 ns at ss). The
-  routed trunk nets carry the heads of up to 69 parts each and give the
-  third trunk stage 1.24 ns of input slew at ss, and 513 pins of the trunk
-  and the root and tree nets are over 150 ps at tt. Release 1.0 misses both
-  (6.49 to 7.43 ns, 0.95 ns).
-- On the main branch idle power is 16.97% of full load at ss (limit 15%,
-  release 1.0: 13.44%). Every root, tree buffer and leaf buffer of the new
-  tree is a `clkbuf_16`, and with no traffic its trunk of parallel inverters,
-  the ungated region and the four clocks without a regional gate keep them
-  running, 4.7 mW more than release 1.0's tree (`runs/17-new-tree-routed.rst`).
+- In run 20 `clk_core` misses its insertion delay by 0.044 ns (3.14 to
+  3.54 ns at ss against 3.5 ns, 14 sinks over) and meets its skew (0.40 ns
+  at ss). The first ECO round padded every part up to a part that the tree
+  stage had padded on estimates. The main branch takes such padding off in
+  that round, which read 2.95 to 3.39 ns on run 20's routed database
+  (run 21, at 3 threads), but no `make signoff` run has built it.
+- 448 pins of the clock network are over 150 ps at tt in run 20 (worst
+  374.5 ps), on trunk stages that drive 850 um of trunk and on root nets
+  that run up to 850 um from the trunk line to their tree buffers. Every
+  register clock pin meets the limit (111.6 ps).
+- `runs/signoff.csv` holds run 17's figures, against which run 20's
+  sign-off run failed its record check (power 120.3 against 124.43 mW). A
+  build of the commit to be released must renew it with `signoff run
+  --record` before its release run.
+- The trunk nets at double width and spacing (run 19) took 0.07 ns off the
+  latest sink after routing, but the part heads' enable nets along the trunk
+  line could then not be routed in the ECO rounds.
 - The units do not stay in the areas that the floorplan plans for them. A
   fenced placement (`make place PLACE_UNITS=1`) holds them but cost 9 ns of
   setup in run 16, so the placement spreads them and the floorplan check
@@ -225,9 +231,9 @@ names whatever of these is missing and stops.
   12 cycles, and the copy with the probes alone failed, so the order of
   evaluation decides the result. The testbench's own latency run, which the
   sign-off command runs on the netlist, forwards every frame (398.0 ns
-  against 444.8 ns in run 17). The idle power check simulates the netlist with the same models
-  under Verilator, so its activity carries the same hazard, and its figures
-  are estimates.
+  against 444.8 ns in run 17). The idle power check simulates the netlist
+  with the same models under Verilator, so its activity carries the same
+  hazard, and its figures are estimates.
 - Found by reading and not tested: after a transmit reset the core is told
   that a copy already reported sent was aborted (its cells are released
   correctly, only the report differs), and a copy still flushing when
