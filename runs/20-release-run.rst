@@ -137,3 +137,14 @@ at ss. In the idle window only the sequence table's regional gate runs
 (16.03 MHz, for the sweep), and 32 of 2,868 local gates pulse. The figures
 rest on the SRAMs' typical-only views and on a Verilator simulation of the
 netlist with the kit's primitive flop models, and are estimates.
+
+Record
+------
+
+A sign-off run with ``--record`` on run 20's final database, started beside
+run 21's sign-off run, was stopped by the kernel's out-of-memory killer
+(10.3 GB resident in the sign-off process, 47 GB on the machine) after 16
+minutes, so ``runs/signoff.csv`` still holds run 17's figures. Renewing it
+from run 20 would not serve the next release run either, since the main
+branch's ECO change moves the endpoints under exceptions again (23,370 in
+run 21). Two whole sign-off runs must not run side by side on this machine.

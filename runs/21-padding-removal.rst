@@ -55,3 +55,15 @@ Every limit of ``clock_tree`` is met at every corner: insertion 0.108 ns
 under 3.5 ns at ss. ``clock_slew`` still misses (374.1 ps at
 ``clk_core_seq_24_tree_2/A`` at tt). The flow's final figures are setup
 +0.043 ns and hold +0.003 ns, against run 20's +0.026 and +0.018 ns.
+
+A whole sign-off run on run 21's final database ended::
+
+    FAIL  record       21 of 23 items passed, 0 s
+            fail excepted_endpoints: 23370, recorded as 23330 (within 0.02)
+            fail power_mw: 119.95, recorded as 124.43 (within 2.49)
+    SIGNOFF FAIL phoebe_ddq (not signed off): 28 passed; failed: record; not applicable: lock, frozen, rebuilt, levels, faults
+
+Every other check passed, DRC, LVS, equivalence, gate-level simulation,
+timing in both modes at every corner and the clocks check among them, so the
+padding removal breaks none of them. The record still holds run 17's
+figures.

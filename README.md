@@ -200,9 +200,10 @@ names whatever of these is missing and stops.
   that run up to 850 um from the trunk line to their tree buffers. Every
   register clock pin meets the limit (111.6 ps).
 - `runs/signoff.csv` holds run 17's figures, against which run 20's
-  sign-off run failed its record check (power 120.3 against 124.43 mW). A
-  build of the commit to be released must renew it with `signoff run
-  --record` before its release run.
+  sign-off run failed its record check (power 120.3 against 124.43 mW), and
+  so did run 21's (119.95 mW, 23,370 endpoints under exceptions against
+  23,330), which passed every other check. A build of the commit to be
+  released must renew it with `signoff run --record` before its release run.
 - The trunk nets at double width and spacing (run 19) took 0.07 ns off the
   latest sink after routing, but the part heads' enable nets along the trunk
   line could then not be routed in the ECO rounds.
