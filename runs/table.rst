@@ -43,6 +43,7 @@ Run   RTL                      Stage reached   WNS (ns)  TNS (ns)   Hold (ns)  O
 19    wide trunk on 15         ECO round 2     -0.76     -60.8      -0.06      0         0    \-
 20    release, clean clone     GDS, sign-off   +0.03     0          +0.02      0         0    851,661
 21    ECO of 20, 3 threads     final stage     +0.04     0          +0.00      0         0    \-
+22    ECO of 20, 12 threads    GDS, sign-off   +0.04     0          +0.00      0         0    850,822
 ====  =======================  ==============  ========  =========  =========  ========  ===  ==========
 
 Run 03 gives its timing at global route and its hold at ff. Its detailed
@@ -96,4 +97,6 @@ the second ECO round; its figures are from global routing
 build folder, whose whole sign-off run failed only the record check
 (``runs/20-release-run.rst``). Run 21 repeats run 20's ECO rounds with the
 padding removal and gives the flow's final figures
-(``runs/21-padding-removal.rst``).
+(``runs/21-padding-removal.rst``). Run 22 builds the same ECO rounds at 12
+threads from run 20's routed database, and its whole sign-off run with
+``--record`` renewed ``runs/signoff.csv`` (``runs/22-record-build.rst``).
