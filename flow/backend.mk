@@ -58,12 +58,14 @@ $(B)/5_6_eco.odb: $(B)/eco.sum $(B)/5_3_route.odb
 	BUILD_DIR=$(B) EXTRACT_DB=$(B)/5_5_eco.odb $(OPENROAD) -log $(B)/logs/5_5_extract.log flow/extract.tcl
 	time BUILD_DIR=$(B) ECO_ROUND=$(ECO_ROUND) ECO_INPUT=5_5_eco ECO_OUTPUT=5_6_eco \
 	  $(OPENROAD) -log $(B)/logs/5_6_eco.log flow/eco.tcl
+	BUILD_DIR=$(B) EXTRACT_DB=$(B)/5_6_eco.odb EXTRACT_CORNERS=ss_100C_1v60 \
+	  $(OPENROAD) -log $(B)/logs/5_6_extract.log flow/extract.tcl
 
 eco: $(B)/5_6_eco.odb
 
 # nets whose diodes the router left off the gate's met1 piece, routed again above met1
 $(B)/antenna.sum: FORCE $(B)/5_6_eco.odb
-	$(call track,$(B)/5_6_eco.odb flow/config.tcl flow/load.tcl flow/route_antenna.tcl)
+	$(call track,$(B)/5_6_eco.odb flow/config.tcl flow/load.tcl flow/extract.tcl flow/route_antenna.tcl)
 
 $(B)/5_7_antenna.odb: $(B)/antenna.sum $(B)/5_6_eco.odb
 	time BUILD_DIR=$(B) $(OPENROAD) -log $(B)/logs/5_7_antenna.log flow/route_antenna.tcl

@@ -789,7 +789,8 @@ set setup_moves 600
 repair_timing -setup -repair_tns 10 -max_iterations $setup_moves
 repair_timing -hold -hold_margin $hold_margin_ns -max_buffer_percent 10
 detailed_placement
-optimize_mirroring
+# The mirroring of cells runs at the start of the global route stage, on the database read from
+# its file (flow/route_global.tcl).
 check_placement -verbose
 global_connect
 

@@ -137,11 +137,18 @@ set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_vi
 set antenna_nets [check_antennas -report_file $out/reports/eco_antenna_before.rpt]
 puts "eco: $electrical slew and capacitance misses, $antenna_nets antenna nets"
 
+# nets that the extraction of the input found open, routed again in the round
+set open_nets [read_open_nets $out/${eco_input}_open.txt]
+puts "eco: [llength $open_nets] open nets in the input"
+
 # repair round
-# ECO_ROUND=0 passes the routed block on as it is.
+# ECO_ROUND=0 passes the routed block on as it is, and stops on an open net.
 set round_wanted [expr {![info exists ::env(ECO_ROUND)] || $::env(ECO_ROUND)}]
+if {!$round_wanted && [llength $open_nets] > 0} {
+  error "eco: [llength $open_nets] open nets and ECO_ROUND=0"
+}
 if {$round_wanted && ($setup_slack < 0 || $hold_slack < 0 || $electrical > 0 || $antenna_nets > 0
-                      || [llength $far_clock_pins] > 0)} {
+                      || [llength $far_clock_pins] > 0 || [llength $open_nets] > 0)} {
   set before [placed_cells $block]
   set pins_before [net_pins $block]
 
@@ -389,6 +396,13 @@ if {$round_wanted && ($setup_slack < 0 || $hold_slack < 0 || $electrical > 0 || 
     }
     incr rerouted
   }
+  foreach name $open_nets {
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "eco: [llength $open_nets] open nets routed again"
   set after [placed_cells $block]
   set added [llength [dict keys [dict remove $after {*}[dict keys $before]]]]
   set removed [llength [dict keys [dict remove $before {*}[dict keys $after]]]]

@@ -44,6 +44,11 @@ foreach corner $corners {
   write_spef $out/6_final_$corner.spef
   read_spef -corner $corner $out/6_final_$corner.spef
 }
+set names [open_nets]
+if {[llength $names] > 0} {
+  error "final: [llength $names] open nets: [join $names {, }]"
+}
+puts "final: 0 open nets"
 
 # final timing
 set ::clock_tree_built 1

@@ -49,3 +49,62 @@ proc wire_parasitics {} {
   set_wire_rc -signal -capacitance 2.17e-4 -resistance 1.3e-3
   set_wire_rc -clock -capacitance 2.3e-4 -resistance 3.5e-4
 }
+
+# open nets
+# A net whose extracted wires reach only some of its pins is open. The detailed router of an ECO
+# round can leave one: in a release run, round 2 took the via off a flop's output pin while it
+# rerouted a neighbour, reported no violation, and left the net open to sign-off's LVS. Read after
+# the extracted parasitics, the timer names the driver of every partly annotated net; nets with no
+# parasitics at all are tie cells and other nets without wires, which are not counted.
+proc open_nets {} {
+  utl::redirectStringBegin
+  report_parasitic_annotation -report_unannotated
+  set report [utl::redirectStringEnd]
+  set block [ord::get_db_block]
+  set names {}
+  set section ""
+  set seen 0
+  foreach line [split $report "\n"] {
+    if {[regexp {^Found (\d+) (partially )?unannotated drivers} $line -> count partial]} {
+      set section [expr {$partial ne "" ? "partial" : "none"}]
+      if {$section eq "partial"} {
+        set seen 1
+        set expected $count
+      }
+      continue
+    }
+    if {$section eq "partial" && [regexp {^ (\S+)$} $line -> pin]} {
+      set slash [string last / $pin]
+      set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+      if {$inst eq "NULL"} {
+        error "open nets: no cell for the driver $pin"
+      }
+      set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
+      lappend names [[$iterm getNet] getName]
+    }
+  }
+  if {!$seen} {
+    error "open nets: the annotation report has no line on partly annotated drivers"
+  }
+  if {[llength $names] != $expected} {
+    error "open nets: $expected partly annotated drivers reported, [llength $names] read"
+  }
+  return $names
+}
+
+# the open nets that an extraction wrote beside its database
+proc read_open_nets {file} {
+  if {![file exists $file]} {
+    error "open nets: $file is missing (the extraction of the database writes it)"
+  }
+  set stream [open $file]
+  set names [lsearch -all -inline -not [split [read $stream] "\n"] {}]
+  close $stream
+  set block [ord::get_db_block]
+  foreach name $names {
+    if {[$block findNet $name] eq "NULL"} {
+      error "open nets: $file names $name, which the database does not hold"
+    }
+  }
+  return $names
+}

@@ -21,6 +21,15 @@ if {$antenna_nets > 0} {
 }
 puts "antenna route: [llength $names] nets over the rule"
 
+# nets that the extraction of the third round's database found open are routed again with them
+set open_nets [read_open_nets $out/5_6_eco_open.txt]
+puts "antenna route: [llength $open_nets] open nets"
+foreach name $open_nets {
+  if {$name ni $names} {
+    lappend names $name
+  }
+}
+
 # The detailed router keeps met2 as its bottom layer too, since with met1 open it lays the same run
 # again. Only the nets without wires are routed, and their pins are still reached from met1.
 if {[llength $names] > 0} {

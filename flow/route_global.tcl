@@ -1,5 +1,12 @@
 source flow/load.tcl
 read_db $out/5_1_cts.odb
+
+# mirroring of cells for shorter wires
+# Run in the tree stage's session after its repair, the mirroring did not repeat between runs of the
+# same database at the same thread count (34,409 or 34,410 cells, with the legalized database the
+# same file both times), and the block built from it differed from there on. On the database as read
+# from its file it gave the same file in twelve runs at 1 and 12 threads.
+optimize_mirroring
 set ::clock_tree_built 1
 read_constraints
 set_false_path -from [get_ports {scan_en test_mode}]
