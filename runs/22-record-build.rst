@@ -72,6 +72,7 @@ Its figures, now in ``runs/signoff.csv``: setup +0.043 ns at ss, hold
 +0.003 ns at ff, cell area 850,822 um2, wire length 5.48 m, workload power
 119.95 mW (an estimate, on the SRAMs' typical-only views), 67,035 timed
 endpoints and 23,370 under exceptions. Run 21's whole sign-off run on the
-3-thread build read the same power, endpoints and hold. A release run of the
-same commit builds the same database at 12 threads, and its record check
-compares against these figures.
+3-thread build read the same power, endpoints and hold. The record was
+taken on the expectation that a release run of the same commit builds the
+same database; run 23 did not, from the tree stage's mirroring on, and its
+record check failed (``runs/23-release-run.rst``).
