@@ -9,11 +9,13 @@ Its ports, their timing budgets and the register map are given in the
 interface reference (*Phoebe-DDQ interface*), and its outline in the floorplan
 section of the specification. The floorplan gives a die of 3,562.24 x
 1,751.68 um, fixed since run 08. The block is built with ``FIFO_DEPTH`` 16,
-the default of the RTL. The figures below come from run 20
-(``runs/20-release-run.rst``), the release run of commit ``e5b6509``, and its
-whole sign-off run, which passed every check but the record of the main
-figures. Release 1.0 (run 15) is the latest release. The views and the
-figures below are those of the 1.1 candidate.
+the default of the RTL. Release 1.0 (run 15) is the latest release. The
+figures below are those of the 1.1 candidate, run 22
+(``runs/22-record-build.rst``): the flow of commit ``cab9f32`` at 12 threads
+from run 20's routed database, whose whole sign-off run ended
+``SIGNOFF PASS``. It is not a release build, since it is not one
+``make signoff`` run from a clean checkout; the release run of that flow
+(run 23, ``runs/23-release-run.rst``) left one net open and failed.
 
 
 Hand-off views
@@ -119,43 +121,43 @@ gate and leaf latency, the leaf and insertion ranges and the skew, and the
 setup slack of each regional gate's enable. The paths to SRAM clock pins rest
 on the typical-only SRAM view and are estimates. Insertion is given
 without the constraints' 5% late derate, with the derated latest sink beside
-it. Run 20 at ss::
+it. Run 22 at ss::
 
     region      sinks   trunk    gate padding    tree    leaf       insertion  derated    skew
-    queue        5473   1.407   0.358   0.416   1.078   0.285     3.141-3.544    3.721   0.403
-    seq           639   0.939   0.395   1.003   0.991   0.194     3.205-3.523    3.699   0.318
-    ungated      1003   0.953   0.394   1.324   0.513   0.321     3.140-3.505    3.680   0.365
-    egress       2107   1.611    0.41   0.374    0.75   0.351     3.181-3.497    3.672   0.316
-    buffer        865   1.582   0.416   0.557    0.69   0.224     3.181-3.470    3.643   0.289
-    ingress       510   0.945    0.42   1.361   0.542   0.217     3.275-3.485    3.659   0.210
-    clk_core    10597       -       -       -       -       -     3.140-3.544    3.721   0.404
+    queue        5473   1.405   0.355   0.219   1.077   0.285     2.946-3.342    3.509   0.395
+    seq           639   0.949   0.414   0.864   0.944   0.221     3.041-3.392    3.561   0.351
+    egress       2107   1.608   0.418   0.208   0.865   0.237     3.010-3.336    3.503   0.326
+    ungated      1003   0.838   0.322   1.308   0.559   0.311     3.008-3.338    3.505   0.331
+    buffer        865   0.952    0.41   1.115   0.668   0.215     3.059-3.361    3.529   0.302
+    ingress       510   0.944    0.42     1.2   0.542   0.217     3.107-3.323    3.489   0.216
+    clk_core    10597       -       -       -       -       -     2.946-3.392    3.561   0.446
 
 At tt::
 
-    queue        5473   0.933   0.198   0.278   0.389   0.178     1.755-1.975    2.074   0.220
-    seq           639   0.948   0.204   0.286   0.434   0.112     1.822-1.984    2.083   0.161
-    ungated      1003   0.963   0.209   0.205   0.478   0.148     1.766-2.003    2.103   0.237
-    egress       2107   0.982   0.198   0.203   0.468   0.143     1.810-1.995    2.094   0.185
-    buffer        865   0.958   0.202   0.299   0.393   0.125     1.783-1.978    2.077   0.195
-    ingress       510   0.577   0.204   0.733   0.305   0.122     1.801-1.941    2.038   0.140
-    clk_core    10597       -       -       -       -       -     1.755-2.003    2.103   0.248
+    queue        5473   0.933   0.198   0.192   0.389   0.178     1.629-1.890    1.984   0.261
+    seq           639   0.581   0.201    0.46   0.548   0.125     1.729-1.915    2.010   0.186
+    egress       2107   0.982   0.193   0.107   0.484   0.136     1.713-1.902    1.997   0.188
+    ungated      1003   0.941   0.187   0.106   0.551   0.111     1.713-1.895    1.990   0.182
+    buffer        865    0.96   0.201   0.201   0.408   0.129     1.706-1.899    1.994   0.193
+    ingress       510   0.577   0.204   0.638   0.305   0.122     1.732-1.846    1.938   0.113
+    clk_core    10597       -       -       -       -       -     1.629-1.915    2.010   0.286
 
 At ff::
 
-    queue        5473   0.651   0.109   0.185   0.264   0.121     1.166-1.330    1.396   0.164
-    seq           639   0.663   0.113    0.19    0.29   0.076     1.215-1.331    1.398   0.117
-    ungated      1003   0.655   0.118   0.134   0.369   0.073     1.177-1.349    1.416   0.172
-    egress       2107   0.688    0.11   0.135   0.316   0.098     1.217-1.348    1.415   0.131
-    buffer        865   0.669   0.113   0.198   0.265   0.084     1.196-1.329    1.395   0.133
-    ingress       510   0.409   0.114   0.482   0.206   0.083     1.202-1.294    1.358   0.092
-    clk_core    10597       -       -       -       -       -     1.166-1.349    1.416   0.183
+    queue        5473   0.663   0.113   0.137   0.264   0.101     1.088-1.277    1.341   0.189
+    seq           639   0.412   0.111   0.308   0.363   0.085     1.154-1.279    1.342   0.125
+    egress       2107   0.687   0.113   0.076   0.328   0.092     1.154-1.296    1.361   0.142
+    ungated      1003   0.672    0.12   0.076   0.318   0.098     1.156-1.284    1.348   0.128
+    buffer        865   0.669   0.113   0.133   0.278   0.086     1.152-1.279    1.343   0.127
+    ingress       510   0.409   0.113   0.425   0.206   0.083     1.172-1.236    1.298   0.064
+    clk_core    10597       -       -       -       -       -     1.088-1.296    1.361   0.208
 
 Insertion of each clock from its port, without derate:
 
 =============  =================  =================  =================
 Clock          ss                 tt                 ff
 =============  =================  =================  =================
-``clk_core``   3.140-3.544 ns     1.755-2.003 ns     1.166-1.349 ns
+``clk_core``   2.946-3.392 ns     1.629-1.915 ns     1.088-1.296 ns
 ``clk_rxa``    1.640-1.869 ns     0.916-1.035 ns     0.617-0.706 ns
 ``clk_rxb``    1.380-1.621 ns     0.766-0.879 ns     0.514-0.591 ns
 ``clk_tx``     2.491-2.769 ns     1.386-1.531 ns     0.922-1.020 ns
@@ -163,7 +165,8 @@ Clock          ss                 tt                 ff
 =============  =================  =================  =================
 
 The other clocks' skew is at most 0.28 ns at every corner. Every regional
-enable meets setup with at least 7.28 ns at ss.
+enable meets setup with at least 7.47 ns at ss. The latest ``clk_core`` sink
+is 3.561 ns after the pin with the constraints' 5% late derate.
 
 
 Port timing
@@ -173,7 +176,7 @@ The port budgets of the interface reference (6.4 ns on the receive inputs,
 7.2 ns each way on the transmit ports, 20 ns each way on the register port)
 are the constraints that the block was signed off against, counted from the
 mean clock arrival at the port registers. Setup and hold are met in both
-modes at ss, tt and ff with them (+0.026 ns setup at ss and +0.018 ns hold
+modes at ss, tt and ff with them (+0.043 ns setup at ss and +0.003 ns hold
 at ff in functional mode), and the port registers of each clock arrive within
 148 ps of their mean.
 
@@ -184,25 +187,26 @@ Idle power
 ``tests/power/run.sh`` simulates the final netlist twice, with no traffic and
 the ageing sweep running, and with the workload bench run at full load, and
 computes the standard-cell power from that activity with the extracted
-parasitics. In run 20 the standard cells drew 10.61 mW idle against
-76.78 mW at full load at ss (13.82%, within the specification's 15%) and
-14.21 mW against 108.78 mW at ff (13.06%). All 305,080 cell pins took their
-activity from the simulations. In the idle window of the regional gates only
-the sequence table's ran (16.03 MHz), for the ageing sweep, and 32 of 2,868
-local clock gates pulsed. The SRAMs add 2.79 mW idle and 23.22 mW at full
-load at both corners, from their typical view. These figures rest on
-simulated activity and the SRAMs' typical-only views and are estimates.
+parasitics. It was not run on run 22's build; on run 23's build of the same
+flow the standard cells drew 10.51 mW idle against 76.78 mW at full load at
+ss (13.69%, within the specification's 15%) and 14.11 mW against 107.78 mW
+at ff (13.09%). All 304,554 cell pins took their activity from the
+simulations. In the idle window of the regional gates only the sequence
+table's ran (16.03 MHz), for the ageing sweep, and 32 of 2,868 local clock
+gates pulsed. The SRAMs add 2.79 mW idle and 23.22 mW at full load at both
+corners, from their typical view. These figures rest on simulated activity
+and the SRAMs' typical-only views and are estimates.
 
-By class of cell, from the same check, in mW, with release 1.0 (run 15) in
-brackets:
+By class of cell, from the same check on run 23, in mW, with release 1.0
+(run 15) in brackets:
 
 ================  ===============  ================  ===============  =================
 Class             Idle, ss         Full, ss          Idle, ff         Full, ff
 ================  ===============  ================  ===============  =================
-clock tree        7.69 (6.20)      46.39 (37.46)     10.67 (8.44)     65.44 (52.13)
-padding stages    0.50 (0.89)      2.71 (5.30)       0.69 (1.17)      3.76 (7.28)
-flops             2.13 (2.12)      19.67 (19.60)     2.78 (2.78)      28.40 (28.32)
-other logic       0.25 (0.25)      8.46 (8.43)       0.07 (0.07)      10.93 (10.90)
+clock tree        7.71 (6.20)      46.43 (37.46)     10.69 (8.44)     65.49 (52.13)
+padding stages    0.42 (0.89)      2.22 (5.30)       0.58 (1.17)      3.10 (7.28)
+flops             2.13 (2.12)      19.67 (19.60)     2.78 (2.78)      28.41 (28.32)
+other logic       0.25 (0.25)      8.45 (8.43)       0.07 (0.07)      10.92 (10.90)
 SRAM macros       2.79 (2.79)      23.21 (23.21)     2.79 (2.79)      23.21 (23.21)
 ================  ===============  ================  ===============  =================
 
@@ -235,21 +239,20 @@ functional mode. The SRAMs are not on the chains.
 Known limits
 ============
 
-The block is not signed off. Run 20's whole sign-off run passed every check
-but the record of the main figures, which still held run 17's, and the own
-checks leave three targets open, listed in ``signoff/pending``:
+The block is not signed off. Release 1.1's release run (run 23) failed on
+one open net and the record of the main figures. Run 22's whole sign-off run
+ended ``SIGNOFF PASS``, and the own checks leave two targets open, listed in
+``signoff/pending``:
 
-* ``clk_core`` insertion delay: 3.14 to 3.54 ns at ss against 3.5 ns, with 14
-  sinks over. The skew, 0.40 ns at ss, meets the specification's 0.6 ns. The
-  latest sinks sit behind parts that the first ECO round padded up to a part
-  whose padding the tree stage had set on estimates. An integrator balancing
-  a top-level tree should use the latencies that the SDC views give for each
-  clock. Setup and hold are met with this tree.
 * 448 pins of the clock network, on trunk and tree nets, are over 150 ps at
   tt (worst 374.5 ps), while every register clock pin meets it (111.6 ps).
 * The units do not stay in the areas that the floorplan plans for them. The
   placement spreads them across the channel, because forcing them into their
   areas cost 5 to 17 ns of setup.
+
+Hold at ff is met by +0.003 ns on the extracted final layout. An integrator
+balancing a top-level tree should use the latencies that the SDC views give
+for each clock.
 
 A source is dropped while two other sources hold both of its candidate
 indices, and plain interlink frames of all sources share one number counter.

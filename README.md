@@ -20,33 +20,49 @@ off only when one `make signoff` run gives `SIGNOFF PASS` and the project's
 own checks pass. Run 15's whole sign-off run ended `SIGNOFF PASS`, but two of
 its own layout checks missed (`clock_tree`, `unit_areas`).
 
-The release run of 1.1 (run 20, `runs/20-release-run.rst`) built the new
-clock tree with `make signoff` in a fresh clone of commit `e5b6509`, with no
-build folder, in 147 minutes. Its whole sign-off run ended `SIGNOFF FAIL`
-with one check failed, `record`: `runs/signoff.csv` still held run 17's
-figures, and the tree moved the workload power from 124.43 to 120.3 mW (2%
-allowed) and the endpoints under exceptions from 23,330 to 23,366. Every
-other check passed (28), among them DRC, LVS, equivalence, the RTL match,
-gate-level simulation, crossings, setup and hold in both modes at ss, tt and
-ff, clocks, electrical limits, antennas, IR, power and the mutant bars. Its
-own checks passed 13 of 13, and its layout checks passed `scan_shift`,
-`scan_timing`, `idle_power` and `utilization` and missed the three listed in
-`signoff/pending`. Release 1.1 is therefore not made. Run 20's build is the
-candidate that `doc/integration.rst` describes, and its figures against
+Release 1.1 is not made. Its release run (run 23, `runs/23-release-run.rst`)
+was `make signoff` in a fresh clone of commit `361b8f6` with no build folder,
+in 144 minutes on the 15-core machine, and its whole sign-off run ended
+`SIGNOFF FAIL` with four checks failed:
+
+- `routing`, `lvs` and `parasitics`: one net, from the flop
+  `u_egress_b.u_fifo.storage[13][2]`, was left open by the detailed router
+  of the second ECO round, which reported no violation.
+- `record`: 23,230 endpoints under exceptions against 23,370 in
+  `runs/signoff.csv`, which came from run 22's build of the same flow. The
+  build did not repeat run 20's, on whose routed database run 22 was built,
+  from the tree stage's cell mirroring on, and the endpoints under
+  exceptions follow the clock stages that the ECO rounds add and remove.
+
+The other 25 checks passed, among them DRC, equivalence, gate-level
+simulation, setup and hold in both modes at every corner and clocks. Its own
+checks passed 13 of 13, and its layout checks passed `clock_tree`,
+`scan_shift`, `scan_timing`, `idle_power` and `utilization` and missed the
+two listed in `signoff/pending` (`clock_slew`, `unit_areas`). The main
+branch now routes again any net that an extraction finds open and stops the
+final stage on one, and runs the mirroring where it repeats (commit
+`f413382`); no release run has built it yet.
+
+Run 22 (`runs/22-record-build.rst`), the 12-thread build of the same flow
+from run 20's routed database, passed the whole sign-off run (`SIGNOFF
+PASS`, 29 checks, run with `--record`) and every `clock_tree` limit. It is
+not a release, since it is not one `make signoff` run from a clean checkout;
+`doc/integration.rst` describes it as the candidate. The figures against
 release 1.0:
 
-| Figure | Limit | Release 1.0 (run 15) | Run 20 |
-|---|---|---|---|
-| `clk_core` insertion at ss, without derate | 3.5 ns | 6.49 to 7.43 ns | 3.14 to 3.54 ns (miss, 14 sinks over) |
-| `clk_core` skew at ss, tt, ff | 0.6 ns | 0.95, 0.49, 0.30 ns | 0.40, 0.25, 0.18 ns |
-| other clocks' skew | 0.5 ns | 0.40 ns | 0.28 ns |
-| regional enable slack at ss | 0 ns | 4.56 ns | 7.28 ns |
-| clock network pins over 150 ps at tt | 0 | 15 | 448 (miss, worst 374.5 ps) |
-| padding stages | | 7,406 | 997 |
-| idle power against full load, ss and ff | 15% | 13.44%, 12.67% | 13.82%, 13.06% |
-| cells outside their unit's planned area | 0 | 7,735 (areas of 1.0) | 6,081 (revised areas, same placement; miss) |
-| setup at ss, hold at ff | 0 ns | +0.055, +0.036 ns | +0.026, +0.018 ns |
-| workload power at tt | | 113.77 mW | 120.30 mW |
+| Figure | Limit | Release 1.0 (run 15) | Run 22 | Run 23 (release run) |
+|---|---|---|---|---|
+| `clk_core` insertion at ss, without derate | 3.5 ns | 6.49 to 7.43 ns | 2.95 to 3.39 ns | 2.93 to 3.39 ns |
+| `clk_core` skew at ss, tt, ff | 0.6 ns | 0.95, 0.49, 0.30 ns | 0.45, 0.29, 0.21 ns | 0.46, 0.28, 0.19 ns |
+| other clocks' skew | 0.5 ns | 0.40 ns | 0.28 ns | 0.27 ns |
+| regional enable slack at ss | 0 ns | 4.56 ns | 7.47 ns | 7.49 ns |
+| clock network pins over 150 ps at tt | 0 | 15 | 448 (miss, worst 374.5 ps) | 451 (miss, worst 376.1 ps) |
+| padding stages | | 7,406 | 835 | 808 |
+| idle power against full load, ss and ff | 15% | 13.44%, 12.67% | not measured | 13.69%, 13.09% |
+| cells outside their unit's planned area | 0 | 7,735 (areas of 1.0) | 6,081 (revised areas; miss) | 6,081 (miss) |
+| setup at ss, hold at ff | 0 ns | +0.055, +0.036 ns | +0.043, +0.003 ns | +0.072, +0.006 ns |
+| workload power at tt | | 113.77 mW | 119.95 mW | 119.92 mW |
+| whole sign-off run | `SIGNOFF PASS` | `SIGNOFF PASS` | `SIGNOFF PASS` | `SIGNOFF FAIL` (open net, record) |
 
 ## Changes since release 1.0
 
@@ -57,54 +73,60 @@ most 2,000 flops within 400 um under a copy of its gate, one tree level
 below each part's root, local gate copies and leaf buffers that drive their
 flops themselves, and buffers of the parts that run with no traffic sized
 from `clkbuf_4` up. The parts are balanced below their heads at the tree
-stage and again on the extracted wires in the first ECO round. The clock
-report judges the specification's clock targets (`clock_tree`) apart from
-the slew at every clock network pin (`clock_slew`), and `make tools` checks
-what `make signoff` uses before any work. Runs 16 to 19 record the trials.
-
-In run 20 the latest sink after routing, 3.521 ns at ss, sat behind the
-padding of a part that the tree stage had padded on estimates, and the first
-ECO round padded the other parts up to it. The main branch's first ECO round
-now takes padding off such parts first: on run 20's routed database (run 21,
-at 3 threads) the final database reads `clk_core` at 2.95 to 3.39 ns at ss,
-with 0.45, 0.28 and 0.21 ns of skew, which meets `clock_tree` at every
-corner. No `make signoff` run has built that commit yet, and its record
-must be renewed from such a build before a release run. Power and IR
-figures rest on the typical-only SRAM views and are estimates.
+stage and again on the extracted wires in the first ECO round, which first
+takes padding stages off parts that the tree stage padded on estimates and
+that came out late after routing, then pads the early parts. The tapped
+trunk brought the egress part's trunk latency from 2.14 ns (release 1.0) to
+1.61 ns at ss (run 20), and the padding removal took the latest sink from
+3.544 ns (run 20) to 3.392 ns (run 22). The clock report judges the
+specification's clock targets (`clock_tree`) apart from the slew at every
+clock network pin (`clock_slew`). The scan shift simulation's time limit
+follows the chains' length and a measured speed, and `make tools` names
+whatever `make signoff` uses that is missing before any work. Since run 23,
+each extraction lists the nets whose parasitics reach only some of their
+pins, the next ECO round or the antenna stage routes them again and the
+final stage stops on any that remain, and the cell mirroring after the tree
+runs at the start of global routing on the database read from its file.
+Runs 16 to 23 record the trials and builds. Power and IR figures rest on
+the typical-only SRAM views and are estimates.
 
 ## Targets
 
-Figures come from run 20 at commit `e5b6509`: its whole sign-off run and its
-own checks, both started by `make signoff`. Release 1.0's figures are in
-`runs/15-release-run.rst`. Timing at ss is functional mode with 5% derates
-and the specified uncertainty on the extracted final layout.
+Figures come from run 23, the release run of commit `361b8f6`: its whole
+sign-off run and its own checks, both started by `make signoff`. Release
+1.0's figures are in `runs/15-release-run.rst`. Timing at ss is functional
+mode with 5% derates and the specified uncertainty on the extracted final
+layout. The clock insertion that the specification's limit judges is the
+tree's own latency at ss without the derate; `make clocks` gives the derated
+figure beside it (3.557 ns for the latest sink).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| line rate, every port, minimum frames | 100% | 100.0% | run 20, bench run `workload` |
-| ring-to-ring forwarding | 14 core cycles | 12 | run 20, `tests/latency/run.sh` on the RTL |
-| setup, both modes, ss/tt/ff | 0 ns | +0.026 ns (func, ss) | run 20, sign-off |
-| hold, both modes, ss/tt/ff | 0 ns | +0.018 ns (func and shift, ff) | run 20, sign-off |
-| clock-pin slew at tt | 150 ps | 111.6 ps | run 20, sign-off |
-| port registers' spread about their mean | sign-off bar | 148 ps | run 20, sign-off |
-| clk_core insertion delay | 3.5 ns | 3.14 to 3.54 ns at ss (miss, pending) | run 20, `make clocks` |
-| clk_core skew across regions | 0.6 ns | 0.40 ns at ss, 0.25 ns at tt, 0.18 ns at ff | run 20, `make clocks` |
-| other clocks' skew | 0.5 ns | 0.28 ns at most | run 20, `make clocks` |
-| regional gate enables | meet setup | 7.28 ns of slack at least, at ss | run 20, `make clocks` |
-| slew at every clock network pin | 150 ps at tt | 374.5 ps, 448 pins over (miss, pending) | run 20, `make clocks` |
-| slew, capacitance and fanout | Liberty and SDC | pass (worst capacitance 25.01 fF against 29.31 fF) | run 20, sign-off |
-| antenna | no violation | pass | run 20, sign-off |
-| DRC, LVS, equivalence, RTL match, gate-level simulation, crossings | clean | pass | run 20, sign-off |
-| record of the main figures | within 2% of `runs/signoff.csv` | power 120.3 against 124.43 mW (fail) | run 20, sign-off |
-| idle power against full load | 15% | 13.82% at ss, 13.06% at ff (estimate) | run 20, `tests/power/run.sh` |
-| static IR drop per rail | 3% | 0.093% (estimate) | run 20, sign-off |
-| die area | 6.25 mm2 | 6.24 mm2, fixed at RTL freeze | run 20, sign-off |
-| synthesized cells | 105,000 (1.5 times the estimate of 70,000) | 69,524 | run 20, sign-off |
-| mutants caught, all modules | 26 of 30 | 27 | run 20, sign-off |
-| mutants caught, control logic | 14 of 20 | 16 | run 20, sign-off |
-| line and branch coverage | 90% | 99.1% and 97.2% | run 20, sign-off |
-| testbench runs | all pass | 19 of 19 | run 20, sign-off |
-| reset test from the specification | all pass | 48 of 48 checks | run 20, `tests/resets/run.sh` |
+| line rate, every port, minimum frames | 100% | 100.0% | run 23, bench run `workload` |
+| ring-to-ring forwarding | 14 core cycles | 12 | run 23, `tests/latency/run.sh` on the RTL |
+| setup, both modes, ss/tt/ff | 0 ns | +0.072 ns (func, ss) | run 23, sign-off |
+| hold, both modes, ss/tt/ff | 0 ns | +0.006 ns (func and shift, ff) | run 23, sign-off |
+| clock-pin slew at tt | 150 ps | 112.9 ps | run 23, sign-off |
+| port registers' spread about their mean | sign-off bar | 148 ps | run 23, sign-off |
+| clk_core insertion delay | 3.5 ns | 2.929 to 3.388 ns at ss | run 23, `make clocks` |
+| clk_core skew across regions | 0.6 ns | 0.459 ns at ss, 0.277 ns at tt, 0.191 ns at ff | run 23, `make clocks` |
+| other clocks' skew | 0.5 ns | 0.269 ns at most | run 23, `make clocks` |
+| regional gate enables | meet setup | 7.49 ns of slack at least, at ss | run 23, `make clocks` |
+| slew at every clock network pin | 150 ps at tt | 376.1 ps, 451 pins over (miss, pending) | run 23, `make clocks` |
+| slew, capacitance and fanout | Liberty and SDC | pass (worst capacitance 23.23 fF against 26.56 fF) | run 23, sign-off |
+| antenna | no violation | pass | run 23, sign-off |
+| DRC, equivalence, RTL match, gate-level simulation, crossings | clean | pass | run 23, sign-off |
+| routing opens, LVS, parasitics | clean | one open net (fail) | run 23, sign-off |
+| record of the main figures | within 2% of `runs/signoff.csv` | 23,230 endpoints under exceptions against 23,370 (fail) | run 23, sign-off |
+| idle power against full load | 15% | 13.69% at ss, 13.09% at ff (estimate) | run 23, `tests/power/run.sh` |
+| static IR drop per rail | 3% | 0.093% (estimate) | run 23, sign-off |
+| die area | 6.25 mm2 | 6.24 mm2, fixed at RTL freeze | run 23, sign-off |
+| synthesized cells | 105,000 (1.5 times the estimate of 70,000) | 69,524 | run 23, sign-off |
+| mutants caught, all modules | 26 of 30 | 27 | run 23, sign-off |
+| mutants caught, control logic | 14 of 20 | 16 | run 23, sign-off |
+| line and branch coverage | 90% | 99.1% and 97.2% | run 23, sign-off |
+| testbench runs | all pass | 19 of 19 | run 23, sign-off |
+| reset test from the specification | all pass | 48 of 48 checks | run 23, `tests/resets/run.sh` |
 
 Timing figures of paths through the SRAMs rest on their typical-only Liberty
 views and are estimates, as are the power and IR figures.
@@ -152,7 +174,11 @@ tree 20, global routing 5, detailed routing 27, the three ECO rounds about
 about 43 minutes, 166 minutes in all. Run 20, on the same machine with 3-thread
 trials beside it, took 147 minutes: global placement 37, the new tree step 6,
 global routing 5, detailed routing 25, the ECO rounds about 17, the final
-stage 4, and the views, own checks and sign-off run about 54.
+stage 4, and the views, own checks and sign-off run about 54. Run 23, on the
+same machine with short 2- to 12-thread sessions beside it in its last
+35 minutes, took 144 minutes: global placement 37, the tree step 6, global
+routing 5, detailed routing 25, the ECO rounds about 17, the final stage 4,
+and the views, own checks and sign-off run about 47.
 
 ## Tools
 
@@ -190,21 +216,25 @@ names whatever of these is missing and stops.
   free (a one-cycle wake-up of a closed clock gate, and the order of the
   release walk's job queue), as the directed tests section of
   `doc/plan.rst` says.
-- In run 20 `clk_core` misses its insertion delay by 0.044 ns (3.14 to
-  3.54 ns at ss against 3.5 ns, 14 sinks over) and meets its skew (0.40 ns
-  at ss). The first ECO round padded every part up to a part that the tree
-  stage had padded on estimates. The main branch takes such padding off in
-  that round, which read 2.95 to 3.39 ns on run 20's routed database
-  (run 21, at 3 threads), but no `make signoff` run has built it.
-- 448 pins of the clock network are over 150 ps at tt in run 20 (worst
-  374.5 ps), on trunk stages that drive 850 um of trunk and on root nets
-  that run up to 850 um from the trunk line to their tree buffers. Every
-  register clock pin meets the limit (111.6 ps).
-- `runs/signoff.csv` holds run 17's figures, against which run 20's
-  sign-off run failed its record check (power 120.3 against 124.43 mW), and
-  so did run 21's (119.95 mW, 23,370 endpoints under exceptions against
-  23,330), which passed every other check. A build of the commit to be
-  released must renew it with `signoff run --record` before its release run.
+- 451 pins of the clock network are over 150 ps at tt in run 23 (worst
+  376.1 ps at `clk_core_seq_25_tree_1/A`), on trunk stages that drive
+  850 um of trunk and on root nets that run up to 850 um from the trunk line
+  to their tree buffers (`clock_slew`, listed). Every register clock pin
+  meets the limit (112.9 ps). Splitting those nets adds stages to a tree
+  whose latest sink is 0.11 ns under the 3.5 ns insertion limit.
+- A release needs a build that repeats the one `runs/signoff.csv` was
+  recorded from, since the endpoints under exceptions must match. Run 23 did
+  not repeat run 20 from the tree stage's cell mirroring on, which in a
+  session after repair gave 34,409 or 34,410 mirrored cells from the same
+  legalized database. The mirroring now runs on the database read from its
+  file, where twelve runs gave the same file; no two whole builds of the
+  main branch have yet been compared.
+- The detailed router of an ECO round can leave a net open without a
+  violation (run 23). The main branch finds such nets from the extracted
+  parasitics after every round and routes them again; that was tried on run
+  23's databases outside the flow, and no whole build has run it yet.
+- Hold at ff is met by a few picoseconds (+0.006 ns in run 23, +0.003 ns in
+  run 22), the margin that the ECO rounds leave on the extracted wires.
 - The trunk nets at double width and spacing (run 19) took 0.07 ns off the
   latest sink after routing, but the part heads' enable nets along the trunk
   line could then not be routed in the ECO rounds.
