@@ -32,6 +32,10 @@ write_abstract_lef -bloat_occupied_layers $out/6_final.lef
 report_design_area
 
 # parasitics at each corner
+# Parasitics of other corners, which the views and the clock report extract when they find none,
+# are deleted with the old final database's, so that none outlives the database it was taken from
+# (runs 22 and 24, built in a reused folder, read run 20's typical corner).
+file delete {*}[glob -nocomplain $out/6_final_*.spef]
 set rcx_dir $::env(PDK_ROOT)/sky130A/libs.tech/openlane
 set via_ohms {mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38}
 dict for {layer ohms} $via_ohms {
