@@ -25,7 +25,10 @@ clock figures at tt below differ from run 21's by 8 ps at most)::
     eco: 0 antenna nets after the round
     final: setup 0.043 ns, hold 0.003 ns
 
-``make clocks`` on the final database, one corner a session, without derate:
+``make clocks`` on the final database, one corner a session, without derate.
+The figures at tt are not run 22's own: the reused build folder still held
+run 20's final parasitics at tt, which the report and the views read
+(``runs/24-repeat-build.rst``). The figures at ss and ff are its own:
 
 ====================  =================  =================  =================
 Figure                ss                 tt                 ff
@@ -53,9 +56,9 @@ At ss, per region::
     budget               1.81    0.43       -    0.72    0.45
 
 Every limit of ``clock_tree`` is met at every corner, so its row leaves
-``signoff/pending``. The slew at every clock network pin still misses at tt
-(374.5 ps at ``clk_core_seq_24_tree_2/A``, 448 pins over 150 ps, 164 on
-trunk nets and 284 on tree nets), so ``clock_slew`` stays listed. Padding
+``signoff/pending`` (at tt from the stale parasitics, and at ss and ff with
+room). The slew at every clock network pin read 374.5 ps at tt on the same
+stale parasitics, so ``clock_slew`` stays listed. Padding
 stages: 792 for ``clk_core`` (run 20: 954) and 43 for ``clk_tx``.
 
 Record

@@ -45,6 +45,7 @@ Run   RTL                      Stage reached   WNS (ns)  TNS (ns)   Hold (ns)  O
 21    ECO of 20, 3 threads     final stage     +0.04     0          +0.00      0         0    \-
 22    ECO of 20, 12 threads    GDS, sign-off   +0.04     0          +0.00      0         0    850,822
 23    release, clean clone     GDS, sign-off   +0.07     0          +0.01      0         0    850,290
+24    open nets, mirroring     GDS, sign-off   +0.07     0          +0.02      0         0    850,293
 ====  =======================  ==============  ========  =========  =========  ========  ===  ==========
 
 Run 03 gives its timing at global route and its hold at ff. Its detailed
@@ -104,4 +105,7 @@ threads from run 20's routed database, and its whole sign-off run with
 Run 23 is the release run of commit ``361b8f6`` from an empty build folder,
 whose build did not repeat run 20's from the tree stage's mirroring on and
 whose whole sign-off run failed on one open net and the record
-(``runs/23-release-run.rst``).
+(``runs/23-release-run.rst``). Run 24 builds the flow of commit ``f413382``
+twice from the tree stage on, with the same databases, and its whole
+sign-off run with ``--record`` renewed ``runs/signoff.csv``
+(``runs/24-repeat-build.rst``).
