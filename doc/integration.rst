@@ -10,12 +10,13 @@ interface reference (*Phoebe-DDQ interface*), and its outline in the floorplan
 section of the specification. The floorplan gives a die of 3,562.24 x
 1,751.68 um, fixed since run 08. The block is built with ``FIFO_DEPTH`` 16,
 the default of the RTL. Release 1.0 (run 15) is the latest release. The
-figures below are those of the 1.1 candidate, run 22
-(``runs/22-record-build.rst``): the flow of commit ``cab9f32`` at 12 threads
-from run 20's routed database, whose whole sign-off run ended
-``SIGNOFF PASS``. It is not a release build, since it is not one
-``make signoff`` run from a clean checkout; the release run of that flow
-(run 23, ``runs/23-release-run.rst``) left one net open and failed.
+figures below are those of the 1.1 candidate, run 24
+(``runs/24-repeat-build.rst``): the flow of commit ``f413382`` at 12
+threads, built twice with the same databases, whose whole sign-off run
+ended ``SIGNOFF PASS``. It is not a release build, since it is not one
+``make signoff`` run from a clean checkout; the release run of the flow
+before it (run 23, ``runs/23-release-run.rst``) left one net open and
+failed.
 
 
 Hand-off views
@@ -121,52 +122,52 @@ gate and leaf latency, the leaf and insertion ranges and the skew, and the
 setup slack of each regional gate's enable. The paths to SRAM clock pins rest
 on the typical-only SRAM view and are estimates. Insertion is given
 without the constraints' 5% late derate, with the derated latest sink beside
-it. Run 22 at ss::
+it. Run 24 at ss::
 
     region      sinks   trunk    gate padding    tree    leaf       insertion  derated    skew
-    queue        5473   1.405   0.355   0.219   1.077   0.285     2.946-3.342    3.509   0.395
-    seq           639   0.949   0.414   0.864   0.944   0.221     3.041-3.392    3.561   0.351
-    egress       2107   1.608   0.418   0.208   0.865   0.237     3.010-3.336    3.503   0.326
-    ungated      1003   0.838   0.322   1.308   0.559   0.311     3.008-3.338    3.505   0.331
-    buffer        865   0.952    0.41   1.115   0.668   0.215     3.059-3.361    3.529   0.302
-    ingress       510   0.944    0.42     1.2   0.542   0.217     3.107-3.323    3.489   0.216
-    clk_core    10597       -       -       -       -       -     2.946-3.392    3.561   0.446
+    queue        5473   1.359   0.337   0.591   0.664    0.36     2.929-3.311    3.477   0.382
+    seq           639   0.948   0.414   0.865   0.939   0.223     3.053-3.388    3.557   0.335
+    ungated      1003    0.95   0.394   1.136   0.514   0.321     2.985-3.315    3.481   0.330
+    egress       2107   1.596   0.408   0.212   0.749   0.349     2.999-3.314    3.480   0.316
+    buffer        865    0.95   0.409   1.106    0.67   0.215     3.019-3.351    3.518   0.332
+    ingress       510   0.943   0.419   1.204   0.539   0.216     3.095-3.321    3.487   0.226
+    clk_core    10597       -       -       -       -       -     2.929-3.388    3.557   0.459
 
 At tt::
 
-    queue        5473   0.933   0.198   0.192   0.389   0.178     1.629-1.890    1.984   0.261
-    seq           639   0.581   0.201    0.46   0.548   0.125     1.729-1.915    2.010   0.186
-    egress       2107   0.982   0.193   0.107   0.484   0.136     1.713-1.902    1.997   0.188
-    ungated      1003   0.941   0.187   0.106   0.551   0.111     1.713-1.895    1.990   0.182
-    buffer        865    0.96   0.201   0.201   0.408   0.129     1.706-1.899    1.994   0.193
-    ingress       510   0.577   0.204   0.638   0.305   0.122     1.732-1.846    1.938   0.113
-    clk_core    10597       -       -       -       -       -     1.629-1.915    2.010   0.286
+    queue        5473   0.911   0.203   0.209   0.367   0.178     1.640-1.868    1.961   0.228
+    seq           639   0.579   0.201   0.467   0.543   0.126     1.715-1.917    2.013   0.202
+    ungated      1003   0.936   0.193   0.108   0.548    0.11     1.656-1.896    1.990   0.239
+    egress       2107    0.97   0.198   0.116   0.467   0.143     1.706-1.893    1.988   0.187
+    buffer        865   0.581   0.198   0.595   0.383   0.121     1.693-1.878    1.972   0.184
+    ingress       510   0.575   0.203   0.648   0.303   0.122     1.703-1.851    1.944   0.148
+    clk_core    10597       -       -       -       -       -     1.640-1.917    2.013   0.277
 
 At ff::
 
-    queue        5473   0.663   0.113   0.137   0.264   0.101     1.088-1.277    1.341   0.189
-    seq           639   0.412   0.111   0.308   0.363   0.085     1.154-1.279    1.342   0.125
-    egress       2107   0.687   0.113   0.076   0.328   0.092     1.154-1.296    1.361   0.142
-    ungated      1003   0.672    0.12   0.076   0.318   0.098     1.156-1.284    1.348   0.128
-    buffer        865   0.669   0.113   0.133   0.278   0.086     1.152-1.279    1.343   0.127
-    ingress       510   0.409   0.113   0.425   0.206   0.083     1.172-1.236    1.298   0.064
-    clk_core    10597       -       -       -       -       -     1.088-1.296    1.361   0.208
+    queue        5473   0.632   0.112   0.138   0.249   0.121     1.090-1.253    1.316   0.164
+    seq           639   0.411   0.111   0.308    0.36   0.086     1.149-1.276    1.340   0.127
+    ungated      1003   0.653   0.113   0.073   0.368   0.073     1.104-1.280    1.344   0.175
+    egress       2107    0.68    0.11   0.078   0.316   0.098     1.147-1.281    1.345   0.134
+    buffer        865   0.664   0.112   0.133   0.262   0.084     1.135-1.255    1.318   0.120
+    ingress       510   0.408   0.113   0.427   0.204   0.083     1.136-1.235    1.297   0.098
+    clk_core    10597       -       -       -       -       -     1.090-1.281    1.345   0.191
 
 Insertion of each clock from its port, without derate:
 
 =============  =================  =================  =================
 Clock          ss                 tt                 ff
 =============  =================  =================  =================
-``clk_core``   2.946-3.392 ns     1.629-1.915 ns     1.088-1.296 ns
-``clk_rxa``    1.640-1.869 ns     0.916-1.035 ns     0.617-0.706 ns
-``clk_rxb``    1.380-1.621 ns     0.766-0.879 ns     0.514-0.591 ns
-``clk_tx``     2.491-2.769 ns     1.386-1.531 ns     0.922-1.020 ns
-``clk_cfg``    1.550-1.684 ns     0.865-0.941 ns     0.576-0.630 ns
+``clk_core``   2.929-3.388 ns     1.640-1.917 ns     1.090-1.281 ns
+``clk_rxa``    1.639-1.869 ns     0.915-1.037 ns     0.616-0.706 ns
+``clk_rxb``    1.380-1.617 ns     0.765-0.876 ns     0.514-0.590 ns
+``clk_tx``     2.494-2.763 ns     1.383-1.536 ns     0.921-1.019 ns
+``clk_cfg``    1.566-1.698 ns     0.874-0.950 ns     0.581-0.635 ns
 =============  =================  =================  =================
 
-The other clocks' skew is at most 0.28 ns at every corner. Every regional
-enable meets setup with at least 7.47 ns at ss. The latest ``clk_core`` sink
-is 3.561 ns after the pin with the constraints' 5% late derate.
+The other clocks' skew is at most 0.27 ns at every corner. Every regional
+enable meets setup with at least 7.49 ns at ss. The latest ``clk_core`` sink
+is 3.557 ns after the pin with the constraints' 5% late derate.
 
 
 Port timing
@@ -176,7 +177,7 @@ The port budgets of the interface reference (6.4 ns on the receive inputs,
 7.2 ns each way on the transmit ports, 20 ns each way on the register port)
 are the constraints that the block was signed off against, counted from the
 mean clock arrival at the port registers. Setup and hold are met in both
-modes at ss, tt and ff with them (+0.043 ns setup at ss and +0.003 ns hold
+modes at ss, tt and ff with them (+0.072 ns setup at ss and +0.018 ns hold
 at ff in functional mode), and the port registers of each clock arrive within
 148 ps of their mean.
 
@@ -187,9 +188,10 @@ Idle power
 ``tests/power/run.sh`` simulates the final netlist twice, with no traffic and
 the ageing sweep running, and with the workload bench run at full load, and
 computes the standard-cell power from that activity with the extracted
-parasitics. It was not run on run 22's build; on run 23's build of the same
-flow the standard cells drew 10.51 mW idle against 76.78 mW at full load at
-ss (13.69%, within the specification's 15%) and 14.11 mW against 107.78 mW
+parasitics. It was not run on run 24's build. On run 23's build, whose
+databases are run 24's up to the third ECO round, which in run 24 routed
+one net again, the standard cells drew 10.51 mW idle against 76.78 mW at
+full load at ss (13.69%, within the specification's 15%) and 14.11 mW against 107.78 mW
 at ff (13.09%). All 304,554 cell pins took their activity from the
 simulations. In the idle window of the regional gates only the sequence
 table's ran (16.03 MHz), for the ageing sweep, and 32 of 2,868 local clock
@@ -240,17 +242,17 @@ Known limits
 ============
 
 The block is not signed off. Release 1.1's release run (run 23) failed on
-one open net and the record of the main figures. Run 22's whole sign-off run
+one open net and the record of the main figures. Run 24's whole sign-off run
 ended ``SIGNOFF PASS``, and the own checks leave two targets open, listed in
 ``signoff/pending``:
 
-* 448 pins of the clock network, on trunk and tree nets, are over 150 ps at
-  tt (worst 374.5 ps), while every register clock pin meets it (111.6 ps).
+* 451 pins of the clock network, on trunk and tree nets, are over 150 ps at
+  tt (worst 376.1 ps), while every register clock pin meets it (112.9 ps).
 * The units do not stay in the areas that the floorplan plans for them. The
   placement spreads them across the channel, because forcing them into their
   areas cost 5 to 17 ns of setup.
 
-Hold at ff is met by +0.003 ns on the extracted final layout. An integrator
+Hold at ff is met by +0.018 ns on the extracted final layout. An integrator
 balancing a top-level tree should use the latencies that the SDC views give
 for each clock.
 

@@ -43,25 +43,27 @@ branch now routes again any net that an extraction finds open and stops the
 final stage on one, and runs the mirroring where it repeats (commit
 `f413382`); no release run has built it yet.
 
-Run 22 (`runs/22-record-build.rst`), the 12-thread build of the same flow
-from run 20's routed database, passed the whole sign-off run (`SIGNOFF
-PASS`, 29 checks, run with `--record`) and every `clock_tree` limit. It is
-not a release, since it is not one `make signoff` run from a clean checkout;
-`doc/integration.rst` describes it as the candidate. The figures against
-release 1.0:
+Run 24 (`runs/24-repeat-build.rst`) built the main branch's flow twice at
+12 threads from the placed database on, and the two builds gave the same
+databases file for file; it routed run 23's open net again, passed the
+whole sign-off run (`SIGNOFF PASS`, 29 checks, run with `--record`, so
+`runs/signoff.csv` holds its figures) and meets every `clock_tree` limit. It
+is not a release, since it is not one `make signoff` run from a clean
+checkout; `doc/integration.rst` describes it as the candidate. The figures
+against release 1.0:
 
-| Figure | Limit | Release 1.0 (run 15) | Run 22 | Run 23 (release run) |
+| Figure | Limit | Release 1.0 (run 15) | Run 24 | Run 23 (release run) |
 |---|---|---|---|---|
-| `clk_core` insertion at ss, without derate | 3.5 ns | 6.49 to 7.43 ns | 2.95 to 3.39 ns | 2.93 to 3.39 ns |
-| `clk_core` skew at ss, tt, ff | 0.6 ns | 0.95, 0.49, 0.30 ns | 0.45, 0.29, 0.21 ns | 0.46, 0.28, 0.19 ns |
-| other clocks' skew | 0.5 ns | 0.40 ns | 0.28 ns | 0.27 ns |
-| regional enable slack at ss | 0 ns | 4.56 ns | 7.47 ns | 7.49 ns |
-| clock network pins over 150 ps at tt | 0 | 15 | 448 (miss, worst 374.5 ps) | 451 (miss, worst 376.1 ps) |
-| padding stages | | 7,406 | 835 | 808 |
-| idle power against full load, ss and ff | 15% | 13.44%, 12.67% | not measured | 13.69%, 13.09% |
+| `clk_core` insertion at ss, without derate | 3.5 ns | 6.49 to 7.43 ns | 2.93 to 3.39 ns | 2.93 to 3.39 ns |
+| `clk_core` skew at ss, tt, ff | 0.6 ns | 0.95, 0.49, 0.30 ns | 0.46, 0.28, 0.19 ns | 0.46, 0.28, 0.19 ns |
+| other clocks' skew | 0.5 ns | 0.40 ns | 0.27 ns | 0.27 ns |
+| regional enable slack at ss | 0 ns | 4.56 ns | 7.49 ns | 7.49 ns |
+| clock network pins over 150 ps at tt | 0 | 15 | 451 (miss, worst 376.1 ps) | 451 (miss, worst 376.1 ps) |
+| padding stages | | 7,406 | 808 | 808 |
+| idle power against full load, ss and ff | 15% | 13.44%, 12.67% | not measured (run 23: 13.69%, 13.09%) | 13.69%, 13.09% |
 | cells outside their unit's planned area | 0 | 7,735 (areas of 1.0) | 6,081 (revised areas; miss) | 6,081 (miss) |
-| setup at ss, hold at ff | 0 ns | +0.055, +0.036 ns | +0.043, +0.003 ns | +0.072, +0.006 ns |
-| workload power at tt | | 113.77 mW | 119.95 mW | 119.92 mW |
+| setup at ss, hold at ff | 0 ns | +0.055, +0.036 ns | +0.072, +0.018 ns | +0.072, +0.006 ns |
+| workload power at tt | | 113.77 mW | 119.92 mW | 119.92 mW |
 | whole sign-off run | `SIGNOFF PASS` | `SIGNOFF PASS` | `SIGNOFF PASS` | `SIGNOFF FAIL` (open net, record) |
 
 ## Changes since release 1.0
@@ -110,7 +112,7 @@ figure beside it (3.557 ns for the latest sink).
 | port registers' spread about their mean | sign-off bar | 148 ps | run 23, sign-off |
 | clk_core insertion delay | 3.5 ns | 2.929 to 3.388 ns at ss | run 23, `make clocks` |
 | clk_core skew across regions | 0.6 ns | 0.459 ns at ss, 0.277 ns at tt, 0.191 ns at ff | run 23, `make clocks` |
-| other clocks' skew | 0.5 ns | 0.269 ns at most | run 23, `make clocks` |
+| other clocks' skew | 0.5 ns | 0.40 ns | 0.27 ns | 0.27 ns |
 | regional gate enables | meet setup | 7.49 ns of slack at least, at ss | run 23, `make clocks` |
 | slew at every clock network pin | 150 ps at tt | 376.1 ps, 451 pins over (miss, pending) | run 23, `make clocks` |
 | slew, capacitance and fanout | Liberty and SDC | pass (worst capacitance 23.23 fF against 26.56 fF) | run 23, sign-off |
@@ -227,14 +229,20 @@ names whatever of these is missing and stops.
   not repeat run 20 from the tree stage's cell mirroring on, which in a
   session after repair gave 34,409 or 34,410 mirrored cells from the same
   legalized database. The mirroring now runs on the database read from its
-  file, where twelve runs gave the same file; no two whole builds of the
-  main branch have yet been compared.
+  file, where twelve runs gave the same file, and two builds of the main
+  branch from the placed database on gave the same databases (run 24).
+  Synthesis and placement gave the same files in runs 15 to 24. No release
+  run of the main branch has run yet.
 - The detailed router of an ECO round can leave a net open without a
-  violation (run 23). The main branch finds such nets from the extracted
-  parasitics after every round and routes them again; that was tried on run
-  23's databases outside the flow, and no whole build has run it yet.
-- Hold at ff is met by a few picoseconds (+0.006 ns in run 23, +0.003 ns in
-  run 22), the margin that the ECO rounds leave on the extracted wires.
+  violation (run 23). The flow now finds such nets from the extracted
+  parasitics after every round and routes them again (run 24: one net, in
+  the third round).
+- In a reused build folder the views and the clock report at tt read the
+  parasitics of an older final database until commit `c56bf98` (run 22's
+  figures at tt are run 20's wires); builds from an empty folder were not
+  affected.
+- Hold at ff is met by +0.018 ns in run 24 (+0.006 ns in run 23), the
+  margin that the ECO rounds leave on the extracted wires.
 - The trunk nets at double width and spacing (run 19) took 0.07 ns off the
   latest sink after routing, but the part heads' enable nets along the trunk
   line could then not be routed in the ECO rounds.
