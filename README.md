@@ -10,7 +10,7 @@ east edge, with the HSR tag inserted or stripped. It is one flat block,
 
 ![routed layout](doc/layout.png)
 
-The picture is the final database of run 20 (`make picture`), with the
+The picture is the final database of run 24 (`make picture`), with the
 sequence table and link table macros on the north edge, the four buffer banks
 on the south edge and the logic spread between them, under the metal fill.
 
