@@ -153,8 +153,10 @@ and scan targets (utilization, halos, pin sides, macro rows, routing layers
 and the eight chains). One run of `.ci/run` on a fresh clone of commit
 `0fc5b7e`, with an empty home folder, passed in 24 minutes on a 15-core
 machine with nothing else running, one on commit `2a79a99` in 27 minutes
-on the same machine beside an 8-thread flow run, and one on commit `4d613cd`
-in 25 minutes with nothing else running.
+on the same machine beside an 8-thread flow run, one on commit `4d613cd`
+in 25 minutes with nothing else running, and one on commit `f908ae0` in
+24 minutes (1,416 s) with only `make picture` beside it for its first
+minutes.
 
 Other targets: `make synth floorplan pdn global place` (front end,
 checkpoints in `build/phoebe_ddq/`), `make cts route_global route eco final
