@@ -16,9 +16,11 @@ Repeat
 Every database of the two builds is the same file: the tree stage's (at 3
 and at 12 threads), global and detailed routing, the three ECO rounds, the
 antenna stage and the final database, and the final netlist. The extracted
-parasitics are the same apart from their date line. The GDS files differ in
-2,032 bytes, which were not examined beyond the first ones (the library's
-time stamp). Global and detailed routing also gave the same files as run
+parasitics are the same apart from their date line. The GDS files have the
+same length and differ in 2,032 bytes; a comparison record by record (a
+short Python reader of the stream format, run after the session) found the
+same sequence of records in both and differences only in the time stamps of
+the library header and of the 507 structure headers. Global and detailed routing also gave the same files as run
 23's, whose tree stage had mirrored the same 34,410 cells.
 
 The flow's figures, the same in both builds::
