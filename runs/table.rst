@@ -46,6 +46,7 @@ Run   RTL                      Stage reached   WNS (ns)  TNS (ns)   Hold (ns)  O
 22    ECO of 20, 12 threads    GDS, sign-off   +0.04     0          +0.00      0         0    850,822
 23    release, clean clone     GDS, sign-off   +0.07     0          +0.01      0         0    850,290
 24    open nets, mirroring     GDS, sign-off   +0.07     0          +0.02      0         0    850,293
+25    release 1.1, clone       GDS, sign-off   +0.07     0          +0.02      0         0    850,293
 ====  =======================  ==============  ========  =========  =========  ========  ===  ==========
 
 Run 03 gives its timing at global route and its hold at ff. Its detailed
@@ -109,3 +110,6 @@ whose whole sign-off run failed on one open net and the record
 twice from the tree stage on, with the same databases, and its whole
 sign-off run with ``--record`` renewed ``runs/signoff.csv``
 (``runs/24-repeat-build.rst``).
+Run 25 is the release run of release 1.1 (commit ``2cef617``) from an empty
+build folder, which repeated run 24's databases and whose whole sign-off run
+ended ``SIGNOFF PASS`` (``runs/25-release-run.rst``).
