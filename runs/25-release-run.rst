@@ -117,7 +117,12 @@ ff in both modes, clock-pin slew 112.9 ps at tt, port registers within
 cell area 850,293 um2 (89,671 placed cells, 69,524 synthesized), wire length
 5.48 m, no router or DRC violation, IR drop 0.093%, workload power
 119.92 mW at tt, line rate 100% and ring latency 404.3 ns (bound 444.8 ns)
-in the bench runs on the netlist, mutants 27 of 30 (control 16 of 20). The
+in the bench runs on the RTL, mutants 27 of 30 (control 16 of 20). In the
+gate-level simulation of the final netlist (the ``gatesim`` check, its
+``final`` runs, with the flops started from three seeds and from ones) the
+workload run reported a line rate of 100.0% and the latency run a worst
+ring-to-ring latency of 398.0 ns against the bound of 444.8 ns, in all four
+starts (read from the runs' logs in ``build/signoff-full/gatesim/final``). The
 lock check is not applicable in the clone, which has no locked limits
 beside it; ``signoff lock`` in the project folder gives ``LOCK PASS`` on the
 same files. ``signoff/pending`` is not empty (``clock_slew``,

@@ -10,61 +10,58 @@ east edge, with the HSR tag inserted or stripped. It is one flat block,
 
 ![routed layout](doc/layout.png)
 
-The picture is the final database of run 24 (`make picture`), with the
+The picture is the final database of run 24 (`make picture`), the same file
+as release 1.1's (run 25), with the
 sequence table and link table macros on the north edge, the four buffer banks
 on the south edge and the logic spread between them, under the metal fill.
 
-Release 1.0 is commit `4ad879b`, built by run 15, and it is the latest
-release. The block is **not signed off**: the specification counts it signed
-off only when one `make signoff` run gives `SIGNOFF PASS` and the project's
-own checks pass. Run 15's whole sign-off run ended `SIGNOFF PASS`, but two of
-its own layout checks missed (`clock_tree`, `unit_areas`).
+Release 1.1 is commit `2cef617`, built by run 25
+(`runs/25-release-run.rst`): `make signoff` in a fresh clone of that commit
+with no build folder, which stayed at the commit for the whole run, took
+153 minutes on the 15-core machine and exited 0. Its whole sign-off run
+ended `SIGNOFF PASS` (29 checks passed; not applicable: lock, frozen,
+rebuilt, levels, faults; `signoff lock` gives `LOCK PASS` in the project
+folder). Commits after `2cef617` change records and documents only.
 
-Release 1.1 is not made. Its release run (run 23, `runs/23-release-run.rst`)
-was `make signoff` in a fresh clone of commit `361b8f6` with no build folder,
-in 144 minutes on the 15-core machine, and its whole sign-off run ended
-`SIGNOFF FAIL` with four checks failed:
+The block is **not signed off**: the specification counts it signed off only
+when one `make signoff` run gives `SIGNOFF PASS` and the project's own checks
+pass. In run 25 the own checks passed 13 of 13, and the layout checks passed
+`clock_tree`, `scan_shift`, `scan_timing`, `idle_power` and `utilization`
+and missed the two listed in `signoff/pending`:
 
-- `routing`, `lvs` and `parasitics`: one net, from the flop
-  `u_egress_b.u_fifo.storage[13][2]`, was left open by the detailed router
-  of the second ECO round, which reported no violation.
-- `record`: 23,230 endpoints under exceptions against 23,370 in
-  `runs/signoff.csv`, which came from run 22's build of the same flow. The
-  build did not repeat run 20's, on whose routed database run 22 was built,
-  from the tree stage's cell mirroring on, and the endpoints under
-  exceptions follow the clock stages that the ECO rounds add and remove.
+- `clock_slew`: 451 of 23,734 clock network pins are over 150 ps at tt
+  (worst 376.1 ps at `clk_core_seq_25_tree_1/A`), on trunk and tree nets.
+  Every register clock pin meets the limit (112.9 ps, sign-off).
+- `unit_areas`: 6,081 cells lie outside their unit's revised area (queue
+  2,781, egress 1,082, ingress 1,012, registers 606, writer 415, sequence
+  engine 185).
 
-The other 25 checks passed, among them DRC, equivalence, gate-level
-simulation, setup and hold in both modes at every corner and clocks. Its own
-checks passed 13 of 13, and its layout checks passed `clock_tree`,
-`scan_shift`, `scan_timing`, `idle_power` and `utilization` and missed the
-two listed in `signoff/pending` (`clock_slew`, `unit_areas`). The main
-branch now routes again any net that an extraction finds open and stops the
-final stage on one, and runs the mirroring where it repeats (commit
-`f413382`); no release run has built it yet.
+Since `signoff/pending` is not empty, `signoff run --release` was not run.
 
-Run 24 (`runs/24-repeat-build.rst`) built the main branch's flow twice at
-12 threads from the placed database on, and the two builds gave the same
-databases file for file; it routed run 23's open net again, passed the
-whole sign-off run (`SIGNOFF PASS`, 29 checks, run with `--record`, so
-`runs/signoff.csv` holds its figures) and meets every `clock_tree` limit. It
-is not a release, since it is not one `make signoff` run from a clean
-checkout; `doc/integration.rst` describes it as the candidate. The figures
-against release 1.0:
+Release 1.0 is commit `4ad879b`, built by run 15 (`runs/15-release-run.rst`),
+whose whole sign-off run also ended `SIGNOFF PASS`, with the own layout
+checks `clock_tree` and `unit_areas` missed. A checkout of that commit holds
+its flow and sources; it was not built again after run 15.
 
-| Figure | Limit | Release 1.0 (run 15) | Run 24 | Run 23 (release run) |
-|---|---|---|---|---|
-| `clk_core` insertion at ss, without derate | 3.5 ns | 6.49 to 7.43 ns | 2.93 to 3.39 ns | 2.93 to 3.39 ns |
-| `clk_core` skew at ss, tt, ff | 0.6 ns | 0.95, 0.49, 0.30 ns | 0.46, 0.28, 0.19 ns | 0.46, 0.28, 0.19 ns |
-| other clocks' skew | 0.5 ns | 0.40 ns | 0.27 ns | 0.27 ns |
-| regional enable slack at ss | 0 ns | 4.56 ns | 7.49 ns | 7.49 ns |
-| clock network pins over 150 ps at tt | 0 | 15 | 451 (miss, worst 376.1 ps) | 451 (miss, worst 376.1 ps) |
-| padding stages | | 7,406 | 808 | 808 |
-| idle power against full load, ss and ff | 15% | 13.44%, 12.67% | not measured (run 23: 13.69%, 13.09%) | 13.69%, 13.09% |
-| cells outside their unit's planned area | 0 | 7,735 (areas of 1.0) | 6,081 (revised areas; miss) | 6,081 (miss) |
-| setup at ss, hold at ff | 0 ns | +0.055, +0.036 ns | +0.072, +0.018 ns | +0.072, +0.006 ns |
-| workload power at tt | | 113.77 mW | 119.92 mW | 119.92 mW |
-| whole sign-off run | `SIGNOFF PASS` | `SIGNOFF PASS` | `SIGNOFF PASS` | `SIGNOFF FAIL` (open net, record) |
+Run 25 repeated run 24's build (`runs/24-repeat-build.rst`) database for
+database, from synthesis to the final database and netlist; the parasitics
+differ only in their date lines and the GDS files only in their time stamps.
+The figures of the two releases, from their release runs:
+
+| Figure | Limit | Release 1.0 (run 15) | Release 1.1 (run 25) |
+|---|---|---|---|
+| `clk_core` insertion at ss, without derate | 3.5 ns | 6.49 to 7.43 ns | 2.929 to 3.388 ns |
+| `clk_core` skew at ss, tt, ff | 0.6 ns | 0.95, 0.49, 0.30 ns | 0.459, 0.277, 0.191 ns |
+| other clocks' skew | 0.5 ns | 0.40 ns | 0.269 ns |
+| regional enable slack at ss | 0 ns | 4.56 ns | 7.49 ns |
+| clock network pins over 150 ps at tt | 0 | 15 | 451 (miss, worst 376.1 ps) |
+| padding stages | | 7,406 | 808 |
+| idle power against full load, ss and ff | 15% | 13.44%, 12.67% | 13.69%, 13.09% |
+| cells outside their unit's planned area | 0 | 7,735 (areas of 1.0) | 6,081 (revised areas; miss) |
+| setup at ss, hold at ff | 0 ns | +0.055, +0.036 ns | +0.072, +0.018 ns |
+| standard-cell area | | 878,212 um2 | 850,293 um2 |
+| workload power at tt | | 113.77 mW | 119.92 mW |
+| whole sign-off run | `SIGNOFF PASS` | `SIGNOFF PASS` | `SIGNOFF PASS` |
 
 ## Changes since release 1.0
 
@@ -79,8 +76,9 @@ stage and again on the extracted wires in the first ECO round, which first
 takes padding stages off parts that the tree stage padded on estimates and
 that came out late after routing, then pads the early parts. The tapped
 trunk brought the egress part's trunk latency from 2.14 ns (release 1.0) to
-1.61 ns at ss (run 20), and the padding removal took the latest sink from
-3.544 ns (run 20) to 3.392 ns (run 22). The clock report judges the
+1.61 ns at ss (run 20; 1.596 ns in release 1.1), and the padding removal
+took the latest sink from 3.544 ns (run 20) to 3.392 ns (run 22; 3.388 ns in
+release 1.1). The clock report judges the
 specification's clock targets (`clock_tree`) apart from the slew at every
 clock network pin (`clock_slew`). The scan shift simulation's time limit
 follows the chains' length and a measured speed, and `make tools` names
@@ -89,14 +87,14 @@ each extraction lists the nets whose parasitics reach only some of their
 pins, the next ECO round or the antenna stage routes them again and the
 final stage stops on any that remain, and the cell mirroring after the tree
 runs at the start of global routing on the database read from its file.
-Runs 16 to 23 record the trials and builds. Power and IR figures rest on
+Runs 16 to 25 record the trials and builds. Power and IR figures rest on
 the typical-only SRAM views and are estimates.
 
 ## Targets
 
-Figures come from run 23, the release run of commit `361b8f6`: its whole
-sign-off run and its own checks, both started by `make signoff`. Release
-1.0's figures are in `runs/15-release-run.rst`. Timing at ss is functional
+Figures come from run 25, the release run of release 1.1 (commit
+`2cef617`): its whole sign-off run and its own checks, both started by
+`make signoff`. Release 1.0's figures are in `runs/15-release-run.rst`. Timing at ss is functional
 mode with 5% derates and the specified uncertainty on the extracted final
 layout. The clock insertion that the specification's limit judges is the
 tree's own latency at ss without the derate; `make clocks` gives the derated
@@ -104,31 +102,32 @@ figure beside it (3.557 ns for the latest sink).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| line rate, every port, minimum frames | 100% | 100.0% | run 23, bench run `workload` |
-| ring-to-ring forwarding | 14 core cycles | 12 | run 23, `tests/latency/run.sh` on the RTL |
-| setup, both modes, ss/tt/ff | 0 ns | +0.072 ns (func, ss) | run 23, sign-off |
-| hold, both modes, ss/tt/ff | 0 ns | +0.006 ns (func and shift, ff) | run 23, sign-off |
-| clock-pin slew at tt | 150 ps | 112.9 ps | run 23, sign-off |
-| port registers' spread about their mean | sign-off bar | 148 ps | run 23, sign-off |
-| clk_core insertion delay | 3.5 ns | 2.929 to 3.388 ns at ss | run 23, `make clocks` |
-| clk_core skew across regions | 0.6 ns | 0.459 ns at ss, 0.277 ns at tt, 0.191 ns at ff | run 23, `make clocks` |
-| other clocks' skew | 0.5 ns | 0.40 ns | 0.27 ns | 0.27 ns |
-| regional gate enables | meet setup | 7.49 ns of slack at least, at ss | run 23, `make clocks` |
-| slew at every clock network pin | 150 ps at tt | 376.1 ps, 451 pins over (miss, pending) | run 23, `make clocks` |
-| slew, capacitance and fanout | Liberty and SDC | pass (worst capacitance 23.23 fF against 26.56 fF) | run 23, sign-off |
-| antenna | no violation | pass | run 23, sign-off |
-| DRC, equivalence, RTL match, gate-level simulation, crossings | clean | pass | run 23, sign-off |
-| routing opens, LVS, parasitics | clean | one open net (fail) | run 23, sign-off |
-| record of the main figures | within 2% of `runs/signoff.csv` | 23,230 endpoints under exceptions against 23,370 (fail) | run 23, sign-off |
-| idle power against full load | 15% | 13.69% at ss, 13.09% at ff (estimate) | run 23, `tests/power/run.sh` |
-| static IR drop per rail | 3% | 0.093% (estimate) | run 23, sign-off |
-| die area | 6.25 mm2 | 6.24 mm2, fixed at RTL freeze | run 23, sign-off |
-| synthesized cells | 105,000 (1.5 times the estimate of 70,000) | 69,524 | run 23, sign-off |
-| mutants caught, all modules | 26 of 30 | 27 | run 23, sign-off |
-| mutants caught, control logic | 14 of 20 | 16 | run 23, sign-off |
-| line and branch coverage | 90% | 99.1% and 97.2% | run 23, sign-off |
-| testbench runs | all pass | 19 of 19 | run 23, sign-off |
-| reset test from the specification | all pass | 48 of 48 checks | run 23, `tests/resets/run.sh` |
+| line rate, every port, minimum frames | 100% | 100.0% on the RTL and on the final netlist | run 25, bench run `workload` and its gate-level runs |
+| ring-to-ring forwarding | 14 core cycles | 12 | run 25, `tests/latency/run.sh` on the RTL |
+| ring-to-ring latency in the bench | the bench's bound, 444.8 ns | 404.3 ns on the RTL, 398.0 ns on the final netlist | run 25, bench run `latency` and its gate-level runs |
+| setup, both modes, ss/tt/ff | 0 ns | +0.072 ns (func, ss) | run 25, sign-off |
+| hold, both modes, ss/tt/ff | 0 ns | +0.018 ns (func and shift, ff) | run 25, sign-off |
+| clock-pin slew at tt | 150 ps | 112.9 ps | run 25, sign-off |
+| port registers' spread about their mean | sign-off bar | 148 ps | run 25, sign-off |
+| clk_core insertion delay | 3.5 ns | 2.929 to 3.388 ns at ss | run 25, `make clocks` |
+| clk_core skew across regions | 0.6 ns | 0.459 ns at ss, 0.277 ns at tt, 0.191 ns at ff | run 25, `make clocks` |
+| other clocks' skew | 0.5 ns | 0.269 ns at ss, 0.152 ns at tt, 0.098 ns at ff | run 25, `make clocks` |
+| regional gate enables | meet setup | 7.49 ns of slack at least, at ss | run 25, `make clocks` |
+| slew at every clock network pin | 150 ps at tt | 376.1 ps, 451 pins over (miss, pending) | run 25, `make clocks` |
+| slew, capacitance and fanout | Liberty and SDC | pass (worst capacitance 23.23 fF against 26.56 fF) | run 25, sign-off |
+| antenna | no violation | pass | run 25, sign-off |
+| DRC, equivalence, RTL match, gate-level simulation, crossings | clean | pass | run 25, sign-off |
+| routing opens, LVS, parasitics | clean | pass | run 25, sign-off |
+| record of the main figures | within 2% of `runs/signoff.csv` | pass (the same figures as run 24's record) | run 25, sign-off |
+| idle power against full load | 15% | 13.69% at ss, 13.09% at ff (estimate) | run 25, `tests/power/run.sh` |
+| static IR drop per rail | 3% | 0.093% (estimate) | run 25, sign-off |
+| die area | 6.25 mm2 | 6.24 mm2, fixed at RTL freeze | run 25, sign-off |
+| synthesized cells | 105,000 (1.5 times the estimate of 70,000) | 69,524 | run 25, sign-off |
+| mutants caught, all modules | 26 of 30 | 27 | run 25, sign-off |
+| mutants caught, control logic | 14 of 20 | 16 | run 25, sign-off |
+| line and branch coverage | 90% | 99.1% and 97.2% | run 25, sign-off |
+| testbench runs | all pass | 19 of 19 | run 25, sign-off |
+| reset test from the specification | all pass | 48 of 48 checks | run 25, `tests/resets/run.sh` |
 
 Timing figures of paths through the SRAMs rest on their typical-only Liberty
 views and are estimates, as are the power and IR figures.
@@ -182,7 +181,12 @@ stage 4, and the views, own checks and sign-off run about 54. Run 23, on the
 same machine with short 2- to 12-thread sessions beside it in its last
 35 minutes, took 144 minutes: global placement 37, the tree step 6, global
 routing 5, detailed routing 25, the ECO rounds about 17, the final stage 4,
-and the views, own checks and sign-off run about 47.
+and the views, own checks and sign-off run about 47. Run 25, the release run
+of release 1.1, on the same machine with only one-thread reads beside it,
+took 153 minutes: synthesis 2, global placement 31, the tree step 5, global
+routing 5, detailed routing 26, the ECO rounds with their extractions 27, the
+final stage 5, the views 6, and the own checks, layout checks and sign-off
+run 46.
 
 ## Tools
 
@@ -220,7 +224,7 @@ names whatever of these is missing and stops.
   free (a one-cycle wake-up of a closed clock gate, and the order of the
   release walk's job queue), as the directed tests section of
   `doc/plan.rst` says.
-- 451 pins of the clock network are over 150 ps at tt in run 23 (worst
+- 451 pins of the clock network are over 150 ps at tt in run 25 (worst
   376.1 ps at `clk_core_seq_25_tree_1/A`), on trunk stages that drive
   850 um of trunk and on root nets that run up to 850 um from the trunk line
   to their tree buffers (`clock_slew`, listed). Every register clock pin
@@ -233,17 +237,19 @@ names whatever of these is missing and stops.
   legalized database. The mirroring now runs on the database read from its
   file, where twelve runs gave the same file, and two builds of the main
   branch from the placed database on gave the same databases (run 24).
-  Synthesis and placement gave the same files in runs 15 to 24. No release
-  run of the main branch has run yet.
+  Synthesis and placement gave the same files in runs 15 to 25, and the
+  release run from an empty folder (run 25) gave run 24's databases from
+  synthesis to the final one. The repeat has been seen on this one machine
+  at 12 threads only.
 - The detailed router of an ECO round can leave a net open without a
   violation (run 23). The flow now finds such nets from the extracted
-  parasitics after every round and routes them again (run 24: one net, in
-  the third round).
+  parasitics after every round and routes them again (runs 24 and 25: one
+  net, in the third round).
 - In a reused build folder the views and the clock report at tt read the
   parasitics of an older final database until commit `c56bf98` (run 22's
   figures at tt are run 20's wires); builds from an empty folder were not
   affected.
-- Hold at ff is met by +0.018 ns in run 24 (+0.006 ns in run 23), the
+- Hold at ff is met by +0.018 ns in run 25 (+0.006 ns in run 23), the
   margin that the ECO rounds leave on the extracted wires.
 - The trunk nets at double width and spacing (run 19) took 0.07 ns off the
   latest sink after routing, but the part heads' enable nets along the trunk
