@@ -9,14 +9,11 @@ Its ports, their timing budgets and the register map are given in the
 interface reference (*Phoebe-DDQ interface*), and its outline in the floorplan
 section of the specification. The floorplan gives a die of 3,562.24 x
 1,751.68 um, fixed since run 08. The block is built with ``FIFO_DEPTH`` 16,
-the default of the RTL. Release 1.0 (run 15) is the latest release. The
-figures below are those of the 1.1 candidate, run 24
-(``runs/24-repeat-build.rst``): the flow of commit ``f413382`` at 12
-threads, built twice with the same databases, whose whole sign-off run
-ended ``SIGNOFF PASS``. It is not a release build, since it is not one
-``make signoff`` run from a clean checkout; the release run of the flow
-before it (run 23, ``runs/23-release-run.rst``) left one net open and
-failed.
+the default of the RTL. Release 1.1 (commit ``2cef617``) is the latest
+release. The figures below are those of its release run, run 25
+(``runs/25-release-run.rst``): ``make signoff`` in a fresh clone with no
+build folder, whose whole sign-off run ended ``SIGNOFF PASS``. Release 1.0
+is commit ``4ad879b`` (run 15).
 
 
 Hand-off views
@@ -122,7 +119,7 @@ gate and leaf latency, the leaf and insertion ranges and the skew, and the
 setup slack of each regional gate's enable. The paths to SRAM clock pins rest
 on the typical-only SRAM view and are estimates. Insertion is given
 without the constraints' 5% late derate, with the derated latest sink beside
-it. Run 24 at ss::
+it. Run 25 at ss::
 
     region      sinks   trunk    gate padding    tree    leaf       insertion  derated    skew
     queue        5473   1.359   0.337   0.591   0.664    0.36     2.929-3.311    3.477   0.382
@@ -188,9 +185,7 @@ Idle power
 ``tests/power/run.sh`` simulates the final netlist twice, with no traffic and
 the ageing sweep running, and with the workload bench run at full load, and
 computes the standard-cell power from that activity with the extracted
-parasitics. It was not run on run 24's build. On run 23's build, whose
-databases are run 24's up to the third ECO round, which in run 24 routed
-one net again, the standard cells drew 10.51 mW idle against 76.78 mW at
+parasitics. On run 25's build the standard cells drew 10.51 mW idle against 76.78 mW at
 full load at ss (13.69%, within the specification's 15%) and 14.11 mW against 107.78 mW
 at ff (13.09%). All 304,554 cell pins took their activity from the
 simulations. In the idle window of the regional gates only the sequence
@@ -199,7 +194,7 @@ gates pulsed. The SRAMs add 2.79 mW idle and 23.22 mW at full load at both
 corners, from their typical view. These figures rest on simulated activity
 and the SRAMs' typical-only views and are estimates.
 
-By class of cell, from the same check on run 23, in mW, with release 1.0
+By class of cell, from the same check on run 25, in mW, with release 1.0
 (run 15) in brackets:
 
 ================  ===============  ================  ===============  =================
@@ -241,8 +236,7 @@ functional mode. The SRAMs are not on the chains.
 Known limits
 ============
 
-The block is not signed off. Release 1.1's release run (run 23) failed on
-one open net and the record of the main figures. Run 24's whole sign-off run
+The block is not signed off. Release 1.1's whole sign-off run (run 25)
 ended ``SIGNOFF PASS``, and the own checks leave two targets open, listed in
 ``signoff/pending``:
 
