@@ -97,6 +97,38 @@ over 150 ps at tt, worst 376.1 ps at ``clk_core_seq_25_tree_1/A``, on trunk
 (173) and tree (278) nets. Padding stages: 765 for ``clk_core`` and 43 for
 ``clk_tx``.
 
+The over-limit pins by net, from ``scripts/clock_slew_nets.tcl`` on the
+final database at tt (run after run 25 on run 24's final database in the
+main build folder, the same file), the first ten of 51 nets::
+
+    net | cell | stage | loads | pins over | worst ps | load spread um
+    clk_core_seq_25_root_clock | clkbuf_16 | tree | 5 | 5 | 376.1 | 220
+    clk_core_seq_24_root_clock | clkbuf_16 | tree | 2 | 3 | 354.7 | 28
+    clk_core_seq_33_root_clock | clkbuf_16 | tree | 5 | 5 | 341.3 | 217
+    clk_core_seq_9_root_clock | clkbuf_16 | tree | 2 | 2 | 333.6 | 10
+    clk_core_rail_2_clock | clkinv_16 | trunk | 49 | 49 | 327.9 | 787
+    clk_core_trunk_2_clock | clkinv_16 | trunk | 6 | 6 | 318.2 | 864
+    clk_core_rail_0_clock | clkinv_16 | trunk | 33 | 33 | 310.9 | 592
+    clk_core_trunk_3_clock | clkinv_16 | trunk | 44 | 44 | 309.0 | 869
+    clk_core_seq_5_root_clock | clkbuf_16 | tree | 4 | 3 | 302.7 | 125
+    clk_core_seq_10_root_clock | clkbuf_16 | tree | 3 | 4 | 298.8 | 121
+    ...
+    51 nets, 451 pins over 150 ps at tt_025C_1v80
+
+The 51 nets are 41 root nets (278 pins), six trunk nets (68), three rail
+nets (88) and one tap net (17). The root buffer of every part stands beside
+the part's gate on the trunk line (y of about 880 um), and the sequence
+table's parts lie on the north edge (y of about 1,720 um). ``report_net``
+on four root nets (``clk_core_seq_9``, ``_24`` and ``_25`` and
+``clk_core_queue_25``) gave 0.18 to 0.29 pF of wire against 0.008 to
+0.10 pF of pins, an input slew of 50 to 63 ps at the root buffer and 261 to
+312 ps at its output: the slew comes from the wire. The three of them
+whose routing rule was read (``clk_core_seq_9``, ``_25``,
+``clk_core_queue_25``) have no non-default rule. A repeater on such a net
+adds a stage to the path of the latest parts, whose sink is 0.112 ns under
+the 3.5 ns insertion limit, and a wider wire changes its delay; neither was
+tried.
+
 Sign-off
 --------
 

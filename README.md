@@ -230,6 +230,17 @@ names whatever of these is missing and stops.
   to their tree buffers (`clock_slew`, listed). Every register clock pin
   meets the limit (112.9 ps). Splitting those nets adds stages to a tree
   whose latest sink is 0.11 ns under the 3.5 ns insertion limit.
+  `scripts/clock_slew_nets.tcl`, a report run by hand and not by the flow,
+  groups the over-limit pins of release 1.1's final database by net at tt
+  (`runs/25-release-run.rst`): 51 nets, 41 of them root nets of parts
+  (`clkbuf_16` beside the part's gate on the trunk line; 278 pins). Four of these read in detail with
+  `report_net` have their tree buffers up to 843 um from the driver and
+  0.18 to 0.29 pF of wire, and the driver's input slew is 50 to 63 ps
+  against 261 to 312 ps at its output, so the wire makes the slew. The
+  others are six trunk nets (68 pins),
+  three rail nets (up to 49 gates spread over up to 787 um; 88 pins) and
+  one tap net (17 pins). The latest parts (sequence table, on the north
+  edge) are among the 41.
 - A release needs a build that repeats the one `runs/signoff.csv` was
   recorded from, since the endpoints under exceptions must match. Run 23 did
   not repeat run 20 from the tree stage's cell mirroring on, which in a
