@@ -122,12 +122,17 @@ table's parts lie on the north edge (y of about 1,720 um). ``report_net``
 on four root nets (``clk_core_seq_9``, ``_24`` and ``_25`` and
 ``clk_core_queue_25``) gave 0.18 to 0.29 pF of wire against 0.008 to
 0.10 pF of pins, an input slew of 50 to 63 ps at the root buffer and 261 to
-312 ps at its output: the slew comes from the wire. The three of them
-whose routing rule was read (``clk_core_seq_9``, ``_25``,
-``clk_core_queue_25``) have no non-default rule. A repeater on such a net
-adds a stage to the path of the latest parts, whose sink is 0.112 ns under
-the 3.5 ns insertion limit, and a wider wire changes its delay; neither was
-tried.
+312 ps at its output. The load makes the slew: by the typical Liberty table
+of ``clkbuf_16``, its output transition reaches 150 ps at about 0.13 pF
+(123 ps at 0.105 pF, 409 ps at 0.402 pF, input slew 10 to 53 ps), and
+``clkbuf_16`` is the strongest clock buffer of the library. The wire of
+these nets, about 0.35 fF per um of the 843 um from the trunk line to the
+north edge, is more than twice that, so a root net that long needs two more
+stages (or drivers in parallel and one more stage) to meet 150 ps, which
+add to the path of the latest parts, whose sink is 0.112 ns under the
+3.5 ns insertion limit. The three root nets whose routing rule was read
+(``clk_core_seq_9``, ``_25``, ``clk_core_queue_25``) have no non-default
+rule. Neither change was tried.
 
 Sign-off
 --------

@@ -236,7 +236,10 @@ names whatever of these is missing and stops.
   (`clkbuf_16` beside the part's gate on the trunk line; 278 pins). Four of these read in detail with
   `report_net` have their tree buffers up to 843 um from the driver and
   0.18 to 0.29 pF of wire, and the driver's input slew is 50 to 63 ps
-  against 261 to 312 ps at its output, so the wire makes the slew. The
+  against 261 to 312 ps at its output. `clkbuf_16`, the strongest clock
+  buffer of the library, reaches 150 ps at tt at about 0.13 pF by its
+  Liberty table, so a root net from the trunk line to the north edge needs
+  two more stages on the path of the latest parts. The
   others are six trunk nets (68 pins),
   three rail nets (up to 49 gates spread over up to 787 um; 88 pins) and
   one tap net (17 pins). The latest parts (sequence table, on the north
