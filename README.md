@@ -155,7 +155,13 @@ machine with nothing else running, one on commit `2a79a99` in 27 minutes
 on the same machine beside an 8-thread flow run, one on commit `4d613cd`
 in 25 minutes with nothing else running, and one on commit `f908ae0` in
 24 minutes (1,416 s) with only `make picture` beside it for its first
-minutes.
+minutes. On commit `317c069` it passed in 1,721 s (29 minutes) with nothing
+else running; its global placement took 24 minutes against 20 on
+`f908ae0`, from the same inputs, and uses about 1.4 cores on average
+(33 minutes of processor time), so the checks beside it do not slow it: a
+trial with those checks at a lower priority (`nice -n 10`) took 1,691 s,
+and was not kept. CI is therefore over the 25 minutes aimed at on this
+machine by 3 to 4 minutes, set by the placement's time.
 
 Other targets: `make synth floorplan pdn global place` (front end,
 checkpoints in `build/phoebe_ddq/`), `make cts route_global route eco final
