@@ -10,6 +10,10 @@ set_clock_uncertainty -setup 0.48 [get_clocks {clk_rxa clk_rxb clk_tx}]
 set_clock_uncertainty -setup 1.2 [get_clocks clk_cfg]
 set_clock_uncertainty -hold 0.05 [all_clocks]
 
+# The specification's 150 ps at tt, scaled by the smallest ss to tt ratio of the clock cells' Liberty
+# transitions (about 1.45, clkinv_16 rising) and rounded down because wire slew scales less.
+set_max_transition -clock_path 0.210 [all_clocks]
+
 # functional mode
 # Scan shift and the reset synchronizer bypass are off in normal operation.
 set_case_analysis 0 [get_ports scan_en]

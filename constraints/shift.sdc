@@ -7,6 +7,10 @@ foreach port {clk_core clk_rxa clk_rxb clk_tx clk_cfg} {
 set_clock_uncertainty -setup 1.2 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
 
+# The specification's 150 ps at tt, scaled by the smallest ss to tt ratio of the clock cells' Liberty
+# transitions (about 1.45, clkinv_16 rising) and rounded down because wire slew scales less.
+set_max_transition -clock_path 0.210 [all_clocks]
+
 # shift mode
 # Every flop takes its scan input, every clock gate is forced open and the reset synchronizers
 # are bypassed while the chains shift.

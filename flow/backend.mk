@@ -79,17 +79,21 @@ $(B)/6_final.odb $(B)/6_final.gds &: $(B)/final.sum $(B)/5_7_antenna.odb
 
 final: $(B)/6_final.gds
 
-# clock latency, skew, slew and gate enables, one corner a session
-# DATABASE selects another checkpoint, such as $(B)/5_1_cts.odb with placement estimates.
+# clock latency, skew, slew and gate enables, one corner and mode a session
+# DATABASE selects another checkpoint, such as $(B)/5_1_cts.odb with placement estimates. The shift
+# mode is read only for the slew of the clock network.
 CLOCK_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 CLOCK_DATABASE = $(or $(DATABASE),$(B)/6_final.odb)
 CLOCK_LIMITS ?= all
+CLOCK_MODES = $(if $(filter targets,$(CLOCK_LIMITS)),func,func shift)
 
 clocks: $(CLOCK_DATABASE)
 	status=0; \
 	for corner in $(CLOCK_CORNERS); do \
-	  BUILD_DIR=$(B) DATABASE=$(CLOCK_DATABASE) CLOCK_CORNER=$$corner CLOCK_LIMITS=$(CLOCK_LIMITS) \
-	    $(OPENROAD) -log $(B)/logs/clocks_$$corner.log scripts/clock_report.tcl || status=1; \
+	  for mode in $(CLOCK_MODES); do \
+	    BUILD_DIR=$(B) DATABASE=$(CLOCK_DATABASE) CLOCK_CORNER=$$corner CLOCK_MODE=$$mode CLOCK_LIMITS=$(CLOCK_LIMITS) \
+	      $(OPENROAD) -log $(B)/logs/clocks_$${corner}_$$mode.log scripts/clock_report.tcl || status=1; \
+	  done; \
 	done; \
 	exit $$status
 

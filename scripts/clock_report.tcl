@@ -2,8 +2,12 @@ source flow/config.tcl
 set out $::env(BUILD_DIR)
 set database [expr {[info exists ::env(DATABASE)] ? $::env(DATABASE) : "$out/6_final.odb"}]
 set corner [expr {[info exists ::env(CLOCK_CORNER)] ? $::env(CLOCK_CORNER) : $slow_corner}]
+set mode [expr {[info exists ::env(CLOCK_MODE)] ? $::env(CLOCK_MODE) : "func"}]
+if {$mode ni {func shift}} {
+  error "CLOCK_MODE is $mode, not func or shift"
+}
 
-# one corner a session
+# one corner and mode a session
 define_corners $corner
 read_liberty $cell_lib_dir/sky130_fd_sc_hd__$corner.lib
 foreach master $sram_masters {
@@ -25,7 +29,10 @@ foreach line [split [read [open flow/load.tcl]] "\n"] {
 }
 
 set ::clock_tree_built 1
-read_sdc constraints/func.sdc
+read_sdc constraints/$mode.sdc
+
+# The tree is built, so the clocks of either mode are propagated.
+set_propagated_clock [all_clocks]
 
 # parasitics
 # The flow extracts the slow and fast corners of a routed database. Any other corner of a routed
@@ -118,37 +125,6 @@ proc clock_sinks {net {skip {}}} {
     }
   }
   return $sinks
-}
-
-# every pin of the clock network: tree cell and gate pins, and the sinks
-proc clock_pins {} {
-  set pins {}
-  set nets {}
-  foreach port {clk_core clk_rxa clk_rxb clk_tx clk_cfg} {
-    lappend nets [[$::block findBTerm $port] getNet]
-  }
-  set seen {}
-  while {[llength $nets]} {
-    set nets [lassign $nets net]
-    if {[dict exists $seen $net]} {
-      continue
-    }
-    dict set seen $net 1
-    foreach iterm [loads $net] {
-      set inst [$iterm getInst]
-      if {[regexp {__diode_\d+$} [[$inst getMaster] getName]]} {
-        continue
-      }
-      lappend pins $iterm
-      if {[is_tree_cell $inst] || [is_gate $inst]} {
-        foreach output [outputs $inst] {
-          lappend pins $output
-          lappend nets [$output getNet]
-        }
-      }
-    }
-  }
-  return $pins
 }
 
 # late arrival of the rising clock edge at a pin, in ns
@@ -258,10 +234,6 @@ proc stage_times {iterm} {
   return $times
 }
 
-# budget of the stages at ss, without derate
-set budget $clock_stage_budget
-set stages {trunk gate padding tree leaf}
-
 # Each stage lasts until the next stage in the path begins. Padding can stand both below the head
 # and at a leaf, and the padding stage then runs from its first stage to the tree.
 proc stage_delays {times} {
@@ -275,151 +247,362 @@ proc stage_delays {times} {
   return $delays
 }
 
-# sinks of clk_core by region
-set regions {}
-foreach item [clock_sinks [[$block findBTerm clk_core] getNet]] {
-  set iterm [lindex $item 0]
-  set region ""
-  foreach inst [path_cells $iterm] {
-    if {[set found [region_of $inst]] ne ""} {
-      set region $found
-    }
-  }
-  if {$region eq ""} {
-    error "no part of the tree leads to [pin_name $iterm]"
-  }
-  dict lappend regions $region $iterm
-}
-
-# The constraints' 5% late derate is read with them. Insertion is judged without it, as the tree's
-# own latency, and the derated figure is given beside it.
-sta::worst_slack_cmd max
-set derated {}
-dict for {region iterms} $regions {
-  dict set derated $region [tcl::mathfunc::max {*}[lmap iterm $iterms {latency [pin_name $iterm]}]]
-}
-set enable_slack {}
-foreach inst [$block getInsts] {
-  if {[set region [region_of $inst]] ne "" && [[$inst getMaster] getName] ne "" && [is_gate $inst]} {
-    set slack [get_property [sta::find_pin [$inst getName]/GATE] slack_max]
-    dict lappend enable_slack $region $slack
-  }
-}
-unset_timing_derate
-sta::worst_slack_cmd max
-
 set failures {}
 set notes {}
 set lines {}
-lappend lines "$corner, $parasitics, [file tail $database], insertion without derate" ""
-lappend lines [format "%-10s %6s %7s %7s %7s %7s %7s %15s %8s %7s" region sinks {*}$stages insertion derated skew]
-set core_latencies {}
-dict for {region iterms} $regions {
-  set latencies [lmap iterm $iterms {latency [pin_name $iterm]}]
-  lappend core_latencies {*}$latencies
-  lassign [spread $latencies] low high skew
-  set latest [lindex $iterms [lsearch -real -exact $latencies $high]]
-  set delays [stage_delays [stage_times $latest]]
-  set figures {}
-  foreach stage $stages {
-    lappend figures [expr {[dict exists $delays $stage] ? [format %.3f [dict get $delays $stage]] : "-"}]
-    if {$corner eq $slow_corner && [dict exists $delays $stage] && [dict exists $budget $stage]
-        && [dict get $delays $stage] > [dict get $budget $stage]} {
-      lappend notes [format "%s %s stage %.3f ns over its budget of %.3f" $region $stage [dict get $delays $stage] \
-        [dict get $budget $stage]]
+
+# The insertion, skew and enable targets belong to the functional mode. The shift mode is read for
+# the slew of its clock network alone.
+if {$mode eq "func"} {
+  # budget of the stages at ss, without derate
+  set budget $clock_stage_budget
+  set stages {trunk gate padding tree leaf}
+
+  # sinks of clk_core by region
+  set regions {}
+  foreach item [clock_sinks [[$block findBTerm clk_core] getNet]] {
+    set iterm [lindex $item 0]
+    set region ""
+    foreach inst [path_cells $iterm] {
+      if {[set found [region_of $inst]] ne ""} {
+        set region $found
+      }
+    }
+    if {$region eq ""} {
+      error "no part of the tree leads to [pin_name $iterm]"
+    }
+    dict lappend regions $region $iterm
+  }
+
+  # The constraints' 5% late derate is read with them. Insertion is judged without it, as the tree's
+  # own latency, and the derated figure is given beside it.
+  sta::worst_slack_cmd max
+  set derated {}
+  dict for {region iterms} $regions {
+    dict set derated $region [tcl::mathfunc::max {*}[lmap iterm $iterms {latency [pin_name $iterm]}]]
+  }
+  set enable_slack {}
+  foreach inst [$block getInsts] {
+    if {[set region [region_of $inst]] ne "" && [[$inst getMaster] getName] ne "" && [is_gate $inst]} {
+      set slack [get_property [sta::find_pin [$inst getName]/GATE] slack_max]
+      dict lappend enable_slack $region $slack
     }
   }
-  lappend lines [format "%-10s %6d %7s %7s %7s %7s %7s %15s %8.3f %7.3f" $region [llength $latencies] {*}$figures \
-    [format "%.3f-%.3f" $low $high] [dict get $derated $region] $skew]
+  unset_timing_derate
+  sta::worst_slack_cmd max
+
+  lappend lines "$corner, $parasitics, [file tail $database], insertion without derate" ""
+  lappend lines [format "%-10s %6s %7s %7s %7s %7s %7s %15s %8s %7s" region sinks {*}$stages insertion derated skew]
+  set core_latencies {}
+  dict for {region iterms} $regions {
+    set latencies [lmap iterm $iterms {latency [pin_name $iterm]}]
+    lappend core_latencies {*}$latencies
+    lassign [spread $latencies] low high skew
+    set latest [lindex $iterms [lsearch -real -exact $latencies $high]]
+    set delays [stage_delays [stage_times $latest]]
+    set figures {}
+    foreach stage $stages {
+      lappend figures [expr {[dict exists $delays $stage] ? [format %.3f [dict get $delays $stage]] : "-"}]
+      if {$corner eq $slow_corner && [dict exists $delays $stage] && [dict exists $budget $stage]
+          && [dict get $delays $stage] > [dict get $budget $stage]} {
+        lappend notes [format "%s %s stage %.3f ns over its budget of %.3f" $region $stage [dict get $delays $stage] \
+          [dict get $budget $stage]]
+      }
+    }
+    lappend lines [format "%-10s %6d %7s %7s %7s %7s %7s %15s %8.3f %7.3f" $region [llength $latencies] {*}$figures \
+      [format "%.3f-%.3f" $low $high] [dict get $derated $region] $skew]
+    if {$corner eq $slow_corner} {
+      foreach iterm $iterms latency $latencies {
+        if {$latency > $max_insertion_ns} {
+          lappend failures [format "insertion %.3f ns at %s, over %.3f" $latency [pin_name $iterm] $max_insertion_ns]
+        }
+      }
+    }
+  }
+  lassign [spread $core_latencies] low high skew
+  lappend lines [format "%-10s %6d %7s %7s %7s %7s %7s %15s %8.3f %7.3f" clk_core [llength $core_latencies] - - - - - \
+    [format "%.3f-%.3f" $low $high] [tcl::mathfunc::max {*}[dict values $derated]] $skew]
   if {$corner eq $slow_corner} {
-    foreach iterm $iterms latency $latencies {
-      if {$latency > $max_insertion_ns} {
-        lappend failures [format "insertion %.3f ns at %s, over %.3f" $latency [pin_name $iterm] $max_insertion_ns]
+    lappend lines [format "%-10s %6s %7s %7s %7s %7s %7s" budget "" {*}[lmap stage $stages {
+      expr {[dict exists $budget $stage] ? [dict get $budget $stage] : "-"}}]]
+  }
+  if {$skew > $max_core_skew_ns} {
+    lappend failures [format "clk_core skew %.3f ns across the regions, over %.3f" $skew $max_core_skew_ns]
+  }
+
+  # padding
+  set padding {}
+  foreach inst [$block getInsts] {
+    if {[role $inst] eq "padding" && [regexp {^(clk_\w+?)_} [$inst getName] -> clock]} {
+      dict incr padding $clock
+    }
+  }
+  lappend lines "" "padding stages: [expr {[dict size $padding] ? $padding : 0}]"
+
+  # other clocks
+  lappend lines ""
+  foreach clock {clk_rxa clk_rxb clk_tx clk_cfg} {
+    set sinks [clock_sinks [[$block findBTerm $clock] getNet]]
+    set latencies [lmap item $sinks {latency [pin_name [lindex $item 0]]}]
+    lassign [spread $latencies] low high skew
+    lappend lines [format "%-10s %6d insertion %15s skew %7.3f" $clock [llength $sinks] [format "%.3f-%.3f" $low $high] $skew]
+    if {$skew > $max_skew_ns} {
+      lappend failures [format "%s skew %.3f ns, over %.3f" $clock $skew $max_skew_ns]
+    }
+  }
+
+  # regional gate enables
+  # The enable of each regional gate and its copies is timed as a clock gating setup check at the
+  # GATE pin, with the constraints' derate.
+  lappend lines ""
+  dict for {region slacks} $enable_slack {
+    set timed [lmap slack $slacks {expr {[string is double -strict $slack] && abs($slack) < 1e6 ? $slack : [continue]}}]
+    if {[llength $timed] < [llength $slacks]} {
+      lappend failures "[expr {[llength $slacks] - [llength $timed]}] enables of the $region gates are not timed"
+    }
+    if {![llength $timed]} {
+      continue
+    }
+    set worst [tcl::mathfunc::min {*}$timed]
+    lappend lines [format "enable %-8s %3d gates, worst setup slack %7.3f ns" $region [llength $slacks] $worst]
+    if {$worst < 0} {
+      lappend failures [format "enable of the %s gates misses setup by %.3f ns" $region [expr {-$worst}]]
+    }
+  }
+} else {
+  lappend lines "$corner, $parasitics, [file tail $database], shift mode"
+}
+
+# clock network
+# The walk starts at each clock port and follows the netlist, since repair and ECO cells on clock
+# nets carry names of their own. A register or macro ends it, and so does a cell without an output.
+# Every other cell is a stage, whose input on the clock and whose outputs are network pins.
+set register_clocks {}
+proc register_clock_pins {master} {
+  if {![dict exists $::register_clocks $master]} {
+    set names {}
+    foreach pin [get_lib_pins -quiet */$master/*] {
+      if {[get_property $pin is_register_clock]} {
+        lappend names [get_name $pin]
+      }
+    }
+    dict set ::register_clocks $master $names
+  }
+  return [dict get $::register_clocks $master]
+}
+
+proc stage_class {inst} {
+  set name [$inst getName]
+  foreach {pattern class} {
+    {_pad_\d+} padding
+    {^clk_\w+_(port|trunk_\d+_\d+)$} trunk
+    {^clk_\w+_rail_\d+_\d+$} rail
+    {^clk_\w+_tap_\d+_\d+$} tap
+    {^u_clocks\.u_gate_\w+\.u_cell$|^clk_\w+_\d+_(gate|head)$} head
+    {_root$} root
+    {_feed_\d+$} feed
+    {_tree_[\d_]+$} tree
+    {_leaf_\d+(_sibling_\d+)?$} leaf
+  } {
+    if {[regexp $pattern $name]} {
+      return $class
+    }
+  }
+  return [expr {[is_gate $inst] ? "local gate" : "other"}]
+}
+
+proc network_pins {port} {
+  set pins {}
+  set visited {}
+  set nets [list [[$::block findBTerm $port] getNet]]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    if {$net eq "NULL" || [dict exists $visited $net]} {
+      continue
+    }
+    dict set visited $net 1
+    foreach iterm [loads $net] {
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[regexp {__diode_\d+$} [$master getName]]} {
+        continue
+      }
+      if {[$master isBlock]} {
+        lappend pins [list $iterm sram]
+        continue
+      }
+      set clocks [register_clock_pins [$master getName]]
+      if {[llength $clocks] || ![llength [outputs $inst]]} {
+        lappend pins [list $iterm [expr {[[$iterm getMTerm] getName] in $clocks ? "register" : "other"}]]
+        continue
+      }
+      set class [stage_class $inst]
+      lappend pins [list $iterm $class]
+      if {![dict exists $visited $inst]} {
+        dict set visited $inst 1
+        foreach output [outputs $inst] {
+          lappend pins [list $output $class]
+          lappend nets [$output getNet]
+        }
+      }
+    }
+  }
+  return $pins
+}
+
+set clock_ports {clk_core clk_rxa clk_rxb clk_tx clk_cfg}
+set network {}
+set slew_failures {}
+foreach port $clock_ports {
+  set pins [network_pins $port]
+  if {![llength $pins]} {
+    lappend slew_failures "no clock network found below the port $port"
+  }
+  dict set network $port $pins
+}
+
+# The walk must reach every register clock pin at which the timer sees a clock.
+set reached {}
+dict for {port pins} $network {
+  foreach item $pins {
+    if {[lindex $item 1] in {register sram}} {
+      dict set reached [sta::find_pin [pin_name [lindex $item 0]]] 1
+    }
+  }
+}
+set missed [lmap pin [all_registers -clock_pins] {
+  expr {[dict exists $reached $pin] || ![llength [get_property $pin clocks]] ? [continue] : [get_full_name $pin]}}]
+if {[llength $missed]} {
+  lappend slew_failures "[llength $missed] register clock pins not reached from the clock ports, such as [lindex $missed 0]"
+}
+
+# clock path slew limit
+# OpenSTA keeps the constraints' clock path limit, but its own slew check does not apply it to the
+# pins of a propagated clock (it finds no violation on release 1.1's final layout, with pins at
+# 376 ps at tt), so the limit is read back from the timer's constraints and every pin is judged here.
+file mkdir $out/reports
+set written $out/reports/clocks_[file rootname [file tail $database]]_${corner}_$mode.sdc
+write_sdc -no_timestamp $written
+set stream [open $written]
+set clock_limits {}
+foreach line [split [read $stream] "\n"] {
+  if {[regexp {^set_max_transition (.*-clock_path.*) ([\d.]+) \[get_clocks \{?([^\]\}]*)\}?\]$} $line -> options value \
+      clocks]} {
+    set edges [expr {"-rise" in $options ? "rise" : "-fall" in $options ? "fall" : "rise fall"}]
+    foreach clock $clocks {
+      foreach edge $edges {
+        set limit [expr {$value * 1e3}]
+        if {![dict exists $clock_limits $clock $edge] || $limit < [dict get $clock_limits $clock $edge]} {
+          dict set clock_limits $clock $edge $limit
+        }
       }
     }
   }
 }
-lassign [spread $core_latencies] low high skew
-lappend lines [format "%-10s %6d %7s %7s %7s %7s %7s %15s %8.3f %7.3f" clk_core [llength $core_latencies] - - - - - \
-  [format "%.3f-%.3f" $low $high] [tcl::mathfunc::max {*}[dict values $derated]] $skew]
-if {$corner eq $slow_corner} {
-  lappend lines [format "%-10s %6s %7s %7s %7s %7s %7s" budget "" {*}[lmap stage $stages {
-    expr {[dict exists $budget $stage] ? [dict get $budget $stage] : "-"}}]]
-}
-if {$skew > $max_core_skew_ns} {
-  lappend failures [format "clk_core skew %.3f ns across the regions, over %.3f" $skew $max_core_skew_ns]
-}
-
-# padding
-set padding {}
-foreach inst [$block getInsts] {
-  if {[role $inst] eq "padding" && [regexp {^(clk_\w+?)_} [$inst getName] -> clock]} {
-    dict incr padding $clock
-  }
-}
-lappend lines "" "padding stages: [expr {[dict size $padding] ? $padding : 0}]"
-
-# other clocks
-lappend lines ""
-foreach clock {clk_rxa clk_rxb clk_tx clk_cfg} {
-  set sinks [clock_sinks [[$block findBTerm $clock] getNet]]
-  set latencies [lmap item $sinks {latency [pin_name [lindex $item 0]]}]
-  lassign [spread $latencies] low high skew
-  lappend lines [format "%-10s %6d insertion %15s skew %7.3f" $clock [llength $sinks] [format "%.3f-%.3f" $low $high] $skew]
-  if {$skew > $max_skew_ns} {
-    lappend failures [format "%s skew %.3f ns, over %.3f" $clock $skew $max_skew_ns]
-  }
-}
-
-# regional gate enables
-# The enable of each regional gate and its copies is timed as a clock gating setup check at the
-# GATE pin, with the constraints' derate.
-lappend lines ""
-dict for {region slacks} $enable_slack {
-  set timed [lmap slack $slacks {expr {[string is double -strict $slack] && abs($slack) < 1e6 ? $slack : [continue]}}]
-  if {[llength $timed] < [llength $slacks]} {
-    lappend failures "[expr {[llength $slacks] - [llength $timed]}] enables of the $region gates are not timed"
-  }
-  if {![llength $timed]} {
-    continue
-  }
-  set worst [tcl::mathfunc::min {*}$timed]
-  lappend lines [format "enable %-8s %3d gates, worst setup slack %7.3f ns" $region [llength $slacks] $worst]
-  if {$worst < 0} {
-    lappend failures [format "enable of the %s gates misses setup by %.3f ns" $region [expr {-$worst}]]
-  }
+close $stream
+file delete $written
+set unlimited [lmap clock $clock_ports {
+  expr {[dict exists $clock_limits $clock rise] && [dict exists $clock_limits $clock fall] ? [continue] : $clock}}]
+if {[llength $unlimited]} {
+  lappend slew_failures "no clock path slew limit in constraints/$mode.sdc for [join $unlimited {, }]"
 }
 
 # clock pin slew
+# Each pin is judged against its clock's limit at every corner, and against the specification's
+# max_clock_slew_ps at tt. The pins by driving cell and stage are those over the tighter of the two.
+set target_corner [expr {$corner eq $clock_slew_corner}]
+set classes {trunk rail tap head padding root feed tree leaf "local gate" register sram other}
+set class_pins {}
+set class_rise {}
+set class_fall {}
+set class_over {}
+set class_target {}
 set worst_slew 0.0
 set worst_pin ""
-set over 0
+set worst_text ""
+set worst_over 0.0
+set worst_over_pin ""
+set over_limit 0
+set over_target 0
 set over_drivers {}
 set over_stages {}
-set pins [clock_pins]
-foreach iterm $pins {
-  set slew [expr {[get_property [sta::find_pin [pin_name $iterm]] slew_max] * 1e3}]
-  if {$slew > $max_clock_slew_ps} {
-    incr over
-    set source [driver [$iterm getNet]]
-    set master [expr {$source eq "NULL" ? "port" : [regsub {^sky130_fd_sc_hd__} [[[$source getInst] getMaster] getName] {}]}]
-    dict incr over_drivers $master
-    dict incr over_stages [expr {$source eq "NULL" ? "port" : [role [$source getInst]]}]
-  }
-  if {$slew > $worst_slew} {
-    set worst_slew $slew
-    set worst_pin [pin_name $iterm]
+set counts {}
+set pin_count 0
+dict for {port pins} $network {
+  dict set counts $port [llength $pins]
+  incr pin_count [llength $pins]
+  foreach item $pins {
+    lassign $item iterm class
+    set name [pin_name $iterm]
+    set pin [sta::find_pin $name]
+    set rise [expr {[get_property $pin slew_max_rise] * 1e3}]
+    set fall [expr {[get_property $pin slew_max_fall] * 1e3}]
+    set slew [expr {max($rise, $fall)}]
+    dict incr class_pins $class
+    foreach {table value} [list class_rise $rise class_fall $fall] {
+      if {![dict exists [set $table] $class] || $value > [dict get [set $table] $class]} {
+        dict set $table $class $value
+      }
+    }
+    set over [expr {[dict exists $clock_limits $port rise] && $rise > [dict get $clock_limits $port rise]
+      || [dict exists $clock_limits $port fall] && $fall > [dict get $clock_limits $port fall]}]
+    set target [expr {$slew > $max_clock_slew_ps}]
+    if {$over} {
+      incr over_limit
+      dict incr class_over $class
+      if {$slew > $worst_over} {
+        set worst_over $slew
+        set worst_over_pin $name
+      }
+    }
+    if {$target} {
+      incr over_target
+      dict incr class_target $class
+    }
+    if {$over || ($target && $target_corner)} {
+      set source [driver [$iterm getNet]]
+      dict incr over_drivers [expr {$source eq "NULL" ? "port" :
+        [regsub {^sky130_fd_sc_hd__} [[[$source getInst] getMaster] getName] {}]}]
+      dict incr over_stages [expr {$source eq "NULL" ? "port" : [stage_class [$source getInst]]}]
+    }
+    if {$slew > $worst_slew} {
+      set worst_slew $slew
+      set worst_pin $name
+      set worst_text [format "%.1f ps %s at %s (%s, %s)" $slew [expr {$rise >= $fall ? "rising" : "falling"}] $name \
+        $class $port]
+    }
   }
 }
-lappend lines "" [format "clock pin slew: worst %.1f ps at %s, %d of %d pins over %d ps" $worst_slew $worst_pin \
-  $over [llength $pins] $max_clock_slew_ps]
-if {$over} {
+
+set limit_text [lsort -unique [concat {*}[lmap {clock edges} $clock_limits {lmap value [dict values $edges] {format %.0f $value}}]]]
+lappend lines "" "clock network in $mode mode: $pin_count pins from the clock ports through the netlist ([join [lmap \
+  {port count} $counts {format "%s %d" $port $count}] {, }])"
+lappend lines "clock path slew limit read from the timer: [expr {[llength $limit_text] ? "[join $limit_text {, }] ps" : "none"}]"
+lappend lines "" [format "%-11s %6s %8s %8s %10s %9s" class pins rise fall "over limit" "over $max_clock_slew_ps"]
+foreach class $classes {
+  if {![dict exists $class_pins $class]} {
+    continue
+  }
+  lappend lines [format "%-11s %6d %8.1f %8.1f %10d %9d" $class [dict get $class_pins $class] \
+    [dict get $class_rise $class] [dict get $class_fall $class] \
+    [expr {[dict exists $class_over $class] ? [dict get $class_over $class] : 0}] \
+    [expr {[dict exists $class_target $class] ? [dict get $class_target $class] : 0}]]
+}
+lappend lines [format "%-11s %6d %8s %8s %10d %9d" all $pin_count - - $over_limit $over_target]
+lappend lines "" "worst clock pin: $worst_text"
+lappend lines [format "clock pin slew: worst %.1f ps at %s, %d of %d pins over %d ps" $worst_slew $worst_pin \
+  $over_target $pin_count $max_clock_slew_ps]
+lappend lines [format "clock pin slew: %d of %d pins over the clock path limit of the constraints" $over_limit $pin_count]
+if {[dict size $over_drivers]} {
   lappend lines "pins over the limit by driving cell: [lsort -stride 2 -index 1 -integer -decreasing $over_drivers]"
   lappend lines "pins over the limit by driving stage: [lsort -stride 2 -index 1 -integer -decreasing $over_stages]"
 }
-set slew_failures {}
-if {$corner eq $clock_slew_corner && $over} {
-  lappend slew_failures [format "clock pin slew %.1f ps at %s, %d pins over %d ps" $worst_slew $worst_pin $over \
+if {$over_limit} {
+  lappend slew_failures [format "clock pin slew %.1f ps at %s, %d pins over the clock path limit of constraints/%s.sdc" \
+    $worst_over $worst_over_pin $over_limit $mode]
+}
+if {$target_corner && $over_target} {
+  lappend slew_failures [format "clock pin slew %.1f ps at %s, %d pins over %d ps" $worst_slew $worst_pin $over_target \
     $max_clock_slew_ps]
 }
 
@@ -433,7 +616,7 @@ set judged [concat [expr {$limits eq "slew" ? {} : $failures}] [expr {$limits eq
 set failures [concat $failures $slew_failures]
 
 file mkdir $out/reports
-set report [open $out/reports/clocks_[file rootname [file tail $database]]_$corner.txt w]
+set report [open $out/reports/clocks_[file rootname [file tail $database]]_$corner[expr {$mode eq "func" ? "" : "_$mode"}].txt w]
 puts $report [join $lines "\n"]
 foreach note $notes {
   puts $report "note: $note"
@@ -450,7 +633,7 @@ foreach failure [lrange $failures 0 19] {
   puts "FAIL $failure"
 }
 if {[llength $judged]} {
-  puts "clock report, $corner, limits $limits: [llength $judged] failures"
+  puts "clock report, $corner, $mode mode, limits $limits: [llength $judged] failures"
   exit 1
 }
-puts "clock report, $corner, limits $limits: pass"
+puts "clock report, $corner, $mode mode, limits $limits: pass"
