@@ -88,8 +88,8 @@ set trunk_cell sky130_fd_sc_hd__clkinv_16
 # earlier on placement estimates than one (run 18); the other clocks' insertion has no limit, so
 # one inverter a stage saves their power.
 set trunk_parallel {clk_core 3 clk_rxa 1 clk_rxb 1 clk_tx 1 clk_cfg 1}
-set trunk_tap_heads 16
-set trunk_tap_span 300.0
+set trunk_tap_heads 12
+set trunk_tap_span 200.0
 set trunk_pitch 850.0
 set gate_flops 12
 set gate_span 50.0
@@ -98,10 +98,12 @@ set leaf_span 60.0
 set region_part_flops 2000
 set region_part_span 400.0
 set tree_levels 1
+set feed_delay_ns 0.35
+set feed_pitch 400.0
 set head_cell sky130_fd_sc_hd__clkbuf_4
 set leaf_trim_ns 0.25
 set clock_trim_ns 0.1
-set clock_sizing_slew_ns 0.20
+set clock_sizing_slew_ns 0.18
 set clock_sized_parts {^clk_\w+_free_}
 set clock_stage_budget {trunk 1.81 gate 0.43 tree 0.72 leaf 0.45}
 set max_insertion_ns 3.5

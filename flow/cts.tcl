@@ -482,10 +482,10 @@ detailed_placement
 estimate_parasitics -placement
 
 # drivers over the slew limit
-# A leaf buffer or local gate copy whose flops see more than clock_sizing_slew_ns at ss gets a
-# sibling on the same input, and the flops are halved between them by location. The siblings sit
-# at the same level, so the balance below the part is kept. The limit at ss stands for the 150 ps
-# limit at tt, which this session does not load.
+# A tree buffer, leaf buffer or local gate copy whose loads see more than clock_sizing_slew_ns at
+# ss gets a sibling on the same input, and the loads are halved between them by location. The
+# siblings sit at the same level, so the balance below the part is kept. The limit at ss stands
+# for the clock-path limit of the constraints with a margin for the routed wires.
 proc load_slew {inst} {
   set worst 0.0
   foreach output [$inst getITerms] {
@@ -514,7 +514,7 @@ for {set round 0} {$round < 3} {incr round} {
   foreach inst [$block getInsts] {
     set name [$inst getName]
     set master [[$inst getMaster] getName]
-    set tree_driver [regexp {_leaf_\d+$} $name]
+    set tree_driver [regexp {_leaf_\d+$|_tree_[\d_]+$} $name]
     set gate_copy [expr {[is_gate $inst] && ![is_regional_gate $inst] && ![regexp {^clk_} $name]}]
     if {!$tree_driver && !$gate_copy} {
       continue
@@ -660,6 +660,11 @@ proc range_of {iterms} {
   return [list $low $high $latest]
 }
 
+proc part_latest {name} {
+  return [tcl::mathfunc::max {*}[lmap value [dict values [dict get $::branch_latest $name]] \
+    {expr {$value eq "" ? [continue] : $value}}]]
+}
+
 proc part_report {label} {
   sta::worst_slack_cmd max
   set lines {}
@@ -705,20 +710,89 @@ set stage_delay {}
 set padded {}
 set branch_latest {}
 part_report "after the tree"
+set targets {}
+dict for {name part} $parts {
+  set clock [dict get $part clock]
+  set latest [part_latest $name]
+  if {![dict exists $targets $clock] || $latest > [dict get $targets $clock]} {
+    dict set targets $clock $latest
+  }
+}
+
+# root feeds
+# A root whose loads see more than clock_sizing_slew_ns at ss drives a long wire to its part. Where
+# the part's latest sink has room to its clock's target, clkbuf_16 feeds at the part and every
+# feed_pitch um on the way take the place of padding, as many as the room takes at feed_delay_ns
+# a stage.
+set feed_number 0
+set feed_siblings 0
+set feed_parts {}
+dict for {name part} $parts {
+  set room [expr {[dict get $targets [dict get $part clock]] - [part_latest $name]}]
+  set root [$block findInst ${name}_root]
+  if {[load_slew $root] <= $clock_sizing_slew_ns} {
+    continue
+  }
+  set root_net [[$root findITerm X] getNet]
+  set targets_below [loads $root_net]
+  lassign [centre $targets_below] x y
+  lassign [inst_centre $root] root_x root_y
+  set distance [expr {abs($x - $root_x) + abs($y - $root_y)}]
+  set count [expr {min(int(ceil($distance / $feed_pitch)), int(floor($room / $feed_delay_ns)))}]
+  if {$count < 1} {
+    continue
+  }
+  set driver_net $root_net
+  for {set index 1} {$index <= $count} {incr index} {
+    set fraction [expr {double($index) / $count}]
+    set feed_name ${name}_feed_$index
+    set feed [place_cell $tree_cell $feed_name [expr {$root_x + ($x - $root_x) * $fraction}] \
+      [expr {$root_y + ($y - $root_y) * $fraction}]]
+    set net [make_clock_net $feed_name]
+    [$feed findITerm A] connect $driver_net
+    if {$index == $count} {
+      move_loads $targets_below $net
+    }
+    [$feed findITerm X] connect $net
+    set driver_net $net
+    incr feed_number
+  }
+  set feed_parts [linsert $feed_parts end $name]
+}
+estimate_parasitics -placement
+sta::worst_slack_cmd max
+foreach name $feed_parts {
+  set feed [$block findInst ${name}_feed_1]
+  set index 1
+  while {[$block findInst ${name}_feed_[expr {$index + 1}]] ne "NULL"} {
+    set feed [$block findInst ${name}_feed_[incr index]]
+  }
+  set sinks [loads [[$feed findITerm X] getNet]]
+  if {[llength $sinks] < 2 || [load_slew $feed] <= $clock_sizing_slew_ns} {
+    continue
+  }
+  lassign [split_in $sinks 2] low high
+  lassign [centre $high] x y
+  set sibling_name ${name}_feed_${index}_sibling_[incr sibling_number]
+  set sibling [place_cell $tree_cell $sibling_name $x $y]
+  [$sibling findITerm A] connect [[$feed findITerm A] getNet]
+  set net [make_clock_net $sibling_name]
+  [$sibling findITerm X] connect $net
+  move_loads $high $net
+  lassign [centre $low] x y
+  $feed setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  incr feed_siblings
+}
+puts "root feeds: $feed_number, feed siblings: $feed_siblings"
+if {$feed_number} {
+  detailed_placement
+  estimate_parasitics -placement
+  part_report "after the feeds"
+}
+
 for {set round 0} {$round < 4} {incr round} {
   set added 0
   set next_padded {}
-  if {$round == 0} {
-    set targets {}
-    dict for {name part} $parts {
-      set clock [dict get $part clock]
-      set latest [tcl::mathfunc::max {*}[lmap value [dict values [dict get $branch_latest $name]] \
-        {expr {$value eq "" ? [continue] : $value}}]]
-      if {![dict exists $targets $clock] || $latest > [dict get $targets $clock]} {
-        dict set targets $clock $latest
-      }
-    }
-  }
   dict for {name part} $parts {
     set latest_gated [dict get $branch_latest $name gated]
     set latest_shallow [dict get $branch_latest $name shallow]
@@ -770,6 +844,28 @@ puts "leaves trimmed: $trimmed"
 detailed_placement
 estimate_parasitics -placement
 part_report "after the leaves"
+
+# free part buffers after the balance
+# Padding and trimmed leaves change what the buffers of the free parts drive, so one still over
+# clock_sizing_slew_ns grows again.
+set grown_late 0
+for {set pass 0} {$pass < 2} {incr pass} {
+  sta::worst_slack_cmd max
+  set grown 0
+  foreach inst $sized {
+    set from [[$inst getMaster] getName]
+    if {$from ne [lindex $sizes end] && [load_slew $inst] > $clock_sizing_slew_ns} {
+      $inst swapMaster [[ord::get_db] findMaster [lindex $sizes [expr {[lsearch $sizes $from] + 1}]]]
+      incr grown
+    }
+  }
+  incr grown_late $grown
+  if {!$grown} {
+    break
+  }
+  estimate_parasitics -placement
+}
+puts "free part buffers grown after the balance: $grown_late"
 puts "clock padding stages: $pad_number"
 write_db $out/5_1_cts_tree.odb
 # timing repair
