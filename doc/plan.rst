@@ -980,15 +980,28 @@ head on the trunk line at its x, a copy of the regional gate on the same
 enable flop (a ``clkbuf_4`` in the ungated region), and a ``clkbuf_16`` root
 beside the head. The root drives one level of ``clkbuf_16`` at the centres of
 the part's leaf groups, and these drive the leaves. The enable flops stay five,
-and the report counts the copies under their region. A leaf whose flops see
-more than 0.20 ns of slew at ss, which stands for the 150 ps limit at tt, gets
-a sibling on the same input and gives it half of its flops.
+and the report counts the copies under their region. A tree buffer, leaf
+buffer or local gate copy whose loads see more than 0.18 ns of slew at ss gets
+a sibling on the same input and gives it half of its loads by location. The
+0.18 ns stands for the constraints' clock-path limit of 0.210 ns at ss with
+room for the routed wires.
+
+A part far from the trunk line, or a large one, gives its root a long net.
+Where the root's loads see more than 0.18 ns at ss and the part's latest sink
+lies early enough before its clock's target, the root drives a chain of
+``clkbuf_16`` feeds, one every 400 um on the way and the last at the middle of
+the part, which then drives the part's tree buffers. A feed is counted at
+0.35 ns, and a part takes only as many feeds as its room before the target
+holds, so the feeds take the place of padding and the latest sink does not
+move. A last feed still over 0.18 ns gets a sibling. The taps of stretch 1
+carry at most 12 heads within 200 um.
 
 The parts without a regional gate, the ungated region of ``clk_core`` and
 every part of the other clocks, run with no traffic. Their roots, tree buffers
 and leaf buffers therefore start as a ``clkbuf_4`` and grow to ``clkbuf_8`` and
-``clkbuf_16`` only while their loads see more than 0.20 ns at ss (231, 98 and
-45 of them in run 18); the delay that this adds replaces padding, since the
+``clkbuf_16`` only while their loads see more than 0.18 ns at ss, once after
+the tree and once more after the balance, whose padding and trimmed leaves
+change their loads; the delay that this adds replaces padding, since the
 ungated parts stand near the pin. With the clocks at their rates and inputs
 at 0.1, the static power of these parts on placement estimates fell from
 6.95 to 4.49 mW in run 18.
@@ -1026,50 +1039,84 @@ the final database read 3.14 to 3.54 ns. On the same routed database the
 first step took 5 stages off 5 parts and the final database read 2.95 to
 3.39 ns (run 21).
 
+Transition limit
+----------------
+
+The constraints of both modes hold every pin of the clock network to 0.210 ns
+at ss (``set_max_transition -clock_path``). The figure is the specification's
+150 ps at tt scaled by about 1.45, the smallest ratio of ss to tt output
+transition in the Liberty tables of the clock cells, rounded down because the
+wire's share of a slew scales less between corners. The flow builds leaves,
+local gate copies, padding, taps, feeds and tree buffers to 0.18 ns at ss on
+placement estimates. Three kinds of net stay over the limit, because the
+timer gives the loads of parallel inverters the edge of one inverter alone and
+every fix found costs insertion that the 3.5 ns target does not have:
+
+- the trunk nets, three ``clkinv_16`` in parallel driving 850 um, the next
+  stage and a rail (0.36 to 0.45 pF);
+- the rails, three ``clkinv_16`` in parallel carrying up to 49 heads;
+- the root nets of the latest parts, whose root drives up to 13 tree buffers
+  and which have no room for a feed.
+
+Run 26 tried the alternatives on run 24's placement. A trunk of single
+inverters at a pitch that meets the limit, with its heads on taps, put the
+latest sink after the tree at 4.30 to 4.47 ns on estimates, and an express
+line of single inverters with no loads to two or three zones of the channel
+at 4.42 to 4.45 ns. Rails and last stretch split into single inverters, each
+with a third of the heads, lost the timer's credit for parallel drivers and
+read 3.64 ns after the tree and 3.79 ns after the leaves, against 3.52 and
+3.56 ns for the tree that the flow keeps.
+
+The sign-off command's electrical check reads the slew limits of the
+constraints through the timer, which keeps the clock-path limit but does not
+apply it to clock network pins. On release 1.1's layout with the limit in its
+constraints, the check passed with 586 pins of the clock network over it at
+ss, so the project's own ``clock_slew`` check is the only one that judges the
+limit.
+
 Latency budget
 --------------
 
 The budget is computed by ``scripts/clock_budget.py`` from the ss and tt
 Liberty tables, with each stage's input slew taken from the stage before and
-each stage's load from the tree stage's database of run 19 under the flow's
-wire estimate. Its tables are in the clock tree budget document
-(``doc/clock_budget.rst``), together with the same walk for the east-most SRAM
-clock pin and for a padded part on a tap of stretch 1, and a comparison with
-STA on that database, which agrees within 35 ps. For the east-most gated flop
-at ss, without derate:
+each stage's load read from the tree stage's database (``5_1_cts_tree.odb``)
+under the flow's wire estimate. It picks four parts by rule, the east-most
+part without padding, the parts with the sinks farthest north and south of
+the trunk line and the latest part on a tap, walks each to its latest sink,
+and compares every stage with STA on the same database. Its tables are in the
+clock tree budget document (``doc/clock_budget.rst``). On release 1.2's tree
+stage in run 26 (trial v3, run 24's placement) the four paths agree with STA
+within 17 ps. For the east-most part at ss, without derate:
 
 =================  ===================================  =========  ===========
 Stage              Cells                                Load, pF   Delay, ns
 =================  ===================================  =========  ===========
 port               ``clkbuf_16`` at the pin             0.127      0.39
-trunk              four stages of three ``clkinv_16``   0.36-0.45  1.24
+trunk              four stages of three ``clkinv_16``   0.37-0.42  1.21
 head               regional gate copy ``sdlclkp_4``     0.009      0.42
-tree               root ``clkbuf_16``, one level        0.15       0.75
-leaf               local gate copy, 9 flops             0.035      0.43
-total                                                              3.24
-with 5% derate                                                     3.40
+tree               root ``clkbuf_16``, one level        0.15       0.76
+leaf               local gate copy                      0.025      0.40
+total                                                              3.19
+with 5% derate                                                     3.35
 =================  ===================================  =========  ===========
 
-STA on the same database reads 3.203 ns (3.363 ns derated). The
-specification's 3.5 ns is judged without the derate, as the tree's own
-latency, which leaves 0.26 ns for the difference between the estimate and the
-extracted wires. The plan's outline budgeted 0.80 ns for the trunk, taking
-each parallel inverter to drive a third of its net. STA does not divide the
-load that way. It times each inverter with the whole net and puts only the
-load-dependent part of their delays in parallel, so a stage takes 0.28 to
-0.32 ns, and the slew at the loads is that of one inverter alone, 0.28 ns at
-tt at the input of the third stage. Against run 16's budget the trunk gains
-0.17 ns, because the net of stage 1 carries four taps instead of 58 gate
-copies and 6 buffers (0.36 pF against 0.64 pF). A part on a tap pays the tap
-as a stage of its own (about 0.46 ns), which its padding would otherwise
-take. The parts pay the trunk back below the head: one tree level under the
-root instead of three, and leaves that drive their flops themselves, 1.6 ns
-from the head to the flops against the outline's 2.2 ns.
+The south part (3.39 ns, with two feeds and four padding stages) and the
+latest part on a tap (3.37 ns) are over the 3.3 ns that the tree stage aims
+for on estimates and within 3.5 ns. The tree stage's own latest sink after the
+balance is 3.557 ns, on a queue part that is none of the four, so the 3.3 ns
+aim is missed as in release 1.1, and the ECO rounds' balance on the extracted
+wires decides the final figure. The specification's 3.5 ns is judged without
+the derate, as the tree's own latency.
 
-The trunk nets and the root nets carry more load than the 150 ps limit at tt
-allows on every pin of the clock network, and the clock report lists those
-pins by driving stage. The register clock pins, which sign-off judges, are
-driven by the leaves.
+STA times each parallel inverter of a trunk stage with the whole net and
+puts only the load-dependent part of their delays in parallel, so a stage
+takes 0.28 to 0.32 ns and the slew at its loads is that of one inverter
+alone, 0.38 to 0.46 ns at ss. The budget document gives a trunk of single
+``clkinv_16`` within the limit at a pitch of at most 660 um, at 0.426 ns a
+millimetre against 0.355 ns, which puts its east-most head 0.155 ns later
+with nothing hung on the trunk. Run 26's trials, which hang the heads on
+such a trunk through taps and rails, put the latest sink 0.75 to 0.95 ns
+later.
 
 Enables
 -------
@@ -1083,7 +1130,7 @@ region's worst enable slack over its copies.
 Checks
 ------
 
-``make clocks`` reports, one corner a session, each region's sinks, the
+``make clocks`` reports, one corner and mode a session, each region's sinks, the
 delay of each stage along its latest sink's path (trunk, head, padding, tree,
 leaf), its insertion range without derate and its latest insertion with the
 constraints' 5% late derate, its skew, the padding stages of each clock, the
@@ -1102,14 +1149,21 @@ Check                                          Limit       Corners
 skew of ``clk_rxa``, ``clk_rxb``, ``clk_tx``,  0.5 ns      ss, tt, ff
 ``clk_cfg``
 setup slack of each regional gate's enable     0 ns        ss, tt, ff
-slew at every pin of the clock network         150 ps      tt
+slew at every pin of the clock network, func   0.210 ns    ss, tt, ff
+and shift, against the constraints' limit
+slew at every pin of the clock network, func   150 ps      tt
+and shift
 =============================================  ==========  ==============
 
 The stage budget above is reported at ss, and a stage over it is noted
-without failing the target. The own checks run the report twice:
-``clock_tree`` judges the first four rows, which are the specification's
-clock targets (``CLOCK_LIMITS=targets``), and ``clock_slew`` the last
-(``CLOCK_LIMITS=slew``). ``make clocks`` alone judges all five.
+without failing the target. The pins of the slew rows are found by walking
+each clock's network from its port through every stage cell to the register
+and SRAM clock pins, and the limit is read back from the timer for each clock;
+a missing limit fails. The shift mode is read for the slew rows only. The own
+checks run the report twice: ``clock_tree`` judges the first four rows, which
+are the specification's clock targets (``CLOCK_LIMITS=targets``), and
+``clock_slew`` the last two (``CLOCK_LIMITS=slew``). ``make clocks`` alone
+judges all six.
 
 
 Power plan
