@@ -1115,7 +1115,7 @@ alone, 0.38 to 0.46 ns at ss. The budget document gives a trunk of single
 ``clkinv_16`` within the limit at a pitch of at most 660 um, at 0.426 ns a
 millimetre against 0.355 ns, which puts its east-most head 0.155 ns later
 with nothing hung on the trunk. Run 26's trials, which hang the heads on
-such a trunk through taps and rails, put the latest sink 0.75 to 0.95 ns
+such a trunk through taps and rails, put the latest sink 0.8 to 1.0 ns
 later.
 
 Enables
