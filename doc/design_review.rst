@@ -477,3 +477,129 @@ by reading.
      - None needed. Every copy takes the enable and the test enable of its
        original.
      - ``tests/scan/run.sh``, sign-off equiv
+
+
+Clock tree for release 1.2
+==========================
+
+The clock tree section of the plan was revised for release 1.2 (the
+clock-path transition limit, root feeds, smaller taps and siblings) and
+reviewed once against the specification alone, by reading and with lookups
+in the Liberty tables, while release 1.2's release run was already building
+its tree. No finding changed that build. Two of the fixes proposed were
+tried on the tree stage afterwards (run 26, trials w1 and w2).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 8 36 20
+
+   * - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - The tree is planned to miss the clock-path limit on the trunk, the
+       rails and the roots of the latest parts, at 0.38 to 0.46 ns at ss.
+     - high
+     - Not met, and listed in ``signoff/pending`` with its figures and
+       cause. The block is not signed off while it stands.
+     - ``make clocks CLOCK_LIMITS=slew`` on the final database
+   * - Split by location, a rail costs only 0.03 to 0.045 ns by the Liberty
+       tables and speeds up the heads behind it, so run 26's penalty of the
+       split (trial u1) does not follow. Three inverters in parallel behave
+       like one on a third of the load, so the trunk's slew over the limit
+       may be the timer's model.
+     - high
+     - Partly. Trial u1 had also split the last stretch, which moved the
+       next stage's inverters along it and raised the trunk net before them
+       from 0.420 to 0.564 pF. Trial w2 split the rails alone, with root
+       siblings, and did not converge (below). No circuit simulation of an
+       extracted stage was run. The project's check, like sign-off's
+       timing, uses the timer's model.
+     - run 26; not covered by simulation
+   * - A sibling root beside the head halves a root's load and makes its part
+       earlier, so the latest roots can meet the limit.
+     - high
+     - Tried in trial w1: the first slew round split 334 roots and buffers,
+       the latest sink after the tree moved from 3.52 to 3.73 ns because the
+       free parts' sibling roots were then sized apart, and the balance with
+       a padding chain per root overshot to 4.33 ns. Stopped, and not in the
+       flow.
+     - run 26
+   * - The port buffer's net, 0.127 pF on a ``clkbuf_16``, is over the limit
+       (0.219 ns at ss) and is not among the listed kinds.
+     - medium
+     - Not met, and listed with the others in ``signoff/pending``.
+     - ``make clocks`` slew rows (class trunk, port buffer)
+   * - The other clocks' single-inverter trunks at 850 um break the plan's
+       own 660 um pitch for a trunk within the limit.
+     - medium
+     - Not met where the report shows them over; the figures per class and
+       clock are in the release run's record.
+     - ``make clocks`` slew rows
+   * - The 150 ps is not the specification's own figure, and the ss to tt
+       ratio of the Liberty tables falls to 1.12 at equal table points.
+     - medium
+     - Fixed in the plan's wording: the figure is sign-off's limit for
+       register clock pins at tt, and the 1.45 holds where the input edge
+       scales with the output. The check judges 150 ps at tt directly, so a
+       pin kinder at ss fails there.
+     - ``make clocks`` at tt
+   * - A part whose room went to feeds has no padding, so the first ECO round
+       takes it as a reference and cannot pull it in if it ends late after
+       routing.
+     - medium
+     - None in the flow. The insertion limit is judged on the extracted final
+       database.
+     - ``make clocks`` at ss on the final database
+   * - Insertion within 3.5 ns holds only without the 5% derate.
+     - medium
+     - None. The limit is the tree's own latency, as before, and the derated
+       figure stands beside it in the report and the README.
+     - ``make clocks`` at ss
+   * - The growth of the free parts' buffers after the balance makes them
+       earlier, not later, and can leave them well before the target.
+     - medium
+     - Fixed in the plan's wording. The first ECO round pads early parts on
+       the extracted wires.
+     - ``make clocks`` skew at ss, tt and ff
+   * - The report gives no trunk and leaf latency range per region and marks
+       no figure as an estimate, though SRAM pins rest on typical views.
+     - medium
+     - Partly. The report gives each region's stage delays along its latest
+       path and its insertion range. The integration notes mark figures that
+       rest on the SRAM views as estimates.
+     - ``make clocks``, ``doc/integration.rst``
+   * - The slew check's walk could miss pins behind cells it does not know,
+       such as ECO buffers, diodes or SRAM second clock pins.
+     - medium
+     - None needed. The walk follows every cell with an output from each
+       port, not names, skips only antenna diodes, and fails when a register
+       clock pin that the timer clocks is not reached; it reads every load
+       pin.
+     - ``make clocks CLOCK_LIMITS=slew``
+   * - Shift-mode clocking and the insertion between clocks in shift are not
+       described.
+     - medium
+     - None needed. No chain mixes clocks, and sign-off times shift mode at
+       every corner.
+     - sign-off slack in shift mode, ``tests/scan/run.sh``
+   * - The plan's reason for the first padding round is inverted: a
+       ``clkbuf_2`` stage takes less than 0.3 ns.
+     - low
+     - Fixed in the plan's wording. The first round pads short, as intended.
+     - ``make clocks`` skew
+   * - The tap rule is stated twice, as 16 heads in 300 um and as 12 in
+       200 um.
+     - low
+     - Fixed in the plan: 12 heads within 200 um.
+     - ``flow/config.tcl``
+   * - The enable path loses about 2.7 ns to the clock, not about 2 ns.
+     - low
+     - Fixed in the plan's wording. The slack stays above 7 ns at ss.
+     - ``make clocks`` enable rows
+   * - Coupling on the default-rule trunk beside the heads' enable nets and
+       electromigration on the trunk are not analysed.
+     - low
+     - None. Sign-off's timing has no crosstalk analysis, and no current
+       check is made.
+     - not covered

@@ -947,7 +947,7 @@ sees the clock the right way up. The parallel inverters are listed under
 ``[[allow]]`` in the sign-off configuration. A stretch after an even number of
 inversions that also drives the next stage (stretch 1, from x 855 to
 1,705 um) carries its parts' heads on tap buffers, a ``clkbuf_16`` for each run
-of at most 16 heads within 300 um, so that the next stage's input sees four
+of at most 12 heads within 200 um, so that the next stage's input sees six
 buffer inputs instead of 64 heads. The last stretch and the rails carry their
 heads directly, since nothing downstream waits on them. In run 18's trials on
 run 15's placement the taps brought the latest ``clk_core`` sink on estimates
@@ -1001,8 +1001,8 @@ every part of the other clocks, run with no traffic. Their roots, tree buffers
 and leaf buffers therefore start as a ``clkbuf_4`` and grow to ``clkbuf_8`` and
 ``clkbuf_16`` only while their loads see more than 0.18 ns at ss, once after
 the tree and once more after the balance, whose padding and trimmed leaves
-change their loads; the delay that this adds replaces padding, since the
-ungated parts stand near the pin. With the clocks at their rates and inputs
+change their loads. The smaller buffers are slower, and their delay replaces
+padding where the part stands early. With the clocks at their rates and inputs
 at 0.1, the static power of these parts on placement estimates fell from
 6.95 to 4.49 mW in run 18.
 
@@ -1019,9 +1019,10 @@ Each part is padded between its head and its root with ``clkbuf_2`` stages
 until its latest sink reaches the latest part of its clock after the tree.
 The target stays fixed, so that an overshoot drags nothing up, and the
 padding goes below the head so that the trunk sees the same loads whatever the
-padding. A first round takes 0.3 ns a stage, which stays below a chain's real
-delay behind a slow trunk edge, and later rounds use the delay that each
-part's own stages gave. A leaf whose latest sink is then still more than
+padding. A first round counts 0.3 ns a stage, more than a ``clkbuf_2``
+stage takes (0.15 to 0.19 ns at ss on the tree stage's estimates), so it pads
+no part past the target, and later rounds use the delay that each part's own
+stages gave. A leaf whose latest sink is then still more than
 0.25 ns before the target gets stages of its own at its input. Regions
 nearer the pin are therefore delayed once, at the root of each part.
 
@@ -1043,10 +1044,13 @@ Transition limit
 ----------------
 
 The constraints of both modes hold every pin of the clock network to 0.210 ns
-at ss (``set_max_transition -clock_path``). The figure is the specification's
-150 ps at tt scaled by about 1.45, the smallest ratio of ss to tt output
-transition in the Liberty tables of the clock cells, rounded down because the
-wire's share of a slew scales less between corners. The flow builds leaves,
+at ss (``set_max_transition -clock_path``). The figure is the 150 ps at tt
+that sign-off's clocks check sets for register clock pins, scaled by about
+1.45, the smallest ratio of ss to tt output transition in the Liberty tables
+of the clock cells where the input slew scales between the corners as the
+output does, and rounded down because the wire's share of a slew scales less.
+Where an input edge scales less, a pin can be within 0.210 ns at ss and over
+150 ps at tt, so the check judges tt against 150 ps directly. The flow builds leaves,
 local gate copies, padding, taps, feeds and tree buffers to 0.18 ns at ss on
 placement estimates. Three kinds of net stay over the limit, because the
 timer gives the loads of parallel inverters the edge of one inverter alone and
@@ -1123,8 +1127,9 @@ Enables
 
 The enable of a regional gate is launched by its flop on the ungated branch
 at leaf latency and is captured by each copy of the gate at the next rising
-edge at that copy, a trunk delay after the pin. The path has the period less
-about 2 ns and meets setup with no exception, and the report gives each
+edge at that copy, a trunk delay after the pin. The enable flops sit behind
+the padded ungated parts, so the path loses up to about 2.7 ns of the period
+to the clock, and it meets setup with no exception. The report gives each
 region's worst enable slack over its copies.
 
 Checks

@@ -89,3 +89,17 @@ parts, which have no room for a feed.
 
 Not checked here: routed and extracted wires, the ECO rounds, idle power and
 timing after repair. The release run (run 28) gives those figures.
+
+Root siblings and split rails
+-----------------------------
+
+After a review of the plan, two more trials ran on the same database with
+release 1.2's flow (commit ``812feca``). Trial w1 let a root over 0.18 ns
+at ss take a sibling beside it on the head's net, each padded on its own;
+w2 did the same and split each rail into three inverters at the middles of
+their thirds of the heads, keeping the last stretch as it is. In both the
+first slew round split 334 drivers (197 without roots), and the latest sink
+after the tree moved to 3.727 ns (w1) and 3.756 ns (w2), on a free part of
+the register unit whose sibling roots the free-part sizing then made
+``clkbuf_4`` and ``clkbuf_16``. W1's balance overshot to 4.330 ns after the
+leaves. Both were stopped, and neither is in the flow.
