@@ -520,9 +520,9 @@ tried on the tree stage afterwards (run 26, trials w1 and w2).
        earlier, so the latest roots can meet the limit.
      - high
      - Tried in trial w1: the first slew round split 334 roots and buffers,
-       the latest sink after the tree moved from 3.52 to 3.73 ns because the
-       free parts' sibling roots were then sized apart, and the balance with
-       a padding chain per root overshot to 4.33 ns. Stopped, and not in the
+       the latest sink after the tree moved from 3.52 to 3.73 ns, on a free
+       part whose sinks spread over 0.53 ns (cause not analysed), and the
+       balance with a padding chain per root overshot to 4.33 ns. Stopped, and not in the
        flow.
      - run 26
    * - The port buffer's net, 0.127 pF on a ``clkbuf_16``, is over the limit

@@ -100,6 +100,6 @@ w2 did the same and split each rail into three inverters at the middles of
 their thirds of the heads, keeping the last stretch as it is. In both the
 first slew round split 334 drivers (197 without roots), and the latest sink
 after the tree moved to 3.727 ns (w1) and 3.756 ns (w2), on a free part of
-the register unit whose sibling roots the free-part sizing then made
-``clkbuf_4`` and ``clkbuf_16``. W1's balance overshot to 4.330 ns after the
-leaves. Both were stopped, and neither is in the flow.
+the register unit whose sinks then spread from 3.201 to 3.727 ns. The cause
+of that spread, which may lie in the free-part sizing of the sibling roots,
+was not analysed. W1's balance overshot to 4.330 ns after the leaves. Both were stopped, and neither is in the flow.
