@@ -88,7 +88,7 @@ pass of the flow covers. The root pins over the limit are on the latest
 parts, which have no room for a feed.
 
 Not checked here: routed and extracted wires, the ECO rounds, idle power and
-timing after repair. The release run (run 28) gives those figures.
+timing after repair. The release run (run 29) gives those figures.
 
 Root siblings and split rails
 -----------------------------
