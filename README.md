@@ -204,6 +204,15 @@ sky130hd cells and `sky130_sram_macros` under `$PDK_ROOT`. `make tools`
 (`scripts/check_tools.sh`), which `make own` and `make signoff` run first,
 names whatever of these is missing and stops.
 
+The constraints hold the clock network to 0.210 ns at ss
+(`set_max_transition -clock_path`), but the sign-off command's electrical
+check does not judge that limit: it reads the constraints' slew limits
+through the timer, which keeps the clock-path limit and does not apply it to
+clock network pins. Run on release 1.1's final layout with the limit in its
+constraints (`signoff run --only electrical`), the check passed 19 of 19
+items while 586 clock network pins were over the limit at ss. The project's
+own `clock_slew` check (`make clocks CLOCK_LIMITS=slew`) stands in for it.
+
 ## Layout of the repository
 
 | Folder | Contents |
