@@ -520,7 +520,8 @@ tried on the tree stage afterwards (run 26, trials w1 and w2).
        earlier, so the latest roots can meet the limit.
      - high
      - Tried in trial w1: the first slew round split 334 roots and buffers,
-       the latest sink after the tree moved from 3.52 to 3.73 ns, on a free
+       the latest sink after the tree moved from 3.52 to 3.73 ns (with the
+       derate of the tree stage's report), on a free
        part whose sinks spread over 0.53 ns (cause not analysed), and the
        balance with a padding chain per root overshot to 4.33 ns. Stopped, and not in the
        flow.

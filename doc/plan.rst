@@ -1069,12 +1069,13 @@ every fix found costs insertion that the 3.5 ns target does not have:
 
 Run 26 tried the alternatives on run 24's placement. A trunk of single
 inverters at a pitch that meets the limit, with its heads on taps, put the
-latest sink after the tree at 4.30 to 4.47 ns on estimates, and an express
+latest sink after the tree at 4.30 to 4.47 ns on estimates with the 5% derate
+of the tree stage's own report, and an express
 line of single inverters with no loads to two or three zones of the channel
 at 4.42 to 4.45 ns. Rails and last stretch split into single inverters, each
 with a third of the heads, lost the timer's credit for parallel drivers and
 read 3.64 ns after the tree and 3.79 ns after the leaves, against 3.52 and
-3.56 ns for the tree that the flow keeps.
+3.56 ns for the tree that the flow keeps, all with the derate.
 
 The sign-off command's electrical check reads the slew limits of the
 constraints through the timer, which keeps the clock-path limit but does not
@@ -1111,9 +1112,10 @@ with 5% derate                                                     3.35
 
 The south part (3.39 ns, with two feeds and four padding stages) and the
 latest part on a tap (3.37 ns) are over the 3.3 ns that the tree stage aims
-for on estimates and within 3.5 ns. The tree stage's own latest sink after the
-balance is 3.557 ns, on a queue part that is none of the four, so the 3.3 ns
-aim is missed as in release 1.1, and the ECO rounds' balance on the extracted
+for on estimates and within 3.5 ns. On the whole tree stage's database
+``make clocks`` reads 3.030 to 3.388 ns at ss without the derate (3.557 ns
+derated, the figure of the stage's own report), so the 3.3 ns aim is missed as
+in release 1.1, and the ECO rounds' balance on the extracted
 wires decides the final figure. The specification's 3.5 ns is judged without
 the derate, as the tree's own latency.
 

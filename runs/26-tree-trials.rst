@@ -5,8 +5,11 @@ Run 26 is a set of tree-stage trials on run 24's placed database
 (``4_place.odb``, the placement of releases 1.1 and 1.2 up to the constraints'
 new clock-path limit), each ``flow/cts.tcl`` at 4 threads with placement
 estimates, two or three side by side. None was routed. The figures are the
-tree stage's own part report at ss without derate (the latest ``clk_core``
-sink after the tree and after the balance and leaf trim) and a count, by the
+tree stage's own part report at ss, which carries the constraints' 5% late
+derate (the latest ``clk_core`` sink after the tree and after the balance and
+leaf trim; ``make clocks`` on the tree stage's database of release 1.2 reads
+3.388 ns without the derate where the part report reads 3.557 ns), and a
+count, by the
 class of the driving cell, of the load pins over 0.210 ns at ss on nets driven
 by clock cells (a trial script that was not committed; ``make clocks`` gives
 the figures of record).
