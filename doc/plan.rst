@@ -904,16 +904,17 @@ area holds its unit's cells at 32 to 47% of its area.
 The channel as a whole is less than a fifth full (0.187 of the free core area
 after synthesis of the current RTL), so global placement runs at that density
 plus 0.10 and spreads the units towards their pins and macros instead of
-packing them into one cluster in its middle. With ``PLACE_UNITS=1`` the
-spread placement is followed by a second, fenced pass (``flow/place_units.tcl``)
-at the fullest area's utilization plus 0.10. A unit's registers are split
-between its areas by position, and every other cell joins the area that takes
-the largest share of its fanout when its unit takes at least nine tenths of
-it, so that a cone stays whole in the area of the registers it ends in.
-Cells whose cones end in several units or in none, among them the reset and
-scan trees, the port logic and the clock control, stay free between the
-areas. Repair inside the fenced pass is undone, since its buffers join no
-unit. In run 27 this held every unit and read -2.62 ns at ss after placement
+packing them into one cluster in its middle. With ``PLACE_UNITS=1`` each
+unit is fenced in its areas instead (``flow/place_units.tcl``), at the
+fullest area's utilization plus 0.10, with the placement blockages lifted
+while the fences hold, and every cell without a module path joins the unit
+that most of its neighbours belong to (run 16). A third attempt, in commit
+``7c2fd48`` and not in the flow, followed the spread placement with a fenced
+second pass: a unit's registers split between its areas by position, every
+other cell joining the area that takes the largest share of its fanout when
+its unit takes at least nine tenths of it, cells whose cones end in several
+units or in none left free, and repair inside the fenced pass undone. In
+run 27 this held every unit and read -2.62 ns at ss after placement
 against -2.77 ns for the spread one, but -430 ns of total negative slack
 against -179 ns, and global routing on estimates began with four times the
 spread placement's overflow, because the placer keeps the free cells out of

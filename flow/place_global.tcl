@@ -20,43 +20,54 @@ puts "read-data cells beside their pins: [llength $capture]"
 # global placement
 # The channel between the macro rows is less than a fifth full. A target density a little above
 # that makes placement spread the units over the channel towards their pins and macros, instead
-# of packing them into one cluster in its middle.
+# of packing them into one cluster in its middle. PLACE_UNITS=1 fences each unit in its planned
+# area instead (flow/place_units.tcl), at the fullest area's utilization plus the margin; on
+# release 1.0's netlist that held every unit but read -11.94 ns at ss after placement (run 16).
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set free_area [expr {double([[$block getCoreArea] dx]) * [[$block getCoreArea] dy]}]
-set cell_area 0.0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  set area [expr {double([$master getWidth]) * [$master getHeight]}]
-  if {[$master isBlock]} {
-    set halo [expr {2.0 * $macro_halo * $dbu}]
-    set free_area [expr {$free_area - ([$master getWidth] + $halo) * ([$master getHeight] + $halo)}]
-  } else {
-    set cell_area [expr {$cell_area + $area}]
+set place_units [expr {[info exists ::env(PLACE_UNITS)] && $::env(PLACE_UNITS)}]
+if {$place_units} {
+  source flow/place_units.tcl
+  set members [unit_members]
+  set place_density [expr {[fullest_area $members] + $place_density_margin}]
+  puts [format "placement density %.2f, units fenced" $place_density]
+} else {
+  set free_area [expr {double([[$block getCoreArea] dx]) * [[$block getCoreArea] dy]}]
+  set cell_area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {double([$master getWidth]) * [$master getHeight]}]
+    if {[$master isBlock]} {
+      set halo [expr {2.0 * $macro_halo * $dbu}]
+      set free_area [expr {$free_area - ([$master getWidth] + $halo) * ([$master getHeight] + $halo)}]
+    } else {
+      set cell_area [expr {$cell_area + $area}]
+    }
   }
+  set place_density [expr {$cell_area / $free_area + $place_density_margin}]
+  puts [format "channel density %.3f, placement density %.2f" [expr {$cell_area / $free_area}] $place_density]
 }
-set place_density [expr {$cell_area / $free_area + $place_density_margin}]
-puts [format "channel density %.3f, placement density %.2f" [expr {$cell_area / $free_area}] $place_density]
 set_routing_layers -signal [join $signal_layers -] -clock [join $signal_layers -]
+
+# A fenced placement runs twice: each unit first in the box around all its areas, then split
+# between its areas, each part in a rectangle of its own, from the first pass's positions.
+set place_options {}
+if {$place_units} {
+  fence_units [unit_fences $members]
+  global_placement -density $place_density
+  release_units
+  fence_units [split_fences $members]
+  set place_options -skip_initial_place
+}
 
 # The continuous-integration run places without the timing-driven rounds, which take most of the
 # stage's time and change none of the checks that it makes on this database.
-set timing_driven [expr {$::env(GLOBAL_TIMING_DRIVEN) ? "-timing_driven" : ""}]
-global_placement {*}$timing_driven -density $place_density
-
-# units in their areas
-# PLACE_UNITS=1 then fences each unit in its planned areas (flow/place_units.tcl) and places again,
-# with the buffers of the spread pass kept. The placer starts every fenced cell at the centre of
-# its area, so only the free cells keep their spread positions. Repair inside the fenced pass is
-# undone, because its buffers would join no unit and be pushed out of the areas, away from their
-# loads.
-if {[info exists ::env(PLACE_UNITS)] && $::env(PLACE_UNITS)} {
-  source flow/place_units.tcl
-  set fences [unit_fences]
-  set unit_density [expr {[fullest_area $fences] + $place_density_margin}]
-  puts [format "placement density %.2f, units fenced" $unit_density]
-  fence_units $fences
-  global_placement -skip_initial_place {*}$timing_driven -keep_resize_below_overflow 0 -density $unit_density
+if {$::env(GLOBAL_TIMING_DRIVEN)} {
+  global_placement {*}$place_options -timing_driven -density $place_density
+} else {
+  global_placement {*}$place_options -density $place_density
+}
+if {$place_units} {
   release_units
 }
 foreach inst $capture {

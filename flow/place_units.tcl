@@ -1,11 +1,7 @@
 # unit membership
 # Registers, clock gates and pin drivers carry their unit's module path, and synthesis names the
-# logic between them after nothing. The registers of a unit with several areas are split between
-# them by position, and every other cell joins the area whose registers and macros take the
-# largest share of its fanout, provided that its unit takes at least nine tenths of it. A cone
-# thus stays whole in the area of the registers it ends in. Cells whose cones end in several units, or
-# in no unit (ports, the reset and clock control), are left free between the areas, as are the
-# reset and scan trees.
+# logic between them after nothing. Such a cell joins the unit that most of its neighbours belong
+# to, counted over nets of up to 40 pins and weighted by net size, until no cell changes.
 proc unit_of {name} {
   foreach {unit prefixes} $::region_units {
     foreach prefix $prefixes {
@@ -17,180 +13,93 @@ proc unit_of {name} {
   return ""
 }
 
-proc is_endpoint {inst} {
-  set master [$inst getMaster]
-  return [expr {[$master isBlock] || [regexp {__(s?e?df|s?dlclkp|dl[rx])} [$master getName]]}]
-}
-
-proc unit_fences {{least_share 0.9}} {
+proc unit_members {} {
   set block [ord::get_db_block]
   set exempt [string trim $::region_exempt "{}"]
-  set logic {}
+  set free {}
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[string match *tapvpwrvgnd* [$master getName]]} {
+    if {[$master isBlock] || [string match *tapvpwrvgnd* [$master getName]]} {
       continue
     }
     set name [$inst getName]
     set unit [unit_of $name]
-    if {[regexp $exempt $name]} {
-      set unit ""
-      set kept($inst) 1
-    }
-    if {[is_endpoint $inst] || $unit ne ""} {
-      set label($inst) [expr {$unit eq "" ? "*" : $unit}]
-    } else {
-      lappend logic $inst
+    if {$unit ne ""} {
+      set label($inst) $unit
+      if {![regexp $exempt $name] && ![$inst isFixed]} {
+        lappend members($unit) $inst
+      }
+    } elseif {![$inst isFixed]} {
+      lappend free $inst
     }
   }
 
-  # registers between the areas of their unit
-  set registers {}
-  foreach {unit boxes} $::region_boxes {
-    dict set registers $unit {}
-  }
-  foreach inst [array names label] {
-    if {$label($inst) ne "*" && ![$inst isFixed] && ![[$inst getMaster] isBlock]} {
-      dict lappend registers $label($inst) $inst
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL"} {
+      continue
     }
-  }
-  set fences [split_fences $registers]
-  foreach {name box insts} $fences {
+    set insts [lmap iterm [$net getITerms] {$iterm getInst}]
+    set size [llength $insts]
+    if {$size < 2 || $size > 40} {
+      continue
+    }
     foreach inst $insts {
-      set label($inst) $name
-    }
-  }
-  set dbu [$block getDbUnitsPerMicron]
-  foreach inst [array names label] {
-    set unit $label($inst)
-    if {![dict exists $::region_boxes $unit]} {
-      continue
-    }
-    set bbox [$inst getBBox]
-    set x [expr {([$bbox xMin] + [$bbox xMax]) / 2.0 / $dbu}]
-    set y [expr {([$bbox yMin] + [$bbox yMax]) / 2.0 / $dbu}]
-    set distances [lmap box [dict get $::region_boxes $unit] {box_distance $box $x $y}]
-    set label($inst) ${unit}_[lsearch $distances [tcl::mathfunc::min {*}$distances]]
-  }
-
-  # loads of each logic cell
-  foreach inst $logic {
-    set loads {}
-    foreach iterm [$inst getITerms] {
-      if {![$iterm isOutputSignal] || [set net [$iterm getNet]] eq "NULL"} {
-        continue
-      }
-      if {[llength [$net getBTerms]]} {
-        lappend loads *
-      }
-      foreach load [$net getITerms] {
-        if {[$load isInputSignal]} {
-          lappend loads [$load getInst]
-        }
-      }
-    }
-    set fanout($inst) [lsort -unique $loads]
-  }
-
-  # share of each area in the fanout, from the registers back through the logic
-  foreach inst $logic {
-    if {[info exists share($inst)]} {
-      continue
-    }
-    set stack [list $inst]
-    while {[llength $stack]} {
-      set current [lindex $stack end]
-      if {[info exists share($current)]} {
-        set stack [lrange $stack 0 end-1]
-        continue
-      }
-      set pending {}
-      foreach load $fanout($current) {
-        if {$load ne "*" && ![info exists label($load)] && ![info exists share($load)] && ![info exists open($load)]} {
-          lappend pending $load
-        }
-      }
-      if {[llength $pending]} {
-        set open($current) 1
-        lappend stack {*}$pending
-        continue
-      }
-      set total [dict create]
-      set count 0
-      foreach load $fanout($current) {
-        if {$load eq "*"} {
-          set part {* 1.0}
-        } elseif {[info exists label($load)]} {
-          set part [list $label($load) 1.0]
-        } elseif {[info exists share($load)]} {
-          set part $share($load)
-        } else {
-          # a combinational loop
-          set part {* 1.0}
-        }
-        if {![dict size $part]} {
-          continue
-        }
-        incr count
-        dict for {unit fraction} $part {
-          if {[dict exists $total $unit]} {
-            set fraction [expr {[dict get $total $unit] + $fraction}]
-          }
-          dict set total $unit $fraction
-        }
-      }
-      set share($current) [dict map {unit fraction} $total {expr {$fraction / $count}}]
-      unset -nocomplain open($current)
-      set stack [lrange $stack 0 end-1]
+      lappend neighbours($inst) [expr {1.0 / ($size - 1)}] $insts
     }
   }
 
-  # each logic cell to the area of its largest share
-  set placed [dict create]
-  foreach {name box insts} $fences {
-    dict set placed $name $insts
-  }
-  set free 0
-  foreach inst $logic {
-    set units [dict create]
-    dict for {name fraction} $share($inst) {
-      if {[regexp {^(.*)_\d+$} $name -> unit]} {
-        if {[dict exists $units $unit]} {
-          set fraction [expr {[dict get $units $unit] + $fraction}]
-        }
-        dict set units $unit $fraction
+  for {set round 0} {$round < 40} {incr round} {
+    set changes {}
+    foreach inst $free {
+      if {![info exists neighbours($inst)]} {
+        continue
       }
-    }
-    set chosen ""
-    dict for {unit fraction} $units {
-      if {$fraction >= $least_share - 1e-6} {
-        set most 0.0
-        dict for {name part} $share($inst) {
-          if {[string match ${unit}_* $name] && $part > $most} {
-            set chosen $name
-            set most $part
+      set votes [dict create]
+      foreach {weight insts} $neighbours($inst) {
+        foreach other $insts {
+          if {$other ne $inst && [info exists label($other)]} {
+            set unit $label($other)
+            if {[dict exists $votes $unit]} {
+              dict set votes $unit [expr {[dict get $votes $unit] + $weight}]
+            } else {
+              dict set votes $unit $weight
+            }
           }
         }
       }
+      set best ""
+      set most 0.0
+      dict for {unit count} $votes {
+        if {$count > $most} {
+          set best $unit
+          set most $count
+        }
+      }
+      if {$best ne "" && (![info exists label($inst)] || $label($inst) ne $best)} {
+        lappend changes $inst $best
+      }
     }
-    if {$chosen ne "" && ![$inst isFixed] && ![info exists kept($inst)]} {
-      dict lappend placed $chosen $inst
-    } else {
-      incr free
+    if {![llength $changes]} {
+      break
+    }
+    foreach {inst unit} $changes {
+      set label($inst) $unit
     }
   }
-  puts "cells left free between the units: $free"
-  set result {}
-  foreach {name box insts} $fences {
-    lappend result $name $box [dict get $placed $name]
+
+  foreach inst $free {
+    if {[info exists label($inst)]} {
+      lappend members($label($inst)) $inst
+    }
   }
-  return $result
+  return [array get members]
 }
 
 # fences
 # The placer holds a group to the bounding box of its region, so every fence is one rectangle.
-# The registers of a unit with several areas are split between them by their spread positions,
-# in shares of the areas' size, so that the gaps between the areas stay clear.
+# A unit with several areas is first fenced in the box around them all, then split between its
+# areas by position in shares of their size and placed again, so that the gaps between its
+# areas stay clear.
 proc area_size {box} {
   lassign $box x0 y0 x1 y1
   return [expr {($x1 - $x0) * ($y1 - $y0)}]
@@ -209,6 +118,18 @@ proc cell_area {insts} {
     set area [expr {$area + [$master getWidth] * double([$master getHeight]) / $dbu / $dbu}]
   }
   return $area
+}
+
+proc unit_fences {members} {
+  set fences {}
+  foreach {unit boxes} $::region_boxes {
+    set x0 [tcl::mathfunc::min {*}[lmap box $boxes {lindex $box 0}]]
+    set y0 [tcl::mathfunc::min {*}[lmap box $boxes {lindex $box 1}]]
+    set x1 [tcl::mathfunc::max {*}[lmap box $boxes {lindex $box 2}]]
+    set y1 [tcl::mathfunc::max {*}[lmap box $boxes {lindex $box 3}]]
+    lappend fences $unit [list $x0 $y0 $x1 $y1] [dict get $members $unit]
+  }
+  return $fences
 }
 
 proc split_fences {members} {
@@ -259,13 +180,17 @@ proc split_fences {members} {
   return $fences
 }
 
-# The fullest area sets the target density of every fence.
-proc fullest_area {fences} {
+# The fullest unit area sets the target density of every fence.
+proc fullest_area {members} {
   set fullest 0.0
-  foreach {name box insts} $fences {
-    set utilization [expr {[cell_area $insts] / [area_size $box]}]
-    puts [format "area %-12s %6d cells, %7.0f um2 in %7.0f um2 (%.0f%%)" $name \
-      [llength $insts] [cell_area $insts] [area_size $box] [expr {100.0 * $utilization}]]
+  foreach {unit boxes} $::region_boxes {
+    set room 0.0
+    foreach box $boxes {
+      set room [expr {$room + [area_size $box]}]
+    }
+    set utilization [expr {[cell_area [dict get $members $unit]] / $room}]
+    puts [format "unit %-10s %6d cells, %7.0f um2 in %7.0f um2 (%.0f%%)" $unit \
+      [llength [dict get $members $unit]] [cell_area [dict get $members $unit]] $room [expr {100.0 * $utilization}]]
     set fullest [expr {max($fullest, $utilization)}]
   }
   return $fullest

@@ -3,7 +3,7 @@ Run 27: units in their areas, third attempt
 
 Run 27 places release 1.2's netlist (the synthesis of runs 15 to 25) with
 ``make place PLACE_UNITS=1`` of ``flow/place_global.tcl`` and
-``flow/place_units.tcl`` as committed after release 1.2, at 4 threads from
+``flow/place_units.tcl`` as in commit ``7c2fd48``, at 4 threads from
 run 24's power grid database, and judges it at global placement against the
 spread placement of the release builds. It differs from run 09 (fences with
 rank and linear moves) and run 16 (three fenced placements, membership by
@@ -58,7 +58,11 @@ routes to no overflow and 6.61 m), mostly in the register column (x 2,500 to
 the congestion rounds was not run.
 
 The attempt holds every unit but costs total slack and does not route, so
-the flow keeps the spread placement and ``unit_areas`` stays listed. A
+the flow keeps the spread placement and ``unit_areas`` stays listed. The
+release build of release 1.2 was made before this attempt was committed, so
+the next commit put back the placement scripts it was built from, with run
+16's fences as the ``PLACE_UNITS=1`` option; the third attempt's scripts stay
+in commit ``7c2fd48``. A
 further attempt would need the registers of one counter kept in one area and
 a way for shared cells to enter the areas, or wider register areas, which is
 a floorplan change.
