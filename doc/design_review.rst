@@ -534,9 +534,12 @@ tried on the tree stage afterwards (run 26, trials w1 and w2).
    * - The other clocks' single-inverter trunks at 850 um break the plan's
        own 660 um pitch for a trunk within the limit.
      - medium
-     - Not met where the report shows them over; the figures per class and
-       clock are in the release run's record.
-     - ``make clocks`` slew rows
+     - Confirmed for ``clk_tx`` and not met: on release 1.2's final database
+       11 pins of its tree cells are over 0.210 ns at ss, worst 0.274 ns at a
+       head's input on its last trunk stretch (a timer query of the cells
+       named for each clock, run by hand). ``clk_rxa``, ``clk_rxb`` and
+       ``clk_cfg`` stay within 0.18 ns.
+     - ``make clocks`` slew rows (trunk class)
    * - The 150 ps is not the specification's own figure, and the ss to tt
        ratio of the Liberty tables falls to 1.12 at equal table points.
      - medium

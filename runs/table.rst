@@ -47,6 +47,11 @@ Run   RTL                      Stage reached   WNS (ns)  TNS (ns)   Hold (ns)  O
 23    release, clean clone     GDS, sign-off   +0.07     0          +0.01      0         0    850,290
 24    open nets, mirroring     GDS, sign-off   +0.07     0          +0.02      0         0    850,293
 25    release 1.1, clone       GDS, sign-off   +0.07     0          +0.02      0         0    850,293
+26    tree trials, 1.2         tree stage      \-        \-         \-         \-        \-   \-
+27    unit areas, third        global place    -2.62     -430       \-         \-        \-   \-
+28    tree of 1.2, 8 threads   GDS             \-        \-         \-         \-        \-   \-
+29    release build of 1.2     GDS, sign-off   +0.06     0          +0.00      0         0    853,920
+30    release 1.2, clone       GDS, sign-off   +0.06     0          +0.00      0         0    853,920
 ====  =======================  ==============  ========  =========  =========  ========  ===  ==========
 
 Run 03 gives its timing at global route and its hold at ff. Its detailed
@@ -113,3 +118,13 @@ sign-off run with ``--record`` renewed ``runs/signoff.csv``
 Run 25 is the release run of release 1.1 (commit ``2cef617``) from an empty
 build folder, which repeated run 24's databases and whose whole sign-off run
 ended ``SIGNOFF PASS`` (``runs/25-release-run.rst``).
+Run 26 tries clock trees within the constraints' new clock-path limit on
+run 24's placement, at the tree stage only (``runs/26-tree-trials.rst``).
+Run 27 is the third attempt at holding the units in their areas, judged at
+global placement (``runs/27-unit-areas.rst``); its WNS and TNS are at ss
+before repair. Run 28 builds release 1.2's tree from run 24's placement at
+8 threads; its figures were read with the clock report only
+(``runs/28-routed-trial.rst``). Run 29 builds commit ``812feca`` from an
+empty folder, with the same databases as run 28, and its whole sign-off run
+failed on the record (``runs/29-release-build.rst``). Run 30 is the release
+run of release 1.2 on run 29's build (``runs/30-release-run.rst``).
