@@ -9,11 +9,13 @@ Its ports, their timing budgets and the register map are given in the
 interface reference (*Phoebe-DDQ interface*), and its outline in the floorplan
 section of the specification. The floorplan gives a die of 3,562.24 x
 1,751.68 um, fixed since run 08. The block is built with ``FIFO_DEPTH`` 16,
-the default of the RTL. Release 1.1 (commit ``2cef617``) is the latest
-release. The figures below are those of its release run, run 25
-(``runs/25-release-run.rst``): ``make signoff`` in a fresh clone with no
-build folder, whose whole sign-off run ended ``SIGNOFF PASS``. Release 1.0
-is commit ``4ad879b`` (run 15).
+the default of the RTL. Release 1.2 (commit ``44e1d30``) is the latest
+release. The figures below are those of its build, run 29
+(``runs/29-release-build.rst``), ``make signoff`` in a fresh clone with no
+build folder, and of its release run on that build, run 30
+(``runs/30-release-run.rst``), whose whole sign-off run ended ``SIGNOFF PASS``.
+Release 1.1 is commit ``2cef617`` (run 25) and release 1.0 commit
+``4ad879b`` (run 15).
 
 
 Hand-off views
@@ -119,52 +121,63 @@ gate and leaf latency, the leaf and insertion ranges and the skew, and the
 setup slack of each regional gate's enable. The paths to SRAM clock pins rest
 on the typical-only SRAM view and are estimates. Insertion is given
 without the constraints' 5% late derate, with the derated latest sink beside
-it. Run 25 at ss::
+it. Run 29 at ss::
 
     region      sinks   trunk    gate padding    tree    leaf       insertion  derated    skew
-    queue        5473   1.359   0.337   0.591   0.664    0.36     2.929-3.311    3.477   0.382
-    seq           639   0.948   0.414   0.865   0.939   0.223     3.053-3.388    3.557   0.335
-    ungated      1003    0.95   0.394   1.136   0.514   0.321     2.985-3.315    3.481   0.330
-    egress       2107   1.596   0.408   0.212   0.749   0.349     2.999-3.314    3.480   0.316
-    buffer        865    0.95   0.409   1.106    0.67   0.215     3.019-3.351    3.518   0.332
-    ingress       510   0.943   0.419   1.204   0.539   0.216     3.095-3.321    3.487   0.226
-    clk_core    10597       -       -       -       -       -     2.929-3.388    3.557   0.459
+    queue        5473   1.512   0.429   0.217   0.943   0.318     3.043-3.418    3.589   0.376
+    seq           639   0.939   0.399   0.521   0.297   1.272     3.015-3.427    3.599   0.412
+    ungated      1003   1.335    0.27   1.021   0.514   0.258     3.063-3.398    3.568   0.335
+    egress       2107   1.603   0.417   0.403   0.712   0.267     3.167-3.401    3.571   0.234
+    buffer        865   1.555    0.41   0.717   0.497   0.218     3.086-3.397    3.567   0.311
+    ingress       510   1.347   0.327   0.547   0.284   0.864     3.162-3.368    3.537   0.206
+    clk_core    10597       -       -       -       -       -     3.015-3.427    3.599   0.412
 
 At tt::
 
-    queue        5473   0.911   0.203   0.209   0.367   0.178     1.640-1.868    1.961   0.228
-    seq           639   0.579   0.201   0.467   0.543   0.126     1.715-1.917    2.013   0.202
-    ungated      1003   0.936   0.193   0.108   0.548    0.11     1.656-1.896    1.990   0.239
-    egress       2107    0.97   0.198   0.116   0.467   0.143     1.706-1.893    1.988   0.187
-    buffer        865   0.581   0.198   0.595   0.383   0.121     1.693-1.878    1.972   0.184
-    ingress       510   0.575   0.203   0.648   0.303   0.122     1.703-1.851    1.944   0.148
-    clk_core    10597       -       -       -       -       -     1.640-1.917    2.013   0.277
+    queue        5473    0.97   0.196   0.109   0.529   0.128     1.715-1.931    2.028   0.216
+    seq           639   0.572   0.194   0.282    0.17   0.728     1.703-1.945    2.043   0.242
+    ungated      1003   0.971   0.205   0.112   0.479    0.15     1.761-1.917    2.013   0.157
+    egress       2107   0.973   0.203   0.217   0.406   0.151     1.799-1.950    2.047   0.151
+    buffer        865   0.971   0.195   0.205   0.178   0.378     1.731-1.928    2.025   0.197
+    ingress       510   0.787   0.157   0.294   0.161   0.488     1.764-1.887    1.982   0.123
+    clk_core    10597       -       -       -       -       -     1.703-1.950    2.047   0.246
 
 At ff::
 
-    queue        5473   0.632   0.112   0.138   0.249   0.121     1.090-1.253    1.316   0.164
-    seq           639   0.411   0.111   0.308    0.36   0.086     1.149-1.276    1.340   0.127
-    ungated      1003   0.653   0.113   0.073   0.368   0.073     1.104-1.280    1.344   0.175
-    egress       2107    0.68    0.11   0.078   0.316   0.098     1.147-1.281    1.345   0.134
-    buffer        865   0.664   0.112   0.133   0.262   0.084     1.135-1.255    1.318   0.120
-    ingress       510   0.408   0.113   0.427   0.204   0.083     1.136-1.235    1.297   0.098
-    clk_core    10597       -       -       -       -       -     1.090-1.281    1.345   0.191
+    queue        5473   0.679   0.109   0.073   0.359   0.086     1.145-1.305    1.370   0.160
+    seq           639   0.406   0.107   0.187   0.117   0.488     1.138-1.306    1.371   0.168
+    ungated      1003   0.679   0.121   0.076   0.318     0.1     1.176-1.293    1.358   0.118
+    egress       2107   0.681   0.113   0.143   0.277   0.103     1.208-1.318    1.383   0.109
+    buffer        865   0.679   0.109   0.136   0.122   0.253     1.162-1.300    1.364   0.137
+    ingress       510   0.536   0.095   0.195    0.11   0.332     1.179-1.267    1.331   0.089
+    clk_core    10597       -       -       -       -       -     1.138-1.318    1.383   0.180
 
 Insertion of each clock from its port, without derate:
 
 =============  =================  =================  =================
 Clock          ss                 tt                 ff
 =============  =================  =================  =================
-``clk_core``   2.929-3.388 ns     1.640-1.917 ns     1.090-1.281 ns
-``clk_rxa``    1.639-1.869 ns     0.915-1.037 ns     0.616-0.706 ns
-``clk_rxb``    1.380-1.617 ns     0.765-0.876 ns     0.514-0.590 ns
-``clk_tx``     2.494-2.763 ns     1.383-1.536 ns     0.921-1.019 ns
-``clk_cfg``    1.566-1.698 ns     0.874-0.950 ns     0.581-0.635 ns
+``clk_core``   3.015-3.427 ns     1.703-1.950 ns     1.138-1.318 ns
+``clk_rxa``    1.630-1.798 ns     0.918-1.001 ns     0.622-0.675 ns
+``clk_rxb``    1.357-1.584 ns     0.750-0.861 ns     0.504-0.572 ns
+``clk_tx``     2.400-2.748 ns     1.364-1.510 ns     0.912-1.003 ns
+``clk_cfg``    1.556-1.693 ns     0.870-0.948 ns     0.579-0.634 ns
 =============  =================  =================  =================
 
-The other clocks' skew is at most 0.27 ns at every corner. Every regional
-enable meets setup with at least 7.49 ns at ss. The latest ``clk_core`` sink
-is 3.557 ns after the pin with the constraints' 5% late derate.
+The other clocks' skew is at most 0.35 ns at every corner (``clk_tx`` at ss).
+Every regional enable meets setup with at least 7.37 ns at ss. The latest
+``clk_core`` sink is 3.599 ns after the pin with the constraints' 5% late
+derate. Against release 1.1 (run 25) the latest sink at ss moved from 3.388
+to 3.427 ns and the earliest from 2.929 to 3.015 ns, and the skew at ss from
+0.459 to 0.412 ns.
+
+The constraints hold the clock network to 0.210 ns at ss. Register clock
+pins are within 188.9 ps at ss and 107.9 ps at tt, local gate copies and
+leaves within 188.8 ps at ss, and SRAM clock pins within 73.5 ps. 457 of the
+23,948 pins of the clock networks are over the limit at ss (255 at tt, 116
+at ff), on the nets of the trunk stages, rails, roots and feeds, up to
+612.3 ps. An
+integrator reading the views' slews will find them there.
 
 
 Port timing
@@ -174,9 +187,9 @@ The port budgets of the interface reference (6.4 ns on the receive inputs,
 7.2 ns each way on the transmit ports, 20 ns each way on the register port)
 are the constraints that the block was signed off against, counted from the
 mean clock arrival at the port registers. Setup and hold are met in both
-modes at ss, tt and ff with them (+0.072 ns setup at ss and +0.018 ns hold
+modes at ss, tt and ff with them (+0.056 ns setup at ss and +0.005 ns hold
 at ff in functional mode), and the port registers of each clock arrive within
-148 ps of their mean.
+162 ps of their mean.
 
 
 Idle power
@@ -185,27 +198,30 @@ Idle power
 ``tests/power/run.sh`` simulates the final netlist twice, with no traffic and
 the ageing sweep running, and with the workload bench run at full load, and
 computes the standard-cell power from that activity with the extracted
-parasitics. On run 25's build the standard cells drew 10.51 mW idle against 76.78 mW at
-full load at ss (13.69%, within the specification's 15%) and 14.11 mW against 107.78 mW
-at ff (13.09%). All 304,554 cell pins took their activity from the
-simulations. In the idle window of the regional gates only the sequence
-table's ran (16.03 MHz), for the ageing sweep, and 32 of 2,868 local clock
-gates pulsed. The SRAMs add 2.79 mW idle and 23.22 mW at full load at both
-corners, from their typical view. These figures rest on simulated activity
-and the SRAMs' typical-only views and are estimates.
+parasitics. On run 29's build the standard cells drew 10.85 mW idle against
+78.50 mW at full load at ss (13.72%, within the specification's 15%) and
+14.59 mW against 110.30 mW at ff (13.19%). All 304,877 cell pins took their
+activity from the simulations. In the idle window of the regional gates only
+the sequence table's ran (16.03 MHz), for the ageing sweep, and 32 of 2,877
+local clock gates pulsed. The SRAMs add 2.79 mW idle and 23.21 mW at full
+load at both corners, from their typical view. These figures rest on
+simulated activity and the SRAMs' typical-only views and are estimates.
 
-By class of cell, from the same check on run 25, in mW, with release 1.0
-(run 15) in brackets:
+By class of cell, from the same check, in mW, release 1.2 (run 29) with
+release 1.1 (run 25) in brackets:
 
 ================  ===============  ================  ===============  =================
 Class             Idle, ss         Full, ss          Idle, ff         Full, ff
 ================  ===============  ================  ===============  =================
-clock tree        7.71 (6.20)      46.43 (37.46)     10.69 (8.44)     65.49 (52.13)
-padding stages    0.42 (0.89)      2.22 (5.30)       0.58 (1.17)      3.10 (7.28)
-flops             2.13 (2.12)      19.67 (19.60)     2.78 (2.78)      28.41 (28.32)
-other logic       0.25 (0.25)      8.45 (8.43)       0.07 (0.07)      10.92 (10.90)
+clock tree        8.05 (7.71)      48.15 (46.43)     11.15 (10.69)    67.86 (65.49)
+padding stages    0.43 (0.42)      2.23 (2.22)       0.59 (0.58)      3.11 (3.10)
+flops             2.13 (2.13)      19.67 (19.67)     2.78 (2.78)      28.40 (28.41)
+other logic       0.25 (0.25)      8.46 (8.45)       0.07 (0.07)      10.93 (10.92)
 SRAM macros       2.79 (2.79)      23.21 (23.21)     2.79 (2.79)      23.21 (23.21)
 ================  ===============  ================  ===============  =================
+
+The root feeds, the smaller taps and the siblings put 0.34 mW idle and
+1.72 mW at full load on the clock tree at ss.
 
 The clock tree class holds every buffer, inverter and clock gate on the
 clock networks other than the padding stages.
@@ -236,17 +252,19 @@ functional mode. The SRAMs are not on the chains.
 Known limits
 ============
 
-The block is not signed off. Release 1.1's whole sign-off run (run 25)
+The block is not signed off. Release 1.2's whole sign-off run (run 30)
 ended ``SIGNOFF PASS``, and the own checks leave two targets open, listed in
 ``signoff/pending``:
 
-* 451 pins of the clock network, on trunk and tree nets, are over 150 ps at
-  tt (worst 376.1 ps), while every register clock pin meets it (112.9 ps).
+* 457 pins of the clock network, on trunk nets, rails and the root nets of
+  the latest parts, are over the constraints' 0.210 ns at ss (380 over
+  150 ps at tt, worst 612.3 ps at ss), while every register clock pin is
+  within 107.9 ps at tt.
 * The units do not stay in the areas that the floorplan plans for them. The
   placement spreads them across the channel, because forcing them into their
   areas cost 5 to 17 ns of setup.
 
-Hold at ff is met by +0.018 ns on the extracted final layout. An integrator
+Hold at ff is met by +0.005 ns on the extracted final layout. An integrator
 balancing a top-level tree should use the latencies that the SDC views give
 for each clock.
 

@@ -10,60 +10,96 @@ east edge, with the HSR tag inserted or stripped. It is one flat block,
 
 ![routed layout](doc/layout.png)
 
-The picture is the final database of run 24 (`make picture`), the same file
-as release 1.1's (run 25), with the
-sequence table and link table macros on the north edge, the four buffer banks
-on the south edge and the logic spread between them, under the metal fill.
+The picture is the final database of release 1.2 (runs 29 and 30, the same
+file as run 28's; `make picture`), with the sequence table and link table
+macros on the north edge, the four buffer banks on the south edge and the
+logic spread between them, under the metal fill.
 
-Release 1.1 is commit `2cef617`, built by run 25
-(`runs/25-release-run.rst`): `make signoff` in a fresh clone of that commit
-with no build folder, which stayed at the commit for the whole run, took
-153 minutes on the 15-core machine and exited 0. Its whole sign-off run
-ended `SIGNOFF PASS` (29 checks passed; not applicable: lock, frozen,
-rebuilt, levels, faults; `signoff lock` gives `LOCK PASS` in the project
-folder). Commits after `2cef617` change records and documents only.
+Release 1.2 is commit `44e1d30`. Its release run, run 30
+(`runs/30-release-run.rst`), is `make signoff` in a fresh clone of that
+commit, which stayed at the commit, with a copy of run 29's build folder
+beside it. Run 29 (`runs/29-release-build.rst`) had built that folder from an
+empty one with `make signoff` in a fresh clone of commit `812feca`, whose
+flow, constraints and sources are those of `44e1d30`; its whole
+sign-off run failed only on the record, since the new tree moved the count
+of endpoints under exceptions, and `runs/signoff.csv` was renewed from it
+with `--record`. In run 30 make found every stage up to date by the content
+of its inputs and ran the views' read-back, the own checks, the layout checks
+and a whole sign-off run, which ended `SIGNOFF PASS`. Commits after
+`44e1d30` change records and documents only.
 
 The block is **not signed off**: the specification counts it signed off only
 when one `make signoff` run gives `SIGNOFF PASS` and the project's own checks
-pass. In run 25 the own checks passed 13 of 13, and the layout checks passed
+pass. In run 30 the own checks passed 13 of 13, and the layout checks passed
 `clock_tree`, `scan_shift`, `scan_timing`, `idle_power` and `utilization`
 and missed the two listed in `signoff/pending`:
 
-- `clock_slew`: 451 of 23,734 clock network pins are over 150 ps at tt
-  (worst 376.1 ps at `clk_core_seq_25_tree_1/A`), on trunk and tree nets.
-  Every register clock pin meets the limit (112.9 ps, sign-off).
+- `clock_slew`: 457 of 23,948 clock network pins are over the constraints'
+  0.210 ns at ss (release 1.1: 586) and 380 over 150 ps at tt (451), worst
+  612.3 ps at ss at `clk_core_seq_24_feed_1/A`, on trunk nets, rails and the
+  root nets of the latest parts. Every register clock pin meets the limit
+  (107.9 ps at tt, sign-off).
 - `unit_areas`: 6,081 cells lie outside their unit's revised area (queue
   2,781, egress 1,082, ingress 1,012, registers 606, writer 415, sequence
-  engine 185).
+  engine 185); the third attempt (run 27) held every unit but cost total
+  negative slack and left routing overflow.
 
-Since `signoff/pending` is not empty, `signoff run --release` was not run.
+`signoff/pending` also holds a `tool:` row: sign-off's electrical check does
+not apply the constraints' clock-path limit (Tools, below). Since the list is
+not empty, `signoff run --release` was not run.
 
-Release 1.0 is commit `4ad879b`, built by run 15 (`runs/15-release-run.rst`),
-whose whole sign-off run also ended `SIGNOFF PASS`, with the own layout
-checks `clock_tree` and `unit_areas` missed. A checkout of that commit holds
-its flow and sources; it was not built again after run 15.
+Release 1.1 is commit `2cef617` (run 25, `runs/25-release-run.rst`) and
+release 1.0 is commit `4ad879b` (run 15, `runs/15-release-run.rst`). Both
+whole sign-off runs ended `SIGNOFF PASS`, and neither release is signed off
+by the specification's rule. A checkout of either commit holds its flow and
+sources; neither was built again after its release run.
 
-Run 25 repeated run 24's build (`runs/24-repeat-build.rst`) database for
-database, from synthesis to the final database and netlist; the parasitics
-differ only in their date lines and the GDS files only in their time stamps.
-The figures of the two releases, from their release runs:
+The figures of the three releases, from their release runs:
 
-| Figure | Limit | Release 1.0 (run 15) | Release 1.1 (run 25) |
-|---|---|---|---|
-| `clk_core` insertion at ss, without derate | 3.5 ns | 6.49 to 7.43 ns | 2.929 to 3.388 ns |
-| `clk_core` skew at ss, tt, ff | 0.6 ns | 0.95, 0.49, 0.30 ns | 0.459, 0.277, 0.191 ns |
-| other clocks' skew | 0.5 ns | 0.40 ns | 0.269 ns |
-| regional enable slack at ss | 0 ns | 4.56 ns | 7.49 ns |
-| clock network pins over 150 ps at tt | 0 | 15 | 451 (miss, worst 376.1 ps) |
-| padding stages | | 7,406 | 808 |
-| idle power against full load, ss and ff | 15% | 13.44%, 12.67% | 13.69%, 13.09% |
-| cells outside their unit's planned area | 0 | 7,735 (areas of 1.0) | 6,081 (revised areas; miss) |
-| setup at ss, hold at ff | 0 ns | +0.055, +0.036 ns | +0.072, +0.018 ns |
-| standard-cell area | | 878,212 um2 | 850,293 um2 |
-| workload power at tt | | 113.77 mW | 119.92 mW |
-| whole sign-off run | `SIGNOFF PASS` | `SIGNOFF PASS` | `SIGNOFF PASS` |
+| Figure | Limit | Release 1.0 (run 15) | Release 1.1 (run 25) | Release 1.2 (runs 29, 30) |
+|---|---|---|---|---|
+| `clk_core` insertion at ss, without derate | 3.5 ns | 6.49 to 7.43 ns | 2.929 to 3.388 ns | 3.015 to 3.427 ns |
+| `clk_core` skew at ss, tt, ff | 0.6 ns | 0.95, 0.49, 0.30 ns | 0.459, 0.277, 0.191 ns | 0.412, 0.246, 0.180 ns |
+| other clocks' skew | 0.5 ns | 0.40 ns | 0.269 ns | 0.348 ns |
+| regional enable slack at ss | 0 ns | 4.56 ns | 7.49 ns | 7.38 ns |
+| clock network pins over 0.210 ns at ss | 0 | \- | 586 | 457 (miss) |
+| clock network pins over 150 ps at tt | 0 | 15 | 451 (miss, worst 376.1 ps) | 380 (miss, worst 409.7 ps) |
+| padding stages | | 7,406 | 808 | 797 |
+| idle power against full load, ss and ff | 15% | 13.44%, 12.67% | 13.69%, 13.09% | 13.72%, 13.19% |
+| cells outside their unit's planned area | 0 | 7,735 (areas of 1.0) | 6,081 (revised areas; miss) | 6,081 (miss) |
+| setup at ss, hold at ff | 0 ns | +0.055, +0.036 ns | +0.072, +0.018 ns | +0.056, +0.005 ns |
+| standard-cell area | | 878,212 um2 | 850,293 um2 | 853,920 um2 |
+| workload power at tt | | 113.77 mW | 119.92 mW | 121.45 mW |
+| whole sign-off run | `SIGNOFF PASS` | `SIGNOFF PASS` | `SIGNOFF PASS` | `SIGNOFF PASS` |
 
-## Changes since release 1.0
+## Changes since release 1.1
+
+The constraints of both modes state the clock network's transition limit,
+0.210 ns at ss (`set_max_transition -clock_path`): sign-off's 150 ps at tt
+for register clock pins, scaled by the smallest ss to tt ratio of the clock
+cells' output transitions. `make clocks` now walks every clock's network from
+its port and reads the slew at every pin, in the functional and the shift
+mode at ss, tt and ff, against that limit and against 150 ps at tt
+(`clock_slew`). The tree step adds root feeds, `clkbuf_16` stages at the part
+and every 400 um on the way, on parts whose latest sink has room before its
+clock's target, so that they take the place of padding; taps carry at most
+12 heads within 200 um; tree buffers and feeds over 0.18 ns at ss get
+siblings; and the free parts' buffers grow once more after the balance.
+Against release 1.1 the pins over the limit at ss fell from 586 to 457 (root
+nets 403 to 287, taps 17 to 0, tree nets 6 to 0; rails 88 as before and
+trunk nets 74 against 72), with the latest sink 39 ps later (3.427 ns), setup
++0.056 ns against +0.072 ns, hold +0.005 ns against +0.018 ns, idle power
+13.72% against 13.69% at ss and workload power 121.45 mW against 119.92 mW.
+Runs 26 to 30 record the trials and builds. The trunk,
+the rails and the latest parts' roots stay over the limit: the timer gives
+the loads of parallel inverters the edge of one inverter alone, and every
+trunk or rail within the limit that run 26 tried put the latest sink 0.2 to
+1.0 ns later, against 0.073 ns left to 3.5 ns. The clock tree budget
+(`scripts/clock_budget.py`) now picks its four paths from the tree stage's
+database by rule and marks every stage over either limit. The third attempt
+at the unit areas (run 27) is recorded and not in the flow.
+
+## Changes in release 1.1
 
 The tree step places every cell itself (`doc/plan.rst`, clock tree): a
 trunk of three `clkinv_16` in parallel every 850 um, whose inner stretch
@@ -92,42 +128,43 @@ the typical-only SRAM views and are estimates.
 
 ## Targets
 
-Figures come from run 25, the release run of release 1.1 (commit
-`2cef617`): its whole sign-off run and its own checks, both started by
-`make signoff`. Release 1.0's figures are in `runs/15-release-run.rst`. Timing at ss is functional
-mode with 5% derates and the specified uncertainty on the extracted final
-layout. The clock insertion that the specification's limit judges is the
-tree's own latency at ss without the derate; `make clocks` gives the derated
-figure beside it (3.557 ns for the latest sink).
+Figures come from run 30, the release run of release 1.2 (commit
+`44e1d30`): its whole sign-off run and its own checks, both started by
+`make signoff`, on run 29's build. Releases 1.0 and 1.1 are in
+`runs/15-release-run.rst` and `runs/25-release-run.rst`. Timing at ss is
+functional mode with 5% derates and the specified uncertainty on the
+extracted final layout. The clock insertion that the specification's limit
+judges is the tree's own latency at ss without the derate; `make clocks`
+gives the derated figure beside it (3.599 ns for the latest sink).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| line rate, every port, minimum frames | 100% | 100.0% on the RTL and on the final netlist | run 25, bench run `workload` and its gate-level runs |
-| ring-to-ring forwarding | 14 core cycles | 12 | run 25, `tests/latency/run.sh` on the RTL |
-| ring-to-ring latency in the bench | the bench's bound, 444.8 ns | 404.3 ns on the RTL, 398.0 ns on the final netlist | run 25, bench run `latency` and its gate-level runs |
-| setup, both modes, ss/tt/ff | 0 ns | +0.072 ns (func, ss) | run 25, sign-off |
-| hold, both modes, ss/tt/ff | 0 ns | +0.018 ns (func and shift, ff) | run 25, sign-off |
-| clock-pin slew at tt | 150 ps | 112.9 ps | run 25, sign-off |
-| port registers' spread about their mean | sign-off bar | 148 ps | run 25, sign-off |
-| clk_core insertion delay | 3.5 ns | 2.929 to 3.388 ns at ss | run 25, `make clocks` |
-| clk_core skew across regions | 0.6 ns | 0.459 ns at ss, 0.277 ns at tt, 0.191 ns at ff | run 25, `make clocks` |
-| other clocks' skew | 0.5 ns | 0.269 ns at ss, 0.152 ns at tt, 0.098 ns at ff | run 25, `make clocks` |
-| regional gate enables | meet setup | 7.49 ns of slack at least, at ss | run 25, `make clocks` |
-| slew at every clock network pin | 150 ps at tt | 376.1 ps, 451 pins over (miss, pending) | run 25, `make clocks` |
-| slew, capacitance and fanout | Liberty and SDC | pass (worst capacitance 23.23 fF against 26.56 fF) | run 25, sign-off |
-| antenna | no violation | pass | run 25, sign-off |
-| DRC, equivalence, RTL match, gate-level simulation, crossings | clean | pass | run 25, sign-off |
-| routing opens, LVS, parasitics | clean | pass | run 25, sign-off |
-| record of the main figures | within 2% of `runs/signoff.csv` | pass (the same figures as run 24's record) | run 25, sign-off |
-| idle power against full load | 15% | 13.69% at ss, 13.09% at ff (estimate) | run 25, `tests/power/run.sh` |
-| static IR drop per rail | 3% | 0.093% (estimate) | run 25, sign-off |
-| die area | 6.25 mm2 | 6.24 mm2, fixed at RTL freeze | run 25, sign-off |
-| synthesized cells | 105,000 (1.5 times the estimate of 70,000) | 69,524 | run 25, sign-off |
-| mutants caught, all modules | 26 of 30 | 27 | run 25, sign-off |
-| mutants caught, control logic | 14 of 20 | 16 | run 25, sign-off |
-| line and branch coverage | 90% | 99.1% and 97.2% | run 25, sign-off |
-| testbench runs | all pass | 19 of 19 | run 25, sign-off |
-| reset test from the specification | all pass | 48 of 48 checks | run 25, `tests/resets/run.sh` |
+| line rate, every port, minimum frames | 100% | 100.0% on the RTL and on the final netlist | run 30, bench run `workload` and its gate-level runs |
+| ring-to-ring forwarding | 14 core cycles | 12 | run 30, `tests/latency/run.sh` on the RTL |
+| ring-to-ring latency in the bench | the bench's bound, 444.8 ns | 404.3 ns on the RTL, 398.0 ns on the final netlist | run 30, bench run `latency` and its gate-level runs |
+| setup, both modes, ss/tt/ff | 0 ns | +0.056 ns (func, ss) | run 30, sign-off |
+| hold, both modes, ss/tt/ff | 0 ns | +0.005 ns (func and shift, ff) | run 30, sign-off |
+| clock-pin slew at tt | 150 ps | 107.9 ps | run 30, sign-off |
+| port registers' spread about their mean | sign-off bar | 162 ps | run 30, sign-off |
+| clk_core insertion delay | 3.5 ns | 3.015 to 3.427 ns at ss | run 30, `make clocks` |
+| clk_core skew across regions | 0.6 ns | 0.412 ns at ss, 0.246 ns at tt, 0.180 ns at ff | run 30, `make clocks` |
+| other clocks' skew | 0.5 ns | 0.348 ns at ss, 0.146 ns at tt, 0.091 ns at ff | run 30, `make clocks` |
+| regional gate enables | meet setup | 7.376 ns of slack at least, at ss | run 30, `make clocks` |
+| slew at every clock network pin, both modes | 0.210 ns at ss, tt and ff (constraints), 150 ps at tt | 612.3 ps at ss, 457 pins over 0.210 ns; 380 over 150 ps at tt (miss, pending) | run 30, `make clocks` |
+| slew, capacitance and fanout | Liberty and SDC | pass (worst capacitance 11.6 fF against 15.57 fF at ss); the clock-path limit is not judged (Tools) | run 30, sign-off |
+| antenna | no violation | pass | run 30, sign-off |
+| DRC, equivalence, RTL match, gate-level simulation, crossings | clean | pass | run 30, sign-off |
+| routing opens, LVS, parasitics | clean | pass | run 30, sign-off |
+| record of the main figures | within 2% of `runs/signoff.csv` | pass, 23 of 23 against the record renewed from run 29 | run 30, sign-off |
+| idle power against full load | 15% | 13.72% at ss, 13.19% at ff (estimate) | run 30, `tests/power/run.sh` |
+| static IR drop per rail | 3% | 0.094% (estimate) | run 30, sign-off |
+| die area | 6.25 mm2 | 6.24 mm2, fixed at RTL freeze | run 30, sign-off |
+| synthesized cells | 105,000 (1.5 times the estimate of 70,000) | 69,524 | run 30, sign-off |
+| mutants caught, all modules | 26 of 30 | 27 | run 30, sign-off |
+| mutants caught, control logic | 14 of 20 | 16 | run 30, sign-off |
+| line and branch coverage | 90% | 99.1% and 97.2% | run 30, sign-off |
+| testbench runs | all pass | 19 of 19 | run 30, sign-off |
+| reset test from the specification | all pass | 48 of 48 checks | run 30, `tests/resets/run.sh` |
 
 Timing figures of paths through the SRAMs rest on their typical-only Liberty
 views and are estimates, as are the power and IR figures.
@@ -161,7 +198,11 @@ else running; its global placement took 24 minutes against 20 on
 (33 minutes of processor time), so the checks beside it do not slow it: a
 trial with those checks at a lower priority (`nice -n 10`) took 1,691 s,
 and was not kept. CI is therefore over the 25 minutes aimed at on this
-machine by 3 to 4 minutes, set by the placement's time.
+machine by 3 to 4 minutes, set by the placement's time. On commit `8a56782`
+it passed in 2,366 s (39 minutes) beside the release build of release 1.2,
+a routed trial and clock reports, with the machine's load between 10 and 23,
+which is no measure of its own time; release 1.2 changed none of what CI
+runs but the constraints' clock-path limit.
 
 Other targets: `make synth floorplan pdn global place` (front end,
 checkpoints in `build/phoebe_ddq/`), `make cts route_global route eco final
@@ -173,7 +214,7 @@ checkout to GDS and the views, then the own checks, the layout checks of
 `make picture`. The layout checks are the scan shift simulation and the
 scan-input timing of every chain (`tests/scan/`), the per-region clock report
 (`make clocks`, at ss, tt and ff, run once for the specification's clock
-targets and once for the slew at every clock network pin), the idle power
+targets and once for the slew at every clock network pin in both modes), the idle power
 check (`tests/power/run.sh`) and `scripts/utilization.py`. The flow runs at 12 threads. In run 15, on a
 15-core machine with 47 GB and nothing else running, from an empty build
 folder, synthesis took 2 minutes, global placement 33, the
@@ -192,7 +233,11 @@ of release 1.1, on the same machine with only one-thread reads beside it,
 took 153 minutes: synthesis 2, global placement 31, the tree step 5, global
 routing 5, detailed routing 26, the ECO rounds with their extractions 27, the
 final stage 5, the views 6, and the own checks, layout checks and sign-off
-run 46.
+run 46. Run 29, the build of release 1.2, with up to three other flow runs
+beside it (load 8 to 23), took 210 minutes: synthesis 2, global placement
+40, the tree step 8, global routing 7, detailed routing 44, the ECO rounds
+35, the final stage 6, the views 8, and the own checks, layout checks and
+sign-off run about 60.
 
 ## Tools
 
@@ -239,26 +284,22 @@ own `clock_slew` check (`make clocks CLOCK_LIMITS=slew`) stands in for it.
   free (a one-cycle wake-up of a closed clock gate, and the order of the
   release walk's job queue), as the directed tests section of
   `doc/plan.rst` says.
-- 451 pins of the clock network are over 150 ps at tt in run 25 (worst
-  376.1 ps at `clk_core_seq_25_tree_1/A`), on trunk stages that drive
-  850 um of trunk and on root nets that run up to 850 um from the trunk line
-  to their tree buffers (`clock_slew`, listed). Every register clock pin
-  meets the limit (112.9 ps). Splitting those nets adds stages to a tree
-  whose latest sink is 0.11 ns under the 3.5 ns insertion limit.
-  `scripts/clock_slew_nets.tcl`, a report run by hand and not by the flow,
-  groups the over-limit pins of release 1.1's final database by net at tt
-  (`runs/25-release-run.rst`): 51 nets, 41 of them root nets of parts
-  (`clkbuf_16` beside the part's gate on the trunk line; 278 pins). Four of these read in detail with
-  `report_net` have their tree buffers up to 843 um from the driver and
-  0.18 to 0.29 pF of wire, and the driver's input slew is 50 to 63 ps
-  against 261 to 312 ps at its output. `clkbuf_16`, the strongest clock
-  buffer of the library, reaches 150 ps at tt at about 0.13 pF by its
-  Liberty table, so a root net from the trunk line to the north edge needs
-  two more stages on the path of the latest parts. The
-  others are six trunk nets (68 pins),
-  three rail nets (up to 49 gates spread over up to 787 um; 88 pins) and
-  one tap net (17 pins). The latest parts (sequence table, on the north
-  edge) are among the 41.
+- 457 pins of the clock network are over the constraints' 0.210 ns at ss in
+  release 1.2 (380 over 150 ps at tt; worst 612.3 ps at
+  `clk_core_seq_24_feed_1/A`), listed as `clock_slew`. By driving stage they
+  lie on root nets (287), rails (88), trunk nets (74) and feeds (8). The
+  trunk stages and rails are three `clkinv_16` in parallel, whose loads the
+  timer gives the edge of one inverter alone; a trunk of single inverters
+  within the limit, or rails split into single inverters, put the latest sink
+  0.2 to 1.0 ns later in run 26, against 0.073 ns left to the 3.5 ns
+  insertion limit. The root nets over the limit belong to the latest parts,
+  which have no room for a feed, and to parts whose room took one feed only,
+  which the flow places at the part, so that the root still drives the whole
+  wire from the trunk line (the worst pin); spreading a limited number of
+  feeds along the wire was not tried. Root siblings beside the head (run 26,
+  trial w1) moved the latest sink 0.2 ns later and did not converge.
+  Every register clock pin meets the limit (107.9 ps at tt), and the
+  sign-off command's electrical check does not judge the clock-path limit.
 - A release needs a build that repeats the one `runs/signoff.csv` was
   recorded from, since the endpoints under exceptions must match. Run 23 did
   not repeat run 20 from the tree stage's cell mirroring on, which in a
@@ -268,8 +309,12 @@ own `clock_slew` check (`make clocks CLOCK_LIMITS=slew`) stands in for it.
   branch from the placed database on gave the same databases (run 24).
   Synthesis and placement gave the same files in runs 15 to 25, and the
   release run from an empty folder (run 25) gave run 24's databases from
-  synthesis to the final one. The repeat has been seen on this one machine
-  at 12 threads only.
+  synthesis to the final one. In release 1.2 the build at 8 threads from the
+  tree stage on (run 28) and the one at 12 threads from an empty folder
+  (run 29) gave the same databases and final netlist. The repeat has been
+  seen on this one machine only. A change to the tree moves the count of
+  endpoints under exceptions, so the record must be renewed from the new
+  build before its release run (run 29's sign-off failed on it).
 - The detailed router of an ECO round can leave a net open without a
   violation (run 23). The flow now finds such nets from the extracted
   parasitics after every round and routes them again (runs 24 and 25: one
@@ -278,14 +323,17 @@ own `clock_slew` check (`make clocks CLOCK_LIMITS=slew`) stands in for it.
   parasitics of an older final database until commit `c56bf98` (run 22's
   figures at tt are run 20's wires); builds from an empty folder were not
   affected.
-- Hold at ff is met by +0.018 ns in run 25 (+0.006 ns in run 23), the
-  margin that the ECO rounds leave on the extracted wires.
+- Hold at ff is met by +0.005 ns in release 1.2 (+0.018 ns in release 1.1),
+  the margin that the ECO rounds leave on the extracted wires.
 - The trunk nets at double width and spacing (run 19) took 0.07 ns off the
   latest sink after routing, but the part heads' enable nets along the trunk
   line could then not be routed in the ECO rounds.
 - The units do not stay in the areas that the floorplan plans for them. A
   fenced placement (`make place PLACE_UNITS=1`) holds them but cost 9 ns of
-  setup in run 16, so the placement spreads them and the floorplan check
+  setup in run 16, and a fenced second pass after the spread placement with
+  cones kept whole (run 27, commit `7c2fd48`) held them at no loss of worst
+  slack but 2.4 times the total negative slack and a routing overflow that
+  did not clear, so the placement spreads them and the floorplan check
   measures them against their areas as a listed layout check.
 - At placement, before repair, the worst path reads -2.77 ns, against the
   closure plan's -0.64 ns. It runs from the linked copy's cells through the
