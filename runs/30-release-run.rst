@@ -3,9 +3,8 @@ Run 30: release run of release 1.2 (commit 44e1d30)
 
 Run 30 is ``make signoff`` in a fresh clone of commit ``44e1d30``,
 which stayed at that commit, with a copy of run 29's build folder as its
-build folder, from 08:49 on the 15-core machine. When this record was first
-written the whole sign-off run had ended and ``make signoff`` was running the
-idle power check. Between ``812feca``, which run 29 built,
+build folder, from 08:49 to 09:52 on the 15-core machine (63 minutes), and
+``make signoff`` exited 0. Between ``812feca``, which run 29 built,
 and ``44e1d30`` no file that a flow stage reads changed: the commits
 renew ``runs/signoff.csv`` from run 29's build (a whole sign-off run with
 ``--record``), and change documents, records, the pending list and the
@@ -50,8 +49,10 @@ Own checks
 
 The own checks passed 13 of 13. The layout checks passed ``scan_shift``,
 ``scan_timing`` and ``clock_tree`` and missed ``clock_slew`` (listed), with
-the figures of run 29 (``runs/29-release-build.rst``); the idle power, unit area
-and utilization checks were still running.
+the figures of run 29 (``runs/29-release-build.rst``). They also passed
+``idle_power`` (13.72% at ss, 13.19% at ff, estimates) and ``utilization``
+and missed ``unit_areas`` (listed), so the layout checks passed 5 and missed
+the 2 listed.
 
 Verdict
 -------
