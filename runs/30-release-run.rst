@@ -3,7 +3,7 @@ Run 30: release run of release 1.2 (commit 44e1d30)
 
 Run 30 is ``make signoff`` in a fresh clone of commit ``44e1d30``,
 which stayed at that commit, with a copy of run 29's build folder as its
-build folder, from 08:49 to 09:52 on the 15-core machine (63 minutes), and
+build folder, from 08:49 to 09:48 on the 15-core machine (59 minutes), and
 ``make signoff`` exited 0. Between ``812feca``, which run 29 built,
 and ``44e1d30`` no file that a flow stage reads changed: the commits
 renew ``runs/signoff.csv`` from run 29's build (a whole sign-off run with
