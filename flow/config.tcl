@@ -15,12 +15,13 @@ set threads [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 12
 
 # synthesis
 set clock_period_ps 12800
+# The probe buffers carry metal up to met5, above the signal layers, so no stage may insert them.
+set flow_dont_use {sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__probec_p_8 sky130_fd_sc_hd__lpflow_*}
 # enable flops stay out because their scan twins cost 0.39 ns against 0.18 ns for a plain flop and a mux
-set synth_dont_use {
-  sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__probec_p_8 sky130_fd_sc_hd__lpflow_*
+set synth_dont_use [concat $flow_dont_use {
   sky130_fd_sc_hd__edf* sky130_fd_sc_hd__sedf*
   sky130_fd_sc_hd__clkdlybuf4s* sky130_fd_sc_hd__dlygate4sd* sky130_fd_sc_hd__dlymetal6s*
-}
+}]
 set tie_cell {sky130_fd_sc_hd__conb_1 HI LO}
 
 # floorplan
@@ -98,8 +99,8 @@ set leaf_span 60.0
 set region_part_flops 2000
 set region_part_span 400.0
 set tree_levels 1
-set feed_delay_ns 0.35
 set feed_pitch 400.0
+set feed_margin_ns 0.05
 set head_cell sky130_fd_sc_hd__clkbuf_4
 set leaf_trim_ns 0.25
 set clock_trim_ns 0.1

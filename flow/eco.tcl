@@ -4,7 +4,6 @@ read_db $out/$eco_input.odb
 set ::clock_tree_built 1
 read_constraints
 set_false_path -from [get_ports {scan_en test_mode}]
-set_dont_use {sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__probec_p_8 sky130_fd_sc_hd__lpflow_*}
 
 set block [ord::get_db_block]
 set top_layer [lindex $signal_layers end]

@@ -22,6 +22,7 @@ proc read_constraints {} {
   set_input_delay -clock clk_core -min 0.0 $test_ports
 
   wire_parasitics
+  set_dont_use $::flow_dont_use
 }
 
 # wire parasitics for estimates

@@ -9,9 +9,6 @@ if {[regexp {not found} $sdc_messages]} {
   error "the constraints name objects that the netlist does not have"
 }
 
-# probe buffers carry metal up to met5, above the signal layers
-set_dont_use {sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__probec_p_8 sky130_fd_sc_hd__lpflow_*}
-
 # read-data registers
 source flow/read_capture.tcl
 set capture [place_read_capture]

@@ -10,7 +10,6 @@ optimize_mirroring
 set ::clock_tree_built 1
 read_constraints
 set_false_path -from [get_ports {scan_en test_mode}]
-set_dont_use {sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__probec_p_8 sky130_fd_sc_hd__lpflow_*}
 
 # SRAM antenna areas
 # The macros' own LEFs give their input pins no gate area, so antenna repair would never see

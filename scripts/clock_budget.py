@@ -410,6 +410,25 @@ proc dump_net {net} {
   }
 }
 
+# root wires, from the root to the middle of its part's tree buffers
+set tree_points {}
+foreach inst [$block getInsts] {
+  if {[regexp {^(clk_core_.+)_tree_\d+(_sibling_\d+)?$} [$inst getName] -> part]} {
+    dict lappend tree_points $part [location [$inst getBBox]]
+  }
+}
+
+proc root_wire {part root} {
+  if {![dict exists $::tree_points $part]} {
+    error "part $part has no tree buffer"
+  }
+  set points [dict get $::tree_points $part]
+  set x [expr {[::tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / [llength $points]}]
+  set y [expr {[::tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / [llength $points]}]
+  lassign [location [$root getBBox]] root_x root_y
+  return [format "%.1f" [expr {abs($x - $root_x) + abs($y - $root_y)}]]
+}
+
 # parts and their sinks
 # The arrivals are read first with the late derate of the constraints and then with it set to 1.
 set parts {}
@@ -446,11 +465,12 @@ dict for {part sinks} $parts {
     }
   }
   if {$latest eq ""} {
-    puts $dump [join [list part $part [location [$root getBBox]] [llength $sinks] - - - - -] "\t"]
+    puts $dump [join [list part $part [location [$root getBBox]] [llength $sinks] - - - - - [root_wire $part $root]] "\t"]
     continue
   }
   puts $dump [join [list part $part [location [$root getBBox]] [llength $sinks] [tcl::mathfunc::min {*}$ys] \
-    [tcl::mathfunc::max {*}$ys] [pin_name $latest] $latest_time [dict get $derated [pin_name $latest]]] "\t"]
+    [tcl::mathfunc::max {*}$ys] [pin_name $latest] $latest_time [dict get $derated [pin_name $latest]] \
+    [root_wire $part $root]] "\t"]
 
   # the edge at each pin is the one that the rising clock at the port gives there
   set edge rise
@@ -520,7 +540,8 @@ class Tree:
             elif fields[0] == "part":
                 name = fields[1]
                 x, y = (float(value) for value in fields[2].split())
-                part = {"name": name, "x": x, "y": y, "sinks": int(fields[3]), "sink": None}
+                part = {"name": name, "x": x, "y": y, "sinks": int(fields[3]), "sink": None,
+                        "root_wire": float(fields[9])}
                 if fields[6] != "-":
                     part.update(south=float(fields[4]), north=float(fields[5]), sink=fields[6],
                                 latency=float(fields[7]), derated=float(fields[8]))
@@ -583,8 +604,8 @@ def stage_label(inst, pin):
 
 # paths
 # The part rules: the east-most root whose part has no padding between head and root, the part
-# whose sinks lie farthest north and farthest south of the trunk line (ties go to the later
-# sink), and the latest part whose head hangs on a trunk tap.
+# with the longest root wire and the one whose sinks lie farthest south of the trunk line (ties go
+# to the later sink), and the latest part whose head hangs on a trunk tap.
 def head_driver(tree, part):
     labels = tree.labels(part)
     index = next(index for index, label in enumerate(labels) if label.startswith("part head"))
@@ -605,10 +626,10 @@ def pick_paths(tree):
     if not tapped:
         raise BudgetError("no part of clk_core hangs on a trunk tap")
     east = max(unpadded, key=lambda part: part["x"])
-    north = max(tree.parts.values(), key=lambda part: (part["north"] - tree.trunk_y, part["latency"]))
+    wire = max(tree.parts.values(), key=lambda part: (part["root_wire"], part["latency"]))
     south = max(tree.parts.values(), key=lambda part: (tree.trunk_y - part["south"], part["latency"]))
     tap = max(tapped, key=lambda part: part["latency"])
-    return [("east", east), ("north", north), ("south", south), ("tap", tap)]
+    return [("east", east), ("wire", wire), ("south", south), ("tap", tap)]
 
 
 def distance(first, second):
@@ -820,10 +841,10 @@ def thousands(value):
     return "{:,.0f}".format(value)
 
 
-TITLES = {"east": "East-most part without padding", "north": "Farthest part north of the trunk line",
+TITLES = {"east": "East-most part without padding", "wire": "Part with the longest root wire",
           "south": "Farthest part south of the trunk line", "tap": "Part on a tap"}
 
-NAMES = {"east": "east-most", "north": "north", "south": "south", "tap": "tap"}
+NAMES = {"east": "east-most", "wire": "root wire", "south": "south", "tap": "tap"}
 
 
 def path_text(tree, key, part, result):
@@ -839,7 +860,8 @@ def path_text(tree, key, part, result):
         hang = feeder.label
     sink = part["sink"].replace("\\", "")
     where = {"east": "is the east-most part without padding",
-             "north": "has the sinks farthest north, %s um north of the trunk line" % thousands(part["north"] - tree.trunk_y),
+             "wire": "has the longest root wire, %s um from its root to the middle of its tree buffers"
+                     % thousands(part["root_wire"]),
              "south": "has the sinks farthest south, %s um south of the trunk line" % thousands(tree.trunk_y - part["south"]),
              "tap": "has the latest sink of the parts on trunk taps"}[key]
     stages = []
@@ -898,12 +920,13 @@ def document(budget, tree):
         "see more than 0.18 ns at ss.",
         "",
         "A root whose loads see more than 0.18 ns at ss drives its part through ``clkbuf_16`` root "
-        "feeds where the part has room before its clock's target, at 0.35 ns a feed. The last feed "
-        "stands at the middle of the part's tree buffers and the others every 400 um on the way, so "
-        "the feeds take the place of padding. A feed, tree buffer, leaf buffer or local gate copy "
-        "whose loads still see more than 0.18 ns gets a sibling on the same input, and the two share "
-        "the loads by location. Of the %d parts of ``clk_core`` in this database, %d have padding and "
-        "%d have root feeds." % (len(tree.parts), padded, fed),
+        "feeds spaced evenly along the wire to the middle of the part's tree buffers, one for every "
+        "400 um after the first. A part keeps the feeds only where the delay that they add on "
+        "placement estimates fits its room before its clock's target, so the feeds take the place "
+        "of padding, and the latest parts keep their root wire. A feed, tree buffer, leaf buffer or "
+        "local gate copy whose loads still see more than 0.18 ns gets a sibling on the same input, "
+        "and the two share the loads by location. Of the %d parts of ``clk_core`` in this database, "
+        "%d have padding and %d have root feeds." % (len(tree.parts), padded, fed),
         "",
         "Every stage is read from the NLDM tables of ``sky130_fd_sc_hd`` with the slew at the end of "
         "the stage before it. Delays are at ss_100C_1v60 and follow the rising edge at the pin, which "
@@ -937,8 +960,9 @@ def document(budget, tree):
         "",
         "- East-most part: of the parts without padding between head and root, the one whose root "
         "lies farthest east.",
-        "- North part: the part with the sink farthest north of the trunk line (y %.0f um), the later "
-        "latest sink breaking a tie." % tree.trunk_y,
+        "- Root wire part: the part whose root lies farthest from the middle of its tree buffers "
+        "(the Manhattan distance that the root and its feeds drive), the later latest sink breaking "
+        "a tie.",
         "- South part: the part with the sink farthest south of the trunk line, the later latest sink "
         "breaking a tie.",
         "- Tap part: of the parts whose head hangs on a trunk tap, the one with the latest sink.",
@@ -1089,7 +1113,7 @@ def path_differences(results, timers, largest, paths):
                     partway.append("%s on the %s path (%+.3f ns)" % (stage.label, NAMES[key],
                                                                      row["delay"] - timer["delay"]))
     text = ("The largest stage difference is %+.3f ns, at %s. From the port to the part head the "
-            "budget differs from STA by %s ns on the east-most, north, south and tap paths, and below "
+            "budget differs from STA by %s ns on the east-most, root wire, south and tap paths, and below "
             "the head by %s ns."
             % (largest[2], largest[1], ", ".join(signed(trunk[key]) for key, part in paths),
                ", ".join(signed(rest[key]) for key, part in paths)))
