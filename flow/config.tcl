@@ -100,7 +100,6 @@ set region_part_flops 2000
 set region_part_span 400.0
 set tree_levels 1
 set feed_pitch 400.0
-set feed_margin_ns 0.05
 set head_cell sky130_fd_sc_hd__clkbuf_4
 set leaf_trim_ns 0.25
 set clock_trim_ns 0.1

@@ -770,10 +770,9 @@ detailed_placement
 estimate_parasitics -placement
 part_report "with the feeds"
 
-# A part whose feeds cost more than its room to the clock's target, less feed_margin_ns, keeps its
-# root wire, since feeds there would make the clock's latest sink later. Moving such a part's head
-# and root toward the part hung their inputs on long stubs of the trunk nets (up to 0.82 ns of
-# slew at ss), and parts filled to within 0.02 ns of the target put the latest sink 0.045 ns later.
+# A part whose feeds cost more than its room to the clock's target keeps its root wire, since
+# feeds there would make the clock's latest sink later. Moving such a part's head and root toward
+# the part hung their inputs on long stubs of the trunk nets (up to 0.82 ns of slew at ss).
 set kept {}
 dict for {name count} $feed_counts {
   set clock [dict get $parts $name clock]
@@ -781,7 +780,7 @@ dict for {name count} $feed_counts {
   set room [expr {[dict get $targets $clock] - [dict get $latest_before $name]}]
   puts [format "feed cost: %-20s wire %5.0f um, %d feeds, %+6.3f ns, room %6.3f ns" $name \
     [dict get $feed_lengths $name] $count $cost $room]
-  if {$cost > $room - $feed_margin_ns} {
+  if {$cost > $room} {
     place_feeds $name 0
     lappend kept $name
   }
