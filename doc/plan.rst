@@ -993,14 +993,25 @@ a sibling on the same input and gives it half of its loads by location. The
 room for the routed wires.
 
 A part far from the trunk line, or a large one, gives its root a long net.
-Where the root's loads see more than 0.18 ns at ss and the part's latest sink
-lies early enough before its clock's target, the root drives a chain of
-``clkbuf_16`` feeds, one every 400 um on the way and the last at the middle of
-the part, which then drives the part's tree buffers. A feed is counted at
-0.35 ns, and a part takes only as many feeds as its room before the target
-holds, so the feeds take the place of padding and the latest sink does not
-move. A last feed still over 0.18 ns gets a sibling. The taps of stretch 1
-carry at most 12 heads within 200 um.
+Where the root's loads see more than 0.18 ns at ss, the wire from the root to
+the middle of the part's tree buffers gets ``clkbuf_16`` feeds spaced evenly
+along it, one for every 400 um after the first (one feed up to 800 um, two up
+to 1,200 um), so that the root and each feed drive a share of the wire and the
+last feed drives the tree buffers. A last feed still over 0.18 ns gets a
+sibling. The cost of the feeds is not assumed. It is read from the part's
+latest sink on placement estimates once they are placed, and a part keeps its
+feeds only where that cost fits its room before its clock's target, so the
+feeds take the place of padding. Each feed costs its part 0.19 to 0.27 ns at ss (run 31), since
+a ``clkbuf_16`` takes about 0.2 ns at ss and the wire delay that it saves on
+a few hundred um is small. The parts whose root is over 0.18 ns and whose room
+is too small keep their root wire. They are the latest parts of each region,
+and the tree stage's log names them.
+
+Feeds at the part, as release 1.2 placed them, left the root with the whole
+wire. Moving a part's head and root toward the part instead of feeding it
+(run 31, trial t2) hung the head's input on a long stub of a trunk, rail or
+tap net, which put up to 0.82 ns of slew at ss on head clock pins and made 4
+of the 16 moved parts 0.14 to 0.41 ns later, so it is not used.
 
 The parts without a regional gate, the ungated region of ``clk_core`` and
 every part of the other clocks, run with no traffic. Their roots, tree buffers
@@ -1092,12 +1103,12 @@ The budget is computed by ``scripts/clock_budget.py`` from the ss and tt
 Liberty tables, with each stage's input slew taken from the stage before and
 each stage's load read from the tree stage's database (``5_1_cts_tree.odb``)
 under the flow's wire estimate. It picks four parts by rule, the east-most
-part without padding, the parts with the sinks farthest north and south of
-the trunk line and the latest part on a tap, walks each to its latest sink,
-and compares every stage with STA on the same database. Its tables are in the
-clock tree budget document (``doc/clock_budget.rst``). On release 1.2's tree
-stage in run 26 (trial v3, run 24's placement) the four paths agree with STA
-within 17 ps. For the east-most part at ss, without derate:
+part without padding, the part with the longest root wire, the part with the
+sinks farthest south of the trunk line and the latest part on a tap, walks
+each to its latest sink, and compares every stage with STA on the same
+database. Its tables are in the clock tree budget document
+(``doc/clock_budget.rst``), generated from run 32's tree stage. For the
+east-most part at ss, without derate:
 
 =================  ===================================  =========  ===========
 Stage              Cells                                Load, pF   Delay, ns
@@ -1111,13 +1122,15 @@ total                                                              3.19
 with 5% derate                                                     3.35
 =================  ===================================  =========  ===========
 
-The south part (3.39 ns, with two feeds and four padding stages) and the
-latest part on a tap (3.37 ns) are over the 3.3 ns that the tree stage aims
-for on estimates and within 3.5 ns. On the whole tree stage's database
-``make clocks`` reads 3.030 to 3.388 ns at ss without the derate (3.557 ns
-derated, the figure of the stage's own report), so the 3.3 ns aim is missed as
-in release 1.1, and the ECO rounds' balance on the extracted
-wires decides the final figure. The specification's 3.5 ns is judged without
+The south part (3.38 ns, with one feed and five padding stages) and the
+latest part on a tap (3.38 ns) are over the 3.3 ns that the tree stage aims
+for on estimates and within 3.5 ns, and the part with the longest root wire
+(1,074 um, no feed) reads 3.26 ns. On the whole tree stage's database
+``make clocks`` reads 3.030 to 3.433 ns at ss without the derate (3.605 ns
+derated), against 3.388 ns in release 1.2. The latest sink is in
+``clk_core_buffer_4``, which the balance padded past the target, so the
+3.3 ns aim is missed as in releases 1.1 and 1.2, and the ECO rounds' balance
+on the extracted wires decides the final figure. The specification's 3.5 ns is judged without
 the derate, as the tree's own latency.
 
 STA times each parallel inverter of a trunk stage with the whole net and
