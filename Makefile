@@ -94,7 +94,7 @@ early: $(B)/4_place.odb
 
 # every command and module that the build and the checks call, checked before any work starts
 tools:
-	bash scripts/check_tools.sh
+	bash scripts/check_tools.sh $(TOOL_CHECKS)
 
 # Every step runs, so that one report shows all that fails.
 # unit benches, the latency and four-state scripts and the reference model's tests
@@ -125,6 +125,7 @@ ci:
 
 # every check on the final layout, from a clean checkout to GDS
 # The sign-off run reads only the final database, so it runs beside the own checks.
+signoff: TOOL_CHECKS = layout
 signoff: tools final views
 	status=0; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --out build/signoff-full > build/signoff-full.log 2>&1 & full=$$!; \

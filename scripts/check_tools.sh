@@ -1,7 +1,12 @@
 #!/bin/bash
 # Stops before any work when a tool that the build or the checks call is missing, and names it.
+# The argument layout adds what only the checks on the final layout call.
+tools=(yosys openroad sta klayout iverilog vvp verilator signoff python3 sha256sum timeout)
+if [ "${1:-}" = layout ]; then
+  tools+=(ngspice)
+fi
 missing=()
-for tool in yosys openroad sta klayout iverilog vvp verilator signoff python3 sha256sum timeout; do
+for tool in "${tools[@]}"; do
   command -v "$tool" >/dev/null || missing+=("the command $tool")
 done
 for module in pytest; do

@@ -7,6 +7,13 @@ if {$mode ni {func shift}} {
   error "CLOCK_MODE is $mode, not func or shift"
 }
 
+# CLOCK_LIMITS=targets judges the specification's insertion, skew and enable targets, slew the
+# slew at every pin of the clock network, and all (the default) both. Every miss is printed.
+set limits [expr {[info exists ::env(CLOCK_LIMITS)] ? $::env(CLOCK_LIMITS) : "all"}]
+if {$limits ni {all targets slew}} {
+  error "CLOCK_LIMITS is $limits, not all, targets or slew"
+}
+
 # one corner and mode a session
 define_corners $corner
 read_liberty $cell_lib_dir/sky130_fd_sc_hd__$corner.lib
@@ -57,7 +64,8 @@ if {[file exists $spef]} {
   set parasitics "extracted here, $rc rules"
 } else {
   wire_parasitics
-  estimate_parasitics -placement
+  set spef $out/reports/clock_report_[file rootname [file tail $database]]_$corner.spef
+  estimate_parasitics -placement -spef_file $spef
   set parasitics "placement estimates"
 }
 
@@ -507,6 +515,268 @@ if {[llength $unlimited]} {
   lappend slew_failures "no clock path slew limit in constraints/$mode.sdc for [join $unlimited {, }]"
 }
 
+# parallel drivers
+# The timer gives each of several cells that drive one net the whole load of that net, which
+# overstates the edge at the trunk's parallel inverters. Such nets are simulated with ngspice,
+# together with the stage that feeds them, and their pins are judged by the simulated slew times
+# the largest ratio of the timer to the simulation found on single-driver clock nets at the corner.
+proc drivers {net} {
+  set result {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lappend result $iterm
+    }
+  }
+  return $result
+}
+
+proc clock_input {inst} {
+  foreach pin [$inst getITerms] {
+    if {[$pin isInputSignal] && [[$pin getMTerm] getName] in {A CLK}} {
+      return $pin
+    }
+  }
+  return NULL
+}
+
+proc timer_slews {iterm} {
+  set pin [sta::find_pin [pin_name $iterm]]
+  return [format "%.2f %.2f" [expr {[get_property $pin slew_max_rise] * 1e3}] \
+    [expr {[get_property $pin slew_max_fall] * 1e3}]]
+}
+
+proc node {iterm} {
+  return "[[$iterm getInst] getName]:[[$iterm getMTerm] getName]"
+}
+
+# A load that is a buffer or an inverter is simulated as its cell, with its own net lumped at its
+# output. Any other load is its Liberty pin capacitance.
+proc circuit_lines {nets measured} {
+  set lines [lmap net $nets {format "net %s" [$net getName]}]
+  set simulated [dict create]
+  foreach net $nets {
+    foreach source [drivers $net] {
+      dict set simulated [$source getInst] $net
+    }
+  }
+  foreach {inst net} $simulated {
+    set input [clock_input $inst]
+    if {$input eq "NULL"} {
+      error "[$inst getName] drives [$net getName] with no clock input"
+    }
+    if {[lsearch -exact $nets [$input getNet]] < 0} {
+      lappend lines "drive [node $input] [timer_slews $input]"
+    }
+    set output [lindex [lmap iterm [outputs $inst] {expr {[$iterm getNet] eq $net ? $iterm : [continue]}}] 0]
+    lappend lines "cell [$inst getName] [[$inst getMaster] getName] [[$input getMTerm] getName]\
+      [[$input getNet] getName] [[$output getMTerm] getName] [$net getName] 0"
+  }
+  foreach net $nets {
+    foreach iterm [loads $net] {
+      set inst [$iterm getInst]
+      if {[dict exists $simulated $inst]} {
+        continue
+      }
+      set output [lindex [outputs $inst] 0]
+      if {[is_tree_cell $inst] && $output ne ""} {
+        set lumped [expr {[[sta::find_net [[$output getNet] getName]] capacitance [sta::cmd_scene] max] * 1e12}]
+        lappend lines "cell [$inst getName] [[$inst getMaster] getName] [[$iterm getMTerm] getName]\
+          [$net getName] [[$output getMTerm] getName] - [format %.6f $lumped]"
+      } else {
+        set pins [get_lib_pins -quiet */[[$inst getMaster] getName]/[[$iterm getMTerm] getName]]
+        if {![llength $pins]} {
+          error "no Liberty pin for [pin_name $iterm]"
+        }
+        lappend lines "load [node $iterm] [$net getName] [format %.6f [get_property [lindex $pins 0] capacitance]]"
+      }
+    }
+  }
+  foreach iterm $measured {
+    lappend lines "measure [node $iterm] [[$iterm getNet] getName] [timer_slews $iterm]"
+  }
+  return $lines
+}
+
+set network_nets {}
+dict for {port pins} $network {
+  foreach item $pins {
+    dict set network_nets [[lindex $item 0] getNet] $port
+  }
+}
+set multi_nets [lmap net [dict keys $network_nets] {expr {[llength [drivers $net]] > 1 ? $net : [continue]}}]
+
+# Nets with parallel drivers that feed each other, or share the net that feeds them, form one
+# circuit together with that net.
+proc nets_below {net} {
+  set result {}
+  foreach iterm [loads $net] {
+    foreach output [outputs [$iterm getInst]] {
+      if {[lsearch -exact $::multi_nets [$output getNet]] >= 0} {
+        lappend result [$output getNet]
+      }
+    }
+  }
+  return $result
+}
+
+set circuits {}
+set placed {}
+foreach start $multi_nets {
+  if {[dict exists $placed $start]} {
+    continue
+  }
+  set members {}
+  set feeds {}
+  set queue [list $start]
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    if {[dict exists $placed $net]} {
+      continue
+    }
+    dict set placed $net 1
+    lappend members $net
+    foreach source [drivers $net] {
+      set input [clock_input [$source getInst]]
+      set above [expr {$input eq "NULL" ? "NULL" : [$input getNet]}]
+      if {$above ne "NULL" && [lsearch -exact $multi_nets $above] >= 0} {
+        lappend queue $above
+      } elseif {$above ne "NULL" && [lsearch -exact $feeds $above] < 0} {
+        lappend feeds $above
+        lappend queue {*}[nets_below $above]
+      }
+    }
+    lappend queue {*}[nets_below $net]
+  }
+  lappend circuits [list $members $feeds]
+}
+
+# single-driver nets for the correlation, by the class of their driver
+# A class of up to ten nets is taken whole. A larger one gives its four nets with the highest
+# slew at a load and four more spread evenly over the rest.
+set candidates {}
+dict for {net port} $network_nets {
+  if {[dict exists $placed $net] || [llength [drivers $net]] != 1 || ![llength [loads $net]]} {
+    continue
+  }
+  set inst [[lindex [drivers $net] 0] getInst]
+  if {[[$inst getMaster] isBlock] || [clock_input $inst] eq "NULL"} {
+    continue
+  }
+  set others [lmap iterm [$inst getITerms] {expr {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ni
+    {A CLK GATE SCE} ? $iterm : [continue]}}]
+  if {[llength $others]} {
+    continue
+  }
+  set class [expr {[regexp {_port$} [$inst getName]] ? "port" : [stage_class $inst]}]
+  set worst [tcl::mathfunc::max {*}[lmap iterm [loads $net] {tcl::mathfunc::max {*}[timer_slews $iterm]}]]
+  dict lappend candidates $class [list $net $worst]
+}
+set correlation_nets {}
+dict for {class items} $candidates {
+  set items [lsort -real -decreasing -index 1 $items]
+  if {[llength $items] > 10} {
+    set rest [lrange $items 4 end]
+    set step [expr {([llength $rest] - 1) / 3.0}]
+    set items [concat [lrange $items 0 3] [lmap index {0 1 2 3} {lindex $rest [expr {round($index * $step)}]}]]
+  }
+  foreach item $items {
+    lappend correlation_nets $class [lindex $item 0]
+  }
+}
+
+set simulated_pins {}
+set simulation_lines {}
+set factor ""
+if {$limits ne "targets" && [llength $multi_nets]} {
+  set simulation_name clock_spice_[file rootname [file tail $database]]_$corner
+  set request $out/reports/${simulation_name}_$mode.request
+  set request_lines [list "corner $corner" "liberty $cell_lib_dir/sky130_fd_sc_hd__$corner.lib" "spef $spef" \
+    "database $database"]
+  foreach circuit $circuits {
+    lassign $circuit members feeds
+    set measured {}
+    foreach net [concat $feeds $members] {
+      lappend measured {*}[drivers $net] {*}[lmap iterm [loads $net] {
+        expr {[regexp {__diode_\d+$} [[[$iterm getInst] getMaster] getName]] ? [continue] : $iterm}}]
+    }
+    lappend request_lines "circuit [[lindex $members 0] getName] multi" {*}[circuit_lines [concat $feeds $members] $measured]
+  }
+  foreach {class net} $correlation_nets {
+    set measured [lmap iterm [loads $net] {
+      expr {[regexp {__diode_\d+$} [[[$iterm getInst] getMaster] getName]] ? [continue] : $iterm}}]
+    lappend request_lines "circuit [$net getName] [string map {{ } _} $class]" {*}[circuit_lines [list $net] $measured]
+  }
+  set stream [open $request w]
+  puts $stream [join $request_lines "\n"]
+  close $stream
+
+  set results $out/reports/$simulation_name.txt
+  set started [clock seconds]
+  if {[catch {exec python3 scripts/clock_spice.py $request $results --work $out/reports/$simulation_name \
+      --jobs 4 2>@1} output]} {
+    lappend slew_failures [lindex [split [string trim [regsub {child process exited abnormally$} $output {}]] "\n"] end]
+  } else {
+    if {[string match "*earlier session*" $output]} {
+      lappend simulation_lines "clock net simulation taken from an earlier session on the same database and parasitics"
+    }
+    set stream [open $results]
+    foreach line [split [read $stream] "\n"] {
+      switch -- [lindex $line 0] {
+        factor {
+          set factor [lindex $line 1]
+        }
+        text {
+          lappend simulation_lines [string range $line 5 end]
+        }
+        pin {
+          lassign $line - circuit class name net rise fall
+          if {$class eq "multi"} {
+            dict set simulated_pins $name [list $rise $fall]
+          }
+        }
+      }
+    }
+    close $stream
+    lappend simulation_lines "simulation time [expr {[clock seconds] - $started}] s"
+  }
+}
+
+# Every pin on a net with parallel drivers, its drivers' outputs included, is judged by the
+# calibrated simulation, and the check fails where one has no simulated slew. The nets that feed
+# them are listed too but stay with the timer.
+set judged_pins {}
+set multi_rows {}
+if {$limits ne "targets"} {
+  set feed_nets [concat {*}[lmap circuit $circuits {lindex $circuit 1}]]
+  foreach net [concat $multi_nets $feed_nets] {
+    set feed [expr {[lsearch -exact $multi_nets $net] < 0}]
+    set net_timer_worst 0.0
+    set net_simulated_worst 0.0
+    set unmeasured 0
+    set net_pins [concat [drivers $net] [lmap iterm [loads $net] {
+      expr {[regexp {__diode_\d+$} [[[$iterm getInst] getMaster] getName]] ? [continue] : $iterm}}]]
+    foreach iterm $net_pins {
+      set name [pin_name $iterm]
+      set net_timer_worst [tcl::mathfunc::max $net_timer_worst {*}[timer_slews $iterm]]
+      if {$factor eq "" || ![dict exists $simulated_pins $name]} {
+        incr unmeasured
+        continue
+      }
+      lassign [dict get $simulated_pins $name] rise fall
+      set net_simulated_worst [tcl::mathfunc::max $net_simulated_worst $rise $fall]
+      if {!$feed} {
+        dict set judged_pins $name [list [expr {$rise * $factor}] [expr {$fall * $factor}]]
+      }
+    }
+    if {$unmeasured && $factor ne "" && !$feed} {
+      lappend slew_failures "$unmeasured pins of [$net getName] have no simulated slew"
+    }
+    lappend multi_rows [list [$net getName] [llength [drivers $net]] [expr {[llength $net_pins] - [llength [drivers $net]]}] \
+      $net_timer_worst [expr {$factor eq "" ? "-" : $net_simulated_worst}] \
+      [expr {$factor eq "" ? "-" : $net_simulated_worst * $factor}] [expr {$feed ? "timer" : "simulation"}]]
+  }
+}
+
 # clock pin slew
 # Each pin is judged against its clock's limit at every corner, and against the specification's
 # max_clock_slew_ps at tt. The pins by driving cell and stage are those over the tighter of the two.
@@ -528,6 +798,14 @@ set over_drivers {}
 set over_stages {}
 set counts {}
 set pin_count 0
+set timer_worst 0.0
+set timer_worst_pin ""
+set timer_over_limit 0
+set timer_over_target 0
+set simulated_worst 0.0
+set simulated_worst_pin ""
+set simulated_over_limit 0
+set simulated_over_target 0
 dict for {port pins} $network {
   dict set counts $port [llength $pins]
   incr pin_count [llength $pins]
@@ -538,6 +816,35 @@ dict for {port pins} $network {
     set rise [expr {[get_property $pin slew_max_rise] * 1e3}]
     set fall [expr {[get_property $pin slew_max_fall] * 1e3}]
     set slew [expr {max($rise, $fall)}]
+
+    # the timer's figures, kept beside the simulated ones
+    if {$slew > $timer_worst} {
+      set timer_worst $slew
+      set timer_worst_pin $name
+    }
+    if {[dict exists $clock_limits $port rise] && $rise > [dict get $clock_limits $port rise]
+        || [dict exists $clock_limits $port fall] && $fall > [dict get $clock_limits $port fall]} {
+      incr timer_over_limit
+    }
+    if {$slew > $max_clock_slew_ps} {
+      incr timer_over_target
+    }
+    if {[dict exists $judged_pins $name]} {
+      lassign [dict get $judged_pins $name] rise fall
+      set slew [expr {max($rise, $fall)}]
+      if {$slew > $simulated_worst} {
+        set simulated_worst $slew
+        set simulated_worst_pin $name
+      }
+      if {[dict exists $clock_limits $port rise] && $rise > [dict get $clock_limits $port rise]
+          || [dict exists $clock_limits $port fall] && $fall > [dict get $clock_limits $port fall]} {
+        incr simulated_over_limit
+      }
+      if {$slew > $max_clock_slew_ps} {
+        incr simulated_over_target
+      }
+    }
+
     dict incr class_pins $class
     foreach {table value} [list class_rise $rise class_fall $fall] {
       if {![dict exists [set $table] $class] || $value > [dict get [set $table] $class]} {
@@ -578,6 +885,27 @@ set limit_text [lsort -unique [concat {*}[lmap {clock edges} $clock_limits {lmap
 lappend lines "" "clock network in $mode mode: $pin_count pins from the clock ports through the netlist ([join [lmap \
   {port count} $counts {format "%s %d" $port $count}] {, }])"
 lappend lines "clock path slew limit read from the timer: [expr {[llength $limit_text] ? "[join $limit_text {, }] ps" : "none"}]"
+if {[llength $simulation_lines]} {
+  lappend lines "" {*}$simulation_lines
+}
+if {[llength $multi_rows]} {
+  lappend lines "" "pins judged by simulation: [dict size $judged_pins] on [llength $multi_nets] nets with more than one\
+    driver, calibration factor [expr {$factor eq "" ? "none" : [format %.3f $factor]}]"
+  lappend lines "" [format "%-24s %7s %5s %9s %9s %10s  %s" net drivers loads timer simulated calibrated "judged by"]
+  foreach row $multi_rows {
+    lassign $row net count load_count timer simulated calibrated judge
+    lappend lines [format "%-24s %7d %5d %9.1f %9s %10s  %s" $net $count $load_count $timer \
+      [expr {$simulated eq "-" ? "-" : [format %.1f $simulated]}] \
+      [expr {$calibrated eq "-" ? "-" : [format %.1f $calibrated]}] $judge]
+  }
+  lappend lines "" [format "clock pin slew by the timer alone: worst %.1f ps at %s, %d pins over the clock path limit,\
+    %d over %d ps" $timer_worst $timer_worst_pin $timer_over_limit $timer_over_target $max_clock_slew_ps]
+  if {[dict size $judged_pins]} {
+    lappend lines [format "clock pin slew by simulation: worst %.1f ps at %s, %d of %d pins over the clock path limit,\
+      %d over %d ps" $simulated_worst $simulated_worst_pin $simulated_over_limit [dict size $judged_pins] \
+      $simulated_over_target $max_clock_slew_ps]
+  }
+}
 lappend lines "" [format "%-11s %6s %8s %8s %10s %9s" class pins rise fall "over limit" "over $max_clock_slew_ps"]
 foreach class $classes {
   if {![dict exists $class_pins $class]} {
@@ -605,13 +933,12 @@ if {$target_corner && $over_target} {
   lappend slew_failures [format "clock pin slew %.1f ps at %s, %d pins over %d ps" $worst_slew $worst_pin $over_target \
     $max_clock_slew_ps]
 }
-
-# CLOCK_LIMITS=targets judges the specification's insertion, skew and enable targets, slew the
-# slew at every pin of the clock network, and all (the default) both. Every miss is printed.
-set limits [expr {[info exists ::env(CLOCK_LIMITS)] ? $::env(CLOCK_LIMITS) : "all"}]
-if {$limits ni {all targets slew}} {
-  error "CLOCK_LIMITS is $limits, not all, targets or slew"
+if {$simulated_over_limit || ($target_corner && $simulated_over_target)} {
+  lappend slew_failures [format "clock pin slew %.1f ps by simulation at %s, %d pins of nets with parallel drivers over\
+    the clock path limit, %d over %d ps" $simulated_worst $simulated_worst_pin $simulated_over_limit \
+    $simulated_over_target $max_clock_slew_ps]
 }
+
 set judged [concat [expr {$limits eq "slew" ? {} : $failures}] [expr {$limits eq "targets" ? {} : $slew_failures}]]
 set failures [concat $failures $slew_failures]
 
