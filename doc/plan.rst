@@ -1069,15 +1069,100 @@ output does, and rounded down because the wire's share of a slew scales less.
 Where an input edge scales less, a pin can be within 0.210 ns at ss and over
 150 ps at tt, so the check judges tt against 150 ps directly. The flow builds leaves,
 local gate copies, padding, taps, feeds and tree buffers to 0.18 ns at ss on
-placement estimates. Three kinds of net stay over the limit, because the
-timer gives the loads of parallel inverters the edge of one inverter alone and
-every fix found costs insertion that the 3.5 ns target does not have:
+placement estimates.
 
-- the trunk nets, three ``clkinv_16`` in parallel driving 850 um, the next
-  stage and a rail (0.36 to 0.45 pF);
-- the rails, three ``clkinv_16`` in parallel carrying up to 49 heads;
+Parallel drivers
+~~~~~~~~~~~~~~~~
+
+The timer gives each of several cells that drive one net the whole load of
+that net, so on the trunk and rail nets of ``clk_core``, three ``clkinv_16``
+in parallel, it gives the loads the edge of one inverter alone. The pins of
+every clock network net with more than one driving pin are therefore judged by
+circuit simulation, and every other pin by the timer. The nets are found by
+that rule. In releases 1.2 and 1.3 they are the four trunk nets and the two
+rails of ``clk_core`` (165 pins).
+
+``scripts/clock_report.tcl`` hands these nets to ``scripts/clock_spice.py``,
+which simulates them with ngspice as one circuit together with the port
+buffer's net that feeds them, so that the input edge of every stage is
+simulated. Only the port buffer's input is a ramp, with the timer's slew at
+that pin. The circuit has the kit's transistor netlists of the cells and its
+device models, read from the PDK, at the section, supply and temperature of
+each Liberty corner (ss at 1.60 V and 100 C, tt at 1.80 V and 25 C, ff at
+1.95 V and -40 C), each net's RC network from the corner's SPEF (coupling
+capacitors to ground), the drivers and the buffer and inverter loads at
+transistor level, and the other loads as their Liberty pin capacitance. On an
+unrouted database the flow's wire estimates are written to a SPEF first.
+Slews are read at every pin between the Liberty thresholds (20% and 80%).
+A missing tool, model, netlist or parasitic, a failed simulation, a pin that
+does not cross both thresholds and a pin without a simulated slew each fail
+the check.
+
+The cell netlists carry no layout parasitics, so they switch faster than the
+Liberty tables. The same setup is therefore run on single-driver clock nets of
+every class at each corner, with the driver's input ramp taken from the timer,
+and the figure used on a parallel net is the simulated slew times the largest
+ratio of the timer's slew to the simulated slew seen there, never less than
+one. The method is then never kinder than the timer except where drivers are
+in parallel. Ratios at the loads of 83 single-driver nets of release 1.2
+(min / mean / max; the trunk and rail classes are the single-inverter stages
+of the other clocks):
+
+==========  ====  ======================  ======================  ======================
+Class       Nets  ss                      tt                      ff
+==========  ====  ======================  ======================  ======================
+port        5     1.349 / 1.521 / 1.727   1.462 / 1.663 / 1.916   1.502 / 1.779 / 2.107
+trunk       4     1.138 / 1.399 / 1.656   1.175 / 1.470 / 1.755   1.220 / 1.526 / 1.790
+rail        3     1.307 / 1.363 / 1.486   1.317 / 1.442 / 1.626   1.302 / 1.490 / 1.725
+tap         6     1.308 / 1.419 / 1.530   1.421 / 1.551 / 1.670   1.413 / 1.616 / 1.757
+head        8     1.303 / 1.360 / 1.456   1.237 / 1.363 / 1.585   1.231 / 1.365 / 1.631
+padding     8     1.187 / 1.297 / 1.552   1.218 / 1.343 / 1.618   1.273 / 1.399 / 1.692
+root        8     1.204 / 1.393 / 1.656   1.281 / 1.532 / 1.812   1.320 / 1.621 / 1.926
+feed        8     1.292 / 1.479 / 1.740   1.461 / 1.640 / 1.878   1.557 / 1.744 / 1.978
+tree        8     1.113 / 1.362 / 1.796   1.176 / 1.543 / 1.917   1.344 / 1.647 / 1.961
+leaf        8     1.128 / 1.296 / 1.769   1.166 / 1.376 / 1.805   1.178 / 1.504 / 1.881
+local gate  8     1.186 / 1.230 / 1.472   1.248 / 1.296 / 1.495   1.287 / 1.322 / 1.521
+other       8     1.404 / 1.524 / 1.734   1.498 / 1.663 / 1.837   1.541 / 1.758 / 1.997
+factor            1.796                   1.917                   2.107
+==========  ====  ======================  ======================  ======================
+
+A class of up to ten nets is taken whole, and a larger one gives the four
+nets with the highest slew at a load and four spread over the rest. The
+simulation depends only on the corner, so its result is kept in the build's
+reports folder, keyed by the content of the database, the SPEF and the
+script, and the shift mode reads it back.
+
+On release 1.2's final database the parallel nets read, in ps (timer,
+simulation, calibrated figure):
+
+========================  =====  =====================  =====================  =====================
+Net                       Loads  ss                     tt                     ff
+========================  =====  =====================  =====================  =====================
+``clk_core_trunk_0``      6      424.4 / 151.2 / 271.5  283.1 / 92.7 / 177.6   212.2 / 68.7 / 144.8
+``clk_core_trunk_1``      9      405.2 / 151.3 / 271.7  265.7 / 100.3 / 192.2  195.6 / 71.3 / 150.2
+``clk_core_rail_0``       33     418.9 / 209.3 / 375.9  297.9 / 155.7 / 298.5  226.3 / 119.6 / 252.0
+``clk_core_trunk_2``      6      465.8 / 171.3 / 307.6  306.8 / 109.4 / 209.8  228.4 / 77.8 / 164.0
+``clk_core_trunk_3``      44     445.7 / 201.8 / 362.4  319.4 / 148.4 / 284.4  249.6 / 115.7 / 243.7
+``clk_core_rail_2``       49     470.7 / 187.2 / 336.2  322.1 / 132.2 / 253.4  245.3 / 100.4 / 211.4
+========================  =====  =====================  =====================  =====================
+
+The parallel nets miss both limits at every corner by this measure too. The
+rails, with up to 49 heads along 900 um, are the worst even before
+calibration (209 ps at ss). At ss the calibrated figure at the inverters'
+own outputs lies above the timer's, so 467 pins of release 1.2 are over
+0.210 ns as judged, against 457 by the timer alone.
+
+What stays over
+~~~~~~~~~~~~~~~
+
+Three kinds of net stay over the limit, and every fix found costs insertion
+that the 3.5 ns target does not have:
+
+- the trunk nets and rails of ``clk_core`` (above);
 - the root nets of the latest parts, whose root drives up to 13 tree buffers
-  and which have no room for a feed.
+  and whose room before the target is smaller than a feed's cost;
+- a few feeds of the sequence table parts, whose wire crosses the north SRAM
+  row where no feed can stand.
 
 Run 26 tried the alternatives on run 24's placement. A trunk of single
 inverters at a pitch that meets the limit, with its heads on taps, put the
@@ -1087,14 +1172,15 @@ line of single inverters with no loads to two or three zones of the channel
 at 4.42 to 4.45 ns. Rails and last stretch split into single inverters, each
 with a third of the heads, lost the timer's credit for parallel drivers and
 read 3.64 ns after the tree and 3.79 ns after the leaves, against 3.52 and
-3.56 ns for the tree that the flow keeps, all with the derate.
+3.56 ns for the tree that the flow keeps, all with the derate. Run 31 placed
+the root feeds along the wire and measured their cost (above).
 
 The sign-off command's electrical check reads the slew limits of the
 constraints through the timer, which keeps the clock-path limit but does not
-apply it to clock network pins. On release 1.1's layout with the limit in its
-constraints, the check passed with 586 pins of the clock network over it at
-ss, so the project's own ``clock_slew`` check is the only one that judges the
-limit.
+apply it to clock network pins. On the final layouts of releases 1.1 and 1.2,
+with the limit in their constraints, the check passed with 586 and 457 pins
+of the clock network over it at ss (signoff 1.6d), so the project's own
+``clock_slew`` check is the only one that judges the limit.
 
 Latency budget
 --------------
@@ -1185,7 +1271,8 @@ The stage budget above is reported at ss, and a stage over it is noted
 without failing the target. The pins of the slew rows are found by walking
 each clock's network from its port through every stage cell to the register
 and SRAM clock pins, and the limit is read back from the timer for each clock;
-a missing limit fails. The shift mode is read for the slew rows only. The own
+a missing limit fails. The pins of nets with parallel drivers are judged by
+the calibrated simulation, every other pin by the timer. The shift mode is read for the slew rows only. The own
 checks run the report twice: ``clock_tree`` judges the first four rows, which
 are the specification's clock targets (``CLOCK_LIMITS=targets``), and
 ``clock_slew`` the last two (``CLOCK_LIMITS=slew``). ``make clocks`` alone
