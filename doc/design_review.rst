@@ -607,3 +607,120 @@ tried on the tree stage afterwards (run 26, trials w1 and w2).
      - None. Sign-off's timing has no crosstalk analysis, and no current
        check is made.
      - not covered
+
+Clock tree for release 1.3
+==========================
+
+The clock tree section of the plan was revised for release 1.3 (root feeds
+along the wire where their measured cost fits, the simulation of parallel
+drivers and its calibration, the budget's longest-root-wire path) and
+reviewed once against the specification and the generated budget alone, by
+reading and with calculations on the Liberty tables, before release 1.3's
+release run. Findings 2 and 1 led to trials (run 33); none changed the
+release build, which had been routed by then (run 32).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 8 36 20
+
+   * - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - The port buffer's net of ``clk_core`` (three trunk-0 inverter inputs,
+       0.127 pF) reads 0.215 to 0.219 ns at ss and is missing from the list
+       of nets that stay over.
+     - high
+     - Listed now in the plan and in ``signoff/pending``. It is judged by the
+       timer, since it has one driver.
+     - ``make clocks CLOCK_LIMITS=slew``
+   * - The claim that every fix costs insertion fails for the roots that keep
+       their wire: a ``clkinv_8`` at the root and a ``clkinv_16`` partway
+       along the wire cost about 0.03 ns and bring ``clk_core_seq_28``'s root
+       from 0.411 to about 0.21 ns at ss.
+     - high
+     - Tried on the tree stage (run 33, trial p1): the latest sink stayed at
+       3.433 ns and the pins over the limit on root and feed nets fell from
+       239 to 131. Not in release 1.3, whose build was routed by then; listed
+       as the next step.
+     - run 33
+   * - Trunk and rail nets switch opposite to each other along the same
+       stretch, and the simulation grounds their coupling, as the timer does.
+     - medium
+     - None. The coupling between the simulated nets was not extracted or
+       kept. Sign-off's timing has no crosstalk analysis either.
+     - not covered
+   * - The calibration on single-driver nets is not shown to hold for three
+       drivers on one net, where the cells' missing parasitics weigh more.
+     - medium
+     - None. The net's own ratio against one inverter with the whole load was
+       not simulated. The rule is the plan's, and the parallel nets fail by it
+       anyway.
+     - not covered
+   * - A single ramp would judge only one edge, while ``clkinv_16`` falls
+       slower than it rises at ss and ``clkbuf_16`` rises slower.
+     - medium
+     - None needed. The port buffer's input rises at 0.1 ns and falls at
+       5.1 ns, and both edges are read at every pin and paired with the
+       timer's figure of the same edge.
+     - ``scripts/clock_spice.py``
+   * - The cached simulation is not keyed by the constraints, the kit files
+       or the mode.
+     - low
+     - Partly. The key holds the database, the SPEF, the request (which
+       carries the timer's slew at every driven input, so a changed port
+       transition runs again) and the script. A changed model or netlist file
+       in the PDK would reuse an old result.
+     - not covered for the PDK files
+   * - The budget's second path is chosen by distance, and no budget path
+       reaches the latest sink (``clk_core_buffer_4``, 3.433 ns).
+     - medium
+     - None in the budget. The latest sink and its stages are read by
+       ``make clocks``, which judges the insertion.
+     - ``make clocks`` at ss
+   * - The balance overshoots its target (``clk_core_buffer_4``), and no later
+       step judges 3.5 ns.
+     - medium
+     - None in the flow. The first ECO round takes padding off parts more than
+       0.1 ns after the latest unpadded part, and the insertion limit is
+       judged on the extracted final database.
+     - ``make clocks`` at ss on the final database
+   * - Feeds are decided on estimates and never revisited on the routed wires,
+       and a feed spaced onto an SRAM is legalised to its edge.
+     - medium
+     - None. The routed root slews are judged on the final database. Run 31's
+       trial t1 showed the legalised feeds of the sequence table parts.
+     - ``make clocks CLOCK_LIMITS=slew``, run 31
+   * - The room before a clock's target is not defined.
+     - low
+     - Fixed in the plan's wording: the target is the latest part of the
+       clock after the tree, on the tree stage's own measure. The tree
+       stage's log lists each part's cost and room.
+     - ``logs/5_1_cts.log``
+   * - The shift-mode clock path is not described.
+     - low
+     - None needed, as for release 1.2. The clock ports carry the shift clocks
+       and no mux is on the clock paths. The walk runs in both modes.
+     - ``make clocks`` in shift mode, sign-off timing in shift mode
+   * - The factor at ff comes from the port class, which decides the ff
+       verdict of three parallel nets.
+     - low
+     - None. The rule takes the largest ratio over every class so that it is
+       never kinder than the timer. With the factors of their own cell's
+       classes (trunk 1.790, rail 1.725) the three would read 206, 207 and
+       173 ps at ff.
+     - ``make clocks`` at ff
+   * - The report gives no trunk and leaf latency range per region and no
+       estimate mark.
+     - low
+     - Partly, as for release 1.2. The report gives each region's stage
+       delays along its latest path; the integration notes mark SRAM figures
+       as estimates.
+     - ``doc/integration.rst``
+   * - 3.5 ns is read without derate, and the budget calls 150 ps the
+       specification's limit.
+     - low
+     - The derated figure stands beside every insertion. The 150 ps at tt is
+       the figure of sign-off's clocks check for register clock pins, which
+       the budget text now names.
+     - ``make clocks``, ``doc/clock_budget.rst``

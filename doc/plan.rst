@@ -1000,8 +1000,9 @@ to 1,200 um), so that the root and each feed drive a share of the wire and the
 last feed drives the tree buffers. A last feed still over 0.18 ns gets a
 sibling. The cost of the feeds is not assumed. It is read from the part's
 latest sink on placement estimates once they are placed, and a part keeps its
-feeds only where that cost fits its room before its clock's target, so the
-feeds take the place of padding. Each feed costs its part 0.19 to 0.27 ns at ss (run 31), since
+feeds only where that cost fits its room, the time from its latest sink to its
+clock's target (the latest part of the clock after the tree, on the tree
+stage's own measure). The feeds then take the place of padding. Each feed costs its part 0.19 to 0.27 ns at ss (run 31), since
 a ``clkbuf_16`` takes about 0.2 ns at ss and the wire delay that it saves on
 a few hundred um is small. The parts whose root is over 0.18 ns and whose room
 is too small keep their root wire. They are the latest parts of each region,
@@ -1093,7 +1094,9 @@ each Liberty corner (ss at 1.60 V and 100 C, tt at 1.80 V and 25 C, ff at
 capacitors to ground), the drivers and the buffer and inverter loads at
 transistor level, and the other loads as their Liberty pin capacitance. On an
 unrouted database the flow's wire estimates are written to a SPEF first.
-Slews are read at every pin between the Liberty thresholds (20% and 80%).
+The ramp rises at 0.1 ns and falls at 5.1 ns, and both edges are read at
+every pin between the Liberty thresholds (20% and 80%), each against the
+timer's figure for the same edge.
 A missing tool, model, netlist or parasitic, a failed simulation, a pin that
 does not cross both thresholds and a pin without a simulated slew each fail
 the check.
@@ -1158,7 +1161,9 @@ What stays over
 Three kinds of net stay over the limit, and every fix found costs insertion
 that the 3.5 ns target does not have:
 
-- the trunk nets and rails of ``clk_core`` (above);
+- the trunk nets and rails of ``clk_core`` (above), and the port buffer's
+  net before them, which carries the inputs of the first stage's three
+  inverters (0.127 pF) and reads 0.215 ns at ss by the timer;
 - the root nets of the latest parts, whose root drives up to 13 tree buffers
   and whose room before the target is smaller than a feed's cost;
 - a few feeds of the sequence table parts, whose wire crosses the north SRAM

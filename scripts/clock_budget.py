@@ -948,7 +948,8 @@ def document(budget, tree):
         % (CLOCK_WIRE[0] * 1e3, CLOCK_WIRE[1] * 1e3, CLOCK_WIRE[0] * 1e3),
         "",
         "A stage is within the limit when its slew at the next stage's input is at most %.3f ns at ss, "
-        "the constraints' clock path limit, and at most %.0f ps at tt, the specification's limit. The "
+        "the constraints' clock path limit, and at most %.0f ps at tt, the figure of sign-off's clocks "
+        "check for register clock pins, which the project holds the whole network to. The "
         "last column gives the excess of a stage over either limit."
         % (SLEW_LIMIT["ss"], SLEW_LIMIT["tt"] * 1e3),
         "",
