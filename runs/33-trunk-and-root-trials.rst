@@ -16,6 +16,8 @@ None of them is in the flow.
   in place of the ``clkbuf_16`` root and a ``clkinv_16`` 35% of the way along
   the wire, which drives the tree buffers.
 - p2: every root over 0.18 ns gets that pair instead of feeds (136 parts).
+- p3 and p4: p1 with the ``clkinv_16`` halfway along the wire, and p3 with a
+  ``clkinv_16`` in place of the ``clkinv_8``.
 
 ==========  ===============  ======  ==============  ==================  =====================
 Tree        ``clk_core``     Skew    Pins over       Parallel-net pins   Over the limit by
@@ -29,6 +31,11 @@ r6          3.250-3.610      0.360   370             65 of 198           root 27
                                                                          feed 15, rail 6
 p1          3.033-3.433      0.400   308             162 of 165          rail 91, trunk 86,
                                                                          feed 77, root 54
+p3          3.033-3.433      0.401   315             162 of 165          rail 91, trunk 86,
+                                                                         feed 72, root 66
+p4          3.033-3.433      0.400   353             159 of 165          rail 91, trunk 83,
+                                                                         feed 67, head 54,
+                                                                         root 54, padding 4
 ==========  ===============  ======  ==============  ==================  =====================
 
 Run 32's tree stage was read before the simulation was part of the report, so
@@ -41,7 +48,9 @@ carries six inverter inputs more).
 The inverter pair of p1 left the latest sink where it was and brought the
 pins over the limit on root and feed nets from 239 to 131. Its ``clkinv_16``
 stage is still over on the longest wires (a share of 35% leaves it 65% of the
-wire and the tree buffers), and the share and the sizes were not tuned. p2
+wire and the tree buffers). Halfway along the wire (p3) the root went over
+more often than the second stage gained, and a ``clkinv_16`` first (p4) put
+its heads over the limit, since it loads them three times as much. p2
 gave a database that the clock report could not read: the report times a
 part's stages on the rising edge at the pin and found no clock at
 ``clk_core_egress_13_feed_1/A``, which lies behind an inverter of the part.
