@@ -99,6 +99,7 @@ set leaf_span 60.0
 set region_part_flops 2000
 set region_part_span 400.0
 set tree_levels 1
+set feed_delay_ns 0.35
 set feed_pitch 400.0
 set head_cell sky130_fd_sc_hd__clkbuf_4
 set leaf_trim_ns 0.25

@@ -707,99 +707,53 @@ dict for {name part} $parts {
 }
 
 # root feeds
-# A root whose loads see more than clock_sizing_slew_ns at ss drives a long wire to its part. The
-# wire gets clkbuf_16 feeds spaced evenly along it, one for every feed_pitch um after the first, so
-# that no stage drives the whole wire. A feed at the part would leave the root with the wire.
-proc part_feeds {name} {
-  set feeds {}
-  set index 1
-  while {[set feed [$::block findInst ${name}_feed_$index]] ne "NULL"} {
-    lappend feeds $feed
-    incr index
+# A root whose loads see more than clock_sizing_slew_ns at ss drives a long wire to its part. Where
+# the part's latest sink has room to its clock's target, clkbuf_16 feeds at the part and every
+# feed_pitch um on the way take the place of padding, as many as the room takes at feed_delay_ns
+# a stage.
+set feed_number 0
+set feed_siblings 0
+set feed_parts {}
+dict for {name part} $parts {
+  set room [expr {[dict get $targets [dict get $part clock]] - [part_latest $name]}]
+  set root [$block findInst ${name}_root]
+  if {[load_slew $root] <= $clock_sizing_slew_ns} {
+    continue
   }
-  return $feeds
-}
-
-proc place_feeds {name count} {
-  set root [$::block findInst ${name}_root]
   set root_net [[$root findITerm X] getNet]
-  set feeds [part_feeds $name]
-  if {[llength $feeds]} {
-    move_loads [loads [[[lindex $feeds end] findITerm X] getNet]] $root_net
-    foreach feed $feeds {
-      set net [[$feed findITerm X] getNet]
-      odb::dbInst_destroy $feed
-      odb::dbNet_destroy $net
-    }
-  }
   set targets_below [loads $root_net]
   lassign [centre $targets_below] x y
   lassign [inst_centre $root] root_x root_y
+  set distance [expr {abs($x - $root_x) + abs($y - $root_y)}]
+  set count [expr {min(int(ceil($distance / $feed_pitch)), int(floor($room / $feed_delay_ns)))}]
+  if {$count < 1} {
+    continue
+  }
   set driver_net $root_net
   for {set index 1} {$index <= $count} {incr index} {
-    set fraction [expr {double($index) / ($count + 1)}]
-    set feed [place_cell $::tree_cell ${name}_feed_$index [expr {$root_x + ($x - $root_x) * $fraction}] \
+    set fraction [expr {double($index) / $count}]
+    set feed_name ${name}_feed_$index
+    set feed [place_cell $tree_cell $feed_name [expr {$root_x + ($x - $root_x) * $fraction}] \
       [expr {$root_y + ($y - $root_y) * $fraction}]]
-    set net [make_clock_net ${name}_feed_$index]
+    set net [make_clock_net $feed_name]
     [$feed findITerm A] connect $driver_net
     if {$index == $count} {
       move_loads $targets_below $net
     }
     [$feed findITerm X] connect $net
     set driver_net $net
+    incr feed_number
   }
+  set feed_parts [linsert $feed_parts end $name]
 }
-
-set feed_counts {}
-set feed_lengths {}
-set latest_before {}
-dict for {name part} $parts {
-  dict set latest_before $name [part_latest $name]
-  set root [$block findInst ${name}_root]
-  if {[load_slew $root] <= $clock_sizing_slew_ns} {
-    continue
-  }
-  lassign [centre [loads [[$root findITerm X] getNet]]] x y
-  lassign [inst_centre $root] root_x root_y
-  set distance [expr {abs($x - $root_x) + abs($y - $root_y)}]
-  dict set feed_lengths $name $distance
-  dict set feed_counts $name [expr {max(1, int(ceil($distance / $feed_pitch)) - 1)}]
-  place_feeds $name [dict get $feed_counts $name]
-}
-detailed_placement
-estimate_parasitics -placement
-part_report "with the feeds"
-
-# A part whose feeds cost more than its room to the clock's target keeps its root wire, since
-# feeds there would make the clock's latest sink later. Moving such a part's head and root toward
-# the part hung their inputs on long stubs of the trunk nets (up to 0.82 ns of slew at ss).
-set kept {}
-dict for {name count} $feed_counts {
-  set clock [dict get $parts $name clock]
-  set cost [expr {[part_latest $name] - [dict get $latest_before $name]}]
-  set room [expr {[dict get $targets $clock] - [dict get $latest_before $name]}]
-  puts [format "feed cost: %-20s wire %5.0f um, %d feeds, %+6.3f ns, room %6.3f ns" $name \
-    [dict get $feed_lengths $name] $count $cost $room]
-  if {$cost > $room} {
-    place_feeds $name 0
-    lappend kept $name
-  }
-}
-foreach name $kept {
-  dict unset feed_counts $name
-}
-puts "parts with root feeds: [dict size $feed_counts], parts that keep their root wire: [llength $kept] ([join $kept {, }])"
-detailed_placement
 estimate_parasitics -placement
 sta::worst_slack_cmd max
-
-# The last feed drives the whole part, so one whose loads are still over the limit gets a sibling
-# on the same input, and the loads are halved between them by location.
-set feed_number [::tcl::mathop::+ 0 {*}[dict values $feed_counts]]
-set feed_siblings 0
-foreach name [dict keys $feed_counts] {
-  set feed [lindex [part_feeds $name] end]
-  set index [llength [part_feeds $name]]
+foreach name $feed_parts {
+  set feed [$block findInst ${name}_feed_1]
+  set index 1
+  while {[$block findInst ${name}_feed_[expr {$index + 1}]] ne "NULL"} {
+    set feed [$block findInst ${name}_feed_[incr index]]
+  }
   set sinks [loads [[$feed findITerm X] getNet]]
   if {[llength $sinks] < 2 || [load_slew $feed] <= $clock_sizing_slew_ns} {
     continue
@@ -817,12 +771,10 @@ foreach name [dict keys $feed_counts] {
   incr feed_siblings
 }
 puts "root feeds: $feed_number, feed siblings: $feed_siblings"
-detailed_placement
-estimate_parasitics -placement
-part_report "after the feeds"
-dict for {name count} $feed_counts {
-  puts [format "feed result: %-20s %d feeds, %+6.3f ns" $name $count \
-    [expr {[part_latest $name] - [dict get $latest_before $name]}]]
+if {$feed_number} {
+  detailed_placement
+  estimate_parasitics -placement
+  part_report "after the feeds"
 }
 
 for {set round 0} {$round < 4} {incr round} {
