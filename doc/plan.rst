@@ -993,26 +993,33 @@ a sibling on the same input and gives it half of its loads by location. The
 room for the routed wires.
 
 A part far from the trunk line, or a large one, gives its root a long net.
-Where the root's loads see more than 0.18 ns at ss, the wire from the root to
-the middle of the part's tree buffers gets ``clkbuf_16`` feeds spaced evenly
-along it, one for every 400 um after the first (one feed up to 800 um, two up
-to 1,200 um), so that the root and each feed drive a share of the wire and the
-last feed drives the tree buffers. A last feed still over 0.18 ns gets a
-sibling. The cost of the feeds is not assumed. It is read from the part's
-latest sink on placement estimates once they are placed, and a part keeps its
-feeds only where that cost fits its room, the time from its latest sink to its
-clock's target (the latest part of the clock after the tree, on the tree
-stage's own measure). The feeds then take the place of padding. Each feed costs its part 0.19 to 0.27 ns at ss (run 31), since
-a ``clkbuf_16`` takes about 0.2 ns at ss and the wire delay that it saves on
-a few hundred um is small. The parts whose root is over 0.18 ns and whose room
-is too small keep their root wire. They are the latest parts of each region,
-and the tree stage's log names them.
+Where the root's loads see more than 0.18 ns at ss and the part's latest sink
+lies early enough before its clock's target (the latest part of the clock
+after the tree, on the tree stage's own measure), the root drives a chain of
+``clkbuf_16`` feeds, one every 400 um on the way and the last at the middle of
+the part, which then drives the part's tree buffers. A feed is counted at
+0.35 ns, and a part takes only as many feeds as its room before the target
+holds, so the feeds take the place of padding and the latest sink does not
+move. A last feed still over 0.18 ns gets a sibling. A part with room for one
+feed therefore has it at the part, and its root still drives the whole wire.
 
-Feeds at the part, as release 1.2 placed them, left the root with the whole
-wire. Moving a part's head and root toward the part instead of feeding it
-(run 31, trial t2) hung the head's input on a long stub of a trunk, rail or
-tap net, which put up to 0.82 ns of slew at ss on head clock pins and made 4
-of the 16 moved parts 0.14 to 0.41 ns later, so it is not used.
+Feeds spaced evenly along the wire instead, one for every 400 um after the
+first and kept where their cost read from the part's latest sink fits its
+room, took the pins over 0.210 ns at ss on root nets from 333 to 224 on the
+tree stage's estimates with the latest sink 0.045 ns later (run 31). Each
+feed cost its part 0.19 to 0.27 ns at ss, since a ``clkbuf_16`` takes about
+0.2 ns at ss and the wire delay that it saves on a few hundred um is small,
+so the 29 latest parts kept their wire. The routed build of that rule
+(run 32) missed setup by 0.168 ns at ss, because the ECO rounds' timing
+repair stopped on a net whose global route reached only one of its pins
+(``RSZ-0074``) in the second and third rounds, and release 1.3 keeps release
+1.2's rule. Moving a part's head and root toward the part instead (run 31,
+trial t2) hung the head's input on a long stub of a trunk, rail or tap net,
+which put up to 0.82 ns of slew at ss on head clock pins, and a
+``clkinv_8`` root with a ``clkinv_16`` a third of the way along the wire
+brought the latest parts' root and feed nets from 239 to 131 pins over the
+limit with the latest sink where it was (run 33, trial p1), which is not
+routed yet.
 
 The parts without a regional gate, the ungated region of ``clk_core`` and
 every part of the other clocks, run with no traffic. Their roots, tree buffers
@@ -1165,9 +1172,9 @@ that the 3.5 ns target does not have:
   net before them, which carries the inputs of the first stage's three
   inverters (0.127 pF) and reads 0.215 ns at ss by the timer;
 - the root nets of the latest parts, whose root drives up to 13 tree buffers
-  and whose room before the target is smaller than a feed's cost;
-- a few feeds of the sequence table parts, whose wire crosses the north SRAM
-  row where no feed can stand.
+  and whose room before the target is smaller than a feed's cost, and of the
+  parts whose one feed stands at the part;
+- the nets of a few feeds (8 pins in release 1.2).
 
 Run 26 tried the alternatives on run 24's placement. A trunk of single
 inverters at a pitch that meets the limit, with its heads on taps, put the
@@ -1198,8 +1205,10 @@ part without padding, the part with the longest root wire, the part with the
 sinks farthest south of the trunk line and the latest part on a tap, walks
 each to its latest sink, and compares every stage with STA on the same
 database. Its tables are in the clock tree budget document
-(``doc/clock_budget.rst``), generated from run 32's tree stage. For the
-east-most part at ss, without derate:
+(``doc/clock_budget.rst``), generated from the tree stage of release 1.3,
+which is the same database as release 1.2's (run 29). The four paths' totals
+agree with STA within 10 ps and every stage within 17 ps. For the east-most
+part at ss, without derate:
 
 =================  ===================================  =========  ===========
 Stage              Cells                                Load, pF   Delay, ns
@@ -1213,15 +1222,14 @@ total                                                              3.19
 with 5% derate                                                     3.35
 =================  ===================================  =========  ===========
 
-The south part (3.38 ns, with one feed and five padding stages) and the
-latest part on a tap (3.38 ns) are over the 3.3 ns that the tree stage aims
+The south part (3.39 ns, with two feeds and four padding stages) and the
+latest part on a tap (3.37 ns) are over the 3.3 ns that the tree stage aims
 for on estimates and within 3.5 ns, and the part with the longest root wire
-(1,074 um, no feed) reads 3.26 ns. On the whole tree stage's database
-``make clocks`` reads 3.030 to 3.433 ns at ss without the derate (3.605 ns
-derated), against 3.388 ns in release 1.2. The latest sink is in
-``clk_core_buffer_4``, which the balance padded past the target, so the
-3.3 ns aim is missed as in releases 1.1 and 1.2, and the ECO rounds' balance
-on the extracted wires decides the final figure. The specification's 3.5 ns is judged without
+(863 um from the root to the middle of its tree buffers, 1,074 um of net, no
+feed) reads 3.26 ns. On the whole tree stage's database ``make clocks`` reads
+3.030 to 3.388 ns at ss without the derate (3.557 ns derated), so the 3.3 ns
+aim is missed as in release 1.1, and the ECO rounds' balance on the extracted
+wires decides the final figure. The specification's 3.5 ns is judged without
 the derate, as the tree's own latency.
 
 STA times each parallel inverter of a trunk stage with the whole net and

@@ -51,7 +51,8 @@ and t4 the latest sink moved from 3.388 to 3.433 ns in the same part,
 ``clk_core_buffer_4``, whose second balance round padded it past the target
 (0.21 ns past it by the tree stage's own measure and 0.045 ns past the
 latest part by the report's). The 0.05 ns margin of t4 left that in place and
-cost 60 pins, so the flow keeps t3's rule (commit ``6efbe6e``).
+cost 60 pins, so t3's rule went into commit ``6efbe6e`` and was routed in
+run 32, which missed setup, and release 1.3 keeps release 1.2's rule.
 
 The rails (88 pins) and trunk nets (74) are the same in every trial. The run
 did not try the budget's other ways of making room, such as a faster trunk.
