@@ -9,13 +9,14 @@ Its ports, their timing budgets and the register map are given in the
 interface reference (*Phoebe-DDQ interface*), and its outline in the floorplan
 section of the specification. The floorplan gives a die of 3,562.24 x
 1,751.68 um, fixed since run 08. The block is built with ``FIFO_DEPTH`` 16,
-the default of the RTL. Release 1.2 (commit ``44e1d30``) is the latest
-release. The figures below are those of its build, run 29
-(``runs/29-release-build.rst``), ``make signoff`` in a fresh clone with no
-build folder, and of its release run on that build, run 30
-(``runs/30-release-run.rst``), whose whole sign-off run ended ``SIGNOFF PASS``.
-Release 1.1 is commit ``2cef617`` (run 25) and release 1.0 commit
-``4ad879b`` (run 15).
+the default of the RTL. Release 1.3 (commit ``f8d66b0``) is the latest
+release. The figures below are those of its release run, run 34
+(``runs/34-release-run.rst``), ``make signoff`` in a fresh clone with no
+build folder, whose whole sign-off run ended ``SIGNOFF PASS``. Its layout is
+release 1.2's: every stage's database has the same MD5 sum as release 1.2's
+build (run 29), so the views of the two releases are the same. Release 1.2 is
+commit ``44e1d30`` (runs 29 and 30), release 1.1 commit ``2cef617`` (run 25)
+and release 1.0 commit ``4ad879b`` (run 15).
 
 
 Hand-off views
@@ -121,7 +122,7 @@ gate and leaf latency, the leaf and insertion ranges and the skew, and the
 setup slack of each regional gate's enable. The paths to SRAM clock pins rest
 on the typical-only SRAM view and are estimates. Insertion is given
 without the constraints' 5% late derate, with the derated latest sink beside
-it. Run 29 at ss::
+it. Run 34 at ss::
 
     region      sinks   trunk    gate padding    tree    leaf       insertion  derated    skew
     queue        5473   1.512   0.429   0.217   0.943   0.318     3.043-3.418    3.589   0.376
@@ -167,17 +168,20 @@ Clock          ss                 tt                 ff
 The other clocks' skew is at most 0.35 ns at every corner (``clk_tx`` at ss).
 Every regional enable meets setup with at least 7.37 ns at ss. The latest
 ``clk_core`` sink is 3.599 ns after the pin with the constraints' 5% late
-derate. Against release 1.1 (run 25) the latest sink at ss moved from 3.388
-to 3.427 ns and the earliest from 2.929 to 3.015 ns, and the skew at ss from
-0.459 to 0.412 ns.
+derate. These are release 1.2's figures. Against release 1.1 (run 25) the
+latest sink at ss moved from 3.388 to 3.427 ns and the earliest from 2.929
+to 3.015 ns, and the skew at ss from 0.459 to 0.412 ns.
 
 The constraints hold the clock network to 0.210 ns at ss. Register clock
 pins are within 188.9 ps at ss and 107.9 ps at tt, local gate copies and
-leaves within 188.8 ps at ss, and SRAM clock pins within 73.5 ps. 457 of the
-23,948 pins of the clock networks are over the limit at ss (255 at tt, 116
-at ff), on the nets of the trunk stages, rails, roots and feeds, up to
-612.3 ps. An
-integrator reading the views' slews will find them there.
+leaves within 188.8 ps at ss, and SRAM clock pins within 73.5 ps. 467 of the
+23,948 pins of the clock networks are over the limit at ss as judged (218 at
+tt, 89 at ff), on the nets of the trunk stages, rails, roots and feeds, up to
+612.3 ps. The pins of the trunk nets and rails of ``clk_core``, which have
+three drivers each, are judged by a circuit simulation calibrated against
+the timer (up to 375.9 ps at ss), since the timer gives their loads the edge
+of one driver alone (up to 470.7 ps at ss). An integrator reading the views'
+slews will find the timer's figures there.
 
 
 Port timing
@@ -198,7 +202,7 @@ Idle power
 ``tests/power/run.sh`` simulates the final netlist twice, with no traffic and
 the ageing sweep running, and with the workload bench run at full load, and
 computes the standard-cell power from that activity with the extracted
-parasitics. On run 29's build the standard cells drew 10.85 mW idle against
+parasitics. In run 34 the standard cells drew 10.85 mW idle against
 78.50 mW at full load at ss (13.72%, within the specification's 15%) and
 14.59 mW against 110.30 mW at ff (13.19%). All 304,877 cell pins took their
 activity from the simulations. In the idle window of the regional gates only
@@ -207,8 +211,9 @@ local clock gates pulsed. The SRAMs add 2.79 mW idle and 23.21 mW at full
 load at both corners, from their typical view. These figures rest on
 simulated activity and the SRAMs' typical-only views and are estimates.
 
-By class of cell, from the same check, in mW, release 1.2 (run 29) with
-release 1.1 (run 25) in brackets:
+By class of cell, from the same check, in mW, releases 1.3 (run 34) and 1.2
+(run 29), which read the same to the last digit, with release 1.1 (run 25)
+in brackets:
 
 ================  ===============  ================  ===============  =================
 Class             Idle, ss         Full, ss          Idle, ff         Full, ff
@@ -252,14 +257,14 @@ functional mode. The SRAMs are not on the chains.
 Known limits
 ============
 
-The block is not signed off. Release 1.2's whole sign-off run (run 30)
+The block is not signed off. Release 1.3's whole sign-off run (run 34)
 ended ``SIGNOFF PASS``, and the own checks leave two targets open, listed in
 ``signoff/pending``:
 
-* 457 pins of the clock network, on trunk nets, rails and the root nets of
-  the latest parts, are over the constraints' 0.210 ns at ss (380 over
-  150 ps at tt, worst 612.3 ps at ss), while every register clock pin is
-  within 107.9 ps at tt.
+* 467 pins of the clock network, on trunk nets, rails and the root nets of
+  the latest parts, are over the constraints' 0.210 ns at ss as judged (378
+  over 150 ps at tt, worst 612.3 ps at ss), while every register clock pin
+  is within 107.9 ps at tt.
 * The units do not stay in the areas that the floorplan plans for them. The
   placement spreads them across the channel, because forcing them into their
   areas cost 5 to 17 ns of setup.

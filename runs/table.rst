@@ -52,6 +52,10 @@ Run   RTL                      Stage reached   WNS (ns)  TNS (ns)   Hold (ns)  O
 28    tree of 1.2, 8 threads   GDS             \-        \-         \-         \-        \-   \-
 29    release build of 1.2     GDS, sign-off   +0.06     0          +0.00      0         0    853,920
 30    release 1.2, clone       GDS, sign-off   +0.06     0          +0.00      0         0    853,920
+31    root feed trials         tree stage      \-        \-         \-         \-        \-   \-
+32    feeds along the wire     GDS             -0.17     \-         +0.00      \-        \-   \-
+33    trunk and root trials    tree stage      \-        \-         \-         \-        \-   \-
+34    release 1.3              GDS, sign-off   +0.06     0          +0.00      0         0    853,920
 ====  =======================  ==============  ========  =========  =========  ========  ===  ==========
 
 Run 03 gives its timing at global route and its hold at ff. Its detailed
@@ -127,4 +131,10 @@ before repair. Run 28 builds release 1.2's tree from run 24's placement at
 (``runs/28-routed-trial.rst``). Run 29 builds commit ``812feca`` from an
 empty folder, with the same databases as run 28, and its whole sign-off run
 failed on the record (``runs/29-release-build.rst``). Run 30 is the release
-run of release 1.2 on run 29's build (``runs/30-release-run.rst``).
+run of release 1.2 on run 29's build (``runs/30-release-run.rst``). Runs 31
+and 33 are tree-stage trials on release 1.2's placement, judged with the
+clock report on placement estimates (``runs/31-root-feed-trials.rst``,
+``runs/33-trunk-and-root-trials.rst``). Run 32 routes run 31's feed rule from
+that placement; its figures are from the final stage's report
+(``runs/32-routed-feed-trial.rst``). Run 34 is the release run of release 1.3
+from an empty folder (``runs/34-release-run.rst``).

@@ -13,32 +13,31 @@ east edge, with the HSR tag inserted or stripped. It is one flat block,
 The picture is the final database of release 1.2 (runs 29 and 30, the same
 file as run 28's; `make picture`), with the sequence table and link table
 macros on the north edge, the four buffer banks on the south edge and the
-logic spread between them, under the metal fill.
+logic spread between them, under the metal fill. Release 1.3's release run
+(run 34) built the same final database from an empty folder.
 
-Release 1.2 is commit `44e1d30`. Its release run, run 30
-(`runs/30-release-run.rst`), is `make signoff` in a fresh clone of that
-commit, which stayed at the commit, with a copy of run 29's build folder
-beside it. Run 29 (`runs/29-release-build.rst`) had built that folder from an
-empty one with `make signoff` in a fresh clone of commit `812feca`, whose
-flow, constraints and sources are those of `44e1d30`; its whole
-sign-off run failed only on the record, since the new tree moved the count
-of endpoints under exceptions, and `runs/signoff.csv` was renewed from it
-with `--record`. In run 30 make found every stage up to date by the content
-of its inputs and ran the views' read-back, the own checks, the layout checks
-and a whole sign-off run, which ended `SIGNOFF PASS`. Commits after
-`44e1d30` change records and documents only.
+Release 1.3 is commit `f8d66b0`. Its release run, run 34
+(`runs/34-release-run.rst`), is `make signoff` in a fresh clone of that
+commit, which stayed at the commit, with no build folder. Its whole sign-off
+run ended `SIGNOFF PASS` (29 passed, the record 23 of 23), and `make signoff`
+exited 0 after 175 minutes.
+Commits after `f8d66b0` change records and documents only.
 
 The block is **not signed off**: the specification counts it signed off only
 when one `make signoff` run gives `SIGNOFF PASS` and the project's own checks
-pass. In run 30 the own checks passed 13 of 13, and the layout checks passed
+pass. In run 34 the own checks passed 13 of 13, and the layout checks passed
 `clock_tree`, `scan_shift`, `scan_timing`, `idle_power` and `utilization`
 and missed the two listed in `signoff/pending`:
 
-- `clock_slew`: 457 of 23,948 clock network pins are over the constraints'
-  0.210 ns at ss (release 1.1: 586) and 380 over 150 ps at tt (451), worst
-  612.3 ps at ss at `clk_core_seq_24_feed_1/A`, on trunk nets, rails and the
-  root nets of the latest parts. Every register clock pin meets the limit
-  (107.9 ps at tt, sign-off).
+- `clock_slew`: 467 of 23,948 clock network pins are over the constraints'
+  0.210 ns at ss as judged (457 by the timer alone) and 378 over 150 ps at
+  tt. The 165 pins of the six nets with parallel drivers (the trunk nets and
+  rails of `clk_core`, three `clkinv_16` each) are judged by ngspice,
+  calibrated against the timer on single-driver nets, and 157 of them are
+  over at ss (worst 375.9 ps on `clk_core_rail_0`); the other pins are judged
+  by the timer (worst 612.3 ps at `clk_core_seq_24_feed_1/A`, on root nets
+  of the latest parts). Every register clock pin meets the limit (107.9 ps at
+  tt, sign-off).
 - `unit_areas`: 6,081 cells lie outside their unit's revised area (queue
   2,781, egress 1,082, ingress 1,012, registers 606, writer 415, sequence
   engine 185); the third attempt (run 27) held every unit but cost total
@@ -48,31 +47,74 @@ and missed the two listed in `signoff/pending`:
 not apply the constraints' clock-path limit (Tools, below). Since the list is
 not empty, `signoff run --release` was not run.
 
-Release 1.1 is commit `2cef617` (run 25, `runs/25-release-run.rst`) and
-release 1.0 is commit `4ad879b` (run 15, `runs/15-release-run.rst`). Both
-whole sign-off runs ended `SIGNOFF PASS`, and neither release is signed off
-by the specification's rule. A checkout of either commit holds its flow and
-sources; neither was built again after its release run.
+Release 1.2 is commit `44e1d30` (runs 29 and 30), release 1.1 commit
+`2cef617` (run 25, `runs/25-release-run.rst`) and release 1.0 commit
+`4ad879b` (run 15, `runs/15-release-run.rst`). Their whole sign-off runs
+ended `SIGNOFF PASS`, and none of them is signed off by the specification's
+rule. Release 1.2's release run reused its build's folder (run 29), and
+release 1.3's built its own.
 
-The figures of the three releases, from their release runs:
+The figures of the four releases, from their release runs:
 
-| Figure | Limit | Release 1.0 (run 15) | Release 1.1 (run 25) | Release 1.2 (runs 29, 30) |
-|---|---|---|---|---|
-| `clk_core` insertion at ss, without derate | 3.5 ns | 6.49 to 7.43 ns | 2.929 to 3.388 ns | 3.015 to 3.427 ns |
-| `clk_core` skew at ss, tt, ff | 0.6 ns | 0.95, 0.49, 0.30 ns | 0.459, 0.277, 0.191 ns | 0.412, 0.246, 0.180 ns |
-| other clocks' skew | 0.5 ns | 0.40 ns | 0.269 ns | 0.348 ns |
-| regional enable slack at ss | 0 ns | 4.56 ns | 7.49 ns | 7.38 ns |
-| clock network pins over 0.210 ns at ss | 0 | \- | 586 | 457 (miss) |
-| clock network pins over 150 ps at tt | 0 | 15 | 451 (miss, worst 376.1 ps) | 380 (miss, worst 409.7 ps) |
-| padding stages | | 7,406 | 808 | 797 |
-| idle power against full load, ss and ff | 15% | 13.44%, 12.67% | 13.69%, 13.09% | 13.72%, 13.19% |
-| cells outside their unit's planned area | 0 | 7,735 (areas of 1.0) | 6,081 (revised areas; miss) | 6,081 (miss) |
-| setup at ss, hold at ff | 0 ns | +0.055, +0.036 ns | +0.072, +0.018 ns | +0.056, +0.005 ns |
-| standard-cell area | | 878,212 um2 | 850,293 um2 | 853,920 um2 |
-| workload power at tt | | 113.77 mW | 119.92 mW | 121.45 mW |
-| whole sign-off run | `SIGNOFF PASS` | `SIGNOFF PASS` | `SIGNOFF PASS` | `SIGNOFF PASS` |
+| Figure | Limit | Release 1.0 (run 15) | Release 1.1 (run 25) | Release 1.2 (runs 29, 30) | Release 1.3 (run 34) |
+|---|---|---|---|---|---|
+| `clk_core` insertion at ss, without derate | 3.5 ns | 6.49 to 7.43 ns | 2.929 to 3.388 ns | 3.015 to 3.427 ns | 3.015 to 3.427 ns |
+| `clk_core` skew at ss, tt, ff | 0.6 ns | 0.95, 0.49, 0.30 ns | 0.459, 0.277, 0.191 ns | 0.412, 0.246, 0.180 ns | 0.412, 0.246, 0.180 ns |
+| other clocks' skew | 0.5 ns | 0.40 ns | 0.269 ns | 0.348 ns | 0.348 ns |
+| regional enable slack at ss | 0 ns | 4.56 ns | 7.49 ns | 7.38 ns | 7.38 ns |
+| clock network pins over 0.210 ns at ss | 0 | \- | 586 | 457 (miss) | 467 as judged, 457 by the timer (miss) |
+| clock network pins over 150 ps at tt | 0 | 15 | 451 (miss, worst 376.1 ps) | 380 (miss, worst 409.7 ps) | 378 (miss, worst 409.7 ps) |
+| padding stages | | 7,406 | 808 | 797 | 797 |
+| idle power against full load, ss and ff | 15% | 13.44%, 12.67% | 13.69%, 13.09% | 13.72%, 13.19% | 13.72%, 13.19% |
+| cells outside their unit's planned area | 0 | 7,735 (areas of 1.0) | 6,081 (revised areas; miss) | 6,081 (miss) | 6,081 (miss) |
+| setup at ss, hold at ff | 0 ns | +0.055, +0.036 ns | +0.072, +0.018 ns | +0.056, +0.005 ns | +0.056, +0.005 ns |
+| standard-cell area | | 878,212 um2 | 850,293 um2 | 853,920 um2 | 853,920 um2 |
+| workload power at tt | | 113.77 mW | 119.92 mW | 121.45 mW | 121.45 mW |
+| whole sign-off run | `SIGNOFF PASS` | `SIGNOFF PASS` | `SIGNOFF PASS` | `SIGNOFF PASS` | `SIGNOFF PASS` |
 
-## Changes since release 1.1
+From release 1.3 on, the pins of nets with parallel drivers are judged by
+the calibrated simulation; the earlier columns are the timer's.
+
+## Changes since release 1.2
+
+The own `clock_slew` check judges the pins of every clock net with more than
+one driver by circuit simulation (`scripts/clock_spice.py`, called from
+`make clocks`): ngspice with the kit's cell netlists and device models at each
+Liberty corner and the net's RC network from the SPEF, one circuit from the
+port buffer through every parallel stage, calibrated by the largest ratio of
+the timer's slew to the simulated slew on single-driver clock nets of every
+class at that corner (1.796 at ss, 1.917 at tt, 2.107 at ff), so that it is
+never kinder than the timer except where drivers are in parallel. The cell
+netlists carry no layout parasitics, and on single-driver nets the timer's
+slew is 1.1 to 2.1 times the simulated one, which the factor covers. The trunk nets
+and rails of `clk_core` fail by this measure too (worst 375.9 ps at ss, the
+rails before calibration 209 ps), so the figures of release 1.2 stand: 467
+pins over 0.210 ns at ss as judged, against 457 by the timer alone, since the
+calibrated figure at the inverters' own outputs is above the timer's. The
+correlation table and the method are in `doc/plan.rst` (clock tree,
+transition limit). `make signoff` checks for ngspice; CI does not need it.
+
+The flow's list of cells that no stage may insert (the probe buffers) is set
+by the constraints' procedure in every stage, so the detailed placement's
+repair now obeys it too, and the tree stage's swap of probe cells is gone;
+neither changed a database of release 1.2. The clock tree budget's second
+path is the part with the longest root wire. Every stage's database in release 1.3's
+release run, from the synthesis netlist to the final database, has the same
+MD5 sum as release 1.2's (run 29).
+
+Runs 31 to 33 record the slew's third attempt. Root feeds spaced along the
+wire, kept where their measured cost fits the part's room, took the root-net
+pins over the limit from 287 to 150 after routing, but each feed costs its
+part 0.19 to 0.27 ns at ss, and the routed build (run 32) missed setup by
+0.168 ns, where the ECO rounds' repair stopped on `RSZ-0074`, and the
+insertion limit by 4 ps, so release 1.3 keeps release 1.2's tree. Four and six
+inverters a trunk stage put the latest sink 0.04 and 0.18 ns later and left
+142 and 65 parallel-net pins over by simulation. A `clkinv_8` root with a
+`clkinv_16` partway along the wire, for the parts without room, left the
+latest sink in place and took the root and feed pins over the limit on
+estimates from 239 to 131 (run 33, trial p1); it has not been routed.
+
+## Changes in release 1.2
 
 The constraints of both modes state the clock network's transition limit,
 0.210 ns at ss (`set_max_transition -clock_path`): sign-off's 150 ps at tt
@@ -128,10 +170,11 @@ the typical-only SRAM views and are estimates.
 
 ## Targets
 
-Figures come from run 30, the release run of release 1.2 (commit
-`44e1d30`): its whole sign-off run and its own checks, both started by
-`make signoff`, on run 29's build. Releases 1.0 and 1.1 are in
-`runs/15-release-run.rst` and `runs/25-release-run.rst`. Timing at ss is
+Figures come from run 34, the release run of release 1.3 (commit
+`f8d66b0`): its whole sign-off run and its own checks, both started by
+`make signoff` from an empty build folder. Releases 1.0, 1.1 and 1.2 are in
+`runs/15-release-run.rst`, `runs/25-release-run.rst` and
+`runs/30-release-run.rst`. Timing at ss is
 functional mode with 5% derates and the specified uncertainty on the
 extracted final layout. The clock insertion that the specification's limit
 judges is the tree's own latency at ss without the derate; `make clocks`
@@ -139,32 +182,32 @@ gives the derated figure beside it (3.599 ns for the latest sink).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| line rate, every port, minimum frames | 100% | 100.0% on the RTL and on the final netlist | run 30, bench run `workload` and its gate-level runs |
-| ring-to-ring forwarding | 14 core cycles | 12 | run 30, `tests/latency/run.sh` on the RTL |
-| ring-to-ring latency in the bench | the bench's bound, 444.8 ns | 404.3 ns on the RTL, 398.0 ns on the final netlist | run 30, bench run `latency` and its gate-level runs |
-| setup, both modes, ss/tt/ff | 0 ns | +0.056 ns (func, ss) | run 30, sign-off |
-| hold, both modes, ss/tt/ff | 0 ns | +0.005 ns (func and shift, ff) | run 30, sign-off |
-| clock-pin slew at tt | 150 ps | 107.9 ps | run 30, sign-off |
-| port registers' spread about their mean | sign-off bar | 162 ps | run 30, sign-off |
-| clk_core insertion delay | 3.5 ns | 3.015 to 3.427 ns at ss | run 30, `make clocks` |
-| clk_core skew across regions | 0.6 ns | 0.412 ns at ss, 0.246 ns at tt, 0.180 ns at ff | run 30, `make clocks` |
-| other clocks' skew | 0.5 ns | 0.348 ns at ss, 0.146 ns at tt, 0.091 ns at ff | run 30, `make clocks` |
-| regional gate enables | meet setup | 7.376 ns of slack at least, at ss | run 30, `make clocks` |
-| slew at every clock network pin, both modes | 0.210 ns at ss, tt and ff (constraints), 150 ps at tt | 612.3 ps at ss, 457 pins over 0.210 ns; 380 over 150 ps at tt (miss, pending) | run 30, `make clocks` |
-| slew, capacitance and fanout | Liberty and SDC | pass (worst capacitance 11.6 fF against 15.57 fF at ss); the clock-path limit is not judged (Tools) | run 30, sign-off |
-| antenna | no violation | pass | run 30, sign-off |
-| DRC, equivalence, RTL match, gate-level simulation, crossings | clean | pass | run 30, sign-off |
-| routing opens, LVS, parasitics | clean | pass | run 30, sign-off |
-| record of the main figures | within 2% of `runs/signoff.csv` | pass, 23 of 23 against the record renewed from run 29 | run 30, sign-off |
-| idle power against full load | 15% | 13.72% at ss, 13.19% at ff (estimate) | run 30, `tests/power/run.sh` |
-| static IR drop per rail | 3% | 0.094% (estimate) | run 30, sign-off |
-| die area | 6.25 mm2 | 6.24 mm2, fixed at RTL freeze | run 30, sign-off |
-| synthesized cells | 105,000 (1.5 times the estimate of 70,000) | 69,524 | run 30, sign-off |
-| mutants caught, all modules | 26 of 30 | 27 | run 30, sign-off |
-| mutants caught, control logic | 14 of 20 | 16 | run 30, sign-off |
-| line and branch coverage | 90% | 99.1% and 97.2% | run 30, sign-off |
-| testbench runs | all pass | 19 of 19 | run 30, sign-off |
-| reset test from the specification | all pass | 48 of 48 checks | run 30, `tests/resets/run.sh` |
+| line rate, every port, minimum frames | 100% | 100.0% on the RTL and on the final netlist | run 34, bench run `workload` and its gate-level runs |
+| ring-to-ring forwarding | 14 core cycles | 12 | run 34, `tests/latency/run.sh` on the RTL |
+| ring-to-ring latency in the bench | the bench's bound, 444.8 ns | 404.3 ns on the RTL, 398.0 ns on the final netlist | run 34, bench run `latency` and its gate-level runs |
+| setup, both modes, ss/tt/ff | 0 ns | +0.056 ns (func, ss) | run 34, sign-off |
+| hold, both modes, ss/tt/ff | 0 ns | +0.005 ns (func and shift, ff) | run 34, sign-off |
+| clock-pin slew at tt | 150 ps | 107.9 ps | run 34, sign-off |
+| port registers' spread about their mean | sign-off bar | 162 ps | run 34, sign-off |
+| clk_core insertion delay | 3.5 ns | 3.015 to 3.427 ns at ss | run 34, `make clocks` |
+| clk_core skew across regions | 0.6 ns | 0.412 ns at ss, 0.246 ns at tt, 0.180 ns at ff | run 34, `make clocks` |
+| other clocks' skew | 0.5 ns | 0.348 ns at ss, 0.146 ns at tt, 0.091 ns at ff | run 34, `make clocks` |
+| regional gate enables | meet setup | 7.376 ns of slack at least, at ss | run 34, `make clocks` |
+| slew at every clock network pin, both modes | 0.210 ns at ss, tt and ff (constraints), 150 ps at tt | 467 pins over 0.210 ns at ss as judged (157 of the 165 parallel-driver pins by calibrated simulation, worst 375.9 ps; the others by the timer, worst 612.3 ps); 378 over 150 ps at tt (miss, pending) | run 34, `make clocks` |
+| slew, capacitance and fanout | Liberty and SDC | pass (worst capacitance 11.6 fF against 15.57 fF at ss); the clock-path limit is not judged (Tools) | run 34, sign-off |
+| antenna | no violation | pass | run 34, sign-off |
+| DRC, equivalence, RTL match, gate-level simulation, crossings | clean | pass | run 34, sign-off |
+| routing opens, LVS, parasitics | clean | pass | run 34, sign-off |
+| record of the main figures | within 2% of `runs/signoff.csv` | pass, 23 of 23 against the record renewed from run 29 | run 34, sign-off |
+| idle power against full load | 15% | 13.72% at ss, 13.19% at ff (estimate) | run 34, `tests/power/run.sh` |
+| static IR drop per rail | 3% | 0.094% (estimate) | run 34, sign-off |
+| die area | 6.25 mm2 | 6.24 mm2, fixed at RTL freeze | run 34, sign-off |
+| synthesized cells | 105,000 (1.5 times the estimate of 70,000) | 69,524 | run 34, sign-off |
+| mutants caught, all modules | 26 of 30 | 27 | run 34, sign-off |
+| mutants caught, control logic | 14 of 20 | 16 | run 34, sign-off |
+| line and branch coverage | 90% | 99.1% and 97.2% | run 34, sign-off |
+| testbench runs | all pass | 19 of 19 | run 34, sign-off |
+| reset test from the specification | all pass | 48 of 48 checks | run 34, `tests/resets/run.sh` |
 
 Timing figures of paths through the SRAMs rest on their typical-only Liberty
 views and are estimates, as are the power and IR figures.
@@ -202,7 +245,11 @@ machine by 3 to 4 minutes, set by the placement's time. On commit `8a56782`
 it passed in 2,366 s (39 minutes) beside the release build of release 1.2,
 a routed trial and clock reports, with the machine's load between 10 and 23,
 which is no measure of its own time; release 1.2 changed none of what CI
-runs but the constraints' clock-path limit.
+runs but the constraints' clock-path limit. On commit `7b4ef17` it passed in
+2,099 s (35 minutes) at the lowest priority beside the release run of
+release 1.3, again no measure of its own time; release 1.3 changed the
+tools check and the stages' don't-use list, and CI runs no simulation of the
+clock nets.
 
 Other targets: `make synth floorplan pdn global place` (front end,
 checkpoints in `build/phoebe_ddq/`), `make cts route_global route eco final
@@ -237,17 +284,23 @@ run 46. Run 29, the build of release 1.2, with up to three other flow runs
 beside it (load 8 to 23), took 210 minutes: synthesis 2, global placement
 40, the tree step 8, global routing 7, detailed routing 44, the ECO rounds
 35, the final stage 6, the views 8, and the own checks, layout checks and
-sign-off run about 60.
+sign-off run about 60. Run 34, the release run of release 1.3, with a CI run
+beside it for 35 minutes, took 175 minutes: synthesis 2, global placement
+44, the tree step 8, global routing 6, detailed routing 28, the ECO rounds
+28, the final stage 4, and the views, own checks, layout checks (the clock
+simulation included) and sign-off run 54.
 
 ## Tools
 
 The project needs the installed `signoff` command, which is its sign-off: only
 `SIGNOFF PASS` from a whole run is signed off. It also uses Yosys with its
 built-in slang front end, OpenROAD, OpenSTA, Verilator, Icarus Verilog, KLayout,
-rumur (for `make model`), Python 3 with pytest, and the sky130A PDK with the
-sky130hd cells and `sky130_sram_macros` under `$PDK_ROOT`. `make tools`
-(`scripts/check_tools.sh`), which `make own` and `make signoff` run first,
-names whatever of these is missing and stops.
+rumur (for `make model`), Python 3 with pytest, ngspice (for the clock
+simulation in `make signoff`), and the sky130A PDK with the sky130hd cells,
+their SPICE netlists, the ngspice device models and `sky130_sram_macros`
+under `$PDK_ROOT`. `make tools` (`scripts/check_tools.sh`), which `make own`
+and `make signoff` run first, names whatever of these is missing and stops;
+ngspice is checked for `make signoff` only.
 
 The constraints hold the clock network to 0.210 ns at ss
 (`set_max_transition -clock_path`), but the sign-off command's electrical
@@ -255,8 +308,11 @@ check does not judge that limit: it reads the constraints' slew limits
 through the timer, which keeps the clock-path limit and does not apply it to
 clock network pins. Run on release 1.1's final layout with the limit in its
 constraints (`signoff run --only electrical`), the check passed 19 of 19
-items while 586 clock network pins were over the limit at ss. The project's
-own `clock_slew` check (`make clocks CLOCK_LIMITS=slew`) stands in for it.
+items while 586 clock network pins were over the limit at ss, and run again
+on release 1.2's final layout with signoff 1.6d it passed 19 of 19 with 457
+over. The project's own `clock_slew` check (`make clocks CLOCK_LIMITS=slew`)
+stands in for it, and judges the nets with parallel drivers by circuit
+simulation, since the timer gives their loads the edge of one driver alone.
 
 ## Layout of the repository
 
@@ -284,22 +340,31 @@ own `clock_slew` check (`make clocks CLOCK_LIMITS=slew`) stands in for it.
   free (a one-cycle wake-up of a closed clock gate, and the order of the
   release walk's job queue), as the directed tests section of
   `doc/plan.rst` says.
-- 457 pins of the clock network are over the constraints' 0.210 ns at ss in
-  release 1.2 (380 over 150 ps at tt; worst 612.3 ps at
-  `clk_core_seq_24_feed_1/A`), listed as `clock_slew`. By driving stage they
-  lie on root nets (287), rails (88), trunk nets (74) and feeds (8). The
-  trunk stages and rails are three `clkinv_16` in parallel, whose loads the
-  timer gives the edge of one inverter alone; a trunk of single inverters
-  within the limit, or rails split into single inverters, put the latest sink
-  0.2 to 1.0 ns later in run 26, against 0.073 ns left to the 3.5 ns
-  insertion limit. The root nets over the limit belong to the latest parts,
-  which have no room for a feed, and to parts whose room took one feed only,
-  which the flow places at the part, so that the root still drives the whole
-  wire from the trunk line (the worst pin); spreading a limited number of
-  feeds along the wire was not tried. Root siblings beside the head (run 26,
-  trial w1) moved the latest sink 0.2 ns later and did not converge.
-  Every register clock pin meets the limit (107.9 ps at tt), and the
-  sign-off command's electrical check does not judge the clock-path limit.
+- 467 pins of the clock network are over the constraints' 0.210 ns at ss in
+  release 1.3 as judged (378 over 150 ps at tt), listed as `clock_slew`. By
+  the timer alone they lie on root nets (287), rails (88), trunk nets (74)
+  and feeds (8), and the worst is 612.3 ps at `clk_core_seq_24_feed_1/A`.
+  The trunk stages and rails are three `clkinv_16` in parallel, and the
+  calibrated simulation reads 157 of their 165 pins over at ss (worst
+  375.9 ps). A trunk of single inverters within the limit, or rails split
+  into single inverters, put the latest sink 0.2 to 1.0 ns later in run 26,
+  and four or six inverters a stage 0.04 and 0.18 ns later with pins still
+  over in run 33, against 0.073 ns left to the 3.5 ns insertion limit; a rail
+  split at its middle and a shorter stretch were not tried. The root nets over
+  the limit belong to the latest parts, which have no room for a
+  `clkbuf_16` feed (0.19 to 0.27 ns each, run 31), and to parts whose room
+  took one feed only, which the flow places at the part. Feeds along the wire
+  (run 32) halved the root-net pins after routing but missed setup and
+  insertion; an inverter-pair root (run 33, trial p1) is the next step. The
+  simulation's calibration factor (1.8 to 2.1) comes from the cells' SPICE
+  netlists, which have no layout parasitics; the coupling between a trunk
+  net and its rail is taken to ground. Every register clock pin meets the
+  limit (107.9 ps at tt), and the sign-off command's electrical check does
+  not judge the clock-path limit.
+- The ECO rounds' timing repair stops on a net whose global route reaches
+  fewer pins than the net has (`RSZ-0074`), and the flow then passes over the
+  round's remaining repair. Release 1.2's build did not meet it; run 32 met
+  it in two rounds and ended 0.168 ns short of setup.
 - A release needs a build that repeats the one `runs/signoff.csv` was
   recorded from, since the endpoints under exceptions must match. Run 23 did
   not repeat run 20 from the tree stage's cell mirroring on, which in a
