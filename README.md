@@ -229,27 +229,11 @@ and the sign-off command on the function checks (lock, design, the 12
 testbench runs, coverage and mutants). Then `signoff run --early` reads the
 global placement, and `scripts/check_floorplan.py` holds it to the floorplan
 and scan targets (utilization, halos, pin sides, macro rows, routing layers
-and the eight chains). One run of `.ci/run` on a fresh clone of commit
-`0fc5b7e`, with an empty home folder, passed in 24 minutes on a 15-core
-machine with nothing else running, one on commit `2a79a99` in 27 minutes
-on the same machine beside an 8-thread flow run, one on commit `4d613cd`
-in 25 minutes with nothing else running, and one on commit `f908ae0` in
-24 minutes (1,416 s) with only `make picture` beside it for its first
-minutes. On commit `317c069` it passed in 1,721 s (29 minutes) with nothing
-else running; its global placement took 24 minutes against 20 on
-`f908ae0`, from the same inputs, and uses about 1.4 cores on average
-(33 minutes of processor time), so the checks beside it do not slow it: a
-trial with those checks at a lower priority (`nice -n 10`) took 1,691 s,
-and was not kept. CI is therefore over the 25 minutes aimed at on this
-machine by 3 to 4 minutes, set by the placement's time. On commit `8a56782`
-it passed in 2,366 s (39 minutes) beside the release build of release 1.2,
-a routed trial and clock reports, with the machine's load between 10 and 23,
-which is no measure of its own time; release 1.2 changed none of what CI
-runs but the constraints' clock-path limit. On commit `7b4ef17` it passed in
-2,099 s (35 minutes) at the lowest priority beside the release run of
-release 1.3, again no measure of its own time; release 1.3 changed the
-tools check and the stages' don't-use list, and CI runs no simulation of the
-clock nets.
+and the eight chains). The specification's aim for CI is 20 minutes, and
+CI misses it: `.ci/run` on the landing of commit `2de2600` passed in 1,385 s
+(23 minutes). The global placement sets that time: it took 20 to 24 minutes
+in the runs timed on this 15-core machine, on about 1.4 cores, and the checks
+that run beside it end before it.
 
 Other targets: `make synth floorplan pdn global place` (front end,
 checkpoints in `build/phoebe_ddq/`), `make cts route_global route eco final
