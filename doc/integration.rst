@@ -101,9 +101,8 @@ The five clocks are asynchronous to each other, and the block synchronizes
 every crossing itself. The chip's tree must account for the insertion delay
 inside the block at each port, which the SDC views give as comments and the
 clock report below gives per region. ``clk_core`` reaches its sinks
-3.14 to 3.54 ns after the port at ss, against the specification's 3.5 ns, which
-the block misses by 0.044 ns (see Known limits). In scan shift every clock pin carries
-the 25 MHz shift clock.
+3.015 to 3.427 ns after the port at ss in run 34, within the specification's
+3.5 ns. In scan shift every clock pin carries the 25 MHz shift clock.
 
 Each reset is active low and may be asserted and released at any time. The
 block synchronizes the release in each domain. A reset must be held for its
