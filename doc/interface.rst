@@ -374,21 +374,27 @@ one transmit port follows the queueing order and is not otherwise defined.
 
 Each transmit port has a descriptor limit and a cell limit (``LIMIT_A``,
 ``LIMIT_B``, ``LIMIT_I``), checked only when a copy is queued. A port's usage
-is its copies queued or being sent, and the cells counted for them that its
-transmit side has not yet released. A copy is queued when the port holds
-fewer copies than its descriptor limit and when the port's cells plus the
-cells stored so far of the copy's frame are fewer than its cell limit.
-Otherwise it is not sent and is counted in ``DROP_LIMIT`` of that port. A
-limit of 0 drops every copy for that port. A port held by a low ``tready``
-therefore delays no other port.
+is its copies queued or being sent, and the cells counted for them that have
+not yet been released. A copy being sent stops counting, with its cells, when
+its last word has entered the port's transmit FIFO, which can be up to
+``FIFO_DEPTH`` words before that word leaves the port. A copy is queued when
+the port holds fewer copies than its descriptor limit and when the port's
+cells plus the cells that the copy's frame has filled so far, not counting
+the one being filled (0 or 1 at the check of a ring copy), are fewer than its
+cell limit. Otherwise it is not sent and is counted in ``DROP_LIMIT`` of that
+port. A limit of 0 drops every copy for that port.
+
+The cell limits may add up to more than the 256 cells (384 at their reset
+values). Ports held by a low ``tready`` can then keep the cells that frames
+for the other ports need, and such frames are truncated for want of a cell.
 
 The usage that a copy is compared with includes every copy queued for the
 port before it, with the cells counted for those copies, even when two
 receive ports queue copies for one transmit port in consecutive core cycles.
-A port therefore never holds more copies than its descriptor limit. A copy
-that leaves the port, and the cells released with it, still count for two
-core cycles after the release, so a copy queued in that time can be dropped
-although the port has just made room.
+A port therefore never holds more copies than its descriptor limit. The
+release of a copy and its cells reaches the usage two core cycles late, so a
+copy queued in that time can be dropped although the port has just made
+room.
 
 Cells stored after a copy was queued are not checked, so a ring copy queued
 at its check can take its port over the cell limit by up to one maximum frame
@@ -397,10 +403,11 @@ at its check can take its port over the cell limit by up to one maximum frame
 A copy that finds none of the 64 descriptors free is not sent and is counted
 in ``NO_BUFFER``, once for each such copy. When both copies of a frame find no
 descriptor, ``NO_BUFFER`` goes up by 2, the second time one core cycle after
-the first. A frame that finds none of the 256 cells free is truncated and
-ended bad, and counted once in ``NO_BUFFER``. Such a frame marks no number,
-its ring copy, if sent, ends with ``tuser``, and its interlink copy is not
-sent.
+the first. A frame whose receive port finds no free cell is truncated and
+ended bad, and counted once in ``NO_BUFFER``. Because each receive port holds
+one free cell ready for its next frame, a frame can be cut while ``STATUS``
+counts up to two free cells. Such a frame marks no number, its ring copy, if
+sent, ends with ``tuser``, and its interlink copy is not sent.
 
 Without contention, the first halfword of a forwarded ring copy is written into
 its transmit FIFO at most 14 core cycles after the sequence word has left the
@@ -482,8 +489,7 @@ Registers
      - ``LIMIT_A``
      - RW
      - 0x00008020
-     - [5:0] descriptor limit (copies queued plus the one being sent),
-       [15:8] cell limit
+     - [5:0] descriptor limit, [15:8] cell limit
    * - 0x05
      - ``LIMIT_B``
      - RW
@@ -503,8 +509,9 @@ Registers
      - ``STATUS``
      - RO
      -
-     - [0] table clear done, [16:8] free cells (0 to 256), [30:24] free
-       descriptors (0 to 64). Other bits read 0.
+     - [0] table clear done, [16:8] free cells (0 to 256), the cells that
+       the receive ports hold ready included, [30:24] free descriptors (0 to
+       64)
    * - 0x10 to 0x12
      - ``RX_FRAMES_A``, ``_B``, ``_I``
      - RW
@@ -553,7 +560,8 @@ Registers
      - ``DROP_LIMIT_A``, ``_B``, ``_I``
      - RW
      - 0
-     - copies dropped when queued over the port's descriptor or cell limit
+     - copies dropped when queued over the port's descriptor or cell limit,
+       also when no descriptor was free, since the limits are checked first
    * - 0x22
      - ``COLLISION``
      - RW

@@ -525,12 +525,19 @@ Limits
 
 Each list has its own descriptor limit (copies in the list plus the one in
 service) and cell limit (cells counted for the port's live copies and not yet
-released), set in ``LIMIT_A``, ``LIMIT_B`` and ``LIMIT_I``. They are checked
-only when a copy is linked. The copy is linked when the port holds fewer
-copies than its descriptor limit and when the port's cells plus the cells
-counted so far for the frame are fewer than its cell limit. Otherwise it is
-dropped and counted in ``DROP_LIMIT``, so a port held by ``tready`` cannot
-starve the others.
+released), set in ``LIMIT_A``, ``LIMIT_B`` and ``LIMIT_I``. The copy in
+service, with any of its cells not yet released, stops counting when the
+egress ends it, once its last halfword has entered the egress FIFO. That can
+be up to ``FIFO_DEPTH`` words before the halfword leaves the port. The limits
+are checked only when a copy is linked. The copy is linked when the port
+holds fewer copies than its descriptor limit and when the port's cells plus
+the frame's cells that the writer has left (0 or 1 at the check of a ring
+copy) are fewer than its cell limit. Otherwise it is dropped and counted in
+``DROP_LIMIT``.
+
+The cell limits may add up to more than the 256 cells (384 at their reset
+values). Ports held by a low ``tready`` can then keep the cells that frames
+for the other ports need, and such frames are truncated for want of a cell.
 
 The port's usage is held in registers (``port_usage``, ``port_desc_usage``)
 that take each link and leave one cycle after it. The check adds what is not
