@@ -245,8 +245,10 @@ them only as PRP or plain.
 
 A frame is bad when ``tuser`` is set on its last word, when it is shorter than
 18 bytes, or when it is longer than 1,536 bytes (768 halfwords). An oversize
-frame is stored up to halfword 768, ended bad there, and the rest of it is
-dropped.
+frame is stored as halfwords 0 to 767, the last of them ended bad, and the
+rest of it is dropped. An HSR frame of 17 bytes, whose halfword 8 carries one
+byte, is bad but still checked. The low byte of the number that its check
+uses is free, and so is whether its ring copy is sent.
 
 
 Forwarding
@@ -411,16 +413,24 @@ sent, ends with ``tuser``, and its interlink copy is not sent.
 
 Without contention, the first halfword of a forwarded ring copy is written into
 its transmit FIFO at most 14 core cycles after the sequence word has left the
-receive FIFO. A transmit port starts a frame once 8 halfwords or a last
-halfword are queued in its FIFO, and with copies waiting it sends them back to
-back, subject to ``tready``. If a transmit FIFO runs dry in mid-frame, as when
-the reception of a frame stalls under its cut-through copy, the copy is ended
-with ``tuser`` and counted in ``TX_ABORT``.
+receive FIFO. At the ports, with ``tready`` high and without contention, the
+first word of the copy is transferred at most 444.8 ns after the receive clock
+edge that samples halfword 8. A transmit port starts a frame once 8 halfwords
+or a last halfword are queued in its FIFO, and with copies waiting it sends
+them back to back, subject to ``tready``. If a transmit FIFO runs dry in
+mid-frame, as when the reception of a frame stalls under its cut-through copy,
+the copy is ended with ``tuser`` and counted in ``TX_ABORT``.
 
 An open receive frame whose receive FIFO stays empty for 64 consecutive core
 cycles, because its words stopped, is closed as bad and counted in
 ``RX_TIMEOUT`` and ``RX_BAD``. Its ring copy, if sent, ends with ``tuser``, and the
 rest of the frame is dropped when its words resume.
+
+The ring copy of a frame cut short for want of a cell carries ``tuser`` on its
+last stored halfword. When the timeout, a receive reset or a lack of receive
+FIFO room cuts the frame, the copy ends with an added word of 0 (``tkeep``
+2'b11) that carries ``tuser``. Where a receive reset, FIFO room or a missing
+cell cuts the frame is free.
 
 Line rate
 ---------
@@ -452,6 +462,8 @@ effect in the core cycle after the access.
 
 Registers
 ---------
+
+Bits outside the fields given below read 0 and ignore writes.
 
 .. list-table::
    :header-rows: 1
@@ -555,7 +567,9 @@ Registers
      - ``TX_FRAMES_A``, ``_B``, ``_I``
      - RW
      - 0
-     - copies transmitted whole, without underrun or reset
+     - copies sent to their last word without underrun or reset, including
+       those that end with ``tuser`` because their frame was bad or was cut
+       short at the receive side or for want of a cell
    * - 0x1F to 0x21
      - ``DROP_LIMIT_A``, ``_B``, ``_I``
      - RW
