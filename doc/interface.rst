@@ -627,20 +627,21 @@ the logic behind it is in reset.
      - At the ports
    * - ``rst_rxa_n``, ``rst_rxb_n``
      - 64 ns
-     - The port takes no frame. A frame in progress is truncated, its ring
-       copy if sent ends with ``tuser``, and it is counted in ``RX_BAD``. After
-       the reset the port takes frames again from the first word of a frame
-       that starts with both sides out of reset. Other ports are not affected.
+     - The port takes no frame, and a frame wholly within the reset is not
+       counted. A frame in progress is truncated, its ring copy if sent ends
+       with ``tuser``, and it is counted in ``RX_BAD``. After the reset the
+       port takes frames again from the first word of a frame that starts with
+       both sides out of reset. Other ports are not affected.
    * - ``rst_tx_n``
      - 64 ns
      - All ``tx*`` outputs are 0 while it is asserted. The interlink port
-       behaves as a receive port in reset. A copy being sent is aborted and
-       counted in ``TX_ABORT``, even when all its words had been written
-       into the egress FIFO. Copies queued stay and are sent after the
-       reset. A copy whose last word was transferred less than 4
-       ``clk_core`` cycles (51.2 ns) before the reset asserts may be counted
-       in ``TX_ABORT`` in place of ``TX_FRAMES``, because the transmit side
-       reports each frame sent to the core through a synchronizer, and the
+       behaves as a receive port in reset. A copy being sent is aborted, and
+       every copy whose words are all in the transmit FIFO is lost with the
+       FIFO. Each of them is counted in ``TX_ABORT``. Copies queued stay and
+       are sent after the reset. A copy whose last word was transferred less
+       than 4 ``clk_core`` cycles (51.2 ns) before the reset asserts may be
+       counted in ``TX_ABORT`` in place of ``TX_FRAMES``, because the transmit
+       side reports each frame sent to the core through a synchronizer, and the
        reset clears that report before the core can see it.
    * - ``rst_cfg_n``
      - 160 ns
@@ -652,21 +653,24 @@ the logic behind it is in reset.
      - Settings, counters, queues and the sequence table are reset. Receive
        ports take no frame, and a frame in progress is dropped. A transmit
        frame in progress is ended with ``tlast`` and ``tuser`` set, then the
-       ports stay idle. A register access in flight that the core has not
-       performed is held and repeated after the reset, so ``cfg_ack`` rises
-       only then. An access that the core performed just before the reset
-       asserted may still be acknowledged up to about 3 ``clk_cfg`` cycles
-       after it, and its effect is then cleared by the reset. After the release the
-       sequence table is cleared in 512 core cycles (``STATUS[0]`` is 0 until
-       then), and a frame whose first word arrives during the clear is dropped
-       whole and counted in ``RX_DROP``.
+       ports stay idle. Whether ``TX_ABORT`` counts such a frame is free. A
+       register access in flight that the core has not performed is held and
+       repeated after the reset, so ``cfg_ack`` rises only then. An access that
+       the core performed just before the reset asserted may still be
+       acknowledged up to about 3 ``clk_cfg`` cycles after it, and its effect
+       is then cleared by the reset. After the release the sequence table is
+       cleared in 512 core cycles (``STATUS[0]`` is 0 until then), and a frame
+       whose first word arrives during the clear is dropped whole and counted
+       in ``RX_DROP``.
 
 The minimum length holds with all clocks running. After its reset a receive
 port takes a frame only from a first word that follows an idle cycle or a last
-word, and the rest of a frame in progress at the release is dropped. A frame
+word, and the rest of a frame in progress at the release is dropped. A
+receive port takes frames again within 20 of its clock cycles after its reset
+ends, or after the end of the table clear that follows ``rst_core_n``. A frame
 whose first word comes in the first cycle after its port's reset ends, or
-before the logic behind the port is ready, is dropped whole and counted at most
-once in ``RX_DROP``. A register access started in the first cycle after ``rst_cfg_n``
+before the port takes frames again, is dropped whole and counted at most once
+in ``RX_DROP``. A register access started in the first cycle after ``rst_cfg_n``
 or ``rst_core_n`` ends completes normally, with ``cfg_ack`` later than usual.
 Frames dropped while ``rst_core_n`` is asserted are not counted.
 

@@ -697,13 +697,12 @@ each for exactly its minimum length. Once every port takes frames again, two
 more frames are sent on each receive port. Every frame is then checked at the
 transmit ports, every counter against the range that the reset allows, and
 ``STATUS`` (256 free cells, 64 free descriptors) and the settings are read
-back. The specification gives no figure for four of the bench's margins:
+back. The specification gives no figure for three of the bench's margins:
 
 =============================================================  ====================
 Margin                                                         Value
 =============================================================  ====================
 frame end to the reset, beyond which the frame has crossed     250 ns
-release (or end of the table clear) until a port takes frames  20 port clock cycles
 ``rst_core_n`` until a transmit port has ended its frame       80 ns
 ``rst_core_n`` until a late acknowledge                        3 ``clk_cfg`` cycles
 =============================================================  ====================
@@ -716,9 +715,11 @@ Check                           Asserts
                                 The port takes nothing while in reset, and the other ports
                                 lose nothing.
 ``alone_rst_rxb_n``             As ``alone_rst_rxa_n``, for ring B.
-``alone_rst_tx_n``              All ``tx*`` outputs are 0 while asserted. A copy being sent
-                                is cut and counted in ``TX_ABORT``, at most two copies per
-                                port are lost, and queued copies are sent whole afterwards.
+``alone_rst_tx_n``              All ``tx*`` outputs are 0 while asserted. The copy in service
+                                and the copies wholly in the egress FIFO are cut or lost and
+                                counted in ``TX_ABORT``. With ``FIFO_DEPTH`` 16 and the
+                                bench's frames of 60 bytes or more that is at most two copies
+                                per port. Queued copies are sent whole afterwards.
                                 A copy whose last word left less than 51.2 ns before the
                                 reset is counted once, in ``TX_FRAMES`` or ``TX_ABORT``,
                                 and every other whole copy in ``TX_FRAMES``. The interlink
