@@ -245,8 +245,10 @@ them only as PRP or plain.
 
 A frame is bad when ``tuser`` is set on its last word, when it is shorter than
 18 bytes, or when it is longer than 1,536 bytes (768 halfwords). An oversize
-frame is stored up to halfword 768, ended bad there, and the rest of it is
-dropped.
+frame is stored as halfwords 0 to 767, the last of them ended bad, and the
+rest of it is dropped. An HSR frame of 17 bytes, whose halfword 8 carries one
+byte, is bad but still checked. The low byte of the number that its check
+uses is free, and so is whether its ring copy is sent.
 
 
 Forwarding
@@ -374,21 +376,27 @@ one transmit port follows the queueing order and is not otherwise defined.
 
 Each transmit port has a descriptor limit and a cell limit (``LIMIT_A``,
 ``LIMIT_B``, ``LIMIT_I``), checked only when a copy is queued. A port's usage
-is its copies queued or being sent, and the cells counted for them that its
-transmit side has not yet released. A copy is queued when the port holds
-fewer copies than its descriptor limit and when the port's cells plus the
-cells stored so far of the copy's frame are fewer than its cell limit.
-Otherwise it is not sent and is counted in ``DROP_LIMIT`` of that port. A
-limit of 0 drops every copy for that port. A port held by a low ``tready``
-therefore delays no other port.
+is its copies queued or being sent, and the cells counted for them that have
+not yet been released. A copy being sent stops counting, with its cells, when
+its last word has entered the port's transmit FIFO, which can be up to
+``FIFO_DEPTH`` words before that word leaves the port. A copy is queued when
+the port holds fewer copies than its descriptor limit and when the port's
+cells plus the cells that the copy's frame has filled so far, not counting
+the one being filled (0 or 1 at the check of a ring copy), are fewer than its
+cell limit. Otherwise it is not sent and is counted in ``DROP_LIMIT`` of that
+port. A limit of 0 drops every copy for that port.
+
+The cell limits may add up to more than the 256 cells (384 at their reset
+values). Ports held by a low ``tready`` can then keep the cells that frames
+for the other ports need, and such frames are truncated for want of a cell.
 
 The usage that a copy is compared with includes every copy queued for the
 port before it, with the cells counted for those copies, even when two
 receive ports queue copies for one transmit port in consecutive core cycles.
-A port therefore never holds more copies than its descriptor limit. A copy
-that leaves the port, and the cells released with it, still count for two
-core cycles after the release, so a copy queued in that time can be dropped
-although the port has just made room.
+A port therefore never holds more copies than its descriptor limit. The
+release of a copy and its cells reaches the usage two core cycles late, so a
+copy queued in that time can be dropped although the port has just made
+room.
 
 Cells stored after a copy was queued are not checked, so a ring copy queued
 at its check can take its port over the cell limit by up to one maximum frame
@@ -397,23 +405,32 @@ at its check can take its port over the cell limit by up to one maximum frame
 A copy that finds none of the 64 descriptors free is not sent and is counted
 in ``NO_BUFFER``, once for each such copy. When both copies of a frame find no
 descriptor, ``NO_BUFFER`` goes up by 2, the second time one core cycle after
-the first. A frame that finds none of the 256 cells free is truncated and
-ended bad, and counted once in ``NO_BUFFER``. Such a frame marks no number,
-its ring copy, if sent, ends with ``tuser``, and its interlink copy is not
-sent.
+the first. A frame whose receive port finds no free cell is truncated and
+ended bad, and counted once in ``NO_BUFFER``. Because each receive port holds
+one free cell ready for its next frame, a frame can be cut while ``STATUS``
+counts up to two free cells. Such a frame marks no number, its ring copy, if
+sent, ends with ``tuser``, and its interlink copy is not sent.
 
 Without contention, the first halfword of a forwarded ring copy is written into
 its transmit FIFO at most 14 core cycles after the sequence word has left the
-receive FIFO. A transmit port starts a frame once 8 halfwords or a last
-halfword are queued in its FIFO, and with copies waiting it sends them back to
-back, subject to ``tready``. If a transmit FIFO runs dry in mid-frame, as when
-the reception of a frame stalls under its cut-through copy, the copy is ended
-with ``tuser`` and counted in ``TX_ABORT``.
+receive FIFO. At the ports, with ``tready`` high and without contention, the
+first word of the copy is transferred at most 444.8 ns after the receive clock
+edge that samples halfword 8. A transmit port starts a frame once 8 halfwords
+or a last halfword are queued in its FIFO, and with copies waiting it sends
+them back to back, subject to ``tready``. If a transmit FIFO runs dry in
+mid-frame, as when the reception of a frame stalls under its cut-through copy,
+the copy is ended with ``tuser`` and counted in ``TX_ABORT``.
 
 An open receive frame whose receive FIFO stays empty for 64 consecutive core
 cycles, because its words stopped, is closed as bad and counted in
 ``RX_TIMEOUT`` and ``RX_BAD``. Its ring copy, if sent, ends with ``tuser``, and the
 rest of the frame is dropped when its words resume.
+
+The ring copy of a frame cut short for want of a cell carries ``tuser`` on its
+last stored halfword. When the timeout, a receive reset or a lack of receive
+FIFO room cuts the frame, the copy ends with an added word of 0 (``tkeep``
+2'b11) that carries ``tuser``. Where a receive reset, FIFO room or a missing
+cell cuts the frame is free.
 
 Line rate
 ---------
@@ -445,6 +462,8 @@ effect in the core cycle after the access.
 
 Registers
 ---------
+
+Bits outside the fields given below read 0 and ignore writes.
 
 .. list-table::
    :header-rows: 1
@@ -482,8 +501,7 @@ Registers
      - ``LIMIT_A``
      - RW
      - 0x00008020
-     - [5:0] descriptor limit (copies queued plus the one being sent),
-       [15:8] cell limit
+     - [5:0] descriptor limit, [15:8] cell limit
    * - 0x05
      - ``LIMIT_B``
      - RW
@@ -503,8 +521,9 @@ Registers
      - ``STATUS``
      - RO
      -
-     - [0] table clear done, [16:8] free cells (0 to 256), [30:24] free
-       descriptors (0 to 64). Other bits read 0.
+     - [0] table clear done, [16:8] free cells (0 to 256), the cells that
+       the receive ports hold ready included, [30:24] free descriptors (0 to
+       64)
    * - 0x10 to 0x12
      - ``RX_FRAMES_A``, ``_B``, ``_I``
      - RW
@@ -548,12 +567,15 @@ Registers
      - ``TX_FRAMES_A``, ``_B``, ``_I``
      - RW
      - 0
-     - copies transmitted whole, without underrun or reset
+     - copies sent to their last word without underrun or reset, including
+       those that end with ``tuser`` because their frame was bad or was cut
+       short at the receive side or for want of a cell
    * - 0x1F to 0x21
      - ``DROP_LIMIT_A``, ``_B``, ``_I``
      - RW
      - 0
-     - copies dropped when queued over the port's descriptor or cell limit
+     - copies dropped when queued over the port's descriptor or cell limit,
+       also when no descriptor was free, since the limits are checked first
    * - 0x22
      - ``COLLISION``
      - RW
@@ -605,20 +627,21 @@ the logic behind it is in reset.
      - At the ports
    * - ``rst_rxa_n``, ``rst_rxb_n``
      - 64 ns
-     - The port takes no frame. A frame in progress is truncated, its ring
-       copy if sent ends with ``tuser``, and it is counted in ``RX_BAD``. After
-       the reset the port takes frames again from the first word of a frame
-       that starts with both sides out of reset. Other ports are not affected.
+     - The port takes no frame, and a frame wholly within the reset is not
+       counted. A frame in progress is truncated, its ring copy if sent ends
+       with ``tuser``, and it is counted in ``RX_BAD``. After the reset the
+       port takes frames again from the first word of a frame that starts with
+       both sides out of reset. Other ports are not affected.
    * - ``rst_tx_n``
      - 64 ns
      - All ``tx*`` outputs are 0 while it is asserted. The interlink port
-       behaves as a receive port in reset. A copy being sent is aborted and
-       counted in ``TX_ABORT``, even when all its words had been written
-       into the egress FIFO. Copies queued stay and are sent after the
-       reset. A copy whose last word was transferred less than 4
-       ``clk_core`` cycles (51.2 ns) before the reset asserts may be counted
-       in ``TX_ABORT`` in place of ``TX_FRAMES``, because the transmit side
-       reports each frame sent to the core through a synchronizer, and the
+       behaves as a receive port in reset. A copy being sent is aborted, and
+       every copy whose words are all in the transmit FIFO is lost with the
+       FIFO. Each of them is counted in ``TX_ABORT``. Copies queued stay and
+       are sent after the reset. A copy whose last word was transferred less
+       than 4 ``clk_core`` cycles (51.2 ns) before the reset asserts may be
+       counted in ``TX_ABORT`` in place of ``TX_FRAMES``, because the transmit
+       side reports each frame sent to the core through a synchronizer, and the
        reset clears that report before the core can see it.
    * - ``rst_cfg_n``
      - 160 ns
@@ -630,21 +653,24 @@ the logic behind it is in reset.
      - Settings, counters, queues and the sequence table are reset. Receive
        ports take no frame, and a frame in progress is dropped. A transmit
        frame in progress is ended with ``tlast`` and ``tuser`` set, then the
-       ports stay idle. A register access in flight that the core has not
-       performed is held and repeated after the reset, so ``cfg_ack`` rises
-       only then. An access that the core performed just before the reset
-       asserted may still be acknowledged up to about 3 ``clk_cfg`` cycles
-       after it, and its effect is then cleared by the reset. After the release the
-       sequence table is cleared in 512 core cycles (``STATUS[0]`` is 0 until
-       then), and a frame whose first word arrives during the clear is dropped
-       whole and counted in ``RX_DROP``.
+       ports stay idle. Whether ``TX_ABORT`` counts such a frame is free. A
+       register access in flight that the core has not performed is held and
+       repeated after the reset, so ``cfg_ack`` rises only then. An access that
+       the core performed just before the reset asserted may still be
+       acknowledged up to about 3 ``clk_cfg`` cycles after it, and its effect
+       is then cleared by the reset. After the release the sequence table is
+       cleared in 512 core cycles (``STATUS[0]`` is 0 until then), and a frame
+       whose first word arrives during the clear is dropped whole and counted
+       in ``RX_DROP``.
 
 The minimum length holds with all clocks running. After its reset a receive
 port takes a frame only from a first word that follows an idle cycle or a last
-word, and the rest of a frame in progress at the release is dropped. A frame
+word, and the rest of a frame in progress at the release is dropped. A
+receive port takes frames again within 20 of its clock cycles after its reset
+ends, or after the end of the table clear that follows ``rst_core_n``. A frame
 whose first word comes in the first cycle after its port's reset ends, or
-before the logic behind the port is ready, is dropped whole and counted at most
-once in ``RX_DROP``. A register access started in the first cycle after ``rst_cfg_n``
+before the port takes frames again, is dropped whole and counted at most once
+in ``RX_DROP``. A register access started in the first cycle after ``rst_cfg_n``
 or ``rst_core_n`` ends completes normally, with ``cfg_ack`` later than usual.
 Frames dropped while ``rst_core_n`` is asserted are not counted.
 

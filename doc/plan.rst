@@ -525,12 +525,19 @@ Limits
 
 Each list has its own descriptor limit (copies in the list plus the one in
 service) and cell limit (cells counted for the port's live copies and not yet
-released), set in ``LIMIT_A``, ``LIMIT_B`` and ``LIMIT_I``. They are checked
-only when a copy is linked. The copy is linked when the port holds fewer
-copies than its descriptor limit and when the port's cells plus the cells
-counted so far for the frame are fewer than its cell limit. Otherwise it is
-dropped and counted in ``DROP_LIMIT``, so a port held by ``tready`` cannot
-starve the others.
+released), set in ``LIMIT_A``, ``LIMIT_B`` and ``LIMIT_I``. The copy in
+service, with any of its cells not yet released, stops counting when the
+egress ends it, once its last halfword has entered the egress FIFO. That can
+be up to ``FIFO_DEPTH`` words before the halfword leaves the port. The limits
+are checked only when a copy is linked. The copy is linked when the port
+holds fewer copies than its descriptor limit and when the port's cells plus
+the frame's cells that the writer has left (0 or 1 at the check of a ring
+copy) are fewer than its cell limit. Otherwise it is dropped and counted in
+``DROP_LIMIT``.
+
+The cell limits may add up to more than the 256 cells (384 at their reset
+values). Ports held by a low ``tready`` can then keep the cells that frames
+for the other ports need, and such frames are truncated for want of a cell.
 
 The port's usage is held in registers (``port_usage``, ``port_desc_usage``)
 that take each link and leave one cycle after it. The check adds what is not
@@ -690,13 +697,12 @@ each for exactly its minimum length. Once every port takes frames again, two
 more frames are sent on each receive port. Every frame is then checked at the
 transmit ports, every counter against the range that the reset allows, and
 ``STATUS`` (256 free cells, 64 free descriptors) and the settings are read
-back. The specification gives no figure for four of the bench's margins:
+back. The specification gives no figure for three of the bench's margins:
 
 =============================================================  ====================
 Margin                                                         Value
 =============================================================  ====================
 frame end to the reset, beyond which the frame has crossed     250 ns
-release (or end of the table clear) until a port takes frames  20 port clock cycles
 ``rst_core_n`` until a transmit port has ended its frame       80 ns
 ``rst_core_n`` until a late acknowledge                        3 ``clk_cfg`` cycles
 =============================================================  ====================
@@ -709,9 +715,11 @@ Check                           Asserts
                                 The port takes nothing while in reset, and the other ports
                                 lose nothing.
 ``alone_rst_rxb_n``             As ``alone_rst_rxa_n``, for ring B.
-``alone_rst_tx_n``              All ``tx*`` outputs are 0 while asserted. A copy being sent
-                                is cut and counted in ``TX_ABORT``, at most two copies per
-                                port are lost, and queued copies are sent whole afterwards.
+``alone_rst_tx_n``              All ``tx*`` outputs are 0 while asserted. The copy in service
+                                and the copies wholly in the egress FIFO are cut or lost and
+                                counted in ``TX_ABORT``. With ``FIFO_DEPTH`` 16 and the
+                                bench's frames of 60 bytes or more that is at most two copies
+                                per port. Queued copies are sent whole afterwards.
                                 A copy whose last word left less than 51.2 ns before the
                                 reset is counted once, in ``TX_FRAMES`` or ``TX_ABORT``,
                                 and every other whole copy in ``TX_FRAMES``. The interlink
