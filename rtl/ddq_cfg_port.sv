@@ -29,6 +29,7 @@ module ddq_cfg_port (
   logic   ack_sync;
   logic   ack_q;
   logic   settled;
+  logic   request_load;
 
   // acknowledge toggle from clk_core
   ddq_sync #(
@@ -42,15 +43,24 @@ module ddq_cfg_port (
 
   // the extra flop on the acknowledge lets core_in_reset arrive first when a core reset clears the toggle.
   assign settled = (ack_q == req_toggle);
+  assign request_load = rst_n && (state == IDLE) && !core_in_reset && cfg_req && settled;
+
+  // held request
+  // these have no reset and load only outside it, because the core may be taking them into a setting when
+  // rst_cfg_n asserts. they change only with the request toggle, which the core sees through its synchronizer.
+  always_ff @(posedge clk_cfg) begin
+    if (request_load) begin
+      req_write <= cfg_we;
+      req_address <= cfg_addr;
+      req_data <= cfg_wdata;
+    end
+  end
 
   always_ff @(posedge clk_cfg or negedge rst_n) begin
     if (!rst_n) begin
       state <= IDLE;
       ack_q <= 1'b0;
       req_toggle <= 1'b0;
-      req_write <= 1'b0;
-      req_address <= '0;
-      req_data <= '0;
       cfg_ack <= 1'b0;
       cfg_rdata <= '0;
     end else begin
@@ -59,10 +69,7 @@ module ddq_cfg_port (
         IDLE: begin
           if (core_in_reset) begin
             req_toggle <= 1'b0;
-          end else if (cfg_req && settled) begin
-            req_write <= cfg_we;
-            req_address <= cfg_addr;
-            req_data <= cfg_wdata;
+          end else if (request_load) begin
             req_toggle <= ~req_toggle;
             state <= WAIT_ACK;
           end

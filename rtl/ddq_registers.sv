@@ -71,8 +71,7 @@ module ddq_registers (
 
   // write selects
   // The address decode is registered as the toggle reaches request_q, a cycle before the access, so the
-  // write enables come from flops. req_write still gates them, because a cfg reset clears it together with
-  // the data before cfg_in_reset is seen here.
+  // write enables come from flops.
   logic                select_load;
   logic                control_select;
   logic                sweep_select;
