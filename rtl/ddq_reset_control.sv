@@ -32,6 +32,9 @@ module ddq_reset_control (
   logic       core_out_of_reset_rxb;
   logic       core_out_of_reset_tx;
   logic       core_out_of_reset_cfg;
+  logic [1:0] ring_release;
+  logic [1:0] ring_open;
+  logic [1:0] ring_reply;
 
   // own resets
   ddq_reset_sync u_core (
@@ -80,17 +83,21 @@ module ddq_reset_control (
     .q(others_out_of_reset)
   );
 
-  assign rxa_in_reset = ~others_out_of_reset[0];
-  assign rxb_in_reset = ~others_out_of_reset[1];
+  assign rxa_in_reset = ~others_out_of_reset[0] || ~ring_open[0];
+  assign rxb_in_reset = ~others_out_of_reset[1] || ~ring_open[1];
   assign tx_in_reset = ~others_out_of_reset[2];
   assign cfg_in_reset = ~others_out_of_reset[3];
 
+  // ring lanes after a core reset
+  // a ring clock may be stopped through a core reset, so its write side would never see the reset and would keep
+  // its old pointer. each ring lane is therefore held in reset on the core side until its write side has answered
+  // the core's held release, first as cleared and then as running.
   ddq_sync #(
     .WIDTH(1)
   ) u_rxa_view (
     .clk(clk_rxa),
     .rst_n(rst_rxa_sync_n),
-    .d(rst_core_sync_n),
+    .d(ring_release[0]),
     .q(core_out_of_reset_rxa)
   );
 
@@ -99,9 +106,30 @@ module ddq_reset_control (
   ) u_rxb_view (
     .clk(clk_rxb),
     .rst_n(rst_rxb_sync_n),
-    .d(rst_core_sync_n),
+    .d(ring_release[1]),
     .q(core_out_of_reset_rxb)
   );
+
+  // the reply resets to running, so that only a reply seen after the core reset counts as cleared
+  ddq_sync #(
+    .WIDTH(2),
+    .RESET_VALUE(2'b11)
+  ) u_ring_reply (
+    .clk(clk_core),
+    .rst_n(rst_core_sync_n),
+    .d({core_out_of_reset_rxb, core_out_of_reset_rxa}),
+    .q(ring_reply)
+  );
+
+  always_ff @(posedge clk_core or negedge rst_core_sync_n) begin
+    if (!rst_core_sync_n) begin
+      ring_release <= '0;
+      ring_open <= '0;
+    end else begin
+      ring_release <= ring_release | ~ring_reply;
+      ring_open <= ring_open | (ring_release & ring_reply);
+    end
+  end
 
   ddq_sync #(
     .WIDTH(1)

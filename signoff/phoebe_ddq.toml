@@ -96,6 +96,11 @@ modes = ["shift"]
 reason = "test_mode bypasses the reset synchronizers, and the tester holds the resets still while the chains shift"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["u_reset.ring_release*", "u_reset.u_rxa_view.stage2", "u_reset.u_rxb_view.stage2"]
+reason = "after a core reset each ring lane's release level and its write side's reply, single bits that a ring lane holds until the other side has seen them"
+
+[[crossing]]
 scheme = "reset"
 from = ["u_reset.u_*.stage2"]
 reason = "each synchronized reset reaches the other domains only through the two-flop views in the reset control, so a side stays in reset until it has seen the other side's reset end"
