@@ -22,6 +22,7 @@ module ddq_ingress #(
   output logic        out_last,
   output logic        out_bad,
   output logic        out_onebyte,
+  output logic        out_abort,
   input  logic        out_ready,
 
   output logic        frame_open,
@@ -99,8 +100,10 @@ module ddq_ingress #(
       push = start_ok;
     end else if (word_valid && storing) begin
       push = 1'b1;
+      // an abort word is stored as bad without last, which no received word can be, so that the core side can
+      // tell it from a received last word with tuser and data 0
       if (!room_ok) begin
-        push_word = {1'b0, 1'b1, 1'b1, 16'h0000};
+        push_word = {1'b0, 1'b1, 1'b0, 16'h0000};
       end
     end
   end
@@ -202,14 +205,15 @@ module ddq_ingress #(
   logic [6:0] idle_cycles;
   logic       head_last;
 
-  assign head_last = head_word[16];
+  assign head_last = head_word[16] || head_word[17];
 
   always_comb begin
     out_valid = 1'b0;
     out_data = head_word[15:0];
-    out_last = head_word[16];
+    out_last = head_last;
     out_bad = head_word[17];
     out_onebyte = head_word[18];
+    out_abort = head_word[17] && !head_word[16];
     pop = 1'b0;
     if (abort_pending) begin
       out_valid = 1'b1;
@@ -217,6 +221,7 @@ module ddq_ingress #(
       out_last = 1'b1;
       out_bad = 1'b1;
       out_onebyte = 1'b0;
+      out_abort = 1'b1;
     end else if (flushing) begin
       pop = !fifo_empty;
     end else if (!rx_in_reset) begin

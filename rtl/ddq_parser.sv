@@ -10,6 +10,7 @@ module ddq_parser #(
   input  logic        in_last,
   input  logic        in_bad,
   input  logic        in_onebyte,
+  input  logic        in_abort,
   output logic        in_ready,
 
   output logic        hw_valid,
@@ -84,7 +85,7 @@ module ddq_parser #(
   assign will_skip = skipping || disabled_start;
   assign oversize = (position == LAST_POSITION) && !in_last;
   assign last_now = in_last || oversize;
-  assign check_now = RING && (position == 10'd8) && tag_seen;
+  assign check_now = RING && (position == 10'd8) && tag_seen && !in_abort;
   assign needs_request = first || last_now || check_now;
   assign request_busy = req_valid || end_wait || end_due;
   assign stall = request_busy && needs_request;
@@ -153,7 +154,7 @@ module ddq_parser #(
           sa[15:0] <= {in_data[7:0], in_data[15:8]};
         end
         if (position == 10'd6) begin
-          tag_seen <= RING && (in_data == 16'h2F89);
+          tag_seen <= RING && (in_data == 16'h2F89) && !in_abort;
           index <= sa[8:0] ^ sa[17:9] ^ sa[26:18] ^ sa[35:27] ^ sa[44:36] ^ {6'b0, sa[47:45]};
         end
         if (first) begin
