@@ -159,6 +159,7 @@ module phoebe_ddq #(
   logic        ing_last [3];
   logic        ing_bad [3];
   logic        ing_onebyte [3];
+  logic        ing_abort [3];
   logic        ing_ready [3];
   logic        ingress_drop [3];
   logic        ingress_timeout [3];
@@ -185,6 +186,7 @@ module phoebe_ddq #(
     .out_last(ing_last[0]),
     .out_bad(ing_bad[0]),
     .out_onebyte(ing_onebyte[0]),
+    .out_abort(ing_abort[0]),
     .out_ready(ing_ready[0]),
     .frame_open(frame_open[0]),
     .fifo_not_empty(),
@@ -215,6 +217,7 @@ module phoebe_ddq #(
     .out_last(ing_last[1]),
     .out_bad(ing_bad[1]),
     .out_onebyte(ing_onebyte[1]),
+    .out_abort(ing_abort[1]),
     .out_ready(ing_ready[1]),
     .frame_open(frame_open[1]),
     .fifo_not_empty(),
@@ -246,6 +249,7 @@ module phoebe_ddq #(
     .out_last(ing_last[2]),
     .out_bad(ing_bad[2]),
     .out_onebyte(ing_onebyte[2]),
+    .out_abort(ing_abort[2]),
     .out_ready(ing_ready[2]),
     .frame_open(frame_open[2]),
     .fifo_not_empty(),
@@ -289,6 +293,7 @@ module phoebe_ddq #(
     .in_last(ing_last[0]),
     .in_bad(ing_bad[0]),
     .in_onebyte(ing_onebyte[0]),
+    .in_abort(ing_abort[0]),
     .in_ready(ing_ready[0]),
     .hw_valid(hw_valid[0]),
     .hw_data(hw_data[0]),
@@ -327,6 +332,7 @@ module phoebe_ddq #(
     .in_last(ing_last[1]),
     .in_bad(ing_bad[1]),
     .in_onebyte(ing_onebyte[1]),
+    .in_abort(ing_abort[1]),
     .in_ready(ing_ready[1]),
     .hw_valid(hw_valid[1]),
     .hw_data(hw_data[1]),
@@ -365,6 +371,7 @@ module phoebe_ddq #(
     .in_last(ing_last[2]),
     .in_bad(ing_bad[2]),
     .in_onebyte(ing_onebyte[2]),
+    .in_abort(ing_abort[2]),
     .in_ready(ing_ready[2]),
     .hw_valid(hw_valid[2]),
     .hw_data(hw_data[2]),
