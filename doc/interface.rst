@@ -236,7 +236,8 @@ start on an odd byte.
 
 A frame is classified as:
 
-* HSR, when halfword 6 is 16'h2F89 and the frame reaches halfword 8,
+* HSR, when halfword 6 is 16'h2F89 and the frame reaches halfword 8 (a frame
+  closed at the receive side in place of halfword 8 does not reach it),
 * PRP, when it carries a valid trailer and no HSR tag,
 * plain, otherwise.
 
@@ -663,7 +664,15 @@ the logic behind it is in reset.
        whose first word arrives during the clear is dropped whole and counted
        in ``RX_DROP``.
 
-The minimum length holds with all clocks running. After its reset a receive
+The minimum length holds with all clocks running. ``rst_core_n`` may also be
+asserted while ``clk_rxa`` or ``clk_rxb`` is stopped, as on a ring break, and
+its 160 ns then need only ``clk_core``, ``clk_tx`` and ``clk_cfg`` to run. A
+ring port whose clock is stopped takes nothing until the clock runs again. It
+then takes frames again within 20 cycles of its clock after the restart, and
+not before the table clear has ended. The rest of a frame cut by the stop is
+dropped without a count.
+
+After its reset a receive
 port takes a frame only from a first word that follows an idle cycle or a last
 word, and the rest of a frame in progress at the release is dropped. A
 receive port takes frames again within 20 of its clock cycles after its reset

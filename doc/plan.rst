@@ -684,7 +684,11 @@ Reset                                             Slowest clock seeing   Minimum
 ``rst_rxa_n``, ``rst_rxb_n``, ``rst_tx_n``        own clock, 16 ns       64 ns
 ================================================  =====================  ==========
 
-The clocks of the domains involved must run while the reset is held.
+The clocks of the domains involved must run while the reset is held, except
+that ``rst_core_n`` needs neither ring clock. A ring lane stays closed after
+``rst_core_n`` until its write side has seen the core's release level and
+answered it, so a ring clock stopped through the reset only delays that
+lane.
 
 Reset tests
 -----------
