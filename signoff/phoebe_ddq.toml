@@ -97,7 +97,7 @@ reason = "test_mode bypasses the reset synchronizers, and the tester holds the r
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_reset.ring_release*", "u_reset.u_rxa_view.stage2", "u_reset.u_rxb_view.stage2"]
+from = ["u_reset.u_rxa_view.d", "u_reset.u_rxb_view.d", "u_reset.core_out_of_reset_rxa", "u_reset.core_out_of_reset_rxb"]
 reason = "after a core reset each ring lane's release level and its write side's reply, single bits that a ring lane holds until the other side has seen them"
 
 [[crossing]]
