@@ -73,7 +73,6 @@ module ddq_egress #(
   logic [15:0] seq;
   logic [11:0] lsdu;
   logic        complete;
-  logic        length_known;
   logic [9:0]  total_hw;
   logic [7:0]  current_cell;
   logic [5:0]  cell_position;
@@ -166,10 +165,8 @@ module ddq_egress #(
   always_comb begin
     if (take) begin
       limit_next = head_complete ? 10'((head_length + 11'd1) >> 1) : prog_hw[head_lane];
-    end else if (length_known) begin
+    end else if (complete) begin
       limit_next = total_hw;
-    end else if (complete || svc_complete) begin
-      limit_next = '0;
     end else begin
       limit_next = prog_hw[lane];
     end
@@ -191,8 +188,7 @@ module ddq_egress #(
   assign room = (3'(queue_count) + 3'(inflight)) < 3'(QUEUE);
 
   // a word read before its cell's link entry is known must be followed by a written halfword, so it never holds the
-  // last halfword of the frame and its flags are final when it is read. once a cut-through copy completes, the lane's
-  // progress may belong to its next frame, so reads then wait for the link entry.
+  // last halfword of the frame and its flags are final when it is read.
   always_comb begin
     if (link_known) begin
       word_allowed = word < link_words;
@@ -230,7 +226,6 @@ module ddq_egress #(
       seq <= '0;
       lsdu <= '0;
       complete <= 1'b0;
-      length_known <= 1'b0;
       total_hw <= '0;
       current_cell <= '0;
       cell_position <= '0;
@@ -261,6 +256,12 @@ module ddq_egress #(
       cnt_tx_abort <= aborts_due != '0;
       aborts_owed <= (aborts_due != '0) ? aborts_due - 5'd1 : 5'd0;
       complete <= complete || svc_complete;
+
+      // svc_complete rises the cycle after the writer's last leave, while the lane's progress still counts the
+      // whole frame. That progress is kept as the length, because the lane may start its next frame a cycle later.
+      if (svc_complete && !complete) begin
+        total_hw <= prog_hw[lane];
+      end
 
       if (cell_done_valid && cell_done_ready) begin
         cell_done_valid <= 1'b0;
@@ -305,7 +306,6 @@ module ddq_egress #(
             seq <= head_seq;
             lsdu <= 12'(head_length - 11'd8);
             complete <= head_complete;
-            length_known <= head_complete;
             total_hw <= 10'((head_length + 11'd1) >> 1);
             current_cell <= head_first_cell;
             cell_position <= '0;
