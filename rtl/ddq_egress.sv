@@ -337,7 +337,7 @@ module ddq_egress #(
             cell_done_cell <= current_cell;
             done_cells <= done_cells + 1'b1;
             reads_done <= 1'b1;
-          end else if (reads_done && final_pushed) begin
+          end else if (reads_done && final_pushed && (queue_count == '0) && (inflight == '0)) begin
             state <= FINISH;
           end
         end
@@ -446,6 +446,8 @@ module ddq_egress #(
   logic [9:0]  position;
   logic [15:0] halfword;
   logic        final_half;
+  logic        tag_ends_frame;
+  logic        last_half;
   logic        strip_half;
   logic        queue_ready;
   logic        insert_ready;
@@ -458,7 +460,12 @@ module ddq_egress #(
   assign position = head_base + 10'(half);
   assign halfword = half ? head_data[31:16] : head_data[15:0];
   assign final_half = head_last && (half == head_two);
-  assign strip_half = (kind == KIND_STRIP) && (position >= 10'd6) && (position <= 10'd8) && !final_half;
+
+  // A stripped frame of 9 halfwords ends with its tag, so halfword 5 carries tlast. Only good frames are
+  // stripped, so that halfword never needs tuser or a single byte.
+  assign tag_ends_frame = (kind == KIND_STRIP) && complete && (total_hw == 10'd9);
+  assign last_half = tag_ends_frame ? (position == 10'd5) : final_half;
+  assign strip_half = (kind == KIND_STRIP) && (position >= 10'd6) && (position <= 10'd8) && !last_half;
   assign insert_ready = (state == ACTIVE) && !aborted && !fifo_full && !tx_in_reset;
   assign queue_ready = insert_ready && (queue_count != '0);
 
@@ -481,7 +488,7 @@ module ddq_egress #(
       endcase
     end else if (queue_ready) begin
       push = !strip_half;
-      push_word = {final_half && link_odd, final_half && link_err, final_half, halfword};
+      push_word = {final_half && link_odd, final_half && link_err, last_half, halfword};
       queue_pop = half || !head_two;
     end
   end
@@ -512,7 +519,7 @@ module ddq_egress #(
         if (kind == KIND_INSERT && position == 10'd5) begin
           insert_step <= 2'd1;
         end
-        if (final_half) begin
+        if (last_half) begin
           final_pushed <= 1'b1;
           frames_pushed <= frames_pushed + 1'b1;
         end
