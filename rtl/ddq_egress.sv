@@ -629,6 +629,7 @@ module ddq_egress #(
   // transmit side
   logic       sending;
   logic       skipping;
+  logic       end_owed;
   logic [3:0] frames_sent;
   logic       slot_free;
   logic       start;
@@ -639,7 +640,7 @@ module ddq_egress #(
 
   always_comb begin
     tx_pop = 1'b0;
-    if (core_in_reset_tx) begin
+    if (core_in_reset_tx || end_owed) begin
       tx_pop = 1'b0;
     end else if (skipping) begin
       tx_pop = !tx_empty;
@@ -659,6 +660,7 @@ module ddq_egress #(
       tx_tuser <= 1'b0;
       sending <= 1'b0;
       skipping <= 1'b0;
+      end_owed <= 1'b0;
       frames_sent <= '0;
       abort_toggle <= 1'b0;
       abort_frame <= '0;
@@ -678,19 +680,27 @@ module ddq_egress #(
         tx_whole <= 1'b0;
       end
 
-      if (core_in_reset_tx) begin
-        skipping <= 1'b0;
-        abort_toggle <= 1'b0;
-        sent_toggle <= 1'b0;
-        frames_sent <= '0;
-        if (slot_free) begin
-          if (sending) begin
-            tx_tvalid <= 1'b1;
-            tx_tkeep <= 2'b11;
-            tx_tlast <= 1'b1;
-            tx_tuser <= 1'b1;
-            sending <= 1'b0;
-          end
+      // A core reset clears the fifo under the frame being sent. While tready holds its current word, the end of
+      // the frame is owed and given once the slot frees, also after the reset, since an underrun there would skip
+      // the next copy. A held last word is not reported sent, because the reset core has no copy to count.
+      if (core_in_reset_tx || end_owed) begin
+        if (core_in_reset_tx) begin
+          skipping <= 1'b0;
+          abort_toggle <= 1'b0;
+          sent_toggle <= 1'b0;
+          frames_sent <= '0;
+          tx_whole <= 1'b0;
+        end
+        if (slot_free && (sending || end_owed)) begin
+          tx_tvalid <= 1'b1;
+          tx_tkeep <= 2'b11;
+          tx_tlast <= 1'b1;
+          tx_tuser <= 1'b1;
+          sending <= 1'b0;
+          end_owed <= 1'b0;
+        end else if (sending) begin
+          sending <= 1'b0;
+          end_owed <= 1'b1;
         end
       end else if (skipping) begin
         if (tx_pop && tx_head[16]) begin
