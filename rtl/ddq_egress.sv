@@ -73,7 +73,6 @@ module ddq_egress #(
   logic [15:0] seq;
   logic [11:0] lsdu;
   logic        complete;
-  logic        length_known;
   logic [9:0]  total_hw;
   logic [7:0]  current_cell;
   logic [5:0]  cell_position;
@@ -166,10 +165,8 @@ module ddq_egress #(
   always_comb begin
     if (take) begin
       limit_next = head_complete ? 10'((head_length + 11'd1) >> 1) : prog_hw[head_lane];
-    end else if (length_known) begin
+    end else if (complete) begin
       limit_next = total_hw;
-    end else if (complete || svc_complete) begin
-      limit_next = '0;
     end else begin
       limit_next = prog_hw[lane];
     end
@@ -191,8 +188,7 @@ module ddq_egress #(
   assign room = (3'(queue_count) + 3'(inflight)) < 3'(QUEUE);
 
   // a word read before its cell's link entry is known must be followed by a written halfword, so it never holds the
-  // last halfword of the frame and its flags are final when it is read. once a cut-through copy completes, the lane's
-  // progress may belong to its next frame, so reads then wait for the link entry.
+  // last halfword of the frame and its flags are final when it is read.
   always_comb begin
     if (link_known) begin
       word_allowed = word < link_words;
@@ -230,7 +226,6 @@ module ddq_egress #(
       seq <= '0;
       lsdu <= '0;
       complete <= 1'b0;
-      length_known <= 1'b0;
       total_hw <= '0;
       current_cell <= '0;
       cell_position <= '0;
@@ -261,6 +256,12 @@ module ddq_egress #(
       cnt_tx_abort <= aborts_due != '0;
       aborts_owed <= (aborts_due != '0) ? aborts_due - 5'd1 : 5'd0;
       complete <= complete || svc_complete;
+
+      // svc_complete rises the cycle after the writer's last leave, while the lane's progress still counts the
+      // whole frame. That progress is kept as the length, because the lane may start its next frame a cycle later.
+      if (svc_complete && !complete) begin
+        total_hw <= prog_hw[lane];
+      end
 
       if (cell_done_valid && cell_done_ready) begin
         cell_done_valid <= 1'b0;
@@ -305,7 +306,6 @@ module ddq_egress #(
             seq <= head_seq;
             lsdu <= 12'(head_length - 11'd8);
             complete <= head_complete;
-            length_known <= head_complete;
             total_hw <= 10'((head_length + 11'd1) >> 1);
             current_cell <= head_first_cell;
             cell_position <= '0;
@@ -337,7 +337,7 @@ module ddq_egress #(
             cell_done_cell <= current_cell;
             done_cells <= done_cells + 1'b1;
             reads_done <= 1'b1;
-          end else if (reads_done && final_pushed) begin
+          end else if (reads_done && final_pushed && (queue_count == '0) && (inflight == '0)) begin
             state <= FINISH;
           end
         end
@@ -446,6 +446,8 @@ module ddq_egress #(
   logic [9:0]  position;
   logic [15:0] halfword;
   logic        final_half;
+  logic        tag_ends_frame;
+  logic        last_half;
   logic        strip_half;
   logic        queue_ready;
   logic        insert_ready;
@@ -458,7 +460,12 @@ module ddq_egress #(
   assign position = head_base + 10'(half);
   assign halfword = half ? head_data[31:16] : head_data[15:0];
   assign final_half = head_last && (half == head_two);
-  assign strip_half = (kind == KIND_STRIP) && (position >= 10'd6) && (position <= 10'd8) && !final_half;
+
+  // A stripped frame of 9 halfwords ends with its tag, so halfword 5 carries tlast. Only good frames are
+  // stripped, so that halfword never needs tuser or a single byte.
+  assign tag_ends_frame = (kind == KIND_STRIP) && complete && (total_hw == 10'd9);
+  assign last_half = tag_ends_frame ? (position == 10'd5) : final_half;
+  assign strip_half = (kind == KIND_STRIP) && (position >= 10'd6) && (position <= 10'd8) && !last_half;
   assign insert_ready = (state == ACTIVE) && !aborted && !fifo_full && !tx_in_reset;
   assign queue_ready = insert_ready && (queue_count != '0);
 
@@ -481,7 +488,7 @@ module ddq_egress #(
       endcase
     end else if (queue_ready) begin
       push = !strip_half;
-      push_word = {final_half && link_odd, final_half && link_err, final_half, halfword};
+      push_word = {final_half && link_odd, final_half && link_err, last_half, halfword};
       queue_pop = half || !head_two;
     end
   end
@@ -512,7 +519,7 @@ module ddq_egress #(
         if (kind == KIND_INSERT && position == 10'd5) begin
           insert_step <= 2'd1;
         end
-        if (final_half) begin
+        if (last_half) begin
           final_pushed <= 1'b1;
           frames_pushed <= frames_pushed + 1'b1;
         end
@@ -622,6 +629,7 @@ module ddq_egress #(
   // transmit side
   logic       sending;
   logic       skipping;
+  logic       end_owed;
   logic [3:0] frames_sent;
   logic       slot_free;
   logic       start;
@@ -632,7 +640,7 @@ module ddq_egress #(
 
   always_comb begin
     tx_pop = 1'b0;
-    if (core_in_reset_tx) begin
+    if (core_in_reset_tx || end_owed) begin
       tx_pop = 1'b0;
     end else if (skipping) begin
       tx_pop = !tx_empty;
@@ -652,6 +660,7 @@ module ddq_egress #(
       tx_tuser <= 1'b0;
       sending <= 1'b0;
       skipping <= 1'b0;
+      end_owed <= 1'b0;
       frames_sent <= '0;
       abort_toggle <= 1'b0;
       abort_frame <= '0;
@@ -671,19 +680,27 @@ module ddq_egress #(
         tx_whole <= 1'b0;
       end
 
-      if (core_in_reset_tx) begin
-        skipping <= 1'b0;
-        abort_toggle <= 1'b0;
-        sent_toggle <= 1'b0;
-        frames_sent <= '0;
-        if (slot_free) begin
-          if (sending) begin
-            tx_tvalid <= 1'b1;
-            tx_tkeep <= 2'b11;
-            tx_tlast <= 1'b1;
-            tx_tuser <= 1'b1;
-            sending <= 1'b0;
-          end
+      // A core reset clears the fifo under the frame being sent. While tready holds its current word, the end of
+      // the frame is owed and given once the slot frees, also after the reset, since an underrun there would skip
+      // the next copy. A held last word is not reported sent, because the reset core has no copy to count.
+      if (core_in_reset_tx || end_owed) begin
+        if (core_in_reset_tx) begin
+          skipping <= 1'b0;
+          abort_toggle <= 1'b0;
+          sent_toggle <= 1'b0;
+          frames_sent <= '0;
+          tx_whole <= 1'b0;
+        end
+        if (slot_free && (sending || end_owed)) begin
+          tx_tvalid <= 1'b1;
+          tx_tkeep <= 2'b11;
+          tx_tlast <= 1'b1;
+          tx_tuser <= 1'b1;
+          sending <= 1'b0;
+          end_owed <= 1'b0;
+        end else if (sending) begin
+          sending <= 1'b0;
+          end_owed <= 1'b1;
         end
       end else if (skipping) begin
         if (tx_pop && tx_head[16]) begin
