@@ -653,8 +653,9 @@ the logic behind it is in reset.
      - 160 ns
      - Settings, counters, queues and the sequence table are reset. Receive
        ports take no frame, and a frame in progress is dropped. A transmit
-       frame in progress is ended with ``tlast`` and ``tuser`` set, then the
-       ports stay idle. Whether ``TX_ABORT`` counts such a frame is free. A
+       frame in progress is ended with ``tlast`` and ``tuser`` set once
+       ``tready`` takes the word that it holds, after the release if need be,
+       then the ports stay idle. Whether ``TX_ABORT`` counts such a frame is free. A
        register access in flight that the core has not performed is held and
        repeated after the reset, so ``cfg_ack`` rises only then. An access that
        the core performed just before the reset asserted may still be
