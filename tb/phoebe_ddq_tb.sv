@@ -1918,6 +1918,17 @@ module phoebe_ddq_tb;
     check_counters();
   endtask
 
+  // the shortest HSR frame loses its whole tag on the way to the interlink
+  task automatic test_hsr_shortest();
+    for (int lane = 0; lane < 2; lane++) begin
+      void'(queue_frame(lane, KIND_HSR, ring_source[lane], next_seq(lane), 18, 0));
+      void'(queue_frame(lane, KIND_HSR, ring_source[lane + 2], next_seq(lane + 2), 19, 0));
+      void'(queue_frame(lane, KIND_HSR, ring_source[lane + 4], next_seq(lane + 4), 20, 0));
+    end
+    drain(1500.0);
+    check_counters();
+  endtask
+
   // main sequence
   initial begin
     start_bench();
@@ -1966,6 +1977,7 @@ module phoebe_ddq_tb;
           "walk_burst": test_walk_burst();
           "idle_wake": test_idle_wake();
           "walk_full": test_walk_full();
+          "hsr_shortest": test_hsr_shortest();
           default: fail($sformatf("unknown test %s", names[k]));
         endcase
       end
