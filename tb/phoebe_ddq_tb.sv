@@ -1918,6 +1918,37 @@ module phoebe_ddq_tb;
     check_counters();
   endtask
 
+  // a source whose candidate entries no other source of the bench uses
+  function automatic bit [47:0] spare_source(int skip);
+    bit taken[512];
+    bit [47:0] candidate;
+    int found;
+    for (int i = 0; i < 512; i++)
+      taken[i] = 0;
+    for (int s = 0; s < 8; s++) begin
+      taken[table_index(ring_source[s])] = 1;
+      taken[alternative_index(ring_source[s])] = 1;
+    end
+    for (int s = 0; s < 4; s++) begin
+      taken[table_index(link_source[s])] = 1;
+      taken[alternative_index(link_source[s])] = 1;
+    end
+    taken[table_index(neighbour_source())] = 1;
+    taken[alternative_index(neighbour_source())] = 1;
+    found = 0;
+    candidate = 48'h0050C2_700000;
+    forever begin
+      candidate = candidate + 48'h000000_030507;
+      if (!taken[table_index(candidate)] && !taken[alternative_index(candidate)]) begin
+        if (found == skip)
+          return candidate;
+        taken[table_index(candidate)] = 1;
+        taken[alternative_index(candidate)] = 1;
+        found++;
+      end
+    end
+  endfunction
+
   // the shortest HSR frame loses its whole tag on the way to the interlink
   task automatic test_hsr_shortest();
     for (int lane = 0; lane < 2; lane++) begin
@@ -1926,6 +1957,66 @@ module phoebe_ddq_tb;
       void'(queue_frame(lane, KIND_HSR, ring_source[lane + 4], next_seq(lane + 4), 20, 0));
     end
     drain(1500.0);
+    check_counters();
+  endtask
+
+  // a ring frame cut between the port register and its fifo just as halfword 8 arrives
+  // The frame has not reached its sequence word, so it must be closed bad without a check. The source's previous
+  // number is marked on ring B first, so a check with any number far from it would count a discard.
+  task automatic test_cut_before_sequence();
+    bit [47:0] source;
+    bit [15:0] number;
+    bit [31:0] value;
+    tb_copy cut;
+    tb_copy twin;
+    int sent;
+
+    source = spare_source(0);
+    number = 16'h0400;
+    sent = 0;
+    for (int round = 0; round < 2; round++) begin
+      void'(queue_frame(LANE_B, KIND_HSR, source, number, 60, 0));
+      drain(1500.0);
+      number++;
+      cut = queue_frame(LANE_B, KIND_HSR, source, number, 120, 0);
+      while (cut.t_seq == 0.0)
+        @(posedge clk_rxb);
+
+      cut.bad = 1;
+      cut.cut_ok = 1;
+      cut.need[LANE_A] = NEED_MAY;
+
+      // halfword 8 is driven at t_seq and sampled by the port one edge later
+      if (round == 0) begin
+        wait_until(cut.t_seq + rxb_period + 1.0);
+        rxb_stopped = 1;
+        $display("clk_rxb stopped at %0.1f ns with halfword 8 in the port register", $realtime);
+        sb.bump(REG_RX_TIMEOUT);
+        wait_ns(3000.0);
+        rxb_stopped = 0;
+      end else begin
+        wait_until(cut.t_seq + rxb_period + 22.0);
+        pulse_reset(1'b0, 1'b0, 1'b1, 1'b0, 1'b0);
+      end
+
+      // the copy on ring A is new and goes everywhere
+      twin = queue_frame(LANE_A, KIND_HSR, source, number, 120, 0);
+      drain(1500.0);
+      if (!twin.got[LANE_B] || !twin.got[LANE_I])
+        fail($sformatf("ring A copy of number %04x after its ring B copy was cut: sent on B %0d, on I %0d", number,
+                       twin.got[LANE_B], twin.got[LANE_I]));
+      if (cut.got[LANE_A])
+        sent++;
+      u_cfg.expect_read(REG_DISCARD + 1, 32'h0, round == 0 ? "DISCARD_B after a stop at halfword 8" :
+                        "DISCARD_B after rst_rxb_n at halfword 8");
+    end
+
+    // a ring copy, if sent, may run dry before the abort reaches it
+    u_cfg.read(REG_TX_ABORT, value);
+    if (value > sent)
+      fail($sformatf("TX_ABORT is %0d with %0d cut copies sent", value, sent));
+    sb.count[REG_TX_ABORT] = value;
+    sb.loose_all = 0;
     check_counters();
   endtask
 
@@ -1978,6 +2069,7 @@ module phoebe_ddq_tb;
           "idle_wake": test_idle_wake();
           "walk_full": test_walk_full();
           "hsr_shortest": test_hsr_shortest();
+          "cut_before_sequence": test_cut_before_sequence();
           default: fail($sformatf("unknown test %s", names[k]));
         endcase
       end
