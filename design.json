@@ -105,7 +105,7 @@
       "+test=registers +seed=6",
       "+test=latency,limits,limit_exact,no_buffer_both,idle_wake",
       "+test=resets +seed=7",
-      "+test=reset_all +seed=8",
+      "+test=reset_all,break_core_reset +seed=8",
       "+test=resets +ppm +seed=10"
     ]
   },

@@ -1949,6 +1949,16 @@ module phoebe_ddq_tb;
     end
   endfunction
 
+  // any transmit word while a test expects every port to stay idle
+  bit ports_quiet = 0;
+  string quiet_reason = "";
+
+  always @(posedge clk_tx)
+    if (ports_quiet && armed && (txa_tvalid || txb_tvalid || txi_tvalid)) begin
+      fail($sformatf("port %s started a frame %s", txa_tvalid ? "A" : txb_tvalid ? "B" : "I", quiet_reason));
+      ports_quiet = 0;
+    end
+
   // the shortest HSR frame loses its whole tag on the way to the interlink
   task automatic test_hsr_shortest();
     for (int lane = 0; lane < 2; lane++) begin
@@ -2020,6 +2030,44 @@ module phoebe_ddq_tb;
     check_counters();
   endtask
 
+  // a core reset while ring A's recovered clock is stopped between frames
+  task automatic test_break_core_reset();
+    tb_copy after[$];
+
+    // both sides of ring A's fifo start from pointer 0
+    pulse_reset(1'b1, 1'b1, 1'b0, 1'b0, 1'b0);
+    wait_clear_done();
+    zero_counters();
+    for (int k = 0; k < 4; k++)
+      void'(queue_frame(LANE_A, KIND_HSR, ring_source[k], next_seq(k), 60 + k, 0));
+    drain(1500.0);
+
+    rxa_stopped = 1;
+    $display("clk_rxa stopped at %0.1f ns", $realtime);
+    wait_ns(1500.0);
+    quiet_reason = "after rst_core_n with clk_rxa stopped and no frame in flight";
+    ports_quiet = 1;
+    pulse_reset(1'b1, 1'b0, 1'b0, 1'b0, 1'b0);
+    sb.zero_counts();
+    sb.loose_all = 0;
+    wait_clear_done();
+    wait_ns(2000.0);
+    ports_quiet = 0;
+    check_counters();
+
+    // the lane takes new frames once its clock runs again
+    rxa_stopped = 0;
+    wait_ns(20 * rxa_period);
+    for (int k = 0; k < 3; k++)
+      after.push_back(queue_frame(LANE_A, KIND_HSR, ring_source[k + 4], next_seq(k + 4), 70 + k, 0));
+    drain(1500.0);
+    foreach (after[k])
+      if (!after[k].got[LANE_B] || !after[k].got[LANE_I])
+        fail($sformatf("frame %0d on ring A after its clock restarted: sent on B %0d, on I %0d", after[k].id,
+                       after[k].got[LANE_B], after[k].got[LANE_I]));
+    check_counters();
+  endtask
+
   // main sequence
   initial begin
     start_bench();
@@ -2070,6 +2118,7 @@ module phoebe_ddq_tb;
           "walk_full": test_walk_full();
           "hsr_shortest": test_hsr_shortest();
           "cut_before_sequence": test_cut_before_sequence();
+          "break_core_reset": test_break_core_reset();
           default: fail($sformatf("unknown test %s", names[k]));
         endcase
       end
