@@ -27,6 +27,7 @@ checks=(
   "hash_pair            bash tests/hash_pair/run.sh"
   "late_copy            bash tests/late_copy/run.sh"
   "resets               bash tests/resets/run.sh"
+  "cfg_capture          bash tests/cfg_capture/run.sh"
   "reference_model      python3 -m pytest -q model"
 )
 fi
