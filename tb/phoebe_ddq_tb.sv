@@ -1919,10 +1919,9 @@ module phoebe_ddq_tb;
   endtask
 
   // a source whose candidate entries no other source of the bench uses
-  function automatic bit [47:0] spare_source(int skip);
+  function automatic bit [47:0] spare_source();
     bit taken[512];
     bit [47:0] candidate;
-    int found;
     for (int i = 0; i < 512; i++)
       taken[i] = 0;
     for (int s = 0; s < 8; s++) begin
@@ -1935,17 +1934,11 @@ module phoebe_ddq_tb;
     end
     taken[table_index(neighbour_source())] = 1;
     taken[alternative_index(neighbour_source())] = 1;
-    found = 0;
     candidate = 48'h0050C2_700000;
     forever begin
       candidate = candidate + 48'h000000_030507;
-      if (!taken[table_index(candidate)] && !taken[alternative_index(candidate)]) begin
-        if (found == skip)
-          return candidate;
-        taken[table_index(candidate)] = 1;
-        taken[alternative_index(candidate)] = 1;
-        found++;
-      end
+      if (!taken[table_index(candidate)] && !taken[alternative_index(candidate)])
+        return candidate;
     end
   endfunction
 
@@ -1981,7 +1974,7 @@ module phoebe_ddq_tb;
     tb_copy twin;
     int sent;
 
-    source = spare_source(0);
+    source = spare_source();
     number = 16'h0400;
     sent = 0;
     for (int round = 0; round < 2; round++) begin
