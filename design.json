@@ -97,7 +97,7 @@
     "plusargs": [
       "+test=workload +ppm",
       "+test=duplicates,ageing,collision_ageing",
-      "+test=duplicates,cut_before_sequence +ppm +seed=9",
+      "+test=duplicates +ppm +seed=9",
       "+test=bad_copies,ring_break,walk_burst,walk_full +seed=2",
       "+test=prp,hsr_shortest +seed=3",
       "+test=interlink +ppm +seed=4",
@@ -106,7 +106,7 @@
       "+test=latency,limits,limit_exact,no_buffer_both,idle_wake",
       "+test=resets +seed=7",
       "+test=reset_all,break_core_reset +seed=8",
-      "+test=resets +ppm +seed=10"
+      "+test=resets,cut_before_sequence +ppm +seed=10"
     ]
   },
   "spec": "doc/plan.rst",
