@@ -99,14 +99,14 @@
       "+test=duplicates,ageing,collision_ageing",
       "+test=duplicates +ppm +seed=9",
       "+test=bad_copies,ring_break,walk_burst,walk_full +seed=2",
-      "+test=prp +seed=3",
+      "+test=prp,hsr_shortest +seed=3",
       "+test=interlink +ppm +seed=4",
       "+test=backpressure,tx_reset_held +seed=5",
       "+test=registers +seed=6",
       "+test=latency,limits,limit_exact,no_buffer_both,idle_wake",
       "+test=resets +seed=7",
-      "+test=reset_all +seed=8",
-      "+test=resets +ppm +seed=10"
+      "+test=reset_all,break_core_reset +seed=8",
+      "+test=resets,cut_before_sequence +ppm +seed=10"
     ]
   },
   "spec": "doc/plan.rst",
