@@ -173,14 +173,18 @@ module ddq_queue_manager (
   logic [7:0] spare_cell [3];
   logic [1:0] refill_lane;
   logic       refill;
+  logic [1:0] refill_first;
+  logic [1:0] refill_scan;
 
+  // lanes without a spare are refilled in turn, so a dry pool is shared
   always_comb begin
     refill = 1'b0;
     refill_lane = '0;
-    for (int l = 2; l >= 0; l--) begin
-      if (!spare_valid[l] && cell_head_valid[0]) begin
+    for (int k = 2; k >= 0; k--) begin
+      refill_scan = (32'(refill_first) + k >= 3) ? 2'(32'(refill_first) + k - 3) : 2'(32'(refill_first) + k);
+      if (!spare_valid[refill_scan] && cell_head_valid[0]) begin
         refill = 1'b1;
-        refill_lane = 2'(l);
+        refill_lane = refill_scan;
       end
     end
     cell_pop = {1'b0, refill};
@@ -193,11 +197,15 @@ module ddq_queue_manager (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      refill_first <= '0;
       for (int l = 0; l < 3; l++) begin
         spare_valid[l] <= 1'b0;
         spare_cell[l] <= '0;
       end
     end else begin
+      if (refill) begin
+        refill_first <= (refill_lane == 2'd2) ? 2'd0 : refill_lane + 2'd1;
+      end
       for (int l = 0; l < 3; l++) begin
         if (alloc_req[l]) begin
           spare_valid[l] <= 1'b0;
