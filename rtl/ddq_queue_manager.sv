@@ -350,6 +350,7 @@ module ddq_queue_manager (
   logic [1:0]  ev_lane;
   logic [15:0] ev_seq;
   logic [2:0]  ev_die;
+  logic        ev_push;
   logic        mark_i;
   logic        unlink_i;
   logic        discard_i;
@@ -656,21 +657,12 @@ module ddq_queue_manager (
   logic [1:0]  end_first;
   logic [1:0]  end_port;
   logic [5:0]  end_share [3];
-  logic [2:0]  reserved;
   logic [2:0]  room_ok;
-  logic [5:0]  job_room;
   logic        job_room_ok;
   logic        end_found;
   logic [2:0]  svc_leave;
 
   always_comb begin
-    reserved = '0;
-    for (int l = 0; l < 3; l++) begin
-      if (rec_open[l]) begin
-        reserved = reserved + 3'd2 - {1'b0, rec_jobs[l]};
-      end
-    end
-    job_room = 6'(JOB_DEPTH) - {1'b0, job_count} - {3'd0, reserved};
     end_accept = '0;
     end_found = 1'b0;
     for (int p = 0; p < 3; p++) begin
@@ -693,13 +685,13 @@ module ddq_queue_manager (
   end
 
   // room for an abort's walk, registered
-  // The flag is a cycle old, so it asks for two free slots, and a lane opens a frame only when it leaves
-  // one slot beyond its own two. An abort in the previous cycle or frames opened then still leave one.
+  // An abort can wait and a receive lane cannot, so an abort is taken only while at most two jobs wait.
+  // A lane opens with up to seven waiting, which leaves room for the long jobs of all three lanes.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       job_room_ok <= 1'b0;
     end else begin
-      job_room_ok <= job_room >= 6'd2;
+      job_room_ok <= {1'b0, job_count} + {4'd0, ev_push} <= 6'd2;
     end
   end
 
@@ -720,7 +712,6 @@ module ddq_queue_manager (
   // live copies after this cycle's deaths
   logic [2:0] live_next [3];
   logic [2:0] linked_next [3];
-  logic       ev_push;
 
   always_comb begin
     for (int l = 0; l < 3; l++) begin
@@ -853,7 +844,8 @@ module ddq_queue_manager (
           rec_end[l] <= 1'b0;
           rec_bad[l] <= 1'b0;
           rec_trunc[l] <= !fs_stored[l];
-          rec_jobs[l] <= '0;
+          // an interlink frame has no check, so it reserves only the job of its close
+          rec_jobs[l] <= (l == 2) ? 2'd1 : 2'd0;
         end else begin
           rec_live[l] <= live_next[l];
           rec_linked[l] <= linked_next[l];
@@ -867,7 +859,8 @@ module ddq_queue_manager (
           if (ev_valid && ev_lane == 2'(l) && link_ok[2]) begin
             rec_idesc[l] <= link_desc[2];
           end
-          if (ev_push && ev_lane == 2'(l)) begin
+          // a check uses up its reservation whether or not it pushes a job
+          if ((ev_push || ev_check) && ev_lane == 2'(l)) begin
             rec_jobs[l] <= rec_jobs[l] + 2'd1;
           end
           if (result_valid && result_lane == 2'(l)
