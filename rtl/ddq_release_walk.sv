@@ -156,12 +156,13 @@ module ddq_release_walk #(
   logic                 swap;
 
   // After each cell the walk hands a longer job back to the slot of a shorter one and takes that one.
+  // The job handed back uses the second store port, so the swap waits a cell while that port stores.
   always_comb begin
     step_done = (state == S_DATA || state == S_DEC) && dec_ready;
     step_cell = (state == S_DATA) ? lk_data[7:0] : next_cell;
     finish = (state == S_LAST) && dec_ready;
     start = pick_found && (state == S_IDLE || finish);
-    swap = step_done && remaining != 6'd2 && pick_found && pick_cells < remaining - 6'd1;
+    swap = step_done && remaining != 6'd2 && pick_found && pick_cells < remaining - 6'd1 && !held_store[1];
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -215,13 +216,18 @@ module ddq_release_walk #(
   // slot writes, each slot behind its own gate
   logic [DEPTH-1:0] first_write;
   logic [DEPTH-1:0] second_write;
-  logic [DEPTH-1:0] swap_write;
+  logic [7:0]       second_cell;
+  logic [5:0]       second_count;
+  logic [1:0]       second_amount;
 
   always_comb begin
+    second_cell = swap ? step_cell : held_cell[1];
+    second_count = swap ? remaining - 6'd1 : held_count[1];
+    second_amount = swap ? amount : held_amount[1];
     for (int i = 0; i < DEPTH; i++) begin
       first_write[i] = held_store[0] && first_free == SLOT_BITS'(i);
-      second_write[i] = held_store[1] && (held_store[0] ? second_free : first_free) == SLOT_BITS'(i);
-      swap_write[i] = swap && pick_slot == SLOT_BITS'(i);
+      second_write[i] = held_store[1] && (held_store[0] ? second_free : first_free) == SLOT_BITS'(i)
+                        || swap && pick_slot == SLOT_BITS'(i);
     end
   end
 
@@ -230,7 +236,7 @@ module ddq_release_walk #(
 
     ddq_clock_gate u_gate (
       .clk(clk),
-      .enable(first_write[i] || second_write[i] || swap_write[i]),
+      .enable(first_write[i] || second_write[i]),
       .test_enable(test_mode),
       .gclk(job_clock)
     );
@@ -240,15 +246,9 @@ module ddq_release_walk #(
     logic [1:0] entry_amount;
 
     always_ff @(posedge job_clock) begin
-      if (swap_write[i]) begin
-        entry_cell <= step_cell;
-        entry_cells <= remaining - 6'd1;
-        entry_amount <= amount;
-      end else begin
-        entry_cell <= second_write[i] ? held_cell[1] : held_cell[0];
-        entry_cells <= second_write[i] ? held_count[1] : held_count[0];
-        entry_amount <= second_write[i] ? held_amount[1] : held_amount[0];
-      end
+      entry_cell <= second_write[i] ? second_cell : held_cell[0];
+      entry_cells <= second_write[i] ? second_count : held_count[0];
+      entry_amount <= second_write[i] ? second_amount : held_amount[0];
     end
 
     assign job_cell[i] = entry_cell;
