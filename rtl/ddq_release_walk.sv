@@ -108,12 +108,19 @@ module ddq_release_walk #(
   end
 
   // shortest job first
+  // The choice is registered. It was made before the last take, so a choice of the slot taken or handed
+  // back in the previous cycle is passed over for one cycle.
   logic                    node_valid [2*LEAVES];
   logic [5:0]              node_cells [2*LEAVES];
   logic [SLOT_BITS-1:0]    node_slot [2*LEAVES];
   logic                    pick_found;
   logic [SLOT_BITS-1:0]    pick_slot;
   logic [5:0]              pick_cells;
+  logic                    taken;
+  logic [SLOT_BITS-1:0]    taken_slot;
+  logic                    pick_ready;
+  logic                    start;
+  logic                    swap;
 
   always_comb begin
     node_valid[0] = 1'b0;
@@ -135,10 +142,25 @@ module ddq_release_walk #(
         node_slot[n] = node_slot[2*n];
       end
     end
-    pick_found = node_valid[1];
-    pick_slot = node_slot[1];
-    pick_cells = node_cells[1];
   end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pick_found <= 1'b0;
+      pick_slot <= '0;
+      pick_cells <= '0;
+      taken <= 1'b0;
+      taken_slot <= '0;
+    end else begin
+      pick_found <= node_valid[1];
+      pick_slot <= node_slot[1];
+      pick_cells <= node_cells[1];
+      taken <= start || swap;
+      taken_slot <= pick_slot;
+    end
+  end
+
+  assign pick_ready = pick_found && !(taken && taken_slot == pick_slot);
 
   // walk along the chain
   // A cell is decremented only after its link entry has been read, because a cell that reaches zero
@@ -152,8 +174,6 @@ module ddq_release_walk #(
   logic                 step_done;
   logic [7:0]           step_cell;
   logic                 finish;
-  logic                 start;
-  logic                 swap;
 
   // After each cell the walk hands a longer job back to the slot of a shorter one and takes that one.
   // The job handed back uses the second store port, so the swap waits a cell while that port stores.
@@ -161,8 +181,8 @@ module ddq_release_walk #(
     step_done = (state == S_DATA || state == S_DEC) && dec_ready;
     step_cell = (state == S_DATA) ? lk_data[7:0] : next_cell;
     finish = (state == S_LAST) && dec_ready;
-    start = pick_found && (state == S_IDLE || finish);
-    swap = step_done && remaining != 6'd2 && pick_found && pick_cells < remaining - 6'd1 && !held_store[1];
+    start = pick_ready && (state == S_IDLE || finish);
+    swap = step_done && remaining != 6'd2 && pick_ready && pick_cells < remaining - 6'd1 && !held_store[1];
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
