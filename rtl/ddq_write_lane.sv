@@ -69,11 +69,34 @@ module ddq_write_lane (
 
   assign word_room = !op_valid || (!position[0] && !hw_last);
 
+  // cell wait
+  // With the pool dry, a returning cell can go to the other lanes first. A lane that has waited four cycles
+  // takes the frame as finding no cell, because a longer wait at every cell would overflow its receive FIFO.
+  logic       cell_waiting;
+  logic [1:0] cell_wait;
+  logic       cell_late;
+  logic       cell_missing;
+
+  assign cell_waiting = hw_valid && !alloc_grant && !alloc_none
+                        && (state == S_OPEN && position[3:0] == 4'd15 && word_room && !store_stop
+                            || state == S_IDLE && hw_first && lane_free);
+  assign cell_missing = alloc_none || cell_late;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cell_wait <= '0;
+      cell_late <= 1'b0;
+    end else begin
+      cell_wait <= cell_waiting ? cell_wait + 2'd1 : 2'd0;
+      cell_late <= cell_waiting && cell_wait == 2'd3;
+    end
+  end
+
   // input handshake
   always_comb begin
     case (state)
-      S_IDLE: hw_ready = !hw_first || (lane_free && (alloc_grant || alloc_none));
-      S_OPEN: hw_ready = word_room && !store_stop && ((position[3:0] != 4'd15) || alloc_grant || alloc_none);
+      S_IDLE: hw_ready = !hw_first || (lane_free && (alloc_grant || cell_missing));
+      S_OPEN: hw_ready = word_room && !store_stop && ((position[3:0] != 4'd15) || alloc_grant || cell_missing);
       S_DROP: hw_ready = 1'b1;
       default: hw_ready = 1'b0;
     endcase
