@@ -685,13 +685,14 @@ module ddq_queue_manager (
   end
 
   // room for an abort's walk, registered
-  // An abort can wait and a receive lane cannot, so an abort is taken only while at most two jobs wait.
-  // A lane opens with up to seven waiting, which leaves room for the long jobs of all three lanes.
+  // An abort can wait and a receive lane cannot, so an abort is taken only while at most one job waits.
+  // Aborts then hold at most three jobs, and a lane, which opens with up to seven waiting, still has room
+  // beside them for the long jobs of all three lanes and the short ones walked first.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       job_room_ok <= 1'b0;
     end else begin
-      job_room_ok <= {1'b0, job_count} + {4'd0, ev_push} <= 6'd2;
+      job_room_ok <= {1'b0, job_count} + {4'd0, ev_push} <= 6'd1;
     end
   end
 
