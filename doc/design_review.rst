@@ -223,8 +223,10 @@ script. A case that no test covers yet says so.
        fill the queue of 8 jobs, a lane stays closed to new frames, and its
        ingress FIFO fills until the receive side cuts a later frame.
      - high
-     - Fixed. The queue holds 16 jobs, each open frame reserves two, and a
-       lane opens a frame only when two more stay free.
+     - Fixed. The queue holds 16 jobs and each open frame reserves two. A
+       later case, short frames behind the walks of long aborted copies, held
+       every lane closed, so the walk now takes the shortest job first and a
+       lane opens while at most seven jobs wait (plan, Release walk).
      - bench run ``prp`` with seed 3
    * - A ring copy linked cut-through at its check counts its frame's later
        cells against the port after the limit check, and takes the port up

@@ -406,8 +406,9 @@ at its check can take its port over the cell limit by up to one maximum frame
 A copy that finds none of the 64 descriptors free is not sent and is counted
 in ``NO_BUFFER``, once for each such copy. When both copies of a frame find no
 descriptor, ``NO_BUFFER`` goes up by 2, the second time one core cycle after
-the first. A frame whose receive port finds no free cell is truncated and
-ended bad, and counted once in ``NO_BUFFER``. Because each receive port holds
+the first. A frame whose receive port finds no free cell, or waits more than
+four core cycles for one while the cells that come back go to the ports in
+turn, is truncated and ended bad, and counted once in ``NO_BUFFER``. Because each receive port holds
 one free cell ready for its next frame, a frame can be cut while ``STATUS``
 counts up to two free cells. Such a frame marks no number, its ring copy, if
 sent, ends with ``tuser``, and its interlink copy is not sent.
@@ -436,10 +437,13 @@ cell cuts the frame is free.
 Line rate
 ---------
 
-All three receive ports at 1 Gb/s with minimum frames (60 bytes, 30 halfwords,
-then 12 idle cycles) are carried without loss. This is one frame every 672 ns
-per port. With fewer idle cycles between frames a receive port may drop
-frames, which are counted in ``RX_DROP``.
+All three receive ports at 1 Gb/s take frames of any length from 18 to
+1,536 bytes without loss at the receive side when each frame follows the
+previous one by 12 idle cycles or more. With minimum frames (60 bytes,
+30 halfwords) that is one frame every 672 ns per port. A frame taken this way
+can still be truncated for want of a cell (Queues and order). With fewer idle
+cycles between frames a receive port may drop frames, which are counted in
+``RX_DROP``.
 
 
 Register port

@@ -491,13 +491,24 @@ walk is bounded by the cells counted while the copy was live, it never
 decrements a cell counted only for other copies, even when the copy ends
 before its frame does.
 
-Walks wait in a queue of 16 jobs. Each open frame reserves two jobs, one for
-its decision and one for its close, and a lane opens a frame only when the
-queue keeps two jobs free beyond every reservation, including those of the
-lower-numbered lanes that may open in the same cycle. An egress abort is
-accepted only while two jobs are free. An earlier queue of 8 jobs filled when
-oversize frames ended on all three lanes at once, which held a lane closed
-until its ingress FIFO overflowed (bench run ``prp``).
+Walks wait in 16 job slots, and the walk always takes the job with the
+fewest cells left. After each cell it hands a longer job back to the slot of a
+shorter waiting one, so a short job waits at most one cell step (3 core
+cycles) plus the shorter jobs ahead of it, and a job of no cells is dropped
+before it takes a slot. A job of n cells takes 3n - 1 cycles, 143 for the
+48 cells of a maximum frame. Each open ring frame reserves two jobs, one for
+its decision and one for its close, and gives the first back at its check
+whether or not it pushes a job. An interlink frame, which has no check,
+reserves only its close. A lane opens a frame only while at most seven jobs
+wait, which leaves room for the reservations of the lower-numbered lanes that
+may open in the same cycle. An egress abort, which can wait, is accepted only
+while at most one job waits, so aborts hold at most three slots. Minimum
+frames on all three lanes push at most six jobs every 52.5 core cycles, which
+take at most 21 cycles of walking, so about two short jobs wait at a time.
+With three aborts, three long closes, one of these long jobs in the walk and
+two short jobs, seven wait, and a lane can still open for a frame 12 idle
+cycles after the previous one. The two short jobs rest on that load figure
+and on simulation, not on a proof.
 
 Descriptors and lists
 ---------------------
@@ -1517,9 +1528,9 @@ Test             Asserts
                  four offsets, and at the same time at the others.
 ``walk_full``    After ``rst_core_n``, four copies over the limit of port B, two
                  long bad frames, short bad frames and five ``rst_tx_n`` pulses
-                 against held copies fill all 16 release-walk jobs while the
-                 oldest waiting job, a long one, is in slot 7. Every cell and
-                 descriptor returns (``STATUS``) and later traffic is delivered.
+                 against held copies load the release walk with long and short
+                 jobs. Every cell and descriptor returns (``STATUS``) and later
+                 traffic is delivered.
 ===============  ==============================================================
 
 Both tests rely on properties that the specification leaves free.
@@ -1527,9 +1538,10 @@ Both tests rely on properties that the specification leaves free.
 exactly one core cycle, and on a lane taking no frame before its previous
 frame is closed, which passes that delay on to the frame behind a one-word
 frame. A longer first frame would catch up before its check, so the delay
-would not reach the port. ``walk_full`` relies on the order in which the walk
-queue takes its jobs. With another order it still checks that every cell
-returns, but it may no longer fill that slot.
+would not reach the port. ``walk_full`` was written for a walk that took its
+jobs in arrival order and filled all 16 slots. With the walk taking the
+shortest job first it still checks that every cell returns, but it no longer
+fills the slots.
 
 
 Model checking
