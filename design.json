@@ -97,7 +97,7 @@
     "plusargs": [
       "+test=workload +ppm",
       "+test=duplicates,ageing,collision_ageing",
-      "+test=duplicates +ppm +seed=9",
+      "+test=duplicates,walk_backlog +ppm +seed=9",
       "+test=bad_copies,ring_break,walk_burst,walk_full +seed=2",
       "+test=prp +seed=3",
       "+test=interlink +ppm +seed=4",

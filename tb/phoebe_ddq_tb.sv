@@ -1918,6 +1918,34 @@ module phoebe_ddq_tb;
     check_counters();
   endtask
 
+  // long bad frames end on all three lanes at once, and the walks of their dead copies meet short pairs at line rate
+  task automatic test_walk_backlog();
+    tb_copy long_frame[3];
+    realtime start;
+    for (int p = 0; p < 3; p++)
+      tx_mode[p] = TX_READY;
+    start = $realtime + 500.0;
+    long_frame[0] = queue_frame(LANE_A, KIND_HSR, ring_source[0], next_seq(0), 1500, 1);
+    long_frame[1] = queue_frame(LANE_B, KIND_HSR, ring_source[1], next_seq(1), 1500, 1);
+    long_frame[2] = queue_frame(LANE_I, KIND_PLAIN, link_source[0], 0, 1500, 1);
+    foreach (long_frame[k])
+      long_frame[k].start_at = start;
+
+    // pairs of 19 to 40 bytes, 12 to 15 idle cycles apart
+    for (int k = 0; k < 14; k++) begin
+      int source;
+      bit [15:0] number;
+      int length;
+      source = 2 + k % 6;
+      number = next_seq(source);
+      length = 19 + (k * 37) % 22;
+      void'(queue_frame(LANE_A, KIND_HSR, ring_source[source], number, length, 0, 12 + k % 4));
+      void'(queue_frame(LANE_B, KIND_HSR, ring_source[source], number, length, 0, 12 + (k + 1) % 4));
+    end
+    drain();
+    check_counters();
+  endtask
+
   // main sequence
   initial begin
     start_bench();
@@ -1966,6 +1994,7 @@ module phoebe_ddq_tb;
           "walk_burst": test_walk_burst();
           "idle_wake": test_idle_wake();
           "walk_full": test_walk_full();
+          "walk_backlog": test_walk_backlog();
           default: fail($sformatf("unknown test %s", names[k]));
         endcase
       end
