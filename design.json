@@ -101,7 +101,7 @@
       "+test=bad_copies,ring_break,walk_burst,walk_full +seed=2",
       "+test=prp +seed=3",
       "+test=interlink +ppm +seed=4",
-      "+test=backpressure,tx_reset_held +seed=5",
+      "+test=backpressure,tx_reset_held,core_reset_held +seed=5",
       "+test=registers +seed=6",
       "+test=latency,limits,limit_exact,no_buffer_both,idle_wake",
       "+test=resets +seed=7",

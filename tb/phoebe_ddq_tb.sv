@@ -1946,6 +1946,36 @@ module phoebe_ddq_tb;
     check_counters();
   endtask
 
+  // rst_core_n while port B holds a word for tready, which comes back well after the release
+  task automatic test_core_reset_held();
+    tb_copy after[3];
+    int sent;
+    for (int p = 0; p < 3; p++)
+      tx_mode[p] = TX_READY;
+    void'(queue_frame(LANE_A, KIND_HSR, ring_source[0], next_seq(0), 600, 0));
+    while (u_txb.frame.size() < 200)
+      @(posedge clk_tx);
+    tx_mode[LANE_B] = TX_HOLD;
+    wait_ns(200.0);
+    pulse_reset(1'b1, 1'b0, 1'b0, 1'b0, 1'b0);
+    wait_ns(300.0);
+    tx_mode[LANE_B] = TX_READY;
+    wait_clear_done();
+    drain(1500.0);
+    zero_counters();
+
+    // three copies for port B after the table clear
+    for (int k = 0; k < 3; k++)
+      after[k] = queue_frame(LANE_A, KIND_HSR, ring_source[k + 1], next_seq(k + 1), 64, 0);
+    drain(1500.0);
+    sent = 0;
+    foreach (after[k])
+      sent += after[k].got[LANE_B];
+    if (sent != 3)
+      fail($sformatf("port B sent %0d of the three copies queued after rst_core_n, expected 3", sent));
+    check_counters();
+  endtask
+
   // main sequence
   initial begin
     start_bench();
@@ -1995,6 +2025,7 @@ module phoebe_ddq_tb;
           "idle_wake": test_idle_wake();
           "walk_full": test_walk_full();
           "walk_backlog": test_walk_backlog();
+          "core_reset_held": test_core_reset_held();
           default: fail($sformatf("unknown test %s", names[k]));
         endcase
       end
