@@ -99,7 +99,7 @@
       "+test=duplicates,ageing,collision_ageing",
       "+test=duplicates,walk_backlog +ppm +seed=9",
       "+test=bad_copies,ring_break,walk_burst,walk_full +seed=2",
-      "+test=prp +seed=3",
+      "+test=prp,pool_dry +seed=3",
       "+test=interlink +ppm +seed=4",
       "+test=backpressure,tx_reset_held,core_reset_held +seed=5",
       "+test=registers +seed=6",

@@ -1976,6 +1976,65 @@ module phoebe_ddq_tb;
     check_counters();
   endtask
 
+  // every port held until the cell pool is dry, then released in bursts while all three lanes receive long frames
+  // The lengths are picked so that cells returned by a burst meet all three lanes waiting for one. Other lengths
+  // rarely show that meeting.
+  task automatic test_pool_dry();
+    bit [31:0] value;
+    wait_ns(64.0 * $ceil($realtime / 64.0) - $realtime);
+    for (int p = 0; p < 3; p++) begin
+      u_cfg.write(REG_LIMIT_A + 8'(p), 32'h0000_FF3F);
+      tx_mode[p] = TX_HOLD;
+    end
+    sb.loose_all = 1;
+
+    // a frame cut for want of a cell may or may not leave, so every copy is loose
+    for (int k = 0; k < 10; k++)
+      for (int lane = 0; lane < 3; lane++) begin
+        tb_copy c;
+        int kind;
+        int source;
+        source = (3 * k + lane) % 8;
+        kind = lane == LANE_I || k % 2 == 1 ? KIND_PLAIN : KIND_HSR;
+        c = queue_frame(lane, kind, lane == LANE_I ? link_source[k % 4] : ring_source[source],
+                        kind == KIND_HSR ? next_seq(source) : 16'h0, 600 + (k * 397 + lane * 211 + 2848) % 937, 0);
+        c.loose = 1;
+        c.cut_ok = 1;
+      end
+
+    // 4 us bursts once the pool is dry
+    wait_ns(24000.0);
+    while (!senders_idle()) begin
+      for (int p = 0; p < 3; p++)
+        tx_mode[p] = TX_READY;
+      wait_ns(4000.0);
+      for (int p = 0; p < 3; p++)
+        tx_mode[p] = TX_HOLD;
+      wait_ns(4000.0);
+    end
+    for (int p = 0; p < 3; p++)
+      tx_mode[p] = TX_READY;
+    drain();
+
+    // truncations for want of a cell, and no cut at any receive side
+    u_cfg.read(REG_NO_BUFFER, value);
+    $display("NO_BUFFER %0d with the cell pool dry", value);
+    if (value == 0)
+      fail("NO_BUFFER stayed 0, so the cell pool never ran dry");
+    for (int lane = 0; lane < 3; lane++) begin
+      u_cfg.expect_read(REG_RX_DROP + 8'(lane), 32'h0, {"RX_DROP_", lane_name(lane), " with the cell pool dry"});
+      u_cfg.expect_read(REG_RX_BAD + 8'(lane), 32'h0, {"RX_BAD_", lane_name(lane), " with the cell pool dry"});
+    end
+    check_free_lists(100);
+    for (int p = 0; p < 3; p++)
+      u_cfg.write(REG_LIMIT_A + 8'(p), 32'h0000_8020);
+    sb.retire();
+    zero_counters();
+    traffic(4, 100);
+    drain();
+    check_counters();
+  endtask
+
   // main sequence
   initial begin
     start_bench();
@@ -2026,6 +2085,7 @@ module phoebe_ddq_tb;
           "walk_full": test_walk_full();
           "walk_backlog": test_walk_backlog();
           "core_reset_held": test_core_reset_held();
+          "pool_dry": test_pool_dry();
           default: fail($sformatf("unknown test %s", names[k]));
         endcase
       end
