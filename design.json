@@ -97,11 +97,11 @@
     "plusargs": [
       "+test=workload +ppm",
       "+test=duplicates,ageing,collision_ageing",
-      "+test=duplicates +ppm +seed=9",
+      "+test=duplicates,walk_backlog +ppm +seed=9",
       "+test=bad_copies,ring_break,walk_burst,walk_full +seed=2",
-      "+test=prp,hsr_shortest +seed=3",
+      "+test=prp,pool_dry,hsr_shortest +seed=3",
       "+test=interlink +ppm +seed=4",
-      "+test=backpressure,tx_reset_held +seed=5",
+      "+test=backpressure,tx_reset_held,core_reset_held +seed=5",
       "+test=registers +seed=6",
       "+test=latency,limits,limit_exact,no_buffer_both,idle_wake",
       "+test=resets +seed=7",

@@ -2058,6 +2058,120 @@ module phoebe_ddq_tb;
       if (!after[k].got[LANE_B] || !after[k].got[LANE_I])
         fail($sformatf("frame %0d on ring A after its clock restarted: sent on B %0d, on I %0d", after[k].id,
                        after[k].got[LANE_B], after[k].got[LANE_I]));
+  // long bad frames end on all three lanes at once, and the walks of their dead copies meet short pairs at line rate
+  task automatic test_walk_backlog();
+    tb_copy long_frame[3];
+    realtime start;
+    for (int p = 0; p < 3; p++)
+      tx_mode[p] = TX_READY;
+    start = $realtime + 500.0;
+    long_frame[0] = queue_frame(LANE_A, KIND_HSR, ring_source[0], next_seq(0), 1500, 1);
+    long_frame[1] = queue_frame(LANE_B, KIND_HSR, ring_source[1], next_seq(1), 1500, 1);
+    long_frame[2] = queue_frame(LANE_I, KIND_PLAIN, link_source[0], 0, 1500, 1);
+    foreach (long_frame[k])
+      long_frame[k].start_at = start;
+
+    // pairs of 19 to 40 bytes, 12 to 15 idle cycles apart
+    for (int k = 0; k < 14; k++) begin
+      int source;
+      bit [15:0] number;
+      int length;
+      source = 2 + k % 6;
+      number = next_seq(source);
+      length = 19 + (k * 37) % 22;
+      void'(queue_frame(LANE_A, KIND_HSR, ring_source[source], number, length, 0, 12 + k % 4));
+      void'(queue_frame(LANE_B, KIND_HSR, ring_source[source], number, length, 0, 12 + (k + 1) % 4));
+    end
+    drain();
+    check_counters();
+  endtask
+
+  // rst_core_n while port B holds a word for tready, which comes back well after the release
+  task automatic test_core_reset_held();
+    tb_copy after[3];
+    int sent;
+    for (int p = 0; p < 3; p++)
+      tx_mode[p] = TX_READY;
+    void'(queue_frame(LANE_A, KIND_HSR, ring_source[0], next_seq(0), 600, 0));
+    while (u_txb.frame.size() < 200)
+      @(posedge clk_tx);
+    tx_mode[LANE_B] = TX_HOLD;
+    wait_ns(200.0);
+    pulse_reset(1'b1, 1'b0, 1'b0, 1'b0, 1'b0);
+    wait_ns(300.0);
+    tx_mode[LANE_B] = TX_READY;
+    wait_clear_done();
+    drain(1500.0);
+    zero_counters();
+
+    // three copies for port B after the table clear
+    for (int k = 0; k < 3; k++)
+      after[k] = queue_frame(LANE_A, KIND_HSR, ring_source[k + 1], next_seq(k + 1), 64, 0);
+    drain(1500.0);
+    sent = 0;
+    foreach (after[k])
+      sent += after[k].got[LANE_B];
+    if (sent != 3)
+      fail($sformatf("port B sent %0d of the three copies queued after rst_core_n, expected 3", sent));
+    check_counters();
+  endtask
+
+  // every port held until the cell pool is dry, then released in bursts while all three lanes receive long frames
+  // The lengths are picked so that cells returned by a burst meet all three lanes waiting for one. Other lengths
+  // rarely show that meeting.
+  task automatic test_pool_dry();
+    bit [31:0] value;
+    wait_ns(64.0 * $ceil($realtime / 64.0) - $realtime);
+    for (int p = 0; p < 3; p++) begin
+      u_cfg.write(REG_LIMIT_A + 8'(p), 32'h0000_FF3F);
+      tx_mode[p] = TX_HOLD;
+    end
+    sb.loose_all = 1;
+
+    // a frame cut for want of a cell may or may not leave, so every copy is loose
+    for (int k = 0; k < 10; k++)
+      for (int lane = 0; lane < 3; lane++) begin
+        tb_copy c;
+        int kind;
+        int source;
+        source = (3 * k + lane) % 8;
+        kind = lane == LANE_I || k % 2 == 1 ? KIND_PLAIN : KIND_HSR;
+        c = queue_frame(lane, kind, lane == LANE_I ? link_source[k % 4] : ring_source[source],
+                        kind == KIND_HSR ? next_seq(source) : 16'h0, 600 + (k * 397 + lane * 211 + 2848) % 937, 0);
+        c.loose = 1;
+        c.cut_ok = 1;
+      end
+
+    // 4 us bursts once the pool is dry
+    wait_ns(24000.0);
+    while (!senders_idle()) begin
+      for (int p = 0; p < 3; p++)
+        tx_mode[p] = TX_READY;
+      wait_ns(4000.0);
+      for (int p = 0; p < 3; p++)
+        tx_mode[p] = TX_HOLD;
+      wait_ns(4000.0);
+    end
+    for (int p = 0; p < 3; p++)
+      tx_mode[p] = TX_READY;
+    drain();
+
+    // truncations for want of a cell, and no cut at any receive side
+    u_cfg.read(REG_NO_BUFFER, value);
+    $display("NO_BUFFER %0d with the cell pool dry", value);
+    if (value == 0)
+      fail("NO_BUFFER stayed 0, so the cell pool never ran dry");
+    for (int lane = 0; lane < 3; lane++) begin
+      u_cfg.expect_read(REG_RX_DROP + 8'(lane), 32'h0, {"RX_DROP_", lane_name(lane), " with the cell pool dry"});
+      u_cfg.expect_read(REG_RX_BAD + 8'(lane), 32'h0, {"RX_BAD_", lane_name(lane), " with the cell pool dry"});
+    end
+    check_free_lists(100);
+    for (int p = 0; p < 3; p++)
+      u_cfg.write(REG_LIMIT_A + 8'(p), 32'h0000_8020);
+    sb.retire();
+    zero_counters();
+    traffic(4, 100);
+    drain();
     check_counters();
   endtask
 
@@ -2112,6 +2226,9 @@ module phoebe_ddq_tb;
           "hsr_shortest": test_hsr_shortest();
           "cut_before_sequence": test_cut_before_sequence();
           "break_core_reset": test_break_core_reset();
+          "walk_backlog": test_walk_backlog();
+          "core_reset_held": test_core_reset_held();
+          "pool_dry": test_pool_dry();
           default: fail($sformatf("unknown test %s", names[k]));
         endcase
       end
