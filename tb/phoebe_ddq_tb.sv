@@ -2058,6 +2058,8 @@ module phoebe_ddq_tb;
       if (!after[k].got[LANE_B] || !after[k].got[LANE_I])
         fail($sformatf("frame %0d on ring A after its clock restarted: sent on B %0d, on I %0d", after[k].id,
                        after[k].got[LANE_B], after[k].got[LANE_I]));
+  endtask
+
   // long bad frames end on all three lanes at once, and the walks of their dead copies meet short pairs at line rate
   task automatic test_walk_backlog();
     tb_copy long_frame[3];
