@@ -1730,3 +1730,60 @@ Changes after the freeze:
        already counted in ``TX_FRAMES`` that a reset also counted in
        ``TX_ABORT``, and two unsent copies of 18 bytes that a reset counted
        once.
+   * - An egress takes the lane's progress as the frame's length in the
+       cycle that ``svc_complete`` rises, and a complete copy takes its read
+       limit from that length.
+     - Failing test: a cut-through ring copy whose frame completed while it
+       was read lost its read limit, waited for every cell's link entry, ran
+       its egress FIFO dry at a cell boundary and was ended with ``tuser``
+       (bench run ``registers,cut_through_end``, test ``cut_through_end``).
+   * - A stripped copy of 9 halfwords ends with ``tlast`` on halfword 5 and
+       drops halfwords 6 to 8, and a copy leaves service only once its word
+       queue and reads in flight are drained.
+     - Failing test: the interlink copy of an 18-byte HSR frame left as
+       14 bytes with its sequence halfword last (bench run
+       ``prp,pool_dry,hsr_shortest``, test ``hsr_shortest``).
+   * - A transmit side that ``rst_core_n`` finds with a word held by
+       ``tready`` owes the end of the frame and sends it once the slot frees,
+       after the release too, without a skip or an abort report, and a held
+       last word is not reported sent.
+     - Failing test: after ``rst_core_n`` ended a copy to port B held by
+       ``tready``, the first of the next three copies to port B was lost
+       without a count (bench run
+       ``backpressure,tx_reset_held,core_reset_held``, test
+       ``core_reset_held``).
+   * - The release walk keeps its jobs in 16 slots, walks the one with the
+       fewest cells left and hands a longer job back after each cell, and
+       drops a job of no cells before it takes a slot. A ring frame's check
+       gives back its reservation whether or not it pushes a job, an
+       interlink frame reserves only its close, and an egress abort is taken
+       only while at most one job waits.
+     - Failing test: short ring frames at line rate behind long bad frames
+       that ended on all three lanes at once were cut at the receive side
+       (``RX_DROP_A``) while the walk queue held every lane closed (bench
+       run ``duplicates,walk_backlog``, test ``walk_backlog``).
+   * - Lanes without a spare cell are refilled in turn, and a write lane that
+       waits four cycles for a cell truncates its frame as finding none.
+     - Failing test: with the cell pool dry, the ring lanes took every cell
+       that came back and the interlink lane waited at its cell boundary
+       until its receive FIFO overflowed (``RX_DROP_I``; bench run
+       ``prp,pool_dry,hsr_shortest``, test ``pool_dry``).
+   * - A ring write side sees the core reset as a release level that the
+       core holds from its reset until the write side answers, and the core
+       keeps the lane in reset until the answer shows the write side running
+       again.
+     - Failing test: ``rst_core_n`` while ``clk_rxa`` was stopped sent the
+       ring FIFO's old words to the interlink as a good frame (bench run
+       ``reset_all,break_core_reset``, test ``break_core_reset``).
+   * - The ingress marks every word that it adds to close a frame
+       (``out_abort``), and one added for want of FIFO room is stored as bad
+       without last. The parser takes no tag and no sequence check from such
+       a word.
+     - Failing test: a ring B frame cut just before its sequence word was
+       checked with number 0 and counted in ``DISCARD_B`` (bench run
+       ``resets,cut_before_sequence``, test ``cut_before_sequence``).
+   * - The held register request (``req_write``, ``req_address``,
+       ``req_data``) has no reset and loads only outside ``rst_cfg_n``.
+     - Check at the cause (``tests/cfg_capture/run.sh``): ``rst_cfg_n``
+       cleared these flops asynchronously while the core could be taking
+       them into a setting, which can leave a setting with some bits 0.
