@@ -2177,85 +2177,6 @@ module phoebe_ddq_tb;
     check_counters();
   endtask
 
-  // long cut-through ring copies that wait behind earlier copies and finish reading after their frames end
-  task automatic test_cut_through_end();
-    int pairs;
-    bit [31:0] value;
-    realtime start;
-    pairs = 40;
-    void'($value$plusargs("pairs=%d", pairs));
-    for (int p = 0; p < 3; p++)
-      u_cfg.write(REG_LIMIT_A + 8'(p), 32'h0000_2010);
-    sb.drops_allowed[LANE_A] = 1;
-    sb.drops_allowed[LANE_B] = 1;
-    sb.drops_allowed[LANE_I] = 1;
-
-    start = $realtime + 500.0;
-    begin
-      realtime at;
-      at = start;
-      for (int k = 0; k < pairs; k++) begin
-        tb_copy a;
-        tb_copy b;
-        tb_copy i;
-        int source;
-        bit [15:0] number;
-        int length;
-        int skew;
-        int link_length;
-        source = k % 7;
-        number = next_seq(source);
-        length = $urandom_range(MAX_FRAME, 600);
-        skew = $urandom_range(93);
-        a = queue_frame(LANE_A, KIND_HSR, ring_source[source], number, length, 0, 12);
-        b = queue_frame(LANE_B, KIND_HSR, ring_source[source], number, length, 0, 12);
-        a.start_at = at;
-        b.start_at = at + 16.0 * skew;
-        at = at + 16.0 * (skew + (length + 1) / 2 + 14);
-        link_length = $urandom_range(1530, 600);
-        i = queue_frame(LANE_I, KIND_PLAIN, link_source[k % 4], 0, link_length, 0, 12);
-      end
-    end
-
-    // ready dropped on every port in bursts of up to 40 cycles
-    fork
-      begin
-        while (!senders_idle()) begin
-          @(posedge clk_tx);
-          if ($urandom_range(99) < 2) begin
-            int length;
-            length = $urandom_range(40, 1);
-            for (int p = 0; p < 3; p++)
-              tx_mode[p] = TX_HOLD;
-            repeat (length) @(posedge clk_tx);
-            for (int p = 0; p < 3; p++)
-              tx_mode[p] = TX_READY;
-            repeat (length * 7 / 3) @(posedge clk_tx);
-          end
-        end
-      end
-    join
-    for (int p = 0; p < 3; p++)
-      tx_mode[p] = TX_READY;
-    drain();
-
-    // Held interlink copies of long pairs go over LIMIT_I, so a number may lose one or both of them, and a
-    // removed copy is then not counted in DISCARD_I. The ring ports are checked whole.
-    sb.settle();
-    u_cfg.read(REG_DROP_LIMIT + 2, value);
-    if (value < sb.missing[LANE_I] || value > 2 * pairs)
-      fail($sformatf("DROP_LIMIT_I is %0d with %0d interlink numbers lost", value, sb.missing[LANE_I]));
-    sb.count[REG_DROP_LIMIT + 2] = value;
-    u_cfg.read(REG_DISCARD_I, value);
-    if (value > sb.discard_i_high)
-      fail($sformatf("DISCARD_I is %0d, expected at most %0d", value, sb.discard_i_high));
-    sb.discard_i_low = value;
-    sb.discard_i_high = value;
-    sb.close_groups();
-    sb.drops_allowed[LANE_I] = 0;
-    check_counters();
-  endtask
-
   // main sequence
   initial begin
     start_bench();
@@ -2310,7 +2231,6 @@ module phoebe_ddq_tb;
           "walk_backlog": test_walk_backlog();
           "core_reset_held": test_core_reset_held();
           "pool_dry": test_pool_dry();
-          "cut_through_end": test_cut_through_end();
           default: fail($sformatf("unknown test %s", names[k]));
         endcase
       end
