@@ -110,6 +110,9 @@ module egress_tb;
   logic [31:0] link_word1 = '0;
   logic [31:0] link_word2 = '0;
   int grant_chance = 80;
+  int wait_limit = 0;
+  int read_waits = 0;
+  int link_waits = 0;
   int tready_chance = 90;
   bit hold_cell_done = 1'b0;
 
@@ -122,6 +125,14 @@ module egress_tb;
     lk_ready = ($urandom_range(99) < grant_chance);
     cell_done_ready = ($urandom_range(99) < 70) && !hold_cell_done;
     end_ready = ($urandom_range(99) < 70);
+
+    // a loaded buffer serves the writer and the other ports in turn, so a refused read waits a bounded time
+    if (wait_limit > 0) begin
+      rd_ready = rd_ready || (read_waits >= wait_limit);
+      lk_ready = lk_ready || (link_waits >= wait_limit);
+    end
+    read_waits = rd_ready ? 0 : read_waits + 1;
+    link_waits = lk_ready ? 0 : link_waits + 1;
   end
 
   always @(posedge clk) begin
@@ -352,6 +363,67 @@ module egress_tb;
     for (int c = 0; c < chain.size(); c++) begin
       links[chain[c]] = link_entry(c);
     end
+  endtask
+
+  // cut-through copy whose frame completes while it is read
+  // The copy trails the writer by most of the frame, so it still has over 40 cells to read when the frame completes.
+  // A read limit that waits for each cell's link entry then takes longer than the 20 core cycles that a cell lasts
+  // on the port, and the fifo runs dry.
+  task automatic run_completing(input string name, input int length, input int written, input bit at_take);
+    int halfwords;
+    int frames_before;
+    int aborts_before;
+    int ends_before;
+    int reports_before;
+    int wire_before;
+    int sent_at_complete;
+    make_frame(length, 1'b0);
+    predict(2'd0, 16'h0000);
+    received.delete();
+    cells_done.delete();
+    halfwords = (frame.size() + 1) / 2;
+    frames_before = frames_counted;
+    aborts_before = aborts_counted;
+    ends_before = ends_seen;
+    reports_before = aborts_seen;
+    wire_before = received_frames;
+    svc_complete = 1'b0;
+
+    // the writer's last leave comes in the cycle of the take
+    if (at_take) begin
+      store_whole();
+      prog_hw[LANE] = 10'(halfwords - 1);
+      offer(2'd0, 16'h0000, 1'b0);
+      prog_hw[LANE] = 10'(halfwords);
+      svc_complete = 1'b1;
+    end else begin
+      for (int h = 0; h < written; h++) begin
+        store_halfword(h);
+      end
+      for (int c = 0; 16 * (c + 1) < written; c++) begin
+        links[chain[c]] = link_entry(c);
+      end
+      prog_hw[LANE] = 10'(written);
+      fork
+        offer(2'd0, 16'h0000, 1'b0);
+        write_frame(written, -1, 0);
+      join
+    end
+    sent_at_complete = received.size();
+
+    // the lane starts its next frame
+    @(negedge clk);
+    prog_hw[LANE] = 10'd0;
+
+    wait_copy();
+    check({name, ": frame completed with the copy under way"},
+          (at_take || sent_at_complete > 0) && sent_at_complete + 64 < expected.size());
+    check({name, ": halfwords"}, received == expected);
+    check({name, ": end of frame without tuser"}, received_frames == wire_before + 1 && !received_user);
+    check({name, ": sent whole, no abort"}, ends_seen == ends_before + 1 && aborts_seen == reports_before
+          && frames_counted == frames_before + 1 && aborts_counted == aborts_before);
+    $display("%s: %0d of %0d halfwords sent when the frame completed, %0d received, tuser %0d, TX_ABORT +%0d",
+             name, sent_at_complete, expected.size(), received.size(), received_user, aborts_counted - aborts_before);
   endtask
 
   task automatic wait_copy();
@@ -651,6 +723,16 @@ module egress_tb;
       wait_copy();
       check_counts("reset with two finished copies unsent counts two aborts", reached, frames_before, aborts_before, 0, 2);
     end
+
+    // frame completes under a cut-through copy, loaded buffer, tready high
+    tready_chance = 100;
+    grant_chance = 45;
+    wait_limit = 3;
+    run_completing("cut-through copy, frame completes while read", 1536, 720, 1'b0);
+    run_completing("cut-through copy, frame completes after the take", 1536, 0, 1'b1);
+    grant_chance = 80;
+    wait_limit = 0;
+    tready_chance = 90;
 
     check("transmit protocol", protocol_errors == 0);
     $display("%0d frames seen on the transmit port", received_frames);
