@@ -1736,7 +1736,8 @@ Changes after the freeze:
      - Failing test: a cut-through ring copy whose frame completed while it
        was read lost its read limit, waited for every cell's link entry, ran
        its egress FIFO dry at a cell boundary and was ended with ``tuser``
-       (bench run ``registers,cut_through_end``, test ``cut_through_end``).
+       (``tb/unit/run_egress.sh``, the two cut-through copies that complete
+       while read and after the take).
    * - A stripped copy of 9 halfwords ends with ``tlast`` on halfword 5 and
        drops halfwords 6 to 8, and a copy leaves service only once its word
        queue and reads in flight are drained.
