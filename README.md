@@ -223,7 +223,8 @@ the timing-driven rounds (`GLOBAL_TIMING_DRIVEN=0`), which take most of the
 stage's time and change none of these checks; `make place` and `make signoff`
 place timing-driven. Beside it run the project's own checks (`make own`,
 which runs `tests/run_own.sh`: the unit benches, the latency, four-state,
-`hash_pair`, `late_copy` and reset scripts and the reference model's tests,
+`hash_pair`, `late_copy`, reset and `cfg_capture` scripts and the reference
+model's tests,
 where a failure counts as a miss only while `signoff/pending` lists its key)
 and the sign-off command on the function checks (lock, design, the 12
 testbench runs, coverage and mutants). Then `signoff run --early` reads the
@@ -304,7 +305,7 @@ simulation, since the timer gives their loads the edge of one driver alone.
 |---|---|
 | `rtl/` | SystemVerilog, one module per file; `phoebe_ddq.sv` is the top |
 | `tb/` | the self-checking top-level testbench, quiet SRAM models, unit benches in `tb/unit/` |
-| `tests/` | the latency, four-state, scan shift and idle-power scripts |
+| `tests/` | the latency, four-state, reset, register-capture, scan shift and idle-power scripts |
 | `model/` | the frame-level Python reference model and the Murphi models |
 | `constraints/` | one SDC per mode (`func`, `shift`) |
 | `flow/` | one Yosys or OpenROAD script per stage, driven by the `Makefile` |
