@@ -56,6 +56,7 @@ Run   RTL                      Stage reached   WNS (ns)  TNS (ns)   Hold (ns)  O
 32    feeds along the wire     GDS             -0.17     \-         +0.00      \-        \-   \-
 33    trunk and root trials    tree stage      \-        \-         \-         \-        \-   \-
 34    release 1.3              GDS, sign-off   +0.06     0          +0.00      0         0    853,920
+35    release 1.4, RTL mends   GDS, sign-off   +0.12     0          +0.00      0         0    854,801
 ====  =======================  ==============  ========  =========  =========  ========  ===  ==========
 
 Run 03 gives its timing at global route and its hold at ff. Its detailed
@@ -137,4 +138,6 @@ clock report on placement estimates (``runs/31-root-feed-trials.rst``,
 ``runs/33-trunk-and-root-trials.rst``). Run 32 routes run 31's feed rule from
 that placement; its figures are from the final stage's report
 (``runs/32-routed-feed-trial.rst``). Run 34 is the release run of release 1.3
-from an empty folder (``runs/34-release-run.rst``).
+from an empty folder (``runs/34-release-run.rst``). Run 35 is the release run of
+release 1.4, the first layout of the mended RTL (``runs/35-release-run.rst``);
+its hold at ff is +0.0004 ns.
