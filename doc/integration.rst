@@ -9,14 +9,12 @@ Its ports, their timing budgets and the register map are given in the
 interface reference (*Phoebe-DDQ interface*), and its outline in the floorplan
 section of the specification. The floorplan gives a die of 3,562.24 x
 1,751.68 um, fixed since run 08. The block is built with ``FIFO_DEPTH`` 16,
-the default of the RTL. Release 1.3 (commit ``f8d66b0``) is the latest
-release. The figures below are those of its release run, run 34
-(``runs/34-release-run.rst``), ``make signoff`` in a fresh clone with no
-build folder, whose whole sign-off run ended ``SIGNOFF PASS``. Its layout is
-release 1.2's: every stage's database has the same MD5 sum as release 1.2's
-build (run 29), so the views of the two releases are the same. Release 1.2 is
-commit ``44e1d30`` (runs 29 and 30), release 1.1 commit ``2cef617`` (run 25)
-and release 1.0 commit ``4ad879b`` (run 15).
+the default of the RTL. Release 1.4 (commit ``RELCOMMIT``) is the latest
+release. The figures below are those of its release run, run 35
+(``runs/35-release-run.rst``), a build from an empty folder and
+``make signoff``, whose whole sign-off run ended ``SIGNOFF PASS``. Its RTL
+mends eight faults of release 1.3 (commit ``f8d66b0``, run 34), so its
+layout and views are new.
 
 
 Hand-off views
@@ -101,7 +99,7 @@ The five clocks are asynchronous to each other, and the block synchronizes
 every crossing itself. The chip's tree must account for the insertion delay
 inside the block at each port, which the SDC views give as comments and the
 clock report below gives per region. ``clk_core`` reaches its sinks
-3.015 to 3.427 ns after the port at ss in run 34, within the specification's
+3.033 to 3.449 ns after the port at ss in run 35, within the specification's
 3.5 ns. In scan shift every clock pin carries the 25 MHz shift clock.
 
 Each reset is active low and may be asserted and released at any time. The
@@ -109,7 +107,9 @@ block synchronizes the release in each domain. A reset must be held for its
 minimum length with the clocks of the domains involved running, as the
 interface reference gives it. A reset of one domain alone leaves the others
 working. A stopped receive clock in mid-frame is handled without a reset, by
-the receive timeout.
+the receive timeout. ``rst_core_n`` may be asserted while ``clk_rxa`` or
+``clk_rxb`` is stopped by a ring break, and that ring port then takes frames
+again once its clock has run for 20 of its cycles.
 
 
 Clock report
@@ -121,65 +121,63 @@ gate and leaf latency, the leaf and insertion ranges and the skew, and the
 setup slack of each regional gate's enable. The paths to SRAM clock pins rest
 on the typical-only SRAM view and are estimates. Insertion is given
 without the constraints' 5% late derate, with the derated latest sink beside
-it. Run 34 at ss::
+it. Run 35 at ss::
 
     region      sinks   trunk    gate padding    tree    leaf       insertion  derated    skew
-    queue        5473   1.512   0.429   0.217   0.943   0.318     3.043-3.418    3.589   0.376
-    seq           639   0.939   0.399   0.521   0.297   1.272     3.015-3.427    3.599   0.412
-    ungated      1003   1.335    0.27   1.021   0.514   0.258     3.063-3.398    3.568   0.335
-    egress       2107   1.603   0.417   0.403   0.712   0.267     3.167-3.401    3.571   0.234
-    buffer        865   1.555    0.41   0.717   0.497   0.218     3.086-3.397    3.567   0.311
-    ingress       510   1.347   0.327   0.547   0.284   0.864     3.162-3.368    3.537   0.206
-    clk_core    10597       -       -       -       -       -     3.015-3.427    3.599   0.412
+    queue        5494   1.515   0.421    0.42   0.693     0.4     3.033-3.449    3.622   0.416
+    seq           639   1.381   0.314    0.37   0.577   0.807     3.200-3.449    3.621   0.248
+    ungated      1011   1.378   0.263    1.03   0.566   0.205     3.096-3.442    3.614   0.345
+    egress       2104   1.578   0.421   0.547   0.608   0.266     3.158-3.420    3.591   0.262
+    buffer        874    1.38   0.314   1.003   0.438   0.267     3.150-3.403    3.573   0.252
+    ingress       510   0.874   0.362   1.384    0.58   0.213     3.142-3.413    3.584   0.271
+    clk_core    10632       -       -       -       -       -     3.033-3.449    3.622   0.416
 
 At tt::
 
-    queue        5473    0.97   0.196   0.109   0.529   0.128     1.715-1.931    2.028   0.216
-    seq           639   0.572   0.194   0.282    0.17   0.728     1.703-1.945    2.043   0.242
-    ungated      1003   0.971   0.205   0.112   0.479    0.15     1.761-1.917    2.013   0.157
-    egress       2107   0.973   0.203   0.217   0.406   0.151     1.799-1.950    2.047   0.151
-    buffer        865   0.971   0.195   0.205   0.178   0.378     1.731-1.928    2.025   0.197
-    ingress       510   0.787   0.157   0.294   0.161   0.488     1.764-1.887    1.982   0.123
-    clk_core    10597       -       -       -       -       -     1.703-1.950    2.047   0.246
+    queue        5494   0.944   0.204   0.204   0.404   0.194     1.695-1.950    2.048   0.255
+    seq           639   0.814   0.151     0.2   0.348   0.435     1.803-1.948    2.045   0.145
+    ungated      1011   0.812   0.142   0.556   0.311    0.11     1.745-1.932    2.028   0.187
+    egress       2104   0.953     0.2   0.296   0.345    0.15     1.807-1.943    2.040   0.137
+    buffer        874   0.931     0.2   0.202   0.175   0.407     1.760-1.915    2.011   0.155
+    ingress       510   0.781   0.157    0.45   0.334   0.176     1.766-1.899    1.994   0.132
+    clk_core    10632       -       -       -       -       -     1.695-1.950    2.048   0.255
 
 At ff::
 
-    queue        5473   0.679   0.109   0.073   0.359   0.086     1.145-1.305    1.370   0.160
-    seq           639   0.406   0.107   0.187   0.117   0.488     1.138-1.306    1.371   0.168
-    ungated      1003   0.679   0.121   0.076   0.318     0.1     1.176-1.293    1.358   0.118
-    egress       2107   0.681   0.113   0.143   0.277   0.103     1.208-1.318    1.383   0.109
-    buffer        865   0.679   0.109   0.136   0.122   0.253     1.162-1.300    1.364   0.137
-    ingress       510   0.536   0.095   0.195    0.11   0.332     1.179-1.267    1.331   0.089
-    clk_core    10597       -       -       -       -       -     1.138-1.318    1.383   0.180
+    queue        5494   0.657   0.113   0.135   0.274   0.131     1.125-1.310    1.376   0.185
+    seq           639   0.555   0.092   0.133    0.24   0.276     1.207-1.296    1.361   0.090
+    ungated      1011   0.693   0.126   0.139   0.226   0.115     1.161-1.299    1.364   0.138
+    egress       2104   0.686   0.112   0.189   0.221     0.1     1.213-1.308    1.373   0.095
+    buffer        874   0.697   0.111   0.132   0.113   0.239     1.179-1.292    1.356   0.113
+    ingress       510   0.531   0.096   0.298   0.227   0.121     1.185-1.272    1.336   0.087
+    clk_core    10632       -       -       -       -       -     1.125-1.310    1.376   0.185
 
 Insertion of each clock from its port, without derate:
 
 =============  =================  =================  =================
 Clock          ss                 tt                 ff
 =============  =================  =================  =================
-``clk_core``   3.015-3.427 ns     1.703-1.950 ns     1.138-1.318 ns
-``clk_rxa``    1.630-1.798 ns     0.918-1.001 ns     0.622-0.675 ns
-``clk_rxb``    1.357-1.584 ns     0.750-0.861 ns     0.504-0.572 ns
-``clk_tx``     2.400-2.748 ns     1.364-1.510 ns     0.912-1.003 ns
-``clk_cfg``    1.556-1.693 ns     0.870-0.948 ns     0.579-0.634 ns
+``clk_core``   3.033-3.449 ns     1.695-1.950 ns     1.125-1.310 ns
+``clk_rxa``    1.703-1.915 ns     0.970-1.053 ns     0.657-0.708 ns
+``clk_rxb``    1.465-1.687 ns     0.820-0.923 ns     0.549-0.615 ns
+``clk_tx``     2.454-2.723 ns     1.354-1.546 ns     0.904-1.033 ns
+``clk_cfg``    1.495-1.655 ns     0.829-0.927 ns     0.548-0.619 ns
 =============  =================  =================  =================
 
-The other clocks' skew is at most 0.35 ns at every corner (``clk_tx`` at ss).
-Every regional enable meets setup with at least 7.37 ns at ss. The latest
-``clk_core`` sink is 3.599 ns after the pin with the constraints' 5% late
-derate. These are release 1.2's figures. Against release 1.1 (run 25) the
-latest sink at ss moved from 3.388 to 3.427 ns and the earliest from 2.929
-to 3.015 ns, and the skew at ss from 0.459 to 0.412 ns.
+The other clocks' skew is at most 0.27 ns at every corner (``clk_tx`` at ss).
+Every regional enable meets setup with at least 7.26 ns at ss. The latest
+``clk_core`` sink is 3.622 ns after the pin with the constraints' 5% late
+derate.
 
 The constraints hold the clock network to 0.210 ns at ss. Register clock
-pins are within 188.9 ps at ss and 107.9 ps at tt, local gate copies and
-leaves within 188.8 ps at ss, and SRAM clock pins within 73.5 ps. 467 of the
-23,948 pins of the clock networks are over the limit at ss as judged (218 at
-tt, 89 at ff), on the nets of the trunk stages, rails, roots and feeds, up to
-612.3 ps. The pins of the trunk nets and rails of ``clk_core``, which have
+pins are within 184.1 ps at ss and 115.8 ps at tt, local gate copies and
+leaves within 187.1 ps at ss, and SRAM clock pins within 73.9 ps. 504 of the
+23,664 pins of the clock networks are over the limit at ss as judged (167 at
+tt, 58 at ff), on the nets of the trunk stages, rails, roots and feeds, up to
+643.6 ps. The pins of the trunk nets and rails of ``clk_core``, which have
 three drivers each, are judged by a circuit simulation calibrated against
-the timer (up to 375.9 ps at ss), since the timer gives their loads the edge
-of one driver alone (up to 470.7 ps at ss). An integrator reading the views'
+the timer (up to 364.7 ps at ss), since the timer gives their loads the edge
+of one driver alone (up to 463.6 ps at ss). An integrator reading the views'
 slews will find the timer's figures there.
 
 
@@ -190,9 +188,9 @@ The port budgets of the interface reference (6.4 ns on the receive inputs,
 7.2 ns each way on the transmit ports, 20 ns each way on the register port)
 are the constraints that the block was signed off against, counted from the
 mean clock arrival at the port registers. Setup and hold are met in both
-modes at ss, tt and ff with them (+0.056 ns setup at ss and +0.005 ns hold
+modes at ss, tt and ff with them (+0.123 ns setup at ss and +0.0004 ns hold
 at ff in functional mode), and the port registers of each clock arrive within
-162 ps of their mean.
+193 ps of their mean.
 
 
 Idle power
@@ -201,31 +199,27 @@ Idle power
 ``tests/power/run.sh`` simulates the final netlist twice, with no traffic and
 the ageing sweep running, and with the workload bench run at full load, and
 computes the standard-cell power from that activity with the extracted
-parasitics. In run 34 the standard cells drew 10.85 mW idle against
-78.50 mW at full load at ss (13.72%, within the specification's 15%) and
-14.59 mW against 110.30 mW at ff (13.19%). All 304,877 cell pins took their
+parasitics. In run 35 the standard cells drew 10.81 mW idle against
+77.78 mW at full load at ss (13.90%, within the specification's 15%) and
+14.51 mW against 108.78 mW at ff (13.34%). All 307,334 cell pins took their
 activity from the simulations. In the idle window of the regional gates only
-the sequence table's ran (16.03 MHz), for the ageing sweep, and 32 of 2,877
+the sequence table's ran (16.03 MHz), for the ageing sweep, and 32 of 2,767
 local clock gates pulsed. The SRAMs add 2.79 mW idle and 23.21 mW at full
 load at both corners, from their typical view. These figures rest on
 simulated activity and the SRAMs' typical-only views and are estimates.
 
-By class of cell, from the same check, in mW, releases 1.3 (run 34) and 1.2
-(run 29), which read the same to the last digit, with release 1.1 (run 25)
-in brackets:
+By class of cell, from the same check, in mW, release 1.4 (run 35) with
+release 1.3 (run 34) in brackets:
 
 ================  ===============  ================  ===============  =================
 Class             Idle, ss         Full, ss          Idle, ff         Full, ff
 ================  ===============  ================  ===============  =================
-clock tree        8.05 (7.71)      48.15 (46.43)     11.15 (10.69)    67.86 (65.49)
-padding stages    0.43 (0.42)      2.23 (2.22)       0.59 (0.58)      3.11 (3.10)
-flops             2.13 (2.13)      19.67 (19.67)     2.78 (2.78)      28.40 (28.41)
-other logic       0.25 (0.25)      8.46 (8.45)       0.07 (0.07)      10.93 (10.92)
+clock tree        8.04 (8.05)      47.22 (48.15)     11.15 (11.15)    66.56 (67.86)
+padding stages    0.38 (0.43)      2.19 (2.23)       0.52 (0.59)      3.05 (3.11)
+flops             2.15 (2.13)      19.80 (19.67)     2.82 (2.78)      28.58 (28.40)
+other logic       0.25 (0.25)      8.26 (8.46)       0.07 (0.07)      10.66 (10.93)
 SRAM macros       2.79 (2.79)      23.21 (23.21)     2.79 (2.79)      23.21 (23.21)
 ================  ===============  ================  ===============  =================
-
-The root feeds, the smaller taps and the siblings put 0.34 mW idle and
-1.72 mW at full load on the clock tree at ss.
 
 The clock tree class holds every buffer, inverter and clock gate on the
 clock networks other than the padding stages.
@@ -256,19 +250,19 @@ functional mode. The SRAMs are not on the chains.
 Known limits
 ============
 
-The block is not signed off. Release 1.3's whole sign-off run (run 34)
+The block is not signed off. Release 1.4's whole sign-off run (run 35)
 ended ``SIGNOFF PASS``, and the own checks leave two targets open, listed in
 ``signoff/pending``:
 
-* 467 pins of the clock network, on trunk nets, rails and the root nets of
-  the latest parts, are over the constraints' 0.210 ns at ss as judged (378
-  over 150 ps at tt, worst 612.3 ps at ss), while every register clock pin
-  is within 107.9 ps at tt.
+* 504 pins of the clock network, on trunk nets, rails and the root nets of
+  the latest parts, are over the constraints' 0.210 ns at ss as judged (386
+  over 150 ps at tt, worst 643.6 ps at ss), while every register clock pin
+  is within 115.8 ps at tt.
 * The units do not stay in the areas that the floorplan plans for them. The
   placement spreads them across the channel, because forcing them into their
   areas cost 5 to 17 ns of setup.
 
-Hold at ff is met by +0.005 ns on the extracted final layout. An integrator
+Hold at ff is met by +0.0004 ns on the extracted final layout. An integrator
 balancing a top-level tree should use the latencies that the SDC views give
 for each clock.
 
