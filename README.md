@@ -23,7 +23,7 @@ documents and none of the flow's inputs, and ran `make signoff` there, which
 found every stage up to date and ran the checks. Its whole sign-off run,
 run with `--record` because the RTL change moved the main figures, ended
 `SIGNOFF PASS` (28 passed, the record renewed and not compared), and
-`make signoff` exited 0 after 222 minutes in all, from the start of the build.
+`make signoff` exited 0. The build took 130 minutes and `make signoff` 92.
 Commits after `acf2a4a` change records and documents only.
 
 The block is **not signed off**: the specification counts it signed off only
