@@ -132,6 +132,26 @@ puts "eco: [llength $far_clock_pins] SRAM clock pins over [format %.2f $clock_si
 
 set setup_slack [sta::worst_slack_cmd max]
 set hold_slack [sta::worst_slack_cmd min]
+# Hold is repaired whenever it is below a floor, not only below zero, so that routing's last moves
+# leave the block some margin at ff (release 1.4's first round left +0.0004 ns, and no later round
+# repaired it). The slack commands give seconds.
+set hold_floor [expr {0.01e-9}]
+set hold_margin_ns 0.03
+
+# endpoints below the hold floor on the routed wires, before any edit of the round
+set hold_endpoints {}
+foreach path [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
+                -slack_max [expr {$hold_floor * 1e9}]] {
+  set pin [get_property $path endpoint]
+  if {[get_property $pin is_port]} {
+    continue
+  }
+  set drivers [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+  if {[llength $drivers] == 1} {
+    dict set hold_endpoints [get_full_name $pin] [get_full_name $drivers]
+  }
+}
+puts "eco: [dict size $hold_endpoints] endpoints below [format %.3f [expr {$hold_floor * 1e9}]] ns of hold"
 set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 set antenna_nets [check_antennas -report_file $out/reports/eco_antenna_before.rpt]
 puts "eco: $electrical slew and capacitance misses, $antenna_nets antenna nets"
@@ -146,7 +166,7 @@ set round_wanted [expr {![info exists ::env(ECO_ROUND)] || $::env(ECO_ROUND)}]
 if {!$round_wanted && [llength $open_nets] > 0} {
   error "eco: [llength $open_nets] open nets and ECO_ROUND=0"
 }
-if {$round_wanted && ($setup_slack < 0 || $hold_slack < 0 || $electrical > 0 || $antenna_nets > 0
+if {$round_wanted && ($setup_slack < 0 || $hold_slack < $hold_floor || $electrical > 0 || $antenna_nets > 0
                       || [llength $far_clock_pins] > 0 || [llength $open_nets] > 0)} {
   set before [placed_cells $block]
   set pins_before [net_pins $block]
@@ -340,11 +360,32 @@ if {$round_wanted && ($setup_slack < 0 || $hold_slack < 0 || $electrical > 0 || 
   } message]} {
     puts "eco: setup repair stopped: $message"
   }
-  if {[sta::worst_slack_cmd min] < 0 && [catch {
-    repair_timing -hold -hold_margin 0.02 -max_buffer_percent 2
+  if {[sta::worst_slack_cmd min] < $hold_floor && [catch {
+    repair_timing -hold -hold_margin $hold_margin_ns -max_buffer_percent 2
   } message]} {
     puts "eco: hold repair stopped: $message"
   }
+
+  # delay cells at endpoints the hold repair passed over
+  # Within a round the resizer times the nets it has touched on estimates, and on release 1.4's
+  # routed block it counted the worst scan hop (+0.000 ns at ff) as mended with no cell added. Each
+  # endpoint that read below the floor on the routed wires, and whose driver the repair left in
+  # place, gets a delay cell next to it when its setup slack allows.
+  set delay_cells 0
+  dict for {endpoint driver} $hold_endpoints {
+    set pin [sta::find_pin $endpoint]
+    set drivers [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    if {[llength $drivers] != 1 || [get_full_name $drivers] ne $driver || [get_property $pin slack_max] < 1.0} {
+      continue
+    }
+    set inst [[sta::sta_to_db_pin $pin] getInst]
+    set box [$inst getBBox]
+    set name eco_hold_delay_[incr delay_cells]
+    insert_buffer -load_pins [list $pin] -buffer_cell sky130_fd_sc_hd__dlygate4sd3_1 \
+      -location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]] \
+      -buffer_name $name -net_name $name
+  }
+  puts "eco: $delay_cells delay cells at hold endpoints"
 
   # legalize new and resized cells only
   set locked {}
