@@ -57,6 +57,9 @@ Run   RTL                      Stage reached   WNS (ns)  TNS (ns)   Hold (ns)  O
 33    trunk and root trials    tree stage      \-        \-         \-         \-        \-   \-
 34    release 1.3              GDS, sign-off   +0.06     0          +0.00      0         0    853,920
 35    release 1.4, RTL mends   GDS, sign-off   +0.12     0          +0.00      0         0    854,801
+36 a  1.4, hold round          final stage     +0.12     0          +0.03      0         0    854,821
+36 b  1.4, no ABC buffers      final stage     -0.06     \-         +0.02      0         0    845,764
+36 c  1.4, ABC &nf mapper      final stage     -0.81     \-         +0.03      0         0    852,465
 ====  =======================  ==============  ========  =========  =========  ========  ===  ==========
 
 Run 03 gives its timing at global route and its hold at ff. Its detailed
@@ -141,3 +144,7 @@ that placement; its figures are from the final stage's report
 from an empty folder (``runs/34-release-run.rst``). Run 35 is the release run of
 release 1.4, the first layout of the mended RTL (``runs/35-release-run.rst``);
 its hold at ff is +0.0004 ns.
+Run 36 a is a hold round with a floor on a copy of run 35's routed database,
+and runs 36 b and 36 c are builds from empty folders with other ABC scripts;
+their figures are the final stage's own report, with no sign-off run
+(``runs/36-hold-round-and-synthesis-trials.rst``).

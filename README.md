@@ -24,7 +24,10 @@ found every stage up to date and ran the checks. Its whole sign-off run,
 run with `--record` because the RTL change moved the main figures, ended
 `SIGNOFF PASS` (28 passed, the record renewed and not compared), and
 `make signoff` exited 0. The build took 130 minutes and `make signoff` 92.
-Commits after `acf2a4a` change records and documents only.
+Commits after `acf2a4a` change records and documents, except commit
+`7fe5d0c`, which changes the ECO stage's hold repair (run 36). No whole build
+has run that stage yet, so a build of the current checkout differs from
+release 1.4 from the ECO stage on and is not a release.
 
 The block is **not signed off**: the specification counts it signed off only
 when one `make signoff` run gives `SIGNOFF PASS` and the project's own checks
@@ -81,6 +84,16 @@ pins over the limit at ss as judged, most of them on root nets (327 against
 287), with the worst at the tree buffer input `clk_core_seq_32_tree_1/A`,
 and idle power rose from 13.72% to 13.90% of full load at ss, within the
 15%.
+
+Run 36 (`runs/36-hold-round-and-synthesis-trials.rst`) tried fixes for the
+first two. A hold round with a floor of 0.01 ns, a margin of 0.03 ns and a
+delay cell at each endpoint that the resizer passed over took a copy of run
+35's routed database to +0.031 ns at ff in sign-off's timing checks alone
+(`--only timing`), with setup unchanged at +0.123 ns and 20 um2 more cell
+area. ABC without its fanout buffering gave 67,009 synthesized cells and
+845,764 um2 of cell area from an empty folder, both below release 1.3's,
+but its last ECO round stopped on `RSZ-0074` and its final stage misses
+setup by 0.056 ns. Neither is in a release yet.
 
 ## Changes in release 1.4
 
@@ -242,18 +255,39 @@ simulation, since the timer gives their loads the edge of one driver alone.
   interlink descriptor record's load condition, hold the sequence engine's
   lane take at 1 for `c0_seq`, leave an egress's frame count unreset and
   invert a write lane's frame-end flag in the class record. None of them has
-  a better test yet. The release walk now takes the shortest job first, so
+  a better test yet. Read against the RTL, but neither proved nor
+  simulated, five of them look invisible at the ports: the inverted abort
+  stage adds one mismatch cycle only as a reset ends, when no copy is in
+  service; the progress count is cleared at the lane's next frame start
+  before any egress reads it; the held take only reloads the lane choice
+  while the egress is idle, and the take loads it again; the held lane take
+  changes only the number carried by sweeps, which mark nothing; and the
+  held last flag stores a length that the frame's last leave overwrites
+  before any copy is complete. Two look visible, with tests designed and
+  not written: the unreset frame count on `txB` after `rst_tx_n` alone
+  leaves an underrun's copy uncounted in `TX_ABORT`, and the inverted
+  record load lets a bad ring-B frame reach the interlink in place of a
+  good ring-A frame from another source. The release walk now takes the shortest job first, so
   `walk_full` no longer fills all 16 job slots, and no bench run shows
   the data of slot 13. `idle_wake` relies on a one-cycle wake-up of a closed clock
   gate, which the specification leaves free.
 - The hold margin at ff is +0.0004 ns in release 1.4 (+0.005 ns in release
-  1.3), because the ECO rounds repair hold only when it is below zero. A
-  scripted hold round on the routed database with a margin is the next
-  step.
+  1.3), because its ECO rounds repaired hold only below zero. The ECO stage
+  of commit `7fe5d0c` repairs it to a floor, which gave +0.031 ns on run 35's
+  routed database (run 36 a), but no build of that stage from an empty
+  folder and no whole sign-off run have been made.
+- Release 1.4 has 1,183 more synthesized cells and 881 um2 more cell area
+  than release 1.3. ABC's script without `buffer -c` gave 67,009 cells and
+  845,764 um2 (run 36 b) but missed setup by 0.056 ns at the final stage on
+  a release-walk path, after its last ECO round stopped on `RSZ-0074`.
 - Copies waiting for one transmit port leave 3 or 4 idle `clk_tx` cycles
   between them on `txA` and `txB` and 5 to 7 on `txI`, whose copies lose the
-  tag, in simulations at fixed clock phases. The interface reference gives
-  no bound, since none has been derived.
+  tag, in simulations at fixed clock phases. Counted from the RTL, the
+  bound is 4 cycles on `txA` and `txB` and 11 on `txI`, where an 18-byte HSR
+  copy (six halfwords out, its start waiting for its last halfword) is
+  followed by a stripped copy of 21 bytes or more. That count has not been
+  simulated or checked by a test, so the interface reference gives no
+  bound.
 - 504 pins of the clock network are over the constraints' 0.210 ns at ss in
   release 1.4 as judged (386 over 150 ps at tt), listed as `clock_slew`. They
   lie on root nets (327), trunk nets (88), rails (81) and feeds (8), and the
