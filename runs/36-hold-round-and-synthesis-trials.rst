@@ -86,7 +86,11 @@ detailed routing. Its last ECO round stopped on ``RSZ-0074`` (a net whose
 global route reached one of its five pins) before it repaired the one path
 left, from the release walk's job slots through its choice of the shortest
 job to ``u_queue.u_walk.pick_cells[1]`` (-0.06 ns at ss), so its final stage
-misses setup. 36 c maps to larger cells and misses by 0.8 ns. Neither is
+misses setup. A fourth round with the committed ECO script on 36 b's last
+round (extracted at ss and ff) found the same -0.056 ns, swapped the pins of
+one gate (``RSZ-0043``), added no cell and ended with ``RSZ-0062``, so the
+path needs a change before routing rather than another round. 36 c maps to
+larger cells and misses by 0.8 ns. Neither is
 adopted. 36 b's script with an ECO round that gets past ``RSZ-0074`` is the
 next candidate for a release that has fewer cells and less area than
 release 1.3.

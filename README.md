@@ -279,7 +279,8 @@ simulation, since the timer gives their loads the edge of one driver alone.
 - Release 1.4 has 1,183 more synthesized cells and 881 um2 more cell area
   than release 1.3. ABC's script without `buffer -c` gave 67,009 cells and
   845,764 um2 (run 36 b) but missed setup by 0.056 ns at the final stage on
-  a release-walk path, after its last ECO round stopped on `RSZ-0074`.
+  a release-walk path, after its last ECO round stopped on `RSZ-0074`; a
+  fourth round added no cell and left the path at -0.056 ns.
 - Copies waiting for one transmit port leave 3 or 4 idle `clk_tx` cycles
   between them on `txA` and `txB` and 5 to 7 on `txI`, whose copies lose the
   tag, in simulations at fixed clock phases. Counted from the RTL, the
