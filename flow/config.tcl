@@ -101,6 +101,11 @@ set region_part_span 400.0
 set tree_levels 1
 set feed_delay_ns 0.35
 set feed_pitch 400.0
+# A root over the limit whose part has no room for a feed becomes an inverter pair: a clkinv_8 in
+# its place and a clkinv_16 at pair_share of the way along the wire, which drives the tree buffers.
+set pair_root_cell sky130_fd_sc_hd__clkinv_8
+set pair_cell sky130_fd_sc_hd__clkinv_16
+set pair_share 0.35
 set head_cell sky130_fd_sc_hd__clkbuf_4
 set leaf_trim_ns 0.25
 set clock_trim_ns 0.1

@@ -710,8 +710,11 @@ dict for {name part} $parts {
 # A root whose loads see more than clock_sizing_slew_ns at ss drives a long wire to its part. Where
 # the part's latest sink has room to its clock's target, clkbuf_16 feeds at the part and every
 # feed_pitch um on the way take the place of padding, as many as the room takes at feed_delay_ns
-# a stage.
+# a stage. Where the room takes no feed, a clkbuf_16 root becomes an inverter pair, which costs
+# the part no more than the buffer: pair_root_cell in its place, and pair_cell at pair_share of
+# the way along the wire (named as the part's first feed), which drives the part's tree.
 set feed_number 0
+set pair_number 0
 set feed_siblings 0
 set feed_parts {}
 dict for {name part} $parts {
@@ -727,6 +730,23 @@ dict for {name part} $parts {
   set distance [expr {abs($x - $root_x) + abs($y - $root_y)}]
   set count [expr {min(int(ceil($distance / $feed_pitch)), int(floor($room / $feed_delay_ns)))}]
   if {$count < 1} {
+    if {[[$root getMaster] getName] eq $tree_cell} {
+      set head_net [[$root findITerm A] getNet]
+      lassign [$root getLocation] location_x location_y
+      odb::dbInst_destroy $root
+      set root [odb::dbInst_create $block [[ord::get_db] findMaster $pair_root_cell] ${name}_root]
+      $root setLocation $location_x $location_y
+      $root setPlacementStatus PLACED
+      [$root findITerm A] connect $head_net
+      [$root findITerm Y] connect $root_net
+      set pair [place_cell $pair_cell ${name}_feed_1 [expr {$root_x + ($x - $root_x) * $pair_share}] \
+        [expr {$root_y + ($y - $root_y) * $pair_share}]]
+      set net [make_clock_net ${name}_feed_1]
+      [$pair findITerm A] connect $root_net
+      move_loads $targets_below $net
+      [$pair findITerm Y] connect $net
+      incr pair_number
+    }
     continue
   }
   set driver_net $root_net
@@ -770,8 +790,8 @@ foreach name $feed_parts {
   $feed setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
   incr feed_siblings
 }
-puts "root feeds: $feed_number, feed siblings: $feed_siblings"
-if {$feed_number} {
+puts "root feeds: $feed_number, feed siblings: $feed_siblings, inverter-pair roots: $pair_number"
+if {$feed_number || $pair_number} {
   detailed_placement
   estimate_parasitics -placement
   part_report "after the feeds"

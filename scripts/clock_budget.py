@@ -434,7 +434,7 @@ proc root_wire {part root} {
 set parts {}
 foreach inst [$block getInsts] {
   if {[regexp {^(clk_core_.+)_root$} [$inst getName] -> part]} {
-    dict set parts $part [sinks_below [clock_pin $inst {X}]]
+    dict set parts $part [sinks_below [clock_pin $inst {X Y}]]
   }
 }
 puts $dump "parts\t[dict size $parts]"

@@ -136,20 +136,24 @@ proc clock_sinks {net {skip {}}} {
 }
 
 # late arrival of the rising clock edge at a pin, in ns
+# The rising clock edge falls at a pin behind an odd number of inverters, such as the middle of an
+# inverter-pair root, so both transitions are read.
 proc latency {pin_name} {
   set vertex [lindex [[sta::find_pin $pin_name] vertices] 0]
-  set paths [$vertex path_iterator rise max]
   set worst ""
-  while {[$paths has_next]} {
-    set path [$paths next]
-    if {[regexp {^\S+ \S+ \S+ (\S+) \^ \(clock prop\)} [$path tag] -> clock]} {
-      set time [expr {([$path arrival] - [[sta::find_clock $clock] time rise]) * 1e9}]
-      if {$worst eq "" || $time > $worst} {
-        set worst $time
+  foreach transition {rise fall} {
+    set paths [$vertex path_iterator $transition max]
+    while {[$paths has_next]} {
+      set path [$paths next]
+      if {[regexp {^\S+ \S+ \S+ (\S+) \^ \(clock prop\)} [$path tag] -> clock]} {
+        set time [expr {([$path arrival] - [[sta::find_clock $clock] time rise]) * 1e9}]
+        if {$worst eq "" || $time > $worst} {
+          set worst $time
+        }
       }
     }
+    $paths finish
   }
-  $paths finish
   if {$worst eq ""} {
     error "no clock arrives at $pin_name"
   }
