@@ -9,7 +9,7 @@ Its ports, their timing budgets and the register map are given in the
 interface reference (*Phoebe-DDQ interface*), and its outline in the floorplan
 section of the specification. The floorplan gives a die of 3,562.24 x
 1,751.68 um, fixed since run 08. The block is built with ``FIFO_DEPTH`` 16,
-the default of the RTL. Release 1.4 (commit ``RELCOMMIT``) is the latest
+the default of the RTL. Release 1.4 (commit ``acf2a4a``) is the latest
 release. The figures below are those of its release run, run 35
 (``runs/35-release-run.rst``), a build from an empty folder and
 ``make signoff``, whose whole sign-off run ended ``SIGNOFF PASS``. Its RTL

@@ -419,7 +419,8 @@ receive FIFO. At the ports, with ``tready`` high and without contention, the
 first word of the copy is transferred at most 444.8 ns after the receive clock
 edge that samples halfword 8. A transmit port starts a frame once 8 halfwords
 or a last halfword are queued in its FIFO, and with copies waiting it sends
-them back to back, subject to ``tready``. If a transmit FIFO runs dry in
+them with at most 4 idle ``clk_tx`` cycles between them on ``txA`` and
+``txB`` and at most 11 on ``txI``, subject to ``tready``. If a transmit FIFO runs dry in
 mid-frame, as when the reception of a frame stalls under its cut-through copy,
 the copy is ended with ``tuser`` and counted in ``TX_ABORT``.
 

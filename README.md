@@ -281,14 +281,6 @@ simulation, since the timer gives their loads the edge of one driver alone.
   845,764 um2 (run 36 b) but missed setup by 0.056 ns at the final stage on
   a release-walk path, after its last ECO round stopped on `RSZ-0074`; a
   fourth round added no cell and left the path at -0.056 ns.
-- Copies waiting for one transmit port leave 3 or 4 idle `clk_tx` cycles
-  between them on `txA` and `txB` and 5 to 7 on `txI`, whose copies lose the
-  tag, in simulations at fixed clock phases. Counted from the RTL, the
-  bound is 4 cycles on `txA` and `txB` and 11 on `txI`, where an 18-byte HSR
-  copy (six halfwords out, its start waiting for its last halfword) is
-  followed by a stripped copy of 21 bytes or more. That count has not been
-  simulated or checked by a test, so the interface reference gives no
-  bound.
 - 504 pins of the clock network are over the constraints' 0.210 ns at ss in
   release 1.4 as judged (386 over 150 ps at tt), listed as `clock_slew`. They
   lie on root nets (327), trunk nets (88), rails (81) and feeds (8), and the
