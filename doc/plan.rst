@@ -347,7 +347,9 @@ bit when the age has reached ``MAX_AGE``, and otherwise increments the age,
 saturating at 7. ``MAX_AGE`` of 0 disables ageing, and a ``SWEEP_INTERVAL`` of
 0 stops the sweep. An entry is invalidated between ``MAX_AGE`` and ``MAX_AGE``
 + 1 sweep rounds after its last new number, where a round is 512 x
-``SWEEP_INTERVAL`` cycles.
+``SWEEP_INTERVAL`` cycles (1,024 for an interval of 1) lengthened by the
+lookups, and 2,048 cycles while a ``SWEEP_INTERVAL`` of 2 runs at the slower
+pace (Pipeline and forwarding).
 
 Collisions
 ----------
@@ -405,7 +407,18 @@ issued, so two sweeps never issue in consecutive cycles, and each closes
 issue for exactly one cycle, while it is in c2. A lookup therefore waits for
 the sweep by at most one cycle, at any ``SWEEP_INTERVAL``. With a
 ``SWEEP_INTERVAL`` of 1 or 2 the sweep visits every second cycle, so a round is
-1,024 cycles.
+1,024 cycles without lookups.
+
+A visit that falls due while the previous one still waits is skipped, and so
+is one that falls due in the cycle in which the previous one issues. A lookup
+holds the waiting visit off for its own cycle and, unless it is a check, for
+the cycle its write-back closes, so each lookup lengthens its round by up to
+three cycles. At a ``SWEEP_INTERVAL`` of 2, a check followed within three
+cycles by another lookup can push a visit into the last cycle of its
+interval. The next visit is then skipped, and from there on each visit's own
+c2 closes the first cycle of the next interval, so the sweep keeps to one
+visit every fourth cycle (a round of 2,048 cycles) until a lookup takes or
+closes the cycle of a visit.
 
 Every operation must see the effects of all earlier ones, because the copy from
 the other ring can follow in the next cycle, at either candidate. An operation
