@@ -148,3 +148,5 @@ Run 36 a is a hold round with a floor on a copy of run 35's routed database,
 and runs 36 b and 36 c are builds from empty folders with other ABC scripts;
 their figures are the final stage's own report, with no sign-off run
 (``runs/36-hold-round-and-synthesis-trials.rst``).
+Run 38 is a unit simulation of the sequence engine's sweep under lookups and
+has no row (``runs/38-sweep-under-lookups.rst``).

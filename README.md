@@ -235,7 +235,7 @@ simulation, since the timer gives their loads the edge of one driver alone.
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file; `phoebe_ddq.sv` is the top |
-| `tb/` | the self-checking top-level testbench, quiet SRAM models, unit benches in `tb/unit/` |
+| `tb/` | the self-checking top-level testbench, quiet SRAM models, unit benches in `tb/unit/` (with the sweep measurement of run 38, which checks nothing and is not an own check) |
 | `tests/` | the latency, four-state, reset, register-capture, scan shift and idle-power scripts |
 | `model/` | the frame-level Python reference model and the Murphi models |
 | `constraints/` | one SDC per mode (`func`, `shift`) |
@@ -281,6 +281,16 @@ simulation, since the timer gives their loads the edge of one driver alone.
   845,764 um2 (run 36 b) but missed setup by 0.056 ns at the final stage on
   a release-walk path, after its last ECO round stopped on `RSZ-0074`; a
   fourth round added no cell and left the path at -0.056 ns.
+- The sweep round's lengthening by lookups (up to three core cycles each)
+  and the pace of one visit every fourth cycle that lookups can leave at a
+  `SWEEP_INTERVAL` of 2, as the interface reference gives them, come from a
+  reading of the RTL and a unit simulation of the sequence engine alone
+  (run 38), not from a proof or a bench test. That pace is a weakness of
+  the RTL, kept because the specification sets no round length: at an
+  interval of 2 an entry can take up to twice the time to age out. The
+  bench's step in which the age saturates at `SWEEP_INTERVAL` 2 waits 9.5
+  rounds of 1,024 cycles, which the slower pace would not fill; whether its
+  lookups can start that pace was not examined.
 - 504 pins of the clock network are over the constraints' 0.210 ns at ss in
   release 1.4 as judged (386 over 150 ps at tt), listed as `clock_slew`. They
   lie on root nets (327), trunk nets (88), rails (81) and feeds (8), and the
