@@ -354,9 +354,13 @@ if {$round_wanted && ($setup_slack < 0 || $hold_slack < $hold_floor || $electric
   # The resizer can stop on a net whose global route reaches fewer pins than the net has (RSZ-0074,
   # on one net of a 3,000-net round), so a repair that stops leaves its round's other edits in
   # place and the next round repairs again.
+  # Pin swaps are left out: the resizer times a swap on estimates of the nets it touches, and on
+  # the routed wires of the inverter-pair tree (run 37) the same swap read +0.045 ns in two rounds
+  # running and -0.046 ns once rerouted, after which the round stopped. Every violating endpoint
+  # is worked on, since a round sees only a handful.
   set setup_margin_ns 0.1
   if {$setup_slack < 0 && [catch {
-    repair_timing -setup -setup_margin $setup_margin_ns -repair_tns 10 -max_iterations 300
+    repair_timing -setup -setup_margin $setup_margin_ns -repair_tns 100 -max_iterations 300 -skip_pin_swap
   } message]} {
     puts "eco: setup repair stopped: $message"
   }
