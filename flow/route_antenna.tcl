@@ -46,8 +46,70 @@ if {[llength $names] > 0} {
     -output_drc $out/reports/antenna_route_drc.rpt -verbose 1
   set antenna_nets [check_antennas -report_file $report]
   puts "antenna route: $antenna_nets nets over the rule after the route"
-  if {$antenna_nets > 0} {
-    error "$antenna_nets nets still break the antenna rule"
+}
+
+# more diodes
+# A long met3 run can stay over the side-area rule with its diode in place (run 37: ratio 4,222
+# against 3,130 at a nand2_1 input, and a diode_2 more raised the allowed ratio by 174 only), so
+# each gate pin still over gets more diodes beside it, one in the first pass and twice as many in
+# each pass after, placed with every other cell locked, and its net is routed again.
+set diode_passes 4
+set diode_number 0
+for {set pass 1} {$pass <= $diode_passes && $antenna_nets > 0} {incr pass} {
+  set stream [open $report]
+  set pins {}
+  set net_name ""
+  set pin_name ""
+  foreach line [split [read $stream] "\n"] {
+    if {[regexp {^Net: (\S+)} $line -> net_name]} {
+      set pin_name ""
+    } elseif {[regexp {^\s+Pin:\s+(\S+)} $line -> pin_name]} {
+    } elseif {[string match *VIOLATED* $line] && $pin_name ne "" && [lsearch -exact $pins $pin_name] < 0} {
+      lappend pins $pin_name $net_name
+    }
   }
+  close $stream
+  if {![llength $pins]} {
+    error "$antenna_nets nets break the antenna rule, but the report names no pin over it"
+  }
+  global_route -start_incremental
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  set nets {}
+  foreach {pin_name net_name} $pins {
+    set gate [$block findInst [string range $pin_name 0 [expr {[string last / $pin_name] - 1}]]]
+    set net [$block findNet $net_name]
+    lassign [$gate getLocation] x y
+    for {set count 0} {$count < 1 << ($pass - 1)} {incr count} {
+      set diode [odb::dbInst_create $block [[ord::get_db] findMaster $antenna_diode] antenna_diode_[incr diode_number]]
+      $diode setLocation $x $y
+      $diode setPlacementStatus PLACED
+      [$diode findITerm DIODE] connect $net
+    }
+    lappend nets $net
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  global_connect
+  foreach net [lsort -unique $nets] {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+  detailed_route -droute_end_iter $route_end_iteration -or_seed 42 \
+    -output_drc $out/reports/antenna_route_drc.rpt -verbose 1
+  set antenna_nets [check_antennas -report_file $report]
+  puts "antenna route: [expr {[llength $pins] / 2 << ($pass - 1)}] diodes added, $antenna_nets nets over the rule after pass $pass"
+}
+if {$antenna_nets > 0} {
+  error "$antenna_nets nets still break the antenna rule"
 }
 write_db $out/5_7_antenna.odb
