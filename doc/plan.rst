@@ -1038,6 +1038,11 @@ the part, which then drives the part's tree buffers. A feed is counted at
 holds, so the feeds take the place of padding and the latest sink does not
 move. A last feed still over 0.18 ns gets a sibling. A part with room for one
 feed therefore has it at the part, and its root still drives the whole wire.
+Where the room takes no feed, the root becomes an inverter pair: a
+``clkinv_8`` in its place drives a ``clkinv_16`` placed 35% of the way along
+the wire, which drives the part's tree buffers. The pair takes about as long
+as the ``clkbuf_16`` it replaces, so the latest sink does not move, and each
+inverter drives only its share of the wire.
 
 Feeds spaced evenly along the wire instead, one for every 400 um after the
 first and kept where their cost read from the part's latest sink fits its
@@ -1051,11 +1056,11 @@ repair stopped on a net whose global route reached only one of its pins
 (``RSZ-0074``) in the second and third rounds, and release 1.3 keeps release
 1.2's rule. Moving a part's head and root toward the part instead (run 31,
 trial t2) hung the head's input on a long stub of a trunk, rail or tap net,
-which put up to 0.82 ns of slew at ss on head clock pins, and a
-``clkinv_8`` root with a ``clkinv_16`` a third of the way along the wire
-brought the latest parts' root and feed nets from 239 to 131 pins over the
-limit with the latest sink where it was (run 33, trial p1), which is not
-routed yet.
+which put up to 0.82 ns of slew at ss on head clock pins. The inverter
+pair was first tried on release 1.2's placement (run 33, trial p1). On release
+1.4's placement it took the pins over 0.210 ns at ss on the tree stage's
+estimates from 571 to 270 (root-driven pins from 394 to 92) with the latest
+sink unchanged (run 37).
 
 The parts without a regional gate, the ungated region of ``clk_core`` and
 every part of the other clocks, run with no traffic. Their roots, tree buffers
