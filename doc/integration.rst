@@ -9,12 +9,12 @@ Its ports, their timing budgets and the register map are given in the
 interface reference (*Phoebe-DDQ interface*), and its outline in the floorplan
 section of the specification. The floorplan gives a die of 3,562.24 x
 1,751.68 um, fixed since run 08. The block is built with ``FIFO_DEPTH`` 16,
-the default of the RTL. Release 1.4 (commit ``acf2a4a``) is the latest
-release. The figures below are those of its release run, run 35
-(``runs/35-release-run.rst``), a build from an empty folder and
-``make signoff``, whose whole sign-off run ended ``SIGNOFF PASS``. Its RTL
-mends eight faults of release 1.3 (commit ``f8d66b0``, run 34), so its
-layout and views are new.
+the default of the RTL. Release 1.5 (commit ``f27fccf``) is the latest
+release. The figures below are those of its release run, run 37
+(``runs/37-release-run.rst``), a build from an empty folder and
+``make signoff``, whose whole sign-off run ended ``SIGNOFF PASS``. It keeps
+the RTL of release 1.4 (commit ``acf2a4a``, run 35) with a new clock tree,
+so its layout and views are new.
 
 
 Hand-off views
@@ -99,7 +99,7 @@ The five clocks are asynchronous to each other, and the block synchronizes
 every crossing itself. The chip's tree must account for the insertion delay
 inside the block at each port, which the SDC views give as comments and the
 clock report below gives per region. ``clk_core`` reaches its sinks
-3.033 to 3.449 ns after the port at ss in run 35, within the specification's
+3.092 to 3.476 ns after the port at ss in run 37, within the specification's
 3.5 ns. In scan shift every clock pin carries the 25 MHz shift clock.
 
 Each reset is active low and may be asserted and released at any time. The
@@ -121,64 +121,68 @@ gate and leaf latency, the leaf and insertion ranges and the skew, and the
 setup slack of each regional gate's enable. The paths to SRAM clock pins rest
 on the typical-only SRAM view and are estimates. Insertion is given
 without the constraints' 5% late derate, with the derated latest sink beside
-it. Run 35 at ss::
+it. Run 37 at ss::
 
     region      sinks   trunk    gate padding    tree    leaf       insertion  derated    skew
-    queue        5494   1.515   0.421    0.42   0.693     0.4     3.033-3.449    3.622   0.416
-    seq           639   1.381   0.314    0.37   0.577   0.807     3.200-3.449    3.621   0.248
-    ungated      1011   1.378   0.263    1.03   0.566   0.205     3.096-3.442    3.614   0.345
-    egress       2104   1.578   0.421   0.547   0.608   0.266     3.158-3.420    3.591   0.262
-    buffer        874    1.38   0.314   1.003   0.438   0.267     3.150-3.403    3.573   0.252
-    ingress       510   0.874   0.362   1.384    0.58   0.213     3.142-3.413    3.584   0.271
-    clk_core    10632       -       -       -       -       -     3.033-3.449    3.622   0.416
+    seq           639   0.892   0.393   0.548   0.303   1.323     3.152-3.459    3.632   0.307
+    queue        5494   1.568   0.439   0.298   0.188   0.983     3.092-3.476    3.650   0.385
+    buffer        874   1.538   0.438   0.748   0.505   0.207     3.160-3.437    3.609   0.277
+    ingress       510   0.895   0.384   1.331   0.566    0.22     3.152-3.395    3.565   0.242
+    ungated      1011   1.598   0.409   0.283   0.189   0.956     3.140-3.436    3.607   0.295
+    egress       2104    1.63   0.406   0.442   0.195    0.73     3.182-3.403    3.573   0.221
+    clk_core    10632       -       -       -       -       -     3.092-3.476    3.650   0.385
 
 At tt::
 
-    queue        5494   0.944   0.204   0.204   0.404   0.194     1.695-1.950    2.048   0.255
-    seq           639   0.814   0.151     0.2   0.348   0.435     1.803-1.948    2.045   0.145
-    ungated      1011   0.812   0.142   0.556   0.311    0.11     1.745-1.932    2.028   0.187
-    egress       2104   0.953     0.2   0.296   0.345    0.15     1.807-1.943    2.040   0.137
-    buffer        874   0.931     0.2   0.202   0.175   0.407     1.760-1.915    2.011   0.155
-    ingress       510   0.781   0.157    0.45   0.334   0.176     1.766-1.899    1.994   0.132
-    clk_core    10632       -       -       -       -       -     1.695-1.950    2.048   0.255
+    seq           639    0.95     0.2   0.162   0.133   0.536     1.749-1.980    2.079   0.231
+    queue        5494   0.934   0.195   0.159   0.086   0.599     1.735-1.972    2.071   0.237
+    buffer        874   0.987     0.2    0.25   0.105   0.408     1.772-1.951    2.048   0.179
+    ingress       510   0.783   0.155   0.452   0.332   0.176     1.755-1.899    1.994   0.143
+    ungated      1011   0.968   0.209    0.16   0.104    0.53     1.743-1.972    2.071   0.229
+    egress       2104     1.0   0.194   0.159   0.086   0.519     1.826-1.958    2.056   0.131
+    clk_core    10632       -       -       -       -       -     1.735-1.980    2.079   0.245
 
 At ff::
 
-    queue        5494   0.657   0.113   0.135   0.274   0.131     1.125-1.310    1.376   0.185
-    seq           639   0.555   0.092   0.133    0.24   0.276     1.207-1.296    1.361   0.090
-    ungated      1011   0.693   0.126   0.139   0.226   0.115     1.161-1.299    1.364   0.138
-    egress       2104   0.686   0.112   0.189   0.221     0.1     1.213-1.308    1.373   0.095
-    buffer        874   0.697   0.111   0.132   0.113   0.239     1.179-1.292    1.356   0.113
-    ingress       510   0.531   0.096   0.298   0.227   0.121     1.185-1.272    1.336   0.087
-    clk_core    10632       -       -       -       -       -     1.125-1.310    1.376   0.185
+    seq           639   0.665    0.11   0.112   0.085   0.352     1.171-1.324    1.390   0.153
+    queue        5494   0.648   0.108   0.111   0.053   0.402     1.157-1.322    1.388   0.165
+    buffer        874   0.688   0.111    0.17   0.067   0.279     1.187-1.316    1.382   0.130
+    ingress       510   0.532   0.095   0.299   0.226   0.121     1.172-1.272    1.335   0.100
+    ungated      1011   0.676   0.126   0.113   0.063   0.351     1.161-1.329    1.396   0.169
+    egress       2104   0.698   0.107    0.11   0.054   0.354     1.226-1.324    1.390   0.097
+    clk_core    10632       -       -       -       -       -     1.157-1.329    1.396   0.173
+
+In a part with a feed or an inverter-pair root the report's leaf stage
+starts at the feed or at the pair's second inverter, so the tree figure of
+such a part covers the root alone and its leaf figure the rest.
 
 Insertion of each clock from its port, without derate:
 
 =============  =================  =================  =================
 Clock          ss                 tt                 ff
 =============  =================  =================  =================
-``clk_core``   3.033-3.449 ns     1.695-1.950 ns     1.125-1.310 ns
-``clk_rxa``    1.703-1.915 ns     0.970-1.053 ns     0.657-0.708 ns
-``clk_rxb``    1.465-1.687 ns     0.820-0.923 ns     0.549-0.615 ns
-``clk_tx``     2.454-2.723 ns     1.354-1.546 ns     0.904-1.033 ns
-``clk_cfg``    1.495-1.655 ns     0.829-0.927 ns     0.548-0.619 ns
+``clk_core``   3.092-3.476 ns     1.735-1.980 ns     1.157-1.329 ns
+``clk_rxa``    1.683-1.932 ns     0.959-1.065 ns     0.657-0.721 ns
+``clk_rxb``    1.435-1.771 ns     0.804-0.969 ns     0.542-0.648 ns
+``clk_tx``     2.452-2.717 ns     1.354-1.533 ns     0.903-1.028 ns
+``clk_cfg``    1.501-1.640 ns     0.834-0.916 ns     0.551-0.616 ns
 =============  =================  =================  =================
 
-The other clocks' skew is at most 0.27 ns at every corner (``clk_tx`` at ss).
-Every regional enable meets setup with at least 7.26 ns at ss. The latest
-``clk_core`` sink is 3.622 ns after the pin with the constraints' 5% late
+The other clocks' skew is at most 0.34 ns at every corner (``clk_rxb`` at ss).
+Every regional enable meets setup with at least 7.24 ns at ss. The latest
+``clk_core`` sink is 3.650 ns after the pin with the constraints' 5% late
 derate.
 
 The constraints hold the clock network to 0.210 ns at ss. Register clock
-pins are within 184.1 ps at ss and 115.8 ps at tt, local gate copies and
-leaves within 187.1 ps at ss, and SRAM clock pins within 73.9 ps. 504 of the
-23,664 pins of the clock networks are over the limit at ss as judged (167 at
-tt, 58 at ff), on the nets of the trunk stages, rails, roots and feeds, up to
-643.6 ps. The pins of the trunk nets and rails of ``clk_core``, which have
-three drivers each, are judged by a circuit simulation calibrated against
-the timer (up to 364.7 ps at ss), since the timer gives their loads the edge
-of one driver alone (up to 463.6 ps at ss). An integrator reading the views'
-slews will find the timer's figures there.
+pins are within 176.5 ps at ss and 111.3 ps at tt, local gate copies and
+leaves within 176.5 ps at ss, and SRAM clock pins within 73.3 ps. 258 of the
+23,978 pins of the clock networks are over the limit at ss as judged (95 at
+tt, 37 at ff), on the nets of the trunk stages, rails, feeds and the roots
+of the latest parts, up to 511.7 ps. The pins of the trunk nets and rails of
+``clk_core``, which have three drivers each, are judged by a circuit
+simulation calibrated against the timer (up to 358.1 ps at ss), since the
+timer gives their loads the edge of one driver alone (up to 496.5 ps at ss).
+An integrator reading the views' slews will find the timer's figures there.
 
 
 Port timing
@@ -188,9 +192,9 @@ The port budgets of the interface reference (6.4 ns on the receive inputs,
 7.2 ns each way on the transmit ports, 20 ns each way on the register port)
 are the constraints that the block was signed off against, counted from the
 mean clock arrival at the port registers. Setup and hold are met in both
-modes at ss, tt and ff with them (+0.123 ns setup at ss and +0.0004 ns hold
+modes at ss, tt and ff with them (+0.114 ns setup at ss and +0.020 ns hold
 at ff in functional mode), and the port registers of each clock arrive within
-193 ps of their mean.
+179 ps of their mean.
 
 
 Idle power
@@ -199,25 +203,25 @@ Idle power
 ``tests/power/run.sh`` simulates the final netlist twice, with no traffic and
 the ageing sweep running, and with the workload bench run at full load, and
 computes the standard-cell power from that activity with the extracted
-parasitics. In run 35 the standard cells drew 10.81 mW idle against
-77.78 mW at full load at ss (13.90%, within the specification's 15%) and
-14.51 mW against 108.78 mW at ff (13.34%). All 307,334 cell pins took their
+parasitics. In run 37 the standard cells drew 11.01 mW idle against
+77.78 mW at full load at ss (14.16%, within the specification's 15%) and
+14.81 mW against 109.78 mW at ff (13.49%). All 307,669 cell pins took their
 activity from the simulations. In the idle window of the regional gates only
 the sequence table's ran (16.03 MHz), for the ageing sweep, and 32 of 2,767
 local clock gates pulsed. The SRAMs add 2.79 mW idle and 23.21 mW at full
 load at both corners, from their typical view. These figures rest on
 simulated activity and the SRAMs' typical-only views and are estimates.
 
-By class of cell, from the same check, in mW, release 1.4 (run 35) with
-release 1.3 (run 34) in brackets:
+By class of cell, from the same check, in mW, release 1.5 (run 37) with
+release 1.4 (run 35) in brackets:
 
 ================  ===============  ================  ===============  =================
 Class             Idle, ss         Full, ss          Idle, ff         Full, ff
 ================  ===============  ================  ===============  =================
-clock tree        8.04 (8.05)      47.22 (48.15)     11.15 (11.15)    66.56 (67.86)
-padding stages    0.38 (0.43)      2.19 (2.23)       0.52 (0.59)      3.05 (3.11)
-flops             2.15 (2.13)      19.80 (19.67)     2.82 (2.78)      28.58 (28.40)
-other logic       0.25 (0.25)      8.26 (8.46)       0.07 (0.07)      10.66 (10.93)
+clock tree        8.13 (8.04)      47.49 (47.22)     11.27 (11.15)    66.92 (66.56)
+padding stages    0.46 (0.38)      2.59 (2.19)       0.64 (0.52)      3.64 (3.05)
+flops             2.15 (2.15)      19.80 (19.80)     2.82 (2.82)      28.58 (28.58)
+other logic       0.25 (0.25)      8.25 (8.26)       0.07 (0.07)      10.65 (10.66)
 SRAM macros       2.79 (2.79)      23.21 (23.21)     2.79 (2.79)      23.21 (23.21)
 ================  ===============  ================  ===============  =================
 
@@ -250,19 +254,19 @@ functional mode. The SRAMs are not on the chains.
 Known limits
 ============
 
-The block is not signed off. Release 1.4's whole sign-off run (run 35)
+The block is not signed off. Release 1.5's whole sign-off run (run 37)
 ended ``SIGNOFF PASS``, and the own checks leave two targets open, listed in
 ``signoff/pending``:
 
-* 504 pins of the clock network, on trunk nets, rails and the root nets of
-  the latest parts, are over the constraints' 0.210 ns at ss as judged (386
-  over 150 ps at tt, worst 643.6 ps at ss), while every register clock pin
-  is within 115.8 ps at tt.
+* 258 pins of the clock network, on trunk nets, rails, feeds and the roots
+  of the latest parts, are over the constraints' 0.210 ns at ss as judged
+  (195 over 150 ps at tt, worst 511.7 ps at ss), while every register clock
+  pin is within 111.3 ps at tt.
 * The units do not stay in the areas that the floorplan plans for them. The
   placement spreads them across the channel, because forcing them into their
   areas cost 5 to 17 ns of setup.
 
-Hold at ff is met by +0.0004 ns on the extracted final layout. An integrator
+Hold at ff is met by +0.020 ns on the extracted final layout. An integrator
 balancing a top-level tree should use the latencies that the SDC views give
 for each clock.
 

@@ -1211,11 +1211,12 @@ that the 3.5 ns target does not have:
 
 - the trunk nets and rails of ``clk_core`` (above), and the port buffer's
   net before them, which carries the inputs of the first stage's three
-  inverters (0.127 pF) and reads 0.215 ns at ss by the timer;
-- the root nets of the latest parts, whose root drives up to 13 tree buffers
-  and whose room before the target is smaller than a feed's cost, and of the
-  parts whose one feed stands at the part;
-- the nets of a few feeds (8 pins in release 1.2).
+  inverters (0.124 pF) and reads 0.211 ns at ss by the timer in release 1.5;
+- the feed nets, most of them the second inverters of pairs on the longest
+  root wires, which drive 65% of the wire and the tree buffers (70 pins in
+  release 1.5, up to 511.7 ps);
+- the root nets of parts whose one feed stands at the part, and of a few
+  pairs (16 pins in release 1.5).
 
 Run 26 tried the alternatives on run 24's placement. A trunk of single
 inverters at a pitch that meets the limit, with its heads on taps, put the

@@ -7,16 +7,16 @@ phoebe_ddq,bench_idle_start_ns,69652.4
 phoebe_ddq,bench_line_rate_pct,100
 phoebe_ddq,bench_ring_latency_bound_ns,444.8
 phoebe_ddq,bench_ring_latency_ns,398
-phoebe_ddq,cell_area_um2,854801
+phoebe_ddq,cell_area_um2,856813
 phoebe_ddq,core_area_um2,6.06957e+06
 phoebe_ddq,die_area_um2,6.2399e+06
-phoebe_ddq,excepted_endpoints,24024
+phoebe_ddq,excepted_endpoints,24180
 phoebe_ddq,exceptions,34
-phoebe_ddq,hold_slack_ns,0.000383
+phoebe_ddq,hold_slack_ns,0.019675
 phoebe_ddq,max_delays_ns,95.2
 phoebe_ddq,period_ns,12.8
-phoebe_ddq,power_mw,120.625
-phoebe_ddq,setup_slack_ns,0.123246
+phoebe_ddq,power_mw,121.248
+phoebe_ddq,setup_slack_ns,0.114135
 phoebe_ddq,synth_cells,70707
-phoebe_ddq,timed_endpoints,67161
-phoebe_ddq,wire_length_um,5.46124e+06
+phoebe_ddq,timed_endpoints,67206
+phoebe_ddq,wire_length_um,5.45888e+06

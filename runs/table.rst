@@ -60,6 +60,8 @@ Run   RTL                      Stage reached   WNS (ns)  TNS (ns)   Hold (ns)  O
 36 a  1.4, hold round          final stage     +0.12     0          +0.03      0         0    854,821
 36 b  1.4, no ABC buffers      final stage     -0.06     \-         +0.02      0         0    845,764
 36 c  1.4, ABC &nf mapper      final stage     -0.81     \-         +0.03      0         0    852,465
+37 a  1.4, pair tree, old ECO  antenna stage   -0.05     -0.07      +0.02      0         0    \-
+37    release 1.5, pair tree   GDS, sign-off   +0.11     0          +0.02      0         0    856,813
 ====  =======================  ==============  ========  =========  =========  ========  ===  ==========
 
 Run 03 gives its timing at global route and its hold at ff. Its detailed
@@ -148,5 +150,9 @@ Run 36 a is a hold round with a floor on a copy of run 35's routed database,
 and runs 36 b and 36 c are builds from empty folders with other ABC scripts;
 their figures are the final stage's own report, with no sign-off run
 (``runs/36-hold-round-and-synthesis-trials.rst``).
+Run 37 a routes the inverter-pair tree from release 1.4's placement with
+the earlier ECO and antenna stages; it stopped at the antenna stage, and its
+figures are the third ECO round's. Run 37 is the release run of release 1.5
+from an empty folder (``runs/37-release-run.rst``).
 Run 38 is a unit simulation of the sequence engine's sweep under lookups and
 has no row (``runs/38-sweep-under-lookups.rst``).

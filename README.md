@@ -10,90 +10,97 @@ east edge, with the HSR tag inserted or stripped. It is one flat block,
 
 ![routed layout](doc/layout.png)
 
-The picture is the final database of release 1.4 (run 35; `make picture`),
+The picture is the final database of release 1.5 (run 37; `make picture`),
 with the sequence table and link table macros on the north edge, the four
 buffer banks on the south edge and the logic spread between them, under the
 metal fill.
 
-Release 1.4 is commit `acf2a4a`. Its release run, run 35
-(`runs/35-release-run.rst`), built every stage from synthesis to the views
-with `make final views` in a fresh clone of commit `94ea929` with no build
-folder, brought the clone to commit `acf2a4a`, which adds tests and
-documents and none of the flow's inputs, and ran `make signoff` there, which
-found every stage up to date and ran the checks. Its whole sign-off run,
-run with `--record` because the RTL change moved the main figures, ended
-`SIGNOFF PASS` (28 passed, the record renewed and not compared), and
-`make signoff` exited 0. The build took 130 minutes and `make signoff` 92.
-Commits after `acf2a4a` change records and documents, except commit
-`7fe5d0c`, which changes the ECO stage's hold repair (run 36). No whole build
-has run that stage yet, so a build of the current checkout differs from
-release 1.4 from the ECO stage on and is not a release.
+Release 1.5 is commit `f27fccf`. Its release run, run 37
+(`runs/37-release-run.rst`), built every stage from synthesis to the views
+with `make final views` in a fresh clone with no build folder. The clone
+started at commit `00a1521` and was brought to commit `eb09b8f` before its
+ECO stage and to commit `07fc3ee` before its antenna stage, each of which
+changes only that stage's script, so every stage ran with the script of
+commit `f27fccf`. The clone was then brought to `f27fccf`, which adds
+documents only, and `make signoff` there found every stage up to date and ran
+the checks. Its whole sign-off run, run with `--record` because the new tree
+moved the main figures, ended `SIGNOFF PASS` (28 passed, the record renewed
+and not compared), and `make signoff` exited 0. The build took 162 minutes
+(with the antenna stage run twice) and `make signoff` 73. Commits after
+`f27fccf` change records and documents.
 
 The block is **not signed off**: the specification counts it signed off only
 when one `make signoff` run gives `SIGNOFF PASS` and the project's own checks
-pass. In run 35 the own checks passed 14 of 14, and the layout checks passed
+pass. In run 37 the own checks passed 14 of 14, and the layout checks passed
 `scan_shift`, `scan_timing`, `clock_tree`, `idle_power` and `utilization` and
 missed the two listed in `signoff/pending`:
 
-- `clock_slew`: 504 of 23,664 clock network pins are over the constraints'
-  0.210 ns at ss as judged (493 by the timer alone) and 386 over 150 ps at
+- `clock_slew`: 258 of 23,978 clock network pins are over the constraints'
+  0.210 ns at ss as judged (246 by the timer alone) and 195 over 150 ps at
   tt. The 162 pins of the six nets with parallel drivers (the trunk nets and
   rails of `clk_core`, three `clkinv_16` each) are judged by ngspice,
-  calibrated against the timer on single-driver nets, and 155 of them are
-  over at ss (worst 364.7 ps); the other pins are judged by the timer (worst
-  643.6 ps at `clk_core_seq_32_tree_1/A`). Every register clock pin meets
-  the limit (115.8 ps at tt, sign-off).
+  calibrated against the timer on single-driver nets, and 156 of them are
+  over at ss (worst 358.1 ps); the other pins are judged by the timer (worst
+  511.7 ps at `clk_core_seq_21_feed_1/A`, the second stage of an inverter-pair
+  root). Every register clock pin meets the limit (111.3 ps at tt, sign-off).
 - `unit_areas`: 5,822 cells lie outside their unit's revised area (queue 2,666, egress 1,113, ingress 978, registers 489, writer 405, sequence engine 171); the third attempt (run 27) held every unit but cost total negative slack and left routing overflow.
 
 `signoff/pending` also holds a `tool:` row: sign-off's electrical check does
 not apply the constraints' clock-path limit (Tools, below). Since the list is
 not empty, `signoff run --release` was not run.
 
-Release 1.3 is commit `f8d66b0` (run 34), release 1.2 commit `44e1d30`
-(runs 29 and 30), release 1.1 commit `2cef617` (run 25) and release 1.0
-commit `4ad879b` (run 15). Their whole sign-off runs ended `SIGNOFF PASS`,
-and none of them is signed off by the specification's rule. Their changes
-are recorded in their release runs' records and in `runs/table.rst`.
+Release 1.4 is commit `acf2a4a` (run 35), release 1.3 commit `f8d66b0`
+(run 34), release 1.2 commit `44e1d30` (runs 29 and 30), release 1.1 commit
+`2cef617` (run 25) and release 1.0 commit `4ad879b` (run 15). Their whole
+sign-off runs ended `SIGNOFF PASS`, and none of them is signed off by the
+specification's rule. Their changes are recorded in their release runs'
+records and in `runs/table.rst`.
 
-The figures of release 1.3 and release 1.4, from their release runs:
+The figures of releases 1.3, 1.4 and 1.5, from their release runs:
 
-| Figure | Limit | Release 1.3 (run 34) | Release 1.4 (run 35) |
-|---|---|---|---|
-| `clk_core` insertion at ss, without derate | 3.5 ns | 3.015 to 3.427 ns | 3.033 to 3.449 ns |
-| `clk_core` skew at ss, tt, ff | 0.6 ns | 0.412, 0.246, 0.180 ns | 0.416, 0.255, 0.185 ns |
-| other clocks' skew at ss | 0.5 ns | 0.348 ns | 0.269 ns |
-| regional enable slack at ss | 0 ns | 7.38 ns | 7.27 ns |
-| clock network pins over 0.210 ns at ss | 0 | 467 as judged, 457 by the timer (miss) | 504 as judged, 493 by the timer (miss) |
-| clock network pins over 150 ps at tt | 0 | 378 (miss, worst 409.7 ps) | 386 (miss, worst 431.2 ps) |
-| padding stages | | 797 | 797 |
-| idle power against full load, ss and ff | 15% | 13.72%, 13.19% | 13.90%, 13.34% |
-| cells outside their unit's planned area | 0 | 6,081 (miss) | 5,822 (miss) |
-| setup at ss, hold at ff | 0 ns | +0.056, +0.005 ns | +0.123, +0.0004 ns |
-| synthesized cells | 105,000 | 69,524 | 70,707 |
-| standard-cell area | | 853,920 um2 | 854,801 um2 |
-| workload power at tt | | 121.45 mW | 120.63 mW |
-| ring-to-ring latency in the bench, RTL | 444.8 ns | 404.3 ns | 398.0 ns |
-| whole sign-off run | `SIGNOFF PASS` | `SIGNOFF PASS` | `SIGNOFF PASS` |
+| Figure | Limit | Release 1.3 (run 34) | Release 1.4 (run 35) | Release 1.5 (run 37) |
+|---|---|---|---|---|
+| `clk_core` insertion at ss, without derate | 3.5 ns | 3.015 to 3.427 ns | 3.033 to 3.449 ns | 3.092 to 3.476 ns |
+| `clk_core` skew at ss, tt, ff | 0.6 ns | 0.412, 0.246, 0.180 ns | 0.416, 0.255, 0.185 ns | 0.385, 0.245, 0.173 ns |
+| other clocks' skew at ss | 0.5 ns | 0.348 ns | 0.269 ns | 0.335 ns |
+| regional enable slack at ss | 0 ns | 7.38 ns | 7.27 ns | 7.25 ns |
+| clock network pins over 0.210 ns at ss | 0 | 467 as judged, 457 by the timer, worst 612.3 ps (miss) | 504 as judged, 493 by the timer, worst 643.6 ps (miss) | 258 as judged, 246 by the timer, worst 511.7 ps (miss) |
+| clock network pins over 150 ps at tt | 0 | 378 (miss, worst 409.7 ps) | 386 (miss, worst 431.2 ps) | 195 (miss, worst 332.5 ps) |
+| padding stages | | 797 | 797 | 891 |
+| idle power against full load, ss and ff | 15% | 13.72%, 13.19% | 13.90%, 13.34% | 14.16%, 13.49% |
+| cells outside their unit's planned area | 0 | 6,081 (miss) | 5,822 (miss) | 5,822 (miss) |
+| setup at ss, hold at ff | 0 ns | +0.056, +0.005 ns | +0.123, +0.0004 ns | +0.114, +0.020 ns |
+| synthesized cells | 105,000 | 69,524 | 70,707 | 70,707 |
+| standard-cell area | | 853,920 um2 | 854,801 um2 | 856,813 um2 |
+| workload power at tt | | 121.45 mW | 120.63 mW | 121.25 mW |
+| ring-to-ring latency in the bench, RTL | 444.8 ns | 404.3 ns | 398.0 ns | 398.0 ns |
+| whole sign-off run | `SIGNOFF PASS` | `SIGNOFF PASS` | `SIGNOFF PASS` | `SIGNOFF PASS` |
 
-Four figures are worse in release 1.4. The hold margin at ff fell from
-+0.005 ns to +0.0004 ns, because the ECO rounds repair hold only below zero
-and the new layout's first round left it just above. The mends added 1,183
-synthesized cells (1.7%) and 881 um2 of cell area (0.1%), most of them the
-release walk's choice of the shortest job. The clock network has 37 more
-pins over the limit at ss as judged, most of them on root nets (327 against
-287), with the worst at the tree buffer input `clk_core_seq_32_tree_1/A`,
-and idle power rose from 13.72% to 13.90% of full load at ss, within the
-15%.
+Release 1.5 keeps release 1.4's RTL and synthesis, so its synthesized cells,
+tests, bench figures and mutant draw are release 1.4's. Its tree has 246
+fewer clock network pins over the limit at ss as judged than release 1.4
+and 209 fewer than release 1.3, and 191 fewer over 150 ps at tt than release
+1.4. The hold margin at ff is +0.020 ns (release 1.4: +0.0004 ns); the ECO
+rounds now repair hold whenever it is below 0.01 ns, and in run 37 the first
+round's repair added four hold buffers. Other figures are worse than release
+1.4's and within their limits: the latest `clk_core` sink is 0.027 ns later
+(0.024 ns left to the 3.5 ns), the other clocks' skew at ss rose from 0.269
+to 0.335 ns (`clk_rxb`), the worst regional enable slack fell from 7.266 to
+7.246 ns, setup at ss is 0.009 ns thinner, the cell area is 2,012 um2 (0.2%)
+larger, workload power rose from 120.63 to 121.25 mW and idle power from
+13.90% to 14.16% of full load at ss. The tree has 94 more padding stages,
+since the inverter pairs reach their parts sooner than the buffers they
+replace and the balance pads the parts to the latest part before them.
 
-Run 36 (`runs/36-hold-round-and-synthesis-trials.rst`) tried fixes for the
-first two. A hold round with a floor of 0.01 ns, a margin of 0.03 ns and a
-delay cell at each endpoint that the resizer passed over took a copy of run
-35's routed database to +0.031 ns at ff in sign-off's timing checks alone
-(`--only timing`), with setup unchanged at +0.123 ns and 20 um2 more cell
-area. ABC without its fanout buffering gave 67,009 synthesized cells and
-845,764 um2 of cell area from an empty folder, both below release 1.3's,
-but its last ECO round stopped on `RSZ-0074` and its final stage misses
-setup by 0.056 ns. Neither is in a release yet.
+## Changes in release 1.5
+
+| Change | Effect | Run |
+|---|---|---|
+| A root whose part has no room for a `clkbuf_16` feed becomes an inverter pair (`clkinv_8` in its place, `clkinv_16` 35% along the wire) | root-net pins over 0.210 ns at ss from 327 to 16; feed-net pins 8 to 70, the pairs' second stages among them | 37 |
+| The clock report reads a pin's latency on either transition | the report reads the middle of a pair, which sees the rising clock edge as a fall | 37 |
+| The ECO rounds repair setup at every violating endpoint and without pin swaps | setup +0.114 ns at ss after the rounds, where the earlier repair left -0.046 ns on the new tree | 37 |
+| The ECO rounds repair hold below 0.01 ns with a 0.03 ns margin, with delay cells where the resizer passes over an endpoint | hold +0.020 ns at ff | 36, 37 |
+| The antenna stage adds diodes beside a gate pin still over the rule after its reroute, doubling them each pass | one net at ratio 4,227 against 3,130 met the rule with seven diodes | 37 |
 
 ## Changes in release 1.4
 
@@ -122,42 +129,42 @@ guessed.
 
 ## Targets
 
-Figures come from run 35, the release run of release 1.4: its whole sign-off
+Figures come from run 37, the release run of release 1.5: its whole sign-off
 run and its own and layout checks, started by `make signoff` on a build made
 from an empty folder. Timing at ss is functional mode with 5% derates and the
 specified uncertainty on the extracted final layout. The clock insertion that
 the specification's limit judges is the tree's own latency at ss without the
-derate; `make clocks` gives the derated figure beside it (3.622 ns for the
+derate; `make clocks` gives the derated figure beside it (3.650 ns for the
 latest sink).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| line rate, every port, minimum frames | 100% | 100.0% on the RTL and on the final netlist | run 35, bench run `workload` and its gate-level runs |
-| ring-to-ring forwarding | 14 core cycles | 12 | run 35, `tests/latency/run.sh` on the RTL |
-| ring-to-ring latency in the bench | the bench's bound, 444.8 ns | 398.0 ns on the RTL and on both netlists | run 35, bench run `latency` and its gate-level runs |
-| setup, both modes, ss/tt/ff | 0 ns | +0.123 ns (func, ss) | run 35, sign-off |
-| hold, both modes, ss/tt/ff | 0 ns | +0.0004 ns (func and shift, ff) | run 35, sign-off |
-| clock-pin slew at tt | 150 ps | 115.8 ps | run 35, sign-off |
-| port registers' spread about their mean | sign-off bar | 193 ps (`clk_tx`, ss) | run 35, sign-off |
-| clk_core insertion delay | 3.5 ns | 3.033 to 3.449 ns at ss | run 35, `make clocks` |
-| clk_core skew across regions | 0.6 ns | 0.416 ns at ss, 0.255 ns at tt, 0.185 ns at ff | run 35, `make clocks` |
-| other clocks' skew | 0.5 ns | 0.269 ns at ss, 0.193 ns at tt, 0.129 ns at ff | run 35, `make clocks` |
-| regional gate enables | meet setup | 7.266 ns of slack at least, at ss | run 35, `make clocks` |
-| slew at every clock network pin, both modes | 0.210 ns at ss, tt and ff (constraints), 150 ps at tt | 504 pins over 0.210 ns at ss as judged (155 of the 162 parallel-driver pins by calibrated simulation, worst 364.7 ps; the others by the timer, worst 643.6 ps); 386 over 150 ps at tt (miss, pending) | run 35, `make clocks` |
-| slew, capacitance and fanout | Liberty and SDC | pass (worst capacitance 23.99 fF against 26.56 fF at ss); the clock-path limit is not judged (Tools) | run 35, sign-off |
-| antenna | no violation | pass | run 35, sign-off |
-| DRC, equivalence, RTL match, gate-level simulation, crossings | clean | pass | run 35, sign-off |
-| routing opens, LVS, parasitics | clean | pass | run 35, sign-off |
-| record of the main figures | within 2% of `runs/signoff.csv` | renewed from run 35 (21 figures), not compared | run 35, sign-off with `--record` |
-| idle power against full load | 15% | 13.90%, 13.34% (estimate) | run 35, `tests/power/run.sh` |
-| static IR drop per rail | 3% | 0.094% (estimate) | run 35, sign-off |
-| die area | 6.25 mm2 | 6.24 mm2, fixed at RTL freeze | run 35, sign-off |
-| synthesized cells | 105,000 (1.5 times the estimate of 70,000) | 70,707 | run 35, sign-off |
-| mutants caught, all modules | 26 of 30 | 26 | run 35, sign-off |
-| mutants caught, control logic | 14 of 20 | 15 | run 35, sign-off |
-| line and branch coverage | 90% | 99.6% and 98.5% | run 35, sign-off |
-| testbench runs | all pass | 19 of 19 | run 35, sign-off |
-| reset test from the specification | all pass | 48 of 48 checks | run 35, `tests/resets/run.sh` |
+| line rate, every port, minimum frames | 100% | 100.0% on the RTL and on the final netlist | run 37, bench run `workload` and its gate-level runs |
+| ring-to-ring forwarding | 14 core cycles | 12 | run 37, `tests/latency/run.sh` on the RTL |
+| ring-to-ring latency in the bench | the bench's bound, 444.8 ns | 398.0 ns on the RTL and on both netlists | run 37, bench run `latency` and its gate-level runs |
+| setup, both modes, ss/tt/ff | 0 ns | +0.114 ns (func, ss) | run 37, sign-off |
+| hold, both modes, ss/tt/ff | 0 ns | +0.020 ns (func and shift, ff) | run 37, sign-off |
+| clock-pin slew at tt | 150 ps | 111.3 ps | run 37, sign-off |
+| port registers' spread about their mean | sign-off bar | 179 ps (`clk_tx`, ss) | run 37, sign-off |
+| clk_core insertion delay | 3.5 ns | 3.092 to 3.476 ns at ss | run 37, `make clocks` |
+| clk_core skew across regions | 0.6 ns | 0.385 ns at ss, 0.245 ns at tt, 0.173 ns at ff | run 37, `make clocks` |
+| other clocks' skew | 0.5 ns | 0.335 ns at ss, 0.179 ns at tt, 0.125 ns at ff | run 37, `make clocks` |
+| regional gate enables | meet setup | 7.246 ns of slack at least, at ss | run 37, `make clocks` |
+| slew at every clock network pin, both modes | 0.210 ns at ss, tt and ff (constraints), 150 ps at tt | 258 pins over 0.210 ns at ss as judged (156 of the 162 parallel-driver pins by calibrated simulation, worst 358.1 ps; the others by the timer, worst 511.7 ps); 195 over 150 ps at tt (miss, pending) | run 37, `make clocks` |
+| slew, capacitance and fanout | Liberty and SDC | pass (worst capacitance 22.59 fF against 26.56 fF at ss); the clock-path limit is not judged (Tools) | run 37, sign-off |
+| antenna | no violation | pass | run 37, sign-off |
+| DRC, equivalence, RTL match, gate-level simulation, crossings | clean | pass | run 37, sign-off |
+| routing opens, LVS, parasitics | clean | pass | run 37, sign-off |
+| record of the main figures | within 2% of `runs/signoff.csv` | renewed from run 37 (21 figures), not compared | run 37, sign-off with `--record` |
+| idle power against full load | 15% | 14.16%, 13.49% (estimate) | run 37, `tests/power/run.sh` |
+| static IR drop per rail | 3% | 0.095% (estimate) | run 37, sign-off |
+| die area | 6.25 mm2 | 6.24 mm2, fixed at RTL freeze | run 37, sign-off |
+| synthesized cells | 105,000 (1.5 times the estimate of 70,000) | 70,707 | run 37, sign-off |
+| mutants caught, all modules | 26 of 30 | 26 | run 37, sign-off |
+| mutants caught, control logic | 14 of 20 | 15 | run 37, sign-off |
+| line and branch coverage | 90% | 99.6% and 98.5% | run 37, sign-off |
+| testbench runs | all pass | 19 of 19 | run 37, sign-off |
+| reset test from the specification | all pass | 48 of 48 checks | run 37, `tests/resets/run.sh` |
 
 Timing figures of paths through the SRAMs rest on their typical-only Liberty
 views and are estimates, as are the power and IR figures.
@@ -197,13 +204,13 @@ checkout to GDS and the views, then the own checks, the layout checks of
 scan-input timing of every chain (`tests/scan/`), the per-region clock report
 (`make clocks`, at ss, tt and ff, run once for the specification's clock
 targets and once for the slew at every clock network pin in both modes), the idle power
-check (`tests/power/run.sh`) and `scripts/utilization.py`. The flow runs at 12 threads. In run 35, on a
-15-core machine with 47 GB and function checks at a lower priority beside it
-for its first hour, from an empty build folder, synthesis took 3 minutes,
-global placement 41, the tree 8, global routing 7, detailed routing 30, the
-three ECO rounds with their extractions 25, the final stage 6 and the views
-9, and `make signoff` then ran the own checks, the layout checks and a whole
-sign-off run in 92 minutes, 222 minutes in all.
+check (`tests/power/run.sh`) and `scripts/utilization.py`. The flow runs at 12 threads. In run 37, on a
+15-core machine with 47 GB and a routed trial of the same tree beside it,
+from an empty build folder, synthesis took 2 minutes, global placement 43,
+the tree 8, global routing 7, detailed routing 35, the three ECO rounds with
+their extractions 33, the antenna stage 15 (its second run, with three diode
+passes), the final stage 4 and the views 7, and `make signoff` then ran the
+own checks, the layout checks and a whole sign-off run in 73 minutes.
 
 ## Tools
 
@@ -225,8 +232,8 @@ clock network pins. Run on release 1.1's final layout with the limit in its
 constraints (`signoff run --only electrical`), the check passed 19 of 19
 items while 586 clock network pins were over the limit at ss, and run again
 on release 1.2's final layout with signoff 1.6d it passed 19 of 19 with 457
-over, and in release 1.4's whole sign-off run (run 35) 19 of 19 with 504
-over as judged. The project's own `clock_slew` check (`make clocks CLOCK_LIMITS=slew`)
+over, in release 1.4's whole sign-off run (run 35) 19 of 19 with 504
+over as judged, and in release 1.5's (run 37) 19 of 19 with 258. The project's own `clock_slew` check (`make clocks CLOCK_LIMITS=slew`)
 stands in for it, and judges the nets with parallel drivers by circuit
 simulation, since the timer gives their loads the edge of one driver alone.
 
@@ -248,7 +255,7 @@ simulation, since the timer gives their loads the edge of one driver alone.
 
 - Four mutants over all modules survive (26 of 30 are caught, the bar
   being 26) and five in control logic (15 of 20, against 14) in release
-  1.4's draw (run 35). They invert a synchronizer stage of an egress abort
+  draw of releases 1.4 and 1.5 (runs 35 and 37), which share their RTL. They invert a synchronizer stage of an egress abort
   report, leave a write lane's progress count unreset, hold bit 6 of the
   first cell of release-walk slot 13 at 0, hold a leave's last flag at 1 in
   the link length, hold an egress's take at 1 in its lane choice, invert the
@@ -271,13 +278,8 @@ simulation, since the timer gives their loads the edge of one driver alone.
   `walk_full` no longer fills all 16 job slots, and no bench run shows
   the data of slot 13. `idle_wake` relies on a one-cycle wake-up of a closed clock
   gate, which the specification leaves free.
-- The hold margin at ff is +0.0004 ns in release 1.4 (+0.005 ns in release
-  1.3), because its ECO rounds repaired hold only below zero. The ECO stage
-  of commit `7fe5d0c` repairs it to a floor, which gave +0.031 ns on run 35's
-  routed database (run 36 a), but no build of that stage from an empty
-  folder and no whole sign-off run have been made.
-- Release 1.4 has 1,183 more synthesized cells and 881 um2 more cell area
-  than release 1.3. ABC's script without `buffer -c` gave 67,009 cells and
+- Releases 1.4 and 1.5 have 1,183 more synthesized cells than release 1.3,
+  and release 1.5 has 2,893 um2 (0.3%) more cell area. ABC's script without `buffer -c` gave 67,009 cells and
   845,764 um2 (run 36 b) but missed setup by 0.056 ns at the final stage on
   a release-walk path, after its last ECO round stopped on `RSZ-0074`; a
   fourth round added no cell and left the path at -0.056 ns.
@@ -291,26 +293,25 @@ simulation, since the timer gives their loads the edge of one driver alone.
   bench's step in which the age saturates at `SWEEP_INTERVAL` 2 waits 9.5
   rounds of 1,024 cycles, which the slower pace would not fill; whether its
   lookups can start that pace was not examined.
-- 504 pins of the clock network are over the constraints' 0.210 ns at ss in
-  release 1.4 as judged (386 over 150 ps at tt), listed as `clock_slew`. They
-  lie on root nets (327), trunk nets (88), rails (81) and feeds (8), and the
-  worst is 643.6 ps at `clk_core_seq_32_tree_1/A`. The trunk stages and
-  rails are three `clkinv_16` in parallel, and the calibrated simulation
-  reads 155 of their 162 pins over at ss (worst 364.7 ps). A trunk of single inverters within the limit, or rails split
+- 258 pins of the clock network are over the constraints' 0.210 ns at ss in
+  release 1.5 as judged (195 over 150 ps at tt), listed as `clock_slew`.
+  They lie on trunk nets (88), rails (82), feeds (70), root nets (16) and
+  padding (2), and the worst is 511.7 ps at `clk_core_seq_21_feed_1/A`, the
+  second stage of an inverter-pair root on one of the longest root wires.
+  The trunk stages and rails are three `clkinv_16` in parallel, and the
+  calibrated simulation reads 156 of their 162 pins over at ss (worst
+  358.1 ps). A trunk of single inverters within the limit, or rails split
   into single inverters, put the latest sink 0.2 to 1.0 ns later in run 26,
   and four or six inverters a stage 0.04 and 0.18 ns later with pins still
-  over in run 33, against 0.051 ns left to the 3.5 ns insertion limit; a rail
-  split at its middle and a shorter stretch were not tried. The root nets over
-  the limit belong to the latest parts, which have no room for a
-  `clkbuf_16` feed (0.19 to 0.27 ns each, run 31), and to parts whose room
-  took one feed only, which the flow places at the part. Feeds along the wire
-  (run 32) halved the root-net pins after routing but missed setup and
-  insertion; an inverter-pair root (run 33, trial p1) is the next step. The
-  simulation's calibration factor (1.8 to 2.1) comes from the cells' SPICE
-  netlists, which have no layout parasitics; the coupling between a trunk
-  net and its rail is taken to ground. Every register clock pin meets the
-  limit (115.8 ps at tt), and the sign-off command's electrical check does
-  not judge the clock-path limit.
+  over in run 33, against 0.024 ns left to the 3.5 ns insertion limit in
+  release 1.5; a rail split at its middle and a shorter stretch were not
+  tried. The pairs' second stages over the limit sit 35% along the longest
+  wires (run 33 found a stage halfway worse for the root), and a third stage
+  on those wires was not tried. The simulation's calibration factor (1.8 to
+  2.1) comes from the cells' SPICE netlists, which have no layout
+  parasitics; the coupling between a trunk net and its rail is taken to
+  ground. Every register clock pin meets the limit (111.3 ps at tt), and the
+  sign-off command's electrical check does not judge the clock-path limit.
 - The ECO rounds' timing repair stops on a net whose global route reaches
   fewer pins than the net has (`RSZ-0074`), and the flow then passes over the
   round's remaining repair. Release 1.2's build did not meet it; run 32 met
