@@ -1536,6 +1536,84 @@ module phoebe_ddq_tb;
     u_cfg.write(REG_MAX_AGE, 32'h4);
   endtask
 
+  // at a SWEEP_INTERVAL of 2 the sweep keeps one visit every second cycle once an HSR pair's lookups are over
+  // An entry whose last new number came from a pair of copies is removed within MAX_AGE + 1 rounds of 1,024
+  // cycles plus three cycles for each of the pair's four lookups, 65.7 us at MAX_AGE 4, so a bad copy of the
+  // number 80 us after the pair, with no frame between, finds no entry and is forwarded. The offset between
+  // the copies moves the cycles of the pair's checks against the sweep.
+  task automatic test_sweep_pace();
+    localparam int PAIRS = 13;
+    bit [47:0] source[PAIRS];
+    bit used[512];
+    bit [47:0] candidate;
+    int found;
+    int held;
+
+    // fresh sources whose candidate entries are all distinct
+    for (int i = 0; i < 512; i++)
+      used[i] = 0;
+    found = 0;
+    candidate = 48'h0050C2_300000;
+    while (found < PAIRS) begin
+      candidate = candidate + 48'h000000_030507;
+      if (!used[table_index(candidate)] && !used[alternative_index(candidate)]) begin
+        used[table_index(candidate)] = 1;
+        used[alternative_index(candidate)] = 1;
+        source[found] = candidate;
+        found++;
+      end
+    end
+
+    // start from an empty table
+    u_cfg.write(REG_MAX_AGE, 32'h1);
+    u_cfg.write(REG_SWEEP_INTERVAL, 32'h1);
+    wait_ns(2 * 1024 * core_period + 2000.0);
+    sb.forget_all();
+    u_cfg.write(REG_SWEEP_INTERVAL, 32'h2);
+    u_cfg.write(REG_MAX_AGE, 32'h4);
+    wait_ns(1000.0);
+
+    held = 0;
+    for (int s = 0; s < PAIRS; s++) begin
+      tb_copy a;
+      tb_copy b;
+      tb_copy probe;
+      bit [15:0] number;
+      realtime start;
+      realtime last_end;
+      number = 16'($urandom_range(65535));
+      start = $realtime + 300.0;
+      a = queue_frame(LANE_A, KIND_HSR, source[s], number, 60, 0);
+      b = queue_frame(LANE_B, KIND_HSR, source[s], number, 60, 0);
+      a.start_at = start;
+      b.start_at = start + 4.0 * s;
+      while (!a.ended || !b.ended)
+        @(posedge clk_tx);
+      last_end = a.t_end > b.t_end ? a.t_end : b.t_end;
+
+      // nothing arrives for 80 us, then a bad copy of the number on ring A
+      wait_until(last_end + 80000.0);
+      sb.forget(source[s]);
+      probe = queue_frame(LANE_A, KIND_HSR, source[s], number, 60, 1);
+      drain(1500.0);
+      $display("pair %0d: ring B's first word %0.1f ns after ring A's, entry %0s 80 us after the pair", s,
+               b.t_first - a.t_first, probe.got[LANE_B] ? "gone" : "still held");
+      if (!probe.got[LANE_B]) begin
+        held++;
+        probe.need[LANE_B] = NEED_NEVER;
+        sb.bump(REG_DISCARD + 0);
+      end
+    end
+    if (held > 0)
+      fail($sformatf("%0d of %0d entries still held 80 us after their pair at SWEEP_INTERVAL 2 and MAX_AGE 4", held,
+                     PAIRS));
+
+    u_cfg.write(REG_SWEEP_INTERVAL, 32'h400);
+    traffic(4, 100);
+    drain();
+    check_counters();
+  endtask
+
   // entries age out after MAX_AGE to MAX_AGE + 1 sweep rounds without a new number
   task automatic test_ageing();
     real round;
@@ -2231,6 +2309,7 @@ module phoebe_ddq_tb;
           "walk_backlog": test_walk_backlog();
           "core_reset_held": test_core_reset_held();
           "pool_dry": test_pool_dry();
+          "sweep_pace": test_sweep_pace();
           default: fail($sformatf("unknown test %s", names[k]));
         endcase
       end
