@@ -332,13 +332,13 @@ with the registers.
 A source keeps its entry while new numbers arrive. An entry is removed when no
 new number has been marked for between ``MAX_AGE`` and ``MAX_AGE`` + 1 sweep
 rounds. Without lookups a round is 512 x ``SWEEP_INTERVAL`` core cycles, or
-1,024 cycles for a ``SWEEP_INTERVAL`` of 1. Lookups go ahead of the sweep, and
-each lengthens the round in which it falls by up to three core cycles. An HSR
-ring frame makes two lookups (its check and its end), a PRP ring frame and an
-interlink frame one, and a plain ring frame none. With a ``SWEEP_INTERVAL`` of
-2, lookups can also leave the sweep visiting every fourth core cycle, so that
-each round takes 2,048 cycles until a later lookup restores the pace of one
-visit every second cycle. A discarded frame,
+1,024 cycles for a ``SWEEP_INTERVAL`` of 1. Lookups go ahead of the sweep and
+can lengthen the round in which they fall, at any ``SWEEP_INTERVAL``. A
+lookup alone lengthens it by up to two core cycles, and n lookups that hold
+off the same sweep visit by up to 2n + 1 cycles together. Once the lookups
+are over, the sweep keeps the pace that ``SWEEP_INTERVAL`` sets. An HSR ring frame makes two lookups (its check and its
+end), a PRP ring frame and an interlink frame one, and a plain ring frame
+none. A discarded frame,
 a bad frame or a number older than the window does not keep the entry alive,
 so a source that restarts its numbering has its frames discarded as old until
 its entry is removed.

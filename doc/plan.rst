@@ -348,8 +348,7 @@ saturating at 7. ``MAX_AGE`` of 0 disables ageing, and a ``SWEEP_INTERVAL`` of
 0 stops the sweep. An entry is invalidated between ``MAX_AGE`` and ``MAX_AGE``
 + 1 sweep rounds after its last new number, where a round is 512 x
 ``SWEEP_INTERVAL`` cycles (1,024 for an interval of 1) lengthened by the
-lookups, and 2,048 cycles while a ``SWEEP_INTERVAL`` of 2 runs at the slower
-pace (Pipeline and forwarding).
+lookups (Pipeline and forwarding).
 
 Collisions
 ----------
@@ -402,23 +401,21 @@ and a commit that goes as bad, leave their chosen candidate unchanged, and a
 check reserves no slot.
 
 A sweep falls due once every ``SWEEP_INTERVAL`` cycles and is issued only in a
-cycle that no lane requests. A new sweep falls due only after the last one has
-issued, so two sweeps never issue in consecutive cycles, and each closes
-issue for exactly one cycle, while it is in c2. A lookup therefore waits for
-the sweep by at most one cycle, at any ``SWEEP_INTERVAL``. With a
-``SWEEP_INTERVAL`` of 1 or 2 the sweep visits every second cycle, so a round is
-1,024 cycles without lookups.
+cycle that no lane requests. The interval counter counts from the cycle in
+which a sweep falls due. At the end of an interval it waits, if the last
+sweep has not yet issued, until the cycle after that sweep issues, and the
+next sweep falls due then. No sweep is skipped, two sweeps never issue in
+consecutive cycles, and each closes issue for exactly one cycle, while it is
+in c2. A lookup therefore waits for the sweep by at most one cycle, at any
+``SWEEP_INTERVAL``. With a ``SWEEP_INTERVAL`` of 1 or 2 the sweep visits every
+second cycle, so a round is 1,024 cycles without lookups.
 
-A visit that falls due while the previous one still waits is skipped, and so
-is one that falls due in the cycle in which the previous one issues. A lookup
-holds the waiting visit off for its own cycle and, unless it is a check, for
-the cycle its write-back closes, so each lookup lengthens its round by up to
-three cycles. At a ``SWEEP_INTERVAL`` of 2, a check followed within three
-cycles by another lookup can push a visit into the last cycle of its
-interval. The next visit is then skipped, and from there on each visit's own
-c2 closes the first cycle of the next interval, so the sweep keeps to one
-visit every fourth cycle (a round of 2,048 cycles) until a lookup takes or
-closes the cycle of a visit.
+A lookup holds a waiting sweep off for its own cycle and, unless it is a
+check, for the cycle its write-back closes. A sweep held off into the cycle
+that the previous sweep's c2 closes waits one cycle more. A lookup alone
+therefore lengthens its round by up to two cycles, and n lookups that hold
+off one sweep by up to 2n + 1 cycles. Once the lookups are over, the sweep
+returns to one visit every ``SWEEP_INTERVAL`` cycles.
 
 Every operation must see the effects of all earlier ones, because the copy from
 the other ring can follow in the next cycle, at either candidate. An operation
@@ -1807,3 +1804,11 @@ Changes after the freeze:
      - Check at the cause (``tests/cfg_capture/run.sh``): ``rst_cfg_n``
        cleared these flops asynchronously while the core could be taking
        them into a setting, which can leave a setting with some bits 0.
+   * - At the end of an interval the sweep interval counter waits until the
+       last sweep has issued, and the next sweep falls due in the cycle
+       after. No sweep is skipped.
+     - Failing test: at a ``SWEEP_INTERVAL`` of 2 the lookups of an HSR pair
+       left the sweep at one visit every fourth cycle with no lookup after
+       them, and at ``MAX_AGE`` 4 a bad copy 80 us after its pair still
+       found the entry (bench run ``registers,sweep_pace``, test
+       ``sweep_pace``, 8 of 13 pairs).
