@@ -16,6 +16,14 @@ release. The figures below are those of its release run, run 37
 the RTL of release 1.4 (commit ``acf2a4a``, run 35) with a new clock tree,
 so its layout and views are new.
 
+The RTL after release 1.5 mends the sweep interval counter (commit
+``2492d69``) and has no release yet, since its layout (run 39) misses the
+``clk_core`` insertion limit. In release 1.5 a ``SWEEP_INTERVAL`` of 2 can be
+left by lookups at one visit every fourth core cycle until a later lookup,
+so an entry can take up to twice the time to age out, as the interface
+reference of commit ``f27fccf`` states. Run 38 measured that pace at an
+interval of 2 only, of the intervals 1, 2, 3, 4 and 8.
+
 
 Hand-off views
 ==============

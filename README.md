@@ -26,8 +26,19 @@ documents only, and `make signoff` there found every stage up to date and ran
 the checks. Its whole sign-off run, run with `--record` because the new tree
 moved the main figures, ended `SIGNOFF PASS` (28 passed, the record renewed
 and not compared), and `make signoff` exited 0. The build took 162 minutes
-(with the antenna stage run twice) and `make signoff` 73. Commits after
-`f27fccf` change records and documents.
+(with the antenna stage run twice) and `make signoff` 73.
+
+Commit `2492d69`, after release 1.5, mends the sweep interval counter, which
+at a `SWEEP_INTERVAL` of 2 could be left by lookups at one visit every fourth
+cycle and keep an entry past its age, and adds the bench test `sweep_pace`,
+which fails on release 1.5's RTL. That RTL has no release. Its layout from an
+empty folder (run 39, `runs/39-sweep-counter-mend.rst`) misses the 3.5 ns
+`clk_core` insertion limit (3.547 ns at ss) and has 293 clock network pins
+over 0.210 ns at ss as judged, against release 1.5's 258, because the tree
+stage cut the new placement into 200 parts against 183 and loaded one rail
+with 62 heads against 49. Release 1.5 therefore stays the release, with the
+sweep counter of its own commit, while the interface reference and the plan
+on the main branch describe the mended counter.
 
 The block is **not signed off**: the specification counts it signed off only
 when one `make signoff` run gives `SIGNOFF PASS` and the project's own checks
@@ -242,7 +253,7 @@ simulation, since the timer gives their loads the edge of one driver alone.
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file; `phoebe_ddq.sv` is the top |
-| `tb/` | the self-checking top-level testbench, quiet SRAM models, unit benches in `tb/unit/` (with the sweep measurement of run 38, which checks nothing and is not an own check) |
+| `tb/` | the self-checking top-level testbench, quiet SRAM models, unit benches in `tb/unit/` (with the sweep measurement of runs 38 and 39, which checks nothing and is not an own check) |
 | `tests/` | the latency, four-state, reset, register-capture, scan shift and idle-power scripts |
 | `model/` | the frame-level Python reference model and the Murphi models |
 | `constraints/` | one SDC per mode (`func`, `shift`) |
@@ -274,7 +285,11 @@ simulation, since the timer gives their loads the edge of one driver alone.
   not written: the unreset frame count on `txB` after `rst_tx_n` alone
   leaves an underrun's copy uncounted in `TX_ABORT`, and the inverted
   record load lets a bad ring-B frame reach the interlink in place of a
-  good ring-A frame from another source. The release walk now takes the shortest job first, so
+  good ring-A frame from another source. On the main branch's RTL (commit
+  `2492d69`, `.ci/run` in run 39) the draw catches 26 of 30 and 16 of 20:
+  it adds a caught mutant of the sweep counter and reports the unreset
+  egress frame count as proved equivalent, which the reading above takes as
+  visible (not examined), and the other eight survivors are those above. The release walk now takes the shortest job first, so
   `walk_full` no longer fills all 16 job slots, and no bench run shows
   the data of slot 13. `idle_wake` relies on a one-cycle wake-up of a closed clock
   gate, which the specification leaves free.
@@ -283,16 +298,24 @@ simulation, since the timer gives their loads the edge of one driver alone.
   845,764 um2 (run 36 b) but missed setup by 0.056 ns at the final stage on
   a release-walk path, after its last ECO round stopped on `RSZ-0074`; a
   fourth round added no cell and left the path at -0.056 ns.
-- The sweep round's lengthening by lookups (up to three core cycles each)
-  and the pace of one visit every fourth cycle that lookups can leave at a
-  `SWEEP_INTERVAL` of 2, as the interface reference gives them, come from a
-  reading of the RTL and a unit simulation of the sequence engine alone
-  (run 38), not from a proof or a bench test. That pace is a weakness of
-  the RTL, kept because the specification sets no round length: at an
-  interval of 2 an entry can take up to twice the time to age out. The
-  bench's step in which the age saturates at `SWEEP_INTERVAL` 2 waits 9.5
-  rounds of 1,024 cycles, which the slower pace would not fill; whether its
-  lookups can start that pace was not examined.
+- The mended sweep counter (commit `2492d69`) has no layout that meets the
+  targets. Its build from an empty folder (run 39) met setup (+0.162 ns)
+  and hold (+0.022 ns) in the flow's own report but put the latest
+  `clk_core` sink at 3.547 ns at ss (102 sinks over 3.5 ns) and 293 clock
+  network pins over 0.210 ns as judged (220 over 150 ps at tt). The tree
+  stage cuts each region into parts of at most 2,000 flops within a 400 um
+  half perimeter by halving, so a small move of the placement changes the
+  part count (183 to 200) and the load on the trunk's rails, and release
+  1.5 met the insertion limit by 0.024 ns only. Heads of a crowded rail
+  behind tap buffers took the pins over on estimates from 275 to 147 but
+  moved the latest sink from 3.368 to 3.598 ns (run 39, not routed). The
+  specification's ECO rule (the mend as a patch applied to release 1.5's
+  database) was not tried.
+- The sweep round's lengthening by lookups (up to two core cycles for one
+  lookup, and 2n + 1 for n lookups that hold off one visit), as the
+  interface reference gives it, comes from a reading of the RTL and a unit
+  simulation of the sequence engine alone (runs 38 and 39), not from a
+  proof.
 - 258 pins of the clock network are over the constraints' 0.210 ns at ss in
   release 1.5 as judged (195 over 150 ps at tt), listed as `clock_slew`.
   They lie on trunk nets (88), rails (82), feeds (70), root nets (16) and
