@@ -108,10 +108,41 @@ move.
 
 One tree-stage trial on this build's placed database put the heads of a rail
 with more than 12 of them behind tap buffers, as the trunk's other stretches
-have. On placement estimates the pins over 0.210 ns at ss by the timer fell
+have. On placement estimates the pins over 0.210 ns at ss as judged fell
 from 275 to 147 (parallel-net pins over by simulation from 164 to 78), but
 the latest sink moved from 3.368 to 3.598 ns, since every part on the rail
-gains a stage. It was not routed, and the flow is unchanged.
+gains a stage. A second trial split each rail of more than 12 heads at its
+middle head, the far half on three more ``clkinv_16`` on the trunk net. The
+pins over as judged on estimates fell from 275 to 190 (parallel-net pins
+over by simulation from 164 to 84), but the latest sink moved to 3.574 ns:
+the trunk net before the last stretch now drives six rail inverters, and the
+queue region's latest unpadded sink came to 3.508 ns. Neither trial was
+routed, and the flow is unchanged.
 
-No release was made from this build. The whole sign-off run on it is
-described below.
+=============================================  ==========  ==========  ==========
+Tree stage on run 39's placement, estimates    as built    rail taps   rail split
+=============================================  ==========  ==========  ==========
+pins over 0.210 ns at ss as judged             275         147         190
+pins over 0.210 ns at ss, timer alone          266         144         252
+parallel-net pins over, simulation             164         78          84
+latest ``clk_core`` sink, no derate            3.368 ns    3.598 ns    3.574 ns
+=============================================  ==========  ==========  ==========
+
+Sign-off on the build
+---------------------
+
+``signoff run signoff/phoebe_ddq.toml`` on the build, without ``--record``,
+ran 03:00 to 03:59 and ended ``SIGNOFF FAIL`` on the record alone: 28
+passed, and ``excepted_endpoints`` read 23,506 against the recorded 24,180,
+a count the new tree moves. Its figures::
+
+    setup_slack_ns=0.16166 hold_slack_ns=0.022004 power_mw=122.62
+    cell_area_um2=865191 timed_endpoints=67091 excepted_endpoints=23506
+    bench_line_rate_pct=100 bench_ring_latency_ns=398 synth_cells=70602
+    mutants 26 of 30 and 16 of 20, lines 99.59%, branches 98.52%
+
+The gate-level runs of the bench, the new test's run among them, passed 24
+of 24, and equivalence, timing, DRC, LVS and antennas passed. The cell area is
+8,378 um2 above release 1.5's and the workload power 1.37 mW above, within
+the record's 2%. The own checks and the other layout checks were not run on
+this build, and the record was not renewed. No release was made from it.

@@ -62,6 +62,7 @@ Run   RTL                      Stage reached   WNS (ns)  TNS (ns)   Hold (ns)  O
 36 c  1.4, ABC &nf mapper      final stage     -0.81     \-         +0.03      0         0    852,465
 37 a  1.4, pair tree, old ECO  antenna stage   -0.05     -0.07      +0.02      0         0    \-
 37    release 1.5, pair tree   GDS, sign-off   +0.11     0          +0.02      0         0    856,813
+39    sweep counter mend       GDS, sign-off   +0.16     0          +0.02      0         0    865,191
 ====  =======================  ==============  ========  =========  =========  ========  ===  ==========
 
 Run 03 gives its timing at global route and its hold at ff. Its detailed
@@ -156,3 +157,6 @@ figures are the third ECO round's. Run 37 is the release run of release 1.5
 from an empty folder (``runs/37-release-run.rst``).
 Run 38 is a unit simulation of the sequence engine's sweep under lookups and
 has no row (``runs/38-sweep-under-lookups.rst``).
+Run 39 builds the mended sweep counter from an empty folder; its sign-off run
+failed on the record only, and its clock tree misses the insertion limit
+(``runs/39-sweep-counter-mend.rst``).
