@@ -129,6 +129,3 @@ set antenna_diode sky130_fd_sc_hd__diode_2
 set antenna_iterations 5
 set antenna_ratio_margin 30
 set route_end_iteration 30
-# The balance adds a padding stage to a part once its gap to the target reaches 0.95 of a stage,
-# so that few parts end past the target, which sets the insertion.
-set pad_round 0.05

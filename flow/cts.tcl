@@ -321,9 +321,8 @@ proc build_parts {clock region gate gated shallow y} {
 # trunk
 # Inverters, trunk_parallel of them in parallel for each clock, run along the trunk line from the
 # port buffer towards the far end of the clock's parts, one stage every trunk_pitch um. After an
-# odd number of inversions the parts of a stretch hang on rails beside the trunk, one more set of
-# inverters, each driving the heads of its own run of the stretch, so that every part sees the
-# clock the right way up and no rail net has more than one driver. On the other
+# odd number of inversions the parts of a stretch hang on a rail beside the trunk, driven by one
+# more set of inverters, so that every part sees the clock the right way up. On the other
 # stretches the trunk net also carries the next stage, so its parts hang on tap buffers of up to
 # trunk_tap_heads heads within trunk_tap_span um, which keep their load off the path to the far
 # end; the last stretch carries its parts itself.
@@ -345,7 +344,6 @@ proc build_trunk {clock port_net y} {
   set parallel [dict get $::trunk_parallel $clock]
   set driver_net $port_net
   set segments {}
-  set rail_stages {}
   set inverted 0
   set x [expr {$port_x + ($step > 0 ? 5.0 : -25.0)}]
   for {set index 0} {$index == 0 || abs($x - $port_x) < $length - $::trunk_pitch / 2.0} {incr index} {
@@ -357,19 +355,14 @@ proc build_trunk {clock port_net y} {
     }
     set inverted [expr {!$inverted}]
     if {$inverted} {
-      # Each rail inverter drives a net of its own, to the heads of its share of the stretch, so
-      # that no clock net has more than one driver.
-      set rails {}
+      set rail [make_clock_net ${clock}_rail_$index]
       for {set copy 0} {$copy < $parallel} {incr copy} {
-        set rail [make_clock_net ${clock}_rail_${index}_net_$copy]
         set stage [place_cell $::trunk_cell ${clock}_rail_${index}_$copy [expr {$x + 12.0}] \
           [expr {$y - ($copy + 1) * $::row_height}]]
         [$stage findITerm A] connect $net
         [$stage findITerm Y] connect $rail
-        lappend rails $stage
       }
-      dict set rail_stages $index $rails
-      lappend segments $x [[[lindex $rails 0] findITerm Y] getNet]
+      lappend segments $x $rail
     } else {
       lappend segments $x $net
     }
@@ -395,30 +388,7 @@ proc build_trunk {clock port_net y} {
   set last [expr {[llength $segments] / 2 - 1}]
   dict for {segment entries} $members {
     set net [lindex $segments [expr {2 * $segment + 1}]]
-    if {[dict exists $rail_stages $segment]} {
-      # the stretch's heads in order along the trunk, cut into as many runs of equal count as the
-      # rail has inverters, each inverter moved to the middle of its run
-      set stages [dict get $rail_stages $segment]
-      set entries [lsort -real -index 0 $entries]
-      set runs [expr {min([llength $stages], [llength $entries])}]
-      for {set run 0} {$run < $runs} {incr run} {
-        set first [expr {$run * [llength $entries] / $runs}]
-        set next [expr {($run + 1) * [llength $entries] / $runs}]
-        set run_entries [lrange $entries $first [expr {$next - 1}]]
-        set stage [lindex $stages $run]
-        set run_net [[$stage findITerm Y] getNet]
-        foreach entry $run_entries {
-          [lindex $entry 1] connect $run_net
-        }
-        set xs [lmap entry $run_entries {lindex $entry 0}]
-        set middle [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0}]
-        lassign [$stage getLocation] old_x old_y
-        set middle [expr {min(max($middle, [$::core xMin] / double($::dbu)), [$::core xMax] / double($::dbu) - 20.0)}]
-        $stage setLocation [expr {round($middle * $::dbu)}] $old_y
-      }
-      continue
-    }
-    if {$segment == $last} {
+    if {$segment == $last || [string match *_rail_* [$net getName]]} {
       foreach entry $entries {
         [lindex $entry 1] connect $net
       }
@@ -448,16 +418,6 @@ proc build_trunk {clock port_net y} {
         [lindex $entry 1] connect $tap_net
       }
       incr ::tap_buffers
-    }
-  }
-  # rail inverters left without heads
-  dict for {segment stages} $rail_stages {
-    foreach stage $stages {
-      set rail_net [[$stage findITerm Y] getNet]
-      if {[llength [$rail_net getITerms]] == 1} {
-        odb::dbInst_destroy $stage
-        odb::dbNet_destroy $rail_net
-      }
     }
   }
   return [expr {[llength $segments] / 2}]
@@ -757,7 +717,6 @@ set feed_number 0
 set pair_number 0
 set feed_siblings 0
 set feed_parts {}
-set pair_parts {}
 dict for {name part} $parts {
   set room [expr {[dict get $targets [dict get $part clock]] - [part_latest $name]}]
   set root [$block findInst ${name}_root]
@@ -786,7 +745,6 @@ dict for {name part} $parts {
       [$pair findITerm A] connect $root_net
       move_loads $targets_below $net
       [$pair findITerm Y] connect $net
-      lappend pair_parts $name
       incr pair_number
     }
     continue
@@ -832,32 +790,7 @@ foreach name $feed_parts {
   $feed setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
   incr feed_siblings
 }
-# A pair's second stage whose loads see more than clock_sizing_slew_ns at ss gets a sibling on the
-# root net, and the loads are halved between them by location, each stage at pair_share of the way
-# from the root to its half.
-set pair_siblings 0
-foreach name $pair_parts {
-  set pair [$block findInst ${name}_feed_1]
-  set sinks [loads [[$pair findITerm Y] getNet]]
-  if {[llength $sinks] < 2 || [load_slew $pair] <= $clock_sizing_slew_ns} {
-    continue
-  }
-  lassign [inst_centre [$block findInst ${name}_root]] root_x root_y
-  lassign [split_in $sinks 2] low high
-  lassign [centre $high] x y
-  set sibling_name ${name}_feed_1_sibling_[incr sibling_number]
-  set sibling [place_cell $pair_cell $sibling_name [expr {$root_x + ($x - $root_x) * $pair_share}] \
-    [expr {$root_y + ($y - $root_y) * $pair_share}]]
-  [$sibling findITerm A] connect [[$pair findITerm A] getNet]
-  set net [make_clock_net $sibling_name]
-  [$sibling findITerm Y] connect $net
-  move_loads $high $net
-  lassign [centre $low] x y
-  $pair setLocation [expr {round(($root_x + ($x - $root_x) * $pair_share) * $dbu)}] \
-    [expr {round(($root_y + ($y - $root_y) * $pair_share) * $dbu)}]
-  incr pair_siblings
-}
-puts "root feeds: $feed_number, feed siblings: $feed_siblings, inverter-pair roots: $pair_number, pair siblings: $pair_siblings"
+puts "root feeds: $feed_number, feed siblings: $feed_siblings, inverter-pair roots: $pair_number"
 if {$feed_number || $pair_number} {
   detailed_placement
   estimate_parasitics -placement
@@ -879,7 +812,7 @@ for {set round 0} {$round < 4} {incr round} {
       }
     }
     set delay [expr {[dict exists $stage_delay $name] ? [dict get $stage_delay $name] : $first_pad_delay}]
-    set count [expr {int(floor(([dict get $targets [dict get $part clock]] - $latest) / $delay + $::pad_round))}]
+    set count [expr {int(floor(([dict get $targets [dict get $part clock]] - $latest) / $delay + 0.2))}]
     if {$count > 0} {
       pad [list ${name}_root/A] $count $name
       dict set next_padded $name [list $latest $count]
