@@ -24,6 +24,11 @@ so an entry can take up to twice the time to age out, as the interface
 reference of commit ``f27fccf`` states. Run 38 measured that pace at an
 interval of 2 only, of the intervals 1, 2, 3, 4 and 8.
 
+The main branch's layout (run 40 a, ``runs/40-clock-slew.rst``) also breaks
+the constraints' 0.210 ns clock-path slew limit, by the timer, at 283 clock
+network pins at ss, 167 at tt and 97 at ff in both modes (worst 580.8 ps at
+``clk_core_free_13_head/A`` at ss). The README lists them under Known issues.
+
 
 Hand-off views
 ==============

@@ -63,6 +63,8 @@ Run   RTL                      Stage reached   WNS (ns)  TNS (ns)   Hold (ns)  O
 37 a  1.4, pair tree, old ECO  antenna stage   -0.05     -0.07      +0.02      0         0    \-
 37    release 1.5, pair tree   GDS, sign-off   +0.11     0          +0.02      0         0    856,813
 39    sweep counter mend       GDS, sign-off   +0.16     0          +0.02      0         0    865,191
+40 a  as 39, clock slew        final views     +0.16     0          +0.02      \-        \-   \-
+40 b  as 40 a, tree trial j    detailed route  -0.08     -0.16      +0.06      \-        \-   \-
 ====  =======================  ==============  ========  =========  =========  ========  ===  ==========
 
 Run 03 gives its timing at global route and its hold at ff. Its detailed
@@ -160,3 +162,7 @@ has no row (``runs/38-sweep-under-lookups.rst``).
 Run 39 builds the mended sweep counter from an empty folder; its sign-off run
 failed on the record only, and its clock tree misses the insertion limit
 (``runs/39-sweep-counter-mend.rst``).
+Run 40 a builds the main branch from an empty folder again (run 39's
+figures at ss) and measures the clock network's slew by the timer at every corner and mode; run 40 b routes
+a tree trial that met the clock targets but stopped in its first ECO round
+(``runs/40-clock-slew.rst``).

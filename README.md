@@ -32,13 +32,12 @@ Commit `2492d69`, after release 1.5, mends the sweep interval counter, which
 at a `SWEEP_INTERVAL` of 2 could be left by lookups at one visit every fourth
 cycle and keep an entry past its age, and adds the bench test `sweep_pace`,
 which fails on release 1.5's RTL. That RTL has no release. Its layout from an
-empty folder (run 39, `runs/39-sweep-counter-mend.rst`) misses the 3.5 ns
-`clk_core` insertion limit (3.547 ns at ss) and has 293 clock network pins
-over 0.210 ns at ss as judged, against release 1.5's 258, because the tree
-stage cut the new placement into 200 parts against 183 and loaded one rail
-with 62 heads against 49. Release 1.5 therefore stays the release, with the
-sweep counter of its own commit, while the interface reference and the plan
-on the main branch describe the mended counter.
+empty folder (runs 39 and 40 a, `runs/39-sweep-counter-mend.rst`,
+`runs/40-clock-slew.rst`) misses the 3.5 ns `clk_core` insertion limit
+(3.547 ns at ss) and breaks the constraints' clock-path slew limit at 283
+clock network pins at ss (Known issues, below). Release 1.5 therefore stays
+the release, with the sweep counter of its own commit, while the interface
+reference and the plan on the main branch describe the mended counter.
 
 The block is **not signed off**: the specification counts it signed off only
 when one `make signoff` run gives `SIGNOFF PASS` and the project's own checks
@@ -102,6 +101,41 @@ larger, workload power rose from 120.63 to 121.25 mW and idle power from
 13.90% to 14.16% of full load at ss. The tree has 94 more padding stages,
 since the inverter pairs reach their parts sooner than the buffers they
 replace and the balance pads the parts to the latest part before them.
+
+## Known issues
+
+The constraints hold every clock network pin to 0.210 ns
+(`set_max_transition -clock_path`) in both modes and at every corner, and the
+sign-off command's electrical check does not judge that limit (Tools). The
+main branch's layout breaks it at these items, named as the sign-off keys
+name them. The figures are the timer's slews on the extracted final database
+of run 40 a (`make final views` from an empty folder at commit `308cb9b`,
+whose flow and RTL the main branch has; the clock report of `make clocks`
+with `CLOCK_LIMITS=slew`, the line "by the timer alone"):
+
+| Item | Pins over 0.210 ns | Worst pin |
+|---|---|---|
+| `phoebe_ddq:electrical:slew/func/ss_100C_1v60` | 283 | 580.8 ps at `clk_core_free_13_head/A` |
+| `phoebe_ddq:electrical:slew/func/tt_025C_1v80` | 167 | 415.2 ps at `clk_core_free_13_head/A` |
+| `phoebe_ddq:electrical:slew/func/ff_n40C_1v95` | 97 | 321.8 ps at `clk_core_free_13_head/A` |
+| `phoebe_ddq:electrical:slew/shift/ss_100C_1v60` | 283 | 580.8 ps at `clk_core_free_13_head/A` |
+| `phoebe_ddq:electrical:slew/shift/tt_025C_1v80` | 167 | 415.2 ps at `clk_core_free_13_head/A` |
+| `phoebe_ddq:electrical:slew/shift/ff_n40C_1v95` | 97 | 321.8 ps at `clk_core_free_13_head/A` |
+
+Release 1.5's layout (run 37) has 246 such pins at ss by the timer. The pins
+over lie on the nets of `clk_core`'s trunk stages and rails, which have three
+`clkinv_16` drivers each and whose loads the timer gives the edge of one
+driver alone, and on the feeds and roots of parts far from the trunk. Every
+register clock pin is within the limit. Run 40 (`runs/40-clock-slew.rst`)
+gives the causes and the tree changes tried: a trunk of single inverters
+took the pins over at ss to 10 to 16 on placement estimates but put the
+latest `clk_core` sink at 4.2 to 4.4 ns, against the 3.5 ns limit; rails of
+single-driver runs with a second stage beside each overloaded inverter pair
+(commit `285c084`) gave 150 pins over at ss, 82 at tt and 29 at ff on the
+routed database with every clock target met (latest sink 3.302 ns at ss),
+but the flow's first ECO round then stopped on pins with no access point, so
+commit `b458f1b` took that change back out and the main branch builds the
+tree of run 40 a.
 
 ## Changes in release 1.5
 
@@ -335,6 +369,11 @@ simulation, since the timer gives their loads the edge of one driver alone.
   parasitics; the coupling between a trunk net and its rail is taken to
   ground. Every register clock pin meets the limit (111.3 ps at tt), and the
   sign-off command's electrical check does not judge the clock-path limit.
+  The main branch's layout has the items listed under Known issues. The tree
+  of commit `285c084` (run 40 b) met every clock target on its routed
+  database with 150 pins over at ss by the timer, most of them on the
+  three-driver trunk nets; why its first ECO round found flop reset pins
+  with no access point was not examined.
 - The ECO rounds' timing repair stops on a net whose global route reaches
   fewer pins than the net has (`RSZ-0074`), and the flow then passes over the
   round's remaining repair. Release 1.2's build did not meet it; run 32 met
