@@ -667,6 +667,8 @@ the logic behind it is in reset.
        frame in progress is ended with ``tlast`` and ``tuser`` set once
        ``tready`` takes the word that it holds, after the release if need be,
        then the ports stay idle. Whether ``TX_ABORT`` counts such a frame is free. A
+       frame whose held word is its last leaves as it is, without ``tuser``, and
+       is counted in neither ``TX_FRAMES`` nor ``TX_ABORT``. A
        register access in flight that the core has not performed is held and
        repeated after the reset, so ``cfg_ack`` rises only then. An access that
        the core performed just before the reset asserted may still be
