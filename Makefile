@@ -4,6 +4,7 @@ SHELL := /bin/bash
 DESIGN_JSON ?= design.json
 BUILD_DIR ?= build/phoebe_ddq
 SIGNOFF_CONFIG ?= signoff/phoebe_ddq.toml
+ECO_SIGNOFF_CONFIG ?= signoff/phoebe_ddq_eco.toml
 PYTHON ?= python3
 YOSYS ?= yosys
 OPENROAD ?= openroad -no_init -no_splash -threads 12 -exit
@@ -87,6 +88,7 @@ $(B)/4_place.odb: $(B)/detail.sum
 place: $(B)/4_place.odb
 
 include flow/backend.mk
+include eco/eco.mk
 
 # checks
 early: $(B)/4_place.odb
@@ -102,7 +104,7 @@ own: tools
 	bash tests/run_own.sh
 
 # The flow runs through global placement beside the function checks, and the early sign-off and
-# floorplan checks read its database.
+# floorplan checks read its database. The testbench also runs on the sweep interval ECO's patched RTL.
 global: $(B)/4_1_global.odb
 
 ci:
@@ -110,9 +112,13 @@ ci:
 	status=0; \
 	$(MAKE) global GLOBAL_TIMING_DRIVEN=0 > $(B)/ci_flow.log 2>&1 & flow=$$!; \
 	$(MAKE) own > build/ci_own.log 2>&1 & own=$$!; \
+	{ $(MAKE) eco_source && $(SIGNOFF) run $(ECO_SIGNOFF_CONFIG) --only design,bench --out build/signoff-eco-function; } \
+	  > build/ci_eco.log 2>&1 & eco=$$!; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff-function || status=1; \
 	wait $$own || status=1; \
 	cat build/ci_own.log; \
+	wait $$eco || status=1; \
+	cat build/ci_eco.log; \
 	if wait $$flow; then \
 	  tail -40 $(B)/ci_flow.log; \
 	  $(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(B)/4_1_global.odb --out build/signoff-early || status=1; \
@@ -123,14 +129,16 @@ ci:
 	fi; \
 	exit $$status
 
-# every check on the final layout, from a clean checkout to GDS
-# The sign-off run reads only the final database, so it runs beside the own checks.
+# every check on the released layout, the frozen layout with the sweep interval ECO, from a clean
+# checkout to GDS
+# The sign-off run reads only the final database, so it runs beside the own checks. The layout checks
+# read the ECO's final database and the frozen placement that it keeps.
 signoff: TOOL_CHECKS = layout
-signoff: tools final views
+signoff: tools final views eco_final
 	status=0; \
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --out build/signoff-full > build/signoff-full.log 2>&1 & full=$$!; \
+	$(SIGNOFF) run $(ECO_SIGNOFF_CONFIG) --out build/signoff-full > build/signoff-full.log 2>&1 & full=$$!; \
 	$(MAKE) own || status=1; \
-	bash tests/run_own.sh layout || status=1; \
+	FLOW_BUILD=$(E) PLACE_BUILD=$(B) bash tests/run_own.sh layout || status=1; \
 	wait $$full || status=1; \
 	cat build/signoff-full.log; \
 	exit $$status
@@ -143,6 +151,6 @@ picture: $(B)/6_final.odb
 	BUILD_DIR=$(B) DATABASE=$(B)/6_final.odb PICTURE=doc/layout.png $(OPENROAD) scripts/layout_picture.tcl
 
 clean:
-	rm -rf $(B) build/signoff-function build/signoff-early build/signoff-full
+	rm -rf $(B) $(E) build/signoff-function build/signoff-eco-function build/signoff-early build/signoff-full
 
 FORCE:

@@ -102,7 +102,7 @@
       "+test=prp,pool_dry,hsr_shortest +seed=3",
       "+test=interlink +ppm +seed=4",
       "+test=backpressure,tx_reset_held,core_reset_held +seed=5",
-      "+test=registers,sweep_pace +seed=6",
+      "+test=registers +seed=6",
       "+test=latency,limits,limit_exact,no_buffer_both,idle_wake",
       "+test=resets +seed=7",
       "+test=reset_all,break_core_reset +seed=8",

@@ -39,10 +39,6 @@ module ddq_seq_engine (
   localparam logic [2:0] OP_SWEEP = 3'd5;
 
   // sweep interval counter
-  // At the end of an interval a visit falls due once no visit waits, and the count stays at its end until
-  // then, so a visit is never skipped. The waiting flag falls in the cycle after a visit issues, so two
-  // visits never issue in consecutive cycles, and without lookups one visit issues every SWEEP_INTERVAL
-  // cycles, or every second cycle at an interval of 1.
   logic [15:0] interval_count;
   logic        sweep_request;
   logic        sweep_issued;
@@ -54,8 +50,8 @@ module ddq_seq_engine (
     end else if (sweep_interval == 16'd0) begin
       interval_count <= '0;
     end else if (interval_count >= sweep_interval - 16'd1) begin
+      interval_count <= '0;
       if (!wake_sweep) begin
-        interval_count <= '0;
         sweep_request <= !sweep_request;
       end
     end else begin
