@@ -50,8 +50,9 @@ for {set bit 0} {$bit < 16} {incr bit} {
   incr x_sum $x
   incr y_sum $y
 }
-set hold_cell [new_cell and2_2 u_seq.eco_interval_hold [expr {$x_sum / 16}] [expr {$y_sum / 16}]]
-set hold_net [odb::dbNet_create $block u_seq.eco_interval_hold]
+# A net never takes its cell's name: extraction then left such nets unannotated (two of 17 in a trial).
+set hold_cell [new_cell and2_2 u_seq.eco_hold_gate [expr {$x_sum / 16}] [expr {$y_sum / 16}]]
+set hold_net [odb::dbNet_create $block u_seq.eco_hold]
 [$hold_cell findITerm A] connect $end_net
 [$hold_cell findITerm B] connect $wake_net
 [$hold_cell findITerm X] connect $hold_net
@@ -65,8 +66,8 @@ for {set bit 0} {$bit < 16} {incr bit} {
   set frozen_net [pin_net $flop D]
   set count_net [pin_net $flop Q]
   lassign [$flop getLocation] x y
-  set gate [new_cell a21o_1 u_seq.eco_interval_next_$bit $x $y]
-  set next_net [odb::dbNet_create $block u_seq.eco_interval_next_$bit]
+  set gate [new_cell a21o_1 u_seq.eco_next_gate_$bit $x $y]
+  set next_net [odb::dbNet_create $block u_seq.eco_next_$bit]
   $data_pin disconnect
   [$gate findITerm A1] connect $hold_net
   [$gate findITerm A2] connect $count_net

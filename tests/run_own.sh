@@ -4,14 +4,15 @@
 cd "$(dirname "$0")/.."
 
 if [ "${1:-}" = layout ]; then
-  # FLOW_BUILD holds the final layout, PLACE_BUILD the floorplan, placement and netlist it was placed from
+  # FLOW_BUILD holds the final layout, PLACE_BUILD the floorplan, placement and netlist it was placed from.
+  # The clock report takes the final database as it is, since an ECO folder has no earlier stages.
   flow_build=${FLOW_BUILD:-build/phoebe_ddq}
   place_build=${PLACE_BUILD:-$flow_build}
   checks=(
     "scan_shift           env NETLIST=$flow_build/6_final.v bash tests/scan/run.sh"
     "scan_timing          env BUILD_DIR=$flow_build openroad -no_init -no_splash -exit tests/scan/scan_timing.tcl"
-    "clock_tree           make --no-print-directory clocks BUILD_DIR=$flow_build CLOCK_LIMITS=targets"
-    "clock_slew           make --no-print-directory clocks BUILD_DIR=$flow_build CLOCK_LIMITS=slew"
+    "clock_tree           make --no-print-directory clocks BUILD_DIR=$flow_build -o $flow_build/6_final.odb CLOCK_LIMITS=targets"
+    "clock_slew           make --no-print-directory clocks BUILD_DIR=$flow_build -o $flow_build/6_final.odb CLOCK_LIMITS=slew"
     "idle_power           env BUILD_DIR=$flow_build bash tests/power/run.sh"
     "unit_areas           openroad -no_init -no_splash -exit -python scripts/check_floorplan.py $place_build/4_place.odb --unit-areas --netlist $place_build/1_synth.v"
     "utilization          openroad -no_init -no_splash -exit -python scripts/utilization.py $place_build/2_floorplan.odb $flow_build/6_final.odb"
