@@ -43,34 +43,26 @@ global_route -start_incremental
 # count end and wake_sweep
 set end_net [pin_net [find_cell [lindex $patch_driver(end) 0]] [lindex $patch_driver(end) 1]]
 set wake_net [pin_net [find_cell [lindex $patch_driver(wake) 0]] [lindex $patch_driver(wake) 1]]
-set x_sum 0
-set y_sum 0
-for {set bit 0} {$bit < 16} {incr bit} {
-  lassign [[find_cell $patch_flop($bit)] getLocation] x y
-  incr x_sum $x
-  incr y_sum $y
-}
-# A net never takes its cell's name: extraction then left such nets unannotated (two of 17 in a trial).
-set hold_cell [new_cell and2_2 u_seq.eco_hold_gate [expr {$x_sum / 16}] [expr {$y_sum / 16}]]
-set hold_net [odb::dbNet_create $block u_seq.eco_hold]
-[$hold_cell findITerm A] connect $end_net
-[$hold_cell findITerm B] connect $wake_net
-[$hold_cell findITerm X] connect $hold_net
-set changed [list $end_net $wake_net $hold_net]
+set changed [list $end_net $wake_net]
 
 # Each count bit keeps its value while a visit waits at the end of the interval, where the frozen
-# logic clears it: the next state is the frozen one or-ed with the count bit while hold is high.
+# logic clears it: the next state is the frozen one or-ed with end, wake_sweep and the count bit.
+# Every gate reads wake_sweep itself, because its driver lies 1.4 mm west of the counter and a single
+# gate input at the end of that wire broke the antenna side-area rule on met3 (9,608 against 4,869
+# with diodes), where the antenna stage's reroute did not converge.
+# A net never takes its cell's name: extraction then left such nets unannotated (two of 17 in a trial).
 for {set bit 0} {$bit < 16} {incr bit} {
   set flop [find_cell $patch_flop($bit)]
   set data_pin [$flop findITerm D]
   set frozen_net [pin_net $flop D]
   set count_net [pin_net $flop Q]
   lassign [$flop getLocation] x y
-  set gate [new_cell a21o_1 u_seq.eco_next_gate_$bit $x $y]
+  set gate [new_cell a31o_1 u_seq.eco_next_gate_$bit $x $y]
   set next_net [odb::dbNet_create $block u_seq.eco_next_$bit]
   $data_pin disconnect
-  [$gate findITerm A1] connect $hold_net
-  [$gate findITerm A2] connect $count_net
+  [$gate findITerm A1] connect $end_net
+  [$gate findITerm A2] connect $wake_net
+  [$gate findITerm A3] connect $count_net
   [$gate findITerm B1] connect $frozen_net
   [$gate findITerm X] connect $next_net
   $data_pin connect $next_net
@@ -99,7 +91,7 @@ foreach net [lsort -unique $changed] {
     odb::dbWire_destroy [$net getWire]
   }
 }
-puts "sweep interval patch: 17 cells added, [llength [lsort -unique $changed]] nets to route"
+puts "sweep interval patch: 16 cells added, [llength [lsort -unique $changed]] nets to route"
 global_route -end_incremental -congestion_report_file $out/reports/patch_congestion.rpt
 
 # The router can stop on a pin of an untouched net that has no access point (DRT-1231); that net

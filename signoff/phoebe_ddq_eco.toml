@@ -18,4 +18,4 @@ gds = "$build/6_final.gds"
 [frozen]
 start = "build/phoebe_ddq/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-reason = "the patch adds 17 gates to the sweep interval counter's next-state logic on the frozen layout, with every other cell locked in place and no clock tree cell or flop added"
+reason = "the patch adds 16 gates to the sweep interval counter's next-state logic on the frozen layout, with every other cell locked in place and no clock tree cell or flop added"
