@@ -9,32 +9,29 @@ Its ports, their timing budgets and the register map are given in the
 interface reference (*Phoebe-DDQ interface*), and its outline in the floorplan
 section of the specification. The floorplan gives a die of 3,562.24 x
 1,751.68 um, fixed since run 08. The block is built with ``FIFO_DEPTH`` 16,
-the default of the RTL. Release 1.5 (commit ``f27fccf``) is the latest
-release. The figures below are those of its release run, run 37
-(``runs/37-release-run.rst``), a build from an empty folder and
-``make signoff``, whose whole sign-off run ended ``SIGNOFF PASS``. It keeps
-the RTL of release 1.4 (commit ``acf2a4a``, run 35) with a new clock tree,
-so its layout and views are new.
+the default of the RTL. Release 1.6 (commit ``fda2b89``) is the latest
+release. It is the layout of release 1.5 (commit ``f27fccf``, run 37) with
+one ECO, 16 gates in front of the sweep interval counter's flops, which
+mends the counter: in release 1.5 a ``SWEEP_INTERVAL`` of 2 could be left by
+lookups at one visit every fourth core cycle, so an entry could outlive its
+age. The figures below are those of its release run, run 41
+(``runs/41-sweep-interval-eco.rst``), a build
+of the frozen layout from an empty folder, the ECO on it and ``make
+signoff``, whose whole sign-off run of the ECO's configuration ended
+``SIGNOFF PASS``. The ECO moves no cell and adds no clock cell, so the clock
+and port timing figures are release 1.5's.
 
-The RTL after release 1.5 mends the sweep interval counter (commit
-``2492d69``) and has no release yet, since its layout (run 39) misses the
-``clk_core`` insertion limit. In release 1.5 a ``SWEEP_INTERVAL`` of 2 can be
-left by lookups at one visit every fourth core cycle until a later lookup,
-so an entry can take up to twice the time to age out, as the interface
-reference of commit ``f27fccf`` states. Run 38 measured that pace at an
-interval of 2 only, of the intervals 1, 2, 3, 4 and 8.
-
-The main branch's layout (run 40 a, ``runs/40-clock-slew.rst``) also breaks
-the constraints' 0.210 ns clock-path slew limit, by the timer, at 283 clock
-network pins at ss, 167 at tt and 97 at ff in both modes (worst 580.8 ps at
-``clk_core_free_13_head/A`` at ss). The README lists them under Known issues.
+Release 1.6 breaks the constraints' 0.210 ns clock-path slew limit, by the
+timer, at 246 clock network pins at ss, 163 at tt and 87 at ff (worst 511.7 ps at
+``clk_core_seq_21_feed_1/A`` at ss) in both modes. The README lists them under Known
+issues.
 
 
 Hand-off views
 ==============
 
-The views are written from the final database by ``make views`` into
-``build/phoebe_ddq/views/``.
+The views of release 1.6 are written from the ECO's final database by
+``make eco_final`` into ``build/phoebe_ddq_eco/views/``.
 
 ===========  ===================================================================
 View         Content
@@ -112,7 +109,7 @@ The five clocks are asynchronous to each other, and the block synchronizes
 every crossing itself. The chip's tree must account for the insertion delay
 inside the block at each port, which the SDC views give as comments and the
 clock report below gives per region. ``clk_core`` reaches its sinks
-3.092 to 3.476 ns after the port at ss in run 37, within the specification's
+3.092 to 3.476 ns after the port at ss in run 41, within the specification's
 3.5 ns. In scan shift every clock pin carries the 25 MHz shift clock.
 
 Each reset is active low and may be asserted and released at any time. The
@@ -267,7 +264,7 @@ functional mode. The SRAMs are not on the chains.
 Known limits
 ============
 
-The block is not signed off. Release 1.5's whole sign-off run (run 37)
+The block is not signed off. Release 1.6's whole sign-off run (run 41)
 ended ``SIGNOFF PASS``, and the own checks leave two targets open, listed in
 ``signoff/pending``:
 

@@ -1806,7 +1806,9 @@ Changes after the freeze:
        them into a setting, which can leave a setting with some bits 0.
    * - At the end of an interval the sweep interval counter waits until the
        last sweep has issued, and the next sweep falls due in the cycle
-       after. No sweep is skipped.
+       after. No sweep is skipped. The change is an ECO on release 1.5's
+       layout: ``rtl/`` keeps the frozen counter, and the patch in ``eco/``
+       carries the change and the ``sweep_pace`` run.
      - Failing test: at a ``SWEEP_INTERVAL`` of 2 the lookups of an HSR pair
        left the sweep at one visit every fourth cycle with no lookup after
        them, and at ``MAX_AGE`` 4 a bad copy 80 us after its pair still

@@ -65,6 +65,7 @@ Run   RTL                      Stage reached   WNS (ns)  TNS (ns)   Hold (ns)  O
 39    sweep counter mend       GDS, sign-off   +0.16     0          +0.02      0         0    865,191
 40 a  as 39, clock slew        final views     +0.16     0          +0.02      \-        \-   \-
 40 b  as 40 a, tree trial j    detailed route  -0.08     -0.16      +0.06      \-        \-   \-
+41    release 1.6, sweep ECO   GDS, sign-off   +0.11     0          +0.02      0         0    856,969
 ====  =======================  ==============  ========  =========  =========  ========  ===  ==========
 
 Run 03 gives its timing at global route and its hold at ff. Its detailed
@@ -166,3 +167,6 @@ Run 40 a builds the main branch from an empty folder again (run 39's
 figures at ss) and measures the clock network's slew by the timer at every corner and mode; run 40 b routes
 a tree trial that met the clock targets but stopped in its first ECO round
 (``runs/40-clock-slew.rst``).
+Run 41 is the release run of release 1.6: release 1.5's layout rebuilt from
+an empty folder with the sweep interval mend as an ECO on it
+(``runs/41-sweep-interval-eco.rst``).
