@@ -213,9 +213,10 @@ Idle power
 ``tests/power/run.sh`` simulates the final netlist twice, with no traffic and
 the ageing sweep running, and with the workload bench run at full load, and
 computes the standard-cell power from that activity with the extracted
-parasitics. In run 37 the standard cells drew 11.01 mW idle against
+parasitics. In run 41 (release 1.6) the standard cells drew 11.01 mW idle against
 77.78 mW at full load at ss (14.16%, within the specification's 15%) and
-14.81 mW against 109.78 mW at ff (13.49%). All 307,669 cell pins took their
+14.81 mW against 109.78 mW at ff (13.49%), as in release 1.5's run 37. All
+307,751 cell pins took their
 activity from the simulations. In the idle window of the regional gates only
 the sequence table's ran (16.03 MHz), for the ageing sweep, and 32 of 2,767
 local clock gates pulsed. The SRAMs add 2.79 mW idle and 23.21 mW at full
@@ -223,7 +224,8 @@ load at both corners, from their typical view. These figures rest on
 simulated activity and the SRAMs' typical-only views and are estimates.
 
 By class of cell, from the same check, in mW, release 1.5 (run 37) with
-release 1.4 (run 35) in brackets:
+release 1.4 (run 35) in brackets. Run 41 on release 1.6 gave release 1.5's
+figures to within 0.01 mW:
 
 ================  ===============  ================  ===============  =================
 Class             Idle, ss         Full, ss          Idle, ff         Full, ff

@@ -46,8 +46,8 @@ nets, and commit ``fb40a09`` has that naming.
 The build
 ---------
 
-The frozen layout was built from an empty folder with ``make final`` and
-``make views`` in a worktree of commit ``f27fccf`` (the RTL, flow and
+The frozen layout was built from an empty folder with ``make final`` in a
+worktree of commit ``f27fccf`` (the RTL, flow and
 constraints of release 1.5, which commit ``fda2b89`` keeps), at 12 threads.
 Synthesis gave 70,715 cells in the synthesis report, as in release 1.5's
 build, and the flow's figures repeat run 37's::
@@ -101,7 +101,8 @@ Sign-off
 
 ``make signoff ECO_SIGNOFF_CONFIG="signoff/phoebe_ddq_eco.toml --record"``
 in the clone of commit ``fda2b89`` found the frozen stages, the ECO and the
-views up to date and ran the checks. The whole sign-off run of the ECO's
+views up to date (``make views`` and ``make eco_final`` had run there before
+it) and ran the checks. The whole sign-off run of the ECO's
 configuration, on the patched copy of the RTL and testbench and the ECO's
 final database, ended::
 
@@ -132,8 +133,13 @@ the unit areas and utilization, gave:
     PASS scan_timing
     PASS clock_tree
     MISS clock_slew (listed in signoff/pending)
+    idle over full load at ss_100C_1v60: 14.16% (limit 15%)
+    PASS idle_power
+    MISS unit_areas (listed in signoff/pending)
+    final    90150      856969     2182482     6069571    50.1
+    PASS utilization
 
-and the idle power, unit area and utilization checks were still running.
+``make signoff`` took 71 minutes and exited 0.
 
 ``make clocks`` with ``CLOCK_LIMITS=slew`` on the ECO's final database,
 run again outside ``make signoff`` at 4 threads, read the clock network's
@@ -173,7 +179,7 @@ cells added by the ECO (``frozen``)            \-               17
 setup at ss, hold at ff                        +0.114, +0.020   +0.114, +0.020
 standard-cell area                             856,813 um2      856,969 um2
 workload power at tt                           121.25 mW        121.25 mW
-idle power against full load, ss and ff        14.16%, 13.49%   not yet read
+idle power against full load, ss and ff        14.16%, 13.49%   14.16%, 13.49%
 mutants caught, all and control                26, 15           26, 16
 =============================================  ===============  ===============
 

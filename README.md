@@ -35,18 +35,20 @@ clock tree and placement of the frozen layout.
 Its release run, run 41 (`runs/41-sweep-interval-eco.rst`), built the frozen
 layout from an empty folder with `make final` in a worktree of commit
 `f27fccf`, which gave release 1.5's figures in every stage (final setup
-+0.114 ns, hold +0.020 ns). `make signoff` at commit `fda2b89` then found the
-frozen stages up to date, built the ECO and the views, and ran the checks.
++0.114 ns, hold +0.020 ns). In a clone of commit `fda2b89` on that folder,
+`make views` and `make eco_final` then built the frozen views and the ECO
+with its views, and `make signoff` found every stage up to date and ran the
+checks.
 Its whole sign-off run of `signoff/phoebe_ddq_eco.toml`, run with
 `--record` because the ECO configuration had no record, ended `SIGNOFF PASS`
 (29 passed, 21 figures written to `runs/signoff.csv` and not compared), and
-`make signoff` was still running its idle power check when this was written.
+`make signoff` exited 0 after 71 minutes.
 
 The block is **not signed off**: the specification counts it signed off only
 when one `make signoff` run gives `SIGNOFF PASS` and the project's own checks
 pass. In run 41 the own checks passed 14 of 14, and the
 layout checks on the ECO's final database passed `scan_shift`,
-`scan_timing`, `clock_tree`, `utilization` is run after the idle power check, and missed the two
+`scan_timing`, `clock_tree`, `idle_power` and `utilization` and missed the two
 listed in `signoff/pending`:
 
 - `clock_slew`: 258 of 23,978 clock network pins are over the constraints'
@@ -84,7 +86,7 @@ The figures of releases 1.5 and 1.6, from their release runs:
 | other clocks' skew at ss | 0.5 ns | 0.335 ns | 0.335 ns |
 | clock network pins over 0.210 ns at ss | 0 | 258 as judged, 246 by the timer, worst 511.7 ps (miss) | 258 as judged, 246 by the timer, worst 511.7 ps (miss) |
 | clock network pins over 150 ps at tt | 0 | 195 (miss, worst 332.5 ps) | 195 (miss, worst 332.5 ps) |
-| idle power against full load, ss and ff | 15% | 14.16%, 13.49% | not yet read |
+| idle power against full load, ss and ff | 15% | 14.16%, 13.49% | 14.16%, 13.49% |
 | cells outside their unit's planned area | 0 | 5,822 (miss) | 5,822 (miss, the frozen placement) |
 | setup at ss, hold at ff | 0 ns | +0.114, +0.020 ns | +0.114, +0.020 ns |
 | synthesized cells | 105,000 | 70,707 | 70,602 (the patched RTL) |
