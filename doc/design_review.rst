@@ -502,8 +502,8 @@ tried on the tree stage afterwards (run 26, trials w1 and w2).
    * - The tree is planned to miss the clock-path limit on the trunk, the
        rails and the roots of the latest parts, at 0.38 to 0.46 ns at ss.
      - high
-     - Not met, and listed in ``signoff/pending`` with its figures and
-       cause. The block is not signed off while it stands.
+     - Not met, and listed under the README's known issues with its
+       figures and cause. The block is not signed off while it stands.
      - ``make clocks CLOCK_LIMITS=slew`` on the final database
    * - Split by location, a rail costs only 0.03 to 0.045 ns by the Liberty
        tables and speeds up the heads behind it, so run 26's penalty of the
@@ -531,7 +531,7 @@ tried on the tree stage afterwards (run 26, trials w1 and w2).
    * - The port buffer's net, 0.127 pF on a ``clkbuf_16``, is over the limit
        (0.219 ns at ss) and is not among the listed kinds.
      - medium
-     - Not met, and listed with the others in ``signoff/pending``.
+     - Not met, and listed with the others under the README's known issues.
      - ``make clocks`` slew rows (class trunk, port buffer)
    * - The other clocks' single-inverter trunks at 850 um break the plan's
        own 660 um pitch for a trunk within the limit.
@@ -633,8 +633,8 @@ release build, which had been routed by then (run 32).
        0.127 pF) reads 0.215 to 0.219 ns at ss and is missing from the list
        of nets that stay over.
      - high
-     - Listed now in the plan and in ``signoff/pending``. It is judged by the
-       timer, since it has one driver.
+     - Listed now in the plan and under the README's known issues. It is
+       judged by the timer, since it has one driver.
      - ``make clocks CLOCK_LIMITS=slew``
    * - The claim that every fix costs insertion fails for the roots that keep
        their wire: a ``clkinv_8`` at the root and a ``clkinv_16`` partway

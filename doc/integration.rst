@@ -267,16 +267,18 @@ Known limits
 ============
 
 The block is not signed off. Release 1.6's whole sign-off run (run 41)
-ended ``SIGNOFF PASS``, and the own checks leave two targets open, listed in
-``signoff/pending``:
+ended ``SIGNOFF PASS``, and two of the project's own layout checks miss:
 
-* 258 pins of the clock network, on trunk nets, rails, feeds and the roots
-  of the latest parts, are over the constraints' 0.210 ns at ss as judged
-  (195 over 150 ps at tt, worst 511.7 ps at ss), while every register clock
-  pin is within 111.3 ps at tt.
+* 246 pins of the clock network at ss, 163 at tt and 87 at ff, in both
+  modes, are over the constraints' 0.210 ns clock-path slew limit by the
+  timer (worst 511.7 ps at ``clk_core_seq_21_feed_1/A`` at ss), on trunk
+  nets, rails, feeds and the roots of the latest parts, while every register
+  clock pin is within 111.3 ps at tt. The sign-off command does not judge
+  this limit, so the README lists these items under Known issues, and the
+  own ``clock_slew`` check fails ``make signoff`` on them.
 * The units do not stay in the areas that the floorplan plans for them. The
   placement spreads them across the channel, because forcing them into their
-  areas cost 5 to 17 ns of setup.
+  areas cost 5 to 17 ns of setup. This miss is listed in ``signoff/pending``.
 
 Hold at ff is met by +0.020 ns on the extracted final layout. An integrator
 balancing a top-level tree should use the latencies that the SDC views give

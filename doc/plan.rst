@@ -1228,10 +1228,9 @@ the root feeds along the wire and measured their cost (above).
 
 The sign-off command's electrical check reads the slew limits of the
 constraints through the timer, which keeps the clock-path limit but does not
-apply it to clock network pins. On the final layouts of releases 1.1 and 1.2,
-with the limit in their constraints, the check passed with 586 and 457 pins
-of the clock network over it at ss (signoff 1.6d), so the project's own
-``clock_slew`` check is the only one that judges the limit.
+apply it to clock network pins, so the project's own ``clock_slew`` check is
+the only one that judges the limit, and ``make signoff`` fails where a pin
+is over. The README lists the pins over under its known issues.
 
 Latency budget
 --------------

@@ -46,28 +46,14 @@ Its whole sign-off run of `signoff/phoebe_ddq_eco.toml`, run with
 
 The block is **not signed off**: the specification counts it signed off only
 when one `make signoff` run gives `SIGNOFF PASS` and the project's own checks
-pass. In run 41 the own checks passed 14 of 14, and the
-layout checks on the ECO's final database passed `scan_shift`,
-`scan_timing`, `clock_tree`, `idle_power` and `utilization` and missed the two
-listed in `signoff/pending`:
-
-- `clock_slew`: 258 of 23,978 clock network pins are over the constraints'
-  0.210 ns at ss as judged (246 by the timer alone) and 195 over 150 ps at
-  tt, as in release 1.5, since the ECO adds no clock cell. The 162 pins of
-  the six nets with parallel drivers (the trunk nets and rails of
-  `clk_core`, three `clkinv_16` each) are judged by ngspice, calibrated
-  against the timer on single-driver nets, and 156 of them are over at ss
-  (worst 358.1 ps); the other pins are judged by the timer (worst 511.7 ps
-  at `clk_core_seq_21_feed_1/A`, the second stage of an inverter-pair
-  root). Every register clock pin meets the limit (111.3 ps at tt, sign-off).
-- `unit_areas`: 5,822 cells of the frozen placement lie outside their unit's
-  revised area (queue 2,666, egress 1,113, ingress 978, registers 489, writer
-  405, sequence engine 171); the third attempt (run 27) held every unit but
-  cost total negative slack and left routing overflow.
-
-`signoff/pending` also holds a `tool:` row: sign-off's electrical check does
-not apply the constraints' clock-path limit (Tools, below). Since the list is
-not empty, `signoff run --release` was not run.
+pass. The own layout check `clock_slew` fails on release 1.6, because clock
+network pins are over the constraints' clock-path slew limit (Known issues),
+so `make signoff` fails. The other layout checks on the ECO's final database
+pass `scan_shift`, `scan_timing`, `clock_tree`, `idle_power` and
+`utilization` and miss `unit_areas`, the one item in `signoff/pending`: 5,822
+cells of the frozen placement lie outside their unit's revised area (queue
+2,666, egress 1,113, ingress 978, registers 489, writer 405, sequence engine
+171). Since the list is not empty, `signoff run --release` was not run.
 
 Release 1.5 is commit `f27fccf` (run 37), release 1.4 commit `acf2a4a` (run
 35), release 1.3 commit `f8d66b0` (run 34), release 1.2 commit `44e1d30`
@@ -109,34 +95,41 @@ equivalence check compares with the final netlist; the frozen RTL gives
 ## Known issues
 
 The constraints hold every clock network pin to 0.210 ns
-(`set_max_transition -clock_path`) in both modes and at every corner, and the
-sign-off command's electrical check does not judge that limit (Tools).
-Release 1.6 breaks it at these items, named as the sign-off keys name them.
-The figures are the timer's slews on the extracted final database of run 41
-(the clock report of `make clocks BUILD_DIR=build/phoebe_ddq_eco` with
-`CLOCK_LIMITS=slew`, the line "by the timer alone"):
+(`set_max_transition -clock_path`) in both modes and at every corner.
+Release 1.6 misses that limit at the items below, named as the sign-off
+command names them. Its electrical check does not judge the clock-path
+limit, so these items pass there and are listed here, and the project's own
+`clock_slew` check (`make clocks CLOCK_LIMITS=slew`) fails on them. The
+figures are the timer's slews on the extracted final database of the ECO in
+run 41 (the line "by the timer alone" of the clock report of `make clocks
+BUILD_DIR=build/phoebe_ddq_eco`).
 
 | Item | Pins over 0.210 ns | Worst pin |
 |---|---|---|
-| `phoebe_ddq:electrical:slew/func/ss_100C_1v60` | 246 | 511.7 ps at `clk_core_seq_21_feed_1/A` |
-| `phoebe_ddq:electrical:slew/func/tt_025C_1v80` | 163 | 336.7 ps at `clk_core_egress_4_gate/CLK` |
-| `phoebe_ddq:electrical:slew/func/ff_n40C_1v95` | 87 | 257.9 ps at `clk_core_egress_4_gate/CLK` |
-| `phoebe_ddq:electrical:slew/shift/ss_100C_1v60` | 246 | 511.7 ps at `clk_core_seq_21_feed_1/A` |
-| `phoebe_ddq:electrical:slew/shift/tt_025C_1v80` | 163 | 336.7 ps at `clk_core_egress_4_gate/CLK` |
-| `phoebe_ddq:electrical:slew/shift/ff_n40C_1v95` | 87 | 257.9 ps at `clk_core_egress_4_gate/CLK` |
+| `phoebe_ddq_eco:electrical:slew/func/ss_100C_1v60` | 246 | 511.7 ps at `clk_core_seq_21_feed_1/A` |
+| `phoebe_ddq_eco:electrical:slew/func/tt_025C_1v80` | 163 | 336.7 ps at `clk_core_egress_4_gate/CLK` |
+| `phoebe_ddq_eco:electrical:slew/func/ff_n40C_1v95` | 87 | 257.9 ps at `clk_core_egress_4_gate/CLK` |
+| `phoebe_ddq_eco:electrical:slew/shift/ss_100C_1v60` | 246 | 511.7 ps at `clk_core_seq_21_feed_1/A` |
+| `phoebe_ddq_eco:electrical:slew/shift/tt_025C_1v80` | 163 | 336.7 ps at `clk_core_egress_4_gate/CLK` |
+| `phoebe_ddq_eco:electrical:slew/shift/ff_n40C_1v95` | 87 | 257.9 ps at `clk_core_egress_4_gate/CLK` |
 
-The pins over lie on the nets of `clk_core`'s trunk stages and rails, which
-have three `clkinv_16` drivers each and whose loads the timer gives the edge
-of one driver alone, on the second stages of inverter-pair roots on the
-longest root wires, and on feeds of parts far from the trunk. Every register
-clock pin is within the limit. The own `clock_slew` check judges the
-parallel-driver pins by calibrated simulation and lists the miss in
-`signoff/pending` (258 pins over at ss as judged). A trunk of single
-inverters within the limit puts the latest `clk_core` sink at 4.2 to 4.4 ns
-against the 3.5 ns limit (runs 26 and 40), and the tree of commit `285c084`,
-with single-driver rails and a second stage beside each overloaded inverter
-pair, gave 150 pins over at ss on a routed database of the mended RTL but
-stopped in its first ECO round (run 40 b), so no layout with it was made.
+At ss the pins over lie on the nets of `clk_core`'s trunk stages (88) and
+rails (82), on feeds (70), among them the second stages of inverter-pair
+roots on the longest root wires, on root nets (16) and on padding (2). The
+trunk stages and rails have three `clkinv_16` drivers each, and the timer
+gives their loads the edge of one driver alone. The `clock_slew` check
+judges those 162 pins by ngspice, calibrated against the timer on
+single-driver nets, and reads 156 of them over at ss (worst 358.1 ps), 258
+pins over in all. At tt, 195 pins are over the specification's 150 ps
+(worst 332.5 ps). Every register clock pin is within the limit (111.3 ps at
+tt, sign-off).
+
+The limit is missed because of the 3.5 ns `clk_core` insertion target, which
+the tree meets with 0.024 ns left. A faster edge on the trunk and rails costs
+a stage or a slower trunk, and a trunk of single inverters within the limit
+puts the latest sink at 4.2 to 4.4 ns. A pair's second stage on the longest
+root wires needs a third stage, or a feed for which its part has no room.
+The trials are recorded in runs 16 to 21, 26, 31 to 33, 37 and 40.
 
 ## Changes in release 1.6
 
@@ -204,8 +197,8 @@ latest sink).
 | clk_core skew across regions | 0.6 ns | 0.385 ns at ss, 0.245 ns at tt, 0.173 ns at ff | run 41, `make clocks` |
 | other clocks' skew | 0.5 ns | 0.335 ns at ss, 0.179 ns at tt, 0.125 ns at ff | run 41, `make clocks` |
 | regional gate enables | meet setup | 7.246 ns of slack at least, at ss | run 41, `make clocks` |
-| slew at every clock network pin, both modes | 0.210 ns at ss, tt and ff (constraints), 150 ps at tt | 258 pins over 0.210 ns at ss as judged (156 of the 162 parallel-driver pins by calibrated simulation, worst 358.1 ps; the others by the timer, worst 511.7 ps); 195 over 150 ps at tt (miss, pending) | run 41, `make clocks` |
-| slew, capacitance and fanout | Liberty and SDC | pass (worst capacitance 22.59 fF against 26.56 fF at ss); the clock-path limit is not judged (Tools) | run 41, sign-off |
+| slew at every clock network pin, both modes | 0.210 ns at ss, tt and ff (constraints), 150 ps at tt | 258 pins over 0.210 ns at ss as judged (156 of the 162 parallel-driver pins by calibrated simulation, worst 358.1 ps; the others by the timer, worst 511.7 ps); 195 over 150 ps at tt (miss, Known issues) | run 41, `make clocks` |
+| slew, capacitance and fanout | Liberty and SDC | pass (worst capacitance 22.59 fF against 26.56 fF at ss); the clock-path limit is not judged (Known issues) | run 41, sign-off |
 | antenna | no violation | pass | run 41, sign-off |
 | DRC, equivalence, RTL match, gate-level simulation, crossings | clean | pass | run 41, sign-off |
 | routing opens, LVS, parasitics | clean | pass | run 41, sign-off |
@@ -284,18 +277,15 @@ under `$PDK_ROOT`. `make tools` (`scripts/check_tools.sh`), which `make own`
 and `make signoff` run first, names whatever of these is missing and stops;
 ngspice is checked for `make signoff` only.
 
-The constraints hold the clock network to 0.210 ns at ss
-(`set_max_transition -clock_path`), but the sign-off command's electrical
-check does not judge that limit: it reads the constraints' slew limits
-through the timer, which keeps the clock-path limit and does not apply it to
-clock network pins. Run on release 1.1's final layout with the limit in its
-constraints (`signoff run --only electrical`), the check passed 19 of 19
-items while 586 clock network pins were over the limit at ss, and run again
-on release 1.2's final layout with signoff 1.6d it passed 19 of 19 with 457
-over, in release 1.4's whole sign-off run (run 35) 19 of 19 with 504
-over as judged, in release 1.5's (run 37) 19 of 19 with 258, and in release 1.6's (run 41, signoff 1.6d) again 19 of 19 with 258. The project's own `clock_slew` check (`make clocks CLOCK_LIMITS=slew`)
-stands in for it, and judges the nets with parallel drivers by circuit
-simulation, since the timer gives their loads the edge of one driver alone.
+The sign-off command's electrical check reads the constraints' slew limits
+through the timer, which keeps `set_max_transition -clock_path` but does not
+apply it to clock network pins, so the check does not judge the clock-path
+limit (in run 41 it passed 19 of 19 items with 246 pins over at ss by the
+timer). The specification has the project measure that limit itself: the
+own `clock_slew` check (`make clocks CLOCK_LIMITS=slew`) reads the slew at
+every clock network pin in both modes at ss, tt and ff, judges the nets with
+parallel drivers by circuit simulation, and fails `make signoff` where a pin
+is over.
 
 ## Layout of the repository
 
@@ -361,30 +351,17 @@ simulation, since the timer gives their loads the edge of one driver alone.
   interface reference gives it, comes from a reading of the RTL and a unit
   simulation of the sequence engine alone (runs 38 and 39), not from a
   proof.
-- 258 pins of the clock network are over the constraints' 0.210 ns at ss in
-  release 1.5 as judged (195 over 150 ps at tt), listed as `clock_slew`.
-  They lie on trunk nets (88), rails (82), feeds (70), root nets (16) and
-  padding (2), and the worst is 511.7 ps at `clk_core_seq_21_feed_1/A`, the
-  second stage of an inverter-pair root on one of the longest root wires.
-  The trunk stages and rails are three `clkinv_16` in parallel, and the
-  calibrated simulation reads 156 of their 162 pins over at ss (worst
-  358.1 ps). A trunk of single inverters within the limit, or rails split
-  into single inverters, put the latest sink 0.2 to 1.0 ns later in run 26,
-  and four or six inverters a stage 0.04 and 0.18 ns later with pins still
-  over in run 33, against 0.024 ns left to the 3.5 ns insertion limit in
-  release 1.5; a rail split at its middle and a shorter stretch were not
-  tried. The pairs' second stages over the limit sit 35% along the longest
-  wires (run 33 found a stage halfway worse for the root), and a third stage
-  on those wires was not tried. The simulation's calibration factor (1.8 to
-  2.1) comes from the cells' SPICE netlists, which have no layout
-  parasitics; the coupling between a trunk net and its rail is taken to
-  ground. Every register clock pin meets the limit (111.3 ps at tt), and the
-  sign-off command's electrical check does not judge the clock-path limit.
-  The six items under Known issues are these pins by the timer alone. The
-  tree of commit `285c084` (run 40 b) met every clock target on a routed
-  database of the mended RTL with 150 pins over at ss by the timer, most of
-  them on the three-driver trunk nets; why its first ECO round found flop
-  reset pins with no access point was not examined.
+- Of the ways to meet the clock-path slew limit (Known issues), a rail
+  split at its middle, a shorter last stretch and a third stage on the
+  longest root wires were not tried. The tree of commit `285c084`, with
+  single-driver rails and a second stage beside each overloaded inverter
+  pair, met every clock target on a routed database of the mended RTL with
+  150 pins over at ss by the timer (run 40 b), most of them on the
+  three-driver trunk nets, but its first ECO round found flop reset pins
+  with no access point, which was not examined. The simulation's
+  calibration factor (1.8 to 2.1) comes from the cells' SPICE netlists,
+  which have no layout parasitics, and the coupling between a trunk net and
+  its rail is taken to ground.
 - The ECO rounds' timing repair stops on a net whose global route reaches
   fewer pins than the net has (`RSZ-0074`), and the flow then passes over the
   round's remaining repair. Release 1.2's build did not meet it; run 32 met
