@@ -66,6 +66,7 @@ Run   RTL                      Stage reached   WNS (ns)  TNS (ns)   Hold (ns)  O
 40 a  as 39, clock slew        final views     +0.16     0          +0.02      \-        \-   \-
 40 b  as 40 a, tree trial j    detailed route  -0.08     -0.16      +0.06      \-        \-   \-
 41    release 1.6, sweep ECO   GDS, sign-off   +0.11     0          +0.02      0         0    856,969
+42    as 41, slew unlisted     GDS, sign-off   +0.11     0          +0.02      0         0    856,969
 ====  =======================  ==============  ========  =========  =========  ========  ===  ==========
 
 Run 03 gives its timing at global route and its hold at ff. Its detailed
@@ -170,3 +171,6 @@ a tree trial that met the clock targets but stopped in its first ECO round
 Run 41 is the release run of release 1.6: release 1.5's layout rebuilt from
 an empty folder with the sweep interval mend as an ECO on it
 (``runs/41-sweep-interval-eco.rst``).
+Run 42 repeated run 41 with the clock-path slew misses taken off the
+pending list, so that ``make signoff`` fails on them
+(``runs/42-clock-slew-known-issues.rst``).

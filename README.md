@@ -41,8 +41,12 @@ with its views, and `make signoff` found every stage up to date and ran the
 checks.
 Its whole sign-off run of `signoff/phoebe_ddq_eco.toml`, run with
 `--record` because the ECO configuration had no record, ended `SIGNOFF PASS`
-(29 passed, 21 figures written to `runs/signoff.csv` and not compared), and
-`make signoff` exited 0 after 71 minutes.
+(29 passed, 21 figures written to `runs/signoff.csv` and not compared).
+Run 42 (`runs/42-clock-slew-known-issues.rst`) repeated the build from an
+empty folder in a clone of commit `5225e4d`, where the clock-path slew misses
+are no longer on the pending list, with the same figures in every stage. Its
+whole sign-off run ended `SIGNOFF PASS` (30 passed, the record compared
+within its bars), and `make signoff` failed on `clock_slew` after 4 hours.
 
 The block is **not signed off**: the specification counts it signed off only
 when one `make signoff` run gives `SIGNOFF PASS` and the project's own checks
@@ -102,7 +106,7 @@ limit, so these items pass there and are listed here, and the project's own
 `clock_slew` check (`make clocks CLOCK_LIMITS=slew`) fails on them. The
 figures are the timer's slews on the extracted final database of the ECO in
 run 41 (the line "by the timer alone" of the clock report of `make clocks
-BUILD_DIR=build/phoebe_ddq_eco`).
+BUILD_DIR=build/phoebe_ddq_eco`), and run 42 read the same.
 
 | Item | Pins over 0.210 ns | Worst pin |
 |---|---|---|
@@ -178,7 +182,8 @@ guessed.
 
 Figures come from run 41, the release run of release 1.6: its whole sign-off
 run of the ECO's configuration and its own and layout checks, started by
-`make signoff` on a frozen build made from an empty folder and the ECO on it. Timing at ss is functional mode with 5% derates and the
+`make signoff` on a frozen build made from an empty folder and the ECO on it. Run 42
+repeated every figure below. Timing at ss is functional mode with 5% derates and the
 specified uncertainty on the extracted final layout. The clock insertion that
 the specification's limit judges is the tree's own latency at ss without the
 derate; `make clocks` gives the derated figure beside it (3.650 ns for the
