@@ -183,7 +183,8 @@ guessed.
 Figures come from run 41, the release run of release 1.6: its whole sign-off
 run of the ECO's configuration and its own and layout checks, started by
 `make signoff` on a frozen build made from an empty folder and the ECO on it. Run 42
-repeated every figure below. Timing at ss is functional mode with 5% derates and the
+repeated every figure below and compared the record within its bars.
+Timing at ss is functional mode with 5% derates and the
 specified uncertainty on the extracted final layout. The clock insertion that
 the specification's limit judges is the tree's own latency at ss without the
 derate; `make clocks` gives the derated figure beside it (3.650 ns for the
