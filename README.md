@@ -208,7 +208,7 @@ latest sink).
 | antenna | no violation | pass | run 41, sign-off |
 | DRC, equivalence, RTL match, gate-level simulation, crossings | clean | pass | run 41, sign-off |
 | routing opens, LVS, parasitics | clean | pass | run 41, sign-off |
-| record of the main figures | within 2% of `runs/signoff.csv` | written from run 41 for the ECO configuration (21 figures), not compared | run 41, sign-off with `--record` |
+| record of the main figures | within 2% of `runs/signoff.csv` | written from run 41 for the ECO configuration (21 figures); 23 of 23 items within their bars in run 42 | runs 41 and 42, sign-off |
 | idle power against full load | 15% | 14.16%, 13.49% (estimate) | run 41, `tests/power/run.sh` |
 | static IR drop per rail | 3% | 0.095% (estimate) | run 41, sign-off |
 | die area | 6.25 mm2 | 6.24 mm2, fixed at RTL freeze | run 41, sign-off |
