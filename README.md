@@ -244,9 +244,8 @@ runs. Then `signoff run --early` reads the
 global placement, and `scripts/check_floorplan.py` holds it to the floorplan
 and scan targets (utilization, halos, pin sides, macro rows, routing layers
 and the eight chains). The specification's aim for CI is 20 minutes, and
-CI misses it: `.ci/run` on commit `fda2b89`, the release's, in a fresh clone with an
-empty `HOME` passed in 1,801 s (30 minutes), beside the release run's ECO
-and sign-off. The global placement and the function checks set
+CI misses it: `.ci/run` on commit `e03a05a` in a fresh clone with an empty
+`HOME` passed in 1,953 s (33 minutes), with the machine otherwise idle. The global placement and the function checks set
 that time.
 
 Other targets: `make synth floorplan pdn global place` (front end,
